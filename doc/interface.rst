@@ -1,0 +1,174 @@
+txdfe interface
+===============
+
+This is what the chip sees at the ports of ``txdfe`` and what the host sees in
+its registers, in enough detail to verify the block from.
+
+Ports
+-----
+
+=====================  ====  =====  =========  =====================================
+Port                   Dir   Width  Clock      Function
+=====================  ====  =====  =========  =====================================
+dsp_clk                in    1      -          133 MHz sample clock, east edge
+dsp_rst_n              in    1      async      dsp domain reset, active low
+apb_clk                in    1      -          50 MHz host clock, north edge
+apb_rst_n              in    1      async      APB domain reset, active low
+ctl_cmd_valid          in    1      dsp_clk    command word valid
+ctl_cmd_ready          out   1      dsp_clk    command word accepted when both high
+ctl_cmd_data           in    32     dsp_clk    command word
+ctl_carrier_on         in    1      dsp_clk    carrier request, level
+ctl_frame_end          out   1      dsp_clk    one-cycle pulse, last edge of a frame
+                                               at the DAC port
+ctl_hop_pending        out   1      dsp_clk    dwell time expired, hop waiting
+dac_i, dac_q           out   14     dsp_clk    DAC samples, Q1.13
+adc_i, adc_q           in    14     dsp_clk    feedback ADC samples, Q1.13
+apb_psel               in    1      apb_clk    APB3
+apb_penable            in    1      apb_clk    APB3
+apb_pwrite             in    1      apb_clk    APB3
+apb_paddr              in    14     apb_clk    APB3 byte address
+apb_pwdata             in    32     apb_clk    APB3
+apb_prdata             out   32     apb_clk    APB3
+apb_pready             out   1      apb_clk    APB3
+apb_pslverr            out   1      apb_clk    APB3
+test_mode              in    1      static     1 in scan test
+scan_en                in    1      dsp/apb    scan shift enable
+scan_in                in    8      dsp/apb    chain inputs (chain 7 on apb_clk)
+scan_out               out   8      dsp/apb    chain outputs
+=====================  ====  =====  =========  =====================================
+
+The ctl_ and adc_ inputs are sampled on the rising edge of dsp_clk, and the
+ctl_ and dac_ outputs change after it. The controller ports are timed against
+the mean clock arrival inside the block, and the DAC and ADC ports against the
+clock at the block's pin.
+
+Command words
+-------------
+
+A word moves when ctl_cmd_valid and ctl_cmd_ready are both high on a rising
+edge of dsp_clk. The controller holds a word and its valid until it is taken.
+
+=======  ======  ==========================================================
+Bits     Field   Meaning
+=======  ======  ==========================================================
+31:30    kind    0 DATA, 1 PREAMBLE, 2 FRAME_SYNC, 3 is taken as DATA
+29       last    the frame ends after this word
+28:24    count   DATA: number of bits minus 1; 23 to 31 all mean 24 bits
+23:0     bits    DATA: sent from bit ``count`` down to bit 0, 1 as data-1
+=======  ======  ==========================================================
+
+A PREAMBLE word sends delimiter, data-0, RTcal and TRcal. A FRAME_SYNC word
+sends delimiter, data-0 and RTcal. Both ignore ``count`` and ``bits``. The first
+word of a frame must be a PREAMBLE or FRAME_SYNC; a DATA word taken while no
+frame is in progress starts a frame with no delimiter.
+
+ctl_cmd_ready is high for exactly one cycle in a ready slot, at a fixed phase
+of the encoder's 32-cycle sample counter. While a frame is in progress there is
+one ready slot per word, one sample before the last sample of the word's last
+symbol. With no frame in progress and the carrier on (state CW), every sample
+has a ready slot, unless a hop is pending. There is no ready slot in any other
+state, or during dsp reset.
+
+Every accepted word reaches the DAC port a fixed number of cycles after the
+edge that accepted it, L_CMD cycles to the first sample of its first symbol.
+ctl_frame_end is a one-cycle pulse in the cycle in which the DAC port presents
+the first sample of the frame's final rising edge, L_CMD cycles after that edge
+left the encoder.
+
+If no word is valid in the ready slot of a frame whose last word has not yet
+been taken, the word is late: the encoder ends the frame with the rising edge
+that closes the current symbol, returns to the CW level, pulses ctl_frame_end
+as for a normal end, and sets EVENTS.UNDERRUN. A word taken later starts a new
+frame.
+
+Carrier and hop control
+-----------------------
+
+ctl_carrier_on is the controller's carrier request. Its rising edge starts the
+carrier from state OFF: through LISTEN when CTRL.LBT_EN is set, then RAMP_UP
+and CW. Its falling edge, once no frame is in progress, sends the carrier
+through RAMP_DOWN to OFF.
+
+ctl_hop_pending rises when the dwell timer expires while CTRL.HOP_EN is set. No
+new frame is then started. When the frame in progress ends, or at once if none
+is, the block moves to the next channel of the hop list: with CTRL.LBT_EN clear
+it retunes phase-continuously in CW; with it set the carrier ramps down,
+listens on the new channel and ramps up again. ctl_hop_pending falls when the
+new channel is in CW, and the dwell timer restarts.
+
+Registers
+---------
+
+Every register and table word is 32 bits at a word-aligned byte address;
+apb_paddr[1:0] are ignored. Reserved bits read 0 and writes to them are
+ignored. Reset values are those after a dsp reset.
+
+=======  ============  ====  ===========  ================================================
+Offset   Name          Type  Reset        Fields
+=======  ============  ====  ===========  ================================================
+0x000    ID            RO    0x7DFE0100   block identifier and version
+0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
+0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
+                                          [5] CAP_DONE, [13:8] CHANNEL
+0x00C    EVENTS        W1C   0x00000000   [0] UNDERRUN, [1] LBT_BUSY, [2] LBT_CLEAR,
+                                          [3] HOP_DONE, [4] CAP_DONE
+0x010    PIE0          RW    0x340D341A   [7:0] TARI, [15:8] DATA1, [23:16] PW,
+                                          [31:24] DELIM, all in samples of fs/32
+0x014    PIE1          RW    0x009C004E   [8:0] RTCAL, [25:16] TRCAL, in samples
+0x018    EDGE          RW    0x00000004   [6:0] EDGE_LEN (1 to 64), [15:8] EDGE_BASE
+0x020    CH_BASE       RW    0x00000000   phase increment of channel number 0
+0x024    CH_STEP       RW    0x00000000   phase increment between channel numbers
+0x028    HOP           RW    0x00000000   [5:0] HOP_LAST, last used entry of HOP_LIST
+0x02C    DWELL         RW    0xFFFFFFFF   dwell time in dsp_clk cycles
+0x030    LISTEN        RW    0x00000100   [15:0] WINDOW, samples of fs/128 summed
+0x034    THRESH        RW    0xFFFFFFFF   energy at or above which the channel is busy
+0x038    ENERGY        RO    0x00000000   last energy sum, saturating
+0x03C    CAPTURE       RW    0x00000000   [4:0] DELAY, [8] ARM (write 1; reads 0)
+0x040    FCW           RO    0x00000000   phase increment in use
+0x080    FIR_COEF[n]   RW    see below    n = 0 to 31 at 0x080 + 4n, [15:0] Q1.15
+0x100    HOP_LIST[n]   RW    0x00000000   n = 0 to 63 at 0x100 + 4n, [5:0] channel number
+0x400    EDGE_TABLE    RW    undefined    256 words; [31:16] falling, [15:0] rising;
+                                          symbol edges at EDGE_BASE + k, carrier ramps
+                                          at EDGE_BASE + 64 + k (k < EDGE_LEN, mod 256)
+0x1000   CAPTURE_BUF   RO    undefined    256 entries of two words at 0x1000 + 8e:
+                                          +0 [31:16] tx_i, [15:0] tx_q;
+                                          +4 [31:16] adc_i, [15:0] adc_q (sign-extended)
+0x2000   LUT[k]        RW    undefined    k = 0 to PD_TAPS-1, 256 words at 0x2000 + 0x400k;
+                                          [31:16] real, [15:0] imaginary, Q2.14
+=======  ============  ====  ===========  ================================================
+
+FIR_COEF resets to 0x4000 for n = 31 and 0 elsewhere, so that the mask filter
+averages the two centre samples. The phase increment of channel number c is
+CH_BASE + c * CH_STEP, modulo 2^32, and the channel offset is
+increment * fs / 2^32.
+
+Errors and collisions
+---------------------
+
+An access completes with PSLVERR set, and has no effect, when:
+
+* its address is not in the table above, or is a LUT of a tap that is not
+  built;
+* it is a write to a read-only register or to CAPTURE_BUF;
+* it is a table access (EDGE_TABLE, CAPTURE_BUF, LUT) while STATE is not OFF;
+* the dsp domain is in reset when it arrives, or enters reset while it is in
+  flight.
+
+Where requests meet on one resource the outcome is:
+
+* APB against the carrier state: the table check uses the state in the dsp_clk
+  cycle in which regs issues the table request. A rising ctl_carrier_on in that
+  cycle or later leaves OFF only after the access has completed, because the
+  state machine leaves OFF one cycle after it samples the request.
+* APB table access against capture and LUT reads: these cannot meet, because a
+  table access is refused outside OFF and the predistorter, the encoder and the
+  capture unit use their macros only outside OFF.
+* A hop against a frame in progress: the hop waits for the end of the frame,
+  and no new frame starts while it is pending.
+* dsp reset against an APB transfer: as in the reset rules of the
+  specification. A register write that the dsp side performed before the reset
+  is lost with the rest of the register file.
+* Register writes that the dsp side performs take effect in the next dsp_clk
+  cycle. A write to PIE0, PIE1 or EDGE while a frame is in progress gives
+  undefined symbols until the frame ends; the order of such a write against the
+  frame is free.

@@ -1,0 +1,15 @@
+// Two-flop synchronizer for a level or a 4-phase handshake signal
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
