@@ -1,0 +1,483 @@
+// Carrier scheduler. A state machine takes the carrier through LISTEN (when
+// listen-before-talk is on), RAMP_UP, CW and MOD to RAMP_DOWN, runs the dwell
+// timer and the hop list, computes each channel's phase increment with a
+// shift-and-add over the six channel bits, and drives every unit's gate
+// enable. The visible STATE is a decode of the internal state, which splits
+// LISTEN, RAMP_UP and RAMP_DOWN into a tuning or waiting part and a running part.
+module sched (
+  input  logic        clk,
+  input  logic        srst,
+  input  logic        scan_en,
+  input  logic        carrier_on_pin,
+  input  logic        cmd_valid_pin,
+  input  logic        cfg_lbt_en,
+  input  logic        cfg_hop_en,
+  input  logic [31:0] cfg_ch_base,
+  input  logic [31:0] cfg_ch_step,
+  input  logic [31:0] cfg_dwell,
+  input  logic [5:0]  cfg_hop_last,
+  input  logic        hop_we,
+  input  logic [5:0]  hop_addr,
+  input  logic [5:0]  hop_wdata,
+  output logic [5:0]  hop_rdata,
+  input  logic [1:0]  ramp_state,
+  input  logic        frame_busy,
+  input  logic        frame_last_edge,
+  input  logic        energy_done,
+  input  logic        energy_busy,
+  output logic [2:0]  state,
+  output logic        carrier_off,
+  output logic [5:0]  channel,
+  output logic [31:0] fcw_now,
+  output logic        en_encoder,
+  output logic        en_chain,
+  output logic        en_nco,
+  output logic        en_mixer,
+  output logic        en_predist,
+  output logic        en_adc,
+  output logic        en_capture,
+  output logic        en_energy,
+  output logic        carrier_req,
+  output logic        hold_frames,
+  output logic [31:0] nco_fcw,
+  output logic        nco_fcw_load,
+  output logic        nco_phase_clear,
+  output logic        nco_listen,
+  output logic        listen_stb,
+  output logic        energy_start,
+  output logic        cw_hold,
+  output logic        tx_on,
+  output logic        lut_clear,
+  output logic        retune,
+  output logic        hop_pending,
+  output logic        frame_end,
+  output logic        lbt_busy,
+  output logic        lbt_clear,
+  output logic        hop_done
+);
+
+  // Chain timing in dsp_clk cycles. The baseband numbers come from the unit
+  // latencies of the mask filter (38), the halfband (2) and the CIC (9).
+  // CHAIN_SETTLE covers the last envelope change at the encoder output to a
+  // steady mixer input: the mask filter's 64 taps at 32 cycles each, the
+  // halfband's 8-sample history, the CIC's 61-cycle response, with margin.
+  localparam logic [11:0] CHAIN_SETTLE    = 12'd2560;
+  localparam logic [11:0] FLUSH_CYCLES    = 12'd2576;
+  localparam logic [11:0] FRAME_END_DELAY = 12'd57;
+  // A hold is released this long before a ramp-down or a retune, so that the
+  // encoder has run a whole sample and cw_hold is low well ahead of the mixer.
+  localparam logic [5:0]  WAKE_CYCLES     = 6'd40;
+  // Transmit enables stay up after tx_on falls while the DAC port clears.
+  localparam logic [2:0]  TX_LAG          = 3'd4;
+
+  localparam logic [3:0] S_OFF   = 4'd0;
+  localparam logic [3:0] S_LTUNE = 4'd1;
+  localparam logic [3:0] S_LRUN  = 4'd2;
+  localparam logic [3:0] S_UTUNE = 4'd3;
+  localparam logic [3:0] S_RAMP  = 4'd4;
+  localparam logic [3:0] S_CW    = 4'd5;
+  localparam logic [3:0] S_MOD   = 4'd6;
+  localparam logic [3:0] S_DOWN  = 4'd7;
+  localparam logic [3:0] S_FLUSH = 4'd8;
+
+  localparam logic [1:0] CW_RUN  = 2'd0;
+  localparam logic [1:0] CW_WAKE = 2'd1;
+  localparam logic [1:0] CW_TUNE = 2'd2;
+
+  logic        carrier_on_q;
+  logic        cmd_valid_q;
+  logic [3:0]  st;
+  logic [3:0]  st_next;
+  logic [11:0] timer;
+  logic        held;
+  logic        held_next;
+  logic [1:0]  cw_step;
+  logic [1:0]  cw_step_next;
+  logic [5:0]  wake_count;
+  logic [31:0] dwell;
+  logic [5:0]  hop_index;
+  logic [5:0]  next_index;
+  logic [5:0]  lookup_channel;
+  logic [1:0]  stb_count;
+  logic [2:0]  tx_lag;
+  logic [2:0]  tx_lag_next;
+  logic [11:0] frame_count;
+  logic        tx_next;
+  logic        listen_next;
+  logic        run_tx_next;
+
+  logic        calc_start;
+  logic        calc_busy;
+  logic        calc_done;
+  logic [2:0]  calc_count;
+  logic [5:0]  calc_bits;
+  logic [5:0]  calc_channel;
+  logic [31:0] calc_acc;
+  logic [31:0] calc_addend;
+  logic        calc_gclk;
+
+  logic        want_calc;
+  logic        want_advance;
+  logic        want_load;
+  logic        want_clear;
+  logic        want_start;
+  logic        want_retune;
+  logic        want_hop_done;
+  logic        want_dwell_restart;
+  logic        want_busy_event;
+  logic        want_clear_event;
+  logic        want_quiet;
+  logic        hop_action;
+
+  // controller inputs
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      carrier_on_q <= 1'b0;
+      cmd_valid_q  <= 1'b0;
+    end else begin
+      carrier_on_q <= carrier_on_pin;
+      cmd_valid_q  <= cmd_valid_pin;
+    end
+  end
+
+  // hop list
+  sched_hop u_hop (
+    .clk            (clk),
+    .srst           (srst),
+    .scan_en        (scan_en),
+    .hop_we         (hop_we),
+    .hop_addr       (hop_addr),
+    .hop_wdata      (hop_wdata),
+    .hop_rdata      (hop_rdata),
+    .lookup_index   (hop_index),
+    .lookup_channel (lookup_channel)
+  );
+
+  assign next_index = (hop_index >= cfg_hop_last) ? 6'd0 : hop_index + 6'd1;
+
+  // phase increment CH_BASE + c * CH_STEP, one channel bit per cycle
+  clock_gate u_calc_gate (
+    .clk     (clk),
+    .en      (srst | calc_start | calc_busy | calc_done),
+    .scan_en (scan_en),
+    .gclk    (calc_gclk)
+  );
+
+  always_ff @(posedge calc_gclk) begin
+    if (srst) begin
+      calc_busy  <= 1'b0;
+      calc_done  <= 1'b0;
+      calc_count <= '0;
+    end else if (calc_start) begin
+      calc_busy    <= 1'b1;
+      calc_done    <= 1'b0;
+      calc_count   <= 3'd6;
+      calc_bits    <= lookup_channel;
+      calc_channel <= lookup_channel;
+      calc_acc     <= cfg_ch_base;
+      calc_addend  <= cfg_ch_step;
+    end else if (calc_busy) begin
+      if (calc_bits[0]) begin
+        calc_acc <= calc_acc + calc_addend;
+      end
+      calc_addend <= {calc_addend[30:0], 1'b0};
+      calc_bits   <= {1'b0, calc_bits[5:1]};
+      calc_count  <= calc_count - 3'd1;
+      if (calc_count == 3'd1) begin
+        calc_busy <= 1'b0;
+        calc_done <= 1'b1;
+      end
+    end else begin
+      calc_done <= 1'b0;
+    end
+  end
+
+  // state machine
+  assign hop_action = ~carrier_on_q | hop_pending;
+
+  always_comb begin
+    st_next            = st;
+    held_next          = held;
+    cw_step_next       = cw_step;
+    want_calc          = 1'b0;
+    want_advance       = 1'b0;
+    want_load          = 1'b0;
+    want_clear         = 1'b0;
+    want_start         = 1'b0;
+    want_retune        = 1'b0;
+    want_hop_done      = 1'b0;
+    want_dwell_restart = 1'b0;
+    want_busy_event    = 1'b0;
+    want_clear_event   = 1'b0;
+    want_quiet         = 1'b0;
+    case (st)
+      S_OFF: begin
+        if (carrier_on_q) begin
+          st_next   = cfg_lbt_en ? S_LTUNE : S_UTUNE;
+          want_calc = 1'b1;
+        end
+      end
+      S_LTUNE: begin
+        if (~carrier_on_q) begin
+          st_next = S_OFF;
+        end else if (calc_done) begin
+          st_next    = S_LRUN;
+          want_load  = 1'b1;
+          want_clear = 1'b1;
+          want_start = 1'b1;
+        end
+      end
+      S_LRUN: begin
+        if (~carrier_on_q) begin
+          st_next = S_OFF;
+        end else if (energy_done) begin
+          want_calc = 1'b1;
+          if (energy_busy) begin
+            st_next         = S_LTUNE;
+            want_busy_event = 1'b1;
+            want_advance    = cfg_hop_en;
+          end else begin
+            st_next          = S_UTUNE;
+            want_clear_event = 1'b1;
+          end
+        end
+      end
+      S_UTUNE: begin
+        if (calc_done) begin
+          st_next    = S_RAMP;
+          want_load  = 1'b1;
+          want_clear = 1'b1;
+        end
+      end
+      S_RAMP: begin
+        if (ramp_state == 2'd2) begin
+          st_next            = S_CW;
+          want_dwell_restart = 1'b1;
+          want_hop_done      = hop_pending;
+        end
+      end
+      S_CW: begin
+        if (frame_busy) begin
+          st_next      = S_MOD;
+          held_next    = 1'b0;
+          cw_step_next = CW_RUN;
+        end else begin
+          case (cw_step)
+            CW_RUN: begin
+              if (hop_action) begin
+                held_next    = 1'b0;
+                cw_step_next = CW_WAKE;
+              end else if (cmd_valid_q) begin
+                held_next  = 1'b0;
+                want_quiet = 1'b1;
+              end else if (timer >= CHAIN_SETTLE) begin
+                held_next = 1'b1;
+              end
+            end
+            CW_WAKE: begin
+              if (~hop_action) begin
+                cw_step_next = CW_RUN;
+              end else if (wake_count == WAKE_CYCLES) begin
+                if (~carrier_on_q | cfg_lbt_en) begin
+                  st_next      = S_DOWN;
+                  cw_step_next = CW_RUN;
+                end else begin
+                  cw_step_next = CW_TUNE;
+                  want_calc    = 1'b1;
+                  want_advance = 1'b1;
+                end
+              end
+            end
+            default: begin
+              if (calc_done) begin
+                cw_step_next       = CW_RUN;
+                want_load          = 1'b1;
+                want_retune        = 1'b1;
+                want_hop_done      = 1'b1;
+                want_dwell_restart = 1'b1;
+                want_quiet         = 1'b1;
+              end
+            end
+          endcase
+        end
+      end
+      S_MOD: begin
+        if (~frame_busy) begin
+          st_next = S_CW;
+        end
+      end
+      S_DOWN: begin
+        if (ramp_state == 2'd0) begin
+          st_next = S_FLUSH;
+        end
+      end
+      S_FLUSH: begin
+        if (timer >= FLUSH_CYCLES) begin
+          if (carrier_on_q & hop_pending & cfg_lbt_en) begin
+            st_next      = S_LTUNE;
+            want_calc    = 1'b1;
+            want_advance = 1'b1;
+          end else begin
+            st_next = S_OFF;
+          end
+        end
+      end
+      default: begin
+        st_next = S_OFF;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      st              <= S_OFF;
+      timer           <= '0;
+      held            <= 1'b0;
+      cw_step         <= CW_RUN;
+      wake_count      <= '0;
+      dwell           <= '0;
+      hop_pending     <= 1'b0;
+      hop_index       <= '0;
+      channel         <= '0;
+      nco_fcw         <= '0;
+      nco_fcw_load    <= 1'b0;
+      nco_phase_clear <= 1'b0;
+      energy_start    <= 1'b0;
+      retune          <= 1'b0;
+      hop_done        <= 1'b0;
+      lbt_busy        <= 1'b0;
+      lbt_clear       <= 1'b0;
+      calc_start      <= 1'b0;
+    end else begin
+      st      <= st_next;
+      held    <= held_next;
+      cw_step <= cw_step_next;
+
+      if ((st_next != st) || want_quiet) begin
+        timer <= '0;
+      end else if (timer != 12'hFFF) begin
+        timer <= timer + 12'd1;
+      end
+
+      if (cw_step == CW_WAKE) begin
+        wake_count <= wake_count + 6'd1;
+      end else begin
+        wake_count <= '0;
+      end
+
+      if (want_advance) begin
+        hop_index <= next_index;
+      end
+
+      if (want_load) begin
+        nco_fcw <= calc_acc;
+        channel <= calc_channel;
+      end
+
+      // dwell timer and hop request
+      if (want_dwell_restart) begin
+        dwell <= '0;
+      end else if (((st == S_CW) || (st == S_MOD)) && ~hop_pending && (dwell != 32'hFFFF_FFFF)) begin
+        dwell <= dwell + 32'd1;
+      end
+
+      if ((st == S_OFF) || want_hop_done) begin
+        hop_pending <= 1'b0;
+      end else if (((st == S_CW) || (st == S_MOD)) && (cw_step == CW_RUN)) begin
+        hop_pending <= cfg_hop_en & (hop_pending | (dwell >= cfg_dwell));
+      end
+
+      // one-cycle pulses
+      calc_start      <= want_calc;
+      nco_fcw_load    <= want_load;
+      nco_phase_clear <= want_clear;
+      energy_start    <= want_start;
+      retune          <= want_retune;
+      hop_done        <= want_hop_done;
+      lbt_busy        <= want_busy_event;
+      lbt_clear       <= want_clear_event;
+    end
+  end
+
+  // gate enables and levels, registered from the next state
+  assign tx_next     = (st_next == S_UTUNE) || (st_next == S_RAMP) || (st_next == S_CW) ||
+                       (st_next == S_MOD) || (st_next == S_DOWN) || (st_next == S_FLUSH);
+  assign listen_next = (st_next == S_LTUNE) || (st_next == S_LRUN);
+  assign tx_lag_next = (tx_on & ~tx_next) ? TX_LAG : ((tx_lag != 3'd0) ? tx_lag - 3'd1 : 3'd0);
+  assign run_tx_next = tx_next | (tx_lag_next != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      tx_on       <= 1'b0;
+      tx_lag      <= '0;
+      lut_clear   <= 1'b0;
+      en_encoder  <= 1'b0;
+      en_chain    <= 1'b0;
+      en_nco      <= 1'b0;
+      en_mixer    <= 1'b0;
+      en_predist  <= 1'b0;
+      en_adc      <= 1'b0;
+      en_capture  <= 1'b0;
+      en_energy   <= 1'b0;
+      carrier_req <= 1'b0;
+      cw_hold     <= 1'b0;
+      nco_listen  <= 1'b0;
+      stb_count   <= '0;
+      listen_stb  <= 1'b0;
+    end else begin
+      tx_on       <= tx_next;
+      tx_lag      <= tx_lag_next;
+      lut_clear   <= tx_on & ~tx_next;
+      en_encoder  <= run_tx_next & ~held_next;
+      en_chain    <= run_tx_next & ~held_next;
+      en_nco      <= run_tx_next | listen_next;
+      en_mixer    <= run_tx_next;
+      en_predist  <= run_tx_next;
+      en_adc      <= run_tx_next | listen_next;
+      en_capture  <= tx_next;
+      en_energy   <= listen_next;
+      carrier_req <= (st_next == S_RAMP) || (st_next == S_CW) || (st_next == S_MOD);
+      cw_hold     <= held_next;
+      nco_listen  <= listen_next;
+      if (listen_next) begin
+        stb_count  <= stb_count + 2'd1;
+        listen_stb <= (stb_count == 2'd3);
+      end else begin
+        stb_count  <= '0;
+        listen_stb <= 1'b0;
+      end
+    end
+  end
+
+  // frame end at the DAC port
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      frame_count <= '0;
+      frame_end   <= 1'b0;
+    end else begin
+      if (frame_last_edge) begin
+        frame_count <= FRAME_END_DELAY - 12'd1;
+      end else if (frame_count != 12'd0) begin
+        frame_count <= frame_count - 12'd1;
+      end
+      frame_end <= (frame_count == 12'd1);
+    end
+  end
+
+  // visible state
+  always_comb begin
+    case (st)
+      S_LTUNE, S_LRUN: state = 3'd1;
+      S_UTUNE, S_RAMP: state = 3'd2;
+      S_CW:            state = 3'd3;
+      S_MOD:           state = 3'd4;
+      S_DOWN, S_FLUSH: state = 3'd5;
+      default:         state = 3'd0;
+    endcase
+  end
+
+  assign carrier_off = (st == S_OFF);
+  assign fcw_now     = nco_fcw;
+  assign hold_frames = hop_pending;
+
+endmodule
