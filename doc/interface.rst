@@ -70,10 +70,19 @@ has a ready slot, unless a hop is pending. There is no ready slot in any other
 state, or during dsp reset.
 
 Every accepted word reaches the DAC port a fixed number of cycles after the
-edge that accepted it, L_CMD cycles to the first sample of its first symbol.
-ctl_frame_end is a one-cycle pulse in the cycle in which the DAC port presents
-the first sample of the frame's final rising edge, L_CMD cycles after that edge
-left the encoder.
+edge that accepted it. Because the interpolators spread each fs/32 envelope
+sample over many output samples, a sample's arrival is taken as the centre of
+its impulse response at the DAC port. L_CMD is 1,287 cycles from the accepting
+edge to the centre of the first envelope sample of the word's first symbol,
+for every word of a frame: 64 cycles to the encoder output, 1,215 through
+mask_fir, halfband and cic to the centre of the response at the cic output, and
+8 from there to the DAC port (mixer input register and the mixer-to-DAC
+window).
+
+ctl_frame_end is a one-cycle pulse at the centre of the first sample of the
+frame's final rising edge at the DAC port, 1,223 cycles after that sample left
+the encoder. The frame has ended, for the controller and for a pending hop, at
+that pulse.
 
 If no word is valid in the ready slot of a frame whose last word has not yet
 been taken, the word is late: the encoder ends the frame with the rising edge
@@ -111,11 +120,13 @@ Offset   Name          Type  Reset        Fields
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
                                           [5] CAP_DONE, [13:8] CHANNEL
 0x00C    EVENTS        W1C   0x00000000   [0] UNDERRUN, [1] LBT_BUSY, [2] LBT_CLEAR,
-                                          [3] HOP_DONE, [4] CAP_DONE
+                                          [3] HOP_DONE, [4] CAP_DONE (STATUS.CAP_DONE
+                                          rose)
 0x010    PIE0          RW    0x340D341A   [7:0] TARI, [15:8] DATA1, [23:16] PW,
                                           [31:24] DELIM, all in samples of fs/32
 0x014    PIE1          RW    0x009C004E   [8:0] RTCAL, [25:16] TRCAL, in samples
-0x018    EDGE          RW    0x00000004   [6:0] EDGE_LEN (1 to 64), [15:8] EDGE_BASE
+0x018    EDGE          RW    0x00000004   [6:0] EDGE_LEN (1 to 64), [15:8] EDGE_BASE;
+                                          a written 0 is kept as 1, above 64 as 64
 0x020    CH_BASE       RW    0x00000000   phase increment of channel number 0
 0x024    CH_STEP       RW    0x00000000   phase increment between channel numbers
 0x028    HOP           RW    0x00000000   [5:0] HOP_LAST, last used entry of HOP_LIST
@@ -138,9 +149,25 @@ Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ================================================
 
 FIR_COEF resets to 0x4000 for n = 31 and 0 elsewhere, so that the mask filter
-averages the two centre samples. The phase increment of channel number c is
+averages the two centre samples. STATUS.CAP_DONE is set when a capture has
+filled the buffer and is cleared by the next ARM. An EVENTS bit is set in the
+cycle after its event, and an event in the same cycle as a write that clears
+the bit leaves it set. The phase increment of channel number c is
 CH_BASE + c * CH_STEP, modulo 2^32, and the channel offset is
 increment * fs / 2^32.
+
+APB transfers
+-------------
+
+The slave is APB3 with wait states. Every access holds apb_pready low until
+the dsp domain has performed it, and one access is in flight at a time. The
+transfer lengths are given in the host interface section of the
+specification. apb_pslverr is valid in the completing cycle. apb_prdata is
+loaded only when a read completes, zero on an error, and holds its value
+until the next read completes. An access that the dsp domain has performed
+before a dsp reset is seen by the slave can still complete without
+apb_pslverr, within three apb_clk cycles of the reset asserting, and then
+returns the value from before the reset.
 
 Errors and collisions
 ---------------------
@@ -156,10 +183,12 @@ An access completes with PSLVERR set, and has no effect, when:
 
 Where requests meet on one resource the outcome is:
 
-* APB against the carrier state: the table check uses the state in the dsp_clk
-  cycle in which regs issues the table request. A rising ctl_carrier_on in that
-  cycle or later leaves OFF only after the access has completed, because the
-  state machine leaves OFF one cycle after it samples the request.
+* APB against the carrier state: the table check uses carrier_off in the
+  dsp_clk cycle before regs drives tbl_req. A rising ctl_carrier_on sampled in
+  that cycle or later moves the state out of OFF no earlier than the edge that
+  ends the tbl_req cycle, and the units start their own macro accesses only
+  after they have seen the new state, so the table access reaches the macro
+  first and completes.
 * APB table access against capture and LUT reads: these cannot meet, because a
   table access is refused outside OFF and the predistorter, the encoder and the
   capture unit use their macros only outside OFF.

@@ -28,7 +28,12 @@ Conventions
   ``men`` low whenever the macro is not accessed.
 * ``clock_gate`` (``clk``, ``en``, ``scan_en``, ``gclk``) wraps
   sg13g2_slgcp_1. ``sync_2ff`` (``clk``, ``d``, ``q``) is a two-flop
-  synchronizer with no reset. ``reset_sync`` is given below.
+  synchronizer with no reset. ``apb_reset`` (``clk``, ``rst_n_pin``,
+  ``test_mode``, ``rst_n``) asserts asynchronously and releases through a
+  synchronizer; it serves the APB domain only.
+* A unit's first own macro access comes at least one edge after it sees
+  ``carrier_off`` fall, so a table access issued in the last OFF cycle reaches
+  the macro first.
 
 Top-level instances
 -------------------
@@ -68,7 +73,7 @@ Ports
 
 ``apb_bridge`` (apb_clk domain, with its own asynchronous reset synchronizer)::
 
-  input  pclk, prst_n_pin, test_mode, dsp_rst_n_pin
+  input  pclk, prst_n_pin, test_mode, scan_en, dsp_rst_n_pin
   input  psel, penable, pwrite, [13:0] paddr, [31:0] pwdata
   output [31:0] prdata, pready, pslverr
   output req                 // 4-phase request level, apb_clk register
@@ -76,13 +81,14 @@ Ports
   input  ack                 // 4-phase acknowledge level from regs
   input  [31:0] rdata, slverr            // stable while ack is high
 
-``regs`` (dsp_clk; owns the dsp half of the handshake)::
+``regs`` (parameter PD_TAPS; dsp_clk; owns the dsp half of the handshake)::
 
-  input  clk, srst
+  input  clk, srst, scan_en
   input  req, we, [13:2] addr, [31:0] wdata    // from apb_bridge, raw
-  output ack, [31:0] rdata, slverr
+  output ack, [31:0] rdata, slverr   // rdata, slverr without reset
   input  carrier_off, [2:0] state, [5:0] channel, [31:0] fcw_now
-  input  underrun, lbt_busy, lbt_clear, cap_done, hop_done   // one-cycle events
+  input  underrun, lbt_busy, lbt_clear, hop_done   // one-cycle events
+  input  hop_pending, cap_busy, cap_done      // levels; regs detects cap_done rising
   input  [31:0] energy_value
   output cfg_pr_ask, cfg_lbt_en, cfg_hop_en
   output [7:0] cfg_tari, cfg_data1, cfg_pw, cfg_delim
@@ -102,11 +108,11 @@ Ports
   input  [5:0] hop_rdata
   // table ports: edge (encoder), lut (predist), cap (capture)
   output edge_req, edge_we, [7:0] edge_addr, [31:0] edge_wdata
-  input  [31:0] edge_rdata, edge_rvalid
+  input  [31:0] edge_rdata; edge_rvalid
   output lut_req, lut_we, [1:0] lut_sel, [7:0] lut_addr, [31:0] lut_wdata
-  input  [31:0] lut_rdata, lut_rvalid
+  input  [31:0] lut_rdata; lut_rvalid
   output cap_req, [8:0] cap_addr
-  input  [31:0] cap_rdata, cap_rvalid
+  input  [31:0] cap_rdata; cap_rvalid
 
 ``sched``::
 
@@ -124,7 +130,7 @@ Ports
   output en_encoder, en_chain, en_nco, en_mixer, en_predist, en_adc,
          en_capture, en_energy
   output carrier_req, hold_frames            // to encoder
-  output [31:0] nco_fcw, nco_fcw_load, nco_phase_clear, nco_listen
+  output [31:0] nco_fcw; nco_fcw_load, nco_phase_clear, nco_listen
   output listen_stb                          // one cycle in four in LISTEN
   output energy_start
   output cw_hold, tx_on, lut_clear, retune   // to predist
@@ -143,7 +149,7 @@ Ports
   output frame_busy, frame_last_edge, underrun
   output [1:0] ramp_state
   input  tbl_req, tbl_we, [7:0] tbl_addr, [31:0] tbl_wdata
-  output [31:0] tbl_rdata, tbl_rvalid
+  output [31:0] tbl_rdata; tbl_rvalid
 
 ``mask_fir``::
 
@@ -168,7 +174,7 @@ Ports
 ``nco``::
 
   input  clk, srst, scan_en, run_en
-  input  [31:0] fcw, fcw_load, phase_clear, listen, listen_stb
+  input  [31:0] fcw; fcw_load, phase_clear, listen, listen_stb
   output [15:0] cos_out, sin_out
 
 ``mixer``::
@@ -186,7 +192,7 @@ Ports
   output [13:0] dac_i, dac_q       // the DAC port registers
   output [15:0] cap_i, cap_q       // x(n), to capture
   input  tbl_req, tbl_we, [1:0] tbl_sel, [7:0] tbl_addr, [31:0] tbl_wdata
-  output [31:0] tbl_rdata, tbl_rvalid
+  output [31:0] tbl_rdata; tbl_rvalid
 
 ``adc_port``::
 
@@ -201,7 +207,7 @@ Ports
   input  [4:0] cfg_delay, arm, tx_on
   output done, busy
   input  tbl_req, [8:0] tbl_addr
-  output [31:0] tbl_rdata, tbl_rvalid
+  output [31:0] tbl_rdata; tbl_rvalid
 
 ``energy``::
 

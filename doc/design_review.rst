@@ -1,0 +1,161 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below has
+the failing case, its severity, the fix (or the reason for none) and the test
+or run that covers it. A second reading of the plan added findings S1 to S5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Listen-before-talk summed I^2+Q^2 of the raw ADC samples, so a reader
+       2 MHz away and 40 dB above the threshold made an idle channel read busy.
+     - high
+     - The ADC samples are decimated, mixed down by the channel under test,
+       decimated to 1.04 MS/s and low-pass filtered to the channel before
+       squaring (see S1 and S3).
+     - Bench run ``listen``: a strong neighbouring tone with the target idle
+       reads clear, a weak tone on the target reads busy. Listening power
+       estimate.
+   * - R2
+     - The DAC and ADC port registers sat on a short clock branch, 0.8 to 2 ns
+       before the mean arrival of the other flops.
+     - high
+     - The port registers are on the balanced tree, and the dsp_clk insertion
+       delay is held under about 2.5 ns at the slow corner. The ADC inputs get
+       hold delay at the fast corner.
+     - The first clock-tree run, with sign-off's clocks and sdc checks and the
+       port budgets at every corner (not run yet).
+   * - R3
+     - A data-0 at Tari 6.25 us was not a whole number of fs/32 samples, so the
+       second word of a frame reached the DAC 29 cycles later than the first.
+     - medium
+     - Every PIE duration is a whole number of fs/32 samples and ready slots
+       keep a fixed phase, so every word has the same latency.
+     - Bench runs ``workload`` and ``dsb25`` check the latency of every word of
+       multi-word frames at Tari 6.25 and 25 us against L_CMD.
+   * - R4
+     - CW power rested on skipping the LUT reads alone, with both taps'
+       multipliers running; estimates ranged from 40 to 70% of full load.
+     - medium
+     - In CW the predistorter folds its taps into one complex gain G and runs
+       one complex multiplier (see S2 for when G is computed).
+     - The power script on the placed netlist (estimate) and later on the
+       routed netlist with extracted parasitics; bench run ``cw`` checks the
+       output bit-exactly through the switch into and out of the fold.
+   * - R5
+     - The read skip reused a stale gain after a LUT rewrite at the same index,
+       and after reset used the read-data register's reset value.
+     - medium
+     - A held-gain valid flag, cleared by dsp reset, by any LUT write and at
+       carrier-off.
+     - Bench run ``cw``: the stale-gain sequence and CW as the first
+       transmission after reset, bit-exact; gate-level simulation from random
+       starts.
+   * - R6
+     - scan_en was held constant in both timing modes, so the scan-enable tree
+       and the clock gates' test enables were never timed.
+     - medium
+     - In shift only test_mode is set by case analysis; scan_en keeps its
+       16 ns budget.
+     - The early sign-off run on the placed layout in both modes, in CI.
+   * - R7
+     - A dsp reset during a table write cleared the macro input registers
+       asynchronously inside the macro's setup and hold window.
+     - medium
+     - The whole dsp domain resets synchronously, in assertion and release
+       (see S4), so macro inputs change only on clock edges.
+     - Bench run ``tables``: dsp reset in mid table write, then every word read
+       back. A netlist script fails if a register with an asynchronous clear
+       drives a macro input.
+   * - R8
+     - The outline was sized from the post-scan area, so the final layout
+       would reach 58 to 60% against 52%.
+     - medium
+     - The core is sized for the routed area and derived again from the first
+       routed run before the outline joins the limits at RTL freeze.
+     - The utilization measurement on the first routed layout (not run yet).
+   * - R9
+     - The limits set ``cells`` to 62,000, twice the planned 31,000.
+     - medium
+     - No change. The key is the base of the synthesis size check, and
+       synthesis settings alone move the count by half. The planned size
+       stands in the specification and every layout run records its placed
+       count.
+     - The size check at every synthesis; the runs table.
+   * - R10
+     - With dsp_rst_n held and dsp_clk stopped, a status read kept apb_pready
+       low for the whole reset.
+     - low
+     - The raw dsp reset is synchronized into apb_clk, and an access during it,
+       or in flight when it asserts, completes at once with PSLVERR.
+     - Bench run ``resets``: a status read during a held dsp reset with dsp_clk
+       stopped, and dsp reset in each cycle of an APB transfer.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Listening ran the NCO, a four-multiplier complex mixer and the energy
+       path at the full rate, which is already about 30% of full-load power
+       against a limit of 15%.
+     - high
+     - The ADC samples are first decimated by 4 with an adder-only filter, and
+       the NCO and channel mixer run at fs/4 with the increment scaled by 4.
+       One time-shared multiplier forms the four products.
+     - Listening power estimate on the placed netlist.
+   * - S2
+     - G was computed once on entry to CW, so after a retune it kept the old
+       channel's e^(-jw) (5.9 degrees off for g_0 = 0.8, g_1 = 0.1 at
+       -10 MHz to +10 MHz), and computing it with the running multipliers
+       would spoil a sample.
+     - medium
+     - G is computed again after every retune by a small sequential datapath
+       of the predistorter while all taps keep running, and the fold starts
+       only when G is ready.
+     - Bench run ``hop`` and ``cw``, bit-exact against the model, which folds
+       at the same cycles.
+   * - S3
+     - The CIC alone left a neighbouring channel 200 kHz away only 2 dB down,
+       so a strong neighbour made a free channel read busy.
+     - high
+     - A low-pass channel filter on I and Q between the CIC and the squaring,
+       with one shared multiplier.
+     - Bench run ``listen`` with neighbours at 200 and 500 kHz.
+   * - S4
+     - A dsp reset asserting just before the edge that loads a table access
+       could load some address bits cleared and others not, so the macro wrote
+       another word.
+     - medium
+     - dsp reset is synchronized in assertion as well as release, and no
+       dsp_clk register has an asynchronous clear.
+     - Bench run ``tables``; the netlist script on macro input drivers.
+   * - S5
+     - An APB reset alone cleared the address and data registers that the dsp
+       side was about to sample, and the next access took the old acknowledge.
+     - medium
+     - The address and data registers have no reset; after an APB reset the
+       slave accepts no access until the old acknowledge is low; both resets
+       have a minimum length that covers a whole handshake.
+     - Bench run ``resets``: APB reset alone in mid write, then an access in
+       the first cycle after it ends.
