@@ -1,0 +1,2132 @@
+// Top-level testbench of txdfe. Each run is chosen with +test=NAME. The
+// transmit runs replay a stimulus file from tests/cases: everything is
+// configured over APB with the carrier off, then the carrier request rises
+// at a fixed dsp_clk cycle, so that the reference model gives the exact DAC
+// stream. The runs also check what the specification fixes without the
+// model: word spacing, latency, frame ends, levels, phase and the APB rules.
+module txdfe_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // timing constants; L_CMD_DOC is the documented acceptance-to-DAC
+  // latency, or -1 while it is undocumented and only measured
+  localparam int L_CMD_DOC = -1;
+  localparam int ALIGN = 4096;
+  localparam int BLOCK = 256;
+  localparam int RAW_SAMPLES = 512;
+  localparam int APB_TIMEOUT = 200;
+  localparam int STIM_DEPTH = 4096;
+  localparam int EXP_DEPTH = 16384;
+  localparam int MAX_EVENTS = 4096;
+
+  // register map
+  localparam logic [13:0] A_ID = 14'h000;
+  localparam logic [13:0] A_CTRL = 14'h004;
+  localparam logic [13:0] A_STATUS = 14'h008;
+  localparam logic [13:0] A_EVENTS = 14'h00C;
+  localparam logic [13:0] A_PIE0 = 14'h010;
+  localparam logic [13:0] A_PIE1 = 14'h014;
+  localparam logic [13:0] A_EDGE = 14'h018;
+  localparam logic [13:0] A_CH_BASE = 14'h020;
+  localparam logic [13:0] A_CH_STEP = 14'h024;
+  localparam logic [13:0] A_HOP = 14'h028;
+  localparam logic [13:0] A_DWELL = 14'h02C;
+  localparam logic [13:0] A_LISTEN = 14'h030;
+  localparam logic [13:0] A_THRESH = 14'h034;
+  localparam logic [13:0] A_ENERGY = 14'h038;
+  localparam logic [13:0] A_CAPTURE = 14'h03C;
+  localparam logic [13:0] A_FCW = 14'h040;
+  localparam logic [13:0] A_FIR = 14'h080;
+  localparam logic [13:0] A_HOP_LIST = 14'h100;
+  localparam logic [13:0] A_EDGE_TABLE = 14'h400;
+  localparam logic [13:0] A_CAPTURE_BUF = 14'h1000;
+  localparam logic [13:0] A_LUT = 14'h2000;
+
+  localparam logic [31:0] ID_VALUE = 32'h7DFE0100;
+
+  localparam int ST_OFF = 0;
+  localparam int ST_LISTEN = 1;
+  localparam int ST_RAMP_UP = 2;
+  localparam int ST_CW = 3;
+  localparam int ST_MOD = 4;
+  localparam int ST_RAMP_DOWN = 5;
+
+  localparam int EV_UNDERRUN = 0;
+  localparam int EV_LBT_BUSY = 1;
+  localparam int EV_LBT_CLEAR = 2;
+  localparam int EV_HOP_DONE = 3;
+  localparam int EV_CAP_DONE = 4;
+
+  // stimulus and expected-output opcodes of tests/gen_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_APB_WRITE = 8'h01;
+  localparam logic [7:0] OP_SEGMENT = 8'h02;
+  localparam logic [7:0] OP_WORD = 8'h03;
+  localparam logic [7:0] OP_CARRIER = 8'h04;
+  localparam logic [7:0] OP_SEGMENT_END = 8'h05;
+  localparam logic [7:0] EXP_END = 8'h00;
+  localparam logic [7:0] EXP_SEGMENT = 8'h10;
+  localparam logic [7:0] EXP_ACCEPT = 8'h11;
+  localparam logic [7:0] EXP_FRAME_END = 8'h12;
+  localparam logic [7:0] EXP_HOP_PENDING = 8'h13;
+  localparam logic [7:0] EXP_HASH = 8'h14;
+  localparam logic [7:0] EXP_SAMPLE = 8'h15;
+  localparam logic [7:0] EXP_BLOCKS = 8'h16;
+  localparam logic [7:0] EXP_NO_REFERENCE = 8'h1F;
+
+  localparam real PI = 3.14159265358979;
+
+  // ports
+  logic        dsp_clk;
+  logic        dsp_rst_n;
+  logic        apb_clk;
+  logic        apb_rst_n;
+  logic        ctl_cmd_valid;
+  logic        ctl_cmd_ready;
+  logic [31:0] ctl_cmd_data;
+  logic        ctl_carrier_on;
+  logic        ctl_frame_end;
+  logic        ctl_hop_pending;
+  logic [13:0] dac_i;
+  logic [13:0] dac_q;
+  logic [13:0] adc_i;
+  logic [13:0] adc_q;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [13:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  txdfe dut (
+    .dsp_clk         (dsp_clk),
+    .dsp_rst_n       (dsp_rst_n),
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .ctl_cmd_valid   (ctl_cmd_valid),
+    .ctl_cmd_ready   (ctl_cmd_ready),
+    .ctl_cmd_data    (ctl_cmd_data),
+    .ctl_carrier_on  (ctl_carrier_on),
+    .ctl_frame_end   (ctl_frame_end),
+    .ctl_hop_pending (ctl_hop_pending),
+    .dac_i           (dac_i),
+    .dac_q           (dac_q),
+    .adc_i           (adc_i),
+    .adc_q           (adc_q),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run state
+  string test_name;
+  real   dsp_period_ns;
+  real   apb_period_ns;
+  int    errors;
+  int    reports;
+  bit    dsp_clk_run;
+  realtime fall_time;
+  int      dump_from;
+
+  // failure report
+  function automatic void fail(string message);
+    errors++;
+    reports++;
+    if (reports <= 40)
+      $display("CHECK FAIL @%0t %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE @%0t %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic int s14(logic [13:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  function automatic int s16(logic [15:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  // clocks
+  initial begin
+    dsp_clk = 1'b0;
+    dsp_clk_run = 1'b1;
+    if (!$value$plusargs("period_ns=%f", dsp_period_ns))
+      dsp_period_ns = 7.518;
+    forever begin
+      #(dsp_period_ns * 0.5 * 1ns);
+      if (dsp_clk_run)
+        dsp_clk = ~dsp_clk;
+      else
+        dsp_clk = 1'b0;
+    end
+  end
+
+  // apb_clk starts 3.333 ns late, so its edges never meet dsp_clk's
+  initial begin
+    apb_clk = 1'b0;
+    apb_period_ns = 20.0;
+    #(3.333ns);
+    forever begin
+      #(apb_period_ns * 0.5 * 1ns);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 3000.0;
+    #(limit_us * 1us);
+    $display("CHECK FAIL watchdog: %s still running after %0.1f us", test_name, limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // dsp reset tracking
+  int unsigned cyc;
+  int          rst_edges;
+  int          live_edges;
+  bit          dsp_released;
+  bit          ready_last;
+  int          ready_phase;
+  int          ready_count;
+
+  int          l_cmd;
+
+  // segment state
+  bit          seg_active;
+  int unsigned seg_t0;
+  int          seg_t;
+
+  // command driver queue
+  int          wq_release [MAX_EVENTS];
+  logic [31:0] wq_data [MAX_EVENTS];
+  int          wq_n;
+  int          wq_head;
+  int          car_cycle [64];
+  bit          car_level [64];
+  int          car_n;
+  int          car_head;
+
+  // observations of the segment
+  int          acc_t [MAX_EVENTS];
+  logic [31:0] acc_word [MAX_EVENTS];
+  int          acc_n;
+  int          fe_t [MAX_EVENTS];
+  int          fe_n;
+  int          hp_t [MAX_EVENTS];
+  bit          hp_level [MAX_EVENTS];
+  int          hp_n;
+  int          rise_t [MAX_EVENTS];
+  int          rise_n;
+  int          fall_t [MAX_EVENTS];
+  int          fall_n;
+  longint      mag_threshold;
+  longint      mag_last;
+  bit          mag_armed;
+  int          ready_in_pending;
+
+  // expected outputs of the segment
+  logic [71:0] stim_mem [STIM_DEPTH];
+  logic [71:0] exp_mem [EXP_DEPTH];
+  bit          have_reference;
+  logic [31:0] exp_hash [1024];
+  int          exp_blocks;
+  logic [31:0] exp_sample [RAW_SAMPLES];
+  int          exp_acc_t [MAX_EVENTS];
+  logic [31:0] exp_acc_word [MAX_EVENTS];
+  int          exp_acc_n;
+  int          exp_fe_t [MAX_EVENTS];
+  int          exp_fe_n;
+  int          exp_hp_t [MAX_EVENTS];
+  bit          exp_hp_level [MAX_EVENTS];
+  int          exp_hp_n;
+  logic [31:0] hash_value;
+  int          samples_checked;
+  int          checked_at_start;
+  bit          phase_flat_only;
+  real         phase_last_magnitude;
+  int          samples_matched;
+  int          hash_reports;
+
+  // phase tracking
+  bit          phase_check;
+  real         phase_w [16];
+  int          phase_nw;
+  int          phase_current;
+  int          phase_changes;
+  int          phase_change_t [16];
+  int          phase_change_to [16];
+  real         phase_last_i;
+  real         phase_last_q;
+  bit          phase_have_last;
+  real         phase_tolerance;
+
+  // CW magnitude windows
+  int          cw_from [8];
+  int          cw_to [8];
+  int          cw_n;
+  real         cw_expected;
+  real         cw_sum;
+  real         cw_min;
+  real         cw_max;
+  int          cw_count;
+
+  // shadow configuration from the bench's own writes
+  logic [31:0] sh_ctrl;
+  logic [31:0] sh_pie0;
+  logic [31:0] sh_pie1;
+  logic [31:0] sh_edge;
+  logic [31:0] sh_ch_base;
+  logic [31:0] sh_ch_step;
+  logic [31:0] sh_hop;
+  logic [31:0] sh_hop_list [64];
+  logic [31:0] sh_edge_table [256];
+  logic [31:0] sh_lut [3][256];
+  int          pd_taps;
+
+  // ADC stimulus
+  int          adc_mode;
+  real         tone_amp;
+  real         tone_step;
+  real         tone_phase;
+  int unsigned adc_count;
+
+  // reset window: DAC and controller outputs must be idle from the third
+  // edge after dsp_rst_n falls until registers leave reset
+  always @(posedge dsp_clk) begin
+    cyc++;
+    if (!dsp_rst_n) begin
+      rst_edges++;
+      live_edges = 0;
+    end else begin
+      live_edges++;
+    end
+  end
+
+  always @(negedge dsp_clk) begin
+    if ((!dsp_rst_n && rst_edges >= 3) || (dsp_rst_n && dsp_released && live_edges <= 2)) begin
+      if (dac_i !== 14'd0 || dac_q !== 14'd0)
+        fail($sformatf("DAC port not zero in dsp reset: %h %h", dac_i, dac_q));
+      if (ctl_cmd_ready !== 1'b0)
+        fail("ctl_cmd_ready high in dsp reset");
+      if (ctl_frame_end !== 1'b0)
+        fail("ctl_frame_end high in dsp reset");
+      if (ctl_hop_pending !== 1'b0)
+        fail("ctl_hop_pending high in dsp reset");
+    end
+  end
+
+  // output monitor
+  always @(posedge dsp_clk) begin
+    bit  live;
+    live = dsp_rst_n && dsp_released && live_edges >= 3;
+    if (live) begin
+      if ($isunknown({ctl_cmd_ready, ctl_frame_end, ctl_hop_pending, dac_i, dac_q}))
+        fail($sformatf("unknown output: ready %b frame_end %b hop %b dac %h %h",
+                       ctl_cmd_ready, ctl_frame_end, ctl_hop_pending, dac_i, dac_q));
+      if (ctl_cmd_ready === 1'b1) begin
+        if (ready_last)
+          fail("ctl_cmd_ready high for two cycles");
+        if (ready_count == 0)
+          ready_phase = cyc % 32;
+        else if (cyc % 32 != ready_phase)
+          fail($sformatf("ready slot at phase %0d, earlier slots at %0d", cyc % 32, ready_phase));
+        ready_count++;
+        if (ctl_hop_pending === 1'b1) begin
+          ready_in_pending++;
+          if (ready_in_pending <= 4)
+            note($sformatf("ready slot at cycle %0d of the segment with ctl_hop_pending high", seg_t + 1));
+        end
+      end
+      ready_last = (ctl_cmd_ready === 1'b1);
+    end else begin
+      ready_last = 1'b0;
+    end
+    if (seg_active) begin
+      seg_t = int'(cyc - seg_t0);
+      if (seg_t >= 0)
+        observe(seg_t);
+    end
+  end
+
+  // per-cycle segment observation
+  task automatic observe(int t);
+    logic [31:0] word;
+    longint      di;
+    longint      dq;
+    longint      mag;
+    int          block;
+    word = {1'b0, ctl_hop_pending, ctl_frame_end, ctl_cmd_ready, dac_i, dac_q};
+
+    if (ctl_cmd_valid && ctl_cmd_ready === 1'b1) begin
+      if (acc_n < MAX_EVENTS) begin
+        acc_t[acc_n] = t;
+        acc_word[acc_n] = ctl_cmd_data;
+        acc_n++;
+      end
+      wq_head++;
+    end
+    if (ctl_frame_end === 1'b1 && fe_n < MAX_EVENTS) begin
+      fe_t[fe_n] = t;
+      fe_n++;
+    end
+    if (hp_n == 0 || (ctl_hop_pending === 1'b1) != hp_level[hp_n - 1]) begin
+      if (!(hp_n == 0 && ctl_hop_pending !== 1'b1) && hp_n < MAX_EVENTS) begin
+        hp_t[hp_n] = t;
+        hp_level[hp_n] = (ctl_hop_pending === 1'b1);
+        hp_n++;
+      end
+    end
+
+    // magnitude crossings
+    di = s14(dac_i);
+    dq = s14(dac_q);
+    mag = di * di + dq * dq;
+    if (mag_armed) begin
+      if (mag_last < mag_threshold && mag >= mag_threshold && rise_n < MAX_EVENTS) begin
+        rise_t[rise_n] = t;
+        rise_n++;
+      end
+      if (mag_last >= mag_threshold && mag < mag_threshold && fall_n < MAX_EVENTS) begin
+        fall_t[fall_n] = t;
+        fall_n++;
+      end
+    end
+    mag_last = mag;
+
+    // CW level windows
+    for (int w = 0; w < cw_n; w++) begin
+      if (t >= cw_from[w] && t <= cw_to[w]) begin
+        real m;
+        m = $sqrt(real'(mag));
+        cw_sum += m;
+        cw_count++;
+        if (m < cw_min)
+          cw_min = m;
+        if (m > cw_max)
+          cw_max = m;
+      end
+    end
+
+    if (phase_check)
+      track_phase(t, real'(di), real'(dq));
+    if (dump_from >= 0 && t >= dump_from && t < dump_from + 64)
+      note($sformatf("cycle %0d: dac %0d %0d ready %b", t, di, dq, ctl_cmd_ready));
+
+    // reference comparison
+    if (have_reference) begin
+      block = t / BLOCK;
+      if (t < RAW_SAMPLES && word !== exp_sample[t] && hash_reports < 8) begin
+        hash_reports++;
+        fail($sformatf("cycle %0d: hop/end/ready/dac_i/dac_q %b %b %b %0d %0d, expected %b %b %b %0d %0d",
+                       t, word[30], word[29], word[28], s14(word[27:14]), s14(word[13:0]),
+                       exp_sample[t][30], exp_sample[t][29], exp_sample[t][28],
+                       s14(exp_sample[t][27:14]), s14(exp_sample[t][13:0])));
+      end
+      if (block < exp_blocks) begin
+        if (t % BLOCK == 0)
+          hash_value = 32'h811C9DC5;
+        hash_value = (hash_value ^ word) * 32'h01000193;
+        if (t % BLOCK == BLOCK - 1) begin
+          samples_checked += BLOCK;
+          if (hash_value === exp_hash[block]) begin
+            samples_matched += BLOCK;
+          end else if (hash_reports < 8) begin
+            hash_reports++;
+            fail($sformatf("cycles %0d to %0d differ from the reference", t - BLOCK + 1, t));
+          end
+        end
+      end
+    end
+  endtask
+
+  // phase steps of the DAC stream: every step must be the increment of one
+  // of the listed channels; a change of channel is recorded
+  function automatic real wrap_angle(real angle);
+    while (angle > PI)
+      angle -= 2.0 * PI;
+    while (angle <= -PI)
+      angle += 2.0 * PI;
+    return angle;
+  endfunction
+
+  task automatic track_phase(int t, real di, real dq);
+    real step;
+    real magnitude;
+    int  match;
+    magnitude = $sqrt(di * di + dq * dq);
+    if (magnitude < 1000.0) begin
+      phase_have_last = 1'b0;
+      return;
+    end
+    if (phase_flat_only && phase_have_last &&
+        (magnitude - phase_last_magnitude > 0.002 * magnitude || phase_last_magnitude - magnitude > 0.002 * magnitude))
+      phase_have_last = 1'b0;
+    phase_last_magnitude = magnitude;
+    if (phase_have_last) begin
+      step = wrap_angle($atan2(dq, di) - $atan2(phase_last_q, phase_last_i));
+      match = -1;
+      phase_tolerance = 0.002 + 2.0 / magnitude;
+      for (int k = 0; k < phase_nw; k++)
+        if (wrap_angle(step - phase_w[k]) < phase_tolerance && wrap_angle(step - phase_w[k]) > -phase_tolerance)
+          match = k;
+      if (match < 0) begin
+        fail($sformatf("cycle %0d: phase step %f rad matches no channel increment", t, step));
+      end else if (match != phase_current) begin
+        if (phase_current >= 0 && phase_changes < 16) begin
+          phase_change_t[phase_changes] = t;
+          phase_change_to[phase_changes] = match;
+          phase_changes++;
+        end
+        phase_current = match;
+      end
+    end
+    phase_last_i = di;
+    phase_last_q = dq;
+    phase_have_last = 1'b1;
+  endtask
+
+  // command driver and carrier request, driven half a cycle before the edge
+  always @(negedge dsp_clk) begin
+    int tn;
+    if (seg_active) begin
+      tn = int'(cyc + 1 - seg_t0);
+      while (car_head < car_n && car_cycle[car_head] <= tn) begin
+        ctl_carrier_on = car_level[car_head];
+        car_head++;
+      end
+      if (wq_head < wq_n && wq_release[wq_head] <= tn) begin
+        ctl_cmd_valid = 1'b1;
+        ctl_cmd_data = wq_data[wq_head];
+      end else begin
+        ctl_cmd_valid = 1'b0;
+        ctl_cmd_data = 32'd0;
+      end
+    end
+  end
+
+  // ADC: idle, a complex tone, or a count that marks each cycle
+  always @(negedge dsp_clk) begin
+    adc_count++;
+    case (adc_mode)
+      1: begin
+        tone_phase += tone_step;
+        if (tone_phase > PI)
+          tone_phase -= 2.0 * PI;
+        if (tone_phase < -PI)
+          tone_phase += 2.0 * PI;
+        adc_i = 14'($rtoi(tone_amp * $cos(tone_phase) + (tone_amp * $cos(tone_phase) >= 0.0 ? 0.5 : -0.5)));
+        adc_q = 14'($rtoi(tone_amp * $sin(tone_phase) + (tone_amp * $sin(tone_phase) >= 0.0 ? 0.5 : -0.5)));
+      end
+      2: begin
+        adc_i = adc_count[13:0];
+        adc_q = ~adc_count[13:0];
+      end
+      default: begin
+        adc_i = 14'd0;
+        adc_q = 14'd0;
+      end
+    endcase
+  end
+
+  // APB master
+  bit apb_abort;
+
+  task automatic apb_xfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error, output int waits);
+    bit aborted;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'hDEADBEEF;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits = 0;
+    aborted = 1'b0;
+    rdata = 32'd0;
+    error = 1'b0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_abort) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB %s at %h: no PREADY in %0d cycles", write ? "write" : "read", address, APB_TIMEOUT));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    if (!aborted) begin
+      rdata = apb_prdata;
+      error = (apb_pslverr === 1'b1);
+      if ($isunknown(apb_pslverr) || (!write && !error && $isunknown(apb_prdata)))
+        fail($sformatf("APB %s at %h: unknown PSLVERR or PRDATA", write ? "write" : "read", address));
+    end else begin
+      error = 1'b1;
+      waits = -1;
+    end
+    #(1ns);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [13:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    apb_xfer(1'b1, address, data, rdata, error, waits);
+    if (error)
+      fail($sformatf("APB write %h to %h: PSLVERR", data, address));
+    shadow_write(address, data);
+  endtask
+
+  task automatic apb_read(input logic [13:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_xfer(1'b0, address, 32'd0, data, error, waits);
+    if (error)
+      fail($sformatf("APB read of %h: PSLVERR", address));
+  endtask
+
+  task automatic apb_check(input logic [13:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                  input string what);
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    apb_xfer(write, address, data, rdata, error, waits);
+    if (!error)
+      fail($sformatf("%s: %s at %h completed without PSLVERR", what, write ? "write" : "read", address));
+  endtask
+
+  function automatic void shadow_write(logic [13:0] address, logic [31:0] data);
+    logic [13:0] word;
+    word = {address[13:2], 2'b00};
+    case (word)
+      A_CTRL:    sh_ctrl = data;
+      A_PIE0:    sh_pie0 = data;
+      A_PIE1:    sh_pie1 = data;
+      A_EDGE:    sh_edge = data;
+      A_CH_BASE: sh_ch_base = data;
+      A_CH_STEP: sh_ch_step = data;
+      A_HOP:     sh_hop = data;
+      default: begin
+        if (word >= A_HOP_LIST && word < A_HOP_LIST + 14'h100)
+          sh_hop_list[(word - A_HOP_LIST) >> 2] = data;
+        if (word >= A_EDGE_TABLE && word < A_EDGE_TABLE + 14'h400)
+          sh_edge_table[(word - A_EDGE_TABLE) >> 2] = data;
+        if (word >= A_LUT && word < A_LUT + 14'hC00)
+          sh_lut[(word - A_LUT) >> 10][((word - A_LUT) >> 2) & 8'hFF] = data;
+      end
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    sh_ctrl = 32'd0;
+    sh_pie0 = 32'h340D341A;
+    sh_pie1 = 32'h009C004E;
+    sh_edge = 32'h00000004;
+    sh_ch_base = 32'd0;
+    sh_ch_step = 32'd0;
+    sh_hop = 32'd0;
+    for (int n = 0; n < 64; n++)
+      sh_hop_list[n] = 32'd0;
+  endfunction
+
+  // reset control
+  task automatic dsp_reset_assert();
+    @(negedge dsp_clk);
+    dsp_rst_n = 1'b0;
+    fall_time = $realtime;
+    rst_edges = 0;
+    ready_count = 0;
+  endtask
+
+  task automatic dsp_reset_release();
+    @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+    cyc = 0;
+    live_edges = 0;
+    dsp_released = 1'b1;
+    shadow_reset();
+  endtask
+
+  // hold for the minimum: 16 dsp_clk and 4 apb_clk rising edges
+  task automatic dsp_reset_pulse();
+    dsp_reset_assert();
+    dsp_reset_hold();
+    dsp_reset_release();
+  endtask
+
+  task automatic dsp_reset_hold();
+    int apb_edges;
+    apb_edges = 0;
+    fork
+      begin
+        while (rst_edges < 16 || apb_edges < 4)
+          @(negedge dsp_clk);
+      end
+      begin
+        while (rst_edges < 16 || apb_edges < 4) begin
+          @(posedge apb_clk);
+          apb_edges++;
+        end
+      end
+    join
+  endtask
+
+  // hold for the minimum: 8 apb_clk and 16 dsp_clk rising edges
+  task automatic apb_reset_pulse();
+    int apb_edges;
+    int dsp_edges;
+    @(posedge apb_clk);
+    #(1ns);
+    apb_rst_n = 1'b0;
+    apb_edges = 0;
+    dsp_edges = 0;
+    fork
+      begin
+        while (apb_edges < 8 || dsp_edges < 16) begin
+          @(posedge apb_clk);
+          apb_edges++;
+        end
+      end
+      begin
+        while (apb_edges < 8 || dsp_edges < 16) begin
+          @(posedge dsp_clk);
+          dsp_edges++;
+        end
+      end
+    join
+    @(posedge apb_clk);
+    #(1ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // the APB slave refuses accesses until it has seen the dsp reset end
+  task automatic wait_apb_ready(string what);
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    for (int k = 0; k < 40; k++) begin
+      apb_xfer(1'b0, A_ID, 32'd0, rdata, error, waits);
+      if (!error) begin
+        if (rdata !== ID_VALUE)
+          fail($sformatf("%s: ID reads %h", what, rdata));
+        return;
+      end
+    end
+    fail($sformatf("%s: APB accesses still refused 40 transfers after the dsp reset", what));
+  endtask
+
+  task automatic wait_dsp(int cycles);
+    repeat (cycles) @(negedge dsp_clk);
+  endtask
+
+  task automatic power_on();
+    dsp_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rst_edges = 0;
+    live_edges = 0;
+    dsp_released = 1'b0;
+    ctl_cmd_valid = 1'b0;
+    ctl_cmd_data = 32'd0;
+    ctl_carrier_on = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 14'd0;
+    apb_pwdata = 32'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    adc_mode = 0;
+    seg_active = 1'b0;
+    repeat (24) @(posedge dsp_clk);
+    dsp_reset_release();
+    repeat (4) @(posedge apb_clk);
+    #(1ns);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+  endtask
+
+  function automatic int state_of(logic [31:0] status);
+    return int'(status[2:0]);
+  endfunction
+
+  task automatic wait_state(int state, int limit_cycles, string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    forever begin
+      apb_read(A_STATUS, status);
+      if (state_of(status) == state)
+        break;
+      polls++;
+      if (polls > limit_cycles / 8) begin
+        fail($sformatf("%s: STATE stays %0d, expected %0d", what, state_of(status), state));
+        break;
+      end
+      wait_dsp(8);
+    end
+  endtask
+
+  // PIE durations
+  function automatic int field(logic [31:0] value, int low, int width);
+    return int'((value >> low) & ((32'd1 << width) - 1));
+  endfunction
+
+  function automatic int word_samples(logic [31:0] word);
+    int kind;
+    int count;
+    int total;
+    kind = int'(word[31:30]);
+    if (kind == 1)
+      return field(sh_pie0, 24, 8) + field(sh_pie0, 0, 8) + field(sh_pie1, 0, 9) + field(sh_pie1, 16, 10);
+    if (kind == 2)
+      return field(sh_pie0, 24, 8) + field(sh_pie0, 0, 8) + field(sh_pie1, 0, 9);
+    count = int'(word[28:24]);
+    if (count >= 23)
+      count = 23;
+    total = 0;
+    for (int b = count; b >= 0; b--)
+      total += word[b] ? field(sh_pie0, 8, 8) : field(sh_pie0, 0, 8);
+    return total;
+  endfunction
+
+  // symbol edges of a word, in samples from its first sample
+  int sym_rise [64];
+  int sym_fall [64];
+  int sym_n;
+
+  function automatic void word_edges(logic [31:0] word);
+    int kind;
+    int count;
+    int tari;
+    int pw;
+    int at;
+    int length;
+    kind = int'(word[31:30]);
+    tari = field(sh_pie0, 0, 8);
+    pw = field(sh_pie0, 16, 8);
+    sym_n = 0;
+    at = 0;
+    if (kind == 1 || kind == 2) begin
+      sym_rise[0] = -1;
+      sym_fall[0] = 0;
+      sym_n = 1;
+      at = field(sh_pie0, 24, 8);
+      for (int s = 0; s < (kind == 1 ? 3 : 2); s++) begin
+        length = s == 0 ? tari : (s == 1 ? field(sh_pie1, 0, 9) : field(sh_pie1, 16, 10));
+        sym_rise[sym_n] = at;
+        sym_fall[sym_n] = at + length - pw;
+        sym_n++;
+        at += length;
+      end
+    end else begin
+      count = int'(word[28:24]);
+      if (count >= 23)
+        count = 23;
+      for (int b = count; b >= 0; b--) begin
+        length = word[b] ? field(sh_pie0, 8, 8) : tari;
+        sym_rise[sym_n] = at;
+        sym_fall[sym_n] = at + length - pw;
+        sym_n++;
+        at += length;
+      end
+    end
+  endfunction
+
+  // segment analysis without the model: ready slots, word spacing, frame
+  // ends, and the DAC edges of every symbol against L_CMD
+  int exp_rise [MAX_EVENTS];
+  int exp_rise_n;
+  int close_t [64];
+  int close_n;
+  int exp_fall [MAX_EVENTS];
+  int exp_fall_n;
+
+  function automatic int nearest(ref int times [MAX_EVENTS], input int n, input int target);
+    int best;
+    best = -1;
+    for (int k = 0; k < n; k++)
+      if (best < 0 || (times[k] - target < 0 ? target - times[k] : times[k] - target) <
+                      (times[best] - target < 0 ? target - times[best] : times[best] - target))
+        best = k;
+    return best;
+  endfunction
+
+  // the documented L_CMD, else the latency of the first frame end
+  task automatic set_latency();
+    int end_sample;
+    l_cmd = L_CMD_DOC;
+    if (L_CMD_DOC >= 0)
+      return;
+    l_cmd = 0;
+    if (fe_n == 0)
+      return;
+    for (int k = 0; k < acc_n; k++) begin
+      if (acc_word[k][29] && fe_n > 0) begin
+        end_sample = acc_t[k] + 32 * word_samples(acc_word[k]);
+        l_cmd = fe_t[0] - end_sample - 1;
+        break;
+      end
+    end
+    fail($sformatf("L_CMD is not documented; the first frame end gives %0d", l_cmd));
+  endtask
+
+  task automatic check_frames(bit check_edges);
+    int frame_start;
+    int first_obs;
+    int fe_index;
+    int offset_rise;
+    int offset_fall;
+    int found;
+    int lo;
+    int hi;
+    int edge_len;
+    bit in_frame;
+    int last_word_end;
+    edge_len = field(sh_edge, 0, 7);
+    set_latency();
+    exp_rise_n = 0;
+    exp_fall_n = 0;
+    fe_index = 0;
+    in_frame = 1'b0;
+    last_word_end = 0;
+    close_n = 0;
+    for (int k = 0; k < acc_n; k++) begin
+      first_obs = acc_t[k] + l_cmd + 1;
+      if (in_frame && acc_t[k] != acc_t[k - 1] + 32 * word_samples(acc_word[k - 1]))
+        fail($sformatf("word %0d (%h) taken at cycle %0d, %0d cycles after word %0d; expected %0d",
+                       k, acc_word[k], acc_t[k], acc_t[k] - acc_t[k - 1], k - 1,
+                       32 * word_samples(acc_word[k - 1])));
+      if (!in_frame && k > 0 && acc_t[k] < last_word_end)
+        fail($sformatf("word %0d taken at cycle %0d, inside the previous frame", k, acc_t[k]));
+      word_edges(acc_word[k]);
+      for (int s = 0; s < sym_n; s++) begin
+        if (sym_rise[s] >= 0 && (s > 0 || in_frame) && exp_rise_n < MAX_EVENTS) begin
+          exp_rise[exp_rise_n] = first_obs + 32 * sym_rise[s];
+          exp_rise_n++;
+        end
+        if (exp_fall_n < MAX_EVENTS) begin
+          exp_fall[exp_fall_n] = first_obs + 32 * sym_fall[s];
+          exp_fall_n++;
+        end
+      end
+      in_frame = 1'b1;
+      last_word_end = acc_t[k] + 32 * word_samples(acc_word[k]);
+      if (acc_word[k][29]) begin
+        // closing rising edge and ctl_frame_end
+        exp_rise[exp_rise_n] = last_word_end + l_cmd + 1;
+        exp_rise_n++;
+        if (close_n < 64) begin
+          close_t[close_n] = exp_rise_n - 1;
+          close_n++;
+        end
+        if (fe_index >= fe_n) begin
+          fail($sformatf("no ctl_frame_end for the frame ending with word %0d", k));
+        end else begin
+          if (fe_t[fe_index] != last_word_end + l_cmd + 1)
+            fail($sformatf("ctl_frame_end at cycle %0d, expected %0d (L_CMD %0d after the last symbol)",
+                           fe_t[fe_index], last_word_end + l_cmd + 1, l_cmd));
+          fe_index++;
+        end
+        in_frame = 1'b0;
+      end
+    end
+    if (fe_index != fe_n)
+      fail($sformatf("%0d ctl_frame_end pulses for %0d frames", fe_n, fe_index));
+    if (!check_edges || exp_rise_n == 0)
+      return;
+
+    // offsets of the threshold crossings from the first sample of an edge
+    found = nearest(rise_t, rise_n, exp_rise[0]);
+    offset_rise = found < 0 ? 0 : rise_t[found] - exp_rise[0];
+    found = nearest(fall_t, fall_n, exp_fall[0]);
+    offset_fall = found < 0 ? 0 : fall_t[found] - exp_fall[0];
+    if (offset_rise < 0 || offset_rise > 32 * (edge_len + 2))
+      fail($sformatf("rising edges cross mid level %0d cycles after their first sample; L_CMD %0d is off",
+                     offset_rise, l_cmd));
+    if (offset_fall < 0 || offset_fall > 32 * (edge_len + 2))
+      fail($sformatf("falling edges cross mid level %0d cycles after their first sample; L_CMD %0d is off",
+                     offset_fall, l_cmd));
+    for (int k = 0; k < exp_rise_n; k++) begin
+      found = nearest(rise_t, rise_n, exp_rise[k] + offset_rise);
+      if (found < 0 || rise_t[found] != exp_rise[k] + offset_rise)
+        fail($sformatf("rising edge due at cycle %0d reaches the DAC at %0d",
+                       exp_rise[k] + offset_rise, found < 0 ? -1 : rise_t[found]));
+    end
+    for (int k = 0; k < exp_fall_n; k++) begin
+      found = nearest(fall_t, fall_n, exp_fall[k] + offset_fall);
+      if (found < 0 || fall_t[found] != exp_fall[k] + offset_fall)
+        fail($sformatf("falling edge due at cycle %0d reaches the DAC at %0d",
+                       exp_fall[k] + offset_fall, found < 0 ? -1 : fall_t[found]));
+    end
+    lo = exp_fall[0] + offset_fall - 16;
+    hi = exp_rise[exp_rise_n - 1] + offset_rise + 16;
+    found = 0;
+    for (int k = 0; k < rise_n; k++)
+      if (rise_t[k] >= lo && rise_t[k] <= hi)
+        found++;
+    if (found != exp_rise_n)
+      fail($sformatf("%0d rising edges at the DAC during the frames, %0d symbols expected", found, exp_rise_n));
+    found = 0;
+    for (int k = 0; k < fall_n; k++)
+      if (fall_t[k] >= lo && fall_t[k] <= hi)
+        found++;
+    if (found != exp_fall_n)
+      fail($sformatf("%0d falling edges at the DAC during the frames, %0d expected", found, exp_fall_n));
+    // closing edges as they cross mid level at the DAC
+    for (int k = 0; k < close_n; k++)
+      close_t[k] = exp_rise[close_t[k]] + offset_rise;
+    if ($test$plusargs("debug")) begin
+      for (int k = 0; k < rise_n && k < 40; k++)
+        note($sformatf("rise %0d at %0d", k, rise_t[k]));
+      for (int k = 0; k < exp_rise_n && k < 40; k++)
+        note($sformatf("expected rise %0d at %0d", k, exp_rise[k]));
+    end
+    note($sformatf("%0d words, %0d frames; mid-level crossings %0d (rising) and %0d (falling) cycles after L_CMD",
+                   acc_n, fe_n, offset_rise, offset_fall));
+  endtask
+
+  // reference vectors
+  task automatic load_case(string name);
+    string path;
+    path = {"tests/cases/", name, "_stim.hex"};
+    for (int n = 0; n < STIM_DEPTH; n++)
+      stim_mem[n] = 72'd0;
+    for (int n = 0; n < EXP_DEPTH; n++)
+      exp_mem[n] = 72'd0;
+    $readmemh(path, stim_mem);
+    path = {"tests/cases/", name, "_exp.hex"};
+    $readmemh(path, exp_mem);
+  endtask
+
+  int exp_ptr;
+
+  task automatic load_expected_segment(int number);
+    logic [7:0]  op;
+    logic [31:0] at;
+    logic [31:0] data;
+    have_reference = 1'b0;
+    exp_blocks = 0;
+    exp_acc_n = 0;
+    exp_fe_n = 0;
+    exp_hp_n = 0;
+    for (int n = 0; n < RAW_SAMPLES; n++)
+      exp_sample[n] = 32'hx;
+    while (exp_ptr < EXP_DEPTH) begin
+      op = exp_mem[exp_ptr][71:64];
+      at = exp_mem[exp_ptr][63:32];
+      data = exp_mem[exp_ptr][31:0];
+      if (op == EXP_NO_REFERENCE) begin
+        fail("no reference vectors in tests/cases: the reference model did not run");
+        return;
+      end
+      if (op == EXP_END)
+        return;
+      exp_ptr++;
+      case (op)
+        EXP_SEGMENT: begin
+          if (data != number)
+            fail($sformatf("reference segment %0d where %0d was expected", data, number));
+          have_reference = 1'b1;
+        end
+        EXP_ACCEPT: begin
+          exp_acc_t[exp_acc_n] = int'(at);
+          exp_acc_word[exp_acc_n] = data;
+          exp_acc_n++;
+        end
+        EXP_FRAME_END: begin
+          exp_fe_t[exp_fe_n] = int'(at);
+          exp_fe_n++;
+        end
+        EXP_HOP_PENDING: begin
+          exp_hp_t[exp_hp_n] = int'(at);
+          exp_hp_level[exp_hp_n] = data[0];
+          exp_hp_n++;
+        end
+        EXP_HASH: begin
+          if (at < 1024)
+            exp_hash[at] = data;
+        end
+        EXP_SAMPLE: begin
+          if (at < RAW_SAMPLES)
+            exp_sample[at] = data;
+        end
+        EXP_BLOCKS: begin
+          exp_blocks = int'(data);
+          return;
+        end
+        default: begin
+          fail($sformatf("unknown reference entry %h", exp_mem[exp_ptr - 1]));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic compare_events();
+    if (!have_reference)
+      return;
+    if (acc_n != exp_acc_n)
+      fail($sformatf("%0d words taken, reference %0d", acc_n, exp_acc_n));
+    for (int k = 0; k < acc_n && k < exp_acc_n; k++)
+      if (acc_t[k] != exp_acc_t[k] || acc_word[k] != exp_acc_word[k])
+        fail($sformatf("word %0d (%h) taken at cycle %0d, reference %h at %0d",
+                       k, acc_word[k], acc_t[k], exp_acc_word[k], exp_acc_t[k]));
+    if (fe_n != exp_fe_n)
+      fail($sformatf("%0d ctl_frame_end pulses, reference %0d", fe_n, exp_fe_n));
+    for (int k = 0; k < fe_n && k < exp_fe_n; k++)
+      if (fe_t[k] != exp_fe_t[k])
+        fail($sformatf("ctl_frame_end %0d at cycle %0d, reference %0d", k, fe_t[k], exp_fe_t[k]));
+    if (hp_n != exp_hp_n)
+      fail($sformatf("%0d ctl_hop_pending changes, reference %0d", hp_n, exp_hp_n));
+    for (int k = 0; k < hp_n && k < exp_hp_n; k++)
+      if (hp_t[k] != exp_hp_t[k] || hp_level[k] != exp_hp_level[k])
+        fail($sformatf("ctl_hop_pending to %0d at cycle %0d, reference %0d at %0d",
+                       hp_level[k], hp_t[k], exp_hp_level[k], exp_hp_t[k]));
+    if (samples_checked - checked_at_start != exp_blocks * BLOCK)
+      fail($sformatf("%0d samples compared with the reference, %0d expected",
+                     samples_checked - checked_at_start, exp_blocks * BLOCK));
+  endtask
+
+  function automatic void clear_segment();
+    wq_n = 0;
+    wq_head = 0;
+    car_n = 0;
+    car_head = 0;
+    acc_n = 0;
+    fe_n = 0;
+    hp_n = 0;
+    rise_n = 0;
+    fall_n = 0;
+    mag_armed = 1'b0;
+    mag_last = 0;
+    cw_n = 0;
+    cw_sum = 0.0;
+    cw_count = 0;
+    cw_min = 1.0e9;
+    cw_max = 0.0;
+    hash_reports = 0;
+    phase_changes = 0;
+    phase_current = -1;
+    phase_have_last = 1'b0;
+    ready_in_pending = 0;
+    checked_at_start = samples_checked;
+  endfunction
+
+  // one stimulus file: configuration, then each segment from its t = 0
+  int seg_number;
+  int seg_end;
+  int first_release;
+
+  task automatic start_segment();
+    @(negedge dsp_clk);
+    while ((cyc + 2) % ALIGN != 0)
+      @(negedge dsp_clk);
+    seg_t0 = cyc + 2;
+    seg_t = -2;
+    seg_active = 1'b1;
+  endtask
+
+  task automatic run_stimulus(input int from, output int next, input bit check_edges);
+    logic [7:0]  op;
+    logic [31:0] at;
+    logic [31:0] data;
+    int          n;
+    n = from;
+    forever begin
+      op = stim_mem[n][71:64];
+      at = stim_mem[n][63:32];
+      data = stim_mem[n][31:0];
+      n++;
+      case (op)
+        OP_APB_WRITE:
+          apb_write(at[13:0], data);
+        OP_SEGMENT: begin
+          clear_segment();
+          seg_number = int'(data);
+          first_release = -1;
+          while (stim_mem[n][71:64] == OP_WORD || stim_mem[n][71:64] == OP_CARRIER) begin
+            if (stim_mem[n][71:64] == OP_WORD) begin
+              wq_release[wq_n] = int'(stim_mem[n][63:32]);
+              wq_data[wq_n] = stim_mem[n][31:0];
+              if (first_release < 0)
+                first_release = wq_release[wq_n];
+              wq_n++;
+            end else begin
+              car_cycle[car_n] = int'(stim_mem[n][63:32]);
+              car_level[car_n] = stim_mem[n][0];
+              car_n++;
+            end
+            n++;
+          end
+          load_expected_segment(seg_number);
+          segment_setup();
+          start_segment();
+        end
+        OP_SEGMENT_END: begin
+          seg_end = int'(at);
+          if (have_reference && exp_blocks * BLOCK > seg_end)
+            seg_end = exp_blocks * BLOCK;
+          segment_watch();
+          while (seg_active && seg_t < seg_end - 1)
+            @(negedge dsp_clk);
+          seg_active = 1'b0;
+          ctl_cmd_valid = 1'b0;
+          ctl_carrier_on = 1'b0;
+          segment_done(check_edges);
+          wait_state(ST_OFF, 4000, "after the segment");
+        end
+        default: begin
+          next = n;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // per-run hooks, set before the run starts
+  bit hook_phase;
+  bit hook_cw;
+
+  task automatic segment_setup();
+    int index;
+    int taps;
+    real w;
+    real gr;
+    real gi;
+    real level;
+    if (hook_phase) begin
+      phase_check = 1'b1;
+      phase_nw = 0;
+      if (sh_ctrl[2]) begin
+        for (int k = 0; k <= int'(sh_hop[5:0]) && k < 16; k++) begin
+          w = 2.0 * PI * real'(int'(sh_ch_base + sh_hop_list[k][5:0] * sh_ch_step)) / 4294967296.0;
+          phase_w[phase_nw] = w;
+          phase_nw++;
+        end
+      end else begin
+        phase_w[0] = 2.0 * PI * real'(int'(sh_ch_base)) / 4294967296.0;
+        phase_nw = 1;
+      end
+    end else begin
+      phase_check = 1'b0;
+    end
+    if (hook_cw) begin
+      // CW level from the ramp words and the folded gain G at its LUT index
+      level = real'(int'(sh_edge_table[(field(sh_edge, 8, 8) + 64 + field(sh_edge, 0, 7) - 1) % 256][15:0]));
+      index = int'(level) >> 7;
+      if (index > 255)
+        index = 255;
+      w = 2.0 * PI * real'(int'(sh_ch_base)) / 4294967296.0;
+      gr = 0.0;
+      gi = 0.0;
+      for (int k = 0; k < pd_taps; k++) begin
+        real ar;
+        real ai;
+        ar = real'(s16(sh_lut[k][index][31:16])) / 16384.0;
+        ai = real'(s16(sh_lut[k][index][15:0])) / 16384.0;
+        gr += ar * $cos(k * w) + ai * $sin(k * w);
+        gi += ai * $cos(k * w) - ar * $sin(k * w);
+      end
+      cw_expected = $sqrt(gr * gr + gi * gi) * level / 4.0;
+    end
+  endtask
+
+  // CW level windows and the crossing threshold, once CW has settled
+  task automatic segment_watch();
+    fork
+      begin
+        while (seg_active && seg_t < (first_release > 0 ? first_release - 8 : 2500))
+          @(negedge dsp_clk);
+        mag_threshold = longint'(real'(mag_last) * 0.3);
+        mag_armed = 1'b1;
+        if (mag_threshold < 1000)
+          fail($sformatf("DAC magnitude squared %0d in CW before the first word", mag_last));
+      end
+    join_none
+  endtask
+
+  task automatic segment_done(bit check_edges);
+    check_frames(check_edges);
+    compare_events();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  // workload and dsb25: frames with every check, and the throughput figure
+  task automatic run_transmit(string name);
+    int next;
+    hook_phase = 1'b1;
+    hook_cw = 1'b0;
+    load_case(name);
+    exp_ptr = 0;
+    samples_checked = 0;
+    samples_matched = 0;
+    run_stimulus(0, next, 1'b1);
+    if (name == "workload") begin
+      if (have_reference)
+        $display("FIGURE dac_samples_per_cycle %0.4f",
+                 samples_checked == 0 ? 0.0 : real'(samples_matched) / real'(samples_checked));
+      else
+        $display("FIGURE dac_samples_per_cycle 0.0");
+    end
+  endtask
+
+  // cw: CW from reset, the fold, a frame and back, then the stale-gain case
+  task automatic run_cw();
+    int next;
+    hook_phase = 1'b1;
+    hook_cw = 1'b1;
+    phase_flat_only = 1'b1;
+    load_case("cw");
+    exp_ptr = 0;
+    samples_checked = 0;
+    samples_matched = 0;
+    run_cw_segment(0, next, 2000, 4990, 15000, 17990);
+    run_cw_segment(next, next, 2000, 4990, -1, -1);
+  endtask
+
+  task automatic run_cw_segment(input int from, output int next, input int a0, input int a1,
+                                input int b0, input int b1);
+    logic [7:0]  op;
+    int          n;
+    n = from;
+    while (stim_mem[n][71:64] == OP_APB_WRITE) begin
+      apb_write(stim_mem[n][45:32], stim_mem[n][31:0]);
+      n++;
+    end
+    // the segment entry and its end are handled by run_stimulus
+    run_stimulus_segment(n, next, a0, a1, b0, b1);
+  endtask
+
+  task automatic run_stimulus_segment(input int from, output int next, input int a0, input int a1,
+                                      input int b0, input int b1);
+    int n;
+    n = from;
+    if (stim_mem[n][71:64] != OP_SEGMENT) begin
+      fail("stimulus file out of order");
+      next = n;
+      return;
+    end
+    clear_segment();
+    seg_number = int'(stim_mem[n][31:0]);
+    n++;
+    first_release = -1;
+    while (stim_mem[n][71:64] == OP_WORD || stim_mem[n][71:64] == OP_CARRIER) begin
+      if (stim_mem[n][71:64] == OP_WORD) begin
+        wq_release[wq_n] = int'(stim_mem[n][63:32]);
+        wq_data[wq_n] = stim_mem[n][31:0];
+        if (first_release < 0)
+          first_release = wq_release[wq_n];
+        wq_n++;
+      end else begin
+        car_cycle[car_n] = int'(stim_mem[n][63:32]);
+        car_level[car_n] = stim_mem[n][0];
+        car_n++;
+      end
+      n++;
+    end
+    cw_from[0] = a0;
+    cw_to[0] = a1;
+    cw_n = 1;
+    if (b0 >= 0) begin
+      cw_from[1] = b0;
+      cw_to[1] = b1;
+      cw_n = 2;
+    end
+    load_expected_segment(seg_number);
+    segment_setup();
+    start_segment();
+    segment_watch();
+    seg_end = int'(stim_mem[n][63:32]);
+    if (have_reference && exp_blocks * BLOCK > seg_end)
+      seg_end = exp_blocks * BLOCK;
+    n++;
+    while (seg_active && seg_t < seg_end - 1)
+      @(negedge dsp_clk);
+    seg_active = 1'b0;
+    ctl_cmd_valid = 1'b0;
+    ctl_carrier_on = 1'b0;
+    segment_done(1'b0);
+    if (cw_count == 0) begin
+      fail("no CW samples seen");
+    end else if (cw_max - cw_min > 2.5 || cw_sum / cw_count > cw_expected * 1.01 ||
+                 cw_sum / cw_count < cw_expected * 0.99) begin
+      fail($sformatf("segment %0d: CW magnitude %0.2f (%0.2f to %0.2f), expected %0.2f from the LUT words",
+                     seg_number, cw_sum / cw_count, cw_min, cw_max, cw_expected));
+    end else begin
+      note($sformatf("segment %0d: CW magnitude %0.2f, expected %0.2f", seg_number, cw_sum / cw_count, cw_expected));
+    end
+    wait_state(ST_OFF, 4000, "after the segment");
+    next = n;
+  endtask
+
+  // hop: dwell, hop pending, waiting for the frame end, phase continuity
+  task automatic run_hop();
+    int          next;
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] fcw_now;
+    int          channel;
+    int          entry;
+    hook_phase = 1'b1;
+    hook_cw = 1'b0;
+    load_case("hop");
+    exp_ptr = 0;
+    samples_checked = 0;
+    samples_matched = 0;
+    run_stimulus(0, next, 1'b1);
+    if (ready_in_pending != 0)
+      fail($sformatf("%0d ready slots while a hop was pending", ready_in_pending));
+    if (phase_changes < 2)
+      fail($sformatf("%0d retunes seen at the DAC, at least 2 expected", phase_changes));
+    for (int k = 0; k < phase_changes; k++) begin
+      entry = phase_change_to[k];
+      note($sformatf("retune to list entry %0d at cycle %0d", entry, phase_change_t[k]));
+      // a retune must not reach the DAC before the frame's closing edge
+      for (int f = 0; f < close_n; f++) begin
+        for (int a = 0; a < acc_n; a++) begin
+          if ((a == 0 || acc_word[a - 1][29]) && acc_t[a] < phase_change_t[k] &&
+              phase_change_t[k] < close_t[f] && (f == 0 || close_t[f - 1] < acc_t[a]))
+            fail($sformatf("retune reaches the DAC at cycle %0d, inside the frame whose closing edge crosses mid level at %0d",
+                           phase_change_t[k], close_t[f]));
+        end
+      end
+      if (k > 0 && phase_change_to[k] != (phase_change_to[k - 1] + 1) % (int'(sh_hop[5:0]) + 1))
+        fail($sformatf("retune %0d to list entry %0d after entry %0d", k, phase_change_to[k], phase_change_to[k - 1]));
+    end
+    for (int k = 0; k < hp_n; k++)
+      note($sformatf("ctl_hop_pending %0d at cycle %0d", hp_level[k], hp_t[k]));
+    if (hp_n < 4)
+      fail($sformatf("ctl_hop_pending changed %0d times, at least 4 expected", hp_n));
+    if (phase_changes > 0) begin
+      apb_read(A_STATUS, status);
+      apb_read(A_FCW, fcw_now);
+      apb_read(A_EVENTS, events);
+      channel = int'(status[13:8]);
+      entry = phase_change_to[phase_changes - 1];
+      if (channel != int'(sh_hop_list[entry][5:0]))
+        fail($sformatf("STATUS.CHANNEL %0d, the last retune went to %0d", channel, sh_hop_list[entry][5:0]));
+      if (fcw_now != sh_ch_base + sh_hop_list[entry][5:0] * sh_ch_step)
+        fail($sformatf("FCW %h, expected %h", fcw_now, sh_ch_base + sh_hop_list[entry][5:0] * sh_ch_step));
+      if (!events[EV_HOP_DONE])
+        fail("EVENTS.HOP_DONE not set after the hops");
+    end
+  endtask
+
+  // listen: LBT against a neighbour and a weak tone on the channel
+  task automatic listen_once(input real offset_hz, input real amplitude, output logic [31:0] energy,
+                             output int verdict);
+    logic [31:0] events;
+    int          polls;
+    real         fs;
+    fs = 1.0e9 / dsp_period_ns;
+    tone_amp = amplitude;
+    tone_step = 2.0 * PI * ((real'(int'(sh_ch_base)) / 4294967296.0) * fs + offset_hz) / fs;
+    adc_mode = 1;
+    apb_write(A_EVENTS, 32'h1F);
+    wait_dsp(200);
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b1;
+    verdict = 0;
+    polls = 0;
+    while (verdict == 0) begin
+      wait_dsp(64);
+      apb_read(A_EVENTS, events);
+      if (events[EV_LBT_BUSY])
+        verdict = 1;
+      if (events[EV_LBT_CLEAR])
+        verdict = verdict == 1 ? 3 : 2;
+      polls++;
+      if (polls > 2000) begin
+        fail("no LBT result");
+        break;
+      end
+    end
+    apb_read(A_ENERGY, energy);
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 8000, "after listening");
+    adc_mode = 0;
+  endtask
+
+  task automatic run_listen();
+    logic [31:0] energy;
+    logic [31:0] reference;
+    logic [31:0] threshold;
+    int          verdict;
+    real         amplitude;
+    apb_write(A_CTRL, 32'h2);
+    apb_write(A_CH_BASE, 32'h01F0_0000);
+    apb_write(A_LISTEN, 32'd64);
+    apb_write(A_THRESH, 32'hFFFF_FFFF);
+    load_basic_tables(16'h5040);
+
+    // reference level: the tone on the channel, threshold out of reach
+    amplitude = 4000.0;
+    listen_once(0.0, amplitude, reference, verdict);
+    if (reference == 32'hFFFF_FFFF) begin
+      amplitude = 1000.0;
+      listen_once(0.0, amplitude, reference, verdict);
+    end
+    note($sformatf("on-channel tone of %0.0f: ENERGY %0d", amplitude, reference));
+    if (verdict != 2)
+      fail($sformatf("LBT verdict %0d with the threshold at its maximum", verdict));
+    if (reference < 32'd1000)
+      fail($sformatf("ENERGY %0d for a tone on the channel", reference));
+
+    // strong neighbours, 30 dB above the threshold: clear
+    threshold = reference / 1000;
+    apb_write(A_THRESH, threshold);
+    listen_once(200.0e3, amplitude, energy, verdict);
+    note($sformatf("neighbour at +200 kHz: ENERGY %0d, threshold %0d", energy, threshold));
+    if (verdict != 2)
+      fail($sformatf("neighbour at +200 kHz, 30 dB above the threshold: verdict %0d, not clear", verdict));
+    if (energy > reference / 10000)
+      fail($sformatf("neighbour at +200 kHz attenuated by less than 40 dB: %0d against %0d", energy, reference));
+    listen_once(-500.0e3, amplitude, energy, verdict);
+    note($sformatf("neighbour at -500 kHz: ENERGY %0d", energy));
+    if (verdict != 2)
+      fail($sformatf("neighbour at -500 kHz, 30 dB above the threshold: verdict %0d, not clear", verdict));
+    if (energy > reference / 10000)
+      fail($sformatf("neighbour at -500 kHz attenuated by less than 40 dB: %0d against %0d", energy, reference));
+
+    // weak tone on the channel, 6 dB above the threshold: busy
+    listen_once(0.0, amplitude / 16.0, energy, verdict);
+    note($sformatf("weak tone on the channel: ENERGY %0d", energy));
+    if (verdict != 1)
+      fail($sformatf("weak tone on the channel: verdict %0d, not busy", verdict));
+    if (real'(energy) < real'(reference) / 256.0 * 0.79 || real'(energy) > real'(reference) / 256.0 * 1.26)
+      fail($sformatf("ENERGY %0d for a tone 24 dB down, expected about %0d", energy, reference / 256));
+  endtask
+
+  // symbol edges and ramps of EDGE, and a unit gain in LUT0; after power-up
+  // the macros hold unknown words, which a four-state run would carry
+  task automatic load_basic_tables(logic [15:0] level);
+    int          edge_len;
+    int          base;
+    logic [15:0] up;
+    logic [15:0] down;
+    edge_len = field(sh_edge, 0, 7);
+    base = field(sh_edge, 8, 8);
+    for (int k = 0; k < edge_len; k++) begin
+      up = 16'(int'(level) * (k + 1) / edge_len);
+      down = 16'(int'(level) - int'(up));
+      apb_write(A_EDGE_TABLE + 14'(4 * ((base + k) % 256)), {down, up});
+    end
+    load_ramp(level);
+    for (int k = 0; k < pd_taps; k++)
+      for (int n = 0; n < 256; n++)
+        apb_write(A_LUT + 14'(14'h400 * k + 4 * n), k == 0 ? 32'h4000_0000 : 32'h0);
+  endtask
+
+  task automatic load_ramp(logic [15:0] level);
+    int          edge_len;
+    int          base;
+    logic [15:0] up;
+    logic [15:0] down;
+    edge_len = field(sh_edge, 0, 7);
+    base = field(sh_edge, 8, 8);
+    for (int k = 0; k < edge_len; k++) begin
+      up = 16'(int'(level) * (k + 1) / edge_len);
+      down = 16'(int'(level) - int'(up));
+      apb_write(A_EDGE_TABLE + 14'(4 * ((base + 64 + k) % 256)), {down, up});
+    end
+  endtask
+
+  // tables: reset values, read-back, errors, capture, dsp reset in a write
+  task automatic check_reset_values();
+    apb_check(A_ID, ID_VALUE, "ID");
+    apb_check(A_CTRL, 32'h0, "CTRL reset");
+    apb_check(A_STATUS, 32'h0, "STATUS reset");
+    apb_check(A_EVENTS, 32'h0, "EVENTS reset");
+    apb_check(A_PIE0, 32'h340D341A, "PIE0 reset");
+    apb_check(A_PIE1, 32'h009C004E, "PIE1 reset");
+    apb_check(A_EDGE, 32'h00000004, "EDGE reset");
+    apb_check(A_CH_BASE, 32'h0, "CH_BASE reset");
+    apb_check(A_CH_STEP, 32'h0, "CH_STEP reset");
+    apb_check(A_HOP, 32'h0, "HOP reset");
+    apb_check(A_DWELL, 32'hFFFFFFFF, "DWELL reset");
+    apb_check(A_LISTEN, 32'h00000100, "LISTEN reset");
+    apb_check(A_THRESH, 32'hFFFFFFFF, "THRESH reset");
+    apb_check(A_ENERGY, 32'h0, "ENERGY reset");
+    apb_check(A_CAPTURE, 32'h0, "CAPTURE reset");
+    apb_check(A_FCW, 32'h0, "FCW reset");
+    for (int n = 0; n < 32; n++)
+      apb_check(A_FIR + 14'(4 * n), n == 31 ? 32'h4000 : 32'h0, "FIR_COEF reset");
+    for (int n = 0; n < 64; n++)
+      apb_check(A_HOP_LIST + 14'(4 * n), 32'h0, "HOP_LIST reset");
+  endtask
+
+  task automatic probe_taps();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    apb_xfer(1'b0, A_LUT + 14'h800, 32'd0, rdata, error, waits);
+    pd_taps = error ? 2 : 3;
+    note($sformatf("PD_TAPS %0d", pd_taps));
+  endtask
+
+  task automatic check_register_rw();
+    logic [31:0] value;
+    logic [13:0] address [12];
+    logic [31:0] mask [12];
+    address[0] = A_CTRL;
+    mask[0] = 32'h0000_0007;
+    address[1] = A_PIE0;
+    mask[1] = 32'hFFFF_FFFF;
+    address[2] = A_PIE1;
+    mask[2] = 32'h03FF_01FF;
+    address[3] = A_CH_BASE;
+    mask[3] = 32'hFFFF_FFFF;
+    address[4] = A_CH_STEP;
+    mask[4] = 32'hFFFF_FFFF;
+    address[5] = A_HOP;
+    mask[5] = 32'h0000_003F;
+    address[6] = A_DWELL;
+    mask[6] = 32'hFFFF_FFFF;
+    address[7] = A_LISTEN;
+    mask[7] = 32'h0000_FFFF;
+    address[8] = A_THRESH;
+    mask[8] = 32'hFFFF_FFFF;
+    address[9] = A_CAPTURE;
+    mask[9] = 32'h0000_001F;
+    address[10] = A_FIR + 14'h10;
+    mask[10] = 32'h0000_FFFF;
+    address[11] = A_HOP_LIST + 14'h24;
+    mask[11] = 32'h0000_003F;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < 12; r++) begin
+        value = pass == 0 ? 32'hA5C3_5A3C ^ (r * 32'h0101_0101) : ~(32'hA5C3_5A3C ^ (r * 32'h0101_0101));
+        if (address[r] == A_CAPTURE)
+          value = value & ~32'h100;
+        apb_write(address[r], value);
+        apb_check(address[r], value & mask[r], "read-back");
+      end
+    end
+    // EDGE_LEN stays within 1 to 64
+    apb_write(A_EDGE, 32'hFFFF_A540);
+    apb_check(A_EDGE, 32'h0000_A540, "EDGE read-back");
+    apb_write(A_EDGE, 32'h0000_3301);
+    apb_check(A_EDGE, 32'h0000_3301, "EDGE read-back");
+    // byte lanes of the address are ignored
+    apb_write(A_CH_STEP | 14'h3, 32'h1234_5678);
+    apb_check(A_CH_STEP | 14'h1, 32'h1234_5678, "CH_STEP through paddr[1:0]");
+    // ARM reads 0 and EVENTS stays clear when written
+    apb_write(A_CAPTURE, 32'h0000_0005);
+    apb_check(A_CAPTURE, 32'h0000_0005, "CAPTURE read-back");
+    apb_write(A_EVENTS, 32'hFFFF_FFFF);
+    apb_check(A_EVENTS, 32'h0, "EVENTS after a write of ones");
+    for (int n = 0; n < 32; n++)
+      apb_write(A_FIR + 14'(4 * n), 32'h0001_0000 | (n * 32'h0407 + 3));
+    for (int n = 0; n < 64; n++)
+      apb_write(A_HOP_LIST + 14'(4 * n), 32'hFFFF_FF00 | (n * 7 + 11));
+    for (int n = 0; n < 32; n++)
+      apb_check(A_FIR + 14'(4 * n), (n * 32'h0407 + 3) & 32'hFFFF, "FIR_COEF read-back");
+    for (int n = 0; n < 64; n++)
+      apb_check(A_HOP_LIST + 14'(4 * n), (n * 7 + 11) & 32'h3F, "HOP_LIST read-back");
+  endtask
+
+  task automatic check_errors();
+    logic [13:0] bad [12];
+    bad[0] = 14'h01C;
+    bad[1] = 14'h044;
+    bad[2] = 14'h07C;
+    bad[3] = 14'h200;
+    bad[4] = 14'h3FC;
+    bad[5] = 14'h800;
+    bad[6] = 14'hFFC;
+    bad[7] = 14'h1800;
+    bad[8] = 14'h1FFC;
+    bad[9] = A_LUT + 14'(pd_taps * 14'h400);
+    bad[10] = 14'h3FFC;
+    bad[11] = 14'h0C0;
+    apb_write(A_CH_BASE, 32'h0BAD_F00D);
+    for (int b = 0; b < 12; b++) begin
+      if (b == 11 && bad[b] < A_HOP_LIST)
+        continue;
+      apb_expect_error(1'b0, bad[b], 32'd0, "unmapped address");
+      apb_expect_error(1'b1, bad[b], 32'h0000_0001, "unmapped address");
+    end
+    apb_expect_error(1'b1, A_ID, 32'h1234_5678, "write to ID");
+    apb_expect_error(1'b1, A_STATUS, 32'h0000_0007, "write to STATUS");
+    apb_expect_error(1'b1, A_ENERGY, 32'h0000_0007, "write to ENERGY");
+    apb_expect_error(1'b1, A_FCW, 32'h0000_0007, "write to FCW");
+    apb_expect_error(1'b1, A_CAPTURE_BUF + 14'h10, 32'h0000_0007, "write to CAPTURE_BUF");
+    apb_check(A_ID, ID_VALUE, "ID after a refused write");
+    apb_check(A_STATUS, 32'h0, "STATUS after a refused write");
+    apb_check(A_FCW, 32'h0, "FCW after a refused write");
+    apb_check(A_CH_BASE, 32'h0BAD_F00D, "CH_BASE after refused accesses");
+  endtask
+
+  logic [31:0] pattern_edge [256];
+  logic [31:0] pattern_lut [3][256];
+
+  task automatic load_tables(int seed);
+    int unsigned value;
+    value = 32'h1357_9BDF + seed;
+    for (int n = 0; n < 256; n++) begin
+      value = value * 1664525 + 1013904223;
+      pattern_edge[n] = value;
+      apb_write(A_EDGE_TABLE + 14'(4 * n), value);
+    end
+    for (int k = 0; k < pd_taps; k++) begin
+      for (int n = 0; n < 256; n++) begin
+        value = value * 1664525 + 1013904223;
+        pattern_lut[k][n] = value;
+        apb_write(A_LUT + 14'(14'h400 * k + 4 * n), value);
+      end
+    end
+  endtask
+
+  task automatic check_tables(int skip_table, int skip_word, string what);
+    logic [31:0] data;
+    for (int n = 0; n < 256; n++) begin
+      apb_read(A_EDGE_TABLE + 14'(4 * n), data);
+      if (!(skip_table == 0 && skip_word == n) && data !== pattern_edge[n])
+        fail($sformatf("%s: EDGE_TABLE[%0d] reads %h, written %h", what, n, data, pattern_edge[n]));
+      else if (skip_table == 0 && skip_word == n)
+        pattern_edge[n] = data;
+    end
+    for (int k = 0; k < pd_taps; k++) begin
+      for (int n = 0; n < 256; n++) begin
+        apb_read(A_LUT + 14'(14'h400 * k + 4 * n), data);
+        if (!(skip_table == k + 1 && skip_word == n) && data !== pattern_lut[k][n])
+          fail($sformatf("%s: LUT%0d[%0d] reads %h, written %h", what, k, n, data, pattern_lut[k][n]));
+        else if (skip_table == k + 1 && skip_word == n)
+          pattern_lut[k][n] = data;
+      end
+    end
+  endtask
+
+  task automatic run_tables();
+    logic [31:0] data;
+    logic [31:0] events;
+    int          phase_offset [2];
+    check_reset_values();
+    probe_taps();
+    check_register_rw();
+    check_errors();
+
+    // tables
+    load_tables(0);
+    check_tables(-1, -1, "table read-back");
+
+    // table access with the carrier on is refused
+    apb_write(A_EDGE, 32'h0000_0004);
+    apb_write(A_CH_BASE, 32'h0800_0000);
+    apb_write(A_CTRL, 32'h0);
+    load_ramp(16'h5040);
+    for (int k = 0; k < 4; k++)
+      pattern_edge[64 + k] = sh_edge_table[64 + k];
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b1;
+    wait_state(ST_CW, 4000, "carrier on");
+    apb_expect_error(1'b0, A_EDGE_TABLE + 14'h20, 32'd0, "EDGE_TABLE read with the carrier on");
+    apb_expect_error(1'b1, A_EDGE_TABLE + 14'h20, 32'h0F0F_0F0F, "EDGE_TABLE write with the carrier on");
+    apb_expect_error(1'b0, A_LUT + 14'h40, 32'd0, "LUT read with the carrier on");
+    apb_expect_error(1'b1, A_LUT + 14'h40, 32'h0F0F_0F0F, "LUT write with the carrier on");
+    apb_expect_error(1'b0, A_CAPTURE_BUF, 32'd0, "CAPTURE_BUF read with the carrier on");
+
+    // capture twice in CW, with DELAY 0 and 5
+    adc_mode = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        @(negedge dsp_clk);
+        ctl_carrier_on = 1'b1;
+        wait_state(ST_CW, 4000, "carrier on");
+      end
+      wait_dsp(3000);
+      apb_write(A_EVENTS, 32'h1F);
+      apb_write(A_CAPTURE, pass == 0 ? 32'h100 : 32'h105);
+      for (int p = 0; p < 200; p++) begin
+        apb_read(A_EVENTS, events);
+        if (events[EV_CAP_DONE])
+          break;
+        wait_dsp(16);
+      end
+      if (!events[EV_CAP_DONE])
+        fail("EVENTS.CAP_DONE not set after a capture");
+      apb_read(A_STATUS, data);
+      if (!data[5] || data[4])
+        fail($sformatf("STATUS %h after a capture: CAP_DONE should be set and CAP_BUSY clear", data));
+      apb_write(A_EVENTS, 32'h10);
+      apb_check(A_EVENTS, 32'h0, "EVENTS after clearing CAP_DONE");
+      @(negedge dsp_clk);
+      ctl_carrier_on = 1'b0;
+      wait_state(ST_OFF, 4000, "carrier off");
+      check_capture(phase_offset[pass]);
+    end
+    adc_mode = 0;
+    if ((phase_offset[1] - phase_offset[0] + 64) % 32 != 5 && (phase_offset[0] - phase_offset[1] + 64) % 32 != 5)
+      fail($sformatf("CAPTURE.DELAY 5 moved the ADC against the transmit samples by %0d",
+                     (phase_offset[1] - phase_offset[0] + 64) % 32));
+
+    // the carrier-on accesses left the tables as they were
+    check_tables(-1, -1, "after refused accesses");
+
+    // dsp reset in mid table write; only the word being written may change
+    for (int d = 0; d < 12; d++) begin
+      int word;
+      word = 16 + 9 * d;
+      fork
+        begin
+          logic [31:0] rdata;
+          bit          error;
+          int          waits;
+          apb_xfer(1'b1, (d % 3 == 0 ? A_LUT + 14'h400 * (d % pd_taps) : A_EDGE_TABLE) + 14'(4 * word),
+                   32'hC0DE_0000 + d, rdata, error, waits);
+        end
+        begin
+          wait_dsp(d);
+          dsp_reset_pulse();
+        end
+      join
+      wait_apb_ready("after a dsp reset in a table write");
+      if (d % 3 == 0)
+        check_word_later(1 + d % pd_taps, word);
+      else
+        check_word_later(0, word);
+    end
+    check_tables_loose("after dsp resets in table writes");
+  endtask
+
+  // words written while a dsp reset hit: read them back once, as they are
+  int loose_table [16];
+  int loose_word [16];
+  int loose_n;
+
+  task automatic check_word_later(int table_number, int word);
+    loose_table[loose_n] = table_number;
+    loose_word[loose_n] = word;
+    loose_n++;
+  endtask
+
+  task automatic check_tables_loose(string what);
+    logic [31:0] data;
+    bit          skip;
+    for (int n = 0; n < 256; n++) begin
+      skip = 1'b0;
+      for (int k = 0; k < loose_n; k++)
+        if (loose_table[k] == 0 && loose_word[k] == n)
+          skip = 1'b1;
+      apb_read(A_EDGE_TABLE + 14'(4 * n), data);
+      if (!skip && data !== pattern_edge[n])
+        fail($sformatf("%s: EDGE_TABLE[%0d] reads %h, written %h", what, n, data, pattern_edge[n]));
+    end
+    for (int t = 0; t < pd_taps; t++) begin
+      for (int n = 0; n < 256; n++) begin
+        skip = 1'b0;
+        for (int k = 0; k < loose_n; k++)
+          if (loose_table[k] == t + 1 && loose_word[k] == n)
+            skip = 1'b1;
+        apb_read(A_LUT + 14'(14'h400 * t + 4 * n), data);
+        if (!skip && data !== pattern_lut[t][n])
+          fail($sformatf("%s: LUT%0d[%0d] reads %h, written %h", what, t, n, data, pattern_lut[t][n]));
+      end
+    end
+  endtask
+
+  // capture buffer: consecutive ADC counts, transmit samples turning by the
+  // NCO step; returns the ADC count against the transmit phase, mod 32
+  task automatic check_capture(output int offset);
+    logic [31:0] tx;
+    logic [31:0] adc;
+    real         angle;
+    real         magnitude;
+    int          slot;
+    int          first_adc;
+    int          bad;
+    bad = 0;
+    offset = -1;
+    for (int e = 0; e < 256; e++) begin
+      apb_read(A_CAPTURE_BUF + 14'(8 * e), tx);
+      apb_read(A_CAPTURE_BUF + 14'(8 * e + 4), adc);
+      if (adc[31:16] !== {{2{adc[29]}}, adc[29:16]} || adc[15:0] !== {{2{adc[13]}}, adc[13:0]})
+        bad++;
+      if (e == 0)
+        first_adc = int'(adc[29:16]);
+      else if (int'(adc[29:16]) != (first_adc + e) % 16384)
+        bad++;
+      if (adc[13:0] !== ~adc[29:16])
+        bad++;
+      if ($test$plusargs("debug") && e < 6)
+        note($sformatf("capture %0d: tx %h adc %h", e, tx, adc));
+      magnitude = $sqrt(real'(s16(tx[31:16])) ** 2 + real'(s16(tx[15:0])) ** 2);
+      if (magnitude < 1000.0)
+        bad++;
+      angle = $atan2(real'(s16(tx[15:0])), real'(s16(tx[31:16])));
+      slot = int'($floor(angle / (2.0 * PI / 32.0) + 0.5));
+      if (e == 0)
+        offset = ((first_adc - slot) % 32 + 32) % 32;
+      else if ((((first_adc + e) - slot) % 32 + 32) % 32 != offset)
+        bad++;
+    end
+    if (bad != 0)
+      fail($sformatf("capture buffer: %0d entries out of sequence or unaligned", bad));
+  endtask
+
+  // resets
+  task automatic access_after_dsp_reset();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    apb_xfer(1'b0, A_ID, 32'd0, rdata, error, waits);
+    if (!error && rdata !== ID_VALUE)
+      fail($sformatf("first read after dsp reset: ID %h", rdata));
+    apb_xfer(1'b1, A_CH_STEP, 32'h0000_1111, rdata, error, waits);
+    if (!error)
+      apb_check(A_CH_STEP, 32'h0000_1111, "write in the first cycle after dsp reset");
+    else
+      apb_check(A_CH_STEP, 32'h0, "refused write in the first cycle after dsp reset");
+  endtask
+
+  task automatic start_cw_frame();
+    logic [31:0] status;
+    clear_segment();
+    seg_number = 0;
+    wq_release[0] = 600;
+    wq_data[0] = 32'h8000_0000;
+    wq_release[1] = 600;
+    wq_data[1] = 32'h2500_0015;
+    wq_n = 2;
+    car_cycle[0] = 0;
+    car_level[0] = 1'b1;
+    car_n = 1;
+    start_segment();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+    int          slots_before;
+    realtime     done_time;
+
+    // dsp reset alone with a frame in progress and APB traffic
+    load_basic_tables(16'h5040);
+    apb_write(A_CTRL, 32'h1);
+    start_cw_frame();
+    wait_dsp(2600);
+    if (acc_n == 0)
+      fail("the frame before the dsp reset was not taken");
+    fork
+      begin
+        dsp_reset_pulse();
+        seg_active = 1'b0;
+        ctl_cmd_valid = 1'b0;
+        ctl_carrier_on = 1'b0;
+      end
+      begin
+        for (int k = 0; k < 6; k++) begin
+          apb_xfer(1'b0, A_STATUS, 32'd0, rdata, error, waits);
+          if (rst_edges > 2 && !dsp_rst_n && !error)
+            fail("STATUS read completed without PSLVERR during a dsp reset");
+        end
+      end
+    join
+    access_after_dsp_reset();
+    apb_check(A_CTRL, 32'h0, "CTRL after dsp reset");
+    apb_check(A_PIE0, 32'h340D341A, "PIE0 after dsp reset");
+    apb_check(A_STATUS, 32'h0, "STATUS after dsp reset");
+
+    // carrier request in the first cycle after dsp reset
+    dsp_reset_pulse();
+    ctl_carrier_on = 1'b1;
+    wait_apb_ready("carrier requested in the first cycle after dsp reset");
+    wait_state(ST_CW, 4000, "carrier requested in the first cycle after dsp reset");
+    slots_before = ready_count;
+    wait_dsp(200);
+    if (ready_count - slots_before < 5)
+      fail($sformatf("%0d ready slots in 200 CW cycles", ready_count - slots_before));
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 4000, "carrier off");
+
+    // APB reset alone with a frame in progress and a register write in flight
+    apb_write(A_CTRL, 32'h1);
+    apb_write(A_THRESH, 32'h0000_0777);
+    start_cw_frame();
+    wait_dsp(2600);
+    for (int d = 0; d < 8; d++) begin
+      fork
+        begin
+          apb_xfer(1'b1, A_DWELL, 32'h0000_1000 + d, rdata, error, waits);
+        end
+        begin
+          repeat (d) @(posedge apb_clk);
+          #(d * 2.1ns);
+          apb_abort = 1'b1;
+          apb_reset_pulse();
+          apb_abort = 1'b0;
+        end
+      join
+      // the first access after the reset must not take the old acknowledge
+      apb_check(A_THRESH, 32'h0000_0777, "first access after APB reset");
+      apb_read(A_DWELL, rdata);
+      if (rdata !== 32'hFFFF_FFFF && rdata !== 32'h0000_1000 + d)
+        fail($sformatf("DWELL %h after an APB reset in its write", rdata));
+      apb_check(A_CTRL, 32'h1, "CTRL after APB reset");
+    end
+    wait_dsp(14000);
+    seg_active = 1'b0;
+    ctl_carrier_on = 1'b0;
+    if (fe_n != 1)
+      fail($sformatf("%0d frame ends after APB resets during the frame, 1 expected", fe_n));
+    check_frames(1'b0);
+    wait_state(ST_OFF, 4000, "carrier off");
+
+    // both resets together at their minimum length
+    apb_write(A_CH_STEP, 32'h0000_2222);
+    fork
+      dsp_reset_pulse();
+      apb_reset_pulse();
+    join
+    wait_apb_ready("after both resets");
+    apb_check(A_CH_STEP, 32'h0, "CH_STEP after both resets");
+
+    // R10: dsp reset in each cycle of an APB transfer
+    for (int d = 0; d < 26; d++) begin
+      apb_write(A_CH_STEP, 32'h0000_3333);
+      fork
+        begin
+          apb_xfer(d % 2, A_CH_STEP, 32'h0000_4444, rdata, error, waits);
+          done_time = $realtime;
+          if (!error && d % 2 == 0 && rdata !== 32'h0000_3333)
+            fail($sformatf("read at dsp reset offset %0d completed without PSLVERR, %0.1f ns after the reset asserted, with %h",
+                           d, ($realtime - fall_time) / 1ns, rdata));
+        end
+        begin
+          repeat (d) @(posedge dsp_clk);
+          dsp_reset_assert();
+          dsp_reset_hold();
+          dsp_reset_release();
+        end
+      join
+      // in flight when the reset asserted: PSLVERR within the synchronizer's delay
+      if (done_time > fall_time + 3.0 * apb_period_ns * 1ns && !error)
+        fail($sformatf("%s at dsp reset offset %0d completed %0.1f ns after the reset asserted without PSLVERR",
+                       d % 2 ? "write" : "read", d, (done_time - fall_time) / 1ns));
+      if (done_time > fall_time + 5.0 * apb_period_ns * 1ns)
+        fail($sformatf("%s at dsp reset offset %0d completed %0.1f ns after the reset asserted",
+                       d % 2 ? "write" : "read", d, (done_time - fall_time) / 1ns));
+      wait_apb_ready("after a dsp reset in a transfer");
+      apb_check(A_CH_STEP, 32'h0, "CH_STEP after a dsp reset in a transfer");
+    end
+
+    // R10: access with dsp reset held and dsp_clk stopped
+    dsp_reset_assert();
+    wait_dsp(20);
+    dsp_clk_run = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    for (int k = 0; k < 2; k++) begin
+      apb_xfer(k, A_STATUS, 32'd0, rdata, error, waits);
+      if (!error)
+        fail("access with dsp_clk stopped in dsp reset completed without PSLVERR");
+      if (waits > 3)
+        fail($sformatf("access with dsp_clk stopped in dsp reset took %0d wait states", waits));
+    end
+    dsp_clk_run = 1'b1;
+    wait_dsp(20);
+    dsp_reset_release();
+    wait_apb_ready("after the stopped-clock reset");
+
+    // dsp reset alone at minimum length with a frame, then a fresh frame
+    apb_write(A_CTRL, 32'h1);
+    load_ramp(16'h5040);
+    start_cw_frame();
+    wait_dsp(1200);
+    dsp_reset_pulse();
+    seg_active = 1'b0;
+    ctl_cmd_valid = 1'b0;
+    ctl_carrier_on = 1'b0;
+    wait_apb_ready("after a dsp reset in a frame");
+    apb_write(A_CTRL, 32'h1);
+    start_cw_frame();
+    wait_dsp(15000);
+    seg_active = 1'b0;
+    ctl_carrier_on = 1'b0;
+    if (acc_n != 2 || fe_n != 1)
+      fail($sformatf("frame after dsp reset: %0d words taken, %0d frame ends", acc_n, fe_n));
+    check_frames(1'b0);
+    wait_state(ST_OFF, 4000, "carrier off");
+  endtask
+
+  // ---------------------------------------------------------------------
+  initial begin
+    errors = 0;
+    reports = 0;
+    cyc = 0;
+    adc_count = 0;
+    apb_abort = 1'b0;
+    loose_n = 0;
+    pd_taps = 2;
+    hook_phase = 1'b0;
+    hook_cw = 1'b0;
+    phase_flat_only = 1'b0;
+    phase_check = 1'b0;
+    have_reference = 1'b0;
+    shadow_reset();
+    if (!$value$plusargs("dump=%d", dump_from))
+      dump_from = -1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    power_on();
+    if (test_name != "tables")
+      probe_taps();
+    case (test_name)
+      "workload": run_transmit("workload");
+      "dsb25":    run_transmit("dsb25");
+      "cw":       run_cw();
+      "hop":      run_hop();
+      "listen":   run_listen();
+      "tables":   run_tables();
+      "resets":   run_resets();
+      default:    fail({"unknown run ", test_name});
+    endcase
+    wait_dsp(16);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d failed checks)", errors);
+    $finish;
+  end
+
+endmodule
