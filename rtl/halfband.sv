@@ -1,7 +1,9 @@
 // Halfband interpolator by 2 with fixed coefficients. Every input gives two
 // outputs 16 cycles apart: first the sample four inputs back, passed through
-// exactly, then the midpoint between it and the next newer sample, which is
-// a 4-pair sum with the coefficients 1225, -245, 49 and -5 over 2^11.
+// exactly, then the midpoint between it and the next newer sample, a 4-pair
+// sum with the coefficients 1225, -245, 49 and -5 over 2^11. Between the two
+// outputs one pre-adder and one accumulator build the midpoint by Horner's
+// rule, one shift-add term per cycle from weight 2^10 down to 2^0.
 module halfband (
   input  logic        clk,
   input  logic        srst,
@@ -30,28 +32,33 @@ module halfband (
 
   // step counter, 1 to 17 after each input
   logic [4:0] step;
+  logic [4:0] step_next;
 
-  always_ff @(posedge gclk) begin
+  always_comb begin
     if (srst) begin
-      step <= '0;
+      step_next = '0;
     end else if (din_valid) begin
-      step <= 5'd1;
+      step_next = 5'd1;
     end else if (step == 5'd17) begin
-      step <= '0;
+      step_next = '0;
     end else if (step != 5'd0) begin
-      step <= step + 5'd1;
+      step_next = step + 5'd1;
+    end else begin
+      step_next = '0;
     end
   end
 
-  // sample history, newest first
+  always_ff @(posedge gclk) begin
+    step <= step_next;
+  end
+
+  // sample history, newest first; entries at or beyond fill read as zero,
+  // which stands for the cleared history after reset
   logic signed [15:0] history [8];
+  logic [3:0]         fill;
 
   always_ff @(posedge gclk) begin
-    if (srst) begin
-      for (int i = 0; i < 8; i++) begin
-        history[i] <= '0;
-      end
-    end else if (din_valid) begin
+    if (din_valid) begin
       history[0] <= $signed(din);
       for (int i = 1; i < 8; i++) begin
         history[i] <= history[i-1];
@@ -59,62 +66,112 @@ module halfband (
     end
   end
 
-  // symmetric pairs
-  logic signed [16:0] pair0;
-  logic signed [16:0] pair1;
-  logic signed [16:0] pair2;
-  logic signed [16:0] pair3;
-
   always_ff @(posedge gclk) begin
-    if (step == 5'd1) begin
-      pair0 <= 17'(history[3]) + 17'(history[4]);
-      pair1 <= 17'(history[2]) + 17'(history[5]);
-      pair2 <= 17'(history[1]) + 17'(history[6]);
-      pair3 <= 17'(history[0]) + 17'(history[7]);
+    if (srst) begin
+      fill <= '0;
+    end else if (din_valid & ~fill[3]) begin
+      fill <= fill + 4'd1;
     end
   end
 
-  // constant products as shifts and adds
-  logic signed [27:0] wide0;
-  logic signed [27:0] wide1;
-  logic signed [27:0] wide2;
-  logic signed [27:0] wide3;
-  logic signed [27:0] term0_high;
-  logic signed [27:0] term0_low;
-  logic signed [27:0] term1;
-  logic signed [27:0] term2;
-  logic signed [27:0] term3;
+  // term schedule: in step t the pre-adder forms the pair of term t, and in
+  // step t + 1 the accumulator takes it
+  //   term  1: +p0 at 2^10 (start)   term  9: +p1 at 2^3
+  //   term  2: none at 2^9           term 10: -p3 at 2^2
+  //   term  3: -p1 at 2^8            term 11: +p1 at 2^1
+  //   term  4: +p0 at 2^7            term 12: +p0 at 2^0
+  //   term  5: +p0 at 2^6            term 13: +p1 at 2^0
+  //   term  6: +p2 at 2^5            term 14: +p2 at 2^0
+  //   term  7: +p2 at 2^4            term 15: -p3 at 2^0
+  //   term  8: +p0 at 2^3
+  // so that p0 gets 1225, p1 -245, p2 49 and p3 -5.
+
+  // pair selection, decoded from the next step so that it comes from
+  // registers
+  logic [1:0] pair_index;
+  logic [1:0] pair_index_next;
+  logic       pair_used;
 
   always_comb begin
-    wide0 = 28'(pair0);
-    wide1 = 28'(pair1);
-    wide2 = 28'(pair2);
-    wide3 = 28'(pair3);
+    case (step_next)
+      5'd3:    pair_index_next = 2'd1;
+      5'd6:    pair_index_next = 2'd2;
+      5'd7:    pair_index_next = 2'd2;
+      5'd9:    pair_index_next = 2'd1;
+      5'd10:   pair_index_next = 2'd3;
+      5'd11:   pair_index_next = 2'd1;
+      5'd13:   pair_index_next = 2'd1;
+      5'd14:   pair_index_next = 2'd2;
+      5'd15:   pair_index_next = 2'd3;
+      default: pair_index_next = 2'd0;
+    endcase
   end
 
   always_ff @(posedge gclk) begin
-    if (step == 5'd2) begin
-      term0_high <= (wide0 <<< 10) + (wide0 <<< 7) + (wide0 <<< 6);
-      term0_low  <= (wide0 <<< 3) + wide0;
-      term1      <= (wide1 <<< 4) - (wide1 <<< 8) - (wide1 <<< 2) - wide1;
-      term2      <= (wide2 <<< 6) - (wide2 <<< 4) + wide2;
-      term3      <= -(wide3 <<< 2) - wide3;
+    pair_index <= pair_index_next;
+    pair_used  <= step_next != 5'd2;
+  end
+
+  // pre-add of pair k: history[3 - k] + history[4 + k]
+  logic [2:0]         near_index;
+  logic [2:0]         far_index;
+  logic signed [15:0] near_sample;
+  logic signed [15:0] far_sample;
+  logic signed [16:0] pair;
+
+  always_comb begin
+    near_index  = 3'd3 - 3'(pair_index);
+    far_index   = 3'd4 + 3'(pair_index);
+    near_sample = '0;
+    far_sample  = '0;
+    if (pair_used & ({1'b0, near_index} < fill)) begin
+      near_sample = history[near_index];
+    end
+    if (pair_used & ({1'b0, far_index} < fill)) begin
+      far_sample = history[far_index];
     end
   end
 
-  // sum
-  logic signed [27:0] partial_a;
-  logic signed [27:0] partial_b;
-  logic signed [27:0] total;
+  always_ff @(posedge gclk) begin
+    pair <= 17'(near_sample) + 17'(far_sample);
+  end
+
+  // the accumulator controls of term t are decoded in step t and travel
+  // with its pair
+  logic term_start;
+  logic term_double;
+  logic term_subtract;
 
   always_ff @(posedge gclk) begin
-    if (step == 5'd3) begin
-      partial_a <= term0_high + term0_low + term1;
-      partial_b <= term2 + term3;
+    term_start    <= (step < 5'd2) | (step > 5'd15);
+    term_double   <= ~((step == 5'd9) | (step == 5'd13) | (step == 5'd14) | (step == 5'd15));
+    term_subtract <= (step == 5'd3) | (step == 5'd10) | (step == 5'd15);
+  end
+
+  // accumulator: start from zero, double or keep the weight, then add or
+  // subtract; outside steps 3 to 16 it restarts every cycle, so it stays
+  // still while the history does, and step 17 reads the value of step 16
+  logic signed [27:0] acc;
+  logic signed [27:0] acc_base;
+  logic signed [27:0] acc_term;
+
+  always_comb begin
+    if (term_start) begin
+      acc_base = '0;
+    end else if (term_double) begin
+      acc_base = acc <<< 1;
+    end else begin
+      acc_base = acc;
     end
-    if (step == 5'd4) begin
-      total <= partial_a + partial_b;
+    if (term_subtract) begin
+      acc_term = -28'(pair);
+    end else begin
+      acc_term = 28'(pair);
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    acc <= acc_base + acc_term;
   end
 
   // divide by 2^11, round, saturate
@@ -124,33 +181,37 @@ module halfband (
   logic signed [15:0] midpoint;
 
   always_comb begin
-    if (total[27]) begin
+    if (acc[27]) begin
       rounding_bias = 28'sd1023;
     end else begin
       rounding_bias = 28'sd1024;
     end
-    rounding_sum = total + rounding_bias;
+    rounding_sum = acc + rounding_bias;
     rounded      = 17'(rounding_sum >>> 11);
-  end
-
-  always_ff @(posedge gclk) begin
-    if (step == 5'd5) begin
-      if (rounded > 17'sd32767) begin
-        midpoint <= 16'sh7fff;
-      end else if (rounded < -17'sd32768) begin
-        midpoint <= 16'sh8000;
-      end else begin
-        midpoint <= 16'(rounded);
-      end
+    if (rounded > 17'sd32767) begin
+      midpoint = 16'sh7fff;
+    end else if (rounded < -17'sd32768) begin
+      midpoint = 16'sh8000;
+    end else begin
+      midpoint = 16'(rounded);
     end
   end
 
   // output register
+  logic signed [15:0] pass_sample;
+
+  always_comb begin
+    pass_sample = '0;
+    if (fill > 4'd4) begin
+      pass_sample = history[4];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (srst) begin
       dout <= '0;
     end else if (step == 5'd1) begin
-      dout <= history[4];
+      dout <= pass_sample;
     end else if (step == 5'd17) begin
       dout <= midpoint;
     end

@@ -2,7 +2,7 @@
 // Each input starts 32 multiply-accumulate steps on one time-shared multiplier:
 // step k adds the pair x[n-k] + x[n-63+k] and multiplies it by coefficient k.
 // The multiplier is split by coefficient byte into two 17x9 products, which
-// are summed separately and joined once per output.
+// one accumulator sums with the high product weighted by 2^8.
 module mask_fir (
   input  logic        clk,
   input  logic        srst,
@@ -33,10 +33,13 @@ module mask_fir (
     .gclk    (gclk)
   );
 
-  // coefficients, clocked only on a write or in reset
+  // coefficients, clocked only on a write or in reset; every word loads from
+  // one shared bus, which carries the reset value in reset
   logic coef_clock_en;
   logic coef_gclk;
   logic [15:0] coef [32];
+  logic [15:0] coef_bus;
+  logic [15:0] coef_bus_last;
 
   assign coef_clock_en = coef_we | srst;
 
@@ -47,32 +50,49 @@ module mask_fir (
     .gclk    (coef_gclk)
   );
 
-  always_ff @(posedge coef_gclk) begin
+  always_comb begin
     if (srst) begin
-      for (int i = 0; i < 31; i++) begin
-        coef[i] <= 16'h0000;
+      coef_bus      = 16'h0000;
+      coef_bus_last = 16'h4000;
+    end else begin
+      coef_bus      = coef_wdata;
+      coef_bus_last = coef_wdata;
+    end
+  end
+
+  always_ff @(posedge coef_gclk) begin
+    for (int i = 0; i < 31; i++) begin
+      if (srst | (coef_we & (coef_addr == 5'(i)))) begin
+        coef[i] <= coef_bus;
       end
-      coef[31] <= 16'h4000;
-    end else if (coef_we) begin
-      coef[coef_addr] <= coef_wdata;
+    end
+    if (srst | (coef_we & (coef_addr == 5'd31))) begin
+      coef[31] <= coef_bus_last;
     end
   end
 
   assign coef_rdata = coef[coef_addr];
 
-  // sample history, newest first
+  // sample history, newest first, shifted on din_valid; entries at or
+  // beyond fill read as zero, which stands for the cleared history after
+  // reset
   logic [15:0] history [64];
+  logic [6:0]  fill;
 
   always_ff @(posedge gclk) begin
-    if (srst) begin
-      for (int i = 0; i < 64; i++) begin
-        history[i] <= '0;
-      end
-    end else if (din_valid) begin
+    if (din_valid) begin
       history[0] <= din;
       for (int i = 1; i < 64; i++) begin
         history[i] <= history[i-1];
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (srst) begin
+      fill <= '0;
+    end else if (din_valid & ~fill[6]) begin
+      fill <= fill + 7'd1;
     end
   end
 
@@ -98,6 +118,8 @@ module mask_fir (
   // pre-add
   logic [15:0]        near_sample;
   logic [15:0]        far_sample;
+  logic               near_filled;
+  logic               far_filled;
   logic signed [16:0] pair;
   logic signed [15:0] pair_coef;
   logic               pair_valid;
@@ -105,8 +127,16 @@ module mask_fir (
   logic               pair_last;
 
   always_comb begin
-    near_sample = history[{1'b0, tap}];
-    far_sample  = history[{1'b1, ~tap}];
+    near_filled = {2'b00, tap} < fill;
+    far_filled  = (7'd63 - {2'b00, tap}) < fill;
+    near_sample = '0;
+    far_sample  = '0;
+    if (near_filled) begin
+      near_sample = history[{1'b0, tap}];
+    end
+    if (far_filled) begin
+      far_sample = history[{1'b1, ~tap}];
+    end
   end
 
   always_ff @(posedge gclk) begin
@@ -131,43 +161,50 @@ module mask_fir (
   end
 
   // accumulate
-  logic signed [31:0] acc_low;
-  logic signed [29:0] acc_high;
+  logic signed [37:0] acc;
+  logic signed [37:0] acc_base;
   logic               acc_done;
 
-  always_ff @(posedge gclk) begin
-    if (product_valid) begin
-      if (product_first) begin
-        acc_low  <= 32'(product_low);
-        acc_high <= 30'(product_high);
-      end else begin
-        acc_low  <= acc_low + 32'(product_low);
-        acc_high <= acc_high + 30'(product_high);
-      end
+  always_comb begin
+    if (product_first) begin
+      acc_base = '0;
+    end else begin
+      acc_base = acc;
     end
   end
 
-  // join the halves, then divide by 2^15, round, saturate
-  logic signed [37:0] joined;
+  always_ff @(posedge gclk) begin
+    if (product_valid) begin
+      acc <= acc_base + 38'(product_low) + (38'(product_high) <<< 8);
+    end
+  end
+
+  // divide by 2^15, round, saturate; the result waits two cycles for its
+  // slot, and the accumulator is free for the next input meanwhile
   logic signed [37:0] rounding_bias;
   logic signed [22:0] rounded;
+  logic signed [15:0] result;
   logic               joined_valid;
   logic               rounded_valid;
 
   always_comb begin
-    if (joined[37]) begin
+    if (acc[37]) begin
       rounding_bias = 38'sd16383;
     end else begin
       rounding_bias = 38'sd16384;
     end
+    rounded = 23'((acc + rounding_bias) >>> 15);
   end
 
   always_ff @(posedge gclk) begin
     if (acc_done) begin
-      joined <= (38'(acc_high) <<< 8) + 38'(acc_low);
-    end
-    if (joined_valid) begin
-      rounded <= 23'((joined + rounding_bias) >>> 15);
+      if (rounded > 23'sd32767) begin
+        result <= 16'sh7fff;
+      end else if (rounded < -23'sd32768) begin
+        result <= 16'sh8000;
+      end else begin
+        result <= 16'(rounded);
+      end
     end
   end
 
@@ -175,13 +212,7 @@ module mask_fir (
     if (srst) begin
       dout <= '0;
     end else if (rounded_valid) begin
-      if (rounded > 23'sd32767) begin
-        dout <= 16'h7fff;
-      end else if (rounded < -23'sd32768) begin
-        dout <= 16'h8000;
-      end else begin
-        dout <= 16'(rounded);
-      end
+      dout <= result;
     end
   end
 

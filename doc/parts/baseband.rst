@@ -132,12 +132,18 @@ The coefficient registers have a clock gate of their own that opens only for a
 write or reset, so they can be written while the filter is gated.
 
 The 64 samples of history are registers, shifted on din_valid. Each input
-starts 32 steps on one multiplier. A step pre-adds the pair (17 bits),
-multiplies it by the low coefficient byte (unsigned) and by the high byte
-(signed) as two 17x9 products, and adds each product to an accumulator of its
-own (32 and 30 bits). After the last step the two sums are joined into 38
-bits, rounded by 15 bits and saturated to 16 bits. The result is exact, so the
+starts 32 steps on one multiplier. Step k reads x(n-k) and x(n-63+k) through
+two 32-way multiplexers, pre-adds the pair (17 bits), multiplies it by the
+low coefficient byte (unsigned) and by the high byte (signed) as two 17x9
+products, and adds both, the high product weighted by 2^8, to one 38-bit
+accumulator. After the last step the sum is rounded by 15 bits and saturated
+to 16 bits, and the result waits in a 16-bit register for its output cycle,
+so the accumulator is free for the next input. The result is exact, so the
 model's plain product sum gives the same output.
+
+Reset does not clear the history registers. A count of the inputs since
+reset, which stops at 64, makes every entry not yet written read as zero, so
+the output is that of a cleared history.
 
 dout_valid comes 38 cycles after din_valid, for the output whose newest input
 is that sample. The group delay is 31.5 samples (1008 cycles).
@@ -165,6 +171,16 @@ newer one, rounded by 11 bits and saturated to 16 bits. dout_valid comes 2 and
 18 cycles after din_valid. An input appears as a plain output with the fourth
 input after it, 130 cycles after its own din_valid, which is also the group
 delay (7 samples at fs/16 plus the 2-cycle pipeline).
+
+The midpoint is built between the two outputs by one pre-adder and one 28-bit
+accumulator, by Horner's rule over the 14 shift-add terms of the four
+coefficients (1225 = 2^10 + 2^7 + 2^6 + 2^3 + 1, -245 = -2^8 + 2^3 + 2^1 + 1,
+49 = 2^5 + 2^4 + 1, -5 = -2^2 - 1). The accumulator starts at weight 2^10
+and, one cycle per term, doubles when the weight drops and adds or subtracts
+one symmetric pair; 15 cycles, one of them with no term at 2^9, bring it to
+weight 1. As in the mask filter, reset does not clear the eight-sample
+history; a count of the inputs since reset makes the entries not yet written
+read as zero.
 
 CIC
 ~~~
