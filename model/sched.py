@@ -2,7 +2,7 @@
 
 CHAIN_SETTLE = 2560
 FLUSH_CYCLES = 2576
-FRAME_END_DELAY = 57
+FRAME_END_DELAY = 1223
 WAKE_CYCLES = 40
 TX_LAG = 4
 
@@ -41,7 +41,7 @@ class Sched:
             "carrier_on_q": 0, "cmd_valid_q": 0, "st": S_OFF, "timer": 0, "held": 0,
             "cw_step": CW_RUN, "wake_count": 0, "dwell": 0, "hop_pending": 0, "hop_index": 0,
             "channel": 0, "nco_fcw": 0, "calc_start": 0, "stb_count": 0, "tx_lag": 0,
-            "frame_count": 0, "frame_end": 0,
+            "frame_count_a": 0, "frame_count_b": 0, "frame_end": 0,
             "calc_busy": 0, "calc_done": 0, "calc_count": 0, "calc_bits": 0,
             "calc_channel": 0, "calc_acc": 0, "calc_addend": 0,
         }
@@ -97,7 +97,9 @@ class Sched:
 
         # next state
         carrier_on_q = r["carrier_on_q"]
-        hop_action = (not carrier_on_q) or r["hop_pending"]
+        # a pending hop starts only once the frame has ended at the DAC port
+        frame_at_dac = frame_busy or r["frame_count_a"] != 0 or r["frame_count_b"] != 0
+        hop_action = (not carrier_on_q) or (r["hop_pending"] and not frame_at_dac)
         st_next, held_next, cw_step_next = st, r["held"], r["cw_step"]
         want = dict(calc=0, advance=0, load=0, clear=0, start=0, retune=0, hop_done=0,
                     dwell_restart=0, busy_event=0, clear_event=0, quiet=0)
@@ -223,12 +225,16 @@ class Sched:
         else:
             n["stb_count"] = n["listen_stb"] = 0
 
-        # frame end
-        if frame_last_edge:
-            n["frame_count"] = FRAME_END_DELAY - 1
-        elif r["frame_count"]:
-            n["frame_count"] = r["frame_count"] - 1
-        n["frame_end"] = int(r["frame_count"] == 1)
+        # frame end, two counters in flight
+        if frame_last_edge and r["frame_count_a"] == 0:
+            n["frame_count_a"] = FRAME_END_DELAY - 1
+        elif r["frame_count_a"]:
+            n["frame_count_a"] = r["frame_count_a"] - 1
+        if frame_last_edge and r["frame_count_a"] != 0:
+            n["frame_count_b"] = FRAME_END_DELAY - 1
+        elif r["frame_count_b"]:
+            n["frame_count_b"] = r["frame_count_b"] - 1
+        n["frame_end"] = int(r["frame_count_a"] == 1 or r["frame_count_b"] == 1)
 
         n["carrier_on_q"] = carrier_on_pin & 1
         n["cmd_valid_q"] = cmd_valid_pin & 1

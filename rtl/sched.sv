@@ -56,14 +56,18 @@ module sched (
   output logic        hop_done
 );
 
-  // Chain timing in dsp_clk cycles. The baseband numbers come from the unit
-  // latencies of the mask filter (38), the halfband (2) and the CIC (9).
-  // CHAIN_SETTLE covers the last envelope change at the encoder output to a
-  // steady mixer input: the mask filter's 64 taps at 32 cycles each, the
-  // halfband's 8-sample history, the CIC's 61-cycle response, with margin.
+  // Chain timing in dsp_clk cycles. An envelope sample's response at the cic
+  // output spans cycles 78 to 2352 after its env_valid, centred at 1215.
+  // FRAME_END_DELAY: env_valid of the final rising edge's first sample to the
+  // centre of that sample at the DAC port, 1215 + 1 (mixer input) + 7.
+  // CHAIN_SETTLE: the chain runs at least 2400 cycles after the later of
+  // ramp_state turning to 2 and frame_busy falling (it runs 2561).
+  // FLUSH_CYCLES: ramp_state 0 to tx_on low; the last ramp sample (env_valid
+  // 27 cycles before ramp_state turns) has left the cic output about 250
+  // cycles before the first sample sent with tx_on low.
   localparam logic [11:0] CHAIN_SETTLE    = 12'd2560;
   localparam logic [11:0] FLUSH_CYCLES    = 12'd2576;
-  localparam logic [11:0] FRAME_END_DELAY = 12'd57;
+  localparam logic [11:0] FRAME_END_DELAY = 12'd1223;
   // A hold is released this long before a ramp-down or a retune, so that the
   // encoder has run a whole sample and cw_hold is low well ahead of the mixer.
   localparam logic [5:0]  WAKE_CYCLES     = 6'd40;
@@ -101,7 +105,10 @@ module sched (
   logic [1:0]  stb_count;
   logic [2:0]  tx_lag;
   logic [2:0]  tx_lag_next;
-  logic [11:0] frame_count;
+  logic [11:0] frame_count_a;
+  logic [11:0] frame_count_b;
+  logic        frame_at_dac;
+  logic        hop_go;
   logic        tx_next;
   logic        listen_next;
   logic        run_tx_next;
@@ -193,7 +200,10 @@ module sched (
   end
 
   // state machine
-  assign hop_action = ~carrier_on_q | hop_pending;
+  // A pending hop starts only once the frame has ended at the DAC port.
+  assign frame_at_dac = frame_busy | (frame_count_a != 12'd0) | (frame_count_b != 12'd0);
+  assign hop_go       = hop_pending & ~frame_at_dac;
+  assign hop_action   = ~carrier_on_q | hop_go;
 
   always_comb begin
     st_next            = st;
@@ -449,18 +459,28 @@ module sched (
     end
   end
 
-  // frame end at the DAC port
+  // frame end at the DAC port, FRAME_END_DELAY cycles after frame_last_edge.
+  // Two down-counters hold two frame ends in flight. Consecutive final edges
+  // are at least TARI + EDGE_LEN + 2 samples apart, so a third could only
+  // arrive within 1223 cycles with TARI + EDGE_LEN <= 17 samples (Gen2's
+  // least Tari is 26); it would take counter b over, losing that pulse.
   always_ff @(posedge clk) begin
     if (srst) begin
-      frame_count <= '0;
-      frame_end   <= 1'b0;
+      frame_count_a <= '0;
+      frame_count_b <= '0;
+      frame_end     <= 1'b0;
     end else begin
-      if (frame_last_edge) begin
-        frame_count <= FRAME_END_DELAY - 12'd1;
-      end else if (frame_count != 12'd0) begin
-        frame_count <= frame_count - 12'd1;
+      if (frame_last_edge & (frame_count_a == 12'd0)) begin
+        frame_count_a <= FRAME_END_DELAY - 12'd1;
+      end else if (frame_count_a != 12'd0) begin
+        frame_count_a <= frame_count_a - 12'd1;
       end
-      frame_end <= (frame_count == 12'd1);
+      if (frame_last_edge & (frame_count_a != 12'd0)) begin
+        frame_count_b <= FRAME_END_DELAY - 12'd1;
+      end else if (frame_count_b != 12'd0) begin
+        frame_count_b <= frame_count_b - 12'd1;
+      end
+      frame_end <= (frame_count_a == 12'd1) | (frame_count_b == 12'd1);
     end
   end
 
