@@ -2,37 +2,44 @@
 
 import numpy as np
 
-from arith import round_sat, wrap
+from arith import sat, wrap
 
 FS = 133e6
-ENERGY_SETTLE = 24
+ENERGY_SETTLE = 16
+PHASOR_BITS = 12
 CIC_ORDER = 2
-CIC_WIDTH = 26
-CIC_SHIFT = 10
+CIC_LAST = 31
+# Mixer products (Q1.15 by Q1.(PHASOR_BITS - 1)) enter the CIC with
+# PRODUCT_DROP bits dropped, 4 bits below the 16-bit mixer scale. Integrator 1
+# holds 31 bits; the later stages drop the bits below their share of the
+# output rounding.
+PRODUCT_DROP = 7
+CIC_WIDTH = 31
+CIC_INT2_DROP = 9
+CIC_COMB1_DROP = 11
+CIC_COMB2_DROP = 12
+CIC_SHIFT = 14
 
-# channel filter taps, Q1.15, symmetric about tap 9
-CHFIR_HALF = [-32, -133, -266, -266, 117, 1085, 2613, 4357, 5760, 6298]
-CHFIR_TAPS = CHFIR_HALF + CHFIR_HALF[-2::-1]
+# channel filter taps over 2^10, symmetric, sum 2^10
+CHFIR_TAPS = [9, 34, 77, 128, 170, 188, 170, 128, 77, 34, 9]
+CHFIR_SHIFT = 10
+TAPS = len(CHFIR_TAPS)
+
+# filter sequencer steps
+STEP_COMB_I = 1
+STEP_COMB_Q = 3
+STEP_MAC_I = 2
+STEP_MAC_Q = STEP_MAC_I + TAPS
+STEP_SQUARE = STEP_MAC_Q + TAPS
+STEP_POWER = STEP_SQUARE + 4
+
+MODE_IDLE = 0
+MODE_SETTLE = 1
+MODE_SUM = 2
 
 
 def u32(value):
     return int(value) & 0xFFFFFFFF
-
-
-class Mult:
-    """16x16 multiplier with three register stages."""
-
-    def __init__(self):
-        self.a_q = 0
-        self.b_q = 0
-        self.part = 0
-        self.p = 0
-
-    def clock(self, a, b):
-        self.p = self.part
-        self.part = self.a_q * self.b_q
-        self.a_q = wrap(a, 16)
-        self.b_q = wrap(b, 16)
 
 
 class Energy:
@@ -41,248 +48,198 @@ class Energy:
 
     def reset(self):
         self.run_q = 0
-        # decimator by 4
-        self.int1 = [0, 0]
-        self.int2 = [0, 0]
-        self.dly1 = [0, 0]
-        self.comb1 = [0, 0]
-        self.dly2 = [0, 0]
-        self.comb2 = [0, 0]
-        # mixer
         self.phase = 0
+        # decimator by 4
+        self.dec_sum = [0, 0]
+        # mixer
         self.hold = [0, 0, 0, 0]
-        self.mult = Mult()
-        self.partial_i = 0
-        self.partial_q = 0
-        self.mix_i = 0
-        self.mix_q = 0
-        self.mix_valid = 0
         # CIC by 32
-        self.cic_phase = 0
-        self.tick = [0, 0]
-        self.cic_valid = 0
-        self.cint = [[0, 0], [0, 0]]
-        self.cdly = [[0, 0], [0, 0]]
-        self.ccomb = [[0, 0], [0, 0]]
-        # channel filter
-        self.data = [[0] * 19, [0] * 19]
-        self.step_count = 0
-        self.fmult = Mult()
-        self.acc = [0, 0]
-        self.fir = [0, 0]
-        self.square_i = 0
-        self.power = 0
-        self.power_valid = 0
-        # window
-        self.mode = 0
         self.count = 0
+        self.cint1 = [0, 0]
+        self.cint2 = [0, 0]
+        self.cdly1 = [0, 0]
+        self.cdly2 = [0, 0]
+        # channel filter, index 0 is the entry end, the last index the read end
+        self.history = [[0] * TAPS, [0] * TAPS]
+        self.step_count = 0
+        self.acc = 0
+        self.fir = [0, 0]
+        # window
+        self.mode = MODE_IDLE
+        self.window_count = 0
         self.energy_sum = 0
         self.done = 0
         self.busy = 0
         self.energy_value = 0
 
-    def _dec(self, lane):
-        return round_sat(self.comb2[lane], 2, 16)
-
-    def _cic_out(self, lane):
-        return round_sat(self.ccomb[lane][1], CIC_SHIFT, 16)
-
     def step(self, srst=0, scan_en=0, run_en=0, adc_i=0, adc_q=0, cos_in=0, sin_in=0,
              listen_stb=0, start=0, cfg_window=0, cfg_threshold=0):
         out = {"done": self.done, "busy": self.busy, "energy_value": self.energy_value}
+        srst = bool(srst)
+        start = bool(start)
         adc = [wrap(adc_i, 14), wrap(adc_q, 14)]
-        gate = srst or self.run_q
-        mac_gate = srst or self.power_valid or (self.run_q and (self.cic_valid or self.step_count != 0))
-        window_gate = srst or start or self.power_valid or self.done
-        int_gate = srst or (self.run_q and self.mix_valid)
-        comb_gate = self.run_q and any(self.tick)
-        data_gate = self.run_q and self.cic_valid
-        fir_operands = self._fir_operands()
+        run = bool(self.run_q)
+        phase = self.phase
+        step = self.step_count
+        tick = [run and phase == k for k in range(4)]
+        go = tick[2] and self.count == CIC_LAST and not start
+        power_valid = run and step == STEP_POWER
 
-        if data_gate:
-            for lane in range(2):
-                self.data[lane] = [self._cic_out(lane)] + self.data[lane][:18]
+        # gate enables
+        en_run = srst or run
+        en_tick = [srst or t for t in tick]
+        en_count = srst or start or tick[2]
+        en_step = srst or (run and (go or step != 0))
+        en_acc = run and STEP_MAC_I <= step < STEP_POWER
+        en_history = [run and STEP_COMB_I <= step < STEP_MAC_Q,
+                      run and (step == STEP_COMB_Q or STEP_MAC_Q <= step < STEP_SQUARE)]
+        en_comb = [run and step == STEP_COMB_I, run and step == STEP_COMB_Q]
+        en_fir = [run and step == STEP_MAC_Q, run and step == STEP_SQUARE]
+        en_window = srst or start or power_valid or self.done
 
-        if comb_gate:
-            for lane in range(2):
-                d, c, i2 = self.cdly[lane], self.ccomb[lane], self.cint[lane][1]
-                nd, nc = list(d), list(c)
-                if self.tick[0]:
-                    nd[0] = i2
-                    nc[0] = wrap(i2 - d[0], CIC_WIDTH)
-                if self.tick[1]:
-                    nd[1] = c[0]
-                    nc[1] = wrap(c[0] - d[1], CIC_WIDTH)
-                self.cdly[lane], self.ccomb[lane] = nd, nc
+        # decimator: the sum of four samples is complete at phase 1
+        dec = [wrap(self.dec_sum[k] + adc[k], 16) for k in range(2)]
 
-        if int_gate:
+        # mixer: i cos, q sin, q cos, i sin in phases 2, 3, 0, 1
+        hold_i, hold_q, hold_cos, hold_sin = self.hold
+        mult_a = hold_i if phase in (1, 2) else hold_q
+        mult_b = hold_cos if phase in (0, 2) else hold_sin
+        term = (mult_a * mult_b) >> PRODUCT_DROP
+
+        # CIC integrator 1 adds i cos and q sin to lane I in phases 2 and 3,
+        # q cos and minus i sin to lane Q in phases 0 and 1; integrator 2
+        # steps in phases 2 and 0
+        lane = 1 if phase in (0, 1) else 0
+        if phase == 1:
+            cint1_next = wrap(self.cint1[lane] - term, CIC_WIDTH)
+        else:
+            cint1_next = wrap(self.cint1[lane] + term, CIC_WIDTH)
+        cint2_next = wrap(self.cint2[lane] + (self.cint1[lane] >> CIC_INT2_DROP),
+                          CIC_WIDTH - CIC_INT2_DROP)
+
+        # CIC combs, lane I in step 1 and lane Q in step 2
+        comb_lane = 0 if step == STEP_COMB_I else 1
+        comb1_in = self.cint2[comb_lane] >> (CIC_COMB1_DROP - CIC_INT2_DROP)
+        ccomb1 = wrap(comb1_in - self.cdly1[comb_lane], CIC_WIDTH - CIC_COMB1_DROP)
+        comb2_in = ccomb1 >> (CIC_COMB2_DROP - CIC_COMB1_DROP)
+        ccomb2 = wrap(comb2_in - self.cdly2[comb_lane], CIC_WIDTH - CIC_COMB2_DROP)
+        out_shift = CIC_SHIFT - CIC_COMB2_DROP
+        cic_out = sat((ccomb2 + (1 << (out_shift - 1))) >> out_shift, 16)
+
+        # channel filter multiplier
+        fir_i, fir_q = self.fir
+        if STEP_MAC_I <= step < STEP_MAC_Q:
+            fir_a, fir_b = self.history[0][-1], CHFIR_TAPS[step - STEP_MAC_I]
+        elif STEP_MAC_Q <= step < STEP_SQUARE:
+            fir_a, fir_b = self.history[1][-1], CHFIR_TAPS[step - STEP_MAC_Q]
+        elif step in (STEP_SQUARE, STEP_SQUARE + 1):
+            fir_a, fir_b = fir_i, (fir_i & 0xFF) if step == STEP_SQUARE else (fir_i >> 8)
+        elif step in (STEP_SQUARE + 2, STEP_SQUARE + 3):
+            fir_a, fir_b = fir_q, (fir_q & 0xFF) if step == STEP_SQUARE + 2 else (fir_q >> 8)
+        else:
+            fir_a, fir_b = 0, 0
+        term = fir_a * fir_b
+        if step in (STEP_SQUARE + 1, STEP_SQUARE + 3):
+            term = term << 8
+        # a filter sum starts from half of the output's last bit
+        if step in (STEP_MAC_I, STEP_MAC_Q):
+            acc_base = 1 << (CHFIR_SHIFT - 1)
+        elif step == STEP_SQUARE:
+            acc_base = 0
+        else:
+            acc_base = self.acc
+        acc_next = wrap(acc_base + term, 32)
+        fir_value = wrap(self.acc >> CHFIR_SHIFT, 16)
+        power = u32(self.acc)
+
+        # window
+        if en_window:
             if srst:
-                self.cint = [[0, 0], [0, 0]]
+                self.mode = MODE_IDLE
+                self.window_count = 0
+                self.energy_sum = 0
+                self.done = 0
+                self.busy = 0
+                self.energy_value = 0
             else:
-                mix = [self.mix_i, self.mix_q]
-                for lane in range(2):
-                    i1, i2 = self.cint[lane]
-                    self.cint[lane] = [wrap(i1 + mix[lane], CIC_WIDTH), wrap(i2 + i1, CIC_WIDTH)]
-
-        self._clock_run(srst, adc, cos_in, sin_in, listen_stb, start, cfg_window, cfg_threshold,
-                        fir_operands, gate, mac_gate, window_gate)
-
-        self.run_q = 0 if srst else (run_en & 1)
-        return out
-
-    def _fir_operands(self):
-        step = self.step_count
-        if 1 <= step <= 38:
-            index = step - 1
-            tap = index >> 1
-            return self.data[index & 1][tap], CHFIR_TAPS[tap]
-        if step == 43:
-            return self.fir[0], self.fir[0]
-        if step == 44:
-            return self.fir[1], self.fir[1]
-        return 0, 0
-
-    def _clock_run(self, srst, adc, cos_in, sin_in, listen_stb, start, cfg_window, cfg_threshold,
-                   fir_operands, gate, mac_gate, window_gate):
-        # channel filter sequencer and multiplier
-        step = self.step_count
-        mult_a, mult_b = fir_operands
-        product = self.fmult.p
-        new_acc = list(self.acc)
-        if step == 4:
-            new_acc[0] = product
-        elif step == 5:
-            new_acc[1] = product
-        elif 6 <= step <= 41:
-            lane = step & 1
-            new_acc[lane] = wrap(self.acc[lane] + product, 32)
-        new_fir = list(self.fir)
-        new_square = self.square_i
-        new_power = self.power
-        if srst:
-            new_fir = [0, 0]
-            new_square = 0
-            new_power = 0
-            new_power_valid = 0
-        else:
-            if step == 42:
-                new_fir = [round_sat(self.acc[0], 15, 16), round_sat(self.acc[1], 15, 16)]
-            new_power_valid = 1 if step == 47 else 0
-            if step == 46:
-                new_square = product
-            if step == 47:
-                new_power = u32(self.square_i + product)
-        if srst:
-            new_step = 0
-        elif self.cic_valid:
-            new_step = 1
-        elif step in (0, 48):
-            new_step = 0
-        else:
-            new_step = step + 1
-        if mac_gate:
-            self.fmult.clock(mult_a, mult_b)
-
-        # window control
-        power_valid, power = self.power_valid, self.power
-        if not window_gate:
-            pass
-        elif srst:
-            self.mode = self.count = self.energy_sum = 0
-            self.done = self.busy = self.energy_value = 0
-        else:
-            self.done = 0
-            if start:
-                self.mode, self.count, self.energy_sum = 1, 0, 0
-            elif power_valid:
-                if self.mode == 1:
-                    if self.count == ENERGY_SETTLE - 1:
-                        self.mode, self.count = 2, 0
+                self.done = 0
+                if start:
+                    self.mode = MODE_SETTLE
+                    self.window_count = ENERGY_SETTLE
+                    self.energy_sum = 0
+                elif power_valid and self.mode == MODE_SETTLE:
+                    if self.window_count == 1:
+                        self.mode = MODE_SUM
+                        self.window_count = cfg_window & 0xFFFF
                     else:
-                        self.count += 1
-                elif self.mode == 2:
+                        self.window_count = (self.window_count - 1) & 0xFFFF
+                elif power_valid and self.mode == MODE_SUM:
                     total = min(self.energy_sum + power, 0xFFFFFFFF)
                     self.energy_sum = total
-                    if self.count == ((cfg_window - 1) & 0xFFFF):
-                        self.mode = 0
+                    if self.window_count == 1:
+                        self.mode = MODE_IDLE
+                        self.window_count = cfg_window & 0xFFFF
                         self.done = 1
-                        self.busy = 1 if total >= cfg_threshold else 0
+                        self.busy = 1 if total >= u32(cfg_threshold) else 0
                         self.energy_value = total
                     else:
-                        self.count += 1
+                        self.window_count = (self.window_count - 1) & 0xFFFF
 
-        if mac_gate:
-            self.acc, self.fir = new_acc, new_fir
-            self.square_i, self.power, self.power_valid = new_square, new_power, new_power_valid
-            self.step_count = new_step
+        # channel filter
+        for k in range(2):
+            if en_comb[k]:
+                self.cdly1[k] = comb1_in
+                self.cdly2[k] = comb2_in
+            if en_history[k]:
+                entry = step == (STEP_COMB_I, STEP_COMB_Q)[k]
+                head = cic_out if entry else self.history[k][-1]
+                self.history[k] = [head] + self.history[k][:-1]
+            if en_fir[k]:
+                self.fir[k] = fir_value
+        if en_acc:
+            self.acc = acc_next
+        if en_step:
+            if srst:
+                self.step_count = 0
+            elif go:
+                self.step_count = 1
+            elif step == STEP_POWER:
+                self.step_count = 0
+            else:
+                self.step_count = step + 1
 
-        if not gate:
-            return
-
-        # CIC phase and comb ticks
-        if srst:
-            self.cic_phase = 0
-            self.tick = [0, 0]
-            self.cic_valid = 0
-        else:
-            new_tick0 = 1 if (self.mix_valid and self.cic_phase == 31 and not start) else 0
-            if start:
-                self.cic_phase = 0
-            elif self.mix_valid:
-                self.cic_phase = (self.cic_phase + 1) & 31
-            self.cic_valid = self.tick[1]
-            self.tick = [new_tick0, self.tick[0]]
+        # CIC integrators and decimation count
+        if en_count:
+            self.count = 0 if (srst or start) else (self.count + 1) & 31
+        # start clears the integrators: the pruned stages truncate, so their
+        # state would otherwise stay in every later result
+        en_int1 = [srst or start or tick[2] or tick[3], srst or start or tick[0] or tick[1]]
+        en_int2 = [srst or start or tick[2], srst or start or tick[0]]
+        for k in range(2):
+            if en_int1[k]:
+                self.cint1[k] = 0 if (srst or start) else cint1_next
+            if en_int2[k]:
+                self.cint2[k] = 0 if (srst or start) else cint2_next
 
         # mixer
-        phase = self.phase
-        hold_i, hold_q, hold_cos, hold_sin = self.hold
-        operands = {2: (hold_i, hold_cos), 3: (hold_q, hold_sin), 0: (hold_q, hold_cos), 1: (hold_i, hold_sin)}
-        mult_a, mult_b = operands[phase]
-        product = self.mult.p
-        if srst:
-            self.partial_i = self.partial_q = 0
-            self.mix_i = self.mix_q = 0
-            self.mix_valid = 0
-        else:
-            self.mix_valid = 1 if phase == 0 else 0
-            if phase == 1:
-                self.partial_i = product
-            elif phase == 2:
-                self.mix_i = round_sat(self.partial_i + product, 15, 16)
-            elif phase == 3:
-                self.partial_q = product
+        if en_tick[1]:
+            if srst:
+                self.hold = [0, 0, 0, 0]
             else:
-                self.mix_q = round_sat(self.partial_q - product, 15, 16)
-        self.mult.clock(mult_a, mult_b)
-        if srst:
-            self.phase = 0
-            self.hold = [0, 0, 0, 0]
-        else:
-            self.phase = 1 if listen_stb else (phase + 1) & 3
-            if phase == 1:
-                self.hold = [self._dec(0), self._dec(1), wrap(cos_in, 16), wrap(sin_in, 16)]
+                shift = 16 - PHASOR_BITS
+                self.hold = [dec[0], dec[1], wrap(cos_in, 16) >> shift, wrap(sin_in, 16) >> shift]
 
-        # decimator by 4
-        if srst:
-            self.int1 = [0, 0]
-            self.int2 = [0, 0]
-            self.dly1 = [0, 0]
-            self.comb1 = [0, 0]
-            self.dly2 = [0, 0]
-            self.comb2 = [0, 0]
-        else:
-            if listen_stb:
-                for lane in range(2):
-                    new_comb1 = wrap(self.int2[lane] - self.dly1[lane], 18)
-                    new_comb2 = wrap(self.comb1[lane] - self.dly2[lane], 18)
-                    self.dly2[lane] = self.comb1[lane]
-                    self.comb2[lane] = new_comb2
-                    self.dly1[lane] = self.int2[lane]
-                    self.comb1[lane] = new_comb1
-            for lane in range(2):
-                new_int2 = wrap(self.int2[lane] + self.int1[lane], 18)
-                self.int1[lane] = wrap(self.int1[lane] + adc[lane], 18)
-                self.int2[lane] = new_int2
+        # decimator sums and phase
+        if en_run:
+            if srst:
+                self.phase = 0
+                self.dec_sum = [0, 0]
+            else:
+                self.phase = 1 if listen_stb else (phase + 1) & 3
+                self.dec_sum = [0, 0] if phase == 1 else dec
+
+        self.run_q = 0 if srst else (int(run_en) & 1)
+        return out
 
 
 # stream-level functions
@@ -318,11 +275,12 @@ def response_db(offset_hz, channel_hz=0.0):
         return abs(np.sin(length * x) / (length * np.sin(x))) ** order
 
     def fir(f):
-        n = np.arange(19)
-        return abs(np.sum(np.array(CHFIR_TAPS) / 32768.0 * np.exp(-2j * np.pi * f * n / (FS / 128))))
+        n = np.arange(TAPS)
+        taps = np.array(CHFIR_TAPS) / float(1 << CHFIR_SHIFT)
+        return abs(np.sum(taps * np.exp(-2j * np.pi * f * n / (FS / 128))))
 
     def chain(f):
-        return boxcar(channel_hz + f, 4, 2, FS) * boxcar(f, 32, CIC_ORDER, FS / 4) * fir(f)
+        return boxcar(channel_hz + f, 4, 1, FS) * boxcar(f, 32, CIC_ORDER, FS / 4) * fir(f)
 
     return 20 * np.log10(chain(offset_hz) / chain(0.0))
 

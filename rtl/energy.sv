@@ -1,6 +1,9 @@
-// Listen-before-talk energy detector. The ADC lanes are decimated by 4,
-// mixed down by the NCO phasor with one multiplier over the four cycles of a
+// Listen-before-talk energy detector. The ADC lanes are decimated by 4, mixed
+// down by the NCO phasor on one multiplier over the four cycles of a
 // decimated sample, decimated by 32 in a CIC and filtered to the channel.
+// Each rate has its own clock gates: the decimator sums run every cycle, the
+// mixer and the CIC integrators on gates opened in single phases of the
+// decimated sample, and the channel filter and window only for each output.
 // After start the first ENERGY_SETTLE filter outputs are dropped, then
 // I^2 + Q^2 is summed over cfg_window outputs and compared with the threshold.
 module energy (
@@ -22,42 +25,37 @@ module energy (
 );
 
   // filter outputs dropped after start: CIC and channel filter memory
-  localparam logic [15:0] ENERGY_SETTLE = 16'd24;
+  localparam logic [15:0] ENERGY_SETTLE = 16'd16;
 
   localparam logic [1:0] MODE_IDLE   = 2'd0;
   localparam logic [1:0] MODE_SETTLE = 2'd1;
   localparam logic [1:0] MODE_SUM    = 2'd2;
 
   logic run_q;
-  logic gclk;
+  logic run_gclk;
+  logic phase1_gclk;
   logic window_gclk;
+  logic sum_gclk;
+  logic result_gclk;
+
+  logic [1:0]  phase;
+  logic [3:0]  tick;
 
   logic [15:0] dec_i;
   logic [15:0] dec_q;
 
-  logic [1:0]  phase;
   logic [15:0] hold_i;
   logic [15:0] hold_q;
-  logic [15:0] hold_cos;
-  logic [15:0] hold_sin;
+  logic [11:0] hold_cos;
+  logic [11:0] hold_sin;
   logic [15:0] mult_a;
-  logic [15:0] mult_b;
-  logic [31:0] product;
-  logic [31:0] partial_i;
-  logic [31:0] partial_q;
-  logic [32:0] sum_i;
-  logic [32:0] sum_q;
-  logic [33:0] round_i;
-  logic [33:0] round_q;
-  logic [18:0] wide_i;
-  logic [18:0] wide_q;
-  logic [15:0] mix_i;
-  logic [15:0] mix_q;
-  logic        mix_valid;
+  logic [11:0] mult_b;
+  logic [27:0] product;
 
-  logic        cic_valid;
-  logic [15:0] cic_i;
-  logic [15:0] cic_q;
+  logic        go;
+  logic [15:0] cic_out;
+  logic        comb_i;
+  logic        comb_q;
   logic        power_valid;
   logic [31:0] power;
 
@@ -66,6 +64,8 @@ module energy (
   logic [31:0] energy_sum;
   logic [32:0] sum_next;
   logic [31:0] sum_sat;
+  logic        summing;
+  logic        finish;
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -75,11 +75,32 @@ module energy (
     end
   end
 
-  clock_gate u_gate (
+  // phase of the decimated sample, 1 in the cycle after listen_stb
+  always_ff @(posedge run_gclk) begin
+    if (srst) begin
+      phase <= '0;
+    end else begin
+      phase <= listen_stb ? 2'd1 : phase + 2'd1;
+    end
+  end
+
+  assign tick[0] = run_q & (phase == 2'd0);
+  assign tick[1] = run_q & (phase == 2'd1);
+  assign tick[2] = run_q & (phase == 2'd2);
+  assign tick[3] = run_q & (phase == 2'd3);
+
+  clock_gate u_run_gate (
     .clk     (clk),
     .en      (srst | run_q),
     .scan_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (run_gclk)
+  );
+
+  clock_gate u_phase1_gate (
+    .clk     (clk),
+    .en      (srst | tick[1]),
+    .scan_en (scan_en),
+    .gclk    (phase1_gclk)
   );
 
   // the window logic clocks only on start, on a filter output and to end done
@@ -90,129 +111,71 @@ module energy (
     .gclk    (window_gclk)
   );
 
-  energy_decim4 u_decim (
-    .clk   (gclk),
-    .srst  (srst),
-    .stb   (listen_stb),
-    .adc_i (adc_i),
-    .adc_q (adc_q),
-    .dec_i (dec_i),
-    .dec_q (dec_q)
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (srst | start | summing),
+    .scan_en (scan_en),
+    .gclk    (sum_gclk)
   );
 
-  // channel mixer, (i + jq)(cos - j sin)
-  always_ff @(posedge gclk) begin
-    if (srst) begin
-      phase <= '0;
-    end else begin
-      phase <= listen_stb ? 2'd1 : phase + 2'd1;
-    end
-  end
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (srst | finish),
+    .scan_en (scan_en),
+    .gclk    (result_gclk)
+  );
 
-  // the mixer registers reset so that no unknown value reaches the CIC
-  // integrators, which would hold it for good
-  always_ff @(posedge gclk) begin
+  energy_decim4 u_decim (
+    .clk_run    (run_gclk),
+    .srst       (srst),
+    .block_end  (tick[1]),
+    .adc_i      (adc_i),
+    .adc_q      (adc_q),
+    .dec_i      (dec_i),
+    .dec_q      (dec_q)
+  );
+
+  // mixer, (i + jq)(cos - j sin): the products i cos, q sin, q cos and i sin
+  // in phases 2, 3, 0 and 1 go to the CIC, which sums i cos + q sin into
+  // lane I and q cos - i sin into lane Q. The registers reset so that no
+  // unknown value reaches the CIC integrators, which would hold it for good.
+  always_ff @(posedge phase1_gclk) begin
     if (srst) begin
       hold_i   <= '0;
       hold_q   <= '0;
       hold_cos <= '0;
       hold_sin <= '0;
-    end else if (phase == 2'd1) begin
+    end else begin
       hold_i   <= dec_i;
       hold_q   <= dec_q;
-      hold_cos <= cos_in;
-      hold_sin <= sin_in;
+      hold_cos <= cos_in[15:4];
+      hold_sin <= sin_in[15:4];
     end
   end
 
-  always_comb begin
-    case (phase)
-      2'd2: begin
-        mult_a = hold_i;
-        mult_b = hold_cos;
-      end
-      2'd3: begin
-        mult_a = hold_q;
-        mult_b = hold_sin;
-      end
-      2'd0: begin
-        mult_a = hold_q;
-        mult_b = hold_cos;
-      end
-      default: begin
-        mult_a = hold_i;
-        mult_b = hold_sin;
-      end
-    endcase
-  end
+  assign mult_a = (phase[0] ^ phase[1]) ? hold_i : hold_q;
+  assign mult_b = phase[0] ? hold_sin : hold_cos;
 
-  energy_mult u_mult (
-    .clk (gclk),
-    .a   (mult_a),
-    .b   (mult_b),
-    .p   (product)
+  energy_mult #(
+    .A_WIDTH (16),
+    .B_WIDTH (12)
+  ) u_mult (
+    .a (mult_a),
+    .b (mult_b),
+    .p (product)
   );
 
-  assign sum_i   = {partial_i[31], partial_i} + {product[31], product};
-  assign sum_q   = {partial_q[31], partial_q} - {product[31], product};
-  assign round_i = {sum_i[32], sum_i} + 34'h0_0000_4000 - {33'd0, sum_i[32]};
-  assign round_q = {sum_q[32], sum_q} + 34'h0_0000_4000 - {33'd0, sum_q[32]};
-  assign wide_i  = round_i[33:15];
-  assign wide_q  = round_q[33:15];
-
-  always_ff @(posedge gclk) begin
-    if (srst) begin
-      mix_valid <= 1'b0;
-    end else begin
-      mix_valid <= (phase == 2'd0);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (srst) begin
-      partial_i <= '0;
-      partial_q <= '0;
-      mix_i     <= '0;
-      mix_q     <= '0;
-    end else begin
-      case (phase)
-        2'd1: begin
-          partial_i <= product;
-        end
-        2'd2: begin
-          if (wide_i[18:15] != {4{wide_i[18]}}) begin
-            mix_i <= wide_i[18] ? 16'h8000 : 16'h7FFF;
-          end else begin
-            mix_i <= wide_i[15:0];
-          end
-        end
-        2'd3: begin
-          partial_q <= product;
-        end
-        default: begin
-          if (wide_q[18:15] != {4{wide_q[18]}}) begin
-            mix_q <= wide_q[18] ? 16'h8000 : 16'h7FFF;
-          end else begin
-            mix_q <= wide_q[15:0];
-          end
-        end
-      endcase
-    end
-  end
-
   energy_cic u_cic (
-    .clk       (clk),
-    .clk_run   (gclk),
-    .srst      (srst),
-    .scan_en   (scan_en),
-    .run_q     (run_q),
-    .start     (start),
-    .in_valid  (mix_valid),
-    .in_i      (mix_i),
-    .in_q      (mix_q),
-    .out_valid (cic_valid),
-    .out_i     (cic_i),
-    .out_q     (cic_q)
+    .clk        (clk),
+    .srst       (srst),
+    .scan_en    (scan_en),
+    .start      (start),
+    .tick       (tick),
+    .product    (product),
+    .comb_i     (comb_i),
+    .comb_q     (comb_q),
+    .go         (go),
+    .out        (cic_out)
   );
 
   energy_chfir u_chfir (
@@ -220,51 +183,54 @@ module energy (
     .srst        (srst),
     .scan_en     (scan_en),
     .run_q       (run_q),
-    .in_valid    (cic_valid),
-    .in_i        (cic_i),
-    .in_q        (cic_q),
+    .go          (go),
+    .in          (cic_out),
+    .comb_i      (comb_i),
+    .comb_q      (comb_q),
     .power_valid (power_valid),
     .power       (power)
   );
 
-  // window sum, saturating at 2^32 - 1
+  // window sum, saturating at 2^32 - 1; count runs down to 1
   assign sum_next = {1'b0, energy_sum} + {1'b0, power};
   assign sum_sat  = sum_next[32] ? 32'hFFFF_FFFF : sum_next[31:0];
+  assign summing  = power_valid & (mode == MODE_SUM);
+  assign finish   = summing & (count == 16'd1) & ~start;
 
   always_ff @(posedge window_gclk) begin
     if (srst) begin
-      mode         <= MODE_IDLE;
-      count        <= '0;
-      energy_sum   <= '0;
-      done         <= 1'b0;
+      mode  <= MODE_IDLE;
+      count <= '0;
+      done  <= 1'b0;
+    end else begin
+      done <= finish;
+      if (start) begin
+        mode  <= MODE_SETTLE;
+        count <= ENERGY_SETTLE;
+      end else if (power_valid && (mode != MODE_IDLE) && (count == 16'd1)) begin
+        mode  <= (mode == MODE_SETTLE) ? MODE_SUM : MODE_IDLE;
+        count <= cfg_window;
+      end else if (power_valid && (mode != MODE_IDLE)) begin
+        count <= count - 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge sum_gclk) begin
+    if (srst | start) begin
+      energy_sum <= '0;
+    end else begin
+      energy_sum <= sum_sat;
+    end
+  end
+
+  always_ff @(posedge result_gclk) begin
+    if (srst) begin
       busy         <= 1'b0;
       energy_value <= '0;
     end else begin
-      done <= 1'b0;
-      if (start) begin
-        mode       <= MODE_SETTLE;
-        count      <= '0;
-        energy_sum <= '0;
-      end else if (power_valid) begin
-        if (mode == MODE_SETTLE) begin
-          if (count == ENERGY_SETTLE - 16'd1) begin
-            mode  <= MODE_SUM;
-            count <= '0;
-          end else begin
-            count <= count + 16'd1;
-          end
-        end else if (mode == MODE_SUM) begin
-          energy_sum <= sum_sat;
-          if (count == cfg_window - 16'd1) begin
-            mode         <= MODE_IDLE;
-            done         <= 1'b1;
-            busy         <= (sum_sat >= cfg_threshold);
-            energy_value <= sum_sat;
-          end else begin
-            count <= count + 16'd1;
-          end
-        end
-      end
+      busy         <= (sum_sat >= cfg_threshold);
+      energy_value <= sum_sat;
     end
   end
 

@@ -1,179 +1,209 @@
-// 19-tap channel filter on I and Q at fs/128, followed by I^2 + Q^2. One
-// multiplier serves both lanes: 38 taps, then the two squares, all within 48
-// cycles of a new sample. The taps are fixed and symmetric.
+// 11-tap channel filter on I and Q at fs/128, followed by I^2 + Q^2. A
+// sequencer started by go enters the new CIC outputs, then rotates the lane I
+// history and the lane Q history once per tap, so that the multiplier always
+// reads the sample at the far end. The squares are taken byte by byte on the
+// same 16x9 multiplier, and power is valid in the last step.
 module energy_chfir (
   input  logic        clk,
   input  logic        srst,
   input  logic        scan_en,
   input  logic        run_q,
-  input  logic        in_valid,
-  input  logic [15:0] in_i,
-  input  logic [15:0] in_q,
+  input  logic        go,
+  input  logic [15:0] in,
+  output logic        comb_i,
+  output logic        comb_q,
   output logic        power_valid,
   output logic [31:0] power
 );
 
-  localparam int TAPS = 19;
-  localparam logic [5:0] LAST_STEP = 6'd48;
+  localparam int TAPS = 11;
+  localparam logic [4:0] STEP_COMB_I = 5'd1;
+  localparam logic [4:0] STEP_COMB_Q = 5'd3;
+  localparam logic [4:0] STEP_MAC_I  = 5'd2;
+  localparam logic [4:0] STEP_MAC_Q  = 5'd13;
+  localparam logic [4:0] STEP_SQUARE = 5'd24;
+  localparam logic [4:0] STEP_POWER  = 5'd28;
 
-  logic        data_gclk;
-  logic        mac_gclk;
-  logic [15:0] data_i [0:TAPS-1];
-  logic [15:0] data_q [0:TAPS-1];
+  logic step_gclk;
+  logic acc_gclk;
+  logic history_i_gclk;
+  logic history_q_gclk;
+  logic fir_i_gclk;
+  logic fir_q_gclk;
 
-  logic [5:0]  step;
-  logic [5:0]  operand_index;
-  logic [4:0]  tap;
-  logic [15:0] coef;
+  logic [4:0]  step;
+  logic        mac_i;
+  logic        mac_q;
+  logic [15:0] history_i [0:TAPS-1];
+  logic [15:0] history_q [0:TAPS-1];
+
+  logic [8:0]  coef;
   logic [15:0] mult_a;
-  logic [15:0] mult_b;
-  logic [31:0] product;
-
-  logic [31:0] acc_i;
-  logic [31:0] acc_q;
-  logic [32:0] round_i;
-  logic [32:0] round_q;
-  logic [17:0] wide_i;
-  logic [17:0] wide_q;
+  logic [8:0]  mult_b;
+  logic [24:0] product;
+  logic [31:0] term;
+  logic [31:0] acc_base;
+  logic [31:0] acc;
+  logic [15:0] fir_value;
   logic [15:0] fir_i;
   logic [15:0] fir_q;
-  logic [31:0] square_i;
 
-  clock_gate u_data_gate (
+  assign mac_i       = (step >= STEP_MAC_I) && (step < STEP_MAC_Q);
+  assign mac_q       = (step >= STEP_MAC_Q) && (step < STEP_SQUARE);
+  assign comb_i      = run_q & (step == STEP_COMB_I);
+  assign comb_q      = run_q & (step == STEP_COMB_Q);
+  assign power_valid = run_q & (step == STEP_POWER);
+  assign power       = acc;
+
+  clock_gate u_step_gate (
     .clk     (clk),
-    .en      (run_q & in_valid),
+    .en      (srst | (run_q & (go | (step != 5'd0)))),
     .scan_en (scan_en),
-    .gclk    (data_gclk)
+    .gclk    (step_gclk)
   );
 
-  // The sequencer and the multiplier only clock while a sample is processed.
-  // power_valid keeps the gate open for one more edge, so that it always clears.
-  clock_gate u_mac_gate (
+  clock_gate u_acc_gate (
     .clk     (clk),
-    .en      (srst | power_valid | (run_q & (in_valid | (step != 6'd0)))),
+    .en      (run_q & (step >= STEP_MAC_I) & (step < STEP_POWER)),
     .scan_en (scan_en),
-    .gclk    (mac_gclk)
+    .gclk    (acc_gclk)
   );
 
-  // sample delay lines, newest first
-  always_ff @(posedge data_gclk) begin
-    data_i[0] <= in_i;
-    data_q[0] <= in_q;
-    for (int k = 1; k < TAPS; k++) begin
-      data_i[k] <= data_i[k-1];
-      data_q[k] <= data_q[k-1];
-    end
-  end
+  clock_gate u_history_i_gate (
+    .clk     (clk),
+    .en      (run_q & ((step == STEP_COMB_I) | mac_i)),
+    .scan_en (scan_en),
+    .gclk    (history_i_gclk)
+  );
 
-  // step 1 is the cycle after a new sample
-  always_ff @(posedge mac_gclk) begin
+  clock_gate u_history_q_gate (
+    .clk     (clk),
+    .en      (run_q & ((step == STEP_COMB_Q) | mac_q)),
+    .scan_en (scan_en),
+    .gclk    (history_q_gclk)
+  );
+
+  clock_gate u_fir_i_gate (
+    .clk     (clk),
+    .en      (run_q & (step == STEP_MAC_Q)),
+    .scan_en (scan_en),
+    .gclk    (fir_i_gclk)
+  );
+
+  clock_gate u_fir_q_gate (
+    .clk     (clk),
+    .en      (run_q & (step == STEP_SQUARE)),
+    .scan_en (scan_en),
+    .gclk    (fir_q_gclk)
+  );
+
+  // sequencer
+  always_ff @(posedge step_gclk) begin
     if (srst) begin
       step <= '0;
-    end else if (in_valid) begin
-      step <= 6'd1;
-    end else if ((step == LAST_STEP) || (step == 6'd0)) begin
+    end else if (go) begin
+      step <= 5'd1;
+    end else if (step == STEP_POWER) begin
       step <= '0;
     end else begin
-      step <= step + 6'd1;
+      step <= step + 5'd1;
     end
   end
 
-  // tap coefficients, Q1.15
-  assign operand_index = step - 6'd1;
-  assign tap = operand_index[5:1];
+  // histories: the new sample enters at index 0, taps are read at the far end
+  always_ff @(posedge history_i_gclk) begin
+    history_i[0] <= (step == STEP_COMB_I) ? in : history_i[TAPS-1];
+    for (int k = 1; k < TAPS; k++) begin
+      history_i[k] <= history_i[k-1];
+    end
+  end
 
+  always_ff @(posedge history_q_gclk) begin
+    history_q[0] <= (step == STEP_COMB_Q) ? in : history_q[TAPS-1];
+    for (int k = 1; k < TAPS; k++) begin
+      history_q[k] <= history_q[k-1];
+    end
+  end
+
+  // taps over 2^10, symmetric, in the order of the reads
   always_comb begin
-    case (tap)
-      5'd0, 5'd18: coef = -16'sd32;
-      5'd1, 5'd17: coef = -16'sd133;
-      5'd2, 5'd16: coef = -16'sd266;
-      5'd3, 5'd15: coef = -16'sd266;
-      5'd4, 5'd14: coef = 16'sd117;
-      5'd5, 5'd13: coef = 16'sd1085;
-      5'd6, 5'd12: coef = 16'sd2613;
-      5'd7, 5'd11: coef = 16'sd4357;
-      5'd8, 5'd10: coef = 16'sd5760;
-      5'd9:        coef = 16'sd6298;
-      default:     coef = 16'sd0;
+    case (step)
+      5'd2, 5'd12, 5'd13, 5'd23: coef = 9'd9;
+      5'd3, 5'd11, 5'd14, 5'd22: coef = 9'd34;
+      5'd4, 5'd10, 5'd15, 5'd21: coef = 9'd77;
+      5'd5, 5'd9, 5'd16, 5'd20:  coef = 9'd128;
+      5'd6, 5'd8, 5'd17, 5'd19:  coef = 9'd170;
+      5'd7, 5'd18:               coef = 9'd188;
+      default:                   coef = 9'd0;
     endcase
   end
 
-  // multiplier operands: taps in steps 1 to 38, squares in steps 43 and 44
+  // operands: taps, then each square as a low byte and a high byte product
   always_comb begin
-    mult_a = '0;
-    mult_b = '0;
-    if ((step != 6'd0) && (step <= 6'd38)) begin
-      mult_a = operand_index[0] ? data_q[tap] : data_i[tap];
+    if (mac_i) begin
+      mult_a = history_i[TAPS-1];
       mult_b = coef;
-    end else if (step == 6'd43) begin
+    end else if (mac_q) begin
+      mult_a = history_q[TAPS-1];
+      mult_b = coef;
+    end else if (step == STEP_SQUARE) begin
       mult_a = fir_i;
-      mult_b = fir_i;
-    end else if (step == 6'd44) begin
+      mult_b = {1'b0, fir_i[7:0]};
+    end else if (step == STEP_SQUARE + 5'd1) begin
+      mult_a = fir_i;
+      mult_b = {fir_i[15], fir_i[15:8]};
+    end else if (step == STEP_SQUARE + 5'd2) begin
       mult_a = fir_q;
-      mult_b = fir_q;
+      mult_b = {1'b0, fir_q[7:0]};
+    end else begin
+      mult_a = fir_q;
+      mult_b = {fir_q[15], fir_q[15:8]};
     end
   end
 
-  energy_mult u_mult (
-    .clk (mac_gclk),
-    .a   (mult_a),
-    .b   (mult_b),
-    .p   (product)
+  energy_mult #(
+    .A_WIDTH (16),
+    .B_WIDTH (9)
+  ) u_mult (
+    .a (mult_a),
+    .b (mult_b),
+    .p (product)
   );
 
-  // accumulate, products arrive three cycles after their operands
-  always_ff @(posedge mac_gclk) begin
-    if (step == 6'd4) begin
-      acc_i <= product;
-    end else if (step == 6'd5) begin
-      acc_q <= product;
-    end else if ((step >= 6'd6) && (step <= 6'd41)) begin
-      if (step[0]) begin
-        acc_q <= acc_q + product;
-      end else begin
-        acc_i <= acc_i + product;
-      end
-    end
-  end
-
-  assign round_i = {acc_i[31], acc_i} + 33'h0_0000_4000 - {32'd0, acc_i[31]};
-  assign round_q = {acc_q[31], acc_q} + 33'h0_0000_4000 - {32'd0, acc_q[31]};
-  assign wide_i  = round_i[32:15];
-  assign wide_q  = round_q[32:15];
-
-  always_ff @(posedge mac_gclk) begin
-    if (srst) begin
-      fir_i <= '0;
-      fir_q <= '0;
-    end else if (step == 6'd42) begin
-      if (wide_i[17:15] != {3{wide_i[17]}}) begin
-        fir_i <= wide_i[17] ? 16'h8000 : 16'h7FFF;
-      end else begin
-        fir_i <= wide_i[15:0];
-      end
-      if (wide_q[17:15] != {3{wide_q[17]}}) begin
-        fir_q <= wide_q[17] ? 16'h8000 : 16'h7FFF;
-      end else begin
-        fir_q <= wide_q[15:0];
-      end
-    end
-  end
-
-  // I^2 + Q^2, each square at most 2^30
-  always_ff @(posedge mac_gclk) begin
-    if (srst) begin
-      square_i    <= '0;
-      power       <= '0;
-      power_valid <= 1'b0;
+  // high byte products weigh 2^8
+  always_comb begin
+    if ((step == STEP_SQUARE + 5'd1) || (step == STEP_SQUARE + 5'd3)) begin
+      term = {product[23:0], 8'd0};
     end else begin
-      power_valid <= (step == 6'd47);
-      if (step == 6'd46) begin
-        square_i <= product;
-      end
-      if (step == 6'd47) begin
-        power <= square_i + product;
-      end
+      term = {{7{product[24]}}, product};
     end
+  end
+
+  // accumulator, modulo 2^32; a filter sum starts from half of its last
+  // bit, so that dropping 10 bits rounds it, and the power is at most 2^31
+  always_comb begin
+    if ((step == STEP_MAC_I) || (step == STEP_MAC_Q)) begin
+      acc_base = 32'h0000_0200;
+    end else if (step == STEP_SQUARE) begin
+      acc_base = '0;
+    end else begin
+      acc_base = acc;
+    end
+  end
+
+  always_ff @(posedge acc_gclk) begin
+    acc <= acc_base + term;
+  end
+
+  // the taps are positive and sum to 2^10, so the output needs no saturation
+  assign fir_value = acc[25:10];
+
+  always_ff @(posedge fir_i_gclk) begin
+    fir_i <= fir_value;
+  end
+
+  always_ff @(posedge fir_q_gclk) begin
+    fir_q <= fir_value;
   end
 
 endmodule

@@ -1,125 +1,194 @@
-// Second-order CIC decimator by 32 on the mixed-down lanes. The integrators
-// run once per input sample behind their own gate, and the two combs run in
-// two consecutive cycles after every 32nd sample behind another. start
-// restarts the decimation phase so that the output grid follows it.
+// Second-order CIC decimator by 32 that also completes the mixer: its first
+// integrators add the mixer products, i cos and q sin into lane I in phases 2
+// and 3, q cos and minus i sin into lane Q in phases 0 and 1, on one shared
+// adder, and the second integrators step once per sample. After every 32nd
+// sample go starts the channel filter, whose sequencer runs the shared combs
+// for lane I and then lane Q while out enters its history. start clears the
+// integrators and restarts the decimation count.
 module energy_cic (
   input  logic        clk,
-  input  logic        clk_run,
   input  logic        srst,
   input  logic        scan_en,
-  input  logic        run_q,
   input  logic        start,
-  input  logic        in_valid,
-  input  logic [15:0] in_i,
-  input  logic [15:0] in_q,
-  output logic        out_valid,
-  output logic [15:0] out_i,
-  output logic [15:0] out_q
+  input  logic [3:0]  tick,
+  input  logic [27:0] product,
+  input  logic        comb_i,
+  input  logic        comb_q,
+  output logic        go,
+  output logic [15:0] out
 );
 
-  logic int_gclk;
-  logic comb_gclk;
+  logic int1_i_gclk;
+  logic int1_q_gclk;
+  logic int2_i_gclk;
+  logic int2_q_gclk;
+  logic count_gclk;
+  logic comb_i_gclk;
+  logic comb_q_gclk;
 
-  logic [4:0]  phase;
-  logic [1:0]  tick;
+  logic [4:0]  count;
 
-  logic [25:0] int1_i;
-  logic [25:0] int1_q;
-  logic [25:0] int2_i;
-  logic [25:0] int2_q;
+  // Products enter with 4 bits below the 16-bit mixer scale, and the
+  // integrators hold the full 31-bit range of a 17-bit input with gain 2^10.
+  // The later stages keep only the bits above their share of the output
+  // rounding: integrator 2 bits 30:9, comb 1 bits 30:11 and comb 2 bits
+  // 30:12. The dropped bits reach the output through a difference, so they
+  // add no offset. As the truncations depend on the integrator state, start
+  // clears it, so that a result depends only on the samples since start.
+  logic        lane_q;
+  logic        subtract;
+  logic [30:0] term;
+  logic [30:0] int1_i;
+  logic [30:0] int1_q;
+  logic [21:0] int2_i;
+  logic [21:0] int2_q;
+  logic [30:0] int1_sel;
+  logic [21:0] int2_sel;
+  logic [30:0] int1_next;
+  logic [21:0] int2_next;
 
-  logic [25:0] dly1_i;
-  logic [25:0] dly1_q;
-  logic [25:0] dly2_i;
-  logic [25:0] dly2_q;
-  logic [25:0] comb1_i;
-  logic [25:0] comb1_q;
-  logic [25:0] comb2_i;
-  logic [25:0] comb2_q;
+  logic [19:0] dly1_i;
+  logic [19:0] dly1_q;
+  logic [18:0] dly2_i;
+  logic [18:0] dly2_q;
+  logic [21:0] comb_int2;
+  logic [19:0] comb_dly1;
+  logic [18:0] comb_dly2;
+  logic [19:0] comb1;
+  logic [18:0] comb2;
+  logic [19:0] rounded;
+  logic [17:0] wide;
 
-  logic [26:0] round_i;
-  logic [26:0] round_q;
-  logic [16:0] wide_i;
-  logic [16:0] wide_q;
+  assign lane_q   = tick[0] | tick[1];
+  assign subtract = tick[1];
 
-  clock_gate u_int_gate (
+  clock_gate u_int1_i_gate (
     .clk     (clk),
-    .en      (srst | (run_q & in_valid)),
+    .en      (srst | start | tick[2] | tick[3]),
     .scan_en (scan_en),
-    .gclk    (int_gclk)
+    .gclk    (int1_i_gclk)
   );
 
-  clock_gate u_comb_gate (
+  clock_gate u_int1_q_gate (
     .clk     (clk),
-    .en      (run_q & (|tick)),
+    .en      (srst | start | tick[0] | tick[1]),
     .scan_en (scan_en),
-    .gclk    (comb_gclk)
+    .gclk    (int1_q_gclk)
   );
 
-  // decimation phase
-  always_ff @(posedge clk_run) begin
-    if (srst) begin
-      phase     <= '0;
-      tick      <= '0;
-      out_valid <= 1'b0;
+  clock_gate u_int2_i_gate (
+    .clk     (clk),
+    .en      (srst | start | tick[2]),
+    .scan_en (scan_en),
+    .gclk    (int2_i_gclk)
+  );
+
+  clock_gate u_int2_q_gate (
+    .clk     (clk),
+    .en      (srst | start | tick[0]),
+    .scan_en (scan_en),
+    .gclk    (int2_q_gclk)
+  );
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (srst | start | tick[2]),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  clock_gate u_comb_i_gate (
+    .clk     (clk),
+    .en      (comb_i),
+    .scan_en (scan_en),
+    .gclk    (comb_i_gclk)
+  );
+
+  clock_gate u_comb_q_gate (
+    .clk     (clk),
+    .en      (comb_q),
+    .scan_en (scan_en),
+    .gclk    (comb_q_gclk)
+  );
+
+  // decimation count, one step per sample in phase 2
+  always_ff @(posedge count_gclk) begin
+    if (srst | start) begin
+      count <= '0;
     end else begin
-      if (start) begin
-        phase <= '0;
-      end else if (in_valid) begin
-        phase <= phase + 5'd1;
-      end
-      tick      <= {tick[0], in_valid & (phase == 5'd31) & ~start};
-      out_valid <= tick[1];
+      count <= count + 5'd1;
     end
   end
 
-  // integrators, modulo 2^26
-  always_ff @(posedge int_gclk) begin
-    if (srst) begin
+  assign go = tick[2] & (count == 5'd31) & ~start;
+
+  // integrators, modulo 2^31 and 2^22, on shared adders; integrator 2 takes
+  // integrator 1 before the first product of a sample is added
+  assign term      = {{10{product[27]}}, product[27:7]};
+  assign int1_sel  = lane_q ? int1_q : int1_i;
+  assign int2_sel  = lane_q ? int2_q : int2_i;
+  assign int1_next = subtract ? int1_sel - term : int1_sel + term;
+  assign int2_next = int2_sel + int1_sel[30:9];
+
+  always_ff @(posedge int1_i_gclk) begin
+    if (srst | start) begin
       int1_i <= '0;
+    end else begin
+      int1_i <= int1_next;
+    end
+  end
+
+  always_ff @(posedge int1_q_gclk) begin
+    if (srst | start) begin
       int1_q <= '0;
+    end else begin
+      int1_q <= int1_next;
+    end
+  end
+
+  always_ff @(posedge int2_i_gclk) begin
+    if (srst | start) begin
       int2_i <= '0;
+    end else begin
+      int2_i <= int2_next;
+    end
+  end
+
+  always_ff @(posedge int2_q_gclk) begin
+    if (srst | start) begin
       int2_q <= '0;
     end else begin
-      int1_i <= int1_i + {{10{in_i[15]}}, in_i};
-      int1_q <= int1_q + {{10{in_q[15]}}, in_q};
-      int2_i <= int2_i + int1_i;
-      int2_q <= int2_q + int1_q;
+      int2_q <= int2_next;
     end
   end
 
-  // combs, one stage per cycle; they flush in two outputs, so no reset
-  always_ff @(posedge comb_gclk) begin
-    if (tick[0]) begin
-      dly1_i  <= int2_i;
-      dly1_q  <= int2_q;
-      comb1_i <= int2_i - dly1_i;
-      comb1_q <= int2_q - dly1_q;
-    end
-    if (tick[1]) begin
-      dly2_i  <= comb1_i;
-      dly2_q  <= comb1_q;
-      comb2_i <= comb1_i - dly2_i;
-      comb2_q <= comb1_q - dly2_q;
-    end
+  // combs on shared subtractors; they flush in two outputs, so no reset
+  assign comb_int2 = comb_q ? int2_q : int2_i;
+  assign comb_dly1 = comb_q ? dly1_q : dly1_i;
+  assign comb_dly2 = comb_q ? dly2_q : dly2_i;
+  assign comb1     = comb_int2[21:2] - comb_dly1;
+  assign comb2     = comb1[19:1] - comb_dly2;
+
+  always_ff @(posedge comb_i_gclk) begin
+    dly1_i <= int2_i[21:2];
+    dly2_i <= comb1[19:1];
   end
 
-  // gain 2^10 removed by a rounded shift, then saturation to 16 bits
-  assign round_i = {comb2_i[25], comb2_i} + 27'h000_0200 - {26'd0, comb2_i[25]};
-  assign round_q = {comb2_q[25], comb2_q} + 27'h000_0200 - {26'd0, comb2_q[25]};
-  assign wide_i  = round_i[26:10];
-  assign wide_q  = round_q[26:10];
+  always_ff @(posedge comb_q_gclk) begin
+    dly1_q <= int2_q[21:2];
+    dly2_q <= comb1[19:1];
+  end
+
+  // gain 2^14 removed: comb 2 rounded by 2 more bits, half up, then
+  // saturated to 16 bits
+  assign rounded = {comb2[18], comb2} + 20'd2;
+  assign wide    = rounded[19:2];
 
   always_comb begin
-    if (wide_i[16] != wide_i[15]) begin
-      out_i = wide_i[16] ? 16'h8000 : 16'h7FFF;
+    if (wide[17:15] != {3{wide[17]}}) begin
+      out = wide[17] ? 16'h8000 : 16'h7FFF;
     end else begin
-      out_i = wide_i[15:0];
-    end
-    if (wide_q[16] != wide_q[15]) begin
-      out_q = wide_q[16] ? 16'h8000 : 16'h7FFF;
-    end else begin
-      out_q = wide_q[15:0];
+      out = wide[15:0];
     end
   end
 

@@ -216,7 +216,8 @@ i sin in phase 1, on one shared adder; integrator 2 steps before the first
 product of a sample (phase 2 for I, 0 for Q). The bits dropped from integrator
 2 and the combs reach the output only through a difference, so they add no
 offset; the product bits dropped at the input leave an offset of 1/16 of an
-output bit.
+output bit. As these truncations depend on the integrator state, start clears
+the integrators, so that a result depends only on the samples since start.
 
 The channel filter taps are
 
@@ -253,8 +254,8 @@ Offset         Analytic    Measured
 50 kHz         -1.8 dB     -1.8 dB
 100 kHz        -7.4 dB     -7.4 dB
 150 kHz        -18.4 dB    -18.4 dB
-200 kHz        -45.6 dB    -45.6 dB
-500 kHz        -74.9 dB    -72.0 dB
+200 kHz        -45.6 dB    -45.5 dB
+500 kHz        -74.9 dB    -72.2 dB
 1 MHz          -57.5 dB    -57.5 dB
 2 MHz          -60.8 dB    -60.6 dB
 =============  ==========  ==========
@@ -266,7 +267,8 @@ is -46.0 dB. The decimator's droop depends on the channel offset from the
 carrier (-0.1 dB at 3 MHz, -2.2 dB at 13 MHz), and is the same for the channel
 and its neighbours.
 
-On start the decimation count of the CIC restarts, the first
+On start the CIC integrators clear and its decimation count restarts, the
+first
 ENERGY_SETTLE = 16 filter outputs are dropped (two for the combs, eleven for
 the filter history, and margin), and the next WINDOW outputs are summed
 (WINDOW = 0 means 65,536; WINDOW is taken when the settling ends). done is
@@ -281,7 +283,7 @@ Two review cases were run on the model and the RTL, with a WINDOW of 64 and
 THRESH at half the energy of a -60 dBFS tone on the channel. A -59.5 dBFS tone
 on the channel reads busy at 3.6 dB above THRESH. A reader 30 dB above THRESH
 at 200 kHz, 500 kHz or 1 MHz on either side reads clear, at 200 kHz 15.4 dB
-below THRESH, at 1 MHz 26 dB below and at 500 kHz with a sum of 0.
+below THRESH, at 1 MHz 25.7 dB below and at 500 kHz with a sum of 0.
 
 Of the 785 flip-flops, in LISTEN the decimator sums and the phase (34) are
 clocked on every cycle. The mixer's hold registers (56) and the CIC's
