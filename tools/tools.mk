@@ -1,0 +1,48 @@
+# Tool commands of the flow, included by the Makefile
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
+
+# Synthesis: $(1) file list, $(2) SDC, $(3) output folder
+define synthesize
+	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	grep -E '^Note: \[FLOW-04[0-6]\]|^Warning' $(3)/synth.log || true
+	awk '$$NF == "cells" && !total { total = $$1 } $$3 ~ /^RM_/ { macros += $$1 } $$3 ~ /^sg13g2_(buf|tie)/ { aside += $$1 } \
+	     END { print "synth_cells", total - macros; print "logic_cells", total - macros - aside; print "macros", macros }' \
+	    $(3)/synth_cells.txt > $(3)/synth_counts.txt
+	grep -E '^(registers|area|worst slack) ' $(3)/synth.log >> $(3)/synth_counts.txt
+endef
+
+# Layout stage: $(1) script, $(2) log
+define layout
+	laypnr -exit -no_init -threads 8 -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# A check script on the layout: $(1) script, $(2) log
+define check_layout
+	laypnr -exit -no_init -log $(2) $(1) > /dev/null 2>&1 || { grep -E 'FAIL|Error' $(2); exit 1; }
+endef
+
+# Placement checks for one mode: $(1) placed DEF, $(2) SDC, $(3) log.
+# A name in the SDC that matches nothing is only a warning in the timer, so the log is searched for it.
+define check_placed
+	PLACED_DEF=$(1) CHECK_SDC=$(2) laypnr -exit -no_init -log $(3) flow/place_checks.tcl > /dev/null 2>&1 || { grep -E 'CHECK|Error' $(3); exit 1; }
+	! grep -E '\[WARNING STA-(0349|0350|0351|0352|0471)\]|does nothing' $(3)
+endef
+
+EQUIV_FILES := tools/eqcheck_job.py tools/tools.mk
+
+# Equivalence of the placed netlist with the RTL: $(1) netlist, $(2) run folder, $(3) stages of synthesis, $(4) RTL files.
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the resolved folder on in/.
+define prove
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top txdfe $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	if [ -d $(3) ]; then cp -r $(3) $(2)/in/st; fi
+	python3 tools/eqcheck_job.py $(1) $(2) $(KIT_REF)
+	cd $$(realpath $(2)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -i verdict eqcheck.log; exit $$status; }
+endef
