@@ -19,6 +19,11 @@ module apb_reset (
     end
   end
 
-  assign rst_n = test_mode ? rst_n_pin : rst_n_sync;
+  sg13g2_mux2_1 u_bypass (
+    .A0 (rst_n_sync),
+    .A1 (rst_n_pin),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -16,6 +16,17 @@ module dsp_reset (
     .q   (rst_n_sync)
   );
 
-  assign srst = test_mode ? ~rst_n_pin : ~rst_n_sync;
+  // Instantiated mux, so the test bypass has no gate-level path from the raw
+  // reset in functional mode
+  logic rst_n;
+
+  sg13g2_mux2_1 u_bypass (
+    .A0 (rst_n_sync),
+    .A1 (rst_n_pin),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
+
+  assign srst = ~rst_n;
 
 endmodule

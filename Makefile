@@ -1,0 +1,115 @@
+# txdfe flow: synthesis, floorplan, placement, equivalence and sign-off.
+# A stage runs again when the content of its inputs changes: each writes a hash file
+# that is replaced only when the hash differs, and the stage depends on that file.
+
+BUILD := build/txdfe
+SIGNOFF := signoff/txdfe.toml
+DESIGN := design.json
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FLOW_FILES = $(sort $(wildcard flow/*.tcl scripts/*.py scripts/*.tcl scripts/*.sh))
+CONSTRAINTS = $(sort $(wildcard constraints/*))
+
+export FLOW_NETLIST := $(BUILD)/synth.v
+export FLOW_SDC := constraints/func.sdc
+export FLOW_OUT := $(BUILD)
+
+.PHONY: all synth floorplan place place-checks floorplan-check equiv early function mutants check signoff clean FORCE
+
+all: check
+
+# hash_inputs: $(1) hash file, $(2) input files, $(3) words that also count
+define hash_inputs
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.hash: FORCE
+	$(call hash_inputs,$@,$(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
+	$(call synthesize,$(BUILD)/rtl.f,constraints/func.sdc,$(BUILD))
+
+synth: $(BUILD)/synth.v
+
+# Floorplan: macros, pins, grid, taps and the scan swap
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(call hash_inputs,$@,$(BUILD)/synth.v $(FLOW_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/2_floorplan.def $(BUILD)/2_floorplan.odb &: $(BUILD)/floorplan.hash
+	$(call layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+floorplan: $(BUILD)/2_floorplan.def
+
+# Global placement and scan stitching
+$(BUILD)/place.hash: $(BUILD)/2_floorplan.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/2_floorplan.def $(FLOW_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/place.hash
+	$(call layout,flow/place.tcl,$(BUILD)/3_place.log)
+
+place: $(BUILD)/3_place.def
+
+# Placed layout: unconstrained endpoints, names that match nothing, macros and supplies, in every mode
+$(BUILD)/place_checks.hash: $(BUILD)/3_place.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/3_place.def flow/place_checks.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/place_checks.ok: $(BUILD)/place_checks.hash
+	rm -f $@
+	$(call check_placed,$(BUILD)/3_place.def,constraints/func.sdc,$(BUILD)/place_checks_func.log)
+	$(call check_placed,$(BUILD)/3_place.def,constraints/shift.sdc,$(BUILD)/place_checks_shift.log)
+	touch $@
+
+place-checks: $(BUILD)/place_checks.ok
+
+# Floorplan and scan targets on the placed layout, and the drivers of the macro inputs
+floorplan-check: $(BUILD)/3_place.def
+	$(call check_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	python3 scripts/check_macro_drivers.py $(BUILD)/synth.v
+
+# Equivalence of the last netlist with the RTL
+$(BUILD)/equiv.hash: $(BUILD)/3_place.v FORCE
+	$(call hash_inputs,$@,$(BUILD)/3_place.v $(DESIGN) $(RTL_FILES) $(EQUIV_FILES),$(TOOL_VERSIONS))
+
+$(BUILD)/equiv.ok: $(BUILD)/equiv.hash
+	rm -f $@
+	$(call prove,$(BUILD)/3_place.v,$(BUILD)/equiv,$(BUILD)/synth_stages,$(RTL_FILES))
+	touch $@
+
+equiv: $(BUILD)/equiv.ok
+
+# Sign-off of the constraints on the placed layout, both modes
+$(BUILD)/early.hash: $(BUILD)/3_place.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/3_place.def $(CONSTRAINTS) $(wildcard signoff/*),)
+
+$(BUILD)/early.ok: $(BUILD)/early.hash
+	rm -f $@
+	signoff run $(SIGNOFF) --early $(BUILD)/3_place.def --out build/signoff/early
+	touch $@
+
+early: $(BUILD)/early.ok
+
+# Sources, bench and lock
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
+
+# The benches against injected faults; last in CI, as it takes minutes
+mutants:
+	signoff run $(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# The CI set
+check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+
+# Every check of the sign-off; needs the routed layout
+signoff:
+	signoff run $(SIGNOFF)
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+FORCE:

@@ -1,0 +1,107 @@
+# Floorplan stage: outline, rows, tracks, macros, pins, scan swap, power grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+set_thread_count $thread_count
+
+# Design
+read_layouts
+read_libraries
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+check_constraints
+
+# Area after the scan swap and tie repair
+# Tie repair gives every tied pin its own tie cell.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+set tie_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set master_name [$master getName]
+  if {[dict exists $scan_swap_map $master_name]} {
+    set scan_master [$db findMaster [dict get $scan_swap_map $master_name]]
+    set scan_area [expr {$scan_area + [ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]] - $area}]
+  }
+  if {$master_name in {sg13g2_tiehi sg13g2_tielo}} {
+    set loads 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    set tie_area [expr {$tie_area + ($loads - 1) * $area}]
+  }
+}
+set placed_area [expr {$cell_area + $scan_area + $tie_area}]
+set final_area [expr {$placed_area * (1.0 + $growth_after_place)}]
+set core_target [expr {($final_area + $macro_area) / $target_utilization}]
+
+# Outline at the aspect ratio, long axis west to east
+# A small netlist still needs the width of the longer macro row.
+set row_need {north 0.0 south 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach entry $macro_plan {
+    lassign $entry path edge
+    if {[string map {\\ "" . /} [$inst getName]] eq $path} {
+      dict set row_need $edge [expr {[dict get $row_need $edge] + [ord::dbu_to_microns [$master getWidth]] + $macro_channel}]
+    }
+  }
+}
+set least_width [expr {max([dict get $row_need north], [dict get $row_need south]) + 2 * $macro_halo}]
+set core_width [expr {max(sqrt($core_target * $aspect_ratio), $least_width)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+utl::info FLW 11 [format "Cells %.0f um2, scan %+.0f, ties %+.0f, macros %.0f; expected routed cells %.0f." \
+  $cell_area $scan_area $tie_area $macro_area $final_area]
+utl::info FLW 12 [format "Core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um." \
+  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+dict for {layer pitch} $track_pitch {
+  make_tracks $layer -x_offset 0 -x_pitch [lindex $pitch 0] -y_offset 0 -y_pitch [lindex $pitch 1]
+}
+
+# Macros, then rows cut around them
+# The kit has no tap or end cells, so cutting the rows is the whole tap step.
+source $flow_dir/macros.tcl
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+source $flow_dir/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+
+# Scan flops, ahead of the grid, then one tie cell for every tied pin
+# Timing drops the SDC exceptions on the flops that the swap recreates
+# (STA-3294), so the constraints are checked again only in the next stage,
+# which reads them afresh.
+source $flow_dir/scan_swap.tcl
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie]
+}
+
+# Power grid
+source $flow_dir/pdn.tcl
+check_supply_pins
+check_grid -floorplanning
+write_stage 2_floorplan

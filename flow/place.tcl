@@ -1,0 +1,41 @@
+# Placement stage: global placement, pins, repair, legal placement, checks
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+set_thread_count $thread_count
+
+read_libraries
+read_db $results_dir/2_floorplan.odb
+read_constraints $sdc_file
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# First pass without pins, then pins beside their logic, then the timed pass
+# The pin regions and groups of the floorplan are kept in the database.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Slew, load and fanout repair, then legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+
+# Checks
+global_connect
+check_supply_pins
+check_grid
+check_placement -verbose
+check_constraints
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
+
+write_stage 3_place

@@ -1,0 +1,110 @@
+# Settings of the physical flow, by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and files
+set design txdfe
+set netlist [setting_from_env FLOW_NETLIST $project_dir/build/txdfe/synth.v]
+set sdc_file [setting_from_env FLOW_SDC $project_dir/constraints/func.sdc]
+set results_dir [setting_from_env FLOW_OUT $project_dir/build/txdfe]
+set thread_count [setting_from_env FLOW_THREADS 8]
+
+# Kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_lefs [lmap master $macro_masters { string cat $kit_ref/sg13g2_sram/lef/$master.lef }]
+set slow_corner slow_1p08V_125C
+set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib]
+foreach master $macro_masters {
+  lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_$slow_corner.lib
+}
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set supply_nets {VDD VSS}
+set supply_voltage 1.2
+
+# Floorplan
+# The core is sized from the netlist after the scan swap, plus the growth
+# expected from the clock tree, repair and hold buffers, so that the routed
+# layout lands at the target.
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.52
+set growth_after_place 0.15
+set aspect_ratio 1.6
+set core_margin_x [expr {20 * $site_width}]
+set core_margin_y [expr {3 * $row_height}]
+set track_pitch {Metal1 {0.48 0.48} Metal2 {0.42 0.42} Metal3 {0.48 0.48} Metal4 {0.42 0.42} Metal5 {0.48 0.48}
+                 TopMetal1 {2.28 2.28} TopMetal2 {4.0 4.0}}
+
+# Macros
+# Each entry: instance path, the edge it lines, where along it, orientation.
+# Every SRAM has its pins on its south edge in R0, so the north row keeps R0
+# and the south row is mirrored (MX) to face the core.
+set macro_halo 20.0
+set macro_channel 40.0
+set macro_plan {
+  {u_encoder/u_edge_ram/u_macro       north west R0}
+  {u_predist/g_tap[0]/u_lut/u_macro   north east R0}
+  {u_predist/g_tap[2]/u_lut/u_macro   north next R0}
+  {u_predist/g_tap[1]/u_lut/u_macro   south east MX}
+  {u_capture/u_cap_ram/u_macro        south next MX}
+}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_min_distance 1.0
+# West and east pins keep to the band between the macro rows, north pins to
+# the gap between the north macros, south pins to the stretch west of them.
+set pin_plan {
+  west  all    {ctl_*}
+  east  upper  {dac_*}
+  east  middle {dsp_clk dsp_rst_n}
+  east  lower  {adc_*}
+  north gap    {apb_clk apb_rst_n apb_*}
+  south west   {test_mode scan_en scan_in* scan_out*}
+}
+
+# Routing layers
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set top_supply_layer TopMetal1
+
+# Power grid (derivation in the physical design document)
+set rail_width 0.44
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set macro_metal5_width 1.6
+set macro_metal5_pitch 25.2
+set macro_metal5_offset 8.0
+
+# Scan
+# Plain flops are swapped for their scan twins after the floorplan and ahead
+# of the power grid. Chains 0 to 6 share the dsp_clk flops, chain 7 holds the
+# apb_clk flops.
+set scan_chain_count 8
+set scan_apb_chain 7
+set scan_enable_port scan_en
+set scan_swap_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.65
+set tie_separation 5.0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -1,0 +1,385 @@
+# Holds a placed layout to the floorplan and scan targets of flow/settings.tcl
+# Run from the repository root: openroad -exit scripts/check_floorplan.tcl
+# Reads $FLOW_OUT/3_place.def, or the DEF named by CHECK_DEF; exits 1 on any finding.
+
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+source $project_dir/flow/settings.tcl
+source $project_dir/flow/common.tcl
+
+set def_file [setting_from_env CHECK_DEF $results_dir/3_place.def]
+read_layouts
+read_def $def_file
+set block [ord::get_db_block]
+set findings 0
+
+proc finding {text} {
+  puts "FLOORPLAN FAIL: $text"
+  incr ::findings
+}
+
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+
+proc path_key {name} {
+  string map {\\ "" . /} $name
+}
+
+# Outline
+set core [$block getCoreArea]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set core_area [expr {$core_width * $core_height}]
+set core_mid_x [expr {($core_llx + $core_urx) / 2.0}]
+set core_mid_y [expr {($core_lly + $core_ury) / 2.0}]
+
+# Areas
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    dict set macros [path_key [$inst getName]] $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set expected [expr {($cell_area * (1.0 + $growth_after_place) + $macro_area) / $core_area}]
+puts [format "core %.2f x %.2f um, %.3f mm2, aspect %.3f" $core_width $core_height [expr {$core_area / 1e6}] [expr {$core_width / $core_height}]]
+puts [format "cells %.0f um2, macros %.0f um2, utilization %.1f%% placed, %.1f%% expected routed" \
+  $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $expected}]]
+
+if {$utilization > $target_utilization} {
+  finding [format "placed utilization %.1f%% is over the routed target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+if {abs($expected - $target_utilization) > 0.04} {
+  finding [format "expected routed utilization %.1f%% is more than 4 points off %.0f%%" [expr {100 * $expected}] [expr {100 * $target_utilization}]]
+}
+
+# Aspect ratio, unless the macro rows set the width
+set row_need {north 0.0 south 0.0}
+foreach entry $macro_plan {
+  lassign $entry path edge
+  if {[dict exists $macros [path_key $path]]} {
+    set master [[dict get $macros [path_key $path]] getMaster]
+    dict set row_need $edge [expr {[dict get $row_need $edge] + [um [$master getWidth]] + $macro_channel}]
+  }
+}
+set least_width [expr {max([dict get $row_need north], [dict get $row_need south]) + 2 * $macro_halo}]
+if {abs($core_width / $core_height - $aspect_ratio) > 0.05 && $core_width > $least_width + 1.0} {
+  finding [format "aspect ratio %.3f, planned %.2f west to east" [expr {$core_width / $core_height}] $aspect_ratio]
+}
+
+# Macros: plan, edge, orientation, pin edge, channels
+set planned {}
+foreach entry $macro_plan {
+  lassign $entry path edge along orient
+  set key [path_key $path]
+  if {![dict exists $macros $key]} {
+    continue
+  }
+  lappend planned $key
+  set inst [dict get $macros $key]
+  set box [$inst getBBox]
+  set llx [um [$box xMin]]
+  set lly [um [$box yMin]]
+  set urx [um [$box xMax]]
+  set ury [um [$box yMax]]
+  if {[$inst getOrient] ne $orient} {
+    finding "macro $path is [$inst getOrient], planned $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    finding "macro $path is [$inst getPlacementStatus], not fixed"
+  }
+  if {($edge eq "north" && $ury < $core_ury - $row_height - 1e-6) || ($edge eq "south" && $lly > $core_lly + 1e-6)} {
+    finding "macro $path is off the $edge edge"
+  }
+  if {$along eq "west" && $llx > $core_llx + 1e-6} {
+    finding "macro $path is off the west end"
+  }
+  if {$along eq "east" && $urx < $core_urx - $site_width - 1e-6} {
+    finding "macro $path is off the east end"
+  }
+  if {$llx < $core_llx - 1e-6 || $urx > $core_urx + 1e-6 || $lly < $core_lly - 1e-6 || $ury > $core_ury + 1e-6} {
+    finding "macro $path lies outside the core"
+  }
+  set pin_y 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {$pin_y + [um [$pin_box yMin]] + [um [$pin_box yMax]]}]
+      incr pin_count
+    }
+  }
+  set pin_y [expr {$pin_y / 2.0 / $pin_count}]
+  set faces [expr {abs($pin_y - $lly) < abs($pin_y - $ury) ? "south" : "north"}]
+  if {$faces ne [expr {$edge eq "north" ? "south" : "north"}]} {
+    finding "macro $path has its pins on its $faces edge, away from the core"
+  }
+}
+dict for {key inst} $macros {
+  if {$key ni $planned} {
+    finding "macro [$inst getName] is not in the plan"
+  }
+}
+foreach first [dict values $macros] {
+  foreach second [dict values $macros] {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+    set gap_y [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    if {max($gap_x, $gap_y) < $macro_channel - 1e-6} {
+      finding [format "macros %s and %s are %.2f um apart" [$first getName] [$second getName] [expr {max($gap_x, $gap_y)}]]
+    }
+  }
+}
+
+# Keep-outs: no cell inside a macro's halo
+set halo [ord::microns_to_dbu $macro_halo]
+set intruders 0
+foreach inst $cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    finding "cell [$inst getName] is not placed"
+    continue
+  }
+  set cell_box [$inst getBBox]
+  foreach macro [dict values $macros] {
+    set box [$macro getBBox]
+    if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo
+        && [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        finding "cell [$inst getName] lies in the halo of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  finding "$intruders cells in all lie in macro halos"
+}
+
+# Pin sides
+set die [$block getDieArea]
+proc side_of {box die} {
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+set north_spans {}
+set south_west_end $core_urx
+dict for {key inst} $macros {
+  set box [$inst getBBox]
+  if {[um [$box yMin]] > $core_mid_y} {
+    lappend north_spans [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box xMax]] + $macro_halo}]]
+  } else {
+    set south_west_end [expr {min($south_west_end, [um [$box xMin]] - $macro_halo)}]
+  }
+}
+set east_y {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side ""
+  set part ""
+  foreach {plan_side plan_part patterns} $pin_plan {
+    foreach pattern $patterns {
+      if {$side eq "" && [string match $pattern $name]} {
+        set side $plan_side
+        set part $plan_part
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    finding "port $name has no pin"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set at [side_of $box $die]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$at ne $side} {
+    finding "port $name is on the $at edge, planned $side"
+    continue
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+    finding "port $name is on $layer"
+  }
+  if {$side eq "east"} {
+    dict lappend east_y $part $y
+  }
+  if {$side eq "north"} {
+    foreach span $north_spans {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        finding "port $name lies over a north macro"
+      }
+    }
+  }
+  if {$side eq "south" && $part eq "west" && $x > $south_west_end} {
+    finding "port $name lies east of the free south-west stretch"
+  }
+}
+if {[dict exists $east_y upper] && [dict exists $east_y lower]
+    && [tcl::mathfunc::min {*}[dict get $east_y upper]] < [tcl::mathfunc::max {*}[dict get $east_y lower]]} {
+  finding "DAC pins do not lie above the ADC pins"
+}
+
+# Routing and supply layers
+set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        finding "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+foreach net_name $supply_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    finding "no supply net $net_name"
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+          finding "supply pin of $net_name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_supply_layer] getRoutingLevel]} {
+        finding "supply $net_name has a wire on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+# Scan: flop types, enables, clock domains and chains
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follows a net back through buffers, inverters and, for clocks, clock gates.
+# Gives what it ends at (port NAME, pin ITERM or none) and the inversions.
+proc trace_back {net through} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [list none "" $inversions]
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    set next ""
+    foreach {pattern pin} $through {
+      if {$next eq "" && [string match $pattern $master_name]} {
+        set next $pin
+      }
+    }
+    if {$next eq ""} {
+      return [list pin $driver $inversions]
+    }
+    if {[string match sg13g2_inv_* $master_name]} {
+      incr inversions
+    }
+    set net [[$inst findITerm $next] getNet]
+  }
+  return [list none "" $inversions]
+}
+
+set scan_port [$block findBTerm $scan_enable_port]
+set clock_path {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
+set data_path {sg13g2_buf_* A sg13g2_inv_* A}
+set plain_masters [dict keys $scan_swap_map]
+set scan_masters [dict values $scan_swap_map]
+set domains {}
+set wrong_enable 0
+set stitched 0
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name in $plain_masters} {
+    finding "flop [$inst getName] is a plain $master_name"
+    continue
+  }
+  if {$master_name ni $scan_masters && ![string match sg13g2_slgcp_* $master_name]} {
+    continue
+  }
+  set enable [[$inst findITerm SCE] getNet]
+  lassign [trace_back $enable $data_path] kind source inversions
+  if {$kind ne "port" || $source ne $scan_enable_port || $inversions % 2 != 0} {
+    incr wrong_enable
+    if {$wrong_enable <= 5} {
+      finding "[$inst getName] has SCE off $scan_enable_port"
+    }
+  }
+  if {$master_name in $scan_masters} {
+    lassign [trace_back [[$inst findITerm CLK] getNet] $clock_path] kind clock
+    dict incr domains [expr {$kind eq "port" ? $clock : "unknown"}]
+    lassign [trace_back [[$inst findITerm SCD] getNet] $data_path] kind driver
+    if {$kind eq "pin" && [$driver getInst] ne $inst} {
+      incr stitched
+    }
+  }
+}
+if {$wrong_enable > 5} {
+  finding "$wrong_enable scan cells in all have SCE off $scan_enable_port"
+}
+foreach port {scan_in scan_out} {
+  set width [llength [lmap bterm [$block getBTerms] { if {![string match $port\\\[* [$bterm getName]]} continue; set bterm }]]
+  if {$width != $scan_chain_count} {
+    finding "$port has $width bits for $scan_chain_count chains"
+  }
+}
+if {[dict exists $domains unknown]} {
+  finding "[dict get $domains unknown] scan flops have no clock port behind them"
+}
+set dsp_flops [expr {[dict exists $domains dsp_clk] ? [dict get $domains dsp_clk] : 0}]
+set apb_flops [expr {[dict exists $domains apb_clk] ? [dict get $domains apb_clk] : 0}]
+set dsp_chains [expr {$scan_chain_count - 1}]
+puts [format "scan: %d dsp_clk flops in %d chains of up to %d, %d apb_clk flops in chain %d, %s" \
+  $dsp_flops $dsp_chains [expr {($dsp_flops + $dsp_chains - 1) / $dsp_chains}] $apb_flops $scan_apb_chain \
+  [expr {$stitched > 0 ? "$stitched flops stitched" : "not stitched yet"}]]
+
+if {$findings > 0} {
+  puts "FLOORPLAN FAIL: $findings findings in $def_file"
+  exit 1
+}
+puts "FLOORPLAN PASS: $def_file"
