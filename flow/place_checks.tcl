@@ -79,6 +79,14 @@ if {[string trim $report] ne ""} {
     finding "check_setup reports clocks, loops or generated clocks"
 }
 
+# Placed timing of this mode at the slow corner, with wires estimated from placement
+source flow/settings.tcl
+source $rc_file
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
 if {$findings} {
     puts "CHECK FAIL: $findings findings"
     exit 1
