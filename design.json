@@ -45,7 +45,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=listen", "+test=tables", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=protocol", "+test=lbt", "+test=listen", "+test=tables", "+test=resets"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txdfe.py",

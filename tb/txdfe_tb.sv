@@ -9,9 +9,9 @@ module txdfe_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // timing constants; L_CMD_DOC is the documented acceptance-to-DAC
-  // latency, or -1 while it is undocumented and only measured
-  localparam int L_CMD_DOC = -1;
+  // timing constants: L_CMD_DOC is the documented latency from the
+  // accepting edge to the centre of a word's first sample at the DAC port
+  localparam int L_CMD_DOC = 1287;
   localparam int ALIGN = 4096;
   localparam int BLOCK = 256;
   localparam int RAW_SAMPLES = 512;
@@ -65,6 +65,7 @@ module txdfe_tb;
   localparam logic [7:0] OP_WORD = 8'h03;
   localparam logic [7:0] OP_CARRIER = 8'h04;
   localparam logic [7:0] OP_SEGMENT_END = 8'h05;
+  localparam logic [7:0] OP_ADC = 8'h06;
   localparam logic [7:0] EXP_END = 8'h00;
   localparam logic [7:0] EXP_SEGMENT = 8'h10;
   localparam logic [7:0] EXP_ACCEPT = 8'h11;
@@ -73,6 +74,9 @@ module txdfe_tb;
   localparam logic [7:0] EXP_HASH = 8'h14;
   localparam logic [7:0] EXP_SAMPLE = 8'h15;
   localparam logic [7:0] EXP_BLOCKS = 8'h16;
+  localparam logic [7:0] EXP_DAC_HASH = 8'h17;
+  localparam logic [7:0] EXP_WINDOW = 8'h18;
+  localparam logic [7:0] EXP_READ = 8'h19;
   localparam logic [7:0] EXP_NO_REFERENCE = 8'h1F;
 
   localparam real PI = 3.14159265358979;
@@ -243,7 +247,6 @@ module txdfe_tb;
   longint      mag_threshold;
   longint      mag_last;
   bit          mag_armed;
-  int          ready_in_pending;
 
   // expected outputs of the segment
   logic [71:0] stim_mem [STIM_DEPTH];
@@ -261,6 +264,16 @@ module txdfe_tb;
   bit          exp_hp_level [MAX_EVENTS];
   int          exp_hp_n;
   logic [31:0] hash_value;
+  logic [31:0] exp_dac_hash [1024];
+  logic [31:0] dac_hash_value;
+  int          exp_win_from;
+  int          exp_win_to;
+  int          win_matched;
+  logic [13:0] exp_read_addr [16];
+  logic [31:0] exp_read_data [16];
+  int          exp_read_n;
+  int          pend_slot_t [64];
+  int          pend_slot_n;
   int          samples_checked;
   int          checked_at_start;
   bit          phase_flat_only;
@@ -310,6 +323,8 @@ module txdfe_tb;
   real         tone_step;
   real         tone_phase;
   int unsigned adc_count;
+  logic [27:0] adc_table [256];
+  int          adc_table_n;
 
   // reset window: DAC and controller outputs must be idle from the third
   // edge after dsp_rst_n falls until registers leave reset
@@ -352,10 +367,9 @@ module txdfe_tb;
         else if (cyc % 32 != ready_phase)
           fail($sformatf("ready slot at phase %0d, earlier slots at %0d", cyc % 32, ready_phase));
         ready_count++;
-        if (ctl_hop_pending === 1'b1) begin
-          ready_in_pending++;
-          if (ready_in_pending <= 4)
-            note($sformatf("ready slot at cycle %0d of the segment with ctl_hop_pending high", seg_t + 1));
+        if (ctl_hop_pending === 1'b1 && seg_active && pend_slot_n < 64) begin
+          pend_slot_t[pend_slot_n] = int'(cyc - seg_t0);
+          pend_slot_n++;
         end
       end
       ready_last = (ctl_cmd_ready === 1'b1);
@@ -444,11 +458,19 @@ module txdfe_tb;
                        s14(exp_sample[t][27:14]), s14(exp_sample[t][13:0])));
       end
       if (block < exp_blocks) begin
-        if (t % BLOCK == 0)
+        if (t % BLOCK == 0) begin
           hash_value = 32'h811C9DC5;
+          dac_hash_value = 32'h811C9DC5;
+        end
         hash_value = (hash_value ^ word) * 32'h01000193;
+        dac_hash_value = (dac_hash_value ^ {4'd0, word[27:0]}) * 32'h01000193;
         if (t % BLOCK == BLOCK - 1) begin
           samples_checked += BLOCK;
+          // DAC samples of the transmit window in a block that matched
+          if (dac_hash_value === exp_dac_hash[block])
+            for (int c = t - BLOCK + 1; c <= t; c++)
+              if (c >= exp_win_from && c <= exp_win_to)
+                win_matched++;
           if (hash_value === exp_hash[block]) begin
             samples_matched += BLOCK;
           end else if (hash_reports < 8) begin
@@ -541,6 +563,18 @@ module txdfe_tb;
       2: begin
         adc_i = adc_count[13:0];
         adc_q = ~adc_count[13:0];
+      end
+      3: begin
+        // the case's table, from cycle 0 of the segment
+        int tn;
+        tn = int'(cyc + 1 - seg_t0);
+        if (seg_active && tn >= 0 && adc_table_n > 0) begin
+          adc_i = adc_table[tn % adc_table_n][27:14];
+          adc_q = adc_table[tn % adc_table_n][13:0];
+        end else begin
+          adc_i = 14'd0;
+          adc_q = 14'd0;
+        end
       end
       default: begin
         adc_i = 14'd0;
@@ -873,8 +907,9 @@ module txdfe_tb;
   // ends, and the DAC edges of every symbol against L_CMD
   int exp_rise [MAX_EVENTS];
   int exp_rise_n;
-  int close_t [64];
-  int close_n;
+  int frame_from [64];
+  int frame_due [64];
+  int frame_n;
   int exp_fall [MAX_EVENTS];
   int exp_fall_n;
 
@@ -888,29 +923,38 @@ module txdfe_tb;
     return best;
   endfunction
 
-  // the documented L_CMD, else the latency of the first frame end
+  // the documented L_CMD; a word taken in cycle c has the centre of its
+  // first sample at the DAC port in cycle c + L_CMD
   task automatic set_latency();
-    int end_sample;
     l_cmd = L_CMD_DOC;
-    if (L_CMD_DOC >= 0)
-      return;
-    l_cmd = 0;
-    if (fe_n == 0)
-      return;
-    for (int k = 0; k < acc_n; k++) begin
-      if (acc_word[k][29] && fe_n > 0) begin
-        end_sample = acc_t[k] + 32 * word_samples(acc_word[k]);
-        l_cmd = fe_t[0] - end_sample - 1;
-        break;
-      end
-    end
-    fail($sformatf("L_CMD is not documented; the first frame end gives %0d", l_cmd));
   endtask
 
+  // the frame whose last symbol ends at end_t (encoder sample after it)
+  // closes with its final rising edge; ctl_frame_end comes at the centre of
+  // that edge's first sample at the DAC port
+  int cf_fe_index;
+
+  task automatic close_frame(int end_t, int k, string why);
+    exp_rise[exp_rise_n] = end_t + l_cmd;
+    exp_rise_n++;
+    if (frame_n < 64) begin
+      frame_due[frame_n] = end_t + l_cmd;
+      frame_n++;
+    end
+    if (cf_fe_index >= fe_n) begin
+      fail($sformatf("no ctl_frame_end for the frame ending %s word %0d", why, k));
+    end else begin
+      if (fe_t[cf_fe_index] != end_t + l_cmd)
+        fail($sformatf("ctl_frame_end at cycle %0d, expected %0d (centre of the final rising edge's first sample)",
+                       fe_t[cf_fe_index], end_t + l_cmd));
+      cf_fe_index++;
+    end
+  endtask
+
+  int underruns_due;
+
   task automatic check_frames(bit check_edges);
-    int frame_start;
     int first_obs;
-    int fe_index;
     int offset_rise;
     int offset_fall;
     int found;
@@ -919,20 +963,31 @@ module txdfe_tb;
     int edge_len;
     bit in_frame;
     int last_word_end;
+    int slot;
     edge_len = field(sh_edge, 0, 7);
     set_latency();
     exp_rise_n = 0;
     exp_fall_n = 0;
-    fe_index = 0;
+    cf_fe_index = 0;
     in_frame = 1'b0;
     last_word_end = 0;
-    close_n = 0;
+    frame_n = 0;
+    underruns_due = 0;
     for (int k = 0; k < acc_n; k++) begin
-      first_obs = acc_t[k] + l_cmd + 1;
-      if (in_frame && acc_t[k] != acc_t[k - 1] + 32 * word_samples(acc_word[k - 1]))
-        fail($sformatf("word %0d (%h) taken at cycle %0d, %0d cycles after word %0d; expected %0d",
-                       k, acc_word[k], acc_t[k], acc_t[k] - acc_t[k - 1], k - 1,
-                       32 * word_samples(acc_word[k - 1])));
+      first_obs = acc_t[k] + l_cmd;
+      if (in_frame) begin
+        slot = acc_t[k - 1] + 32 * word_samples(acc_word[k - 1]);
+        if (acc_t[k] != slot && wq_release[k] > slot) begin
+          // late word: the frame ends after word k - 1, this one starts the next
+          close_frame(slot, k - 1, "late after");
+          underruns_due++;
+          in_frame = 1'b0;
+        end else if (acc_t[k] != slot) begin
+          fail($sformatf("word %0d (%h) taken at cycle %0d, %0d cycles after word %0d; expected %0d",
+                         k, acc_word[k], acc_t[k], acc_t[k] - acc_t[k - 1], k - 1,
+                         32 * word_samples(acc_word[k - 1])));
+        end
+      end
       if (!in_frame && k > 0 && acc_t[k] < last_word_end)
         fail($sformatf("word %0d taken at cycle %0d, inside the previous frame", k, acc_t[k]));
       word_edges(acc_word[k]);
@@ -946,29 +1001,32 @@ module txdfe_tb;
           exp_fall_n++;
         end
       end
+      if (!in_frame && frame_n < 64)
+        frame_from[frame_n] = first_obs;
       in_frame = 1'b1;
       last_word_end = acc_t[k] + 32 * word_samples(acc_word[k]);
       if (acc_word[k][29]) begin
-        // closing rising edge and ctl_frame_end
-        exp_rise[exp_rise_n] = last_word_end + l_cmd + 1;
-        exp_rise_n++;
-        if (close_n < 64) begin
-          close_t[close_n] = exp_rise_n - 1;
-          close_n++;
-        end
-        if (fe_index >= fe_n) begin
-          fail($sformatf("no ctl_frame_end for the frame ending with word %0d", k));
-        end else begin
-          if (fe_t[fe_index] != last_word_end + l_cmd + 1)
-            fail($sformatf("ctl_frame_end at cycle %0d, expected %0d (L_CMD %0d after the last symbol)",
-                           fe_t[fe_index], last_word_end + l_cmd + 1, l_cmd));
-          fe_index++;
-        end
+        close_frame(last_word_end, k, "with");
         in_frame = 1'b0;
       end
     end
-    if (fe_index != fe_n)
-      fail($sformatf("%0d ctl_frame_end pulses for %0d frames", fe_n, fe_index));
+    // a frame left open by its last taken word ends as for a late word
+    if (in_frame && seg_t > last_word_end + l_cmd) begin
+      close_frame(last_word_end, acc_n - 1, "late after");
+      underruns_due++;
+    end
+    // ready slots while a hop is pending: only those of a frame in progress
+    for (int p = 0; p < pend_slot_n; p++) begin
+      found = 0;
+      for (int k = 0; k < acc_n; k++)
+        if (!acc_word[k][29] && pend_slot_t[p] == acc_t[k] + 32 * word_samples(acc_word[k]))
+          found = 1;
+      if (!found)
+        fail($sformatf("ready slot at cycle %0d with ctl_hop_pending high and no frame in progress",
+                       pend_slot_t[p]));
+    end
+    if (cf_fe_index != fe_n)
+      fail($sformatf("%0d ctl_frame_end pulses for %0d frames", fe_n, cf_fe_index));
     if (!check_edges || exp_rise_n == 0)
       return;
 
@@ -1009,9 +1067,6 @@ module txdfe_tb;
         found++;
     if (found != exp_fall_n)
       fail($sformatf("%0d falling edges at the DAC during the frames, %0d expected", found, exp_fall_n));
-    // closing edges as they cross mid level at the DAC
-    for (int k = 0; k < close_n; k++)
-      close_t[k] = exp_rise[close_t[k]] + offset_rise;
     if ($test$plusargs("debug")) begin
       for (int k = 0; k < rise_n && k < 40; k++)
         note($sformatf("rise %0d at %0d", k, rise_t[k]));
@@ -1046,6 +1101,9 @@ module txdfe_tb;
     exp_acc_n = 0;
     exp_fe_n = 0;
     exp_hp_n = 0;
+    exp_read_n = 0;
+    exp_win_from = 0;
+    exp_win_to = -1;
     for (int n = 0; n < RAW_SAMPLES; n++)
       exp_sample[n] = 32'hx;
     while (exp_ptr < EXP_DEPTH) begin
@@ -1086,6 +1144,21 @@ module txdfe_tb;
         EXP_SAMPLE: begin
           if (at < RAW_SAMPLES)
             exp_sample[at] = data;
+        end
+        EXP_DAC_HASH: begin
+          if (at < 1024)
+            exp_dac_hash[at] = data;
+        end
+        EXP_WINDOW: begin
+          exp_win_from = int'(at);
+          exp_win_to = int'(data);
+        end
+        EXP_READ: begin
+          if (exp_read_n < 16) begin
+            exp_read_addr[exp_read_n] = at[13:0];
+            exp_read_data[exp_read_n] = data;
+            exp_read_n++;
+          end
         end
         EXP_BLOCKS: begin
           exp_blocks = int'(data);
@@ -1145,7 +1218,7 @@ module txdfe_tb;
     phase_changes = 0;
     phase_current = -1;
     phase_have_last = 1'b0;
-    ready_in_pending = 0;
+    pend_slot_n = 0;
     checked_at_start = samples_checked;
   endfunction
 
@@ -1177,6 +1250,11 @@ module txdfe_tb;
       case (op)
         OP_APB_WRITE:
           apb_write(at[13:0], data);
+        OP_ADC: begin
+          adc_table[at[7:0]] = data[27:0];
+          adc_table_n = int'(at[7:0]) + 1;
+          adc_mode = 3;
+        end
         OP_SEGMENT: begin
           clear_segment();
           seg_number = int'(data);
@@ -1211,6 +1289,7 @@ module txdfe_tb;
           ctl_carrier_on = 1'b0;
           segment_done(check_edges);
           wait_state(ST_OFF, 4000, "after the segment");
+          check_reads();
         end
         default: begin
           next = n;
@@ -1270,6 +1349,8 @@ module txdfe_tb;
 
   // CW level windows and the crossing threshold, once CW has settled
   task automatic segment_watch();
+    if (first_release < 0)
+      return;
     fork
       begin
         while (seg_active && seg_t < (first_release > 0 ? first_release - 8 : 2500))
@@ -1290,22 +1371,55 @@ module txdfe_tb;
   // ---------------------------------------------------------------------
   // runs
 
+  // registers against the reference once the carrier is off; EVENTS is
+  // then cleared bit by bit (W1C)
+  task automatic check_reads();
+    logic [31:0] data;
+    logic [31:0] left;
+    for (int k = 0; k < exp_read_n; k++) begin
+      apb_read(exp_read_addr[k], data);
+      if (data !== exp_read_data[k])
+        fail($sformatf("%s reads %h after the segment, reference %h",
+                       exp_read_addr[k] == A_STATUS ? "STATUS" : exp_read_addr[k] == A_EVENTS ? "EVENTS" :
+                       exp_read_addr[k] == A_ENERGY ? "ENERGY" : exp_read_addr[k] == A_FCW ? "FCW" : "register",
+                       data, exp_read_data[k]));
+      if (exp_read_addr[k] == A_EVENTS) begin
+        if (data[EV_UNDERRUN] !== (underruns_due > 0))
+          fail($sformatf("EVENTS.UNDERRUN %b after %0d late words", data[EV_UNDERRUN], underruns_due));
+        left = data;
+        for (int b = 0; b < 5; b++) begin
+          if (left[b]) begin
+            apb_write(A_EVENTS, 32'd1 << b);
+            left[b] = 1'b0;
+            apb_check(A_EVENTS, left, "EVENTS after clearing one bit");
+          end
+        end
+      end
+    end
+  endtask
+
   // workload and dsb25: frames with every check, and the throughput figure
-  task automatic run_transmit(string name);
+  task automatic run_transmit(string name, bit check_edges);
     int next;
-    hook_phase = 1'b1;
+    hook_phase = check_edges;
     hook_cw = 1'b0;
     load_case(name);
     exp_ptr = 0;
     samples_checked = 0;
     samples_matched = 0;
-    run_stimulus(0, next, 1'b1);
+    win_matched = 0;
+    run_stimulus(0, next, check_edges);
+    // DAC samples equal to the reference stream, per cycle of the window in
+    // which the reference has the carrier at the DAC port
     if (name == "workload") begin
-      if (have_reference)
+      if (have_reference && exp_win_to > exp_win_from) begin
+        note($sformatf("transmit window cycles %0d to %0d, %0d samples as the reference",
+                       exp_win_from, exp_win_to, win_matched));
         $display("FIGURE dac_samples_per_cycle %0.4f",
-                 samples_checked == 0 ? 0.0 : real'(samples_matched) / real'(samples_checked));
-      else
+                 real'(win_matched) / real'(exp_win_to - exp_win_from + 1));
+      end else begin
         $display("FIGURE dac_samples_per_cycle 0.0");
+      end
     end
   endtask
 
@@ -1413,22 +1527,17 @@ module txdfe_tb;
     samples_checked = 0;
     samples_matched = 0;
     run_stimulus(0, next, 1'b1);
-    if (ready_in_pending != 0)
-      fail($sformatf("%0d ready slots while a hop was pending", ready_in_pending));
     if (phase_changes < 2)
       fail($sformatf("%0d retunes seen at the DAC, at least 2 expected", phase_changes));
     for (int k = 0; k < phase_changes; k++) begin
       entry = phase_change_to[k];
       note($sformatf("retune to list entry %0d at cycle %0d", entry, phase_change_t[k]));
-      // a retune must not reach the DAC before the frame's closing edge
-      for (int f = 0; f < close_n; f++) begin
-        for (int a = 0; a < acc_n; a++) begin
-          if ((a == 0 || acc_word[a - 1][29]) && acc_t[a] < phase_change_t[k] &&
-              phase_change_t[k] < close_t[f] && (f == 0 || close_t[f - 1] < acc_t[a]))
-            fail($sformatf("retune reaches the DAC at cycle %0d, inside the frame whose closing edge crosses mid level at %0d",
-                           phase_change_t[k], close_t[f]));
-        end
-      end
+      // a retune reaches the DAC only outside a frame: not between the
+      // centre of its first sample and its ctl_frame_end
+      for (int f = 0; f < frame_n; f++)
+        if (phase_change_t[k] >= frame_from[f] && phase_change_t[k] <= frame_due[f])
+          fail($sformatf("retune reaches the DAC at cycle %0d, inside the frame from %0d to its end at %0d",
+                         phase_change_t[k], frame_from[f], frame_due[f]));
       if (k > 0 && phase_change_to[k] != (phase_change_to[k - 1] + 1) % (int'(sh_hop[5:0]) + 1))
         fail($sformatf("retune %0d to list entry %0d after entry %0d", k, phase_change_to[k], phase_change_to[k - 1]));
     end
@@ -1745,6 +1854,11 @@ module txdfe_tb;
     check_register_rw();
     check_errors();
 
+    // a dsp reset alone restores every register and the hop list
+    dsp_reset_pulse();
+    wait_apb_ready("after the register checks");
+    check_reset_values();
+
     // tables
     load_tables(0);
     check_tables(-1, -1, "table read-back");
@@ -1756,8 +1870,10 @@ module txdfe_tb;
     load_ramp(16'h5040);
     for (int k = 0; k < 4; k++)
       pattern_edge[64 + k] = sh_edge_table[64 + k];
+    // the ADC count starts with the carrier request, as the NCO phase does
     @(negedge dsp_clk);
     ctl_carrier_on = 1'b1;
+    adc_count = 0;
     wait_state(ST_CW, 4000, "carrier on");
     apb_expect_error(1'b0, A_EDGE_TABLE + 14'h20, 32'd0, "EDGE_TABLE read with the carrier on");
     apb_expect_error(1'b1, A_EDGE_TABLE + 14'h20, 32'h0F0F_0F0F, "EDGE_TABLE write with the carrier on");
@@ -1771,6 +1887,7 @@ module txdfe_tb;
       if (pass == 1) begin
         @(negedge dsp_clk);
         ctl_carrier_on = 1'b1;
+        adc_count = 0;
         wait_state(ST_CW, 4000, "carrier on");
       end
       wait_dsp(3000);
@@ -1794,10 +1911,61 @@ module txdfe_tb;
       wait_state(ST_OFF, 4000, "carrier off");
       check_capture(phase_offset[pass]);
     end
-    adc_mode = 0;
-    if ((phase_offset[1] - phase_offset[0] + 64) % 32 != 5 && (phase_offset[0] - phase_offset[1] + 64) % 32 != 5)
+    if ((phase_offset[1] - phase_offset[0] + 64) % 32 != 5)
       fail($sformatf("CAPTURE.DELAY 5 moved the ADC against the transmit samples by %0d",
                      (phase_offset[1] - phase_offset[0] + 64) % 32));
+
+    // armed in OFF: busy until the carrier runs, then the first 256 cycles
+    // with tx_on, whose transmit samples are still 0 (chain latency)
+    apb_write(A_EVENTS, 32'h1F);
+    apb_write(A_CAPTURE, 32'h102);
+    wait_dsp(200);
+    apb_read(A_STATUS, data);
+    if (data[5:4] !== 2'b01)
+      fail($sformatf("STATUS %h armed in OFF: CAP_BUSY should be set and CAP_DONE clear", data));
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b1;
+    wait_state(ST_CW, 4000, "carrier on, armed in OFF");
+    wait_dsp(400);
+    apb_read(A_STATUS, data);
+    if (data[5:4] !== 2'b10)
+      fail($sformatf("STATUS %h once in CW, armed in OFF: the capture should be done", data));
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 4000, "carrier off");
+    check_capture_idle("capture armed in OFF, DELAY 2");
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b1;
+    wait_state(ST_CW, 4000, "carrier on");
+
+    // armed late in RAMP_DOWN: tx_on falls before the last word, so the
+    // capture restarts from the arm and is still busy in OFF
+    apb_write(A_EVENTS, 32'h1F);
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_RAMP_DOWN, 400, "carrier off");
+    wait_dsp(2560);
+    apb_write(A_CAPTURE, 32'h100);
+    wait_state(ST_OFF, 4000, "carrier off");
+    apb_read(A_STATUS, data);
+    if (data[5:4] !== 2'b01)
+      fail($sformatf("STATUS %h after tx_on fell in a capture: CAP_BUSY should be set and CAP_DONE clear", data));
+    apb_read(A_EVENTS, events);
+    if (events[EV_CAP_DONE])
+      fail("EVENTS.CAP_DONE set by a capture that tx_on cut off");
+    // restarted from the arm: the next session fills the whole buffer anew
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b1;
+    wait_state(ST_CW, 4000, "carrier on after a cut-off capture");
+    wait_dsp(400);
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 4000, "carrier off");
+    apb_read(A_STATUS, data);
+    if (data[5:4] !== 2'b10)
+      fail($sformatf("STATUS %h after the restarted capture: CAP_DONE should be set", data));
+    check_capture_idle("capture restarted after tx_on cut it off, DELAY 0");
+    adc_mode = 0;
 
     // the carrier-on accesses left the tables as they were
     check_tables(-1, -1, "after refused accesses");
@@ -1901,6 +2069,35 @@ module txdfe_tb;
     end
     if (bad != 0)
       fail($sformatf("capture buffer: %0d entries out of sequence or unaligned", bad));
+  endtask
+
+  // a capture that starts with the carrier: every transmit word is 0 (the
+  // chain's latency), and the ADC words are consecutive counts; word 0 is
+  // judged on its own
+  task automatic check_capture_idle(string what);
+    logic [31:0] tx;
+    logic [31:0] adc;
+    int          first_adc;
+    int          word0_adc;
+    int          bad;
+    bad = 0;
+    for (int e = 0; e < 256; e += (e < 2 ? 1 : 5)) begin
+      apb_read(A_CAPTURE_BUF + 14'(8 * e), tx);
+      apb_read(A_CAPTURE_BUF + 14'(8 * e + 4), adc);
+      if (e == 0)
+        word0_adc = int'(adc[29:16]);
+      else if (e == 1)
+        first_adc = int'(adc[29:16]) - 1;
+      else if (int'(adc[29:16]) != (first_adc + e) % 16384)
+        bad++;
+      if (tx !== 32'd0)
+        bad++;
+    end
+    if (bad != 0)
+      fail($sformatf("%s: %0d of 53 entries with a transmit word or out of sequence", what, bad));
+    if (word0_adc != first_adc % 16384)
+      fail($sformatf("%s: word 0 holds the ADC sample of %0d cycles before word 1, not the one before it",
+                     what, (first_adc + 1 - word0_adc + 16384) % 16384));
   endtask
 
   // resets
@@ -2087,6 +2284,21 @@ module txdfe_tb;
       fail($sformatf("frame after dsp reset: %0d words taken, %0d frame ends", acc_n, fe_n));
     check_frames(1'b0);
     wait_state(ST_OFF, 4000, "carrier off");
+
+    // test mode: the tester drives both resets past their synchronizers
+    apb_write(A_CH_STEP, 32'h0000_5555);
+    @(negedge apb_clk);
+    test_mode = 1'b1;
+    fork
+      dsp_reset_pulse();
+      apb_reset_pulse();
+    join
+    wait_apb_ready("after both resets in test mode");
+    apb_check(A_CH_STEP, 32'h0, "CH_STEP after both resets in test mode");
+    @(negedge apb_clk);
+    test_mode = 1'b0;
+    wait_dsp(8);
+    apb_check(A_ID, ID_VALUE, "ID after test mode");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2102,6 +2314,7 @@ module txdfe_tb;
     hook_cw = 1'b0;
     phase_flat_only = 1'b0;
     phase_check = 1'b0;
+    adc_table_n = 0;
     have_reference = 1'b0;
     shadow_reset();
     if (!$value$plusargs("dump=%d", dump_from))
@@ -2112,8 +2325,10 @@ module txdfe_tb;
     if (test_name != "tables")
       probe_taps();
     case (test_name)
-      "workload": run_transmit("workload");
-      "dsb25":    run_transmit("dsb25");
+      "workload": run_transmit("workload", 1'b1);
+      "dsb25":    run_transmit("dsb25", 1'b1);
+      "protocol": run_transmit("protocol", 1'b0);
+      "lbt":      run_transmit("lbt", 1'b1);
       "cw":       run_cw();
       "hop":      run_hop();
       "listen":   run_listen();

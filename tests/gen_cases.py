@@ -28,6 +28,9 @@ HOP = 0x028
 DWELL = 0x02C
 LISTEN = 0x030
 THRESH = 0x034
+ENERGY = 0x038
+CAPTURE = 0x03C
+FCW = 0x040
 FIR_COEF = 0x080
 HOP_LIST = 0x100
 EDGE_TABLE = 0x400
@@ -40,6 +43,7 @@ OP_SEGMENT = 0x02
 OP_WORD = 0x03
 OP_CARRIER = 0x04
 OP_SEGMENT_END = 0x05
+OP_ADC = 0x06
 
 # expected-output opcodes
 EXP_END = 0x00
@@ -50,6 +54,9 @@ EXP_HOP_PENDING = 0x13
 EXP_HASH = 0x14
 EXP_SAMPLE = 0x15
 EXP_BLOCKS = 0x16
+EXP_DAC_HASH = 0x17
+EXP_WINDOW = 0x18
+EXP_READ = 0x19
 EXP_NO_REFERENCE = 0x1F
 
 BLOCK = 256
@@ -116,7 +123,7 @@ def edge_writes(high, low, edge_len, base):
         shape = 0.5 - 0.5 * math.cos(math.pi * (k + 1) / edge_len)
         falling = int(round(high - (high - low) * shape))
         rising = int(round(low + (high - low) * shape))
-        writes.append((EDGE_TABLE + 4 * ((base + k) % 256), (falling << 16) | rising))
+        writes.append((EDGE_TABLE + 4 * ((base + k) % 256), ((falling & 0xFFFF) << 16) | (rising & 0xFFFF)))
     for k in range(edge_len):
         shape = 0.5 - 0.5 * math.cos(math.pi * (k + 1) / edge_len)
         up = int(round(high * shape))
@@ -219,6 +226,7 @@ def cw():
     for word in frame:
         first.append((OP_WORD, 5000, word))
     first.append((OP_CARRIER, 18000, 0))
+    # the segment ends once the carrier is off, as the bench waits for OFF
     # stale gain: rewrite the CW level's LUT words while the carrier is off
     index = CW_LEVEL >> 7
     rewrite = []
@@ -226,7 +234,7 @@ def cw():
         rewrite.append((LUT + 4 * k, (q14(0.5) << 16) | q14(-0.1)))
     second = [(OP_CARRIER, 0, 1), (OP_CARRIER, 5000, 0)]
     return dict(name="cw", pie=pie,
-                segments=[dict(cfg=cfg, events=first, end=20000),
+                segments=[dict(cfg=cfg, events=first, end=21000),
                           dict(cfg=rewrite, events=second, end=6000)])
 
 
@@ -247,7 +255,97 @@ def hop():
     return dict(name="hop", pie=pie, segments=[dict(cfg=cfg, events=events, end=31500)])
 
 
-SCENARIOS = [workload, dsb25, cw, hop]
+def protocol():
+    """Short PIE lengths; frames that start with DATA, kind 3, a 24-bit
+    count, a late word (underrun), two frame ends in flight, a carrier drop
+    inside a frame; EDGE_LEN 3 at a base that wraps; a full-scale low level
+    and a mask gain above 1, so that PR-ASK negation and the filters
+    saturate."""
+    pie = dict(tari=8, data1=14, pw=4, delim=12, rtcal=22, trcal=30)
+    cfg = [(EVENTS, 0x1F), (CTRL, 0x1)] + pie_regs(pie) + [(EDGE, 3 | (0xFE << 8)), (CH_BASE, 0x08000000)]
+    cfg += fir_writes([0.3, 0.25, 0.2, 0.1])
+    cfg += edge_writes(CW_LEVEL, -32768, 3, 0xFE)
+    cfg += lut_writes(PD_TAPS, soft_gain)
+    bits24 = [1, 0, 0, 1, 1, 0, 1, 0, 1, 1, 1, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0, 1, 1]
+    # a one-bit frame taken as soon as frame_a has left the encoder
+    frame_a = [data_word([1, 0, 1, 1, 0]), (3 << 30) | (1 << 29) | (31 << 24) | 0x9ACE35,
+               data_word([0], last=True)]
+    frame_b = [frame_sync_word(), data_word([0, 1, 1])]
+    late = [data_word([1, 1, 0, 1], last=True)]
+    frame_c = [preamble_word(), data_word(bits24, last=True)]
+    events = [(OP_CARRIER, 0, 1)]
+    for word in frame_a:
+        events.append((OP_WORD, 3000, word))
+    for word in frame_b:
+        events.append((OP_WORD, 16000, word))
+    # released long after its slot: the frame ends and this word starts the next
+    for word in late:
+        events.append((OP_WORD, 26000, word))
+    for word in frame_c:
+        events.append((OP_WORD, 30000, word))
+    # carrier request dropped while frame_c is still being sent
+    events.append((OP_CARRIER, 32000, 0))
+    reads = [STATUS, EVENTS, FCW]
+    return dict(name="protocol", pie=pie, segments=[dict(cfg=cfg, events=events, end=46000, reads=reads)])
+
+
+# a tone at fs/64 for the ADC, on channel number 0 of the lbt case
+LBT_TONE = 3000
+
+
+def lbt_adc():
+    table = []
+    for n in range(64):
+        angle = 2.0 * math.pi * n / 64.0
+        table.append((int(round(LBT_TONE * math.cos(angle))), int(round(LBT_TONE * math.sin(angle)))))
+    return table
+
+
+def lbt():
+    """Listen before talk with hopping: the first entry is busy with the
+    ADC tone, the next is clear; after the dwell the hop ramps down,
+    listens on the next entry and ramps up again."""
+    pie = dict(tari=26, data1=45, pw=13, delim=52, rtcal=71, trcal=85)
+    cfg = [(EVENTS, 0x1F), (CTRL, 0x6)] + pie_regs(pie) + [(EDGE, 4 | (0x30 << 8))]
+    cfg += [(CH_BASE, 1 << 26), (CH_STEP, 1 << 24), (DWELL, 9000), (HOP, 2), (LISTEN, 8),
+            (THRESH, 4 << 20)]
+    cfg += [(HOP_LIST + 0, 0), (HOP_LIST + 4, 2), (HOP_LIST + 8, 5)]
+    cfg += fir_writes(SHORT_MASK)
+    cfg += edge_writes(CW_LEVEL, CW_LEVEL // 10, 4, 0x30)
+    cfg += lut_writes(PD_TAPS, flat_gain)
+    frame = [frame_sync_word(), data_word([1, 0, 1, 1], last=True)]
+    events = [(OP_CARRIER, 0, 1)]
+    for word in frame:
+        events.append((OP_WORD, 12000, word))
+    events.append((OP_CARRIER, 36000, 0))
+    reads = [STATUS, EVENTS, ENERGY, FCW]
+    # the tone 50 kHz from the channel, threshold out of reach: clear, with
+    # the energy of a tone in the passband
+    near = [(EVENTS, 0x1F), (CTRL, 0x2), (CH_BASE, (1 << 26) - fcw(50e3)), (CH_STEP, 0),
+            (THRESH, 0xFFFFFFFF)]
+    listen = [(OP_CARRIER, 0, 1), (OP_CARRIER, 6000, 0)]
+    # the same listen again, then with THRESH at the energy just read (busy:
+    # at or above), then one above it (clear)
+    seen = []
+
+    def energy_read(model):
+        seen.append(model.read_reg(ENERGY))
+        return seen[-1]
+
+    again = [(EVENTS, 0x1F), (THRESH, lambda model: energy_read(model) | 0xFFFFFFFF)]
+    equal = [(EVENTS, 0x1F), (THRESH, energy_read)]
+    # above every energy read so far: consecutive listens differ in the
+    # rounding, by about 10^-4
+    above = [(EVENTS, 0x1F), (THRESH, lambda model: max([energy_read(model)] + seen) + 1)]
+    return dict(name="lbt", pie=pie, adc=lbt_adc(),
+                segments=[dict(cfg=cfg, events=events, end=40000, reads=reads),
+                          dict(cfg=near, events=listen, end=9000, reads=reads),
+                          dict(cfg=again, events=listen, end=9000, reads=reads),
+                          dict(cfg=equal, events=listen, end=9000, reads=reads),
+                          dict(cfg=above, events=listen, end=9000, reads=reads)])
+
+
+SCENARIOS = [workload, dsb25, cw, hop, protocol, lbt]
 
 
 # reference model
@@ -283,8 +381,14 @@ def run_model(model_class, scenario):
     model.reset()
     expected = []
     cycle = 0
+    adc = scenario.get("adc", [(0, 0)])
     for number, segment in enumerate(scenario["segments"]):
-        for address, data in segment["cfg"]:
+        # a value given as a function of the model is resolved here, once,
+        # and written into the stimulus as a number
+        for index, (address, data) in enumerate(segment["cfg"]):
+            if callable(data):
+                data = data(model) & 0xFFFFFFFF
+                segment["cfg"][index] = (address, data)
             model.write_reg(address, data)
         while (cycle + 1) % ALIGN != 0:
             model.step(ctl_cmd_valid=0, ctl_cmd_data=0, ctl_carrier_on=0, adc_i=0, adc_q=0)
@@ -296,6 +400,9 @@ def run_model(model_class, scenario):
         pending_last = 0
         blocks = (segment["end"] + BLOCK - 1) // BLOCK
         value = 0x811C9DC5
+        dac_value = 0x811C9DC5
+        first_on = -1
+        last_on = -1
         before = None
         for t in range(blocks * BLOCK):
             while carrier_events and carrier_events[0][0] <= t:
@@ -303,8 +410,9 @@ def run_model(model_class, scenario):
             valid = int(bool(queue) and queue[0][0] <= t)
             data = queue[0][1] if valid else 0
             if before is None:
+                adc_i, adc_q = adc[t % len(adc)]
                 before = model.step(ctl_cmd_valid=valid, ctl_cmd_data=data, ctl_carrier_on=carrier,
-                                    adc_i=0, adc_q=0)
+                                    adc_i=adc_i, adc_q=adc_q)
             outputs = before
             word = observed(outputs)
             if t < RAW_SAMPLES:
@@ -318,12 +426,31 @@ def run_model(model_class, scenario):
                 expected.append((EXP_ACCEPT, t, data))
                 queue.pop(0)
             value = fnv(value, word)
+            dac_value = fnv(dac_value, word & 0x0FFFFFFF)
+            if outputs["dac_i"] or outputs["dac_q"]:
+                if first_on < 0:
+                    first_on = t
+                last_on = t
             if t % BLOCK == BLOCK - 1:
                 expected.append((EXP_HASH, t // BLOCK, value))
+                expected.append((EXP_DAC_HASH, t // BLOCK, dac_value))
                 value = 0x811C9DC5
+                dac_value = 0x811C9DC5
             before = None
             cycle += 1
+        # cycles with the carrier at the DAC port
+        expected.append((EXP_WINDOW, max(first_on, 0), max(last_on, 0)))
+        # registers read once the carrier is off
+        if segment.get("reads"):
+            while not model.nets["sched"]["carrier_off"]:
+                model.step(ctl_cmd_valid=0, ctl_cmd_data=0, ctl_carrier_on=0, adc_i=0, adc_q=0)
+                cycle += 1
+            for address in segment["reads"]:
+                expected.append((EXP_READ, address, model.read_reg(address)))
         expected.append((EXP_BLOCKS, 0, blocks))
+        # the bench waits for OFF before the next segment's writes
+        if number + 1 < len(scenario["segments"]) and not model.nets["sched"]["carrier_off"]:
+            raise SystemExit("%s: segment %d ends before the carrier is off" % (scenario["name"], number))
     return expected
 
 
@@ -338,6 +465,8 @@ def write_hex(path, entries, digits, label):
 
 def stimulus(scenario):
     entries = []
+    for index, (adc_i, adc_q) in enumerate(scenario.get("adc", [])):
+        entries.append((OP_ADC, index, ((adc_i & 0x3FFF) << 14) | (adc_q & 0x3FFF)))
     for number, segment in enumerate(scenario["segments"]):
         for address, data in segment["cfg"]:
             entries.append((OP_APB_WRITE, address, data))
@@ -355,12 +484,12 @@ def main():
     for build in SCENARIOS:
         scenario = build()
         name = scenario["name"]
-        write_hex(os.path.join(CASES, name + "_stim.hex"), stimulus(scenario), 18,
-                  "stimulus of the %s run" % name)
         if model_class is None:
             expected = [(EXP_NO_REFERENCE, 0, 0)]
         else:
             expected = run_model(model_class, scenario)
+        write_hex(os.path.join(CASES, name + "_stim.hex"), stimulus(scenario), 18,
+                  "stimulus of the %s run" % name)
         expected.append((EXP_END, 0, 0))
         write_hex(os.path.join(CASES, name + "_exp.hex"), expected, 18,
                   "expected outputs of the %s run" % name)

@@ -24,19 +24,31 @@ The transmit runs replay a stimulus file from ``tests/cases``. Everything is
 configured over APB with the carrier off. The bench then raises
 ctl_carrier_on so that it is first sampled at the dsp_clk edge whose count
 since the release of dsp_rst_n is a multiple of 4096. That edge is cycle 0 of
-the segment, and every later word and carrier change happens at a fixed cycle
-from it. The reference model starts its segment at the same count, so the
-expected outputs are exact whatever the APB crossing did.
+the segment, and every later word, carrier change and ADC sample happens at a
+fixed cycle from it. The reference model starts its segment at the same count,
+so the expected outputs are exact whatever the APB crossing did. A segment
+ends only once the model is back in OFF where another follows, because the
+bench waits for OFF before it writes the next segment's configuration.
 
 ``tests/gen_cases.py`` writes, for each case, ``NAME_stim.hex`` and
 ``NAME_exp.hex``. Each line is an opcode, a cycle (or an address) and a data
-word. The expected file holds every accepted word, every ctl_frame_end pulse,
-every change of ctl_hop_pending, the raw outputs of the first 512 cycles of a
-segment, and one hash per 256 cycles of the word
-``{hop_pending, frame_end, ready, dac_i, dac_q}`` in every cycle of the
-segment. The hash starts at 0x811C9DC5 in each block and takes
-``h = (h ^ word) * 0x01000193`` modulo 2^32, so one wrong bit in any cycle
-fails its block.
+word. The stimulus may hold an ADC table, played from cycle 0 of every
+segment, one entry per cycle and repeated. The expected file holds every
+accepted word, every ctl_frame_end pulse, every change of ctl_hop_pending, the
+raw outputs of the first 512 cycles of a segment, and per 256 cycles one hash
+of the word ``{hop_pending, frame_end, ready, dac_i, dac_q}`` and one of
+``{dac_i, dac_q}`` alone, in every cycle of the segment. The hash starts at
+0x811C9DC5 in each block and takes ``h = (h ^ word) * 0x01000193`` modulo
+2^32, so one wrong bit in any cycle fails its block. It also gives the
+transmit window (the first and last cycle in which the model's DAC sample is
+not zero) and, for some cases, the values of STATUS, EVENTS, ENERGY and FCW
+read once the carrier is back in OFF.
+
+The documented latency L_CMD = 1,287 places the centre of a word's first
+envelope sample at the DAC port in cycle a + L_CMD, where a is the cycle
+whose closing edge took the word (ctl_cmd_ready and ctl_cmd_valid both high
+in cycle a). Symbol k of the word then starts at a + L_CMD + 32 times its
+position in samples.
 
 Checks that need no model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -53,21 +65,34 @@ Reset window              From the third dsp_clk edge after dsp_rst_n falls
 Known outputs             No unknown bit on a dsp output once reset has acted
 Ready slots               ctl_cmd_ready never high two cycles running, and
                           always at the same phase of 32 since the reset
-Word spacing              Inside a frame, word k+1 is taken exactly
-                          32 times the PIE length of word k after word k
-Frame end                 ctl_frame_end comes L_CMD + 32 times the length of
-                          the last word after that word was taken
+Word spacing              Inside a frame, word k+1 is taken exactly 32 times
+                          the PIE length of word k after word k, if it was
+                          valid by then; a word presented later is a late
+                          word, which ends the frame and starts the next
+Frame end                 One ctl_frame_end per frame, at the centre of the
+                          first sample of the final rising edge:
+                          a + L_CMD + 32 times the length of the frame's last
+                          word (the last word taken, for a late word)
+Late words                EVENTS.UNDERRUN set after a late word, clear
+                          without one
+Ready slots with a hop    While ctl_hop_pending is high, a ready slot is only
+pending                   the slot of the next word of a frame in progress
+Retune                    A retune reaches the DAC outside every frame: not
+                          between the centre of its first sample and its
+                          ctl_frame_end (hop run)
 Symbol edges at the DAC   Every rising and falling edge of every symbol
                           crosses mid level at the DAC at a fixed offset from
-                          its first sample, taken as acceptance + L_CMD +
-                          the symbol's position. The offset must lie within
-                          EDGE_LEN + 2 samples, and no other edge may appear
+                          the centre of its first sample. The offset must lie
+                          within EDGE_LEN + 2 samples, and no other edge may
+                          appear
 CW level                  In CW the DAC magnitude is within 1% of
                           \|G\| times the CW level / 4, with G formed from the
                           LUT words the bench wrote
 Phase steps               Every step of the DAC phase, where the magnitude
                           exceeds 1000, equals the increment of a listed
                           channel within 0.002 + 2 / magnitude rad
+EVENTS W1C                Each set bit cleared alone by writing 1 to it,
+                          the others kept
 ========================  ==================================================
 
 The edge check needs the same waveform around every edge, so the transmit
@@ -79,60 +104,135 @@ cycle moves a crossing.
 Runs
 ~~~~
 
-=========  ==================================================  ==============  ==========
-Run        What it checks                                      Findings        Time (s)
-=========  ==================================================  ==============  ==========
-workload   PR-ASK at Tari 6.25 us (26 samples), three frames   R3              0.3
+The run times are wall-clock seconds of one run in the simulator's two-state
+build, on one core of the chip machine, with the build already made; all nine
+take about 2.6 s together (3.6 s under load). The simulator's four-state
+engine runs each of them too, with the same verdicts.
+
+=========  ==================================================  ==========
+Run        What it checks                                      Time (s)
+=========  ==================================================  ==========
+workload   PR-ASK at Tari 6.25 us (26 samples), three frames   0.4
            of three or four words (PREAMBLE or FRAME_SYNC,
            then DATA) each after about 40 samples of CW.
            DAC stream and controller outputs against the
            reference, latency of every word and symbol,
            ctl_frame_end, phase steps. Prints
-           ``FIGURE dac_samples_per_cycle``: bit-exact samples
-           per dsp_clk cycle over the segment
-dsb25      DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     R3              0.3
+           ``FIGURE dac_samples_per_cycle``: the DAC samples
+           that equal the reference stream (in blocks of 256
+           whose DAC-only hash matches), per cycle of the
+           reference's transmit window (cycles 1,117 to
+           63,488, from the first to the last non-zero
+           sample). One sample is presented every cycle, so
+           a correct design gives 1.0
+dsb25      DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     0.3
            and two DATA words, with the same checks
-cw         CW as the first transmission after reset, the CW    R4, R5, S2      0.3
+cw         CW as the first transmission after reset, the CW    0.2
            fold, a frame and the return to the fold. Then the
            carrier is dropped, LUT0 words around the CW index
            are rewritten and CW at the same level must use the
            new gain
-hop        HOP_EN with DWELL 8000 and four list entries,       S2              0.3
+hop        HOP_EN with DWELL 8000 and four list entries,       0.2
            DSB-ASK, a frame across the second expiry.
-           ctl_hop_pending, no ready slot while it is high,
-           retune in list order, no retune at the DAC before
-           the frame's closing edge, phase continuity at each
-           step, STATUS.CHANNEL, FCW and EVENTS.HOP_DONE
-listen     LBT_EN with WINDOW 64. An on-channel tone gives the R1, S1, S3      0.6
+           ctl_hop_pending, ready slots only for the frame in
+           progress while it is high, retune in list order,
+           no retune at the DAC inside the frame, phase
+           continuity at each step, STATUS.CHANNEL, FCW and
+           EVENTS.HOP_DONE
+protocol   Against the reference, with Tari 8 samples and      0.2
+           EDGE_LEN 3 at EDGE_BASE 0xFE (table addresses
+           wrap): a frame that starts with DATA, a kind-3
+           word with count 31 (24 bits), a one-bit frame taken
+           right behind it (two frame ends in flight), a late
+           word (underrun) whose word starts the next frame
+           from the CW hold, and a carrier drop inside a
+           PREAMBLE frame. The low level is -32768 and the
+           mask gain 1.7, so PR-ASK negation and the filters
+           saturate; the crossing and phase checks are left
+           out, the stream is bit-exact. STATUS, EVENTS
+           (UNDERRUN) and FCW against the reference
+lbt        Against the reference, with an ADC tone from the    0.3
+           stimulus (fs/64): LBT_EN and HOP_EN, WINDOW 8, the
+           first list entry busy, the next clear, a frame,
+           then a dwell expiry during it that ramps down,
+           listens on the next entry and ramps up. A second
+           segment listens 50 kHz from the tone with THRESH at
+           its maximum, the same listen again, then with THRESH
+           equal to the energy just read (busy: at or above)
+           and above every energy read (clear). The DAC
+           stream times every verdict; STATUS, EVENTS, ENERGY
+           and FCW against the reference after each segment
+listen     LBT_EN with WINDOW 64. An on-channel tone gives the 0.3
            reference energy E; THRESH is set to E / 1000.
            Tones of the same amplitude at +200 kHz and -500 kHz
            must read clear with at most E / 10^4, and a tone
            24 dB down on the channel must read busy with E / 256
            within 1 dB
-tables     Reset value of every register, read-back with       R7, S4          0.6
+tables     Reset value of every register, read-back with       0.4
            reserved bits, paddr[1:0] ignored, PSLVERR for
            unmapped addresses, writes to read-only registers
-           and table access with the carrier on. Load and
-           read-back of the edge table and every LUT. Two
-           captures in CW with DELAY 0 and 5 against an ADC
-           count. Twelve dsp resets in mid table write, then
-           every table word read back
-resets     dsp reset alone in a frame with APB traffic, an     R10, S5         0.7
+           and table access with the carrier on; a dsp reset
+           then restores every register. Load and read-back of
+           the edge table and every LUT. Two captures in CW
+           with DELAY 0 and 5 against an ADC count started with
+           the carrier request: consecutive counts, transmit
+           words turning by the NCO step, DELAY 5 moving the
+           pairs by exactly 5. A capture armed in OFF with
+           DELAY 2 (busy in OFF, done in CW, transmit words 0,
+           consecutive ADC words), and one with DELAY 0 armed
+           late in RAMP_DOWN that tx_on cuts off (busy again in
+           OFF, no CAP_DONE), which must restart and fill the
+           whole buffer in the next session, word 0 with the
+           ADC sample of the cycle before word 1's. Twelve dsp
+           resets in mid table write, then every table word
+           read back
+resets     dsp reset alone in a frame with APB traffic, an     0.4
            access and a carrier request in the first cycle
            after it, APB reset alone eight times during a
            write with a frame running, both resets together at
            their minimum, dsp reset at each of 26 offsets into
-           an APB transfer, and an access with dsp_rst_n held
-           and dsp_clk stopped (PSLVERR within 3 wait states)
-=========  ==================================================  ==============  ==========
+           an APB transfer, an access with dsp_rst_n held and
+           dsp_clk stopped (PSLVERR within 3 wait states), and
+           both resets in test mode
+=========  ==================================================  ==========
 
-Run times are for the simulator's two-state build on one core. The bench
-judges nothing before the reset has acted, so it also serves the random-start
-runs.
+The bench judges nothing before the reset has acted, so it also serves the
+random-start runs.
+
+Open items
+~~~~~~~~~~
+
+``tb/pending`` lists what still fails, each with its figure.
+
+* tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
+  OFF, or restarted after tx_on cut it off) pairs word 0 with a stale ADC
+  sample, 64 cycles older than word 1's. The ADC port's gate opens in the
+  same cycle as the capture's, so in the first capture cycle its register
+  still holds the sample from before OFF. The reference model does the same.
+  Words 1 to 255 are aligned, and so is every word with DELAY 1 or more or
+  with the capture armed while the carrier runs.
+
+Coverage
+~~~~~~~~
+
+Over all nine runs the simulator's line, branch and expression points of the
+RTL are 96.5% hit (instances merged). What is left is mostly out of reach of
+any input: the positive and negative saturation of the NCO, CIC, mixer and
+CW-fold rounding (the CORDIC peak is 32,766, the CIC response is all
+positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
+2^32 - 1. Short of that are the carrier request falling during the tuning
+part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
+in the four TX_LAG cycles.
+
+Hand-made mutants of the control logic (one operator, constant or condition
+each in regs, sched, encoder, capture, energy and apb_bridge) were each
+caught by at least one run, except four that change no output or only the
+power: the EDGE_LEN clamp at 63 instead of 64, the hop-list write without the
+refusal term, CHAIN_SETTLE + 1 and ctl_cmd_ready without its run_en term.
 
 Regenerating the cases
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``python3 tests/gen_cases.py`` from the project root after any change to
-the reference model or to a case. Without the model the expected files hold a
+the reference model or to a case (about 75 s). Without the model the expected files hold a
 single marker, and every transmit run then fails with "no reference vectors".
