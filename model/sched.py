@@ -215,7 +215,7 @@ class Sched:
         n["en_encoder"] = n["en_chain"] = int(run_tx and not held_next)
         n["en_nco"] = n["en_adc"] = int(run_tx or listen_next)
         n["en_mixer"] = n["en_predist"] = int(run_tx)
-        n["en_capture"] = int(tx_next)
+        n["en_capture"] = int(r["tx_on"])
         n["en_energy"] = n["nco_listen"] = int(listen_next)
         n["carrier_req"] = int(st_next in (S_RAMP, S_CW, S_MOD))
         n["cw_hold"] = held_next

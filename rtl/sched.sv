@@ -444,7 +444,9 @@ module sched (
       en_mixer    <= run_tx_next;
       en_predist  <= run_tx_next;
       en_adc      <= run_tx_next | listen_next;
-      en_capture  <= tx_next;
+      // one cycle behind the ADC port's gate, so the first word captured
+      // after a start from OFF pairs a fresh ADC sample
+      en_capture  <= tx_on;
       en_energy   <= listen_next;
       carrier_req <= (st_next == S_RAMP) || (st_next == S_CW) || (st_next == S_MOD);
       cw_hold     <= held_next;
