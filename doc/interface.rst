@@ -66,8 +66,13 @@ ctl_cmd_ready is high for exactly one cycle in a ready slot, at a fixed phase
 of the encoder's 32-cycle sample counter. While a frame is in progress there is
 one ready slot per word, one sample before the last sample of the word's last
 symbol. With no frame in progress and the carrier on (state CW), every sample
-has a ready slot, unless a hop is pending. There is no ready slot in any other
-state, or during dsp reset.
+has a ready slot, unless a hop is pending or the chain is held. Once CW has
+lasted 2,560 cycles with no word waiting, the chain is held (gated) for power.
+A rising ctl_cmd_valid then releases it, and the encoder offers its first ready
+slot after it has run for a whole sample again, so the first word of a frame
+can wait up to about 96 cycles for ready; its latency from the accepting edge
+is still L_CMD. There is no ready slot in any other state, or during dsp
+reset.
 
 Every accepted word reaches the DAC port a fixed number of cycles after the
 edge that accepted it. Because the interpolators spread each fs/32 envelope
@@ -81,8 +86,9 @@ window).
 
 ctl_frame_end is a one-cycle pulse at the centre of the first sample of the
 frame's final rising edge at the DAC port, 1,223 cycles after that sample left
-the encoder. The frame has ended, for the controller and for a pending hop, at
-that pulse.
+the encoder. A pending hop waits for that pulse. The controller need not wait
+for it: the first word of the next frame can be taken before the previous
+frame's pulse, and each frame still gets its own pulse.
 
 If no word is valid in the ready slot of a frame whose last word has not yet
 been taken, the word is late: the encoder ends the frame with the rising edge
