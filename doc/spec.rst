@@ -78,95 +78,1007 @@ the same rules at the same points, so the DAC samples are bit-exact.
 Samples are signed fractions: a 16-bit sample is Q1.15, a 14-bit DAC sample
 Q1.13, and a predistorter gain Q2.14 (range -2 to just under 2).
 
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+=====================================================  ========  ===========
+Path                                                   Cycles    Limit
+=====================================================  ========  ===========
+mixer input register to DAC port                       7         at most 9
+accepting edge of a command word to the DAC port       1,287     constant
+(L_CMD, to the centre of the word's first sample)
+encoder output of the final rising edge's first        1,223     constant
+sample to ctl_frame_end
+=====================================================  ========  ===========
+
+Because the interpolators spread each fs/32 envelope sample over many output
+samples, a sample's arrival at the DAC port is taken as the centre of its
+impulse response there. Every word of a frame has the same L_CMD, first or
+not. The derivation of each number is in the unit sections below.
+
+
+Baseband chain
+--------------
+
+The baseband chain turns command words into a real envelope at fs. The encoder
+produces one 16-bit sample per 32 cycles, the mask filter shapes it at the same
+rate, the halfband doubles the rate to fs/16 and the CIC interpolates by 16 to
+one sample per cycle. Every unit runs on dsp_clk behind its own clock gate,
+which is driven by a register that follows run_en one cycle late and is forced
+on while srst is high, so the gated flip-flops see the synchronous reset.
+
 Encoder
 ~~~~~~~
 
-Every PIE duration is a whole number of fs/32 samples (one sample is
-240.6 ns): Tari 6.25 us is 26 samples and 25 us is 104 samples. The host
-programs Tari, the data-1 length, the pulse width PW, RTcal, TRcal and the
-delimiter in samples. A symbol of length L is high for L - PW samples and low
-for PW samples. The falling edge starts at the first low sample and the rising
-edge at the first high sample of the next symbol, each EDGE_LEN samples long,
-taken from the edge table at EDGE_BASE + k (falling profile in bits 31:16,
-rising profile in bits 15:0). The table holds absolute envelope values, so the
-modulation depth is set by its contents. The carrier ramps use the words at
-EDGE_BASE + 64 + k: the rising field from zero up to the CW level when the
-carrier starts, and the falling field down to zero when it stops.
+A 5-bit phase counter runs on the free clock from the end of reset and is
+never stopped. It paces one envelope sample per period of 32 cycles, and the
+rest of the encoder, the symbol engine, works behind the gate.
 
-In PR-ASK the envelope changes sign at the end of each falling edge, so each
-symbol has the opposite polarity to the one before. In DSB-ASK the polarity
-stays positive.
+=====  ===========================================================
+Phase  Action
+=====  ===========================================================
+0      the engine steps to the next sample (the tick)
+1      edge table address into the macro input registers
+2      the macro reads
+3      read data register
+4      envelope register
+5      env_valid; cmd_ready in a ready slot, the word is taken here
+=====  ===========================================================
 
-The encoder raises ctl_cmd_ready for one cycle, at a fixed phase of its fs/32
-sample counter, one sample before it needs the next word. Its sample counter
-runs from the end of dsp reset and is never stopped, so every ready slot, and
-every word boundary, has the same phase. The command word format, the
-behaviour when the next word is late, and ctl_frame_end are given in the
-interface document.
+A symbol of length L is high for L - PW samples and then low for PW samples.
+Its falling edge starts at the first low sample, its rising edge at the first
+high sample of the next symbol. For an edge the engine reads word
+EDGE_BASE + k of the edge table, k = 0 to EDGE_LEN - 1, and takes bits 31:16
+on a falling edge and bits 15:0 on a rising one. After the edge it holds the
+last value read, so the flat low level is the last falling value and the flat
+high level, which is also the CW level, is the last rising value
+EDGE_TABLE[EDGE_BASE + EDGE_LEN - 1][15:0]. Table values are signed Q1.15. No
+reads are made while a level is held.
 
-Mixer-to-DAC window
-~~~~~~~~~~~~~~~~~~~
+A PREAMBLE sends delimiter, data-0, RTcal and TRcal, a FRAME_SYNC delimiter,
+data-0 and RTcal. The delimiter is a symbol with no high part. A DATA word
+sends ``count`` + 1 bits (24 for counts of 23 and more), bit ``count`` first,
+with data-1 lasting DATA1 samples and data-0 lasting TARI samples. After the
+last symbol of a frame the envelope returns to the CW level through one more
+rising edge, the final rising edge.
 
-The LUT index is taken from the magnitude of the real envelope at the mixer
-input. Because the NCO phasor has unit magnitude this equals the magnitude of
-the mixer output, so the SRAM access runs in parallel with the mixer.
+In PR-ASK the sign of the envelope turns at the end of every falling edge that
+runs to completion, delimiters included, so the next symbol has the opposite
+polarity. The sign is carried through CW and the ramp down and is made
+positive again in OFF. Negation saturates -32768 to 32767. With CTRL.PR_ASK
+clear the sign stays positive.
 
-=====  ==========================================================
-Cycle  Register
-=====  ==========================================================
-0      mixer input (envelope, cos, sin)
-1      LUT index at each macro's address pins; first mixer stage
-2      SRAM samples the index; mixer output x(n)
-3      LUT read-data register beside each macro; x(n) delayed
-4      complex multiply, partial products
-5      complex multiply, sums p_k(n) = g_k(n) x(n)
-6      tap sum y(n) = sum of p_k(n-k), rounding, saturation
-7      DAC port register
-=====  ==========================================================
+The edge table must satisfy EDGE_LEN <= PW and EDGE_LEN <= L - PW for every
+symbol, and every symbol must be at least 2 samples long. The delimiter must
+be at least EDGE_LEN samples. Outside these rules the newer edge takes over at
+its first sample and a cut falling edge turns no sign.
 
-The mixer-to-DAC latency is 7 cycles against the limit of 9. The SRAM
-clock-to-output is 5.19 ns at the slow corner, so DOUT goes straight into the
-read-data register with no logic between them. The predistorter is isolated by
-gating the clocks of its operand registers and clearing the DAC port register,
-never by gates on the multiplier inputs.
+Command words and ready slots
+.............................
+
+ctl_cmd_ready is high for one cycle, at phase 5, in a ready slot:
+
+* in a frame, in the sample before the last sample of the word's last symbol,
+  as long as that word is not marked ``last``;
+* in CW with no frame in progress, no word waiting, carrier_req high and
+  hold_frames low, in every sample.
+
+A word taken in a slot produces its first sample two samples later, so the
+accepting edge is always 64 cycles before env_valid of the word's first
+sample. In a frame this continues the envelope without a gap. A word taken in
+CW starts a frame, and a DATA word then starts it without a delimiter.
+
+If no word is valid in a frame's slot, underrun pulses for one cycle (the
+cycle after the slot), the current symbol closes with the final rising edge,
+and the next word taken starts a new frame.
+
+cmd_ready also needs run_en to have been high for a whole sample period, from
+one tick to the next and on to the slot, and run_en high in the cycle before
+the slot, so that the gate is open on the accepting edge. The scheduler should
+raise run_en when ctl_cmd_valid rises while the encoder is gated.
+
+Carrier ramps
+.............
+
+When carrier_req is high in OFF, the engine ramps up through the rising field
+of EDGE_BASE + 64 + k, k = 0 to EDGE_LEN - 1, then enters ON with one read of
+the CW level. In ON with no frame and no word waiting, a low carrier_req
+starts the ramp down through the falling field of EDGE_BASE + 64 + k, and
+after it the envelope is 0. A ramp always completes. Table addresses wrap at
+256.
+
+Outputs
+.......
+
+===============  =========================================================
+Output           Meaning
+===============  =========================================================
+env, env_valid   sample Q1.15, loaded at phase 4; env_valid at phase 5
+cmd_ready        ready slot, one cycle at phase 5
+frame_busy       a word has been taken and its frame has not yet finished
+                 its final rising edge; falls at the tick after the last
+                 sample of that edge
+frame_last_edge  one cycle with env_valid of the first sample of the final
+                 rising edge
+underrun         one cycle, the cycle after a frame slot with no word
+ramp_state       0 OFF, 1 ramp up, 2 ON, 3 ramp down; changes at the tick
+===============  =========================================================
+
+The edge table is an sram_256x32 instance, ``u_edge_ram``. Its input
+registers take the table port on tbl_req and the engine's reads at phase 1
+otherwise; tbl_rvalid follows tbl_req by three cycles. The macro input
+registers, the read data register and their control sit behind a second clock
+gate that opens for run_en, a table request or an access in flight, so the
+table can be loaded while the encoder is gated. A_MEN is high only for the
+cycle of an access.
+
+The free clock holds 15 flip-flops: the phase counter, the gate enable, two
+wake-up flags, cmd_ready, the table acknowledge pipeline and the three
+one-cycle outputs. The one-cycle outputs are qualified by the gate enable, so
+none of them can stay high while the gate is shut.
+
+Mask filter
+~~~~~~~~~~~
+
+The mask filter is a 64-tap linear-phase FIR at fs/32:
+
+  y(n) = sat16(round(sum over k = 0 to 31 of c(k) (x(n-k) + x(n-63+k)), 15 bits))
+
+The 32 coefficients are Q1.15 registers written through coef_we, coef_addr
+and coef_wdata and read back combinationally on coef_rdata. After reset
+c(31) is 0x4000 and all others are 0, which averages the two centre samples.
+The coefficient registers have a clock gate of their own that opens only for a
+write or reset, so they can be written while the filter is gated.
+
+The 64 samples of history are registers, shifted on din_valid. Each input
+starts 32 steps on one multiplier. Step k reads x(n-k) and x(n-63+k) through
+two 32-way multiplexers, pre-adds the pair (17 bits), multiplies it by the
+low coefficient byte (unsigned) and by the high byte (signed) as two 17x9
+products, and adds both, the high product weighted by 2^8, to one 38-bit
+accumulator. After the last step the sum is rounded by 15 bits and saturated
+to 16 bits, and the result waits in a 16-bit register for its output cycle,
+so the accumulator is free for the next input. The result is exact, so the
+model's plain product sum gives the same output.
+
+Reset does not clear the history registers. A count of the inputs since
+reset, which stops at 64, makes every entry not yet written read as zero, so
+the output is that of a cleared history.
+
+dout_valid comes 38 cycles after din_valid, for the output whose newest input
+is that sample. The group delay is 31.5 samples (1008 cycles).
+
+Halfband
+~~~~~~~~
+
+The halfband interpolates by 2 with a 15-tap filter whose odd phase is 1
+(a plain delay) and whose even phase has the symmetric coefficients
+
+  1225, -245, 49, -5 (over 2^11)
+
+applied to the pairs nearest to the midpoint outward. They are the
+maximally flat (Lagrange) halfband of this length, built from shifts and adds.
+Each side sums to 1024, so the DC gain is exactly 1.
+
+At fs/16 = 8.3125 MHz the passband deviation is below 0.0001 dB up to
+416 kHz and below 0.02 dB up to 831 kHz. Images of signals up to 416 kHz are
+rejected by at least 98.5 dB and of signals up to 831 kHz by at least
+52.8 dB.
+
+For every input the halfband puts out two samples 16 cycles apart: first the
+sample four inputs back, unchanged, then the midpoint between it and the next
+newer one, rounded by 11 bits and saturated to 16 bits. dout_valid comes 2 and
+18 cycles after din_valid. An input appears as a plain output with the fourth
+input after it, 130 cycles after its own din_valid, which is also the group
+delay (7 samples at fs/16 plus the 2-cycle pipeline).
+
+The midpoint is built between the two outputs by one pre-adder and one 28-bit
+accumulator, by Horner's rule over the 14 shift-add terms of the four
+coefficients (1225 = 2^10 + 2^7 + 2^6 + 2^3 + 1, -245 = -2^8 + 2^3 + 2^1 + 1,
+49 = 2^5 + 2^4 + 1, -5 = -2^2 - 1). The accumulator starts at weight 2^10
+and, one cycle per term, doubles when the weight drops and adds or subtracts
+one symmetric pair; 15 cycles, one of them with no term at 2^9, bring it to
+weight 1. As in the mask filter, reset does not clear the eight-sample
+history; a count of the inputs since reset makes the entries not yet written
+read as zero.
+
+CIC
+~~~
+
+The CIC interpolates by 16 with four combs at fs/16 and four integrators at
+fs. The combs are exact (17 to 20 bits) and run one after another in the four
+cycles after din_valid. Their output enters the first integrator for one cycle
+in sixteen. The integrators are 28 bits wide, wrap, and each adds the
+previous integrator's register, so the cascade is one adder deep per cycle.
+The gain is 16^4 / 16 = 2^12, and the output is
+
+  dout = sat16(round(integrator 4, 12 bits))
+
+The impulse response is 61 cycles long and all positive, so the output is
+bounded by the input range and 28 bits hold it. An input first reaches dout 9
+cycles after its din_valid, and the centre of its response is 39 cycles after
+it.
+
+Latency
+~~~~~~~
+
+The chain is linear-phase, so its response to a sample is symmetric and has a
+centre at a whole cycle. The figures below, checked on an impulse, give that
+centre.
+
+=======================================  ======  ============================
+Path                                     Cycles  Remark
+=======================================  ======  ============================
+encoder, accepting edge to env_valid     64      first sample of the word
+mask_fir, din_valid to dout_valid        38      plus 1008 group delay
+halfband, din_valid to first dout_valid  2       plus 128 group delay
+cic, din_valid to response centre        39      first effect after 9
+env_valid to cic dout centre             1215    38 + 1008 + 130 + 39
+accepting edge to cic dout centre        1279    64 + 1215
+=======================================  ======  ============================
+
+The response of the whole chain to one env sample spans cycles 78 to 2352
+after its env_valid.
+
+Power states
+~~~~~~~~~~~~
+
+===========  ============================================================
+State        Baseband chain
+===========  ============================================================
+MOD          all four units run; the encoder reads the edge table during
+             edges and ramps
+CW           gated once settled; the phase counter and ready slots still
+             run, and a valid word calls for run_en
+LISTEN, OFF  gated; env is 0 and the chain has settled to 0; the edge
+             table and the coefficients can be written
+===========  ============================================================
+
+Gating in CW changes no output sample. Once the envelope has been constant
+for the length of the chain's response, every stage is at a steady state:
+the mask and halfband histories hold one value, the comb outputs are 0, the
+first three integrators are 0 and the fourth holds 2^12 times the input. The
+clock gate freezes these registers and the CIC output register with them, so
+the held output is the value the running chain would produce. A stage that
+is stopped in the middle of its sequence completes it later with the same
+values, and a missed input sample equals the ones held. After the gate opens
+the next din_valid restarts each sequence at its normal time.
+
+For this the scheduler must keep the chain running until the envelope has
+been constant for 2,400 cycles, counted from the later of ramp_state turning
+to 2 and frame_busy falling, and must run the chain whenever the encoder runs.
+The four units may share one run_en.
+
+Full-rate datapath
+------------------
+
+Three units run at fs and form the complex transmit sample. The NCO turns a
+32-bit phase into cos and sin, the mixer multiplies the real envelope by them,
+and the predistorter applies the memory taps and drives the DAC port. The
+cycle numbers below are those of the mixer-to-DAC window, where cycle 0 is the
+mixer input register. Each unit registers its run_en once and drives its own
+clock gates from that copy, with srst added to every gate enable so that the
+gated registers reset.
+
+NCO
+~~~
+
+The phase register advances by the increment every cycle while the unit runs.
+``fcw_load`` loads a new increment without touching the phase, so a retune is
+phase-continuous, and ``phase_clear`` sets the phase to 0. In listen mode the
+phase advances by the increment shifted left by 2 (modulo 2^32) only in cycles
+with ``listen_stb``, which gives the fs/4 oscillator of the energy detector.
+
+cos and sin come from a CORDIC in rotation mode. The phase is rounded to
+22 bits, the nearest multiple of 90 degrees selects the start vector and the
+residual angle (within 45 degrees) is removed by 16 micro-rotations, two per
+pipeline stage. x and y are 20 bits with 4 guard bits and the angle is 21 bits.
+The shifted terms of each micro-rotation are rounded like every other
+reduction. The start vector is 318356, so the peak of cos_out and sin_out is
+32766. Over all 2^22 rounded phases the error against 32766 cos(phase) is at
+most 1.7 LSB and 0.5 LSB rms; note that phase 0 gives cos 32766 and sin -1.
+The reference model's ``cossin(phase)`` gives these values bit-exactly and is
+also used by the CW fold.
+
+A token travels down the pipeline with every new phase and opens the clock of
+the next stage only. In normal operation every stage is clocked every cycle;
+in listen mode each stage is clocked once in four cycles and cos_out/sin_out
+hold between strobes.
+
+===============================================  ====================================
+Event                                            Effect
+===============================================  ====================================
+phase register holds p in cycle c                cos_out, sin_out = cossin(p) in
+                                                 cycle c + 10
+``phase_clear`` in cycle c                       phase 0 in cycle c + 1, then
+                                                 m x fcw in cycle c + 1 + m
+``fcw_load`` in cycle c                          the edge ending cycle c still adds
+                                                 the old increment, the new one is
+                                                 added from the edge ending c + 1
+``run_en`` high in cycle c                       the phase advances at the edge
+                                                 ending cycle c + 1
+``listen`` and ``listen_stb`` in cycle c         phase + 4 x increment in cycle c + 1
+===============================================  ====================================
+
+A dsp reset clears the phase and the increment. Because every stage is clocked
+during reset, the pipeline holds cossin(0) = (32766, -1) when srst falls.
+
+Mixer
+~~~~~
+
+The envelope, cos and sin are registered in cycle 0, and the registered
+envelope is the ``env0`` output that indexes the LUTs. The products are formed
+in cycle 1 as 16x8 partial products (cos and sin split into a signed high byte
+and an unsigned low byte) because a whole 16x16 product does not fit one cycle
+at the slow corner. In cycle 2 the partial products are added with the
+rounding constant, shifted right by 15 and saturated:
+
+  xi = sat16(round(env cos >> 15)),  xq = sat16(round(env sin >> 15))
+
+The sign of each product is known from its operands, so the constant is
+2^14 - 1 for a negative product and 2^14 otherwise, which gives ties away from
+zero in one adder. Only -32768 x -32768 saturates. The mixer runs in MOD and
+CW and is gated in LISTEN and OFF; it has no reset of its own beyond the gate
+enable, and its pipeline flushes during srst.
 
 Predistorter
 ~~~~~~~~~~~~
 
-The index is ``min(255, |e| >> 7)`` where ``e`` is the 16-bit envelope at the
-mixer input. Each LUT word holds a Q2.14 gain, real part in bits 31:16 and
-imaginary part in bits 15:0. With x(n) = xi + j xq (Q1.15) and
-g_k = gr + j gi, p_k(n) = g_k(n) x(n) is kept at full precision, and
+Tap k multiplies x(n - k) by the gain that LUT k holds for the envelope of
+sample n - k. The index and the tx_on flag of each sample travel down a short
+line, so LUT k is addressed with the index of sample n - k in the cycle in
+which sample n is at the mixer input, and the x operand register of tap k is
+loaded from that of tap k - 1. Every tap therefore delivers p_k(n - k) in
+cycle 5 and one adder forms the tap sum.
 
-  y(n) = sat14(round(sum over k of p_k(n - k), 16 bits))
+=====  ====================================================================
+Cycle  Register
+=====  ====================================================================
+0      mixer input; LUT index ``min(255, |env0| >> 7)`` and read decision
+1      macro address and enable registers of each LUT
+2      macro access; mixer output x(n)
+3      LUT read data (straight from A_DOUT); x operand registers, cap_i/cap_q
+4      eight 16x8 partial products per tap
+5      p_k(n - k), 33 bits, real and imaginary
+6      tap sum bits 34:16 and the rounding carry
+7      DAC port register: increment, saturation to 14 bits, tx_on
+=====  ====================================================================
 
-A LUT read is skipped, with the macro disabled, only when the held gain is
-valid and the index equals the index last read. The valid flag is cleared by
-dsp reset, by any write to that LUT and at carrier-off, so the first sample
-after carrier-on always reads.
+From the mixer input register to the DAC port the latency is 7 cycles. The
+output is
+
+  y(n) = sat14(round(sum over k of g_k(n - k) x(n - k), 16 bits))
+
+where a tap whose sample n - k was not sent with tx_on counts as zero. tx_on
+belongs to the sample whose envelope is at ``env0`` in the same cycle, and the
+DAC port shows 0 for every sample sent with tx_on low. cap_i/cap_q are x(n)
+in cycle 3, four cycles before y(n) reaches the DAC port.
+
+A LUT is read in cycle 0 for a sample sent with tx_on unless its held gain is
+valid and the index equals the one last read, in which case A_MEN stays low
+and the read-data register keeps its value. The valid flag of LUT k is set by
+a read and cleared by srst, by ``lut_clear`` (in any cycle it is high) and by
+any table access to LUT k. The first sample after carrier-on, and the first
+after a LUT write, therefore always reads. Each LUT has its own clock gate,
+open only around an access, so the macros and their input registers are idle
+while the index repeats.
+
+The table port follows the common protocol. A request in cycle t loads the
+macro input registers of LUT ``tbl_sel`` at the edge ending t, the macro
+accesses at the edge ending t + 1, and ``tbl_rvalid`` is high in t + 3 with
+``tbl_rdata``. For a write ``tbl_rdata`` has no meaning. A table request takes
+priority over a read of the same LUT in the same cycle, which the carrier
+state rules out.
 
 CW fold
 ~~~~~~~
 
-With the carrier held unmodulated the envelope is constant, so
-y(n) = G x(n) with G = sum over k of g_k e^(-jkw), where w is the NCO
-increment. On entry to CW, and again after every retune, the predistorter
-keeps every tap running while a small sequential datapath of its own computes
-G, rounded to Q2.14 with saturation. Only when G is ready does it switch to one
-complex multiplier and gate the other taps and the LUT reads. Any change of the
-envelope, and any retune, returns it to the full tap sum in the same cycle. The
-reference model switches at the same cycles and rounds G the same way.
+With the envelope constant the taps fold into one gain
+G = sum over k of g_k e^(-jkw), where w is the phase increment given on
+``fcw``. G is computed by a small serial datapath while all taps keep running.
+For each k >= 1 it forms the phase k x fcw, runs the NCO's 16 micro-rotations
+one per cycle to get cos and sin exactly as ``cossin`` gives them, and
+multiplies g_k by (cos - j sin) one bit of cos and sin per cycle, most
+significant bit first. The products are summed at full precision, g_0 is
+added, and the sum is rounded by 15 bits to Q2.14 with saturation. Each tap
+takes 34 cycles and the last three steps 3, so the computation takes
+C = 34 (PD_TAPS - 1) + 3 cycles (37 for two taps, 71 for three).
+
+Once G is ready, tap 0 multiplies by G instead of its LUT gain, the output
+becomes y = sat14(round(G x(n) >> 16)), and the clocks of the other taps stop.
+The LUT reads have already stopped by the read skip. When cw_hold falls, tap 0
+returns to its LUT gain and the other taps restart. With two taps the x
+operand of tap 1 is valid at once, because tap 0 never stopped. With three
+taps the operand of tap 2 needs one more sample, so the first sample after
+cw_hold falls is still folded.
+
+For example, with g_0 = 0.8 and g_1 = 0.1 at -10 MHz the fold uses
+G = 0.889 + j0.046, and after a retune to +10 MHz it computes
+G = 0.889 - j0.046.
+
+The times below count from the first cycle r in which cw_hold is high and the
+first cycle f in which it is low again. "Cycle 0 in" names the cycle in which
+the sample's envelope is at the mixer input register.
+
+=======================================  ===================  ===================
+Event                                    PD_TAPS = 2          PD_TAPS = 3
+=======================================  ===================  ===================
+G computed                               cycles r+1 to r+37   cycles r+1 to r+71
+first folded sample, cycle 0 in          r + 36               r + 70
+first folded sample at the DAC port      r + 43               r + 77
+first full-sum sample, cycle 0 in        f - 1                f
+first full-sum sample at the DAC port    f + 6                f + 7
+=======================================  ===================  ===================
+
+The gains g_k are taken from the read-data registers during the multiply
+steps (from cycle r + 19) and g_0 in cycle r + C - 1, so the reads at the
+constant envelope have long landed. A ``retune`` pulse, or cw_hold falling,
+while G is being computed abandons the computation, which starts again while
+cw_hold is high and retune low. A retune while folded leaves the fold as
+cw_hold falling does. The scheduler lowers cw_hold at least 8 cycles before
+any change of envelope or increment reaches the mixer input, which covers the
+exit in every case.
+
+G is formed with the NCO amplitude of 32766 rather than 32768, so a folded
+output can differ from the full tap sum by about 10^-4 of |g_k| for
+k >= 1, well under one DAC step for the usual gains. The reference model folds
+at the same cycles and rounds G the same way, so the DAC samples are
+bit-exact.
+
+Power states
+~~~~~~~~~~~~
+
+===========  ==============================================================
+State        Clocked
+===========  ==============================================================
+MOD          NCO, mixer, all taps, LUTs on every new index
+CW           NCO, mixer, tap 0 with G, tap sum and DAC port; the fold
+             datapath only while G is computed
+LISTEN       NCO stages once in four cycles; mixer and predistorter gated
+OFF          nothing, but the predistorter's control and one LUT for four
+             cycles per table access
+===========  ==============================================================
+
+The predistorter's main gate stays open while run_en, tx_on or any tx_on flag
+in its pipeline is high, so the DAC port reaches 0 even if run_en falls with
+tx_on. The sched unit should raise en_nco, en_mixer and en_predist at least
+two cycles before the first sample they carry, since run_en is registered
+before it opens a gate.
+
+Reset values
+~~~~~~~~~~~~
+
+=====================================  ======================================
+Register                               After srst
+=====================================  ======================================
+dac_i, dac_q                           0 from the first edge with srst high
+tbl_rvalid, macro enables, held-gain   0
+valid flags
+fold state                             full tap sum
+NCO phase and increment                0
+cos_out, sin_out                       32766, -1 (pipeline flushed in reset)
+=====================================  ======================================
+
+The datapath registers have no reset. Their contents before the first sample
+never reach the DAC port because of the tx_on flags.
+
+Scheduler, listening and capture
+--------------------------------
+
+The scheduler ``sched`` runs the carrier. It samples ctl_carrier_on and
+ctl_cmd_valid into registers, steps a state machine, times the dwell on each
+channel, keeps the hop list and raises the gate enable of every other unit.
+The energy detector ``energy`` measures the channel under test in LISTEN,
+``adc_port`` holds the feedback ADC samples, and ``capture`` stores aligned
+transmit and ADC pairs for predistortion training. All four run on dsp_clk
+with the synchronous reset.
+
+Carrier states
+~~~~~~~~~~~~~~
+
+STATUS.STATE is a decode of an internal state. LISTEN and RAMP_UP each begin
+with a tuning part, in which the phase increment of the channel is computed,
+and RAMP_DOWN ends with a flush of the transmit chain.
+
+==========  =====  ===========  ==================================================
+Internal    STATE  Leaves to    Condition
+==========  =====  ===========  ==================================================
+OFF         0      LTUNE        ctl_carrier_on high and LBT_EN set
+                   UTUNE        ctl_carrier_on high and LBT_EN clear
+LTUNE       1      LRUN         increment ready: load it, clear the NCO phase,
+                                pulse energy_start
+                   OFF          ctl_carrier_on low
+LRUN        1      UTUNE        energy_done with the channel clear (lbt_clear)
+                   LTUNE        energy_done with the channel busy (lbt_busy); the
+                                next hop list entry when HOP_EN is set
+                   OFF          ctl_carrier_on low
+UTUNE       2      RAMP         increment ready: load it, clear the NCO phase
+RAMP        2      CW           ramp_state = 2 (on); hop_done if a hop was pending
+CW          3      MOD          frame_busy
+                   DOWN         ctl_carrier_on low, or a hop pending with LBT_EN
+                                set once the frame has ended at the DAC port,
+                                after the wake time
+MOD         4      CW           frame_busy low
+DOWN        5      FLUSH        ramp_state = 0 (off)
+FLUSH       5      LTUNE        FLUSH_CYCLES elapsed, a hop pending, LBT_EN set and
+                                ctl_carrier_on high; the next hop list entry
+                   OFF          FLUSH_CYCLES elapsed otherwise
+==========  =====  ===========  ==================================================
+
+The state machine leaves OFF on the edge after the one that samples
+ctl_carrier_on high, so STATE is still 0 in the cycle in which a table request
+is made against that edge. A carrier request that is high in OFF starts the
+carrier, so one raised again during RAMP_DOWN restarts it once OFF is reached.
+A hop with LBT_EN clear is made inside CW: the hold is released, and after the
+wake time the next entry is tuned and loaded with nco_fcw_load and a retune
+pulse to the predistorter, phase-continuously. A pending hop, with LBT_EN set
+or clear, begins only once the frame has ended at the DAC port: frame_busy is
+low and no ctl_frame_end is still to come (see the frame end below).
+
+Every output is a register. The gate enables follow the next state:
+
+===========  ===  ======  =======  ======  ===  =======  =========  ======
+Output       OFF  LISTEN  RAMP_UP  CW      MOD  CW hold  RAMP_DOWN  TX_LAG
+===========  ===  ======  =======  ======  ===  =======  =========  ======
+en_encoder   0    0       1        1       1    0        1          1
+en_chain     0    0       1        1       1    0        1          1
+en_nco       0    1       1        1       1    1        1          1
+en_mixer     0    0       1        1       1    1        1          1
+en_predist   0    0       1        1       1    1        1          1
+en_adc       0    1       1        1       1    1        1          1
+en_capture   0    0       1        1       1    1        1          0
+en_energy    0    1       0        0       0    0        0          0
+tx_on        0    0       1        1       1    1        1          0
+carrier_req  0    0       RAMP     1       1    1        0          0
+cw_hold      0    0       0        0       0    1        0          0
+nco_listen   0    1       0        0       0    0        0          0
+===========  ===  ======  =======  ======  ===  =======  =========  ======
+
+carrier_req rises on the entry to RAMP, after the tuning part of RAMP_UP.
+The last column is the TX_LAG of 4 cycles after tx_on falls, in which the
+mixer, the predistorter and the NCO keep their clocks while the DAC port
+register clears. lut_clear is a one-cycle pulse in the first cycle with tx_on
+low. listen_stb is high one cycle in four while nco_listen is high, first in
+the fourth cycle of LISTEN. hold_frames and ctl_hop_pending are the same
+register. carrier_off is high exactly in OFF, and fcw_now and nco_fcw are the
+increment in use.
+
+CW hold
+~~~~~~~
+
+Once CW has lasted CHAIN_SETTLE cycles with no command word waiting, the
+scheduler sets cw_hold and lowers en_encoder and en_chain. The encoder's
+sample counter runs on, and the CIC output holds its settled value. A rising
+ctl_cmd_valid releases the hold at once: en_encoder and en_chain are high in
+the second cycle after ctl_cmd_valid rises, and the encoder keeps
+ctl_cmd_ready low until it has run a whole sample, so the word is taken in a
+later ready slot and its envelope reaches the mixer far more than 8 cycles
+after cw_hold falls. A carrier-off or a hop releases the hold and then waits
+WAKE_CYCLES before carrier_req falls or the new increment is loaded. The hold
+timer restarts on every entry to CW, on every cycle with ctl_cmd_valid high and
+after a retune.
+
+Timers and constants
+~~~~~~~~~~~~~~~~~~~~
+
+The chain numbers come from the baseband latencies: 1215 cycles from
+env_valid to the centre of the sample's response at the cic output, then
+1 cycle into the mixer input register and 7 from there to the DAC port.
+
+================  ======  ========================================================
+Constant          Cycles  Use
+================  ======  ========================================================
+FRAME_END_DELAY   1223    frame_last_edge to ctl_frame_end: env_valid to the centre
+                          of the sample's response at the cic output (1215), then
+                          1 into the mixer input register and 7 to the DAC port
+CHAIN_SETTLE      2560    CW time, with no word waiting, before the chain is gated
+FLUSH_CYCLES      2576    ramp_state off to tx_on low
+WAKE_CYCLES       40      hold released to carrier_req low or to the retune
+TX_LAG            4       tx_on low to the transmit enables low
+================  ======  ========================================================
+
+The phase increment of channel c is CH_BASE + c * CH_STEP, computed by a
+shift-and-add over the six bits of c in 8 cycles: calc_start one cycle after
+the state change, six add cycles, and the result loaded on the edge after
+calc_done. With ctl_carrier_on rising in cycle n, STATE leaves OFF in cycle
+n + 2 and nco_fcw_load, nco_phase_clear and carrier_req (or energy_start) are
+high in cycle n + 10.
+
+The dwell timer counts cycles in CW and MOD from the entry to CW after a ramp,
+or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending rises
+and no new frame starts: hold_frames is the same register, and the encoder
+gives no CW ready slot while it is high, so none between the encoder's frame
+end and the frame end at the DAC port either. The frame in progress when it
+rose still has its ready slot for each of its words. The hop takes place once
+that frame has ended at the DAC port (at once if there is none), and
+ctl_hop_pending falls with hop_done when the new channel is in CW. Clearing
+HOP_EN before the hop has begun withdraws it. The hop list index starts at 0
+after dsp reset and wraps to 0 after HOP_LAST. The carrier always starts on
+the entry in use, and each hop or busy channel (with HOP_EN) moves to the
+next one.
+
+ctl_frame_end is high in cycle n + 1223 for a frame_last_edge in cycle n, the
+centre of the first sample of the frame's final rising edge at the DAC port.
+Two down-counters carry it, so two frame ends can be in flight. Consecutive
+final edges are at least TARI + EDGE_LEN + 2 samples apart (a frame begun by a
+DATA word after an underrun can be this short), so a third end could fall
+within 1,223 cycles only with TARI + EDGE_LEN of 17 samples or less, far under
+Gen2's least Tari of 26; it would take over the later counter and that
+earlier pulse would be lost.
+
+With ctl_frame_end in cycle p and LBT_EN clear, the hop goes:
+
+======  ==============================================================
+Cycle   Event
+======  ==============================================================
+p       the frame has ended at the DAC port; the hold is released
+p + 1   cw_hold low (if it was high); the wake time starts
+p + 42  calc_start
+p + 50  nco_fcw_load, retune and hop_done; ctl_hop_pending low
+p + 52  first phase advanced by the new increment
+p + 63  first sample on the new increment at the mixer input
+p + 70  the same at the DAC port
+======  ==============================================================
+
+cw_hold is thus low at least 62 cycles before the new increment reaches the
+mixer input (the predistorter needs 8), and en_nco, en_mixer and en_predist
+stay high throughout CW. With LBT_EN set, the carrier-request falls in p + 42
+and the ramp down follows the frame at the DAC port.
+
+The chain constants follow from the response of the chain to one envelope
+sample, which spans cycles 78 to 2352 after its env_valid at the cic output,
+centred at 1215. The baseband needs the chain to run 2,400 cycles after the
+later of ramp_state turning to 2 and frame_busy falling. The CW timer is 0
+in the cycle after the scheduler sees either (the entry to CW), and en_encoder
+and en_chain fall in the cycle after it reaches CHAIN_SETTLE, so the chain
+runs 2,561 cycles after the one in which the scheduler saw the change; a
+waiting word restarts the timer. In FLUSH the last sample of
+the ramp down, whose env_valid is 27 cycles before ramp_state turns to 0,
+has left the cic output 2,325 cycles after that turn, and tx_on falls
+2,578 cycles after it.
+
+The hop list is 64 six-bit registers behind a clock gate that opens only for a
+host write or reset. hop_rdata is a combinational read of hop_addr.
 
 Energy detector
 ~~~~~~~~~~~~~~~
 
-In LISTEN the ADC samples are first decimated by 4 with an adder-only filter,
-then mixed down by the channel under test with the NCO running at fs/4 (the
-phase increment shifted left by 2), decimated by a CIC to fs/128
-(1.04 MS/s), and filtered by a low-pass channel filter on I and Q whose
-passband is the channel. I^2 + Q^2 is summed over a programmable number of
-samples and compared with a threshold. A signal 200 kHz or more from the
-channel under test is attenuated by at least 40 dB before squaring.
+The detector is gated outside LISTEN. In LISTEN each part is clocked at its
+own rate behind clock gates: the decimator sums on every cycle, the mixer and
+CIC registers in one or two phases of the four-cycle decimated sample, and
+the channel filter and the window logic only while an output is computed.
+The phase is 1 in the cycle after listen_stb and counts on from there.
+
+==============  ============  =======  =============================================
+Stage           Rate          Width    Operation
+==============  ============  =======  =============================================
+decimator       fs to fs/4    16       boxcar by 4 (sum of four samples) on each
+                                       ADC lane, gain 4, taken as Q1.15
+mixer           fs/4          16x12    (i + jq)(cos - j sin): cos and sin cut to
+                                       12 bits (Q1.11), four products on one 16x12
+                                       multiplier, i cos, q sin, q cos and i sin in
+                                       phases 2, 3, 0 and 1, each with 7 bits
+                                       dropped
+CIC             fs/4 to       31       second order, decimation 32; integrator 1
+                fs/128                 adds the two products of its lane (the
+                                       mixer sum), 31 bits; integrator 2, comb 1
+                                       and comb 2 keep 22, 20 and 19 bits; gain
+                                       2^10, rounded half up and saturated to Q1.15
+channel filter  fs/128        32 acc   11 taps over 2^10 on I and Q with one 16x9
+                                       multiplier, rounded half up by 10 bits
+power           fs/128        32       I^2 + Q^2 on the same multiplier, a square
+                                       as a low-byte and a high-byte product (at
+                                       most 2^31)
+window sum      fs/128        32       unsigned, saturating at 2^32 - 1
+==============  ============  =======  =============================================
+
+The NCO runs at fs/4 in LISTEN and steps on listen_stb. The decimator sum,
+cos_in and sin_in are taken in phase 1 (the cycle after listen_stb) into the
+mixer's hold registers. The CIC integrator 1 of lane I adds i cos in phase 2
+and q sin in phase 3, that of lane Q adds q cos in phase 0 and subtracts
+i sin in phase 1, on one shared adder; integrator 2 steps before the first
+product of a sample (phase 2 for I, 0 for Q). The bits dropped from integrator
+2 and the combs reach the output only through a difference, so they add no
+offset; the product bits dropped at the input leave an offset of 1/16 of an
+output bit. As these truncations depend on the integrator state, start clears
+the integrators, so that a result depends only on the samples since start.
+
+The channel filter taps are
+
+  9, 34, 77, 128, 170, 188, 170, 128, 77, 34, 9
+
+(over 2^10, sum exactly 2^10, so the filter has unit gain at DC and, the taps
+being positive, its output cannot overflow). They are a Kaiser-windowed
+(beta 4) low-pass with its cut-off at 60 kHz. Each lane keeps 11 samples in a
+rotating history: the new CIC output enters at one end, and for each tap the
+history rotates once so that the multiplier always reads the other end; after
+11 rotations the history is back in order. A sequencer, started two cycles
+after the 32nd decimated sample, runs one step per cycle:
+
+=======  ===================================================================
+Step     Action
+=======  ===================================================================
+1        comb of lane I, its output enters the lane I history
+2 - 12   lane I taps; the accumulator starts from 2^9
+3        comb of lane Q, its output enters the lane Q history
+13 - 23  lane Q taps; lane I output (bits 25:10) into its register
+24 - 27  I^2 and Q^2, low byte then high byte; lane Q output into its register
+28       the accumulator holds the power, which the window logic takes
+=======  ===================================================================
+
+The response of the whole chain, against the channel centre and with aliasing
+at fs/4 and fs/128 included, is given below for a channel 3 MHz from the
+carrier. The measured column is the model with a -20 dBFS tone; its floor is
+the rounding noise at about -88 dB, and at 500 kHz the spurs of the 12-bit
+phasor at about -72 dB.
+
+=============  ==========  ==========
+Offset         Analytic    Measured
+=============  ==========  ==========
+50 kHz         -1.8 dB     -1.8 dB
+100 kHz        -7.4 dB     -7.4 dB
+150 kHz        -18.4 dB    -18.4 dB
+200 kHz        -45.6 dB    -45.5 dB
+500 kHz        -74.9 dB    -72.2 dB
+1 MHz          -57.5 dB    -57.5 dB
+2 MHz          -60.8 dB    -60.6 dB
+=============  ==========  ==========
+
+The worst case at 200 kHz or more from the centre, up to 8 MHz on either side,
+is -45.6 dB at 200 kHz (-45.5 dB for a channel 13 MHz from the carrier); near
+935 kHz, where the first CIC alias lands in the filter's transition band, it
+is -46.0 dB. The decimator's droop depends on the channel offset from the
+carrier (-0.1 dB at 3 MHz, -2.2 dB at 13 MHz), and is the same for the channel
+and its neighbours.
+
+On start the CIC integrators clear and its decimation count restarts, the
+first
+ENERGY_SETTLE = 16 filter outputs are dropped (two for the combs, eleven for
+the filter history, and margin), and the next WINDOW outputs are summed
+(WINDOW = 0 means 65,536; WINDOW is taken when the settling ends). done is
+then a one-cycle pulse, busy is set when the sum is at or above THRESH, and
+energy_value holds the sum. busy and energy_value keep their values until the
+next done. done follows start by (16 + WINDOW) x 128 + 26 + ((p + 1) mod 4)
+cycles, where p (0 to 3) is the number of cycles from start to the next
+listen_stb. With the scheduler p is 3, so a window of 256 gives done 34,842
+cycles (262 us) after energy_start.
+
+Two review cases were run on the model and the RTL, with a WINDOW of 64 and
+THRESH at half the energy of a -60 dBFS tone on the channel. A -59.5 dBFS tone
+on the channel reads busy at 3.6 dB above THRESH. A reader 30 dB above THRESH
+at 200 kHz, 500 kHz or 1 MHz on either side reads clear, at 200 kHz 15.4 dB
+below THRESH, at 1 MHz 25.7 dB below and at 500 kHz with a sum of 0.
+
+Of the 785 flip-flops, in LISTEN the decimator sums and the phase (34) are
+clocked on every cycle. The mixer's hold registers (56) and the CIC's
+integrator 2 of each lane (22 each) are clocked once in four cycles, the
+integrator 1 of each lane (31 each) twice in four. The two histories
+(176 each) are clocked 12 times, the accumulator 26 times and the sequencer
+29 times in 128 cycles; the combs, the filter output registers and the window
+logic once per filter output. That is about 134 flip-flop clock events per
+cycle.
+
+ADC port
+~~~~~~~~
+
+adc_i and adc_q are the pins registered once, behind a gate that is open in
+LISTEN and while the transmit chain runs. They hold their last value while
+the gate is closed and reset to 0.
+
+Capture
+~~~~~~~
+
+An ARM write gives a one-cycle cap_arm. From the next cycle busy is high, and
+a 31-stage delay line of transmit words starts to fill while en_capture is
+high. The first word is loaded in the first cycle with tx_on high in which the
+delay line holds at least DELAY samples taken since the arm. Words 0 to 255
+are loaded in 256 consecutive cycles, and word e holds the transmit sample of
+cycle c + e - DELAY and the ADC sample of cycle c + e, where c is the cycle of
+word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY.
+
+The transmit sample of cycle t is cap_i/cap_q of the predistorter in cycle t:
+x(n) in its cycle 3, so the sample whose envelope was at the mixer input in
+cycle t - 3 and whose y(n) is on dac_i/dac_q in cycle t + 4. The ADC sample of
+cycle t is the adc_port register in cycle t: adc_i/adc_q as sampled by the
+rising edge that begins cycle t. So word e pairs the DAC sample launched by
+the edge that begins cycle c + e - DELAY + 4 with the ADC sample taken by the
+edge that begins cycle c + e. DELAY = d therefore aligns a loop in which the
+ADC samples the transmitted signal d - 4 edges after the DAC port launches it
+(d = 4 for none), over -4 to 27 edges. With the NCO at increment w and a
+constant envelope, word e + 1 has the transmit phase of word e plus w, and
+raising DELAY by 1 moves every transmit phase back by w against the same ADC
+sample.
+
+=====  ==========================================================
+Bits   Buffer word
+=====  ==========================================================
+63:48  tx_i
+47:32  tx_q
+31:16  adc_i, sign-extended from 14 bits
+15:0   adc_q, sign-extended from 14 bits
+=====  ==========================================================
+
+The macro writes word 255 on the edge after cycle c + 255, done is high from
+cycle c + 257 until the next arm, and busy stays high through cycle c + 256.
+A carrier-off (en_capture low) before the last word restarts the capture from
+the arm, and a pause of en_capture while armed empties the delay line count,
+so a pair is never split across a pause.
+
+The table port reads a word in 3 cycles, tbl_addr[8:1] being the entry and
+tbl_addr[0] selecting bits 63:32 (0) or 31:0 (1). A table request takes the
+macro over any capture write in the same cycle. The buffer macro and its input
+registers share one gated clock that runs only for an arm, a capture, a table
+read and the cycle after each access.
+
+Power
+~~~~~
+
+The energy detector, the ADC port and the capture unit sit wholly behind
+their gates. Of the scheduler only the state machine, the timers and the
+enable registers are clocked all the time (about 150 of its 615 flip-flops),
+because the hop list and the increment datapath have gates of their own.
+
+In LISTEN the detector clocks 34 of its 785 flip-flops on every cycle: the
+decimator sums and the phase. The mixer's hold registers and the second
+integrators are clocked one cycle in four and the first integrators two in
+four. The two filter histories are clocked 12 cycles in 128 and the rest once
+per filter output, about 134 flip-flop clock events per cycle in all. Outside
+LISTEN nothing in the detector is clocked.
+
+Host interface
+--------------
+
+The host reaches every register and table through one APB3 slave on apb_clk.
+The slave (``apb_bridge``) holds the bus with pready low and hands each access
+to the register file (``regs``) in the dsp domain over a four-phase
+request/acknowledge handshake. Only one access is in flight at a time, so the
+crossing needs two synchronizers (req into dsp_clk, ack into apb_clk) and the
+address, data and response words cross as held data.
+
+APB slave
+~~~~~~~~~
+
+The bridge starts an access on the first apb_clk edge at which psel is high
+and it is idle. On that edge it loads we, addr[13:2] and wdata, and raises
+req. These three registers have no reset and are only loaded when a new
+request starts, so they stay still while req is high and until the dsp side
+has let go of them. When the synchronized ack is seen high, the bridge loads
+prdata (reads only) and pslverr, raises pready and drops req. The transfer
+completes in the access phase that sees pready high, and pready falls on the
+next edge. prdata and pslverr then hold their values until the next transfer
+completes, and prdata changes on reads alone.
+
+A new request is started only while the synchronized ack is low. In normal
+traffic this makes a back-to-back transfer wait for the previous ack to fall.
+After an APB reset it keeps an acknowledge that belongs to the old request
+from ending the next one.
+
+Register file
+~~~~~~~~~~~~~
+
+The dsp half of the handshake is a small state machine in ``regs``. It takes
+req through a two-flop synchronizer and, once it sees it high, captures
+we, addr and wdata into its own registers. The next cycle decodes the address
+and checks the access against the register map and the carrier state, and the
+cycle after that performs it.
+
+======  ==========================================================
+Edge    Action (D1 is the first dsp_clk edge that samples req high)
+======  ==========================================================
+D2      req_sync high
+D3      we, addr and wdata captured
+D4      decoded: write strobe, read select, error, or table request
+D5      register written or read data loaded, ack high
+D8      table access: read data loaded, ack high
+======  ==========================================================
+
+A register write takes effect at D5, so the new value is seen by the units in
+the cycle after it. A write to FIR_COEF or HOP_LIST drives coef_we or hop_we
+for the cycle before D5. Their read ports (coef_rdata, hop_rdata) are sampled
+at D5, two cycles after the address is set, so a unit may register them once.
+STATUS, ENERGY and FCW show the inputs in the cycle before D5. The ARM pulse
+of CAPTURE is driven in the cycle after D5, together with the new DELAY.
+
+After ack has risen, rdata and slverr stay still until req falls. ack falls
+on the third dsp_clk edge after the first one that samples req low.
+
+After a dsp reset the state machine first waits for req to be low. A request
+that the reset cut off is therefore never performed once the reset has ended,
+even if req is still high for a few cycles.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+EDGE_TABLE, LUT and CAPTURE_BUF sit in SRAM macros inside the encoder, the
+predistorter and the capture unit. ``regs`` holds tbl_req high for one cycle
+(from D4 to D5) with tbl_we, tbl_addr and tbl_wdata, and waits for the unit's
+tbl_rvalid three cycles later. The check against the carrier state uses
+carrier_off in the cycle before tbl_req (the decode cycle, before D4). The
+unit loads the request into its macro input registers at D5, the macro runs
+at D6 and the read data is registered at D7. A carrier request that reaches
+the scheduler in the decode cycle moves the state out of OFF at D5 at the
+earliest, and a unit starts its own macro accesses only after it has seen the
+new state, so the table access is always done at the macro first.
+
+Transfer timing
+~~~~~~~~~~~~~~~
+
+With apb_clk at 50 MHz and dsp_clk at 133 MHz, a transfer to an idle bridge
+takes the following numbers of apb_clk cycles from the setup phase to the
+completing edge. The spread comes from the phases of the two clocks.
+
+==========================================  ============
+Access                                      apb_clk cycles
+==========================================  ============
+register, FIR_COEF or HOP_LIST              6 to 7
+EDGE_TABLE, LUT or CAPTURE_BUF              7 to 8
+refused during a dsp reset                  2
+==========================================  ============
+
+A register transfer that follows another without an idle cycle takes 7 to 8
+cycles, because its request waits for the previous ack to fall. These figures
+were measured in simulation over 200 clock phases.
+
+Errors
+~~~~~~
+
+An access that the register map refuses still runs the whole handshake, and
+``regs`` answers it with slverr set and rdata zero. Accesses refused while the
+dsp domain is in reset never reach it (see below). The cases are listed in the
+interface document under errors and collisions.
+
+Resets
+~~~~~~
+
+The apb_clk registers of the bridge are cleared asynchronously by apb_rst_n
+and released through a two-flop synchronizer (``apb_reset``). In test mode the
+synchronizer is bypassed. The dsp domain resets synchronously through
+``dsp_reset``. The bridge also takes the raw dsp_rst_n pin through its own
+two-flop synchronizer, so it sees a dsp reset without any dsp_clk edge.
+
+dsp reset alone
+  The register file returns to its reset values and the handshake state
+  machine waits for req to be low. In the bridge, an access that starts while
+  the synchronized pin shows the reset completes with pslverr and prdata zero
+  without wait states. For an access already in flight, pready rises with
+  pslverr on the third or fourth apb_clk edge after the pin falls, and req is
+  dropped on the same edge. This needs no dsp_clk edge. A register write that
+  the dsp side has already performed is lost with the register file. A table
+  write in flight may still reach the macro, so only the word being written is
+  undefined.
+
+APB reset alone
+  The bridge returns to idle with req low at once. The dsp domain keeps
+  running. If ``regs`` had already seen the request, it completes the access
+  with the captured address and data and drops ack when it sees req low. The
+  bridge then accepts no access until its synchronized ack is low.
+
+Both together
+  Both halves return to idle. The first access after the releases waits, as
+  above, for the dsp side to leave reset and for ack to be low.
+
+The minimum lengths in the specification's reset rules come from this
+handshake. dsp_rst_n must be seen by the bridge, which needs two clean apb_clk
+samples, so it is held for at least 4 apb_clk edges. A shorter dsp reset
+could leave an access in flight with the dsp side waiting for req to fall and
+the bridge waiting for ack. The 16 dsp_clk edges cover the synchronizer and
+the flush of the unit pipelines. After apb_rst_n falls, ``regs`` may still
+start the cut-off request for two more dsp_clk edges, and a table access then
+raises and drops ack within 8 edges. Holding apb_rst_n for 16 dsp_clk edges
+therefore has ack low before the bridge leaves reset, and 8 apb_clk edges
+give ack_sync time to follow it. Both lengths assume dsp_clk runs during the
+reset. With dsp_clk stopped and the dsp domain out of reset, an APB reset in
+mid-access is not supported.
+
+Power states
+~~~~~~~~~~~~
+
+The host interface does the same in every power state. Its registers are
+clocked only when they load: the bridge's request and read-data registers and
+the register file's capture, configuration and response registers each sit
+behind their own clock gate, whose enable is the load condition (forced on
+while srst is high). Only the handshake state, the event flags and the
+synchronizers see every clock edge. With no host traffic the host interface
+therefore draws almost no dynamic power in MOD, CW, LISTEN or OFF.
 
 Power states
 ------------

@@ -1,5 +1,8 @@
-Verification
-------------
+txdfe verification
+==================
+
+Top-level testbench
+-------------------
 
 The top-level testbench ``tb/txdfe_tb.sv`` drives ``txdfe`` only through its
 ports. It stands the design once as ``dut``, runs dsp_clk at the period given
