@@ -1227,6 +1227,17 @@ module txdfe_tb;
   int seg_end;
   int first_release;
 
+  // steady span of a run for the power estimate
+  realtime first_t0_time;
+  bit      first_t0_seen;
+  realtime listen_on_time;
+  bit      listen_on_seen;
+
+  task automatic power_window(input realtime from_time, input realtime to_time);
+    $display("FIGURE power_from_ns %0.1f", from_time / 1ns);
+    $display("FIGURE power_to_ns %0.1f", to_time / 1ns);
+  endtask
+
   task automatic start_segment();
     @(negedge dsp_clk);
     while ((cyc + 2) % ALIGN != 0)
@@ -1234,6 +1245,10 @@ module txdfe_tb;
     seg_t0 = cyc + 2;
     seg_t = -2;
     seg_active = 1'b1;
+    if (!first_t0_seen) begin
+      first_t0_time = $realtime + 1.5 * dsp_period_ns * 1ns;
+      first_t0_seen = 1'b1;
+    end
   endtask
 
   task automatic run_stimulus(input int from, output int next, input bit check_edges);
@@ -1412,6 +1427,9 @@ module txdfe_tb;
     // DAC samples equal to the reference stream, per cycle of the window in
     // which the reference has the carrier at the DAC port
     if (name == "workload") begin
+      // frames back to back at the DAC port, first segment
+      power_window(first_t0_time + 5000.0 * dsp_period_ns * 1ns,
+                   first_t0_time + 23000.0 * dsp_period_ns * 1ns);
       if (have_reference && exp_win_to > exp_win_from) begin
         note($sformatf("transmit window cycles %0d to %0d, %0d samples as the reference",
                        exp_win_from, exp_win_to, win_matched));
@@ -1434,6 +1452,9 @@ module txdfe_tb;
     samples_checked = 0;
     samples_matched = 0;
     run_cw_segment(0, next, 2000, 4990, 15000, 17990);
+    // the fold after the frame, first segment
+    power_window(first_t0_time + 15000.0 * dsp_period_ns * 1ns,
+                 first_t0_time + 17900.0 * dsp_period_ns * 1ns);
     run_cw_segment(next, next, 2000, 4990, -1, -1);
   endtask
 
@@ -1574,6 +1595,10 @@ module txdfe_tb;
     wait_dsp(200);
     @(negedge dsp_clk);
     ctl_carrier_on = 1'b1;
+    if (!listen_on_seen) begin
+      listen_on_time = $realtime;
+      listen_on_seen = 1'b1;
+    end
     verdict = 0;
     polls = 0;
     while (verdict == 0) begin
@@ -1644,6 +1669,8 @@ module txdfe_tb;
       fail($sformatf("weak tone on the channel: verdict %0d, not busy", verdict));
     if (real'(energy) < real'(reference) / 256.0 * 0.79 || real'(energy) > real'(reference) / 256.0 * 1.26)
       fail($sformatf("ENERGY %0d for a tone 24 dB down, expected about %0d", energy, reference / 256));
+    // the first listen: LISTEN lasts (16 + 64) x 128 cycles from its start
+    power_window(listen_on_time + 5000.0 * 1ns, listen_on_time + 70000.0 * 1ns);
   endtask
 
   // symbol edges and ramps of EDGE, and a unit gain in LUT0; after power-up
