@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(slow_1p08V_125C) in func unless the row says otherwise; before the clock tree
+the clocks are ideal and wires are estimated from placement. Area is standard
+cells (macros apart) and utilization is cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - `size-01 <size-01.rst>`_
+     - 3004a38, 04f0b4c
+     - synthesis
+     - -1.41 (synthesis estimate, before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,411 cells, then 47,374 after the area cuts (PD_TAPS 2)
+   * - `place-01 <place-01.rst>`_
+     - dd3a867
+     - global placement, legalized
+     - +0.560 (func), +5.843 (shift)
+     - 0.000
+     - -0.592 (ideal clocks, not repaired)
+     - n/a
+     - n/a
+     - 935,187 um2, 47.0% placed
+   * - `power-01 <power-01.rst>`_
+     - 6574c26
+     - power estimate, placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 31.66 mW, CW 67.2%, listen 22.9%, gating 97.0%
