@@ -36,7 +36,10 @@ bench waits for OFF before it writes the next segment's configuration.
 ``tests/gen_cases.py`` writes, for each case, ``NAME_stim.hex`` and
 ``NAME_exp.hex``. Each line is an opcode, a cycle (or an address) and a data
 word. The stimulus may hold an ADC table, played from cycle 0 of every
-segment, one entry per cycle and repeated. The expected file holds every
+segment, one entry per cycle and repeated, and a capture: the cycle at which
+the bench writes CAPTURE.ARM and the DELAY. During a segment with a capture
+the ADC pins carry the segment cycle (adc_q its complement), so each buffer
+entry tells its own cycle. The expected file holds every
 accepted word, every ctl_frame_end pulse, every change of ctl_hop_pending, the
 raw outputs of the first 512 cycles of a segment, and per 256 cycles one hash
 of the word ``{hop_pending, frame_end, ready, dac_i, dac_q}`` and one of
@@ -45,7 +48,11 @@ of the word ``{hop_pending, frame_end, ready, dac_i, dac_q}`` and one of
 2^32, so one wrong bit in any cycle fails its block. It also gives the
 transmit window (the first and last cycle in which the model's DAC sample is
 not zero) and, for some cases, the values of STATUS, EVENTS, ENERGY and FCW
-read once the carrier is back in OFF.
+read once the carrier is back in OFF, and for a segment with a capture the
+model's x(n) (cap_i, cap_q) over a window of cycles around it. Entry e of
+the buffer must then hold, bit for bit, x(n) of cycle t - DELAY, where t is
+the cycle its ADC word names (the pins of cycle t - 1, registered at the
+edge that begins t), and consecutive entries consecutive cycles.
 
 The documented latency L_CMD = 1,287 places the centre of a word's first
 envelope sample at the DAC port in cycle a + L_CMD, where a is the cycle
@@ -109,32 +116,39 @@ Runs
 
 The run times are wall-clock seconds of one run in the simulator's two-state
 build, on one core of the chip machine, with the build already made; all nine
-take about 2.6 s together (3.6 s under load). The simulator's four-state
+take about 2.3 s together. The simulator's four-state
 engine runs each of them too, with the same verdicts.
 
 =========  ==================================================  ==========
 Run        What it checks                                      Time (s)
 =========  ==================================================  ==========
-workload   PR-ASK at Tari 6.25 us (26 samples), three frames   0.4
+workload   PR-ASK at Tari 6.25 us (26 samples), three frames   0.3
            of three or four words (PREAMBLE or FRAME_SYNC,
-           then DATA) each after about 40 samples of CW.
-           DAC stream and controller outputs against the
+           then DATA) each after about 40 samples of CW. DAC
+           stream and controller outputs against the
            reference, latency of every word and symbol,
-           ctl_frame_end, phase steps. Prints
-           ``FIGURE dac_samples_per_cycle``: the DAC samples
-           that equal the reference stream (in blocks of 256
-           whose DAC-only hash matches), per cycle of the
+           ctl_frame_end, phase steps. Prints ``FIGURE
+           dac_samples_per_cycle``: the DAC samples that
+           equal the reference stream (in blocks of 256 whose
+           DAC-only hash matches), per cycle of the
            reference's transmit window (cycles 1,117 to
            63,488, from the first to the last non-zero
-           sample). One sample is presented every cycle, so
-           a correct design gives 1.0
-dsb25      DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     0.3
+           sample). One sample is presented every cycle, so a
+           correct design gives 1.0
+dsb25      DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     0.2
            and two DATA words, with the same checks
 cw         CW as the first transmission after reset, the CW    0.2
            fold, a frame and the return to the fold. Then the
            carrier is dropped, LUT0 words around the CW index
-           are rewritten and CW at the same level must use the
-           new gain
+           are rewritten and CW at the same level must use
+           the new gain. A third segment runs CW at 0x6000
+           through a mask of DC gain exactly 1 at 2.3 MHz, so
+           that env x sin is an exact tie whenever sin = 2
+           mod 4 (ties away from zero, positive products),
+           with G = 0.9 + j0.9; the DAC stream against the
+           reference, and a capture with DELAY 31 (the whole
+           delay line) armed at cycle 3000, every transmit
+           word against the model's x(n)
 hop        HOP_EN with DWELL 8000 and four list entries,       0.2
            DSB-ASK, a frame across the second expiry.
            ctl_hop_pending, ready slots only for the frame in
@@ -145,11 +159,11 @@ hop        HOP_EN with DWELL 8000 and four list entries,       0.2
 protocol   Against the reference, with Tari 8 samples and      0.2
            EDGE_LEN 3 at EDGE_BASE 0xFE (table addresses
            wrap): a frame that starts with DATA, a kind-3
-           word with count 31 (24 bits), a one-bit frame taken
-           right behind it (two frame ends in flight), a late
-           word (underrun) whose word starts the next frame
-           from the CW hold, and a carrier drop inside a
-           PREAMBLE frame. The low level is -32768 and the
+           word with count 31 (24 bits), a one-bit frame
+           taken right behind it (two frame ends in flight),
+           a late word (underrun) whose word starts the next
+           frame from the CW hold, and a carrier drop inside
+           a PREAMBLE frame. The low level is -32768 and the
            mask gain 1.7, so PR-ASK negation and the filters
            saturate; the crossing and phase checks are left
            out, the stream is bit-exact. STATUS, EVENTS
@@ -159,44 +173,49 @@ lbt        Against the reference, with an ADC tone from the    0.3
            first list entry busy, the next clear, a frame,
            then a dwell expiry during it that ramps down,
            listens on the next entry and ramps up. A second
-           segment listens 50 kHz from the tone with THRESH at
-           its maximum, the same listen again, then with THRESH
-           equal to the energy just read (busy: at or above)
-           and above every energy read (clear). The DAC
-           stream times every verdict; STATUS, EVENTS, ENERGY
-           and FCW against the reference after each segment
-listen     LBT_EN with WINDOW 64. An on-channel tone gives the 0.3
-           reference energy E; THRESH is set to E / 1000.
-           Tones of the same amplitude at +200 kHz and -500 kHz
-           must read clear with at most E / 10^4, and a tone
-           24 dB down on the channel must read busy with E / 256
-           within 1 dB
+           segment listens 50 kHz from the tone with THRESH
+           at its maximum, the same listen again, then with
+           THRESH equal to the energy just read (busy: at or
+           above) and above every energy read (clear). The
+           DAC stream times every verdict; STATUS, EVENTS,
+           ENERGY and FCW against the reference after each
+           segment
+listen     LBT_EN with WINDOW 64. An on-channel tone gives     0.2
+           the reference energy E; THRESH is set to E / 1000.
+           Tones of the same amplitude at +200 kHz and -500
+           kHz must read clear with at most E / 10^4, and a
+           tone 24 dB down on the channel must read busy with
+           E / 256 within 1 dB
 tables     Reset value of every register, read-back with       0.4
            reserved bits, paddr[1:0] ignored, PSLVERR for
            unmapped addresses, writes to read-only registers
            and table access with the carrier on; a dsp reset
-           then restores every register. Load and read-back of
-           the edge table and every LUT. Two captures in CW
-           with DELAY 0 and 5 against an ADC count started with
-           the carrier request: consecutive counts, transmit
-           words turning by the NCO step, DELAY 5 moving the
-           pairs by exactly 5. A capture armed in OFF with
-           DELAY 2 (busy in OFF, done in CW, transmit words 0,
-           consecutive ADC words), and one with DELAY 0 armed
-           late in RAMP_DOWN that tx_on cuts off (busy again in
-           OFF, no CAP_DONE), which must restart and fill the
-           whole buffer in the next session, word 0 with the
-           ADC sample of the cycle before word 1's. Twelve dsp
-           resets in mid table write, then every table word
-           read back
-resets     dsp reset alone in a frame with APB traffic, an     0.4
+           then restores every register. Load and read-back
+           of the edge table and every LUT. Two captures in
+           CW with DELAY 0 and 5 against an ADC count started
+           with the carrier request: consecutive counts,
+           transmit words turning by the NCO step, DELAY 5
+           moving the pairs by exactly 5. A capture armed in
+           OFF with DELAY 2 (busy in OFF, done in CW,
+           transmit words 0, consecutive ADC words), and one
+           with DELAY 0 armed late in RAMP_DOWN that tx_on
+           cuts off (busy again in OFF, no CAP_DONE), which
+           must restart and fill the whole buffer in the next
+           session, word 0 with the ADC sample of the cycle
+           before word 1's. Twelve dsp resets in mid table
+           write, then every table word read back
+resets     dsp reset alone in a frame with APB traffic, an     0.2
            access and a carrier request in the first cycle
            after it, APB reset alone eight times during a
-           write with a frame running, both resets together at
-           their minimum, dsp reset at each of 26 offsets into
-           an APB transfer, an access with dsp_rst_n held and
-           dsp_clk stopped (PSLVERR within 3 wait states), and
-           both resets in test mode
+           write with a frame running, both resets together
+           at their minimum, an APB reset at its minimum
+           inside a dsp reset (an access set up in the first
+           cycle after apb_rst_n rises is refused after
+           exactly two wait states, as the two-flop release
+           gives, the next one after none), dsp reset at each
+           of 26 offsets into an APB transfer, an access with
+           dsp_rst_n held and dsp_clk stopped (PSLVERR within
+           3 wait states), and both resets in test mode
 =========  ==================================================  ==========
 
 The bench judges nothing before the reset has acted, so it also serves the
@@ -226,6 +245,25 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 2^32 - 1. Short of that are the carrier request falling during the tuning
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
+
+Of 30 mutants drawn over all modules (one bit of an operator, condition,
+constant or register each, inverted or stuck, or a lost reset), the runs
+catch 27. The three left change no output:
+
+* the carry of the stage-6 CORDIC step of the NCO (iteration 8) with the
+  sign term of its y tie stuck at 1: only 416 vectors reach that step, over
+  all 2^22 rounded phases, and none has a negative y ending in 0x80, the
+  one case the term decides;
+* the energy detector's run gate held open: outside LISTEN it clocks only
+  the phase counter and the decimator sums, as no tick fires without
+  run_en; in LISTEN the first listen_stb sets the phase, the tick after it
+  restarts the sums, and energy_start, four cycles later, clears the
+  integrators that took the stale values, so ENERGY, EVENTS and the
+  verdicts are unchanged;
+* A_MEN of LUT 0 held high: the macro's input registers change only with
+  an access, so an extra access on an open gate repeats the last one,
+  rewriting the same word or reading the word already on A_DOUT, which the
+  read-data register does not take.
 
 Hand-made mutants of the control logic (one operator, constant or condition
 each in regs, sched, encoder, capture, energy and apb_bridge) were each

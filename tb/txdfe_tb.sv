@@ -66,6 +66,7 @@ module txdfe_tb;
   localparam logic [7:0] OP_CARRIER = 8'h04;
   localparam logic [7:0] OP_SEGMENT_END = 8'h05;
   localparam logic [7:0] OP_ADC = 8'h06;
+  localparam logic [7:0] OP_CAPTURE = 8'h07;
   localparam logic [7:0] EXP_END = 8'h00;
   localparam logic [7:0] EXP_SEGMENT = 8'h10;
   localparam logic [7:0] EXP_ACCEPT = 8'h11;
@@ -77,6 +78,7 @@ module txdfe_tb;
   localparam logic [7:0] EXP_DAC_HASH = 8'h17;
   localparam logic [7:0] EXP_WINDOW = 8'h18;
   localparam logic [7:0] EXP_READ = 8'h19;
+  localparam logic [7:0] EXP_TX = 8'h1A;
   localparam logic [7:0] EXP_NO_REFERENCE = 8'h1F;
 
   localparam real PI = 3.14159265358979;
@@ -272,6 +274,12 @@ module txdfe_tb;
   logic [13:0] exp_read_addr [16];
   logic [31:0] exp_read_data [16];
   int          exp_read_n;
+  int          exp_tx_from;
+  int          exp_tx_n;
+  logic [31:0] exp_tx_word [1024];
+  int          cap_arm_t;
+  int          cap_delay;
+  int          cap_adc_mode;
   int          pend_slot_t [64];
   int          pend_slot_n;
   int          samples_checked;
@@ -563,6 +571,18 @@ module txdfe_tb;
       2: begin
         adc_i = adc_count[13:0];
         adc_q = ~adc_count[13:0];
+      end
+      4: begin
+        // the segment cycle, for captures
+        int tn;
+        tn = int'(cyc + 1 - seg_t0);
+        if (seg_active && tn >= 0) begin
+          adc_i = 14'(tn);
+          adc_q = ~14'(tn);
+        end else begin
+          adc_i = 14'd0;
+          adc_q = 14'd0;
+        end
       end
       3: begin
         // the case's table, from cycle 0 of the segment
@@ -1102,6 +1122,7 @@ module txdfe_tb;
     exp_fe_n = 0;
     exp_hp_n = 0;
     exp_read_n = 0;
+    exp_tx_n = 0;
     exp_win_from = 0;
     exp_win_to = -1;
     for (int n = 0; n < RAW_SAMPLES; n++)
@@ -1158,6 +1179,14 @@ module txdfe_tb;
             exp_read_addr[exp_read_n] = at[13:0];
             exp_read_data[exp_read_n] = data;
             exp_read_n++;
+          end
+        end
+        EXP_TX: begin
+          if (exp_tx_n == 0)
+            exp_tx_from = int'(at);
+          if (exp_tx_n < 1024 && int'(at) == exp_tx_from + exp_tx_n) begin
+            exp_tx_word[exp_tx_n] = data;
+            exp_tx_n++;
           end
         end
         EXP_BLOCKS: begin
@@ -1251,6 +1280,30 @@ module txdfe_tb;
     end
   endtask
 
+  // words, carrier changes and a capture of one segment
+  task automatic read_events(inout int n);
+    first_release = -1;
+    cap_arm_t = -1;
+    while (stim_mem[n][71:64] == OP_WORD || stim_mem[n][71:64] == OP_CARRIER ||
+           stim_mem[n][71:64] == OP_CAPTURE) begin
+      if (stim_mem[n][71:64] == OP_WORD) begin
+        wq_release[wq_n] = int'(stim_mem[n][63:32]);
+        wq_data[wq_n] = stim_mem[n][31:0];
+        if (first_release < 0)
+          first_release = wq_release[wq_n];
+        wq_n++;
+      end else if (stim_mem[n][71:64] == OP_CAPTURE) begin
+        cap_arm_t = int'(stim_mem[n][63:32]);
+        cap_delay = int'(stim_mem[n][4:0]);
+      end else begin
+        car_cycle[car_n] = int'(stim_mem[n][63:32]);
+        car_level[car_n] = stim_mem[n][0];
+        car_n++;
+      end
+      n++;
+    end
+  endtask
+
   task automatic run_stimulus(input int from, output int next, input bit check_edges);
     logic [7:0]  op;
     logic [31:0] at;
@@ -1273,21 +1326,7 @@ module txdfe_tb;
         OP_SEGMENT: begin
           clear_segment();
           seg_number = int'(data);
-          first_release = -1;
-          while (stim_mem[n][71:64] == OP_WORD || stim_mem[n][71:64] == OP_CARRIER) begin
-            if (stim_mem[n][71:64] == OP_WORD) begin
-              wq_release[wq_n] = int'(stim_mem[n][63:32]);
-              wq_data[wq_n] = stim_mem[n][31:0];
-              if (first_release < 0)
-                first_release = wq_release[wq_n];
-              wq_n++;
-            end else begin
-              car_cycle[car_n] = int'(stim_mem[n][63:32]);
-              car_level[car_n] = stim_mem[n][0];
-              car_n++;
-            end
-            n++;
-          end
+          read_events(n);
           load_expected_segment(seg_number);
           segment_setup();
           start_segment();
@@ -1297,6 +1336,7 @@ module txdfe_tb;
           if (have_reference && exp_blocks * BLOCK > seg_end)
             seg_end = exp_blocks * BLOCK;
           segment_watch();
+          capture_watch();
           while (seg_active && seg_t < seg_end - 1)
             @(negedge dsp_clk);
           seg_active = 1'b0;
@@ -1305,6 +1345,7 @@ module txdfe_tb;
           segment_done(check_edges);
           wait_state(ST_OFF, 4000, "after the segment");
           check_reads();
+          check_capture_exact();
         end
         default: begin
           next = n;
@@ -1376,6 +1417,89 @@ module txdfe_tb;
           fail($sformatf("DAC magnitude squared %0d in CW before the first word", mag_last));
       end
     join_none
+  endtask
+
+  // capture armed at a fixed cycle of the segment, with the segment cycle
+  // on the ADC pins
+  task automatic capture_watch();
+    if (cap_arm_t < 0)
+      return;
+    cap_adc_mode = adc_mode;
+    adc_mode = 4;
+    fork
+      begin
+        apb_write(A_EVENTS, 32'h10);
+        while (seg_active && seg_t < cap_arm_t)
+          @(negedge dsp_clk);
+        apb_write(A_CAPTURE, 32'h100 | 32'(cap_delay));
+      end
+    join_none
+  endtask
+
+  // the buffer against x(n) of the reference: the ADC word of entry e gives
+  // its cycle t (the pins of cycle t - 1, registered at the edge that begins
+  // t), and the transmit word must be x(n) of cycle t - DELAY, bit for bit
+  task automatic check_capture_exact();
+    logic [31:0] tx;
+    logic [31:0] adc;
+    logic [31:0] data;
+    int          t0;
+    int          t;
+    int          k;
+    int          bad_adc;
+    int          bad_tx;
+    if (cap_arm_t < 0)
+      return;
+    adc_mode = cap_adc_mode;
+    if (exp_tx_n == 0) begin
+      fail("capture in the segment, but no reference transmit samples");
+      return;
+    end
+    apb_read(A_STATUS, data);
+    if (data[5:4] !== 2'b10)
+      fail($sformatf("STATUS %h after a capture in CW: CAP_DONE should be set and CAP_BUSY clear", data));
+    apb_read(A_EVENTS, data);
+    if (!data[EV_CAP_DONE])
+      fail("EVENTS.CAP_DONE not set after a capture in CW");
+    bad_adc = 0;
+    bad_tx = 0;
+    t0 = 0;
+    for (int e = 0; e < 256; e++) begin
+      apb_read(A_CAPTURE_BUF + 14'(8 * e), tx);
+      apb_read(A_CAPTURE_BUF + 14'(8 * e + 4), adc);
+      if (adc[31:16] !== {{2{adc[29]}}, adc[29:16]} || adc[15:0] !== {{2{adc[13]}}, adc[13:0]} ||
+          adc[13:0] !== ~adc[29:16])
+        bad_adc++;
+      t = int'(adc[29:16]) + 1;
+      if (e == 0) begin
+        t0 = t;
+        // word 0 in the cycle a + 1 + DELAY after the ARM cycle a, which
+        // follows the write started at cap_arm_t by a handshake
+        if (t0 - 1 - cap_delay < cap_arm_t || t0 - 1 - cap_delay > cap_arm_t + 48)
+          fail($sformatf("capture word 0 in cycle %0d for an ARM written from cycle %0d with DELAY %0d",
+                         t0, cap_arm_t, cap_delay));
+      end else if (t != t0 + e) begin
+        bad_adc++;
+      end
+      k = t0 + e - cap_delay - exp_tx_from;
+      if (k < 0 || k >= exp_tx_n) begin
+        bad_tx++;
+      end else if (tx !== exp_tx_word[k]) begin
+        if (bad_tx < 4)
+          fail($sformatf("capture word %0d: transmit %h, reference x(n) of cycle %0d is %h",
+                         e, tx, t0 + e - cap_delay, exp_tx_word[k]));
+        bad_tx++;
+      end
+    end
+    if (bad_adc != 0)
+      fail($sformatf("capture with DELAY %0d: %0d ADC words out of sequence or not sign-extended", cap_delay, bad_adc));
+    if (bad_tx != 0)
+      fail($sformatf("capture with DELAY %0d: %0d of 256 transmit words differ from x(n) of the reference",
+                     cap_delay, bad_tx));
+    else
+      note($sformatf("capture with DELAY %0d from cycle %0d: 256 transmit words equal x(n) of the reference",
+                     cap_delay, t0));
+    cap_arm_t = -1;
   endtask
 
   task automatic segment_done(bit check_edges);
@@ -1456,6 +1580,8 @@ module txdfe_tb;
     power_window(first_t0_time + 15000.0 * dsp_period_ns * 1ns,
                  first_t0_time + 17900.0 * dsp_period_ns * 1ns);
     run_cw_segment(next, next, 2000, 4990, -1, -1);
+    // mixer ties at a new level and increment, and a DELAY 31 capture
+    run_cw_segment(next, next, 2000, 5900, -1, -1);
   endtask
 
   task automatic run_cw_segment(input int from, output int next, input int a0, input int a1,
@@ -1483,21 +1609,7 @@ module txdfe_tb;
     clear_segment();
     seg_number = int'(stim_mem[n][31:0]);
     n++;
-    first_release = -1;
-    while (stim_mem[n][71:64] == OP_WORD || stim_mem[n][71:64] == OP_CARRIER) begin
-      if (stim_mem[n][71:64] == OP_WORD) begin
-        wq_release[wq_n] = int'(stim_mem[n][63:32]);
-        wq_data[wq_n] = stim_mem[n][31:0];
-        if (first_release < 0)
-          first_release = wq_release[wq_n];
-        wq_n++;
-      end else begin
-        car_cycle[car_n] = int'(stim_mem[n][63:32]);
-        car_level[car_n] = stim_mem[n][0];
-        car_n++;
-      end
-      n++;
-    end
+    read_events(n);
     cw_from[0] = a0;
     cw_to[0] = a1;
     cw_n = 1;
@@ -1510,6 +1622,7 @@ module txdfe_tb;
     segment_setup();
     start_segment();
     segment_watch();
+    capture_watch();
     seg_end = int'(stim_mem[n][63:32]);
     if (have_reference && exp_blocks * BLOCK > seg_end)
       seg_end = exp_blocks * BLOCK;
@@ -1530,6 +1643,7 @@ module txdfe_tb;
       note($sformatf("segment %0d: CW magnitude %0.2f, expected %0.2f", seg_number, cw_sum / cw_count, cw_expected));
     end
     wait_state(ST_OFF, 4000, "after the segment");
+    check_capture_exact();
     next = n;
   endtask
 
@@ -2246,6 +2360,24 @@ module txdfe_tb;
     wait_apb_ready("after both resets");
     apb_check(A_CH_STEP, 32'h0, "CH_STEP after both resets");
 
+    // APB reset at its minimum inside a dsp reset: the slave leaves reset
+    // through two flops, so an access set up in the first cycle after
+    // apb_rst_n rises is refused at the third apb_clk edge (two wait
+    // states), and the next one, to an idle slave, at once
+    dsp_reset_assert();
+    dsp_reset_hold();
+    apb_reset_pulse();
+    apb_xfer(1'b0, A_ID, 32'd0, rdata, error, waits);
+    if (!error || waits != 2 || rdata !== 32'd0)
+      fail($sformatf("read in the first cycle after an APB reset, dsp reset held: %0d wait states, PSLVERR %b, PRDATA %h; expected 2, 1, 0",
+                     waits, error, rdata));
+    apb_xfer(1'b1, A_CH_STEP, 32'h0000_6666, rdata, error, waits);
+    if (!error || waits != 0)
+      fail($sformatf("write to an idle slave in dsp reset: %0d wait states, PSLVERR %b; expected 0, 1", waits, error));
+    dsp_reset_release();
+    wait_apb_ready("after an APB reset inside a dsp reset");
+    apb_check(A_CH_STEP, 32'h0, "CH_STEP after a write refused in dsp reset");
+
     // R10: dsp reset in each cycle of an APB transfer
     for (int d = 0; d < 26; d++) begin
       apb_write(A_CH_STEP, 32'h0000_3333);
@@ -2342,6 +2474,7 @@ module txdfe_tb;
     phase_flat_only = 1'b0;
     phase_check = 1'b0;
     adc_table_n = 0;
+    cap_arm_t = -1;
     have_reference = 1'b0;
     shadow_reset();
     if (!$value$plusargs("dump=%d", dump_from))

@@ -44,6 +44,7 @@ OP_WORD = 0x03
 OP_CARRIER = 0x04
 OP_SEGMENT_END = 0x05
 OP_ADC = 0x06
+OP_CAPTURE = 0x07
 
 # expected-output opcodes
 EXP_END = 0x00
@@ -57,6 +58,7 @@ EXP_BLOCKS = 0x16
 EXP_DAC_HASH = 0x17
 EXP_WINDOW = 0x18
 EXP_READ = 0x19
+EXP_TX = 0x1A
 EXP_NO_REFERENCE = 0x1F
 
 BLOCK = 256
@@ -233,9 +235,19 @@ def cw():
     for k in (index - 1, index, index + 1):
         rewrite.append((LUT + 4 * k, (q14(0.5) << 16) | q14(-0.1)))
     second = [(OP_CARRIER, 0, 1), (OP_CARRIER, 5000, 0)]
+    # mixer ties: CW at 0x6000 through a mask of DC gain exactly 1, so that
+    # env * sin is a tie whenever sin = 2 mod 4; G = 0.9 + j0.9 at the CW
+    # index. A capture with DELAY 31 (the whole delay line) is armed at
+    # cycle 3000 and compared with x(n) of the model
+    level = 0x6000
+    ties = fir_writes([0.5]) + edge_writes(level, 0, 4, 0x10) + [(CH_BASE, fcw(2.3e6))]
+    index = level >> 7
+    ties += [(LUT + 4 * index, (q14(0.9) << 16) | q14(0.9)), (LUT + 0x400 + 4 * index, 0)]
+    third = [(OP_CARRIER, 0, 1), (OP_CAPTURE, 3000, 31), (OP_CARRIER, 6000, 0)]
     return dict(name="cw", pie=pie,
                 segments=[dict(cfg=cfg, events=first, end=21000),
-                          dict(cfg=rewrite, events=second, end=6000)])
+                          dict(cfg=rewrite, events=second, end=8192),
+                          dict(cfg=ties, events=third, end=9000, tx_window=(2944, 3456))])
 
 
 def hop():
@@ -417,6 +429,11 @@ def run_model(model_class, scenario):
             word = observed(outputs)
             if t < RAW_SAMPLES:
                 expected.append((EXP_SAMPLE, t, word))
+            # x(n) of cycle t at the predistorter's capture port
+            window = segment.get("tx_window")
+            if window and window[0] <= t < window[1]:
+                nets = model.nets["predist"]
+                expected.append((EXP_TX, t, ((nets["cap_i"] & 0xFFFF) << 16) | (nets["cap_q"] & 0xFFFF)))
             if outputs["ctl_frame_end"]:
                 expected.append((EXP_FRAME_END, t, 0))
             if int(outputs["ctl_hop_pending"]) != pending_last:
