@@ -382,7 +382,29 @@ also used by the CW fold.
 A token travels down the pipeline with every new phase and opens the clock of
 the next stage only. In normal operation every stage is clocked every cycle;
 in listen mode each stage is clocked once in four cycles and cos_out/sin_out
-hold between strobes.
+hold between strobes, so the pipeline already advances once per strobe. The
+increment register has a gate of its own, open only for ``fcw_load``.
+
+The first micro-rotation has no shift, so its direction, the quarter turn it
+leads to and its residual angle are computed with the quadrant and registered
+in the first stage; the next stage only selects one of the four quarter turns
+of (a, b) = (x - y, x + y) of the start vector, (START, START) for the
+constant. The results are those of ``cossin`` bit for bit.
+
+In the CW fold the NCO forms the transmit tone itself. A phase taken while
+``fold`` is high rotates the fold vector C (``fold_vec``, 20-bit x and y from
+the predistorter) instead of the constant start vector; its four quarter
+turns (a, b, -a, -b) are registered on the first folded phase. A mode bit
+travels down the pipeline with the phase, and a folded result leaves on
+cos_out/sin_out rounded by 5 bits and saturated to 14 bits, sign-extended, with
+``fold_out`` high:
+
+  fold sample = sat14(round(rot(C, phase) >> 5))
+
+The reference model's ``fold_rotate(phase, x, y)`` gives these values
+bit-exactly. With |Re C| and |Im C| at most 225,000 (|C| < 318,356, the
+constant's magnitude) no register of the pipeline can overflow; the largest
+value seen over random phases at that limit is 523,996 of 524,287.
 
 ===============================================  ====================================
 Event                                            Effect
@@ -397,6 +419,9 @@ phase register holds p in cycle c                cos_out, sin_out = cossin(p) in
 ``run_en`` high in cycle c                       the phase advances at the edge
                                                  ending cycle c + 1
 ``listen`` and ``listen_stb`` in cycle c         phase + 4 x increment in cycle c + 1
+``fold`` in cycle c                              the phase of cycle c leaves as a
+                                                 folded sample in cycle c + 10, with
+                                                 ``fold_out``
 ===============================================  ====================================
 
 A dsp reset clears the phase and the increment. Because every stage is clocked
@@ -417,8 +442,10 @@ rounding constant, shifted right by 15 and saturated:
 The sign of each product is known from its operands, so the constant is
 2^14 - 1 for a negative product and 2^14 otherwise, which gives ties away from
 zero in one adder. Only -32768 x -32768 saturates. The mixer runs in MOD and
-CW and is gated in LISTEN and OFF; it has no reset of its own beyond the gate
-enable, and its pipeline flushes during srst.
+CW and is gated in LISTEN and OFF, and while the CW fold sends the NCO's
+samples to the DAC port (its run_en is en_mixer and not the predistorter's
+``mix_stop``); it has no reset of its own beyond the gate enable, and its
+pipeline flushes during srst.
 
 Predistorter
 ~~~~~~~~~~~~
@@ -474,26 +501,40 @@ CW fold
 
 With the envelope constant the taps fold into one gain
 G = sum over k of g_k e^(-jkw), where w is the phase increment given on
-``fcw``. G is computed by a small serial datapath while all taps keep running.
+``fcw``, and the output becomes a pure tone y(n) = G x(n) = C p(n), with
+C = G env and p(n) the NCO phasor. The NCO's CORDIC rotates any start vector,
+so in the fold it rotates C and its samples go to the DAC port; the mixer, every
+tap, the tap sum and the LUTs stop.
+
+G and C are computed by a small serial datapath while all taps keep running.
 For each k >= 1 it forms the phase k x fcw, runs the NCO's 16 micro-rotations
 one per cycle to get cos and sin exactly as ``cossin`` gives them, and
 multiplies g_k by (cos - j sin) one bit of cos and sin per cycle, most
 significant bit first. The products are summed at full precision, g_0 is
 added, and the sum is rounded by 15 bits to Q2.14 with saturation. Each tap
-takes 34 cycles and the last three steps 3, so the computation takes
-C = 34 (PD_TAPS - 1) + 3 cycles (37 for two taps, 71 for three).
+takes 34 cycles and G is ready after 34 (PD_TAPS - 1) + 3 cycles. The same
+bit-serial multiplier then forms, with the held envelope env0,
 
-Once G is ready, tap 0 multiplies by G instead of its LUT gain, the output
-becomes y = sat14(round(G x(n) >> 16)), and the clocks of the other taps stop.
-The LUT reads have already stopped by the read skip. When cw_hold falls, tap 0
-returns to its LUT gain and the other taps restart. With two taps the x
-operand of tap 1 is valid at once, because tap 0 never stopped. With three
-taps the operand of tap 2 needs one more sample, so the first sample after
-cw_hold falls is still folded.
+  E = round(env START >> 15)  (16 steps),  C = round(G E >> 15)  (20 steps)
 
-For example, with g_0 = 0.8 and g_1 = 0.1 at -10 MHz the fold uses
-G = 0.889 + j0.046, and after a retune to +10 MHz it computes
-G = 0.889 - j0.046.
+so that the tone, rounded by 5 bits, has the amplitude of G x(n) >> 16. The
+fold is taken only when |Re C| and |Im C| are at most 225,000, which holds for
+every tone up to 1.41 times the DAC's full scale; a hotter carrier keeps the
+full tap sum. The whole computation takes C_F = 34 (PD_TAPS - 1) + 42 cycles
+(76 for two taps, 110 for three).
+
+The NCO marks each folded result with ``fold_out``, one cycle before the
+sample's cycle 0, and a mode bit follows each sample down the predistorter's
+pipeline. A folded sample waits seven cycles in a ring of seven registers, one
+of which is written per cycle, and is loaded into the DAC port register in
+cycle 6, so it reaches the DAC port in cycle 7 like any other sample. The
+first PD_TAPS - 1 unfolded samples after a fold have no x(n - k) for k >= 1
+(those samples were folded), so tap 0 takes G for them and the other taps are
+left out of their sum, as in the fold before; every later sample takes the
+full tap sum. The taps, the tap sum register and the x operand registers are
+clocked while any unfolded sample is in cycles 2 to 5, and the mixer stops 11
+cycles after the first folded phase and restarts in the cycle after the fold
+request falls.
 
 The times below count from the first cycle r in which cw_hold is high and the
 first cycle f in which it is low again. "Cycle 0 in" names the cycle in which
@@ -502,27 +543,45 @@ the sample's envelope is at the mixer input register.
 =======================================  ===================  ===================
 Event                                    PD_TAPS = 2          PD_TAPS = 3
 =======================================  ===================  ===================
-G computed                               cycles r+1 to r+37   cycles r+1 to r+71
-first folded sample, cycle 0 in          r + 36               r + 70
-first folded sample at the DAC port      r + 43               r + 77
-first full-sum sample, cycle 0 in        f - 1                f
-first full-sum sample at the DAC port    f + 6                f + 7
+G, E and C computed                      cycles r+1 to r+76   cycles r+1 to r+110
+fold request to the NCO (``nco_fold``)   from r + 78          from r + 112
+first folded sample, cycle 0 in          r + 89               r + 123
+first folded sample at the DAC port      r + 96               r + 130
+mixer stopped (last edge)                r + 89               r + 123
+fold request falls                       f + 1                f + 1
+last folded sample, cycle 0 in           f + 11               f + 11
+first sample with G on tap 0, cycle 0    f + 12               f + 12, f + 13
+first full-sum sample, cycle 0 in        f + 13               f + 14
+first full-sum sample at the DAC port    f + 20               f + 21
 =======================================  ===================  ===================
 
 The gains g_k are taken from the read-data registers during the multiply
-steps (from cycle r + 19) and g_0 in cycle r + C - 1, so the reads at the
+steps (from cycle r + 19) and g_0 in cycle r + 35 (r + 69), so the reads at the
 constant envelope have long landed. A ``retune`` pulse, or cw_hold falling,
-while G is being computed abandons the computation, which starts again while
-cw_hold is high and retune low. A retune while folded leaves the fold as
-cw_hold falling does. The scheduler lowers cw_hold at least 8 cycles before
-any change of envelope or increment reaches the mixer input, which covers the
-exit in every case.
+while G and C are being computed abandons the computation, which starts again
+while cw_hold is high and retune low. A retune while folded leaves the fold as
+cw_hold falling does. Because the NCO must switch back to cos and sin for the
+samples after the fold, and a phase takes 11 cycles to reach the mixer input,
+the folded, G-only and full-sum samples must all see the held envelope and
+increment up to the first full-sum sample: the scheduler lowers cw_hold at
+least 11 + PD_TAPS cycles (13 or 14) before any change of envelope or
+increment reaches the mixer input. It does so by 40 cycles or more in every
+case (WAKE_CYCLES, and a command word's latency).
 
-G is formed with the NCO amplitude of 32766 rather than 32768, so a folded
-output can differ from the full tap sum by about 10^-4 of |g_k| for
-k >= 1, well under one DAC step for the usual gains. The reference model folds
-at the same cycles and rounds G the same way, so the DAC samples are
-bit-exact.
+A capture needs x(n), which the fold does not form. While capture is busy the
+fold request stays low, so a capture armed during a fold leaves it as cw_hold
+falling would (cw_hold stays high and G and C are kept), and the fold is taken
+again in the cycle after busy falls. The capture's run_en is en_capture and
+``cap_run``, which is low while the sample in cycle 3 is folded, so a capture
+armed in the fold waits, with its delay line empty, until x(n) is live again:
+its first word comes up to 14 cycles later than a + 1 + DELAY. The DAC
+samples around such a capture therefore depend on the cycle of its arm.
+
+The folded tone is formed with the NCO amplitude of 32766 and rounded twice
+(E and C, then the rotation), so a folded sample can differ from G x(n) by one
+DAC step; the full tap sum differs from G x(n) by about 10^-4 of |g_k| for
+k >= 1. The reference model folds at the same cycles and rounds the same way,
+so the DAC samples are bit-exact.
 
 Power states
 ~~~~~~~~~~~~
@@ -531,8 +590,11 @@ Power states
 State        Clocked
 ===========  ==============================================================
 MOD          NCO, mixer, all taps, LUTs on every new index
-CW           NCO, mixer, tap 0 with G, tap sum and DAC port; the fold
-             datapath only while G is computed
+CW, folded   NCO (rotating C), one register of the ring per cycle, the
+             predistorter's control, mode line and DAC port; mixer, taps,
+             tap sum and LUTs stopped
+CW, before   NCO, mixer, all taps, no LUT reads (index repeats); the fold
+the fold     datapath only while G and C are computed
 LISTEN       NCO stages once in four cycles; mixer and predistorter gated
 OFF          nothing, but the predistorter's control and one LUT for four
              cycles per table access
@@ -553,7 +615,7 @@ Register                               After srst
 dac_i, dac_q                           0 from the first edge with srst high
 tbl_rvalid, macro enables, held-gain   0
 valid flags
-fold state                             full tap sum
+fold state, fold request, mode line    full tap sum, low, all unfolded
 NCO phase and increment                0
 cos_out, sin_out                       32766, -1 (pipeline flushed in reset)
 =====================================  ======================================
@@ -651,7 +713,7 @@ sample counter runs on, and the CIC output holds its settled value. A rising
 ctl_cmd_valid releases the hold at once: en_encoder and en_chain are high in
 the second cycle after ctl_cmd_valid rises, and the encoder keeps
 ctl_cmd_ready low until it has run a whole sample, so the word is taken in a
-later ready slot and its envelope reaches the mixer far more than 8 cycles
+later ready slot and its envelope reaches the mixer far more than 14 cycles
 after cw_hold falls. A carrier-off or a hop releases the hold and then waits
 WAKE_CYCLES before carrier_req falls or the new increment is loaded. The hold
 timer restarts on every entry to CW, on every cycle with ctl_cmd_valid high and
@@ -720,7 +782,7 @@ p + 70  the same at the DAC port
 ======  ==============================================================
 
 cw_hold is thus low at least 62 cycles before the new increment reaches the
-mixer input (the predistorter needs 8), and en_nco, en_mixer and en_predist
+mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and en_predist
 stay high throughout CW. With LBT_EN set, the carrier-request falls in p + 42
 and the ramp down follows the frame at the DAC port.
 
@@ -873,7 +935,9 @@ high. The first word is loaded in the first cycle with tx_on high in which the
 delay line holds at least DELAY samples taken since the arm. Words 0 to 255
 are loaded in 256 consecutive cycles, and word e holds the transmit sample of
 cycle c + e - DELAY and the ADC sample of cycle c + e, where c is the cycle of
-word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY.
+word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY;
+armed during the CW fold, the unit waits until x(n) is live again (see the
+CW fold), up to 14 cycles more.
 
 The transmit sample of cycle t is cap_i/cap_q of the predistorter in cycle t:
 x(n) in its cycle 3, so the sample whose envelope was at the mixer input in
@@ -913,9 +977,31 @@ Power
 ~~~~~
 
 The energy detector, the ADC port and the capture unit sit wholly behind
-their gates. Of the scheduler only the state machine, the timers and the
-enable registers are clocked all the time (about 150 of its 615 flip-flops),
-because the hop list and the increment datapath have gates of their own.
+their gates. Of the scheduler only the state machine, the input samplers and
+the enable and level registers are clocked all the time (about 30 of its 615
+flip-flops). The hop list and the increment datapath have gates of their own,
+and so does each timer and loaded register, open only while it counts or
+loads:
+
+===================================  ==============================================
+Registers                            Clocked
+===================================  ==============================================
+state timer (12)                     on a state change or a waiting word, in CW
+                                     until CHAIN_SETTLE and in FLUSH until
+                                     FLUSH_CYCLES (it stops there, where it is
+                                     compared)
+dwell timer, bits 3:0 (4)            in CW and MOD while it counts, and on restart
+dwell timer, bits 31:4 (28)          in the cycles where bits 3:0 carry (one in 16)
+wake count (6)                       in the wake time of CW
+frame-end counters, ctl_frame_end    while a frame end is in flight
+(25)
+increment, channel, list index (44)  when an increment is loaded or the index moves
+one-cycle pulses (8)                 while a pulse is requested or high
+listen strobe and its count (3)      in LISTEN
+===================================  ==============================================
+
+Every timer keeps its behaviour at the ports and in EVENTS and STATUS; the
+dwell still counts dsp_clk cycles exactly.
 
 In LISTEN the detector clocks 34 of its 785 flip-flops on every cycle: the
 decimator sums and the phase. The mixer's hold registers and the second
@@ -1087,14 +1173,17 @@ Power states
 State                      Running                                     Target
 =========================  ==========================================  ==========
 full load (MOD)            every transmit unit, LUT reads              100%
-carrier held (CW)          nco, mixer, one complex multiplier, sched   at most 55%
+carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%
+                           ADC registers, sched state
 carrier off, listening     ADC registers, decimator, nco at fs/4,      at most 15%
-                           energy, sched timers
+                           energy, sched state
 =========================  ==========================================  ==========
 
 In CW the encoder's symbol logic, mask_fir, halfband and cic are gated once
 their output has settled, and the cic output is held. Because every stage is
-then at a steady state, gating changes no sample at the DAC port. Outside
+then at a steady state, gating changes no sample at the DAC port. Once the
+predistorter has computed the folded gain and vector, the NCO forms the tone
+and the mixer and predistorter taps stop (see the CW fold). Outside
 LISTEN the energy path is gated. At least 85% of the flip-flops sit behind a
 clock gate.
 

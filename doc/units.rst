@@ -57,6 +57,10 @@ u_capture               capture      rtl/capture.sv
 u_energy                energy       rtl/energy.sv
 ======================  ===========  ====================================
 
+Two run_en inputs are formed in ``txdfe`` from the predistorter's CW fold:
+the mixer's is en_mixer & ~mix_stop and the capture unit's en_capture &
+cap_run.
+
 Macro instances, found by the floorplan by master name and this path:
 ``u_encoder/u_edge_ram/u_macro`` (edge table),
 ``u_predist/g_tap[K].u_lut/u_macro`` (LUT K) and
@@ -175,7 +179,11 @@ Ports
 
   input  clk, srst, scan_en, run_en
   input  [31:0] fcw; fcw_load, phase_clear, listen, listen_stb
-  output [15:0] cos_out, sin_out
+  input  fold                      // from predist: rotate fold_vec, not the constant
+  input  [39:0] fold_vec           // {x, y} of C, 20 bits each, held while fold is high
+  output [15:0] cos_out, sin_out   // cos and sin, or a folded DAC sample (14 bits,
+                                   // sign-extended) when fold_out is high
+  output fold_out
 
 ``mixer``::
 
@@ -188,7 +196,13 @@ Ports
 
   input  clk, srst, scan_en, run_en
   input  tx_on, cw_hold, lut_clear, retune, [31:0] fcw
+  input  cap_busy                  // capture: no fold while it is busy
   input  [15:0] env0, xi, xq
+  input  [15:0] tone_i, tone_q     // nco cos_out, sin_out
+  input  tone_fold                 // nco fold_out
+  output nco_fold, [39:0] fold_vec // to nco
+  output mix_stop                  // the mixer's run_en is en_mixer & ~mix_stop
+  output cap_run                   // capture's run_en is en_capture & cap_run
   output [13:0] dac_i, dac_q       // the DAC port registers
   output [15:0] cap_i, cap_q       // x(n), to capture
   input  tbl_req, tbl_we, [1:0] tbl_sel, [7:0] tbl_addr, [31:0] tbl_wdata

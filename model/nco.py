@@ -32,13 +32,21 @@ def _cordic_gain():
 
 START = int(round(AMPLITUDE * (1 << GUARD_BITS) / _cordic_gain()))
 
+# quarter turn of (a, b) = (x - y, x + y) after the first micro-rotation, by
+# quadrant and by the sign of the residual angle (non-negative, negative)
+FIRST_TURN = ((0, 1), (2, 0), (3, 2), (1, 3))
+
 # phase register to cos_out/sin_out, in cycles
 LATENCY = 10
 # iterations per pipeline stage
 PER_STAGE = 2
 
 INPUTS = ("srst", "scan_en", "run_en", "fcw", "fcw_load", "phase_clear",
-          "listen", "listen_stb")
+          "listen", "listen_stb", "fold", "fold_vec")
+
+# guard bits dropped from a folded sample, and its width
+FOLD_SHIFT = GUARD_BITS + 1
+FOLD_BITS = 14
 
 
 def cordic_start(phase):
@@ -64,6 +72,25 @@ def cordic_step(x, y, z, i):
 
 def cordic_output(x, y):
     return sat(round_shift(x, GUARD_BITS), 16), sat(round_shift(y, GUARD_BITS), 16)
+
+
+def fold_start_vector(quadrant, vec_x, vec_y):
+    """The fold vector turned by the quadrant of the phase."""
+    return [(vec_x, vec_y), (-vec_y, vec_x), (-vec_x, -vec_y), (vec_y, -vec_x)][quadrant]
+
+
+def fold_output(x, y):
+    """A folded DAC sample: the rotation rounded by 5 bits and saturated to 14."""
+    return (sat(round_shift(x, FOLD_SHIFT), FOLD_BITS), sat(round_shift(y, FOLD_SHIFT), FOLD_BITS))
+
+
+def fold_rotate(phase, vec_x, vec_y):
+    """Bit-exact folded sample (i, q) of the fold vector at a 32-bit phase."""
+    quadrant, z = cordic_start(int(phase) & 0xFFFFFFFF)
+    x, y = fold_start_vector(quadrant, vec_x, vec_y)
+    for i in range(ITERATIONS):
+        x, y, z = cordic_step(x, y, z, i)
+    return fold_output(x, y)
 
 
 def cossin(phase):
@@ -100,6 +127,9 @@ class Nco:
         # stage 1 holds (quadrant, z); stages 2..9 hold (x, y, z)
         self.stage = [None] * (self.STAGES + 1)
         self.stage[1] = (0, 0)
+        # mode[j] set: stage j + 1 holds a folded phase; mode[STAGES] is fold_out
+        self.mode = [0] * (self.STAGES + 1)
+        self.vec_turns = (0, 0, 0, 0)
         for j in range(2, self.STAGES + 1):
             self.stage[j] = (0, 0, 0)
         self.cos_out = 0
@@ -108,32 +138,56 @@ class Nco:
     def step(self, **inputs):
         i = {name: int(inputs.get(name, 0)) for name in INPUTS}
         srst = i["srst"]
-        out = {"cos_out": self.cos_out, "sin_out": self.sin_out}
+        out = {"cos_out": self.cos_out, "sin_out": self.sin_out,
+               "fold_out": self.mode[self.STAGES]}
+        vec = int(inputs.get("fold_vec", 0))
+        vec_x = wrap(vec >> 20, XY_BITS)
+        vec_y = wrap(vec, XY_BITS)
 
         advance = self.run_q & ((1 - i["listen"]) | i["listen_stb"])
         stride = (self.increment << 2) if i["listen"] else self.increment
         load = [srst | self.token[j] for j in range(self.STAGES + 1)]
 
+        keep = 1 - srst
+
         # output stage
         if load[self.STAGES]:
             x, y, _ = self.stage[self.STAGES]
-            self.cos_out, self.sin_out = cordic_output(x, y)
+            if self.mode[self.STAGES - 1]:
+                self.cos_out, self.sin_out = fold_output(x, y)
+            else:
+                self.cos_out, self.sin_out = cordic_output(x, y)
+            self.mode[self.STAGES] = self.mode[self.STAGES - 1] & keep
 
         # rotation stages
         for j in range(self.STAGES, 1, -1):
             if load[j - 1]:
+                first = (j - 2) * PER_STAGE
                 if j == 2:
+                    # the first micro-rotation selects a quarter turn of (a, b)
                     quadrant, z = self.stage[1]
-                    x, y = start_vector(quadrant)
+                    a, b, na, nb = self.vec_turns if self.mode[0] else (START, START, -START, -START)
+                    turn = FIRST_TURN[quadrant][1 if z < 0 else 0]
+                    x, y = [(a, b), (b, na), (nb, a), (na, nb)][turn]
+                    z = wrap(z + ANGLES[0] if z < 0 else z - ANGLES[0], Z_BITS)
+                    first += 1
                 else:
                     x, y, z = self.stage[j - 1]
-                first = (j - 2) * PER_STAGE
-                for k in range(first, first + PER_STAGE):
+                for k in range(first, (j - 1) * PER_STAGE):
                     x, y, z = cordic_step(x, y, z, k)
                 self.stage[j] = (x, y, z)
+                self.mode[j - 1] = self.mode[j - 2] & keep
+
+        # quarter turns of the fold vector after the first micro-rotation,
+        # loaded on the first folded phase
+        fold = i["fold"]
+        if fold and not self.mode[0]:
+            self.vec_turns = (wrap(vec_x - vec_y, XY_BITS), wrap(vec_x + vec_y, XY_BITS),
+                              wrap(vec_y - vec_x, XY_BITS), wrap(-vec_x - vec_y, XY_BITS))
 
         if load[0]:
             self.stage[1] = cordic_start(self.phase)
+            self.mode[0] = fold & keep
 
         # accumulator and increment
         if srst or i["phase_clear"]:

@@ -173,9 +173,11 @@ class Sched:
                     st_next = S_OFF
 
         n["st"], n["held"], n["cw_step"] = st_next, held_next, cw_step_next
+        # the state timer counts only where it is compared
         if st_next != st or want["quiet"]:
             n["timer"] = 0
-        elif r["timer"] != 0xFFF:
+        elif ((st == S_CW and r["timer"] < CHAIN_SETTLE)
+              or (st == S_FLUSH and r["timer"] < FLUSH_CYCLES)):
             n["timer"] = r["timer"] + 1
         n["wake_count"] = (r["wake_count"] + 1) & 63 if r["cw_step"] == CW_WAKE else 0
         if want["advance"]:

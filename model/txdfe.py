@@ -117,6 +117,10 @@ class Txdfe:
         unit = self.units[name]
         if hasattr(unit, "outputs"):
             return unit.outputs()
+        if name == "capture":
+            # register outputs only, without copying the buffer
+            return {"done": unit.done, "busy": unit.armed | unit.writing | unit.last_q,
+                    "tbl_rdata": unit.tbl_rdata, "tbl_rvalid": unit.tbl_rvalid}
         return copy.deepcopy(unit).step()
 
     def _inputs(self, name, n, srst, pins):
@@ -169,20 +173,23 @@ class Txdfe:
             h = n["halfband"]
             return dict(srst=srst, run_en=s["en_chain"], din=h["dout"], din_valid=h["dout_valid"])
         if name == "nco":
+            p = n["predist"]
             return dict(
                 srst=srst, run_en=s["en_nco"], fcw=s["nco_fcw"], fcw_load=s["nco_fcw_load"],
                 phase_clear=s["nco_phase_clear"], listen=s["nco_listen"],
-                listen_stb=s["listen_stb"])
+                listen_stb=s["listen_stb"], fold=p["nco_fold"], fold_vec=p["fold_vec"])
         if name == "mixer":
             return dict(
-                srst=srst, run_en=s["en_mixer"], env=n["cic"]["dout"],
-                cos_in=n["nco"]["cos_out"], sin_in=n["nco"]["sin_out"])
+                srst=srst, run_en=s["en_mixer"] & (1 - n["predist"]["mix_stop"]),
+                env=n["cic"]["dout"], cos_in=n["nco"]["cos_out"], sin_in=n["nco"]["sin_out"])
         if name == "predist":
             m = n["mixer"]
             return dict(
                 srst=srst, run_en=s["en_predist"], tx_on=s["tx_on"], cw_hold=s["cw_hold"],
                 lut_clear=s["lut_clear"], retune=s["retune"], fcw=s["fcw_now"],
-                env0=m["env0"], xi=m["xi"], xq=m["xq"],
+                cap_busy=n["capture"]["busy"], env0=m["env0"], xi=m["xi"], xq=m["xq"],
+                tone_i=n["nco"]["cos_out"], tone_q=n["nco"]["sin_out"],
+                tone_fold=n["nco"]["fold_out"],
                 tbl_req=r["lut_req"], tbl_we=r["lut_we"], tbl_sel=r["lut_sel"],
                 tbl_addr=r["lut_addr"], tbl_wdata=r["lut_wdata"])
         if name == "adc_port":
@@ -192,7 +199,8 @@ class Txdfe:
             p = n["predist"]
             a = n["adc_port"]
             return dict(
-                srst=srst, run_en=s["en_capture"], tx_i=p["cap_i"], tx_q=p["cap_q"],
+                srst=srst, run_en=s["en_capture"] & p["cap_run"], tx_i=p["cap_i"],
+                tx_q=p["cap_q"],
                 adc_i=a["adc_i"], adc_q=a["adc_q"], cfg_delay=r["cfg_cap_delay"],
                 arm=r["cap_arm"], tx_on=s["tx_on"], tbl_req=r["cap_req"],
                 tbl_addr=r["cap_addr"])

@@ -1,8 +1,10 @@
 // Memory-polynomial predistorter: y(n) = sum over k of g_k x(n - k), with g_k
 // read from LUT k at the envelope of sample n - k. Tap k delays the index and
 // x by k samples before its multiplier, so every tap ends in cycle 5 and one
-// adder forms the sum. In CW the taps fold into one gain G (see predist_fold),
-// tap 0 multiplies by G and the other taps and the LUTs stop.
+// adder forms the sum. In CW the taps fold into one gain G and a vector
+// C = G env (see predist_fold); the NCO then rotates C itself, its folded
+// samples wait seven cycles in a small buffer and go straight to the DAC port,
+// and the mixer, every tap and the LUTs stop.
 module predist #(
   parameter int PD_TAPS = 2
 ) (
@@ -15,9 +17,17 @@ module predist #(
   input  logic        lut_clear,
   input  logic        retune,
   input  logic [31:0] fcw,
+  input  logic        cap_busy,
   input  logic [15:0] env0,
   input  logic [15:0] xi,
   input  logic [15:0] xq,
+  input  logic [15:0] tone_i,
+  input  logic [15:0] tone_q,
+  input  logic        tone_fold,
+  output logic        nco_fold,
+  output logic [39:0] fold_vec,
+  output logic        mix_stop,
+  output logic        cap_run,
   output logic [13:0] dac_i,
   output logic [13:0] dac_q,
   output logic [15:0] cap_i,
@@ -32,11 +42,16 @@ module predist #(
 );
 
   localparam int TX_LAST = 7;
+  // last pipeline cycle whose sample mode is kept
+  localparam int MODE_LAST = 7;
+  // folded samples wait here between the NCO output and the DAC port
+  localparam int TONE_DEPTH = 7;
+  // the mixer stops this many cycles after the first folded phase
+  localparam logic [4:0] MIX_STOP_AGE = 5'd10;
 
-  localparam logic [1:0] FULL = 2'd0;
-  localparam logic [1:0] CALC = 2'd1;
-  localparam logic [1:0] FOLD = 2'd2;
-  localparam logic [1:0] EXIT = 2'd3;
+  localparam logic [1:0] FULL  = 2'd0;
+  localparam logic [1:0] CALC  = 2'd1;
+  localparam logic [1:0] READY = 2'd2;
 
   logic run_q;
 
@@ -48,15 +63,16 @@ module predist #(
     end
   end
 
-  // main gate: control, tap 0, tap sum and DAC port
+  // main gate: control, sample modes and DAC port
   logic             main_clk;
   logic             main_en;
   logic [1:0]       state;
   logic [TX_LAST:1] tx_line;
   logic             tbl_q1;
   logic             tbl_q2;
+  logic [MODE_LAST:0] mode_line;
 
-  assign main_en = srst | run_q | tx_on | (|tx_line) | (state != FULL)
+  assign main_en = srst | run_q | tx_on | (|tx_line) | (state != FULL) | nco_fold | (|mode_line)
                  | tbl_req | tbl_q1 | tbl_q2 | tbl_rvalid;
 
   clock_gate u_gate_main (
@@ -66,26 +82,35 @@ module predist #(
     .gclk    (main_clk)
   );
 
-  // per-sample flags: tx_line[c] is tx_on of the sample in cycle c
-  logic       full3;
-  logic       full4;
-  logic       full5;
-  logic       full2;
-  logic       taps2;
+  // per-sample flags: tx_line[c] is tx_on of the sample in cycle c, and
+  // mode_line[c] is set when that sample is folded (its DAC value comes from
+  // the NCO); the NCO marks its output a cycle before the sample's cycle 0
+  logic full3;
+  logic full5;
+  logic tap_en;
 
   always_ff @(posedge main_clk) begin
     if (srst) begin
-      tx_line <= '0;
-      full3   <= 1'b1;
-      full4   <= 1'b1;
-      full5   <= 1'b1;
+      tx_line   <= '0;
+      mode_line <= '0;
     end else begin
-      tx_line <= {tx_line[TX_LAST-1:1], tx_on};
-      full3   <= full2;
-      full4   <= full3;
-      full5   <= full4;
+      tx_line   <= {tx_line[TX_LAST-1:1], tx_on};
+      mode_line <= {mode_line[MODE_LAST-1:0], tone_fold};
     end
   end
+
+  // a sample takes the full tap sum when it and the PD_TAPS - 1 before it
+  // were not folded; right after a fold, tap 0 uses G alone
+  if (PD_TAPS > 2) begin : g_full3
+    assign full3 = ~(|mode_line[5:3]);
+    assign full5 = ~(|mode_line[7:5]);
+  end else begin : g_full2
+    assign full3 = ~(|mode_line[4:3]);
+    assign full5 = ~(|mode_line[6:5]);
+  end
+
+  // the taps run while an unfolded sample is in cycles 2 to 5
+  assign tap_en = srst | (main_en & ~(&mode_line[5:2]));
 
   // LUT index of the sample at the mixer input
   logic [15:0] env_magnitude;
@@ -133,15 +158,18 @@ module predist #(
     sel_q3 <= sel_q2;
   end
 
-  // fold control
+  // fold control: G and C are computed once per hold; the NCO folds while
+  // they are valid, the hold lasts, tx_on is high and no capture is busy
   logic        fold_start;
   logic        fold_done;
+  logic        fold_ok;
+  logic        fold_allow;
+  logic [4:0]  fold_age;
   logic [31:0] gain_fold;
   logic [PD_TAPS*32-1:0] gains;
 
   assign fold_start = main_en & (state == FULL) & cw_hold & ~retune;
-  assign full2      = (state == FULL) | (state == CALC);
-  assign taps2      = (state != FOLD);
+  assign fold_allow = (state == READY) & cw_hold & ~retune & fold_ok & tx_on & ~cap_busy;
 
   always_ff @(posedge main_clk) begin
     if (srst) begin
@@ -157,12 +185,12 @@ module predist #(
           if (~cw_hold | retune) begin
             state <= FULL;
           end else if (fold_done) begin
-            state <= FOLD;
+            state <= READY;
           end
         end
-        FOLD: begin
+        READY: begin
           if (~cw_hold | retune) begin
-            state <= (PD_TAPS > 2) ? EXIT : FULL;
+            state <= FULL;
           end
         end
         default: begin
@@ -171,6 +199,26 @@ module predist #(
       endcase
     end
   end
+
+  // fold request to the NCO, and the mixer's stop once its last sample left
+  always_ff @(posedge main_clk) begin
+    if (srst) begin
+      nco_fold <= 1'b0;
+      fold_age <= '0;
+      mix_stop <= 1'b0;
+    end else begin
+      nco_fold <= fold_allow;
+      mix_stop <= fold_allow & nco_fold & (fold_age >= MIX_STOP_AGE);
+      if (~nco_fold) begin
+        fold_age <= '0;
+      end else if (fold_age != 5'd31) begin
+        fold_age <= fold_age + 5'd1;
+      end
+    end
+  end
+
+  // capture only while x(n) is live
+  assign cap_run = ~mode_line[2];
 
   predist_fold #(
     .PD_TAPS (PD_TAPS)
@@ -181,10 +229,48 @@ module predist #(
     .start     (fold_start),
     .calc      (state == CALC),
     .fcw       (fcw),
+    .env       (env0),
     .gains     (gains),
     .done      (fold_done),
-    .gain_fold (gain_fold)
+    .gain_fold (gain_fold),
+    .fold_vec  (fold_vec),
+    .fold_ok   (fold_ok)
   );
+
+  // folded samples from the NCO, seven cycles in a ring of registers; each
+  // entry is read and rewritten on the same edge, so only one is clocked
+  logic [2:0]  tone_ptr;
+  logic [27:0] tone_ring [TONE_DEPTH];
+  logic [27:0] tone_out;
+
+  always_ff @(posedge main_clk) begin
+    if (srst | (tone_ptr == 3'(TONE_DEPTH - 1))) begin
+      tone_ptr <= '0;
+    end else begin
+      tone_ptr <= tone_ptr + 3'd1;
+    end
+  end
+
+  for (genvar e = 0; e < TONE_DEPTH; e++) begin : g_ring
+    logic ring_clk;
+
+    clock_gate u_gate_ring (
+      .clk     (clk),
+      .en      (tone_fold & (tone_ptr == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (ring_clk)
+    );
+
+    logic [27:0] entry;
+
+    always_ff @(posedge ring_clk) begin
+      entry <= {tone_i[13:0], tone_q[13:0]};
+    end
+
+    assign tone_ring[e] = entry;
+  end
+
+  assign tone_out = tone_ring[tone_ptr];
 
   // operands of tap 0; taps k >= 1 take x from tap k - 1
   logic [31:0] sample [PD_TAPS];
@@ -193,8 +279,17 @@ module predist #(
   logic signed [32:0] prod_im [PD_TAPS];
 
   logic [31:0] sample0;
+  logic        tap_clk;
 
-  always_ff @(posedge main_clk) begin
+  // tap registers, tap sum included, stop while every sample in them is folded
+  clock_gate u_gate_taps (
+    .clk     (clk),
+    .en      (tap_en),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     sample0 <= {xi, xq};
   end
 
@@ -301,22 +396,13 @@ module predist #(
       assign gain = full3 ? rdata[0] : gain_fold;
 
       cmul u_cmul (
-        .clk     (main_clk),
+        .clk     (tap_clk),
         .gain    (gain),
         .sample  (sample[0]),
         .prod_re (prod_re[0]),
         .prod_im (prod_im[0])
       );
     end else begin : g_delayed
-      logic tap_clk;
-
-      clock_gate u_gate_tap (
-        .clk     (clk),
-        .en      (srst | (main_en & (taps2 | full3 | full4))),
-        .scan_en (scan_en),
-        .gclk    (tap_clk)
-      );
-
       logic [31:0] sample_delayed;
 
       always_ff @(posedge tap_clk) begin
@@ -357,7 +443,7 @@ module predist #(
   logic               carry_re;
   logic               carry_im;
 
-  always_ff @(posedge main_clk) begin
+  always_ff @(posedge tap_clk) begin
     y_re     <= sum_re[34:16];
     y_im     <= sum_im[34:16];
     carry_re <= sum_re[15] & (~sum_re[34] | (|sum_re[14:0]));
@@ -378,11 +464,15 @@ module predist #(
     return rounded[13:0];
   endfunction
 
-  // DAC port register (cycle 7), zero unless the sample was sent with tx_on
+  // DAC port register (cycle 7), zero unless the sample was sent with tx_on;
+  // a folded sample comes from the ring
   always_ff @(posedge main_clk) begin
     if (srst | ~tx_line[6]) begin
       dac_i <= '0;
       dac_q <= '0;
+    end else if (mode_line[6]) begin
+      dac_i <= tone_out[27:14];
+      dac_q <= tone_out[13:0];
     end else begin
       dac_i <= round_sat14(y_re, carry_re);
       dac_q <= round_sat14(y_im, carry_im);

@@ -2,7 +2,9 @@
 // running. For each tap k >= 1 a serial copy of the NCO's CORDIC turns the phase
 // k * fcw into cos and sin (16 cycles), and a bit-serial multiplier takes
 // g_k (cos - j sin) one bit of cos and sin per cycle, MSB first (16 cycles).
-// g_0 is added last and the sum is rounded to Q2.14 with saturation.
+// g_0 is added last and the sum is rounded to Q2.14 with saturation. The same
+// multiplier then forms E = env START >> 15 and the fold vector C = G E >> 15,
+// the NCO's start vector for the folded tone, and checks C against the range.
 module predist_fold #(
   parameter int PD_TAPS = 2
 ) (
@@ -12,12 +14,17 @@ module predist_fold #(
   input  logic                   start,
   input  logic                   calc,
   input  logic [31:0]            fcw,
+  input  logic [15:0]            env,
   input  logic [PD_TAPS*32-1:0]  gains,
   output logic                   done,
-  output logic [31:0]            gain_fold
+  output logic [31:0]            gain_fold,
+  output logic [39:0]            fold_vec,
+  output logic                   fold_ok
 );
 
   localparam logic signed [19:0] START = 20'sd318356;
+  // |Re C| and |Im C| at most this, so |C| stays under START
+  localparam logic signed [19:0] LIMIT = 20'sd225000;
 
   // steps within one tap
   localparam logic [5:0] CORDIC_LOAD = 6'd0;
@@ -25,6 +32,16 @@ module predist_fold #(
   localparam logic [5:0] CORDIC_OUT  = 6'd17;
   localparam logic [5:0] MULT_FIRST  = 6'd18;
   localparam logic [5:0] MULT_LAST   = 6'd33;
+
+  // steps after the taps
+  localparam logic [5:0] G_DONE      = 6'd2;
+  localparam logic [5:0] E_FIRST     = 6'd3;
+  localparam logic [5:0] E_LAST      = 6'd18;
+  localparam logic [5:0] E_ROUND     = 6'd19;
+  localparam logic [5:0] C_FIRST     = 6'd20;
+  localparam logic [5:0] C_LAST      = 6'd39;
+  localparam logic [5:0] C_ROUND     = 6'd40;
+  localparam logic [5:0] C_CHECK     = 6'd41;
 
   logic gclk;
 
@@ -38,9 +55,15 @@ module predist_fold #(
   logic [5:0] step;
   logic [1:0] tap;
   logic       tapping;
+  logic       g_done;
+  logic       e_mult;
+  logic       c_mult;
 
   assign tapping = (tap != 2'(PD_TAPS));
-  assign done    = calc & ~tapping & (step == 6'd2);
+  assign g_done  = calc & ~tapping & (step == G_DONE);
+  assign done    = calc & ~tapping & (step == C_CHECK);
+  assign e_mult  = ~tapping & (step >= E_FIRST) & (step <= E_LAST);
+  assign c_mult  = ~tapping & (step >= C_FIRST) & (step <= C_LAST);
 
   always_ff @(posedge gclk) begin
     if (srst | start) begin
@@ -126,8 +149,23 @@ module predist_fold #(
     return 20'(rounded_value);
   endfunction
 
+  // round a product by 15 bits to 20; E and C cannot exceed 20 bits
+  function automatic logic signed [19:0] round_20(input logic signed [34:0] value);
+    logic carry;
+    carry = value[14] & (~value[34] | (|value[13:0]));
+    return value[34:15] + 20'(carry);
+  endfunction
+
   always_ff @(posedge gclk) begin
-    if (tapping) begin
+    if (~tapping) begin
+      if (step == G_DONE) begin
+        x <= {env, 4'd0};
+      end else if (step == E_ROUND) begin
+        x <= round_20(prod_re);
+      end else if (e_mult | c_mult) begin
+        x <= x <<< 1;
+      end
+    end else begin
       if (step == CORDIC_LOAD) begin
         x <= x_start;
         y <= y_start;
@@ -146,33 +184,53 @@ module predist_fold #(
     end
   end
 
-  // bit-serial g_k (cos - j sin); bit 15 weighs -2^15
+  // bit-serial multiply, MSB first (the first bit weighs negative): g_k
+  // (cos - j sin) with bit 15 of cos and sin, then env START and G E with
+  // bit 19 of x
   logic               cos_bit;
   logic               sin_bit;
+  logic               mult;
   logic               mult_first;
-  logic signed [16:0] term_re;
-  logic signed [16:0] term_im;
-  logic signed [32:0] prod_re;
-  logic signed [32:0] prod_im;
-  logic signed [32:0] base_re;
-  logic signed [32:0] base_im;
+  logic signed [19:0] mult_re;
+  logic signed [19:0] mult_im;
+  logic signed [20:0] term_re;
+  logic signed [20:0] term_im;
+  logic signed [34:0] prod_re;
+  logic signed [34:0] prod_im;
+  logic signed [34:0] base_re;
+  logic signed [34:0] base_im;
 
-  assign cos_bit    = x[15];
-  assign sin_bit    = y[15];
-  assign mult_first = (step == MULT_FIRST);
-  assign term_re    = (cos_bit ? 17'(gain_re) : 17'sd0) + (sin_bit ? 17'(gain_im) : 17'sd0);
-  assign term_im    = (cos_bit ? 17'(gain_im) : 17'sd0) - (sin_bit ? 17'(gain_re) : 17'sd0);
-  assign base_re    = mult_first ? 33'sd0 : (prod_re <<< 1);
-  assign base_im    = mult_first ? 33'sd0 : (prod_im <<< 1);
+  assign cos_bit    = tapping ? x[15] : x[19];
+  assign sin_bit    = tapping & y[15];
+  assign mult       = (tapping & (step >= MULT_FIRST)) | e_mult | c_mult;
+  assign mult_first = tapping ? (step == MULT_FIRST) : ((step == E_FIRST) | (step == C_FIRST));
+  assign base_re    = mult_first ? 35'sd0 : (prod_re <<< 1);
+  assign base_im    = mult_first ? 35'sd0 : (prod_im <<< 1);
+
+  always_comb begin
+    if (tapping) begin
+      mult_re = 20'(gain_re);
+      mult_im = 20'(gain_im);
+    end else if (e_mult) begin
+      mult_re = START;
+      mult_im = 20'sd0;
+    end else begin
+      mult_re = 20'(signed'(gain_fold[31:16]));
+      mult_im = 20'(signed'(gain_fold[15:0]));
+    end
+  end
+
+  assign term_re = (cos_bit ? 21'(mult_re) : 21'sd0) + (sin_bit ? 21'(mult_im) : 21'sd0);
+  assign term_im = (cos_bit ? 21'(mult_im) : 21'sd0) - (sin_bit ? 21'(mult_re) : 21'sd0);
 
   always_ff @(posedge gclk) begin
-    if (tapping & (step >= MULT_FIRST)) begin
+    if (mult) begin
       if (mult_first) begin
-        prod_re <= base_re - 33'(term_re);
-        prod_im <= base_im - 33'(term_im);
+        prod_re <= base_re - 35'(term_re);
+        prod_im <= base_im - 35'(term_im);
       end else begin
-        prod_re <= base_re + 33'(term_re);
-        prod_im <= base_im + 33'(term_im);
+        prod_re <= base_re + 35'(term_re);
+        prod_im <= base_im + 35'(term_im);
       end
     end
   end
@@ -217,9 +275,30 @@ module predist_fold #(
   endfunction
 
   always_ff @(posedge gclk) begin
-    if (done) begin
+    if (g_done) begin
       gain_fold <= {round_sat_gain(acc_re), round_sat_gain(acc_im)};
     end
   end
+
+  // fold vector C = G E >> 15, and its range
+  logic signed [19:0] vec_x;
+  logic signed [19:0] vec_y;
+
+  always_ff @(posedge gclk) begin
+    if (calc & ~tapping & (step == C_ROUND)) begin
+      vec_x <= round_20(prod_re);
+      vec_y <= round_20(prod_im);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (srst | start) begin
+      fold_ok <= 1'b0;
+    end else if (done) begin
+      fold_ok <= (vec_x <= LIMIT) & (vec_x >= -LIMIT) & (vec_y <= LIMIT) & (vec_y >= -LIMIT);
+    end
+  end
+
+  assign fold_vec = {vec_x, vec_y};
 
 endmodule

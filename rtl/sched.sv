@@ -4,6 +4,10 @@
 // shift-and-add over the six channel bits, and drives every unit's gate
 // enable. The visible STATE is a decode of the internal state, which splits
 // LISTEN, RAMP_UP and RAMP_DOWN into a tuning or waiting part and a running part.
+// Only the state machine, the input samplers and the output levels see every
+// clock; each timer, counter and loaded register sits behind a gate that opens
+// only while it counts or loads, and the dwell timer's upper 28 bits are
+// clocked once in 16 cycles, when its lower four bits carry.
 module sched (
   input  logic        clk,
   input  logic        srst,
@@ -99,6 +103,8 @@ module sched (
   logic [1:0]  cw_step_next;
   logic [5:0]  wake_count;
   logic [31:0] dwell;
+  logic [3:0]  dwell_lo;
+  logic [27:0] dwell_hi;
   logic [5:0]  hop_index;
   logic [5:0]  next_index;
   logic [5:0]  lookup_channel;
@@ -135,6 +141,20 @@ module sched (
   logic        want_clear_event;
   logic        want_quiet;
   logic        hop_action;
+
+  logic        dwell_count;
+  logic        timer_count;
+  logic        timer_restart;
+  logic        want_any;
+  logic        pulse_any;
+  logic        dwell_lo_gclk;
+  logic        dwell_hi_gclk;
+  logic        timer_gclk;
+  logic        wake_gclk;
+  logic        load_gclk;
+  logic        pulse_gclk;
+  logic        frame_gclk;
+  logic        stb_gclk;
 
   // controller inputs
   always_ff @(posedge clk) begin
@@ -340,16 +360,136 @@ module sched (
 
   always_ff @(posedge clk) begin
     if (srst) begin
-      st              <= S_OFF;
-      timer           <= '0;
-      held            <= 1'b0;
-      cw_step         <= CW_RUN;
-      wake_count      <= '0;
-      dwell           <= '0;
-      hop_pending     <= 1'b0;
-      hop_index       <= '0;
-      channel         <= '0;
-      nco_fcw         <= '0;
+      st          <= S_OFF;
+      held        <= 1'b0;
+      cw_step     <= CW_RUN;
+      hop_pending <= 1'b0;
+    end else begin
+      st      <= st_next;
+      held    <= held_next;
+      cw_step <= cw_step_next;
+
+      if ((st == S_OFF) || want_hop_done) begin
+        hop_pending <= 1'b0;
+      end else if (((st == S_CW) || (st == S_MOD)) && (cw_step == CW_RUN)) begin
+        hop_pending <= cfg_hop_en & (hop_pending | (dwell >= cfg_dwell));
+      end
+    end
+  end
+
+  // state timer: counts only in CW up to CHAIN_SETTLE and in FLUSH up to
+  // FLUSH_CYCLES, where it is compared
+  assign timer_restart = (st_next != st) | want_quiet;
+  assign timer_count   = ((st == S_CW) & (timer < CHAIN_SETTLE))
+                       | ((st == S_FLUSH) & (timer < FLUSH_CYCLES));
+
+  clock_gate u_timer_gate (
+    .clk     (clk),
+    .en      (srst | timer_restart | timer_count),
+    .scan_en (scan_en),
+    .gclk    (timer_gclk)
+  );
+
+  always_ff @(posedge timer_gclk) begin
+    if (srst | timer_restart) begin
+      timer <= '0;
+    end else begin
+      timer <= timer + 12'd1;
+    end
+  end
+
+  // wake time
+  clock_gate u_wake_gate (
+    .clk     (clk),
+    .en      (srst | (cw_step == CW_WAKE) | (wake_count != 6'd0)),
+    .scan_en (scan_en),
+    .gclk    (wake_gclk)
+  );
+
+  always_ff @(posedge wake_gclk) begin
+    if (srst | (cw_step != CW_WAKE)) begin
+      wake_count <= '0;
+    end else begin
+      wake_count <= wake_count + 6'd1;
+    end
+  end
+
+  // dwell timer, in dsp_clk cycles; the upper part steps on the carry of
+  // the lower four bits
+  assign dwell_count = ((st == S_CW) || (st == S_MOD)) && ~hop_pending && (dwell != 32'hFFFF_FFFF);
+
+  clock_gate u_dwell_lo_gate (
+    .clk     (clk),
+    .en      (srst | want_dwell_restart | dwell_count),
+    .scan_en (scan_en),
+    .gclk    (dwell_lo_gclk)
+  );
+
+  clock_gate u_dwell_hi_gate (
+    .clk     (clk),
+    .en      (srst | want_dwell_restart | (dwell_count & (dwell[3:0] == 4'hF))),
+    .scan_en (scan_en),
+    .gclk    (dwell_hi_gclk)
+  );
+
+  always_ff @(posedge dwell_lo_gclk) begin
+    if (srst | want_dwell_restart) begin
+      dwell_lo <= '0;
+    end else begin
+      dwell_lo <= dwell_lo + 4'd1;
+    end
+  end
+
+  always_ff @(posedge dwell_hi_gclk) begin
+    if (srst | want_dwell_restart) begin
+      dwell_hi <= '0;
+    end else begin
+      dwell_hi <= dwell_hi + 28'd1;
+    end
+  end
+
+  assign dwell = {dwell_hi, dwell_lo};
+
+  // channel, increment and hop list index, loaded at the end of a tuning
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (srst | want_load | want_advance),
+    .scan_en (scan_en),
+    .gclk    (load_gclk)
+  );
+
+  always_ff @(posedge load_gclk) begin
+    if (srst) begin
+      hop_index <= '0;
+      channel   <= '0;
+      nco_fcw   <= '0;
+    end else begin
+      if (want_advance) begin
+        hop_index <= next_index;
+      end
+      if (want_load) begin
+        nco_fcw <= calc_acc;
+        channel <= calc_channel;
+      end
+    end
+  end
+
+  // one-cycle pulses
+  assign want_any  = want_calc | want_load | want_clear | want_start | want_retune
+                   | want_hop_done | want_busy_event | want_clear_event;
+  assign pulse_any = calc_start | nco_fcw_load | nco_phase_clear | energy_start | retune
+                   | hop_done | lbt_busy | lbt_clear;
+
+  clock_gate u_pulse_gate (
+    .clk     (clk),
+    .en      (srst | want_any | pulse_any),
+    .scan_en (scan_en),
+    .gclk    (pulse_gclk)
+  );
+
+  always_ff @(posedge pulse_gclk) begin
+    if (srst) begin
+      calc_start      <= 1'b0;
       nco_fcw_load    <= 1'b0;
       nco_phase_clear <= 1'b0;
       energy_start    <= 1'b0;
@@ -357,47 +497,7 @@ module sched (
       hop_done        <= 1'b0;
       lbt_busy        <= 1'b0;
       lbt_clear       <= 1'b0;
-      calc_start      <= 1'b0;
     end else begin
-      st      <= st_next;
-      held    <= held_next;
-      cw_step <= cw_step_next;
-
-      if ((st_next != st) || want_quiet) begin
-        timer <= '0;
-      end else if (timer != 12'hFFF) begin
-        timer <= timer + 12'd1;
-      end
-
-      if (cw_step == CW_WAKE) begin
-        wake_count <= wake_count + 6'd1;
-      end else begin
-        wake_count <= '0;
-      end
-
-      if (want_advance) begin
-        hop_index <= next_index;
-      end
-
-      if (want_load) begin
-        nco_fcw <= calc_acc;
-        channel <= calc_channel;
-      end
-
-      // dwell timer and hop request
-      if (want_dwell_restart) begin
-        dwell <= '0;
-      end else if (((st == S_CW) || (st == S_MOD)) && ~hop_pending && (dwell != 32'hFFFF_FFFF)) begin
-        dwell <= dwell + 32'd1;
-      end
-
-      if ((st == S_OFF) || want_hop_done) begin
-        hop_pending <= 1'b0;
-      end else if (((st == S_CW) || (st == S_MOD)) && (cw_step == CW_RUN)) begin
-        hop_pending <= cfg_hop_en & (hop_pending | (dwell >= cfg_dwell));
-      end
-
-      // one-cycle pulses
       calc_start      <= want_calc;
       nco_fcw_load    <= want_load;
       nco_phase_clear <= want_clear;
@@ -432,8 +532,6 @@ module sched (
       carrier_req <= 1'b0;
       cw_hold     <= 1'b0;
       nco_listen  <= 1'b0;
-      stb_count   <= '0;
-      listen_stb  <= 1'b0;
     end else begin
       tx_on       <= tx_next;
       tx_lag      <= tx_lag_next;
@@ -451,13 +549,24 @@ module sched (
       carrier_req <= (st_next == S_RAMP) || (st_next == S_CW) || (st_next == S_MOD);
       cw_hold     <= held_next;
       nco_listen  <= listen_next;
-      if (listen_next) begin
-        stb_count  <= stb_count + 2'd1;
-        listen_stb <= (stb_count == 2'd3);
-      end else begin
-        stb_count  <= '0;
-        listen_stb <= 1'b0;
-      end
+    end
+  end
+
+  // listen strobe, one cycle in four
+  clock_gate u_stb_gate (
+    .clk     (clk),
+    .en      (srst | listen_next | (stb_count != 2'd0) | listen_stb),
+    .scan_en (scan_en),
+    .gclk    (stb_gclk)
+  );
+
+  always_ff @(posedge stb_gclk) begin
+    if (srst | ~listen_next) begin
+      stb_count  <= '0;
+      listen_stb <= 1'b0;
+    end else begin
+      stb_count  <= stb_count + 2'd1;
+      listen_stb <= (stb_count == 2'd3);
     end
   end
 
@@ -466,7 +575,14 @@ module sched (
   // are at least TARI + EDGE_LEN + 2 samples apart, so a third could only
   // arrive within 1223 cycles with TARI + EDGE_LEN <= 17 samples (Gen2's
   // least Tari is 26); it would take counter b over, losing that pulse.
-  always_ff @(posedge clk) begin
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (srst | frame_last_edge | (frame_count_a != 12'd0) | (frame_count_b != 12'd0) | frame_end),
+    .scan_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk) begin
     if (srst) begin
       frame_count_a <= '0;
       frame_count_b <= '0;

@@ -174,6 +174,11 @@ module txdfe #(
   logic [15:0] cic_out;
   logic [15:0] nco_cos;
   logic [15:0] nco_sin;
+  logic        nco_fold_out;
+  logic        pd_nco_fold;
+  logic [39:0] pd_fold_vec;
+  logic        pd_mix_stop;
+  logic        pd_cap_run;
   logic [15:0] mix_env0;
   logic [15:0] mix_xi;
   logic [15:0] mix_xq;
@@ -385,15 +390,19 @@ module txdfe #(
     .phase_clear (nco_phase_clear),
     .listen      (nco_listen),
     .listen_stb  (listen_stb),
+    .fold        (pd_nco_fold),
+    .fold_vec    (pd_fold_vec),
     .cos_out     (nco_cos),
-    .sin_out     (nco_sin)
+    .sin_out     (nco_sin),
+    .fold_out    (nco_fold_out)
   );
 
   mixer u_mixer (
     .clk     (dsp_clk),
     .srst    (srst),
     .scan_en (scan_en),
-    .run_en  (en_mixer),
+    // stopped while the NCO's folded samples reach the DAC port
+    .run_en  (en_mixer & ~pd_mix_stop),
     .env     (cic_out),
     .cos_in  (nco_cos),
     .sin_in  (nco_sin),
@@ -414,9 +423,17 @@ module txdfe #(
     .lut_clear  (lut_clear),
     .retune     (retune),
     .fcw        (fcw_now),
+    .cap_busy   (cap_busy),
     .env0       (mix_env0),
     .xi         (mix_xi),
     .xq         (mix_xq),
+    .tone_i     (nco_cos),
+    .tone_q     (nco_sin),
+    .tone_fold  (nco_fold_out),
+    .nco_fold   (pd_nco_fold),
+    .fold_vec   (pd_fold_vec),
+    .mix_stop   (pd_mix_stop),
+    .cap_run    (pd_cap_run),
     .dac_i      (dac_i),
     .dac_q      (dac_q),
     .cap_i      (pd_cap_i),
@@ -446,7 +463,8 @@ module txdfe #(
     .clk        (dsp_clk),
     .srst       (srst),
     .scan_en    (scan_en),
-    .run_en     (en_capture),
+    // paused while x(n) is not formed (folded samples)
+    .run_en     (en_capture & pd_cap_run),
     .tx_i       (pd_cap_i),
     .tx_q       (pd_cap_q),
     .adc_i      (adc_i_reg),

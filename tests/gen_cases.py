@@ -243,11 +243,11 @@ def cw():
     ties = fir_writes([0.5]) + edge_writes(level, 0, 4, 0x10) + [(CH_BASE, fcw(2.3e6))]
     index = level >> 7
     ties += [(LUT + 4 * index, (q14(0.9) << 16) | q14(0.9)), (LUT + 0x400 + 4 * index, 0)]
-    third = [(OP_CARRIER, 0, 1), (OP_CAPTURE, 3000, 31), (OP_CARRIER, 6000, 0)]
+    third = [(OP_CARRIER, 0, 1), (OP_CAPTURE, 1500, 31), (OP_CARRIER, 6000, 0)]
     return dict(name="cw", pie=pie,
                 segments=[dict(cfg=cfg, events=first, end=21000),
                           dict(cfg=rewrite, events=second, end=8192),
-                          dict(cfg=ties, events=third, end=9000, tx_window=(2944, 3456))])
+                          dict(cfg=ties, events=third, end=9000, tx_window=(1444, 1956))])
 
 
 def hop():
