@@ -45,3 +45,12 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 31.66 mW, CW 67.2%, listen 22.9%, gating 97.0%
+   * - `power-02 <power-02.rst>`_
+     - 1f216ae
+     - power estimate, placed
+     - +0.50 (func)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - full 30.82 mW, CW 40.3%, listen 22.1%, gating 98.8%
