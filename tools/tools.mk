@@ -7,6 +7,7 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # Versions, part of every stage's input hash
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
+GDS_VERSION := $(shell klayout -v 2>/dev/null | head -1)
 
 # Synthesis: $(1) file list, $(2) SDC, $(3) output folder
 define synthesize
@@ -45,4 +46,24 @@ define prove
 	if [ -d $(3) ]; then cp -r $(3) $(2)/in/st; fi
 	python3 tools/eqcheck_job.py $(1) $(2) $(KIT_REF)
 	cd $$(realpath $(2)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -i verdict eqcheck.log; exit $$status; }
+endef
+
+# GDS of a routed DEF: $(1) DEF, $(2) GDS, $(3) log.
+# The kit's layer map puts the DEF's wires, vias and pins on their GDS layers;
+# the SRAMs' bit-cell frames have no layout of their own.
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define stream
+	klayout -zz -r flow/gds.py -rd source=$(1) -rd out=$(2) -rd top=txdfe -rd map=$(GDS_MAP) \
+	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+endef
+
+# Picture of a stage's DEF: $(1) stage, $(2) PNG, $(3) log. laypnr draws none.
+define picture
+	FLOW_STAGE=$(1) FLOW_PICTURE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -log $(3) flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 endef
