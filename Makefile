@@ -1,4 +1,4 @@
-# txdfe flow: synthesis, floorplan, placement, equivalence and sign-off.
+# txdfe flow: synthesis, floorplan, placement, clock tree, routing, GDS, equivalence and sign-off.
 # A stage runs again when the content of its inputs changes: each writes a hash file
 # that is replaced only when the hash differs, and the stage depends on that file.
 
@@ -9,14 +9,21 @@ DESIGN := design.json
 include tools/tools.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-FLOW_FILES = $(sort $(wildcard flow/*.tcl scripts/*.py scripts/*.tcl scripts/*.sh))
 CONSTRAINTS = $(sort $(wildcard constraints/*))
+# The scripts of each layout stage; a stage runs again when its own scripts change
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
+ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
+GDS_FILES = flow/gds.py tools/tools.mk
 
 export FLOW_NETLIST := $(BUILD)/synth.v
 export FLOW_SDC := constraints/func.sdc
+export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place place-checks floorplan-check equiv early function mutants check signoff clean FORCE
+.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff clean FORCE
 
 all: check
 
@@ -39,7 +46,7 @@ synth: $(BUILD)/synth.v
 
 # Floorplan: macros, pins, grid, taps and the scan swap
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
-	$(call hash_inputs,$@,$(BUILD)/synth.v $(FLOW_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call hash_inputs,$@,$(BUILD)/synth.v $(FLOORPLAN_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(BUILD)/2_floorplan.def $(BUILD)/2_floorplan.odb &: $(BUILD)/floorplan.hash
 	$(call layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
@@ -48,12 +55,45 @@ floorplan: $(BUILD)/2_floorplan.def
 
 # Global placement and scan stitching
 $(BUILD)/place.hash: $(BUILD)/2_floorplan.def FORCE
-	$(call hash_inputs,$@,$(BUILD)/2_floorplan.def $(FLOW_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call hash_inputs,$@,$(BUILD)/2_floorplan.def $(PLACE_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/place.hash
 	$(call layout,flow/place.tcl,$(BUILD)/3_place.log)
 
 place: $(BUILD)/3_place.def
+
+# Clock trees, then setup and hold repair in both modes at both corners
+$(BUILD)/cts.hash: $(BUILD)/3_place.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/3_place.def $(CTS_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/4_cts.def $(BUILD)/4_cts.odb $(BUILD)/4_cts.v &: $(BUILD)/cts.hash
+	$(call layout,flow/cts.tcl,$(BUILD)/4_cts.log)
+
+cts: $(BUILD)/4_cts.def
+
+# Global and detailed routing, antenna repair and fill cells
+$(BUILD)/route.hash: $(BUILD)/4_cts.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/4_cts.def $(ROUTE_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/5_route.def $(BUILD)/5_route.odb $(BUILD)/5_route.v &: $(BUILD)/route.hash
+	$(call layout,flow/route.tcl,$(BUILD)/5_route.log)
+
+route: $(BUILD)/5_route.def
+
+# The routed layout with the cells' layouts, as GDS
+$(BUILD)/gds.hash: $(BUILD)/5_route.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/5_route.def $(GDS_FILES),$(GDS_VERSION))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	$(call stream,$(BUILD)/5_route.def,$@,$(BUILD)/6_final_gds.log)
+
+gds: $(BUILD)/6_final.gds
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/5_route.def flow/picture.tcl
+	$(call picture,5_route,$@,$(BUILD)/final_png.log)
+
+picture: $(BUILD)/final.png
 
 # Placed layout: unconstrained endpoints, names that match nothing, macros and supplies, in every mode
 $(BUILD)/place_checks.hash: $(BUILD)/3_place.def FORCE
@@ -105,8 +145,8 @@ mutants:
 # The CI set
 check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
-# Every check of the sign-off; needs the routed layout
-signoff:
+# Every stage to GDS, then every check of the sign-off
+signoff: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF)
 
 clean:

@@ -6,6 +6,46 @@ proc read_libraries {} {
   }
 }
 
+# Both corners' views; the cells and macros of the slow one come first.
+proc read_corner_libraries {} {
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+}
+
+# Each mode from its SDC, at the slow and the fast corner: setup is judged at
+# the slow one, hold at both.
+# The scenes come first, so that a built tree's mean arrival is taken at each.
+proc read_modes {{again 0}} {
+  if {!$again} {
+    dict for {mode file} $::mode_sdc {
+      set_mode $mode
+      define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+      define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+  }
+  dict for {mode file} $::mode_sdc {
+    read_constraints $file $mode $again
+  }
+  set_mode [lindex [dict keys $::mode_sdc] 0]
+}
+
+# Worst setup and hold slack and their sums, scene by scene
+proc report_scenes {} {
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    foreach {kind delay} {setup max hold min} {
+      set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] { get_property $path slack }]
+      set slack [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+      utl::info FLW 21 "Scene $name: worst $kind slack $slack ns."
+    }
+  }
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
 proc read_layouts {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
@@ -16,18 +56,25 @@ proc read_layouts {} {
 
 # The SDC must apply in full, so every warning while reading it (a pattern
 # that matches nothing, say) stops the stage.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""} {again 0}} {
   if {![file exists $file]} {
     utl::error FLW 1 "No constraints file $file."
   }
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
   utl::redirectStringBegin
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {read_sdc {*}$options $file} message]
   set log [utl::redirectStringEnd]
   puts -nonewline $log
   if {$failed} {
     utl::error FLW 2 "Constraints $file: $message"
   }
-  set warnings [regexp -all -line {^\[?(WARNING|Warning|ERROR|Error)} $log]
+  # With several scenes in a mode, the mean-arrival helper's reports warn that
+  # they take the mode's first scene (STA-1556); it asks each scene by name.
+  # Read again after the tree, a port with delays on two clocks loses the
+  # second clock's delay at its first line and gets it back at its -add_delay
+  # line (STA-9738).
+  set allowed [expr {$again ? {STA-1556|STA-9738} : {STA-1556}}]
+  set warnings [regexp -all -line "^\\\[?(WARNING|Warning|ERROR|Error)(?! ($allowed))" $log]
   if {$warnings > 0} {
     utl::error FLW 3 "Constraints $file gave $warnings warnings."
   }
@@ -58,6 +105,13 @@ proc check_constraints {} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 0} {
       set pins [get_ports -quiet $name]
+      # An input that nothing reads (apb_paddr[1:0]) is listed with several
+      # scenes, though no path ends there.
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+          && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        continue
+      }
     }
     if {[llength $pins] > 0 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
       continue
@@ -97,9 +151,26 @@ proc check_grid {args} {
   }
 }
 
-proc write_stage {name} {
+# The netlist leaves out the cells named in remove (fill cells)
+proc write_stage {name {remove {}}} {
   file mkdir $::results_dir
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
-  write_verilog $::results_dir/$name.v
+  if {[llength $remove] > 0} {
+    write_verilog -remove_cells $remove $::results_dir/$name.v
+  } else {
+    write_verilog $::results_dir/$name.v
+  }
+}
+
+# Router violations as the router's own check counts them, with a report
+proc count_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set count 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  return $count
 }

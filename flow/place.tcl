@@ -12,15 +12,24 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# First pass without pins, then pins beside their logic, then the timed pass
+# First pass without pins, scan chains by location, then pins beside their
+# logic, then the timed pass
 # The pin regions and groups of the floorplan are kept in the database.
 global_placement -skip_io -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# A buffer at every port; buffer_ports leaves out the ports under case analysis
+buffer_ports
+foreach name $case_ports {
+  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $case_port_buffer -buffer_name ${name}_port
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Slew, load and fanout repair, then legal rows
+# Ports under case analysis, scan_en among them, get their trees here too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 optimize_mirroring
 

@@ -14,6 +14,9 @@ proc setting_from_env {name default} {
 set design txdfe
 set netlist [setting_from_env FLOW_NETLIST $project_dir/build/txdfe/synth.v]
 set sdc_file [setting_from_env FLOW_SDC $project_dir/constraints/func.sdc]
+set shift_sdc_file [setting_from_env FLOW_SHIFT_SDC $project_dir/constraints/shift.sdc]
+# From the clock tree on, both modes are timed and repaired.
+set mode_sdc [dict create func $sdc_file shift $shift_sdc_file]
 set results_dir [setting_from_env FLOW_OUT $project_dir/build/txdfe]
 set thread_count [setting_from_env FLOW_THREADS 8]
 
@@ -28,7 +31,13 @@ set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib]
 foreach master $macro_masters {
   lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_$slow_corner.lib
 }
+# Hold is closed at the fast corner, where the SRAMs have their own view at -55 C.
+set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set supply_nets {VDD VSS}
 set supply_voltage 1.2
 
@@ -86,6 +95,10 @@ set rail_width 0.44
 set topmetal1_width 2.2
 set topmetal1_pitch 75.6
 set topmetal1_offset 13.6
+# The core's Metal5 straps lie between two rails, a VDD strap every 20 rows.
+set metal5_width 1.6
+set metal5_pitch 75.6
+set metal5_offset 13.6
 set macro_metal5_width 1.6
 set macro_metal5_pitch 25.2
 set macro_metal5_offset 8.0
@@ -96,6 +109,13 @@ set macro_metal5_offset 8.0
 # apb_clk flops.
 set scan_chain_count 8
 set scan_apb_chain 7
+set scan_dsp_clock dsp_clk
+set scan_apb_clock apb_clk
+# The first stage of every synchronizer (sync_2ff's and the reset
+# synchronizers' meta flops) stays inside its chain.
+set scan_sync_first {*.meta$_*}
+# Chains follow bands of eight rows, west to east and back.
+set scan_band_height 30.24
 set scan_enable_port scan_en
 set scan_swap_map {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -107,4 +127,26 @@ set scan_swap_map {
 # Placement
 set place_density 0.65
 set tie_separation 5.0
+set case_ports {scan_en test_mode}
+set case_port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Clock tree
+# IHP's fanout limit of 8 binds the clock cells too, so leaf clusters hold at
+# most 8 sinks. The skew bound keeps the registers at the ports within sign-off's
+# 500 ps of the mean arrival and leaves the tree little to spend on useful skew.
+set cts_cluster_size 8
+set cts_max_skew 0.25
+# Hold is repaired to 0.1 ns at the fast corner, which IHP's SRAM inputs need.
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Routing
+# Global routing keeps Metal2 and Metal3 well below their track counts, which
+# took under half the detailed routing time of a flat 0.2 at this size.
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_threads 8
+# Plain fill: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,5 +1,6 @@
-# Holds a placed layout to the floorplan and scan targets of flow/settings.tcl
-# Run from the repository root: openroad -exit scripts/check_floorplan.tcl
+# Holds a placed layout to the floorplan and scan targets of flow/settings.tcl,
+# and traces every scan chain from scan_out to scan_in
+# Run from the repository root by make floorplan-check (tools/tools.mk has the command)
 # Reads $FLOW_OUT/3_place.def, or the DEF named by CHECK_DEF; exits 1 on any finding.
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -327,10 +328,11 @@ proc trace_back {net through} {
 
 set scan_port [$block findBTerm $scan_enable_port]
 set clock_path {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
-set data_path {sg13g2_buf_* A sg13g2_inv_* A}
+set data_path {sg13g2_buf_* A sg13g2_inv_* A sg13g2_dly* A}
 set plain_masters [dict keys $scan_swap_map]
 set scan_masters [dict values $scan_swap_map]
 set domains {}
+set clock_of {}
 set wrong_enable 0
 set stitched 0
 foreach inst $cells {
@@ -353,6 +355,7 @@ foreach inst $cells {
   if {$master_name in $scan_masters} {
     lassign [trace_back [[$inst findITerm CLK] getNet] $clock_path] kind clock
     dict incr domains [expr {$kind eq "port" ? $clock : "unknown"}]
+    dict set clock_of $inst [expr {$kind eq "port" ? $clock : "unknown"}]
     lassign [trace_back [[$inst findITerm SCD] getNet] $data_path] kind driver
     if {$kind eq "pin" && [$driver getInst] ne $inst} {
       incr stitched
@@ -377,6 +380,68 @@ set dsp_chains [expr {$scan_chain_count - 1}]
 puts [format "scan: %d dsp_clk flops in %d chains of up to %d, %d apb_clk flops in chain %d, %s" \
   $dsp_flops $dsp_chains [expr {($dsp_flops + $dsp_chains - 1) / $dsp_chains}] $apb_flops $scan_apb_chain \
   [expr {$stitched > 0 ? "$stitched flops stitched" : "not stitched yet"}]]
+
+# Chains, traced from each scan_out back to its scan_in: every scan flop on
+# one chain, one clock to a chain (chain 7 on apb_clk), dsp_clk chains within
+# one flop of each other, and no synchronizer's first stage at either end.
+set on_chain {}
+set dsp_lengths {}
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+    finding "chain $k has no scan_out"
+    continue
+  }
+  lassign [trace_back [$out_port getNet] $data_path] kind driver
+  set chain {}
+  set ended ""
+  while {$kind eq "pin"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $scan_masters || [[$driver getMTerm] getName] ne "Q"} {
+      set ended "at [$inst getName], which is no scan flop's Q"
+      break
+    }
+    if {[dict exists $on_chain $inst]} {
+      set ended "at [$inst getName] a second time"
+      break
+    }
+    dict set on_chain $inst $k
+    set chain [linsert $chain 0 $inst]
+    lassign [trace_back [[$inst findITerm SCD] getNet] $data_path] kind driver
+  }
+  if {$ended eq "" && ($kind ne "port" || $driver ne "scan_in\[$k\]")} {
+    set ended [expr {$kind eq "port" ? "at port $driver" : "without a driver"}]
+  }
+  if {$ended ne ""} {
+    finding "chain $k ends $ended, not at scan_in\[$k\]"
+    continue
+  }
+  if {[llength $chain] == 0} {
+    finding "chain $k holds no flop"
+    continue
+  }
+  set wanted [expr {$k == $scan_apb_chain ? "apb_clk" : "dsp_clk"}]
+  set strays [lmap inst $chain { if {[dict get $clock_of $inst] eq $wanted} continue; set inst }]
+  if {[llength $strays] > 0} {
+    finding "chain $k on $wanted holds [llength $strays] flops of another clock, such as [[lindex $strays 0] getName]"
+  }
+  foreach inst [list [lindex $chain 0] [lindex $chain end]] {
+    if {[string match $scan_sync_first [$inst getName]]} {
+      finding "chain $k ends on the synchronizer stage [$inst getName]"
+    }
+  }
+  if {$k != $scan_apb_chain} {
+    lappend dsp_lengths [llength $chain]
+  }
+  puts "scan chain $k: [llength $chain] flops on $wanted"
+}
+set unchained [expr {$dsp_flops + $apb_flops - [dict size $on_chain]}]
+if {$unchained > 0} {
+  finding "$unchained scan flops are on no chain"
+}
+if {[llength $dsp_lengths] > 0 && [tcl::mathfunc::max {*}$dsp_lengths] - [tcl::mathfunc::min {*}$dsp_lengths] > 1} {
+  finding "dsp_clk chains of [lsort -integer $dsp_lengths] flops are not balanced"
+}
 
 if {$findings > 0} {
   puts "FLOORPLAN FAIL: $findings findings in $def_file"

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/txdfe/synth.v"
-def = "build/txdfe/3_place.def"
+def = "build/txdfe/5_route.def"
+gds = "build/txdfe/6_final.gds"
 
 # The layout flow reads the kit's own LEF views, whose via rules its power grid names
 [platform]
@@ -17,6 +18,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The scan ports are idle in functional mode: the SDC gives them a delay of 0
+# against their chain's clock at the pin only so that every endpoint is timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+against = "pin"
+driver = "sg13g2_buf_2"
+load_ff = 20
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -80,3 +92,6 @@ reason = "scan flops, their chains and the test enables of the inferred clock ga
 
 [power]
 workload = "test=workload"
+# steady PR-ASK frames at the DAC port, as the run prints them
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -1,0 +1,71 @@
+# Routing stage: global route, timing on the routes, antenna repair, detailed
+# route, fill cells, final views
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+set_thread_count $route_threads
+
+read_corner_libraries
+read_db $results_dir/4_cts.odb
+set ::clock_tree_built 1
+read_modes
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Global route
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results_dir/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes
+
+# Setup and hold on the global routes, then the routes of what moved
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $results_dir/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes
+
+# Antennas, on the global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
+utl::info FLW 31 "Router violations after detailed routing: [count_route_violations $results_dir/5_route_drc.rpt]."
+
+# Setup and hold on extracted wires, where the estimates of the global routes
+# left a port's long wire to its first flop short of hold at the fast corner.
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+utl::info FLW 34 "Router violations after repair on extracted wires: [count_route_violations $results_dir/5_route_drc.rpt]."
+
+# Fill cells, then the checks again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set violations [count_route_violations $results_dir/5_route_drc.rpt]
+set antennas [check_antennas]
+if {$violations > 0 || $antennas > 0} {
+  utl::error FLW 32 "$violations router violations and $antennas antenna violations on the routed layout."
+}
+utl::info FLW 33 "No router or antenna violation on the routed layout."
+check_supply_pins
+check_grid
+
+# Report on extracted wires
+extract_parasitics -for_timing
+report_design_area
+report_cell_usage
+report_clock_latency
+report_clock_skew
+report_scenes
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+write_stage 5_route $fill_cells
