@@ -54,3 +54,12 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 30.82 mW, CW 40.3%, listen 22.1%, gating 98.8%
+   * - `route-01 <route-01.rst>`_
+     - 6574c26 (RTL), d42e39a (flow)
+     - detailed route, fill, GDS
+     - +0.833 (sign-off, func), +6.127 (shift)
+     - 0.000
+     - +0.126 (fast corner)
+     - 0
+     - 0 (router)
+     - 60,679 cells, 48% routed
