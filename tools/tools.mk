@@ -67,3 +67,10 @@ endef
 define picture
 	FLOW_STAGE=$(1) FLOW_PICTURE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -log $(3) flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# Own checks on the routed netlist: four-state simulation from X with the kit's cell
+# and SRAM models, timing off. The scripts take it from NETSIM.
+NETSIM := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps
+
+# Power on the routed layout: simulator, power tool and cell-model writer of scripts/power.py
+POWER_TOOLS := POWER_VERILATE='poppy verilate' POWER_OPENROAD='openroad -exit -no_init' POWER_YOSYS='yosys -q'
