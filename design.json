@@ -27,6 +27,7 @@
     "rtl/energy_decim4.sv",
     "rtl/energy_cic.sv",
     "rtl/energy_chfir.sv",
+    "rtl/energy_phasor.sv",
     "rtl/energy.sv",
     "rtl/txdfe.sv"
   ],

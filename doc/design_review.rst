@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below has
 the failing case, its severity, the fix (or the reason for none) and the test
-or run that covers it. A second reading of the plan added findings S1 to S5.
+or run that covers it. A second reading of the plan added findings S1 to S5,
+and the first placed power estimate added S6.
 
 First review
 ------------
@@ -159,3 +160,18 @@ Second reading
        have a minimum length that covers a whole handshake.
      - Bench run ``resets``: APB reset alone in mid write, then an access in
        the first cycle after it ends.
+   * - S6
+     - Listening on the placed netlist drew 22.1% of full load against 15%:
+       the NCO's 20-bit, 16-rotation CORDIC ran at fs/4 for a mixer that uses
+       12 bits of cos and sin (2.6 mW of 6.8 mW), the decimator sums and the
+       rotating channel-filter histories clocked far more often than their
+       data changed.
+     - high
+     - The NCO is gated in LISTEN. The energy detector has its own phasor: a
+       phase accumulator at fs/4 stepping by four times the channel's
+       increment and a first-octant table of 129 12-bit pairs, worst spur
+       -58.7 dBc. The decimator keeps single samples and a pair sum clocked
+       once or twice in four cycles, and the filter histories are circular,
+       only the written entry changing.
+     - Listening power estimate on the placed netlist; bench runs ``listen``
+       and ``lbt`` (the review cases, ENERGY bit-exact against the model).

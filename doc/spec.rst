@@ -55,11 +55,12 @@ mask_fir   fs/32             64-tap symmetric FIR, 32 programmable 16-bit
                              coefficients, one time-shared multiplier
 halfband   fs/32 to fs/16    fixed-coefficient halfband, interpolation by 2
 cic        fs/16 to fs       four-stage CIC, interpolation by 16
-nco        fs (fs/4 listen)  32-bit phase accumulator, 16-bit cos and sin
+nco        fs                32-bit phase accumulator, 16-bit cos and sin
 mixer      fs                real envelope times cos and sin
 predist    fs                PD_TAPS memory taps, one 256x32 LUT each
 capture    fs                aligned transmit and ADC pairs into 256x64
-energy     fs/4, then fs/128 channel mixer, CIC, channel filter, I^2+Q^2
+energy     fs/4, then fs/128 own phasor, channel mixer, CIC, channel filter,
+                             I^2+Q^2
 sched      fs                carrier state machine, hop list, timers, gates
 regs       dsp_clk           register file and table access
 apb_bridge apb_clk           APB3 slave and the request/acknowledge handshake
@@ -364,9 +365,8 @@ NCO
 
 The phase register advances by the increment every cycle while the unit runs.
 ``fcw_load`` loads a new increment without touching the phase, so a retune is
-phase-continuous, and ``phase_clear`` sets the phase to 0. In listen mode the
-phase advances by the increment shifted left by 2 (modulo 2^32) only in cycles
-with ``listen_stb``, which gives the fs/4 oscillator of the energy detector.
+phase-continuous, and ``phase_clear`` sets the phase to 0. The NCO is gated in
+LISTEN; the energy detector has a phasor of its own.
 
 cos and sin come from a CORDIC in rotation mode. The phase is rounded to
 22 bits, the nearest multiple of 90 degrees selects the start vector and the
@@ -380,10 +380,8 @@ The reference model's ``cossin(phase)`` gives these values bit-exactly and is
 also used by the CW fold.
 
 A token travels down the pipeline with every new phase and opens the clock of
-the next stage only. In normal operation every stage is clocked every cycle;
-in listen mode each stage is clocked once in four cycles and cos_out/sin_out
-hold between strobes, so the pipeline already advances once per strobe. The
-increment register has a gate of its own, open only for ``fcw_load``.
+the next stage only, so while the unit runs every stage is clocked every
+cycle. The increment register has a gate of its own, open only for ``fcw_load``.
 
 The first micro-rotation has no shift, so its direction, the quarter turn it
 leads to and its residual angle are computed with the quadrant and registered
@@ -418,7 +416,6 @@ phase register holds p in cycle c                cos_out, sin_out = cossin(p) in
                                                  added from the edge ending c + 1
 ``run_en`` high in cycle c                       the phase advances at the edge
                                                  ending cycle c + 1
-``listen`` and ``listen_stb`` in cycle c         phase + 4 x increment in cycle c + 1
 ``fold`` in cycle c                              the phase of cycle c leaves as a
                                                  folded sample in cycle c + 10, with
                                                  ``fold_out``
@@ -595,7 +592,7 @@ CW, folded   NCO (rotating C), one register of the ring per cycle, the
              tap sum and LUTs stopped
 CW, before   NCO, mixer, all taps, no LUT reads (index repeats); the fold
 the fold     datapath only while G and C are computed
-LISTEN       NCO stages once in four cycles; mixer and predistorter gated
+LISTEN       nothing: NCO, mixer and predistorter gated
 OFF          nothing, but the predistorter's control and one LUT for four
              cycles per table access
 ===========  ==============================================================
@@ -683,7 +680,7 @@ Output       OFF  LISTEN  RAMP_UP  CW      MOD  CW hold  RAMP_DOWN  TX_LAG
 ===========  ===  ======  =======  ======  ===  =======  =========  ======
 en_encoder   0    0       1        1       1    0        1          1
 en_chain     0    0       1        1       1    0        1          1
-en_nco       0    1       1        1       1    1        1          1
+en_nco       0    0       1        1       1    1        1          1
 en_mixer     0    0       1        1       1    1        1          1
 en_predist   0    0       1        1       1    1        1          1
 en_adc       0    1       1        1       1    1        1          1
@@ -692,15 +689,14 @@ en_energy    0    1       0        0       0    0        0          0
 tx_on        0    0       1        1       1    1        1          0
 carrier_req  0    0       RAMP     1       1    1        0          0
 cw_hold      0    0       0        0       0    1        0          0
-nco_listen   0    1       0        0       0    0        0          0
 ===========  ===  ======  =======  ======  ===  =======  =========  ======
 
 carrier_req rises on the entry to RAMP, after the tuning part of RAMP_UP.
 The last column is the TX_LAG of 4 cycles after tx_on falls, in which the
 mixer, the predistorter and the NCO keep their clocks while the DAC port
 register clears. lut_clear is a one-cycle pulse in the first cycle with tx_on
-low. listen_stb is high one cycle in four while nco_listen is high, first in
-the fourth cycle of LISTEN. hold_frames and ctl_hop_pending are the same
+low. listen_stb is high one cycle in four in LISTEN, first in the fourth cycle
+of LISTEN. hold_frames and ctl_hop_pending are the same
 register. carrier_off is high exactly in OFF, and fcw_now and nco_fcw are the
 increment in use.
 
@@ -805,9 +801,10 @@ Energy detector
 ~~~~~~~~~~~~~~~
 
 The detector is gated outside LISTEN. In LISTEN each part is clocked at its
-own rate behind clock gates: the decimator sums on every cycle, the mixer and
-CIC registers in one or two phases of the four-cycle decimated sample, and
-the channel filter and the window logic only while an output is computed.
+own rate behind clock gates: the decimator, the phasor, the mixer and the CIC
+registers in one or two phases of the four-cycle decimated sample, and the
+channel filter and the window logic only while an output is computed; only
+the phase count sees every cycle.
 The phase is 1 in the cycle after listen_stb and counts on from there.
 
 ==============  ============  =======  =============================================
@@ -815,8 +812,13 @@ Stage           Rate          Width    Operation
 ==============  ============  =======  =============================================
 decimator       fs to fs/4    16       boxcar by 4 (sum of four samples) on each
                                        ADC lane, gain 4, taken as Q1.15
-mixer           fs/4          16x12    (i + jq)(cos - j sin): cos and sin cut to
-                                       12 bits (Q1.11), four products on one 16x12
+phasor          fs/4          12       32-bit phase stepping by 4 x the channel's
+                                       increment, rounded to 10 bits; cos and sin
+                                       (Q1.11, amplitude 2047) from a table of the
+                                       first octant (129 pairs) mirrored into the
+                                       octant of the phase
+mixer           fs/4          16x12    (i + jq)(cos - j sin) with the phasor's
+                                       cos and sin, four products on one 16x12
                                        multiplier, i cos, q sin, q cos and i sin in
                                        phases 2, 3, 0 and 1, each with 7 bits
                                        dropped
@@ -833,9 +835,17 @@ power           fs/128        32       I^2 + Q^2 on the same multiplier, a squar
 window sum      fs/128        32       unsigned, saturating at 2^32 - 1
 ==============  ============  =======  =============================================
 
-The NCO runs at fs/4 in LISTEN and steps on listen_stb. The decimator sum,
-cos_in and sin_in are taken in phase 1 (the cycle after listen_stb) into the
-mixer's hold registers. The CIC integrator 1 of lane I adds i cos in phase 2
+The decimator keeps the first sample of a block in phase 2, the sum of the
+first two in phase 3 and the third sample in phase 0, and forms the sum of
+four with the fourth sample in phase 1, when the mixer's hold registers take
+it. On start the phasor loads the increment on ``fcw`` (the channel under
+test, loaded in the same cycle) and clears its phase; in every phase 1 the
+hold registers take cos and sin of the phase, which then advances by four
+times the increment, so decimated sample k after start is mixed with the
+phase 4 k fcw. The table's worst spur is -58.7 dBc (phase rounding to 10
+bits; the 12-bit amplitude alone gives -64 dBc), so a reader 30 dB above
+THRESH is still 28 dB below it after any spur. The reference model's
+``phasor(phase)`` gives the same values. The CIC integrator 1 of lane I adds i cos in phase 2
 and q sin in phase 3, that of lane Q adds q cos in phase 0 and subtracts
 i sin in phase 1, on one shared adder; integrator 2 steps before the first
 product of a sample (phase 2 for I, 0 for Q). The bits dropped from integrator
@@ -851,9 +861,9 @@ The channel filter taps are
 (over 2^10, sum exactly 2^10, so the filter has unit gain at DC and, the taps
 being positive, its output cannot overflow). They are a Kaiser-windowed
 (beta 4) low-pass with its cut-off at 60 kHz. Each lane keeps 11 samples in a
-rotating history: the new CIC output enters at one end, and for each tap the
-history rotates once so that the multiplier always reads the other end; after
-11 rotations the history is back in order. A sequencer, started two cycles
+circular history: the new CIC output is written over the oldest entry, and a
+read pointer steps through the entries from the oldest to the newest for the
+taps, so only the written entry changes. A sequencer, started two cycles
 after the 32nd decimated sample, runs one step per cycle:
 
 =======  ===================================================================
@@ -870,8 +880,8 @@ Step     Action
 The response of the whole chain, against the channel centre and with aliasing
 at fs/4 and fs/128 included, is given below for a channel 3 MHz from the
 carrier. The measured column is the model with a -20 dBFS tone; its floor is
-the rounding noise at about -88 dB, and at 500 kHz the spurs of the 12-bit
-phasor at about -72 dB.
+the rounding noise at about -88 dB, and at 500 kHz the spurs of the phasor
+at about -72 dB.
 
 =============  ==========  ==========
 Offset         Analytic    Measured
@@ -879,10 +889,10 @@ Offset         Analytic    Measured
 50 kHz         -1.8 dB     -1.8 dB
 100 kHz        -7.4 dB     -7.4 dB
 150 kHz        -18.4 dB    -18.4 dB
-200 kHz        -45.6 dB    -45.5 dB
-500 kHz        -74.9 dB    -72.2 dB
-1 MHz          -57.5 dB    -57.5 dB
-2 MHz          -60.8 dB    -60.6 dB
+200 kHz        -45.6 dB    -45.6 dB
+500 kHz        -74.9 dB    -71.8 dB
+1 MHz          -57.5 dB    -57.6 dB
+2 MHz          -60.8 dB    -60.5 dB
 =============  ==========  ==========
 
 The worst case at 200 kHz or more from the centre, up to 8 MHz on either side,
@@ -906,17 +916,19 @@ cycles (262 us) after energy_start.
 
 Two review cases were run on the model and the RTL, with a WINDOW of 64 and
 THRESH at half the energy of a -60 dBFS tone on the channel. A -59.5 dBFS tone
-on the channel reads busy at 3.6 dB above THRESH. A reader 30 dB above THRESH
-at 200 kHz, 500 kHz or 1 MHz on either side reads clear, at 200 kHz 15.4 dB
-below THRESH, at 1 MHz 25.7 dB below and at 500 kHz with a sum of 0.
+on the channel reads busy at 3.5 dB above THRESH. A reader 30 dB above THRESH
+at 200 kHz, 500 kHz or 1 MHz on either side reads clear, at 200 kHz 15.5 dB
+below THRESH, at 1 MHz 25.8 dB below and at 500 kHz with a sum of 0.
 
-Of the 785 flip-flops, in LISTEN the decimator sums and the phase (34) are
-clocked on every cycle. The mixer's hold registers (56) and the CIC's
-integrator 2 of each lane (22 each) are clocked once in four cycles, the
-integrator 1 of each lane (31 each) twice in four. The two histories
-(176 each) are clocked 12 times, the accumulator 26 times and the sequencer
-29 times in 128 cycles; the combs, the filter output registers and the window
-logic once per filter output. That is about 134 flip-flop clock events per
+Of the 879 flip-flops, in LISTEN only the phase count (2) is clocked on
+every cycle. The decimator's single samples (28) and the CIC's integrator 1 of
+each lane (31 each) are clocked twice in four cycles; the decimator's pair
+sums (30), the phasor's phase (30), the mixer's hold registers (56) and the
+CIC's integrator 2 of each lane (22 each) once in four. The two histories
+(176 each) are clocked once, the accumulator 26 times and the sequencer and
+the history pointers (13) 29 times in 128 cycles; the combs, the filter
+output registers and the window logic once per filter output, and the
+phasor's increment (30) on start. That is about 100 flip-flop clock events per
 cycle.
 
 ADC port
@@ -1003,12 +1015,12 @@ listen strobe and its count (3)      in LISTEN
 Every timer keeps its behaviour at the ports and in EVENTS and STATUS; the
 dwell still counts dsp_clk cycles exactly.
 
-In LISTEN the detector clocks 34 of its 785 flip-flops on every cycle: the
-decimator sums and the phase. The mixer's hold registers and the second
-integrators are clocked one cycle in four and the first integrators two in
-four. The two filter histories are clocked 12 cycles in 128 and the rest once
-per filter output, about 134 flip-flop clock events per cycle in all. Outside
-LISTEN nothing in the detector is clocked.
+In LISTEN the detector clocks 2 of its 879 flip-flops, the phase count, on
+every cycle. The decimator, the phasor, the mixer's hold registers and the
+CIC integrators are clocked one or two cycles in four, and the filter
+histories and the rest once per filter output, about 100 flip-flop clock
+events per cycle in all. The NCO, the mixer and the predistorter are gated.
+Outside LISTEN nothing in the detector is clocked.
 
 Host interface
 --------------
@@ -1175,16 +1187,17 @@ State                      Running                                     Target
 full load (MOD)            every transmit unit, LUT reads              100%
 carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%
                            ADC registers, sched state
-carrier off, listening     ADC registers, decimator, nco at fs/4,      at most 15%
-                           energy, sched state
+carrier off, listening     ADC registers, energy (decimator, its own   at most 15%
+                           phasor at fs/4), sched state; nco gated
 =========================  ==========================================  ==========
 
 In CW the encoder's symbol logic, mask_fir, halfband and cic are gated once
 their output has settled, and the cic output is held. Because every stage is
 then at a steady state, gating changes no sample at the DAC port. Once the
 predistorter has computed the folded gain and vector, the NCO forms the tone
-and the mixer and predistorter taps stop (see the CW fold). Outside
-LISTEN the energy path is gated. At least 85% of the flip-flops sit behind a
+and the mixer and predistorter taps stop (see the CW fold). In LISTEN the
+NCO, mixer and predistorter are gated, and the energy detector mixes with
+its own phasor. Outside LISTEN the energy path is gated. At least 85% of the flip-flops sit behind a
 clock gate.
 
 Resets

@@ -134,7 +134,7 @@ Ports
   output en_encoder, en_chain, en_nco, en_mixer, en_predist, en_adc,
          en_capture, en_energy
   output carrier_req, hold_frames            // to encoder
-  output [31:0] nco_fcw; nco_fcw_load, nco_phase_clear, nco_listen
+  output [31:0] nco_fcw; nco_fcw_load, nco_phase_clear   // nco_fcw also to energy
   output listen_stb                          // one cycle in four in LISTEN
   output energy_start
   output cw_hold, tx_on, lut_clear, retune   // to predist
@@ -178,7 +178,7 @@ Ports
 ``nco``::
 
   input  clk, srst, scan_en, run_en
-  input  [31:0] fcw; fcw_load, phase_clear, listen, listen_stb
+  input  [31:0] fcw; fcw_load, phase_clear
   input  fold                      // from predist: rotate fold_vec, not the constant
   input  [39:0] fold_vec           // {x, y} of C, 20 bits each, held while fold is high
   output [15:0] cos_out, sin_out   // cos and sin, or a folded DAC sample (14 bits,
@@ -226,6 +226,7 @@ Ports
 ``energy``::
 
   input  clk, srst, scan_en, run_en
-  input  [13:0] adc_i, adc_q, [15:0] cos_in, sin_in, listen_stb
+  input  [13:0] adc_i, adc_q, listen_stb
+  input  [31:0] fcw                // channel increment, taken on start
   input  start, [15:0] cfg_window, [31:0] cfg_threshold
   output done, busy, [31:0] energy_value

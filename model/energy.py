@@ -1,5 +1,7 @@
 """Cycle model of the listen-before-talk energy detector, and stream-level functions."""
 
+import math
+
 import numpy as np
 
 from arith import sat, wrap
@@ -7,6 +9,14 @@ from arith import sat, wrap
 FS = 133e6
 ENERGY_SETTLE = 16
 PHASOR_BITS = 12
+# the phasor: amplitude, phase bits after rounding, and the first octant's
+# table of (round(A cos), round(A sin)) at k x 2 pi / 2^PHASOR_PHASE_BITS
+PHASOR_AMPLITUDE = 2047
+PHASOR_PHASE_BITS = 10
+OCTANT = 1 << (PHASOR_PHASE_BITS - 3)
+PHASOR_TABLE = [(int(math.floor(PHASOR_AMPLITUDE * math.cos(2 * math.pi * k / (8 * OCTANT)) + 0.5)),
+                 int(math.floor(PHASOR_AMPLITUDE * math.sin(2 * math.pi * k / (8 * OCTANT)) + 0.5)))
+                for k in range(OCTANT + 1)]
 CIC_ORDER = 2
 CIC_LAST = 31
 # Mixer products (Q1.15 by Q1.(PHASOR_BITS - 1)) enter the CIC with
@@ -42,6 +52,21 @@ def u32(value):
     return int(value) & 0xFFFFFFFF
 
 
+def phasor(phase):
+    """cos and sin (Q1.11) of a 32-bit phase: rounded to PHASOR_PHASE_BITS, the
+    first octant's table mirrored into the octant of the phase."""
+    shift = 32 - PHASOR_PHASE_BITS
+    index = ((u32(phase) + (1 << (shift - 1))) >> shift) & ((1 << PHASOR_PHASE_BITS) - 1)
+    octant = index // OCTANT
+    rest = index % OCTANT
+    near, far = PHASOR_TABLE[OCTANT - rest if octant & 1 else rest]
+    if (octant ^ (octant >> 1)) & 1:
+        near, far = far, near
+    cos = -near if ((octant >> 1) ^ (octant >> 2)) & 1 else near
+    sin = -far if (octant >> 2) & 1 else far
+    return cos, sin
+
+
 class Energy:
     def __init__(self):
         self.reset()
@@ -49,8 +74,12 @@ class Energy:
     def reset(self):
         self.run_q = 0
         self.phase = 0
-        # decimator by 4
-        self.dec_sum = [0, 0]
+        # decimator by 4: one sample and a pair sum per lane
+        self.single = [0, 0]
+        self.pair = [0, 0]
+        # phasor: four times the increment, and the phase
+        self.increment = 0
+        self.phasor_phase = 0
         # mixer
         self.hold = [0, 0, 0, 0]
         # CIC by 32
@@ -72,7 +101,7 @@ class Energy:
         self.busy = 0
         self.energy_value = 0
 
-    def step(self, srst=0, scan_en=0, run_en=0, adc_i=0, adc_q=0, cos_in=0, sin_in=0,
+    def step(self, srst=0, scan_en=0, run_en=0, adc_i=0, adc_q=0, fcw=0,
              listen_stb=0, start=0, cfg_window=0, cfg_threshold=0):
         out = {"done": self.done, "busy": self.busy, "energy_value": self.energy_value}
         srst = bool(srst)
@@ -98,7 +127,7 @@ class Energy:
         en_window = srst or start or power_valid or self.done
 
         # decimator: the sum of four samples is complete at phase 1
-        dec = [wrap(self.dec_sum[k] + adc[k], 16) for k in range(2)]
+        dec = [wrap(self.pair[k] + self.single[k] + adc[k], 16) for k in range(2)]
 
         # mixer: i cos, q sin, q cos, i sin in phases 2, 3, 0, 1
         hold_i, hold_q, hold_cos, hold_sin = self.hold
@@ -226,17 +255,32 @@ class Energy:
             if srst:
                 self.hold = [0, 0, 0, 0]
             else:
-                shift = 16 - PHASOR_BITS
-                self.hold = [dec[0], dec[1], wrap(cos_in, 16) >> shift, wrap(sin_in, 16) >> shift]
+                cos, sin = phasor(self.phasor_phase)
+                self.hold = [dec[0], dec[1], cos, sin]
 
-        # decimator sums and phase
+        # phasor: start loads the increment and clears the phase
+        if srst or start or tick[1]:
+            if srst or start:
+                self.phasor_phase = 0
+            else:
+                self.phasor_phase = u32(self.phasor_phase + self.increment)
+        if srst:
+            self.increment = 0
+        elif start:
+            self.increment = u32(int(fcw) << 2)
+
+        # decimator: first sample in phase 2, pair in phase 3, third in phase 0
+        if srst or tick[2] or tick[0]:
+            self.single = [0, 0] if srst else list(adc)
+        if srst or tick[3]:
+            self.pair = [0, 0] if srst else [wrap(self.single[k] + adc[k], 15) for k in range(2)]
+
+        # phase of the decimated sample
         if en_run:
             if srst:
                 self.phase = 0
-                self.dec_sum = [0, 0]
             else:
                 self.phase = 1 if listen_stb else (phase + 1) & 3
-                self.dec_sum = [0, 0] if phase == 1 else dec
 
         self.run_q = 0 if srst else (int(run_en) & 1)
         return out
@@ -247,13 +291,6 @@ class Energy:
 def listen_fcw(offset_hz):
     """Phase increment of a channel offset, as programmed in CH_BASE and CH_STEP."""
     return int(round(offset_hz / FS * 2 ** 32)) & 0xFFFFFFFF
-
-
-def nco_listen_phasor(fcw, count):
-    """cos and sin (Q1.15) of an ideal NCO stepping 4 * fcw per decimated sample."""
-    phase = (np.arange(count, dtype=np.int64) * ((4 * fcw) & 0xFFFFFFFF)) & 0xFFFFFFFF
-    angle = 2 * np.pi * phase / 2.0 ** 32
-    return np.round(32767 * np.cos(angle)).astype(int), np.round(32767 * np.sin(angle)).astype(int)
 
 
 def adc_tone(freq_hz, amplitude, count, phase=0.0):
@@ -286,22 +323,17 @@ def response_db(offset_hz, channel_hz=0.0):
 
 
 def run_stream(adc_i, adc_q, fcw, window, threshold, stb_phase=0):
-    """Run the cycle model on ADC samples with an ideal NCO; return (busy, energy, done cycle)."""
+    """Run the cycle model on ADC samples; return (busy, energy, done cycle)."""
     model = Energy()
     count = len(adc_i)
-    cos_tab, sin_tab = nco_listen_phasor(fcw, count // 4 + 2)
     for _ in range(4):
         model.step(srst=1)
-    cos_in = sin_in = 0
     result = None
     for n in range(count):
         stb = 1 if (n % 4) == stb_phase else 0
-        out = model.step(run_en=1, adc_i=int(adc_i[n]), adc_q=int(adc_q[n]), cos_in=cos_in,
-                         sin_in=sin_in, listen_stb=stb, start=1 if n == 8 else 0,
+        out = model.step(run_en=1, adc_i=int(adc_i[n]), adc_q=int(adc_q[n]), fcw=fcw,
+                         listen_stb=stb, start=1 if n == 8 else 0,
                          cfg_window=window, cfg_threshold=threshold)
-        if stb:
-            k = n // 4
-            cos_in, sin_in = int(cos_tab[k]), int(sin_tab[k])
         if out["done"]:
             result = (out["busy"], out["energy_value"], n)
             break

@@ -42,7 +42,7 @@ LATENCY = 10
 PER_STAGE = 2
 
 INPUTS = ("srst", "scan_en", "run_en", "fcw", "fcw_load", "phase_clear",
-          "listen", "listen_stb", "fold", "fold_vec")
+          "fold", "fold_vec")
 
 # guard bits dropped from a folded sample, and its width
 FOLD_SHIFT = GUARD_BITS + 1
@@ -144,8 +144,7 @@ class Nco:
         vec_x = wrap(vec >> 20, XY_BITS)
         vec_y = wrap(vec, XY_BITS)
 
-        advance = self.run_q & ((1 - i["listen"]) | i["listen_stb"])
-        stride = (self.increment << 2) if i["listen"] else self.increment
+        advance = self.run_q
         load = [srst | self.token[j] for j in range(self.STAGES + 1)]
 
         keep = 1 - srst
@@ -193,7 +192,7 @@ class Nco:
         if srst or i["phase_clear"]:
             self.phase = 0
         elif advance:
-            self.phase = (self.phase + stride) & 0xFFFFFFFF
+            self.phase = (self.phase + self.increment) & 0xFFFFFFFF
         if srst:
             self.increment = 0
         elif i["fcw_load"]:

@@ -16,14 +16,13 @@ LISTEN_STATES = (S_LTUNE, S_LRUN)
 OUTPUTS = ("hop_rdata", "state", "carrier_off", "channel", "fcw_now", "en_encoder", "en_chain",
            "en_nco", "en_mixer", "en_predist", "en_adc", "en_capture", "en_energy",
            "carrier_req", "hold_frames", "nco_fcw", "nco_fcw_load", "nco_phase_clear",
-           "nco_listen", "listen_stb", "energy_start", "cw_hold", "tx_on", "lut_clear",
+           "listen_stb", "energy_start", "cw_hold", "tx_on", "lut_clear",
            "retune", "hop_pending", "frame_end", "lbt_busy", "lbt_clear", "hop_done")
 
 PULSES = ("nco_fcw_load", "nco_phase_clear", "energy_start", "retune", "hop_done",
           "lbt_busy", "lbt_clear")
 LEVELS = ("tx_on", "lut_clear", "en_encoder", "en_chain", "en_nco", "en_mixer", "en_predist",
-          "en_adc", "en_capture", "en_energy", "carrier_req", "cw_hold", "nco_listen",
-          "listen_stb")
+          "en_adc", "en_capture", "en_energy", "carrier_req", "cw_hold", "listen_stb")
 
 
 def channel_fcw(channel, ch_base, ch_step):
@@ -215,10 +214,11 @@ class Sched:
         n["tx_lag"] = tx_lag_next
         n["lut_clear"] = int(r["tx_on"] and not tx_next)
         n["en_encoder"] = n["en_chain"] = int(run_tx and not held_next)
-        n["en_nco"] = n["en_adc"] = int(run_tx or listen_next)
+        n["en_nco"] = int(run_tx)
+        n["en_adc"] = int(run_tx or listen_next)
         n["en_mixer"] = n["en_predist"] = int(run_tx)
         n["en_capture"] = int(r["tx_on"])
-        n["en_energy"] = n["nco_listen"] = int(listen_next)
+        n["en_energy"] = int(listen_next)
         n["carrier_req"] = int(st_next in (S_RAMP, S_CW, S_MOD))
         n["cw_hold"] = held_next
         if listen_next:

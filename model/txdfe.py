@@ -176,8 +176,7 @@ class Txdfe:
             p = n["predist"]
             return dict(
                 srst=srst, run_en=s["en_nco"], fcw=s["nco_fcw"], fcw_load=s["nco_fcw_load"],
-                phase_clear=s["nco_phase_clear"], listen=s["nco_listen"],
-                listen_stb=s["listen_stb"], fold=p["nco_fold"], fold_vec=p["fold_vec"])
+                phase_clear=s["nco_phase_clear"], fold=p["nco_fold"], fold_vec=p["fold_vec"])
         if name == "mixer":
             return dict(
                 srst=srst, run_en=s["en_mixer"] & (1 - n["predist"]["mix_stop"]),
@@ -208,8 +207,7 @@ class Txdfe:
             a = n["adc_port"]
             return dict(
                 srst=srst, run_en=s["en_energy"], adc_i=a["adc_i"], adc_q=a["adc_q"],
-                cos_in=n["nco"]["cos_out"], sin_in=n["nco"]["sin_out"],
-                listen_stb=s["listen_stb"], start=s["energy_start"],
+                fcw=s["nco_fcw"], listen_stb=s["listen_stb"], start=s["energy_start"],
                 cfg_window=r["cfg_window"], cfg_threshold=r["cfg_threshold"])
         raise KeyError(name)
 

@@ -1,9 +1,9 @@
 // Listen-before-talk energy detector. The ADC lanes are decimated by 4, mixed
-// down by the NCO phasor on one multiplier over the four cycles of a
+// down by a phasor of its own on one multiplier over the four cycles of a
 // decimated sample, decimated by 32 in a CIC and filtered to the channel.
-// Each rate has its own clock gates: the decimator sums run every cycle, the
-// mixer and the CIC integrators on gates opened in single phases of the
-// decimated sample, and the channel filter and window only for each output.
+// Each rate has its own clock gates: the decimator, the phasor, the mixer and
+// the CIC integrators on gates opened in single phases of the decimated
+// sample, and the channel filter and window only for each output.
 // After start the first ENERGY_SETTLE filter outputs are dropped, then
 // I^2 + Q^2 is summed over cfg_window outputs and compared with the threshold.
 module energy (
@@ -13,8 +13,7 @@ module energy (
   input  logic        run_en,
   input  logic [13:0] adc_i,
   input  logic [13:0] adc_q,
-  input  logic [15:0] cos_in,
-  input  logic [15:0] sin_in,
+  input  logic [31:0] fcw,
   input  logic        listen_stb,
   input  logic        start,
   input  logic [15:0] cfg_window,
@@ -51,6 +50,8 @@ module energy (
   logic [15:0] mult_a;
   logic [11:0] mult_b;
   logic [27:0] product;
+  logic [11:0] phasor_cos;
+  logic [11:0] phasor_sin;
 
   logic        go;
   logic [15:0] cic_out;
@@ -126,13 +127,26 @@ module energy (
   );
 
   energy_decim4 u_decim (
-    .clk_run    (run_gclk),
-    .srst       (srst),
-    .block_end  (tick[1]),
-    .adc_i      (adc_i),
-    .adc_q      (adc_q),
-    .dec_i      (dec_i),
-    .dec_q      (dec_q)
+    .clk     (clk),
+    .srst    (srst),
+    .scan_en (scan_en),
+    .tick    (tick),
+    .adc_i   (adc_i),
+    .adc_q   (adc_q),
+    .dec_i   (dec_i),
+    .dec_q   (dec_q)
+  );
+
+  // channel phasor, one step per decimated sample
+  energy_phasor u_phasor (
+    .clk     (clk),
+    .srst    (srst),
+    .scan_en (scan_en),
+    .start   (start),
+    .step    (tick[1]),
+    .fcw     (fcw),
+    .cos_out (phasor_cos),
+    .sin_out (phasor_sin)
   );
 
   // mixer, (i + jq)(cos - j sin): the products i cos, q sin, q cos and i sin
@@ -148,8 +162,8 @@ module energy (
     end else begin
       hold_i   <= dec_i;
       hold_q   <= dec_q;
-      hold_cos <= cos_in[15:4];
-      hold_sin <= sin_in[15:4];
+      hold_cos <= phasor_cos;
+      hold_sin <= phasor_sin;
     end
   end
 

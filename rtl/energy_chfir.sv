@@ -1,8 +1,9 @@
 // 11-tap channel filter on I and Q at fs/128, followed by I^2 + Q^2. A
-// sequencer started by go enters the new CIC outputs, then rotates the lane I
-// history and the lane Q history once per tap, so that the multiplier always
-// reads the sample at the far end. The squares are taken byte by byte on the
-// same 16x9 multiplier, and power is valid in the last step.
+// sequencer started by go writes the new CIC output of each lane over the
+// oldest entry of its history, and a read pointer then steps through the
+// entries from the oldest to the newest, once for lane I and once for lane Q,
+// so only the written entry changes. The squares are taken byte by byte on
+// the same 16x9 multiplier, and power is valid in the last step.
 module energy_chfir (
   input  logic        clk,
   input  logic        srst,
@@ -36,6 +37,10 @@ module energy_chfir (
   logic        mac_q;
   logic [15:0] history_i [0:TAPS-1];
   logic [15:0] history_q [0:TAPS-1];
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+  logic [15:0] tap_i;
+  logic [15:0] tap_q;
 
   logic [8:0]  coef;
   logic [15:0] mult_a;
@@ -71,14 +76,14 @@ module energy_chfir (
 
   clock_gate u_history_i_gate (
     .clk     (clk),
-    .en      (run_q & ((step == STEP_COMB_I) | mac_i)),
+    .en      (run_q & (step == STEP_COMB_I)),
     .scan_en (scan_en),
     .gclk    (history_i_gclk)
   );
 
   clock_gate u_history_q_gate (
     .clk     (clk),
-    .en      (run_q & ((step == STEP_COMB_Q) | mac_q)),
+    .en      (run_q & (step == STEP_COMB_Q)),
     .scan_en (scan_en),
     .gclk    (history_q_gclk)
   );
@@ -110,18 +115,50 @@ module energy_chfir (
     end
   end
 
-  // histories: the new sample enters at index 0, taps are read at the far end
+  // Pointers, modulo 11. The write pointer moves on after the lane Q entry.
+  // The read pointer steps in steps 1 to 23, 23 times per output, so it is
+  // one past the write pointer, at the oldest entry, in the first tap of
+  // each lane.
+  always_ff @(posedge step_gclk) begin
+    if (srst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (step == STEP_COMB_Q) begin
+        write_ptr <= (write_ptr == 4'(TAPS - 1)) ? 4'd0 : write_ptr + 4'd1;
+      end
+      if ((step != 5'd0) && (step < STEP_SQUARE)) begin
+        read_ptr <= (read_ptr == 4'(TAPS - 1)) ? 4'd0 : read_ptr + 4'd1;
+      end
+    end
+  end
+
+  // histories: the new sample replaces the oldest
   always_ff @(posedge history_i_gclk) begin
-    history_i[0] <= (step == STEP_COMB_I) ? in : history_i[TAPS-1];
-    for (int k = 1; k < TAPS; k++) begin
-      history_i[k] <= history_i[k-1];
+    for (int k = 0; k < TAPS; k++) begin
+      if (write_ptr == 4'(k)) begin
+        history_i[k] <= in;
+      end
     end
   end
 
   always_ff @(posedge history_q_gclk) begin
-    history_q[0] <= (step == STEP_COMB_Q) ? in : history_q[TAPS-1];
+    for (int k = 0; k < TAPS; k++) begin
+      if (write_ptr == 4'(k)) begin
+        history_q[k] <= in;
+      end
+    end
+  end
+
+  // tap reads
+  always_comb begin
+    tap_i = history_i[0];
+    tap_q = history_q[0];
     for (int k = 1; k < TAPS; k++) begin
-      history_q[k] <= history_q[k-1];
+      if (read_ptr == 4'(k)) begin
+        tap_i = history_i[k];
+        tap_q = history_q[k];
+      end
     end
   end
 
@@ -141,10 +178,10 @@ module energy_chfir (
   // operands: taps, then each square as a low byte and a high byte product
   always_comb begin
     if (mac_i) begin
-      mult_a = history_i[TAPS-1];
+      mult_a = tap_i;
       mult_b = coef;
     end else if (mac_q) begin
-      mult_a = history_q[TAPS-1];
+      mult_a = tap_q;
       mult_b = coef;
     end else if (step == STEP_SQUARE) begin
       mult_a = fir_i;

@@ -1,8 +1,7 @@
 // Numerically controlled oscillator: a 32-bit phase accumulator and a CORDIC
 // pipeline of two micro-rotations per stage. A token travels with each new
-// phase and opens the clock of the next stage only, so in listen mode, where
-// the phase steps once in four cycles, every stage is clocked once in four
-// and cos_out/sin_out hold between strobes. In the CW fold a phase taken while
+// phase and opens the clock of the next stage only, so a stage is clocked
+// only while a phase passes through it. In the CW fold a phase taken while
 // fold is high rotates the fold vector instead of the constant start vector,
 // and its result leaves as a DAC sample, rounded and saturated to 14 bits; a
 // mode bit travels down the pipeline with each phase.
@@ -14,8 +13,6 @@ module nco (
   input  logic [31:0] fcw,
   input  logic        fcw_load,
   input  logic        phase_clear,
-  input  logic        listen,
-  input  logic        listen_stb,
   input  logic        fold,
   input  logic [39:0] fold_vec,
   output logic [15:0] cos_out,
@@ -37,12 +34,10 @@ module nco (
   end
 
   logic        advance;
-  logic [31:0] stride;
   logic [31:0] phase;
   logic [31:0] increment;
 
-  assign advance = run_q & (~listen | listen_stb);
-  assign stride  = listen ? {increment[29:0], 2'b00} : increment;
+  assign advance = run_q;
 
   // phase accumulator
   logic        phase_clk;
@@ -59,7 +54,7 @@ module nco (
     if (srst | phase_clear) begin
       phase <= '0;
     end else begin
-      phase <= phase + stride;
+      phase <= phase + increment;
     end
   end
 

@@ -46,7 +46,6 @@ module sched (
   output logic [31:0] nco_fcw,
   output logic        nco_fcw_load,
   output logic        nco_phase_clear,
-  output logic        nco_listen,
   output logic        listen_stb,
   output logic        energy_start,
   output logic        cw_hold,
@@ -531,14 +530,13 @@ module sched (
       en_energy   <= 1'b0;
       carrier_req <= 1'b0;
       cw_hold     <= 1'b0;
-      nco_listen  <= 1'b0;
     end else begin
       tx_on       <= tx_next;
       tx_lag      <= tx_lag_next;
       lut_clear   <= tx_on & ~tx_next;
       en_encoder  <= run_tx_next & ~held_next;
       en_chain    <= run_tx_next & ~held_next;
-      en_nco      <= run_tx_next | listen_next;
+      en_nco      <= run_tx_next;
       en_mixer    <= run_tx_next;
       en_predist  <= run_tx_next;
       en_adc      <= run_tx_next | listen_next;
@@ -548,7 +546,6 @@ module sched (
       en_energy   <= listen_next;
       carrier_req <= (st_next == S_RAMP) || (st_next == S_CW) || (st_next == S_MOD);
       cw_hold     <= held_next;
-      nco_listen  <= listen_next;
     end
   end
 

@@ -142,7 +142,6 @@ module txdfe #(
   logic [31:0] nco_fcw;
   logic        nco_fcw_load;
   logic        nco_phase_clear;
-  logic        nco_listen;
   logic        listen_stb;
   logic        energy_start;
   logic        cw_hold;
@@ -296,7 +295,6 @@ module txdfe #(
     .nco_fcw         (nco_fcw),
     .nco_fcw_load    (nco_fcw_load),
     .nco_phase_clear (nco_phase_clear),
-    .nco_listen      (nco_listen),
     .listen_stb      (listen_stb),
     .energy_start    (energy_start),
     .cw_hold         (cw_hold),
@@ -388,8 +386,6 @@ module txdfe #(
     .fcw         (nco_fcw),
     .fcw_load    (nco_fcw_load),
     .phase_clear (nco_phase_clear),
-    .listen      (nco_listen),
-    .listen_stb  (listen_stb),
     .fold        (pd_nco_fold),
     .fold_vec    (pd_fold_vec),
     .cos_out     (nco_cos),
@@ -487,8 +483,7 @@ module txdfe #(
     .run_en        (en_energy),
     .adc_i         (adc_i_reg),
     .adc_q         (adc_q_reg),
-    .cos_in        (nco_cos),
-    .sin_in        (nco_sin),
+    .fcw           (nco_fcw),
     .listen_stb    (listen_stb),
     .start         (energy_start),
     .cfg_window    (cfg_window),
