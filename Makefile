@@ -23,7 +23,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff clean FORCE
+.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff own-checks clean FORCE
 
 all: check
 
@@ -145,9 +145,25 @@ mutants:
 # The CI set
 check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
-# Every stage to GDS, then every check of the sign-off
+# Every stage to GDS, then every check of the sign-off, then the own checks
 signoff: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF)
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# What sign-off does not measure, on the routed layout: scan shift, reset from X,
+# latencies, utilization and the power ratios (on sign-off's typical parasitics).
+# Every script runs; any failure or script that can't run fails the target.
+OWN_SPEF := build/signoff/txdfe/parasitics/typ_1p20V_25C.spef
+
+own-checks: $(BUILD)/6_final.gds
+	@status=0; \
+	for check in scan_shift reset_xcheck latency_check; do \
+	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
+	python3 scripts/utilization.py || status=1; \
+	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/5_route.def --spef $(OWN_SPEF) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -277,3 +277,60 @@ Regenerating the cases
 Run ``python3 tests/gen_cases.py`` from the project root after any change to
 the reference model or to a case (about 75 s). Without the model the expected files hold a
 single marker, and every transmit run then fails with "no reference vectors".
+
+Own sign-off scripts
+--------------------
+
+``make own-checks`` runs these on the routed layout, and ``make signoff`` runs
+it after the sign-off command. Each exits 0 on a pass, 1 on a miss and 2 when
+it cannot run (a missing input, no simulator in ``NETSIM``, a failed build or
+bench run). The netlist runs start from X with the kit's cell models and take
+seconds.
+
+=========================  ==========================================  ======================  ===========================
+Script                     Checks                                      Figure (routed layout)  Seen to fail on
+=========================  ==========================================  ======================  ===========================
+``scan_shift.py``          test_mode 1, scan_en 1, both clocks at      chains 1,091 or 1,092   a copy whose one flop's
+                           40 ns: a random header longer than every    (dsp_clk), 88           SCE was tied low (chain 5
+                           chain, then alternating bits, into all      (apb_clk), 7,729 flops  delivered nothing); a copy
+                           eight chains; each scan_out must give it                            with one SCD moved past a
+                           back after exactly the length traced in                             flop (a flop on no chain)
+                           the netlist (SCD links, through buffers
+                           and inverters), and every scan flop must
+                           be on a chain
+``reset_xcheck.py``        both resets held for their minimum (16      dsp outputs 0 from the  a copy whose
+                           dsp_clk and 4 or 8 apb_clk edges), then     third dsp_clk edge,     ``u_apb_bridge.pready``
+                           400 idle cycles: ctl_cmd_ready,             APB outputs from the    flop has its reset tied
+                           ctl_frame_end, ctl_hop_pending and the DAC  first apb_clk edge      off (apb_pready unknown)
+                           port 0 from the third dsp_clk edge,
+                           apb_pready and apb_pslverr 0, none unknown
+``latency_check.py``       the workload and cw runs of the top-level   mixer to DAC 7;         before the step correction
+                           bench on the netlist, with probes on the    ctl_frame_end 1,223;    (below) it read L_CMD
+                           encoder, cic and mixer registers: mixer     L_CMD 1,287             1,271.5 and failed
+                           input register to DAC (best fit of the
+                           DAC magnitude), final rising edge at the
+                           encoder to ctl_frame_end, and L_CMD as
+                           accepting edge to env_valid, plus the
+                           centroid of the cic output's response to
+                           settled envelope steps, plus 1, plus the
+                           mixer figure
+``utilization.py``         cells (fill aside) and macros over the      48.4%, 97.7% with       a copy of the DEF with the
+                           core rows, against 52%, failing outside 45  fill; outline at 52%    upper half of its rows
+                           to 60% (the floorplan's 1.15 growth         and 1.6:1: 1,977.12 x   removed (97.1%)
+                           estimate off by about 15%); the outline     1,236.06 um
+                           that 52% at 1.6:1 implies
+``power.py --stage route`` power ratios and gating share, on sign-off  see the implementation  (its own checks)
+                           's typical SPEF                             document
+=========================  ==========================================  ======================  ===========================
+
+No clock-pin slew script runs: the SDC sets no ``set_max_transition
+-clock_path``.
+
+The latency script finds the centre of the chain's response from envelope
+steps, not single samples. A step changes every later sample, so the
+centroid of its output changes lies half a sample (16 cycles) before the
+centre of its first sample's own response, and taking each difference at the
+later of its two cycles adds half a cycle; the script corrects for both. An
+impulse through the cycle models of mask_fir, halfband and cic puts the
+centroid of the response 1,215 cycles after env_valid, as the specification
+states.
