@@ -50,11 +50,6 @@ set_input_delay {*}$host -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite ap
 set_output_delay {*}$host -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$host -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports idle in this mode; chain 7 is on apb_clk and the rest on dsp_clk
-set_input_delay -clock dsp_clk 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock apb_clk 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock dsp_clk 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock apb_clk 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 set resets [get_ports {dsp_rst_n apb_rst_n}]

@@ -4,8 +4,8 @@
 # apb_clk flops. Each clock's flops are ordered along a serpentine of
 # horizontal bands, west to east and back, and the dsp_clk order is cut into
 # equal pieces, so that every chain covers one compact stretch of the core.
-# scan_in[k] feeds the first SCD, each Q the next SCD, and the last Q drives
-# the buffer of scan_out[k] in place of its tie cell. A synchronizer's first
+# scan_in[k] feeds the first SCD, each Q the next SCD, and the last Q, gated
+# by test_mode, drives the buffer of scan_out[k] in place of its tie cell. A synchronizer's first
 # stage never starts or ends a chain.
 
 proc scan_driver {net} {
@@ -126,6 +126,14 @@ for {set k 0} {$k < $dsp_chains} {incr k} {
 lappend chains [scan_order [dict get $scan_flops $scan_apb_clock]]
 set chains [lmap chain $chains { scan_keep_ends [scan_edges_first $chain] }]
 
+# test_mode behind its port buffer, for the gates on the chain ends
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode_net getITerms] {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set test_mode_net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+
 # Connections
 set length 0.0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
@@ -141,7 +149,14 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     $in_port connect $in_net
   }
 
-  set previous $in_net
+  # The same gate on the chain input leaves the first SCD constant outside scan
+  set in_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_in_gate_$k"]
+  $in_gate setLocation {*}[[lindex $chain 0] getLocation]
+  $in_gate setPlacementStatus PLACED
+  [$in_gate findITerm A] connect $in_net
+  [$in_gate findITerm B] connect $test_mode_net
+  set previous [odb::dbNet_create $block "scan_in_gated_$k"]
+  [$in_gate findITerm X] connect $previous
   set last_xy {}
   foreach inst $chain {
     set scd [$inst findITerm SCD]
@@ -161,10 +176,19 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[[$buffer getInst] getMaster] getName]]} {
     utl::error FLW 406 "scan_out\[$k\] has no buffer of its own."
   }
+  # An AND with test_mode holds the port at 0 in functional mode, so the chain
+  # end toggles no pin and the scan ports need no budget outside scan.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$k"]
+  $gate setLocation {*}[[$buffer getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm X] connect $gated_net
   set input [[$buffer getInst] findITerm A]
   set tie_net [$input getNet]
   $input disconnect
-  $input connect $previous
+  $input connect $gated_net
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {

@@ -315,6 +315,10 @@ proc trace_back {net through} {
         set next $pin
       }
     }
+    # the chain ends' gates with test_mode pass the chain on their A pin
+    if {$next eq "" && [string match sg13g2_and2_* $master_name] && [regexp {^scan_(in|out)_gate_[0-9]+$} [$inst getName]]} {
+      set next A
+    }
     if {$next eq ""} {
       return [list pin $driver $inversions]
     }

@@ -95,6 +95,9 @@ def scan_chains(instances, count=8):
                 net = pins["SCD"]
             elif BUFFERS.match(cell):
                 net = pins["A"]
+            elif cell.startswith("sg13g2_and2_") and re.fullmatch(r"scan_(in|out)_gate_\d+", name):
+                # the chain ends' gates with test_mode, open in scan
+                net = pins["A"]
             elif INVERTERS.match(cell):
                 inversions += 1
                 net = pins["A"]

@@ -19,17 +19,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The scan ports are idle in functional mode: the SDC gives them a delay of 0
-# against their chain's clock at the pin only so that every endpoint is timed.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-against = "pin"
-driver = "sg13g2_buf_2"
-load_ff = 20
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
