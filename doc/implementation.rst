@@ -135,7 +135,8 @@ the register-by-register checks after it:
   equivalence check.
 
 The clock is 7.518 ns from the first run. Synthesis of the complete RTL, as
-first integrated, gave these figures.
+first integrated and before the power changes, gave these figures (the runs
+table has the later counts).
 
 ==============================  ===============
 Figure                          Value

@@ -1459,10 +1459,13 @@ are found by tracing their clock pins back through buffers, inverters and
 clock gates to dsp_clk or apb_clk. Each clock's flops are ordered along a
 serpentine of horizontal bands eight rows (30.24 um) high, west to east in one
 band and back in the next. The dsp_clk order is cut into seven pieces of equal
-length (1,028 or 1,029 flops), so that each chain covers one stretch of the
-core, and the apb_clk flops (88) form chain 7 in the same order. scan_in[k]
-feeds the first SCD, each Q the next SCD, and the last Q drives the buffer of
-scan_out[k] in place of its tie cell. A falling-edge flop would lead its chain
+length (1,091 or 1,092 flops at present), so that each chain covers one
+stretch of the core, and the apb_clk flops (88) form chain 7 in the same
+order. scan_in[k] feeds the first SCD through an AND with test_mode, each Q
+the next SCD, and the last Q drives the buffer of scan_out[k] through another
+such AND, in place of its tie cell. In functional mode the gates hold the
+first SCD and the scan outputs at 0, so the scan ports toggle nothing and need
+no budget. A falling-edge flop would lead its chain
 (there is none). A synchronizer's first stage (the ``meta`` flops of sync_2ff,
 of the reset synchronizers and of apb_reset) at either end of a chain trades
 places with the nearest other flop of that chain, so none starts or ends one;
@@ -1567,9 +1570,10 @@ copied to another datatype.
 Results
 ~~~~~~~
 
-The figures of the routed layout, as the flow reports them (timing on
-extracted wires, both modes), and as sign-off's slack, electrical and clocks
-checks read it:
+The figures of the first routed layout (run route-01, on the RTL before the
+CW fold through the NCO and the listen phasor), as the flow reports them
+(timing on extracted wires, both modes), and as sign-off's slack, electrical
+and clocks checks read it. The runs table has the later figures.
 
 ==========================================  ===========================
 Figure                                      Value
