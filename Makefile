@@ -138,9 +138,9 @@ early: $(BUILD)/early.ok
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
 
-# The benches against injected faults; last in CI, as it takes minutes
+# Coverage of the RTL and the benches against injected faults; last in CI, as it takes minutes
 mutants:
-	signoff run $(SIGNOFF) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
 check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants

@@ -63,3 +63,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0
      - 0 (router)
      - 60,679 cells, 48% routed
+   * - `route-02 <route-02.rst>`_
+     - 892e20f
+     - detailed route, fill, GDS
+     - +0.808 (sign-off, func), +6.21 (shift)
+     - 0.000
+     - +0.138 (fast corner)
+     - 0
+     - 0 (router); deck open
+     - 64,882 cells, 48.6% routed
+   * - `signoff-01 <signoff-01.rst>`_
+     - 892e20f
+     - sign-off, all checks but drc
+     - +0.808
+     - 0.000
+     - +0.138
+     - 0
+     - not finished
+     - 28 checks pass, PARTIAL
+
+``signoff.csv`` beside this page is written by ``signoff run --record`` and
+holds the main figures of signoff-01, against which later runs are held.
