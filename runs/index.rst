@@ -71,7 +71,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - +0.138 (fast corner)
      - 0
      - 0 (router); deck open
-     - 64,882 cells, 48.6% routed
+     - 65,305 cells, 48.6% routed
    * - `signoff-01 <signoff-01.rst>`_
      - 892e20f
      - sign-off, all checks but drc
@@ -81,6 +81,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0
      - not finished
      - 28 checks pass, PARTIAL
+   * - `power-03 <power-03.rst>`_
+     - 2ac026b
+     - power estimate, placed
+     - +0.32 (func)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - full 30.57 mW, CW 39.7%, listen 13.3%, gating 98.9%
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-01, against which later runs are held.

@@ -13,7 +13,7 @@ registers                                   7,729
 placed cells                                62,450, of which 8,227 tie cells
 placed setup WNS / TNS, func                +0.504 / 0.000 ns
 placed setup WNS / TNS, shift               +6.130 / 0.000 ns
-routed cells, fill aside                    64,882
+routed cells, fill aside                    65,305
 utilization, routed                         48.6%
 core / die                                  2,048.16 x 1,281.42 um /
                                             2,067.36 x 1,304.10 um
