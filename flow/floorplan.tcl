@@ -14,7 +14,8 @@ read_constraints $sdc_file
 check_constraints
 
 # Area after the scan swap and tie repair
-# Tie repair gives every tied pin its own tie cell.
+# Tie repair gives every tied pin its own tie cell, but flops' reset pins
+# share one in groups.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -35,13 +36,17 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]] - $area}]
   }
   if {$master_name in {sg13g2_tiehi sg13g2_tielo}} {
-    set loads 1
+    set resets 0
+    set others 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] eq $inst} continue
+        if {[[$load getMTerm] getName] eq "RESET_B"} { incr resets } else { incr others }
       }
     }
-    set tie_area [expr {$tie_area + ($loads - 1) * $area}]
+    set ties [expr {$others + ($resets + $reset_tie_group - 1) / $reset_tie_group}]
+    set tie_area [expr {$tie_area + ($ties - 1) * $area}]
   }
 }
 set placed_area [expr {$cell_area + $scan_area + $tie_area}]
@@ -99,6 +104,40 @@ source $flow_dir/scan_swap.tcl
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie]
 }
+
+# The dsp domain resets synchronously, so most flops' RESET_B is tied high.
+# Flops of neighbouring names (bits of one register) share a tie cell in
+# groups of reset_tie_group, the kit's fanout limit, and placement keeps the
+# group together.
+set reset_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+  set net [[$inst findITerm L_HI] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "RESET_B"} {
+    lappend reset_ties [list [[[lindex $loads 0] getInst] getName] $inst [lindex $loads 0]]
+  }
+}
+set reset_ties [lsort -dictionary -index 0 $reset_ties]
+set removed 0
+for {set first 0} {$first < [llength $reset_ties]} {incr first $reset_tie_group} {
+  set keeper [lindex $reset_ties $first 1]
+  set keeper_net [[$keeper findITerm L_HI] getNet]
+  foreach entry [lrange $reset_ties [expr {$first + 1}] [expr {$first + $reset_tie_group - 1}]] {
+    lassign $entry name tie load
+    set old_net [$load getNet]
+    $load disconnect
+    $load connect $keeper_net
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old_net
+    incr removed
+  }
+}
+utl::info FLW 13 "Reset ties shared in groups of $reset_tie_group: $removed tie cells removed."
 
 # Power grid
 source $flow_dir/pdn.tcl

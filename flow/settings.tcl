@@ -49,7 +49,9 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.52
-set growth_after_place 0.15
+# Route-02 grew 6% from the placed estimate to the routed cells, and a
+# growth of 15% left it at 48.6%.
+set growth_after_place 0.06
 set aspect_ratio 1.6
 set core_margin_x [expr {20 * $site_width}]
 set core_margin_y [expr {3 * $row_height}]
@@ -127,6 +129,7 @@ set scan_swap_map {
 # Placement
 set place_density 0.65
 set tie_separation 5.0
+set reset_tie_group 8
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
