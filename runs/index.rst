@@ -90,6 +90,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 30.57 mW, CW 39.7%, listen 13.3%, gating 98.9%
+   * - `route-03 <route-03.rst>`_
+     - 25dd2f9
+     - detailed route, fill, GDS
+     - +0.465 placed, +0.51 routed (flow)
+     - 0.000
+     - +0.13 (flow)
+     - 0
+     - 0 (router); deck open
+     - 58,340 cells, 51.8% routed
+   * - `signoff-02 <signoff-02.rst>`_
+     - 25dd2f9
+     - sign-off, all checks but drc
+     - +0.747 (func), +5.879 (shift)
+     - 0.000
+     - +0.137
+     - 0
+     - not finished
+     - 28 checks pass, PARTIAL
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-01, against which later runs are held.
+holds the main figures of signoff-02, against which later runs are held.

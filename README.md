@@ -9,45 +9,45 @@ them onto the hop channel, predistorts them through per-tap LUTs and drives a
 listen-before-talk, and a host loads tables and registers over APB3. The block
 is flat, with four SRAM macros (PD_TAPS = 2).
 
-![Routed layout](runs/route-02.png)
+![Routed layout](runs/route-03.png)
 
-*Routed layout of run route-02 (commit 892e20f): edge table (north-west),
+*Routed layout of run route-03 (commit 25dd2f9): edge table (north-west),
 LUT 0 (north-east), capture buffer and LUT 1 (south); controller pins west,
 DAC and ADC east, APB north, test pins south.*
 
 ## Status
 
-The figures below come from commit 892e20f (runs route-02 and signoff-01,
+The figures below come from commit 25dd2f9 (runs route-03 and signoff-02,
 sign-off command version 1.6d) unless a row names another run. The power
 figures are estimates on the placed netlist, with wires estimated from
-placement and the SRAMs' power from their Liberty only (run power-03 is the
-routed estimate, when present).
+placement and the SRAMs' power from their Liberty only; run power-04, when
+present, repeats them on the routed netlist with sign-off's parasitics.
 
 **Not signed off.** Every sign-off check but DRC passes on the routed layout;
 DRC has not finished (see `tb/pending`). RTL freeze is not declared yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| dsp_clk, apb_clk | 7.518 ns, 20 ns | met at every corner, both modes | signoff-01 |
-| setup slack, slow corner (func / shift) | at least 0 | +0.808 ns / +6.21 ns, TNS 0 | signoff-01 |
-| hold slack, fast corner | at least 0 | +0.138 ns | signoff-01 |
-| placed setup WNS / TNS, slow corner (func) | within about 5% (-0.38 ns) | +0.504 / 0.000 ns | route-02 (placement) |
-| placed setup WNS / TNS, slow corner (shift) | within about 5% | +6.130 / 0.000 ns | route-02 (placement) |
-| synthesized cells, PD_TAPS | about 31,000 planned, at most 93,000 | 50,937 (49,696 without buffers and ties), PD_TAPS 2 (53,686 with 3) | size-01, route-02 |
-| placed cells | about 31,000 planned | 62,450, of which 8,227 tie cells | route-02 |
-| utilization, routed | 52% | 48.6% | route-02 |
-| outline | 1.6:1, west to east | core 2,048.16 x 1,281.42 um, die 2,067.36 x 1,304.10 um | route-02 |
-| outline at 52% (for the limits at freeze) | 1.6:1 | core 1,980.48 x 1,239.84 um | signoff-01 (own checks) |
-| DAC samples per cycle (workload) | at least 1.0 | 1.0 | signoff-01 |
-| mixer to DAC latency | at most 9 cycles | 7 | signoff-01 (own checks) |
-| command word to DAC (L_CMD) | constant, documented | 1,287 cycles for every word | signoff-01 (own checks), bench |
-| static IR drop per rail | at most 3% | 0.064% VDD, 0.063% VSS | signoff-01 |
-| power, full load (workload) | reference | 30.57 mW placed estimate; 36.23 mW at sign-off (routed, typical) | power-03, signoff-01 |
+| dsp_clk, apb_clk | 7.518 ns, 20 ns | met at every corner, both modes | signoff-02 |
+| setup slack, slow corner (func / shift) | at least 0 | +0.747 ns / +5.879 ns, TNS 0 | signoff-02 |
+| hold slack, fast corner | at least 0 | +0.137 ns | signoff-02 |
+| placed setup WNS / TNS, slow corner (func) | within about 5% (-0.38 ns) | +0.465 / 0.000 ns | route-03 (placement) |
+| placed setup WNS / TNS, slow corner (shift) | within about 5% | +5.920 / 0.000 ns | route-03 (placement) |
+| synthesized cells, PD_TAPS | about 31,000 planned, at most 93,000 | 50,937 (49,696 without buffers and ties), PD_TAPS 2 (53,686 with 3) | size-01, route-03 |
+| placed cells | about 31,000 planned | 55,668, of which 1,506 tie cells | route-03 |
+| utilization, routed | 52% | 51.8% | route-03 |
+| outline | 1.6:1, west to east | core 1,940.64 x 1,213.38 um, die 1,959.84 x 1,236.06 um | route-03 |
+| outline at 52% (for the limits at freeze) | 1.6:1 | core 1,938.24 x 1,213.38 um | signoff-02 (own checks) |
+| DAC samples per cycle (workload) | at least 1.0 | 1.0 | signoff-02 |
+| mixer to DAC latency | at most 9 cycles | 7 | signoff-02 (own checks) |
+| command word to DAC (L_CMD) | constant, documented | 1,287 cycles for every word | signoff-02 (own checks), bench |
+| static IR drop per rail | at most 3% | 0.099% VDD, 0.076% VSS | signoff-02 |
+| power, full load (workload) | reference | 30.57 mW placed estimate; 35.88 mW at sign-off (routed, typical) | power-03, signoff-02 |
 | power, carrier held (CW) | at most 55% | 39.7% (estimate) | power-03 |
 | power, carrier off, listening | at most 15% | 13.3% (estimate) | power-03 |
 | flops behind clock gates | at least 85% | 98.9% | power-03 |
-| coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-01 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-01 |
+| coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-02 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-02 |
 | DRC | clean | open: not finished | tb/pending |
 
 Closed: the specification, interface and review table; the reference model
@@ -61,10 +61,8 @@ scripts.
 
 Open: DRC has not finished at this size; the listening power estimate
 passes with little margin (13.3% against 15%) and is not yet measured on the
-routed netlist with extracted parasitics; the core is sized for 52% but the
-routed layout reaches 48.6%; one tie cell per flop's reset pin inflates the
-placed count by about 7,000 cells; the design is about 1.6 times the planned
-31,000 placed cells (the predistorter's multipliers and the NCO's CORDIC are
+routed netlist with extracted parasitics; the design is about 1.8 times the
+planned 31,000 placed cells (the predistorter's multipliers and the NCO's CORDIC are
 the largest units); RTL freeze and the outline in the limits wait for a clean
 DRC. The sign-off command's checks are the project's sign-off; the scripts
 under `scripts/` cover only what it does not measure.
