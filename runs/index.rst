@@ -108,6 +108,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0
      - not finished
      - 28 checks pass, PARTIAL
+   * - `power-04 <power-04.rst>`_
+     - 25dd2f9
+     - power estimate, routed, extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 36.95 mW, CW 40.3%, listen 15.6% (miss), gating 98.9%
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-02, against which later runs are held.

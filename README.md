@@ -20,11 +20,12 @@ DAC and ADC east, APB north, test pins south.*
 The figures below come from commit 25dd2f9 (runs route-03 and signoff-02,
 sign-off command version 1.6d) unless a row names another run. The power
 figures are estimates on the placed netlist, with wires estimated from
-placement and the SRAMs' power from their Liberty only; run power-04, when
-present, repeats them on the routed netlist with sign-off's parasitics.
+placement and the SRAMs' power from their Liberty only; run power-04
+repeats them on the routed netlist with sign-off's parasitics.
 
 **Not signed off.** Every sign-off check but DRC passes on the routed layout;
-DRC has not finished (see `tb/pending`). RTL freeze is not declared yet.
+DRC has not finished, and the listening power misses its target on the routed
+netlist by 0.6 points (both in `tb/pending`). RTL freeze is not declared yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -42,10 +43,10 @@ DRC has not finished (see `tb/pending`). RTL freeze is not declared yet.
 | mixer to DAC latency | at most 9 cycles | 7 | signoff-02 (own checks) |
 | command word to DAC (L_CMD) | constant, documented | 1,287 cycles for every word | signoff-02 (own checks), bench |
 | static IR drop per rail | at most 3% | 0.099% VDD, 0.076% VSS | signoff-02 |
-| power, full load (workload) | reference | 30.57 mW placed estimate; 35.88 mW at sign-off (routed, typical) | power-03, signoff-02 |
-| power, carrier held (CW) | at most 55% | 39.7% (estimate) | power-03 |
-| power, carrier off, listening | at most 15% | 13.3% (estimate) | power-03 |
-| flops behind clock gates | at least 85% | 98.9% | power-03 |
+| power, full load (workload) | reference | 30.57 mW placed; 36.95 mW routed; 35.88 mW at sign-off (typical) | power-03, power-04, signoff-02 |
+| power, carrier held (CW) | at most 55% | 39.7% placed, 40.3% routed | power-03, power-04 |
+| power, carrier off, listening | at most 15% | 13.3% placed, **15.6% routed (miss)** | power-03, power-04 |
+| flops behind clock gates | at least 85% | 98.9% | power-04 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-02 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-02 |
 | DRC | clean | open: not finished | tb/pending |
@@ -59,9 +60,9 @@ IR, LVS, gate-level, crossing, structure, coverage and mutant checks of the
 sign-off; the project's own scan, reset, latency, utilization and power
 scripts.
 
-Open: DRC has not finished at this size; the listening power estimate
-passes with little margin (13.3% against 15%) and is not yet measured on the
-routed netlist with extracted parasitics; the design is about 1.8 times the
+Open: DRC has not finished at this size; listening power is 15.6% of full
+load on the routed netlist against 15%, because the clock tree's buffers
+ahead of the unit gates run in every state (`make own-checks` fails on it); the design is about 1.8 times the
 planned 31,000 placed cells (the predistorter's multipliers and the NCO's CORDIC are
 the largest units); RTL freeze and the outline in the limits wait for a clean
 DRC. The sign-off command's checks are the project's sign-off; the scripts
