@@ -1502,8 +1502,17 @@ the ``scan_en`` tree, which the functional mode holds still.
 Clock tree
 ~~~~~~~~~~
 
-dsp_clk and apb_clk each get a tree of buffers of one family. IHP's fanout
-limit of 8 binds clock cells too, so leaf clusters hold at most 8 sinks. The
+dsp_clk and apb_clk each get a tree of buffers of one family, sg13g2_buf_1 to
+sg13g2_buf_8. IHP's fanout limit of 8 binds clock cells too, so leaf clusters
+hold at most 8 sinks. The tree aims at a clock slew of 0.2 ns at the register
+pins at the slow corner. The part of the dsp_clk tree ahead of the clock gates
+runs in every power state, and with the tree builder's own aim (92.5 ps) it
+held 19 sg13g2_buf_16 of about 20 uW each at 133 MHz, however light their load:
+listening then drew 15.6% of full load on the routed layout (run power-04).
+With the slower aim and no buf_16 that part of the tree fell from 85 cells to
+49 and from 1.33 mW to 0.79 mW in the listening run, and listening to 14.5%
+(run power-05), while sign-off's clock slew stays under its bar of 150 ps at
+the typical corner. The
 tree's skew is bounded at 0.25 ns, which keeps the registers at the ports well
 within sign-off's bar (500 ps of the mean arrival in a block with macros) and
 leaves the tree little skew to spend on data paths. The tree balances the SRAM
@@ -1516,23 +1525,26 @@ built tree at each corner. Setup is then repaired, then hold with a margin of
 0.1 ns at every endpoint, which IHP's SRAM inputs need, and the cells are
 legalized again.
 
+The clock tree stage of run route-04 reports:
+
 =====================================  =================================
 Figure (slow corner, estimated wires)  Value
 =====================================  =================================
-dsp_clk sinks, clock cells             7,206, 1,376
-dsp_clk insertion delay                1.51 to 1.72 ns
-dsp_clk skew by the tree               0.21 ns
+dsp_clk sinks, clock cells             7,645, 1,396
+dsp_clk insertion delay                1.52 to 1.71 ns
+dsp_clk skew by the tree               0.19 ns
 apb_clk sinks, clock cells             88, 17
-apb_clk insertion delay                0.51 to 0.52 ns
-Largest clock slew at a register       95 ps
-Hold buffers                           406
+apb_clk insertion delay                0.49 to 0.51 ns
+Largest clock slew at a register       205 ps
+Hold buffers                           470
 =====================================  =================================
 
 The DAC budget asks an insertion delay under about 2.5 ns (7.518 ns less the
 DAC's 3.4 ns, the clock uncertainty, the register's clock-to-output and its
-port buffer). On the routed layout sign-off reads a mean dsp_clk arrival of
-1.63 ns at the slow corner, 0.70 ns at the fast one, and puts every register
-at a port within 74 ps of that mean.
+port buffer). On the routed layout of route-04 sign-off (run signoff-03) reads
+a mean dsp_clk arrival of 1.60 ns at the slow corner and 0.68 ns at the fast
+one, puts every register at a port within 103 ps of that mean, and reads the
+largest clock slew at a register as 118 ps at the typical corner.
 
 Routing
 ~~~~~~~

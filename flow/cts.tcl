@@ -15,7 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Trees
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -max_slew $cts_max_slew -buf_list $cts_buffers
 report_clock_latency
 report_clock_skew
 

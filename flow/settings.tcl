@@ -140,6 +140,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # 500 ps of the mean arrival and leaves the tree little to spend on useful skew.
 set cts_cluster_size 8
 set cts_max_skew 0.25
+# The part of the dsp_clk tree ahead of the clock gates runs in every power
+# state. With the tree builder's own slew aim (92.5 ps at the slow corner) it
+# used 19 sg13g2_buf_16, each drawing about 20 uW of internal power at 133 MHz
+# however light its load, and listening came to 15.6% of full load (run
+# power-04). The tree aims at 0.2 ns at the slow corner instead, well inside
+# sign-off's clock slew bar of 150 ps at typical, and is built from buf_1 to
+# buf_8 alone.
+set cts_max_slew 0.2
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Hold is repaired to 0.1 ns at the fast corner, which IHP's SRAM inputs need.
 set hold_margin 0.1
 set setup_margin 0.0
