@@ -11,6 +11,12 @@ gds = "build/txdfe/6_final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The kit's main deck runs; its extra-rule decks are left out, as a release of
+# over 10,000 cells leaves them out: on this block two of their six parts had
+# not ended after 90 minutes on one core each
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
