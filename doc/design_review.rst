@@ -86,7 +86,9 @@ First review
      - medium
      - The core is sized for the routed area and derived again from the first
        routed run before the outline joins the limits at RTL freeze.
-     - The utilization measurement on the first routed layout (not run yet).
+     - ``scripts/utilization.py`` in ``make own-checks`` on every routed
+       layout: 51.4% on route-04 (run signoff-03), where 52% at 1.6:1 gives
+       a core of 1,930.56 x 1,209.60 um.
    * - R9
      - The limits set ``cells`` to 62,000, twice the planned 31,000.
      - medium

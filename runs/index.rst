@@ -117,6 +117,33 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 36.95 mW, CW 40.3%, listen 15.6% (miss), gating 98.9%
+   * - `route-04 <route-04.rst>`_
+     - 3203e7f (flow), 2ac026b (RTL)
+     - detailed route, fill, GDS
+     - +0.44 routed (flow)
+     - 0.000
+     - +0.14 (flow)
+     - 2 tracks (Metal3, Metal5) at the last global route
+     - 0 (router)
+     - 58,204 cells, 51.4% routed
+   * - `signoff-03 <signoff-03.rst>`_
+     - 3203e7f
+     - whole sign-off, SIGNOFF PASS
+     - +0.663 (func), +5.897 (shift)
+     - 0.000
+     - +0.140
+     - 0 (routing check)
+     - 0 (main deck; extra rules not run)
+     - 29 checks pass
+   * - `power-05 <power-05.rst>`_
+     - 3203e7f
+     - power estimate, routed, extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 35.29 mW, CW 39.0%, listen 14.5%, gating 98.9%
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-02, against which later runs are held.
+holds the main figures of signoff-03, against which later runs are held.
