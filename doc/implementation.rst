@@ -83,7 +83,7 @@ case scan_en = 0                func    clock-gate test enables and scan muxes
 case test_mode = 1              shift   the tester drives both resets through
                                         the bypass, so they are timed as data
 max_delay 7.5 from dsp_rst_n,   func    they reach only synchronizers (the reset
-apb_rst_n; hold false path                synchronizers, the dsp reset's copy in
+apb_rst_n; hold false path              synchronizers, the dsp reset's copy in
                                         the APB domain)
 max_delay 7.5 from              both    four-phase request into a two-flop
 u_apb_bridge req, we, addr,             synchronizer, with the words held while

@@ -37,8 +37,8 @@ scan_in                in    8      dsp/apb    chain inputs (chain 7 on apb_clk)
 scan_out               out   8      dsp/apb    chain outputs
 =====================  ====  =====  =========  =====================================
 
-The ctl_ and adc_ inputs are sampled on the rising edge of dsp_clk, and the
-ctl_ and dac_ outputs change after it. The controller ports are timed against
+The ``ctl_`` and ``adc_`` inputs are sampled on the rising edge of dsp_clk, and the
+``ctl_`` and ``dac_`` outputs change after it. The controller ports are timed against
 the mean clock arrival inside the block, and the DAC and ADC ports against the
 clock at the block's pin.
 

@@ -46,25 +46,25 @@ fs is 133 MHz. The baseband envelope is real (DSB-ASK and PR-ASK are both
 amplitude modulations), so one lane runs up to the mixer, which produces the
 complex sample.
 
-=========  ================  ==============================================
-Unit       Rate              Function
-=========  ================  ==============================================
-encoder    fs/32             PIE symbols from 32-bit command words, 16-bit
-                             envelope, edge shapes from the edge table
-mask_fir   fs/32             64-tap symmetric FIR, 32 programmable 16-bit
-                             coefficients, one time-shared multiplier
-halfband   fs/32 to fs/16    fixed-coefficient halfband, interpolation by 2
-cic        fs/16 to fs       four-stage CIC, interpolation by 16
-nco        fs                32-bit phase accumulator, 16-bit cos and sin
-mixer      fs                real envelope times cos and sin
-predist    fs                PD_TAPS memory taps, one 256x32 LUT each
-capture    fs                aligned transmit and ADC pairs into 256x64
-energy     fs/4, then fs/128 own phasor, channel mixer, CIC, channel filter,
-                             I^2+Q^2
-sched      fs                carrier state machine, hop list, timers, gates
-regs       dsp_clk           register file and table access
-apb_bridge apb_clk           APB3 slave and the request/acknowledge handshake
-=========  ================  ==============================================
+==========  ================  ==============================================
+Unit        Rate              Function
+==========  ================  ==============================================
+encoder     fs/32             PIE symbols from 32-bit command words, 16-bit
+                              envelope, edge shapes from the edge table
+mask_fir    fs/32             64-tap symmetric FIR, 32 programmable 16-bit
+                              coefficients, one time-shared multiplier
+halfband    fs/32 to fs/16    fixed-coefficient halfband, interpolation by 2
+cic         fs/16 to fs       four-stage CIC, interpolation by 16
+nco         fs                32-bit phase accumulator, 16-bit cos and sin
+mixer       fs                real envelope times cos and sin
+predist     fs                PD_TAPS memory taps, one 256x32 LUT each
+capture     fs                aligned transmit and ADC pairs into 256x64
+energy      fs/4, fs/128      own phasor, channel mixer, CIC, channel filter,
+                              I^2+Q^2
+sched       fs                carrier state machine, hop list, timers, gates
+regs        dsp_clk           register file and table access
+apb_bridge  apb_clk           APB3 slave and the request/acknowledge handshake
+==========  ================  ==============================================
 
 Arithmetic
 ~~~~~~~~~~
@@ -400,7 +400,7 @@ cos_out/sin_out rounded by 5 bits and saturated to 14 bits, sign-extended, with
   fold sample = sat14(round(rot(C, phase) >> 5))
 
 The reference model's ``fold_rotate(phase, x, y)`` gives these values
-bit-exactly. With |Re C| and |Im C| at most 225,000 (|C| < 318,356, the
+bit-exactly. With ``|Re C|`` and ``|Im C|`` at most 225,000 (``|C|`` < 318,356, the
 constant's magnitude) no register of the pipeline can overflow; the largest
 value seen over random phases at that limit is 523,996 of 524,287.
 
@@ -515,7 +515,7 @@ bit-serial multiplier then forms, with the held envelope env0,
   E = round(env START >> 15)  (16 steps),  C = round(G E >> 15)  (20 steps)
 
 so that the tone, rounded by 5 bits, has the amplitude of G x(n) >> 16. The
-fold is taken only when |Re C| and |Im C| are at most 225,000, which holds for
+fold is taken only when ``|Re C|`` and ``|Im C|`` are at most 225,000, which holds for
 every tone up to 1.41 times the DAC's full scale; a hotter carrier keeps the
 full tap sum. The whole computation takes C_F = 34 (PD_TAPS - 1) + 42 cycles
 (76 for two taps, 110 for three).
@@ -576,7 +576,7 @@ samples around such a capture therefore depend on the cycle of its arm.
 
 The folded tone is formed with the NCO amplitude of 32766 and rounded twice
 (E and C, then the rotation), so a folded sample can differ from G x(n) by one
-DAC step; the full tap sum differs from G x(n) by about 10^-4 of |g_k| for
+DAC step; the full tap sum differs from G x(n) by about 10^-4 of ``|g_k|`` for
 k >= 1. The reference model folds at the same cycles and rounds the same way,
 so the DAC samples are bit-exact.
 

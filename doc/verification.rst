@@ -288,7 +288,7 @@ bench run). The netlist runs start from X with the kit's cell models and take
 seconds.
 
 =========================  ==========================================  ======================  ===========================
-Script                     Checks                                      Figure (routed layout)  Seen to fail on
+Script                     Checks                                      Figure (route-04)       Seen to fail on
 =========================  ==========================================  ======================  ===========================
 ``scan_shift.py``          test_mode 1, scan_en 1, both clocks at      chains 1,091 or 1,092   a copy whose one flop's
                            40 ns: a random header longer than every    (dsp_clk), 88           SCE was tied low (chain 5
@@ -314,17 +314,25 @@ Script                     Checks                                      Figure (r
                            centroid of the cic output's response to
                            settled envelope steps, plus 1, plus the
                            mixer figure
-``utilization.py``         cells (fill aside) and macros over the      48.4%, 97.7% with       a copy of the DEF with the
+``utilization.py``         cells (fill aside) and macros over the      51.4%, 97.4% with       a copy of the DEF with the
                            core rows, against 52%, failing outside 45  fill; outline at 52%    upper half of its rows
-                           to 60% (the floorplan's 1.15 growth         and 1.6:1: 1,977.12 x   removed (97.1%)
-                           estimate off by about 15%); the outline     1,236.06 um
+                           to 60% (the floorplan's 1.15 growth         and 1.6:1: 1,930.56 x   removed (97.1%)
+                           estimate off by about 15%); the outline     1,209.60 um
                            that 52% at 1.6:1 implies
-``power.py --stage route`` power ratios and gating share, on sign-off  see the implementation  (its own checks)
-                           's typical SPEF                             document
+``power.py``               ``--stage route``: power ratios and gating  see the implementation  (its own checks)
+                           share, on sign-off's typical SPEF           document
 =========================  ==========================================  ======================  ===========================
 
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
 -clock_path``.
+
+A weakness of the power script, seen once and not mended: on one layout
+built only to choose the clock tree's settings (slow-corner slew aim 0.18 ns,
+no buf_16), the power tool's trace reader stopped on the workload trace with
+the message ``stoll`` at the line that reads the trace, and again on its first
+2.1 GB alone, so the size of the file is not the cause. The script failed as
+it should (RESULT ERROR, no figures). The traces of route-03 and route-04
+read cleanly; the cause was not found.
 
 The latency script finds the centre of the chain's response from envelope
 steps, not single samples. A step changes every later sample, so the

@@ -6,14 +6,14 @@ route-03 (commit 25dd2f9) with the typical-corner parasitics that sign-off
 extracted in signoff-02, and the clock tree in place. Activity comes from the
 same three bench runs and windows as the placed estimates.
 
-=========================  ================  ================  =======
-State                      power-03 (placed) power-04 (routed) Target
-=========================  ================  ================  =======
-full load (workload)       30.57 mW          36.95 mW          -
-carrier held (cw)          12.13 mW, 39.7%   14.89 mW, 40.3%   <= 55%
-carrier off, listening     4.07 mW, 13.3%    5.75 mW, 15.6%    <= 15%
-clock-gating share         98.9%             98.9%             >= 85%
-=========================  ================  ================  =======
+=========================  =================  =================  =======
+State                      power-03 (placed)  power-04 (routed)  Target
+=========================  =================  =================  =======
+full load (workload)       30.57 mW           36.95 mW           -
+carrier held (cw)          12.13 mW, 39.7%    14.89 mW, 40.3%    <= 55%
+carrier off, listening     4.07 mW, 13.3%     5.75 mW, 15.6%     <= 15%
+clock-gating share         98.9%              98.9%              >= 85%
+=========================  =================  =================  =======
 
 Listening misses its target by 0.6 points on the routed netlist, and the
 script fails. The placed estimate had no clock tree; the routed one does, and
