@@ -29,8 +29,10 @@ global route overflow, router violations    0, 0            2 tracks, 0
 ==========================================  ==============  ==============
 
 The last global route left an overflow of two tracks (one on Metal3 and one
-on Metal5, around (302, 416) um, 103% of what detailed routing can fill);
-detailed routing ended with no violation, and sign-off's routing check passed
+on Metal5, around (302, 416) um, 103% of what detailed routing can fill),
+against the capacity reduced by the flow's layer adjustments: the router
+reported that both edges still had free tracks ("0 edges short of tracks").
+Detailed routing ended with no violation, and sign-off's routing check passed
 (run signoff-03). The repair on extracted wires after detailed routing added
 708 hold buffers, the flow's hold slack at the fast corner then being
 +0.136 ns in both modes.

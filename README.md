@@ -84,8 +84,9 @@ Stated plainly, what is left out or thin:
 - The rtl check rests on random cycles for 798 of 23,999 compare points; LVS
   and DRC take the kit's SRAMs as black boxes; the IR figure uses ideal
   supplies at the block's TopMetal1 pins.
-- The last global route of route-04 left an overflow of two tracks; detailed
-  routing ended with no violation.
+- The last global route of route-04 left an overflow of two tracks against
+  the capacity that the flow's layer adjustments reserve, on edges that still
+  had free tracks; detailed routing ended with no violation.
 - The design is flat, one level named `txdfe`, so flat timing across a
   hierarchy does not apply.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-pin slew
