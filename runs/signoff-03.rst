@@ -42,3 +42,12 @@ frame end 1,223), utilization 51.4% (52% at 1.6:1 gives a core of
 
 The main DRC deck had also passed (0 markers) on the GDS of route-03 in a
 run of its own before this one.
+
+``make signoff`` from a clean clone of commit d51a63b (empty ``build/``, no
+link) rebuilt synthesis, every layout stage and the GDS, ran the whole
+sign-off and the own checks, and ended with exit 0 in 42 minutes on this
+machine: ``SIGNOFF PASS txdfe: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`` (the clone had no locked limits beside it, so lock
+had nothing to compare; the record check passed, 18 of 18), and the same power
+states (35.285 mW, 39.0%, 14.5%). Its routed DEF was byte for byte the one
+signed off here.

@@ -23,7 +23,8 @@ power-05, sign-off command version 1.6d) unless a row names another run.
 **Signed off: SIGNOFF PASS** in run signoff-03, the whole sign-off of the
 routed layout in both modes at every corner, with no open item
 (`tb/pending` is empty). The project's own checks (`make own-checks`) pass on
-the same layout.
+the same layout. `make signoff` from a clean clone of commit d51a63b rebuilt
+it byte for byte and passed end to end in 42 minutes (runs/signoff-03).
 
 **RTL freeze** is declared at the RTL of commit 2ac026b, which the layouts of
 route-03 and route-04 were built from. From here on an RTL change needs a
@@ -133,4 +134,4 @@ and the coverage (at least 90% of lines and branches) and mutant checks.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off and the own checks (`make own-checks`); it runs outside CI and
-takes about 40 minutes on this machine.
+took 42 minutes on this machine from a clean clone.
