@@ -326,13 +326,18 @@ Script                     Checks                                      Figure (r
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
 -clock_path``.
 
-A weakness of the power script, seen once and not mended: on one layout
-built only to choose the clock tree's settings (slow-corner slew aim 0.18 ns,
-no buf_16), the power tool's trace reader stopped on the workload trace with
-the message ``stoll`` at the line that reads the trace, and again on its first
-2.1 GB alone, so the size of the file is not the cause. The script failed as
-it should (RESULT ERROR, no figures). The traces of route-03 and route-04
-read cleanly; the cause was not found.
+The power tool's trace reader takes an identifier code that starts with
+``#`` after a real value (``r0 #I:``) for a time stamp and stops with the
+message ``stoll``. Only the bench's own real variables are real, and which
+codes they get depends on the netlist: on one layout built only to choose the
+clock tree's settings (slow-corner slew aim 0.18 ns, no buf_16) the bench's
+``phase_w[14]`` got ``#I:`` and the script stopped with RESULT ERROR and no
+figures, as a run that can't finish must. Bisecting that trace found the
+line. The script now leaves such real variables out of the trace before the
+power tool reads it (``drop_hash_reals``, and says so in its log); on that
+trace the power tool then read every pin (35.6 mW for the workload). On
+route-03 and route-04 no real variable had such a code, and nothing is left
+out.
 
 The latency script finds the centre of the chain's response from envelope
 steps, not single samples. A step changes every later sample, so the

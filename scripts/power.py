@@ -214,6 +214,37 @@ def find_window(test, figures, overrides):
     return window, source
 
 
+def drop_hash_reals(vcd):
+    """Removes real variables whose identifier code starts with '#'.
+
+    The power tool's trace reader takes such a code after a real value ('r0 #I:')
+    for a time stamp and stops with the message 'stoll'. Only the bench's own
+    real variables are real, and the design's power needs none of them. Returns
+    how many variables were removed; the trace is rewritten only if any were.
+    """
+    codes = set()
+    with open(vcd, "rb") as trace:
+        for line in trace:
+            fields = line.split()
+            if fields[:2] == [b"$var", b"real"] and len(fields) >= 4 and fields[3].startswith(b"#"):
+                codes.add(fields[3])
+            if line.startswith(b"$enddefinitions"):
+                break
+    if not codes:
+        return 0
+    cleaned = vcd.with_suffix(".clean.vcd")
+    with open(vcd, "rb") as trace, open(cleaned, "wb") as out:
+        for line in trace:
+            if line[:1] in (b"r", b"R") or line.startswith(b"$var"):
+                fields = line.split()
+                code = fields[-1] if line[:1] in (b"r", b"R") else (fields[3] if len(fields) >= 4 else b"")
+                if code in codes and (line[:1] in (b"r", b"R") or fields[1] == b"real"):
+                    continue
+            out.write(line)
+    cleaned.replace(vcd)
+    return len(codes)
+
+
 def estimate(test, window, args, def_path, spef_path, work):
     vcd = work / f"{test}.vcd"
     if not vcd.is_file() or vcd.stat().st_size == 0:
@@ -225,6 +256,9 @@ def estimate(test, window, args, def_path, spef_path, work):
         stamps = re.findall(rb'^#(\d+)', trace.read(), re.M)
     if not stamps or int(stamps[-1]) < window[1] * 1000:
         raise PowerError(f"run {test}: the trace stops before {window[1]} ns")
+    removed = drop_hash_reals(vcd)
+    if removed:
+        print(f"run {test}: {removed} real bench variables with a '#' identifier left out of the trace")
     report = work / f"{test}.json"
     log = work / f"{test}.power.log"
     env = power_env(POWER_DEF=def_path, POWER_SPEF=spef_path or "", POWER_SDC=args.sdc,
