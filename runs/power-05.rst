@@ -36,3 +36,7 @@ The same layout was measured before this run from an extraction made with
 the same rules file and commands as sign-off's (its net capacitances equal
 sign-off's typical SPEF net for net on route-03), with the same figures.
 Sign-off's own power check read 34.13 mW for the workload (run signoff-03).
+
+The script was run again on the same layout after commit 529e3c6 (which
+leaves out bench reals whose trace code starts with ``#``; none did here) and
+gave the same figures to the last digit.
