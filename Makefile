@@ -23,7 +23,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff own-checks clean FORCE
+.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -164,6 +164,14 @@ own-checks: $(BUILD)/6_final.gds
 	python3 scripts/utilization.py || status=1; \
 	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/5_route.def --spef $(OWN_SPEF) || status=1; \
 	exit $$status
+
+# The kit's extra-rule DRC decks, which the sign-off configuration leaves out at
+# this size: the same configuration with them on and eight times the time-outs
+# (about two hours on one core a deck); outside CI and make signoff
+drc-extra: $(BUILD)/6_final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 8' $(SIGNOFF) > build/txdfe_extra_rules.toml
+	grep -q '^extra_rules = true$$' build/txdfe_extra_rules.toml
+	signoff run build/txdfe_extra_rules.toml --only drc --out build/signoff/drc_extra
 
 clean:
 	rm -rf $(BUILD) build/signoff

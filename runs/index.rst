@@ -144,6 +144,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 35.29 mW, CW 39.0%, listen 14.5%, gating 98.9%
+   * - `drc-01 <drc-01.rst>`_
+     - 3203e7f
+     - DRC with the extra-rule decks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, every deck
+     - route-04 GDS
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-03, against which later runs are held.

@@ -59,7 +59,7 @@ specification's limits. The layout itself keeps the core of
 | flops behind clock gates | at least 85% | 98.9% | power-05 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-03 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-03 |
-| DRC (kit's main deck) | clean | 0 markers | signoff-03 |
+| DRC (kit's main deck; extra rules apart) | clean | 0 markers; 0 with the extra rules | signoff-03, drc-01 |
 | LVS | clean | 0 opens, 0 shorts, 364,187 instances | signoff-03 |
 
 Closed: the specification, interface and review table; the reference model
@@ -73,11 +73,12 @@ X, latency, utilization and power scripts.
 
 Stated plainly, what is left out or thin:
 
-- DRC runs the kit's main deck only. `[decks] extra_rules = false` leaves out
-  the extra-rule decks, as a release of a design over 10,000 cells does; on
-  an earlier GDS (route-01) four of their six parts gave 0 markers and two
-  had not ended after 90 minutes on one core each. Density rules are not
-  checked: the block draws no metal fill.
+- The sign-off's DRC runs the kit's main deck only: `[decks] extra_rules =
+  false` leaves out the extra-rule decks, as a release of a design over
+  10,000 cells does. They ran apart on the signed-off GDS (`make drc-extra`,
+  the same configuration with them on and longer time-outs) and gave 0
+  markers in every deck in about two hours (run drc-01). Density rules are
+  not checked: the block draws no metal fill.
 - Listening passes with 0.5 points in hand (14.5% against 15%), on an
   estimate without glitch power, with the SRAMs' power from their Liberty.
 - The block is about 1.8 times the planned 31,000 placed cells (the
@@ -135,3 +136,5 @@ and the coverage (at least 90% of lines and branches) and mutant checks.
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off and the own checks (`make own-checks`); it runs outside CI and
 took 42 minutes on this machine from a clean clone.
+`make drc-extra` runs the kit's extra-rule DRC decks on the GDS, which the
+sign-off leaves out at this size (about two hours).
