@@ -3,7 +3,8 @@ signoff-03: whole sign-off of route-04, SIGNOFF PASS
 
 ``signoff run signoff/txdfe.toml --record`` (sign-off command 1.6d) on the
 routed layout of run route-04, commit 3203e7f (RTL of commit 2ac026b), with
-``tb/pending`` empty. Every check ran, DRC included, in about 13 minutes on
+the configuration and the empty ``tb/pending`` that commit b5cd036 then
+committed. Every check ran, DRC included, in about 13 minutes on
 this machine, and the verdict was ``SIGNOFF PASS txdfe: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record``. The configuration
 sets ``[decks] extra_rules = false``: the kit's extra-rule decks are left out,

@@ -17,8 +17,9 @@ DAC and ADC east, APB north, test pins south.*
 
 ## Status
 
-The figures below come from commit 3203e7f (runs route-04, signoff-03 and
-power-05, sign-off command version 1.6d) unless a row names another run.
+The figures below come from the layout of commit 3203e7f, judged with the
+sign-off configuration of commit b5cd036 (runs route-04, signoff-03 and
+power-05, sign-off command version 1.6d), unless a row names another run.
 
 **Signed off: SIGNOFF PASS** in run signoff-03, the whole sign-off of the
 routed layout in both modes at every corner, with no open item
