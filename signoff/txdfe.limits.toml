@@ -101,3 +101,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_dac_samples_per_cycle"
 min = 1.0
+
+# Outline, fixed at RTL freeze: 52% routed utilization at 1.6:1, long axis
+# west to east, gives a core of 1,930.56 x 1,209.60 um and, with the core
+# margins, a die of 1,949.76 x 1,232.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 2403000
