@@ -1252,27 +1252,26 @@ runs again only when its own scripts, its input or the constraints change.
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist so that the routed layout lands
-at 52% utilization (standard cells and macros over the core area). The
-floorplan stage adds up
+The outline is frozen at RTL freeze and no longer follows the netlist. The
+core is 1,930.56 x 1,209.60 um (2.3352 mm2, 4,022 sites by 320 rows, aspect
+1.596), long axis west to east, and sits 9.6 um (20 sites) from the die edge
+in x and 11.34 um (3 rows) in y. That leaves room for pin access, and there is
+no power ring. The die is therefore 1,949.76 x 1,232.28 um (2,402,650 um2),
+under the limit of 2,403,000 um2 in the specification's limits.
 
-* the standard-cell area of the netlist,
-* the area that the scan swap adds (each flop is replaced by its scan twin,
-  for example 49.0 to 63.5 um2 for ``sg13g2_dfrbpq_1``),
-* the tie cells that tie repair adds (one cell for each tied pin),
+We derived it once from the routed layout of route-04, whose cells and macros
+covered about 1.211 mm2. At 52% utilization that needs 2.329 mm2, and at an
+aspect of 1.6 the width is sqrt(1.6 A) rounded up to the site width (0.48 um)
+and the height follows, rounded up to the row height (3.78 um). The figures
+stand in ``flow/settings.tcl`` as ``core_width`` and ``core_height``, and the
+floorplan stage stops when either is not a whole number of sites or rows. The
+floorplan check fails when the placed layout's core, die, margins or aspect
+ratio differ from these figures.
 
-and multiplies the sum by 1.15 for the clock tree, timing repair and hold
-buffers. With the macro area added, the sum divided by 0.52 gives the core
-area. The width is ``sqrt(1.6 A)``, rounded up to the site width (0.48 um), and
-the height follows, rounded up to the row height (3.78 um). A small netlist
-gets at least the width of the longer macro row plus its halos, so the aspect
-ratio can then exceed 1.6. The core sits 9.6 um (20 sites) from the die edge in
-x and 11.34 um (3 rows) in y, which leaves room for pin access; there is no
-power ring.
-
-For example, the first estimate of about 786,000 um2 of routed cells and
-242,000 um2 of macros (four SRAMs) gives a core of 1.98 mm2, about
-1,780 x 1,110 um.
+The first plan had sized the core from the post-scan area plus 15% for the
+clock tree and repair, which gave about 1.98 mm2 (1,780 x 1,110 um). The
+synthesized netlist came out about 1.8 times the planned 31,000 cells, so the
+routed layouts before the freeze were sized from their own netlists instead.
 
 The kit has no tap or end-cap cells, so the tap step only cuts the rows under
 each macro and its halo.
@@ -1289,15 +1288,23 @@ is mirrored (MX), so that both face the core. The macros are found by master
 name and instance path, so a netlist with ``PD_TAPS`` = 2 leaves the place of
 LUT 2 empty.
 
-========================================  ======  ==============  ======
-Instance                                  Edge    Position        Orient
-========================================  ======  ==============  ======
-``u_encoder/u_edge_ram/u_macro``          north   west end        R0
-``u_predist/g_tap[0]/u_lut/u_macro``      north   east end        R0
-``u_predist/g_tap[2]/u_lut/u_macro``      north   west of LUT 0   R0
-``u_predist/g_tap[1]/u_lut/u_macro``      south   east end        MX
-``u_capture/u_cap_ram/u_macro``           south   west of LUT 1   MX
-========================================  ======  ==============  ======
+========================================  ======  ==============  ======  ====================
+Instance                                  Edge    Position        Orient  Lower left (um)
+========================================  ======  ==============  ======  ====================
+``u_encoder/u_edge_ram/u_macro``          north   west end        R0      (9.60, 1,099.98)
+``u_predist/g_tap[0]/u_lut/u_macro``      north   east end        R0      (1,523.52, 1,099.98)
+``u_predist/g_tap[2]/u_lut/u_macro``      north   west of LUT 0   R0      not built (PD_TAPS 2)
+``u_predist/g_tap[1]/u_lut/u_macro``      south   east end        MX      (1,523.52, 11.34)
+``u_capture/u_cap_ram/u_macro``           south   west of LUT 1   MX      (698.88, 11.34)
+========================================  ======  ==============  ======  ====================
+
+The positions are those of the frozen outline, in die coordinates. The
+256x32 macros are 416.64 x 118.78 um and the 256x64 macro 784.48 x 118.78 um.
+The north row stands 32 rows (120.96 um) below the core's top edge, so its pin
+edge is on a row boundary. In the south row the capture buffer ends 40.16 um
+west of LUT 1. The band between the two rows' halos runs from y = 150.12 to
+1,079.98 um (929.86 um), and the north row leaves a gap from x = 446.24 to
+1,503.52 um between the halos of the edge table and LUT 0.
 
 Macros in one row are at least 40 um apart. Each macro has a halo of 20 um on
 every side, in which the rows are cut, so no cell is placed in the channels
@@ -1320,18 +1327,28 @@ macros block the lower metals at the core's corners. Vertical pins are on
 Metal2 and horizontal pins on Metal3, at least 1 um apart. Each group is placed
 in bus order.
 
-=====  ===========================================  ==========================
-Edge   Ports                                        Stretch
-=====  ===========================================  ==========================
-west   ``ctl_*``                                    the band
-east   ``dac_*``                                    upper 45% of the band
-east   ``dsp_clk``, ``dsp_rst_n``                   middle 10% of the band
-east   ``adc_*``                                    lower 45% of the band
-north  ``apb_*`` with ``apb_clk``, ``apb_rst_n``    widest gap between the
-                                                    north macros
-south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south macros
-       ``scan_out``
-=====  ===========================================  ==========================
+=====  ===========================================  ======================  =====
+Edge   Ports                                        Stretch (um)            Pins
+=====  ===========================================  ======================  =====
+west   ``ctl_*``                                    the band, y 150.12 to   37
+                                                    1,079.98
+east   ``dac_*``                                    upper 45% of the band,  28
+                                                    y 661.54 to 1,079.98
+east   ``dsp_clk``, ``dsp_rst_n``                   middle 10%, y 568.56    2
+                                                    to 661.54
+east   ``adc_*``                                    lower 45%, y 150.12 to  28
+                                                    568.56
+north  ``apb_*`` with ``apb_clk``, ``apb_rst_n``    gap between the north   85
+                                                    macros, x 446.24 to
+                                                    1,503.52
+south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south       18
+       ``scan_out``                                 macros, x 9.60 to
+                                                    678.88
+=====  ===========================================  ======================  =====
+
+That spreads the pins about 25 um apart on the west edge, 15 um on the east
+edge, 12 um on the north edge and 37 um on the south edge, well above the
+1 um minimum, so pin access does not crowd any edge.
 
 The placement stage places the pins again after a first global placement, in
 the same stretches, so that each one lands beside its logic.
@@ -1340,7 +1357,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 rails (0.44 um) along the rows, horizontal Metal5 straps
-1.6 um wide across the core, upright TopMetal1 straps 2.2 um wide, and Metal5
+1.6 um wide across the core, upright TopMetal1 straps 2.6 um wide, and Metal5
 straps over every SRAM. In both strap layers VDD and VSS are 37.8 um apart
 (75.6 um from one VDD strap to the next, 20 rows). The core's Metal5 straps
 lie between two rails, 13.6 um above the core's edge and every 37.8 um from
@@ -1382,7 +1399,7 @@ Layer           Ohm/sq     DC limit               Width used
 ==============  =========  =====================  ============
 Metal1          0.135      1 mA/um                0.44 um
 Metal5          0.103      2 mA/um                1.6 um
-TopMetal1       0.021      15 mA/um               2.2 um
+TopMetal1       0.021      15 mA/um               2.6 um
 Via1 to Via4    20 / cut   0.4 mA / cut           arrays
 TopVia1         4 / cut    1.4 mA / cut           arrays
 ==============  =========  =====================  ============
@@ -1398,21 +1415,26 @@ carries at most the current of the column it crosses, J p x 75.6 um, about
 which are the TopMetal1 straps themselves. To be safe against a chip that
 connects them from TopMetal2 at one end only, we size the straps for that case.
 A VDD strap serves a column as wide as the pitch p, so it carries
-J p per um of length, and over the core height L = 1,110 um with a feed at one
-end the drop is
+J p per um of length, and over the core height L with a feed at one end the
+drop is
 
   dV = J p (R_sq / w) L^2 / 2
 
-For w = 2.2 um this stays under 35.5 mV (the budget less the rails and stacks
-below) for p up to 84 um, so we take p = 75.6 um (20 rows), which gives 32 mV
-(2.7%) with one feed and 8 mV (0.7%) with feeds at both ends. The strap end
-carries J p L = 6.0 mA against the limit of 15 mA/um x 2.2 um = 33 mA.
+At the frozen core height L = 1,209.6 um, straps of w = 2.2 um at p = 75.6 um
+(20 rows) would drop 38 mV (3.2%) with one feed, over the budget of 35.5 mV
+(the 36 mV limit less the rails and stacks below). We keep the pitch, so that
+the via stacks through Metal2 to Metal5 take no more signal tracks, and widen
+the straps to w = 2.6 um: 32.2 mV (2.7%) with one feed and 8.0 mV (0.7%) with
+feeds at both ends. The strap end carries J p L = 6.6 mA against the limit of
+15 mA/um x 2.6 um = 39 mA. The current density J is kept at the figure above,
+although the frozen core spreads the same budget over a larger logic area, so
+these drops are upper bounds.
 
 *Rails and stacks.* A rail (0.307 ohm/um) serves one row height of cells,
 2.7e-7 A per um, and is fed every 75.6 um. Its largest drop, midway between
 two feeds, is i r p^2 / 8 = 0.06 mV, and each feed carries 21 uA. A via stack
-from Metal1 to TopMetal1 has about 20 ohm (arrays of five cuts on Via1 to
-Via4 under a 2.2 um strap, and one or two TopVia1 cuts), so it drops 0.4 mV.
+from Metal1 to TopMetal1 has about 20 ohm (arrays of five or more cuts on Via1 to
+Via4 under a 2.6 um strap, and one or two TopVia1 cuts), so it drops 0.4 mV.
 Both are far from their current limits (0.44 mA on the rail, 0.4 mA per cut).
 
 *SRAM straps.* By its Liberty model, a 256x32 SRAM takes up to 38 pJ per

@@ -13,7 +13,7 @@ link_design $design
 read_constraints $sdc_file
 check_constraints
 
-# Area after the scan swap and tie repair
+# Area after the scan swap and tie repair, for the report only
 # Tie repair gives every tied pin its own tie cell, but flops' reset pins
 # share one in groups.
 set block [ord::get_db_block]
@@ -51,33 +51,21 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {$cell_area + $scan_area + $tie_area}]
 set final_area [expr {$placed_area * (1.0 + $growth_after_place)}]
-set core_target [expr {($final_area + $macro_area) / $target_utilization}]
 
-# Outline at the aspect ratio, long axis west to east
-# A small netlist still needs the width of the longer macro row.
-set row_need {north 0.0 south 0.0}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  foreach entry $macro_plan {
-    lassign $entry path edge
-    if {[string map {\\ "" . /} [$inst getName]] eq $path} {
-      dict set row_need $edge [expr {[dict get $row_need $edge] + [ord::dbu_to_microns [$master getWidth]] + $macro_channel}]
-    }
+# Frozen outline, long axis west to east
+# The core must be a whole number of sites and rows, or the rows would not
+# fill it.
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    utl::error FLW 14 "Core size $size um is not a multiple of $step um."
   }
 }
-set least_width [expr {max([dict get $row_need north], [dict get $row_need south]) + 2 * $macro_halo}]
-set core_width [expr {max(sqrt($core_target * $aspect_ratio), $least_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-utl::info FLW 11 [format "Cells %.0f um2, scan %+.0f, ties %+.0f, macros %.0f; expected routed cells %.0f." \
-  $cell_area $scan_area $tie_area $macro_area $final_area]
-utl::info FLW 12 [format "Core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um." \
-  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
+utl::info FLW 11 [format "Cells %.0f um2, scan %+.0f, ties %+.0f, macros %.0f; expected routed cells %.0f, %.1f%% of the core." \
+  $cell_area $scan_area $tie_area $macro_area $final_area [expr {100.0 * ($final_area + $macro_area) / ($core_width * $core_height)}]]
+utl::info FLW 12 [format "Core %.2f x %.2f um (%.4f mm2), die %.2f x %.2f um (%.0f um2)." \
+  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

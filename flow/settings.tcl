@@ -42,17 +42,20 @@ set supply_nets {VDD VSS}
 set supply_voltage 1.2
 
 # Floorplan
-# The core is sized from the netlist after the scan swap, plus the growth
-# expected from the clock tree, repair and hold buffers, so that the routed
-# layout lands at the target.
+# The outline is frozen: the core and die are the specification's figures,
+# derived once at RTL freeze from the routed area of route-04 (52% at 1.6:1),
+# so that no netlist change can move them.
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
+set core_width 1930.56
+set core_height 1209.60
 set target_utilization 0.52
-# Route-02 grew 6% from the placed estimate to the routed cells, and a
-# growth of 15% left it at 48.6%.
-set growth_after_place 0.06
 set aspect_ratio 1.6
+# Expected growth from the placed cells to the routed ones, which the
+# floorplan check uses to judge the placed layout (route-04: 6%; 2.7% at the
+# frozen outline in route-05, where placement spreads the cells more).
+set growth_after_place 0.03
 set core_margin_x [expr {20 * $site_width}]
 set core_margin_y [expr {3 * $row_height}]
 set track_pitch {Metal1 {0.48 0.48} Metal2 {0.42 0.42} Metal3 {0.48 0.48} Metal4 {0.42 0.42} Metal5 {0.48 0.48}
@@ -94,7 +97,7 @@ set top_supply_layer TopMetal1
 
 # Power grid (derivation in the physical design document)
 set rail_width 0.44
-set topmetal1_width 2.2
+set topmetal1_width 2.6
 set topmetal1_pitch 75.6
 set topmetal1_offset 13.6
 # The core's Metal5 straps lie between two rails, a VDD strap every 20 rows.
@@ -127,7 +130,12 @@ set scan_swap_map {
 }
 
 # Placement
-set place_density 0.65
+# The rows hold about 46% cells after placement and 48% after routing, so a
+# target density of 0.5 spreads the logic nearly evenly over the core. At 0.65
+# the placer packed the energy detector's channel filter (its history read
+# multiplexers) and left holes elsewhere, and global routing overflowed there
+# by one or two Metal3 tracks (run route-05).
+set place_density 0.50
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}

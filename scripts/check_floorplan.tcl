@@ -6,6 +6,8 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/settings.tcl
 source $project_dir/flow/common.tcl
+set core_width_plan $core_width
+set core_height_plan $core_height
 
 set def_file [setting_from_env CHECK_DEF $results_dir/3_place.def]
 read_layouts
@@ -67,17 +69,23 @@ if {abs($expected - $target_utilization) > 0.04} {
   finding [format "expected routed utilization %.1f%% is more than 4 points off %.0f%%" [expr {100 * $expected}] [expr {100 * $target_utilization}]]
 }
 
-# Aspect ratio, unless the macro rows set the width
-set row_need {north 0.0 south 0.0}
-foreach entry $macro_plan {
-  lassign $entry path edge
-  if {[dict exists $macros [path_key $path]]} {
-    set master [[dict get $macros [path_key $path]] getMaster]
-    dict set row_need $edge [expr {[dict get $row_need $edge] + [um [$master getWidth]] + $macro_channel}]
-  }
+# Frozen outline and aspect ratio, long axis west to east
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set planned_die_width [expr {$core_width_plan + 2 * $core_margin_x}]
+set planned_die_height [expr {$core_height_plan + 2 * $core_margin_y}]
+puts [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {abs($core_width - $core_width_plan) > 1e-3 || abs($core_height - $core_height_plan) > 1e-3} {
+  finding [format "core %.2f x %.2f um, the specification's is %.2f x %.2f" $core_width $core_height $core_width_plan $core_height_plan]
 }
-set least_width [expr {max([dict get $row_need north], [dict get $row_need south]) + 2 * $macro_halo}]
-if {abs($core_width / $core_height - $aspect_ratio) > 0.05 && $core_width > $least_width + 1.0} {
+if {abs($die_width - $planned_die_width) > 1e-3 || abs($die_height - $planned_die_height) > 1e-3} {
+  finding [format "die %.2f x %.2f um, the specification's is %.2f x %.2f" $die_width $die_height $planned_die_width $planned_die_height]
+}
+if {abs($core_llx - [um [$die xMin]] - $core_margin_x) > 1e-3 || abs($core_lly - [um [$die yMin]] - $core_margin_y) > 1e-3} {
+  finding "core is not centred in the die with margins of $core_margin_x and $core_margin_y um"
+}
+if {abs($core_width / $core_height - $aspect_ratio) > 0.01} {
   finding [format "aspect ratio %.3f, planned %.2f west to east" [expr {$core_width / $core_height}] $aspect_ratio]
 }
 
