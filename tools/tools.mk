@@ -68,6 +68,30 @@ define picture
 	FLOW_STAGE=$(1) FLOW_PICTURE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -log $(3) flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# A session that writes or reads back views of the routed block: $(1) script, $(2) log,
+# $(3) settings for the script (NAME=VALUE ...)
+define view_session
+	$(3) FLOW_THREADS=$(VIEW_THREADS) laypnr -exit -no_init -threads $(VIEW_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { grep -E 'CHECK FAIL|ERROR|^Error' $(2) || tail -20 $(2); exit 1; }
+endef
+
+# Parasitics of the routed DEF by OpenROAD's extractor, whose files equal sign-off's
+# (the layout tool's own gives about 5% more capacitance): $(1) script, $(2) log
+define extract_view
+	openroad -exit -no_splash -no_init -threads $(VIEW_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# The GDS view as KLayout reads it: $(1) GDS, $(2) abstract, whose macro name and SIZE
+# the top cell must match, $(3) GDS layer number that must hold no shape
+define read_gds_view
+	@python3 -c 'import re, sys, klayout.db as db; \
+	  gds, lef, free = sys.argv[1:4]; \
+	  name, width, height = re.search(r"MACRO (\S+).*?SIZE (\S+) BY (\S+) ;", open(lef).read(), re.S).groups(); \
+	  layout = db.Layout(); layout.read(gds); top = layout.top_cell(); box = top.bbox(); outline = (0, 0, round(float(width) / layout.dbu), round(float(height) / layout.dbu)); \
+	  shapes = sum(1 for index in layout.layer_indexes() if layout.get_info(index).layer == int(free) for shape in top.begin_shapes_rec(index).each()); \
+	  print("View %s: top cell %s, %d cells, outline %.2f x %.2f um, %d shapes on GDS layer %s" % (gds.split("/")[-1], top.name, layout.cells(), box.width() * layout.dbu, box.height() * layout.dbu, shapes, free)); \
+	  sys.exit(0 if (top.name, (box.left, box.bottom, box.right, box.top), shapes) == (name, outline, 0) else "CHECK FAIL: %s differs from %s" % (gds, lef))' $(1) $(2) $(3)
+endef
+
 # Own checks on the routed netlist: four-state simulation from X with the kit's cell
 # and SRAM models, timing off. The scripts take it from NETSIM.
 NETSIM := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps
