@@ -23,7 +23,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds picture place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: all synth floorplan place cts route gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -95,6 +95,51 @@ $(BUILD)/final.png: $(BUILD)/5_route.def flow/picture.tcl
 
 picture: $(BUILD)/final.png
 
+# Views for the top level from the routed layout: GDS, abstract, netlists, parasitics,
+# constraints and timing models; then each is read back by the tool that uses it
+VIEWS := $(BUILD)/views
+VIEW_THREADS := 4
+VIEW_MODES := func shift
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODELS := func_slow_1p08V_125C func_typ_1p20V_25C func_fast_1p32V_m40C shift_slow_1p08V_125C shift_fast_1p32V_m40C
+VIEW_FILES := $(addprefix $(VIEWS)/txdfe,.gds .lef .v _pwr.v $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc) $(VIEW_MODELS:%=_%.lib))
+VIEW_SCRIPTS = $(FLOW_COMMON) $(sort $(wildcard flow/views*.tcl))
+# TopMetal2, which the top routes over the block
+VIEW_FREE_GDS_LAYER := 134
+
+$(VIEWS)/views.hash: $(BUILD)/5_route.def $(BUILD)/6_final.gds FORCE
+	$(call hash_inputs,$@,$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/6_final.gds $(VIEW_SCRIPTS) $(CONSTRAINTS) /opt/signoff/sdc.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+# Every view is removed first, so a run that stops leaves one missing at least
+# and the next run starts again.
+$(VIEW_FILES) &: $(VIEWS)/views.hash
+	rm -rf $(VIEW_FILES) $(VIEWS)/logs $(VIEWS)/views.ok
+	mkdir -p $(VIEWS)/logs
+	cp $(BUILD)/6_final.gds $(VIEWS)/txdfe.gds
+	$(call view_session,flow/views.tcl,$(VIEWS)/logs/views.log,)
+	$(call extract_view,flow/views_spef.tcl,$(VIEWS)/logs/spef.log)
+	for mode in $(VIEW_MODES); do \
+	    $(call view_session,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_$$mode.log,VIEW_MODE=$$mode); \
+	done
+	for model in $(VIEW_MODELS); do \
+	    $(call view_session,flow/views_lib.tcl,$(VIEWS)/logs/lib_$$model.log,VIEW_MODE=$${model%%_*} VIEW_CORNER=$${model#*_}); \
+	done
+
+$(VIEWS)/views.ok: $(VIEW_FILES)
+	rm -f $@
+	$(call view_session,flow/views_check_layout.tcl,$(VIEWS)/logs/check_layout.log,)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call view_session,flow/views_check_timing.tcl,$(VIEWS)/logs/check_timing_$${mode}_$$corner.log,VIEW_MODE=$$mode VIEW_CORNER=$$corner); \
+	done; done
+	for mode in $(VIEW_MODES); do \
+	    $(call view_session,flow/views_check_lib.tcl,$(VIEWS)/logs/check_lib_$$mode.log,VIEW_MODE=$$mode); \
+	done
+	$(call read_gds_view,$(VIEWS)/txdfe.gds,$(VIEWS)/txdfe.lef,$(VIEW_FREE_GDS_LAYER))
+	@grep -h 'FLW-0506' $(VIEWS)/logs/check_*.log | sed 's/^.*View /View /'
+	touch $@
+
+views: $(VIEWS)/views.ok
+
 # Placed layout: unconstrained endpoints, names that match nothing, macros and supplies, in every mode
 $(BUILD)/place_checks.hash: $(BUILD)/3_place.def FORCE
 	$(call hash_inputs,$@,$(BUILD)/3_place.def flow/place_checks.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
@@ -145,11 +190,13 @@ mutants:
 # The CI set
 check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
-# Every stage to GDS, then every check of the sign-off, then the own checks
+# Every stage to GDS, then every check of the sign-off, the own checks and the
+# hand-off views
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # What sign-off does not measure, on the routed layout: scan shift, reset from X,
@@ -162,8 +209,14 @@ own-checks: $(BUILD)/6_final.gds
 	for check in scan_shift reset_xcheck latency_check; do \
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
+	$(MAKE) hold-buffers || status=1; \
 	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/5_route.def --spef $(OWN_SPEF) || status=1; \
 	exit $$status
+
+# Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
+hold-buffers: $(BUILD)/5_route.def
+	SPEF_DIR=build/signoff/txdfe/parasitics $(call check_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
+	cat $(BUILD)/hold_buffers.txt
 
 # The kit's extra-rule DRC decks, which the sign-off configuration leaves out at
 # this size: the same configuration with them on and eight times the time-outs
