@@ -42,7 +42,7 @@ utl::info FLW 31 "Router violations after detailed routing: [count_route_violati
 # Setup and hold on extracted wires, where the estimates of the global routes
 # left a port's long wire to its first flop short of hold at the fast corner.
 set_extraction_rules_file $extraction_rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin
 utl::info FLW 34 "Router violations after repair on extracted wires: [count_route_violations $results_dir/5_route_drc.rpt]."
 
 # Fill cells, then the checks again

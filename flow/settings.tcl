@@ -157,8 +157,15 @@ set cts_max_skew 0.25
 # buf_8 alone.
 set cts_max_slew 0.2
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-# Hold is repaired to 0.1 ns at the fast corner, which IHP's SRAM inputs need.
+# Before detailed routing, hold is repaired to 0.1 ns at the fast corner on
+# estimated wires, which the SRAM inputs needed.
 set hold_margin 0.1
+# On extracted wires after detailed routing the flow's hold slack is within
+# 5 ps of sign-off's (route-05: 0.135 against 0.140 ns), so the last repair
+# keeps a smaller margin. With 0.1 it added 723 hold buffers, mostly on scan
+# and register-to-register paths that already met hold, and with 0.05 it adds
+# 94 and sign-off reads 0.094 ns (run route-06).
+set routed_hold_margin 0.05
 set setup_margin 0.0
 
 # Routing
