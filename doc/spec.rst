@@ -1346,9 +1346,13 @@ south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south       18
                                                     678.88
 =====  ===========================================  ======================  =====
 
-That spreads the pins about 25 um apart on the west edge, 15 um on the east
-edge, 12 um on the north edge and 37 um on the south edge, well above the
-1 um minimum, so pin access does not crowd any edge.
+Each group is kept together in bus order, at 1.44 um on the Metal3 edges
+and 1.26 um on the Metal2 edges, and the placement stage moves it within its
+stretch to the side of its logic. At the frozen outline (run route-06) the
+ctl_* pins lie at y = 534.6 to 586.7 um, dac_* at 723.3 to 762.3 um, dsp_clk
+and dsp_rst_n at 659.9 to 661.5 um, adc_* at 177.5 to 216.6 um, the APB group
+at x = 776.5 to 882.5 um and the test pins at x = 632.8 to 654.5 um. The
+abstract view gives each pin's exact position.
 
 The placement stage places the pins again after a first global placement, in
 the same stretches, so that each one lands beside its logic.
@@ -1499,7 +1503,7 @@ clock at the pin; ``signoff/txdfe.toml`` states that budget for them.
 Placement
 ~~~~~~~~~
 
-Global placement runs twice at a target density of 0.65: once without the
+Global placement runs twice at a target density of 0.50: once without the
 pins, then, after the scan stitching, with the pins placed beside their logic,
 timing and routing driven. Before the second pass every port gets a buffer of
 its own (sign-off asks one at each port that switches); ``scan_en`` and
@@ -1510,6 +1514,13 @@ so. Slew, capacitance and fanout repair and legal placement follow. The stage
 then checks the placement, the supplies and the constraints, reports the area
 and the slack at the slow corner, and saves the layout. Its netlist
 (``3_place.v``) is the one that the equivalence check proves.
+
+The target density is close to the rows' own fill (46% of the row area after
+placement, 48% after routing), so the logic spreads evenly over the core. At
+0.65 the placer packed the energy detector's channel filter, whose history
+arrays are read through wide multiplexers, and left holes of empty rows
+elsewhere, and global routing overflowed there by one or two Metal3 tracks
+(run route-05). At 0.50 no global route overflows.
 
 Timing modes and corners
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1538,35 +1549,43 @@ the typical corner. The
 tree's skew is bounded at 0.25 ns, which keeps the registers at the ports well
 within sign-off's bar (500 ps of the mean arrival in a block with macros) and
 leaves the tree little skew to spend on data paths. The tree balances the SRAM
-clock pins with the registers around them: at the slow corner they are
-clocked at 1.60 to 1.64 ns, their read-data registers at 1.55 to 1.60 ns.
+clock pins with the registers around them: on route-04, at the slow corner,
+they were clocked at 1.60 to 1.64 ns, their read-data registers at 1.55 to
+1.60 ns.
 
 After the tree, ``clock_tree_built`` is set and both SDCs are read again, so
 that the port budgets of ``at_mean_arrival`` count from the mean arrival of the
 built tree at each corner. Setup is then repaired, then hold with a margin of
-0.1 ns at every endpoint, which IHP's SRAM inputs need, and the cells are
-legalized again.
+0.1 ns at every endpoint on estimated wires, and the cells are legalized
+again.
 
-The clock tree stage of run route-04 reports:
+The clock tree stage of run route-06 reports:
 
 =====================================  =================================
 Figure (slow corner, estimated wires)  Value
 =====================================  =================================
-dsp_clk sinks, clock cells             7,645, 1,396
-dsp_clk insertion delay                1.52 to 1.71 ns
-dsp_clk skew by the tree               0.19 ns
+dsp_clk sinks, clock cells             7,645, 1,443
+dsp_clk insertion delay                1.59 to 1.85 ns
+dsp_clk skew by the tree               0.27 ns
 apb_clk sinks, clock cells             88, 17
-apb_clk insertion delay                0.49 to 0.51 ns
-Largest clock slew at a register       205 ps
-Hold buffers                           470
+apb_clk insertion delay                0.48 to 0.50 ns
+Largest clock slew at a register       198 ps
+Hold buffers                           425
 =====================================  =================================
 
 The DAC budget asks an insertion delay under about 2.5 ns (7.518 ns less the
 DAC's 3.4 ns, the clock uncertainty, the register's clock-to-output and its
-port buffer). On the routed layout of route-04 sign-off (run signoff-03) reads
-a mean dsp_clk arrival of 1.60 ns at the slow corner and 0.68 ns at the fast
-one, puts every register at a port within 103 ps of that mean, and reads the
-largest clock slew at a register as 118 ps at the typical corner.
+port buffer). On the routed layout of route-06 sign-off (run signoff-04) reads
+a mean dsp_clk arrival of 1.71 ns at the slow corner and 0.71 ns at the fast
+one, puts every register at a port within 126 ps of that mean, and reads the
+largest clock slew at a register as 116 ps at the typical corner.
+
+Every SRAM clock pin is clocked 14 to 100 ps before the flops that launch into
+it (mean 54 ps at the fast corner, run route-05), so the hold buffers in front
+of the SRAM inputs come from the macros' own hold time (0.31 to 0.36 ns at the
+fast corner), not from the tree. A skew bound of 0.10 ns removed only 30 of
+1,281 hold buffers and raised the insertion delay by 0.3 ns, so the bound
+stays at 0.25 ns.
 
 Routing
 ~~~~~~~
@@ -1581,11 +1600,17 @@ routed again. Antennas are repaired on the global routes with a margin of 10%
 of each ratio (diodes, ``sg13g2_antennanp``, and jumpers to higher metal), and
 detailed routing cures what is left. The SRAMs' LEF states the antenna gate
 area of their inputs, so the router sees those nets whole. Setup and hold are
-then repaired once more on extracted wires, again to a hold margin of 0.1 ns,
-and the changed nets routed again: on the estimates of the global routes the
+then repaired once more on extracted wires, to a hold margin of 0.05 ns, and
+the changed nets routed again: on the estimates of the global routes the
 long wire from scan_in[2] at the south-west to the first flop of its chain
 looked 65 ps faster than extraction found it, and sign-off saw it miss hold at
-the fast corner by 40 ps. The rows are then
+the fast corner by 40 ps. On extracted wires the flow's hold slack is
+within 5 ps of sign-off's, so this last repair keeps half the margin of the
+earlier ones: with 0.1 ns it added 723 buffers, mostly to scan and
+register-to-register paths that already met hold, and with 0.05 ns it adds
+94, and sign-off reads +0.094 ns (run route-06). ``make hold-buffers`` tables
+every hold buffer of the routed layout by endpoint class (run route-06 gives
+the table). The rows are then
 filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since the kit's
 decap cells break rule M1.b. The stage stops on any marker of the router's
 check or any antenna violation after the fill, and reports timing on

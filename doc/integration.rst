@@ -1,0 +1,381 @@
+txdfe integration
+=================
+
+``txdfe`` is the transmit digital front end of the reader. It takes command
+words from the protocol controller on its west edge, drives 14-bit I/Q
+samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
+samples back on the same edge, and is set up by a host over APB3 on its north
+edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
+macros and 57,773 standard cells, fill aside (run signoff-04). Its wiring uses
+Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
+the ports are given in the interface document.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed layout into
+``build/txdfe/views/``, and ``make signoff`` writes them too after the
+sign-off. The target reads every view back with the tool that uses it and
+only then writes ``views.ok``. The views are build products and are not kept
+in git, so the chip team builds them with the target from the layout that was
+signed off.
+
+=========================================  ==========================================
+View                                       Contents
+=========================================  ==========================================
+``txdfe.gds``                              layout with the kit's cell and SRAM
+                                           layouts, pins with their labels
+``txdfe.lef``                              abstract: outline, signal pins, VDD and
+                                           VSS straps, obstructions
+``txdfe.v``                                netlist without supplies or fill cells
+``txdfe_pwr.v``                            the same netlist with VDD and VSS
+``txdfe_slow_1p08V_125C.spef``             parasitics at the slow corner
+``txdfe_typ_1p20V_25C.spef``               parasitics at the typical corner
+``txdfe_fast_1p32V_m40C.spef``             parasitics at the fast corner
+``txdfe_func.sdc``                         constraints in functional mode
+``txdfe_shift.sdc``                        constraints in scan shift
+``txdfe_func_slow_1p08V_125C.lib``         timing model, functional, slow
+``txdfe_func_typ_1p20V_25C.lib``           timing model, functional, typical
+``txdfe_func_fast_1p32V_m40C.lib``         timing model, functional, fast
+``txdfe_shift_slow_1p08V_125C.lib``        timing model, shift, slow
+``txdfe_shift_fast_1p32V_m40C.lib``        timing model, shift, fast
+=========================================  ==========================================
+
+In the written SDC a budget that counts from the mean clock arrival (see
+Clocks) is tied to the clock pin of one register that is clocked near the
+mean, by ``-reference_pin``.
+
+Outline and orientation
+-----------------------
+
+The block is placed in R0 with its long axis west to east, so that the
+transmit data flow runs from the controller on the west edge to the DAC on the
+east edge. Its origin is the lower-left corner of the die, and every
+coordinate in these notes is in that frame. The core is surrounded by a margin
+for pin access, and there is no power ring (the specification, section
+Outline).
+
+====================  ==========================================
+Figure                Value
+====================  ==========================================
+Die                   1,949.76 x 1,232.28 um (2,402,650 um2)
+Core                  1,930.56 x 1,209.60 um, lower left at
+                      (9.60, 11.34)
+Margin, west, east    9.6 um (20 sites)
+Margin, south, north  11.34 um (3 rows)
+Orientation           R0, long axis west to east
+Origin                lower-left corner of the die
+====================  ==========================================
+
+The SRAMs line the north and south edges of the core with their pins towards
+the centre. The positions are those of the specification, section Macros, and
+the macros of run route-06 stand there.
+
+========================================  =========  ======  =====================  ================
+Instance                                  Size       Orient  Lower left (um)        Outline (um)
+========================================  =========  ======  =====================  ================
+``u_encoder/u_edge_ram/u_macro``          256x32     R0      (9.60, 1,099.98)       416.64 x 118.78
+``u_predist/g_tap[0]/u_lut/u_macro``      256x32     R0      (1,523.52, 1,099.98)   416.64 x 118.78
+``u_capture/u_cap_ram/u_macro``           256x64     MX      (698.88, 11.34)        784.48 x 118.78
+``u_predist/g_tap[1]/u_lut/u_macro``      256x32     MX      (1,523.52, 11.34)      416.64 x 118.78
+========================================  =========  ======  =====================  ================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+places nothing inside it and crosses it on TopMetal2 alone. The 20 um halo
+around each macro, in which no cell is placed, lies inside the core and needs
+nothing from the chip.
+
+Pins
+----
+
+The 198 signal pins sit on the die edge. Pins on the north and south edges are
+vertical Metal2 shapes of 0.20 x 0.72 um at a pitch of 1.26 um, and pins on the
+east and west edges horizontal Metal3 shapes of 0.72 x 0.20 um at a pitch of
+1.44 um. Each group is in name and bus order, from south to north on the side
+edges and from west to east on the others (``adc_i[0]`` is the lowest pin on
+the east edge). The specification, section Pins, gives each group a stretch of
+its edge, and the layout tool places the pins inside it beside their logic.
+The table gives both. A new layout can move a pin inside its stretch, so the
+LEF of the layout that is delivered is the one to take each pin's position
+from.
+
+=====  ====================================  ====  ======  ==================  ====================
+Edge   Ports                                 Pins  Layer   Stretch (um)        Placed, route-06 (um)
+=====  ====================================  ====  ======  ==================  ====================
+west   ``ctl_*``                             37    Metal3  y 150.12 to         y 534.62 to 586.66
+                                                           1,079.98
+east   ``dac_i``, ``dac_q``                  28    Metal3  y 661.54 to         y 723.26 to 762.34
+                                                           1,079.98
+east   ``dsp_clk``, ``dsp_rst_n``            2     Metal3  y 568.56 to 661.54  y 659.90 to 661.54
+east   ``adc_i``, ``adc_q``                  28    Metal3  y 150.12 to 568.56  y 177.50 to 216.58
+north  ``apb_clk``, ``apb_rst_n``,           85    Metal2  x 446.24 to         x 776.48 to 882.52
+       ``apb_p*``                                          1,503.52
+south  ``test_mode``, ``scan_en``,           18    Metal2  x 9.60 to 678.88    x 632.84 to 654.46
+       ``scan_in``, ``scan_out``
+=====  ====================================  ====  ======  ==================  ====================
+
+The supply pins are described under Supplies.
+
+DAC and ADC abutment
+--------------------
+
+The DAC and feedback ADC macro abuts the east edge. The DAC pins take the
+upper part of the edge's band, dsp_clk and dsp_rst_n the middle and the ADC
+pins the lower part. The analog macro's pins must line up with the block's
+Metal3 pins at the same heights, so that each net closes by abutment or by a
+short straight wire. In run route-06 these are ``dac_*`` at y 723.26 to
+762.34 um, ``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to
+661.54 um and ``adc_*`` at y 177.50 to 216.58 um.
+
+The DAC and ADC ports are timed against dsp_clk at the block's pin, because
+that is the clock the converters see. The analog side must therefore clock
+its converters from the same net. Any delay between the block's dsp_clk pin
+and the converters' clock comes out of the budgets below.
+
+==================  ==========================================================
+Item                What the analog side provides
+==================  ==========================================================
+dsp_clk             133 MHz (7.518 ns) at the block's pin, driven at least
+                    like ``sg13g2_buf_8``, with its jitter inside the 0.226 ns
+                    setup uncertainty that it shares with the block's tree
+``dac_i``,          sampled on the rising edge at the pin, with a setup time of
+``dac_q``           at most 3.4 ns and a hold time of at most 0 ns, both
+                    referred to the pin, and at most 50 fF of load on each pin
+``adc_i``,          changing no earlier than the rising edge at the pin
+``adc_q``           (minimum delay 0 ns) and valid at most 3.8 ns after it,
+                    driven at least like ``sg13g2_buf_2``
+format              two's complement Q1.13 on both ports
+==================  ==========================================================
+
+The DAC output is the tightest port of the block. Sign-off read a setup slack
+of +0.934 ns on ``dac_i[9]`` at the slow corner (run signoff-04) on top of the
+3.4 ns budget. The same budget limits the block's insertion delay to about
+2.5 ns (the specification, section Clock tree).
+
+Clocks
+------
+
+dsp_clk and apb_clk are asynchronous to each other, and the block has no
+generated clock. The table gives the mean clock arrival at the registers that
+sign-off's clocks check read in run signoff-04, and the minimum and maximum
+clock tree path that the timing models of run route-06 carry for a rising
+edge with a transition of 0.0966 ns at the pin.
+
+=======  =====================  ==========  ==================  ====================
+Clock    Period                 Source pin  Mean arrival (ns)   Tree path in the
+                                            slow, typ, fast     models (ns)
+=======  =====================  ==========  ==================  ====================
+dsp_clk  7.518 ns (133 MHz)     east edge   1.708, 1.072,       1.41 to 1.70 slow,
+                                            0.710               0.60 to 0.78 fast
+apb_clk  20 ns (50 MHz)         north edge  0.499, 0.315,       0.47 to 0.50 slow,
+                                            0.209               0.20 to 0.23 fast
+=======  =====================  ==========  ==================  ====================
+
+In functional mode every register on a port path is clocked within 0.120 ns
+of the dsp_clk mean and 0.014 ns of the apb_clk mean at the slow corner, and
+the largest clock slew at a register is 115.84 ps at the typical corner (run
+signoff-04).
+
+The controller and host ports are timed from the mean clock arrival at the
+block's registers, so the chip's tree should clock the protocol controller and
+the APB master about as late as the registers inside the block. The DAC and ADC
+ports are timed from the clock at the pin, so the block's insertion delay
+counts against their budgets. Minimum delays are 0 ns on every port. The
+budgets are from the implementation document, section Port budgets.
+
+==================  ===========  ==========  ===========  ===================
+Ports               Clock        Input (ns)  Output (ns)  Timed against
+==================  ===========  ==========  ===========  ===================
+``ctl_*``           dsp_clk      3.0         3.0          mean clock arrival
+``apb_p*``          apb_clk      9.0         9.0          mean clock arrival
+``adc_*``           dsp_clk      3.8                      clock at the pin
+``dac_*``           dsp_clk                  3.4          clock at the pin
+every port, shift   both         16.0        16.0         mean clock arrival
+==================  ===========  ==========  ===========  ===================
+
+In scan shift both clocks run at 25 MHz (40 ns) from the tester. The
+functional models carry no timing arcs on ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``, which the functional mode holds still, nor on
+``apb_paddr[1:0]``, which the block does not read. The shift models time the
+scan ports and ``scan_en``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. A reset may assert at any time,
+without a timing relation to either clock, and its release is synchronized
+inside the block. In the functional constraints both reset ports reach only
+synchronizers, so the chip's reset nets need no timing against the clocks.
+
+==========  =====================================  ============================
+Reset       Behaviour                              Held low for at least
+==========  =====================================  ============================
+dsp_rst_n   taken into dsp_clk by a two-flop       16 dsp_clk rising edges and
+            synchronizer in assertion and          4 apb_clk rising edges
+            release, so the dsp domain resets on
+            a clock edge, and seen by the APB
+            slave through a second synchronizer
+apb_rst_n   clears the APB slave asynchronously,   8 apb_clk rising edges and
+            released through a two-flop            16 dsp_clk rising edges
+            synchronizer
+==========  =====================================  ============================
+
+At power-up both clocks are started, both resets are asserted and held for
+these lengths with both clocks running, and then released. The releases may
+come in either order (the specification, sections Resets). The lengths assume
+that dsp_clk runs during the reset. An APB access that arrives while the dsp
+domain is in reset completes at once with PSLVERR and has no effect, so the
+host should wait until the slave's synchronizer has seen dsp_rst_n high. From
+the third dsp_clk edge after dsp_rst_n falls the DAC port reads zero, and
+ctl_cmd_ready stays low while the dsp domain is in reset.
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed, so the tester
+drives the resets directly. In shift they are timed as data against the tester
+clocks with the 16 ns budget.
+
+Supplies
+--------
+
+The supply pins are the TopMetal1 straps of the block's grid. They run upright
+over the height of the core, and the LEF gives each one.
+
+===========================  ==================================================
+Figure                       Value
+===========================  ==================================================
+Nets                         VDD and VSS, 1.2 V nominal
+VDD pins                     25 TopMetal1 straps, 2.6 um wide, left edges at
+                             x = 59.7 um and every 75.6 um to 1,874.1 um
+VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
+                             x = 21.9 um and every 75.6 um to 1,911.9 um
+Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
+                             10.71 and 1,221.57 um)
+Power, typical, workload     35.06 mW, of which the SRAMs 0.64 mW
+                             (run signoff-04)
+Static drop, ideal supplies  0.056% on VDD (0.671 mV), 0.054% on VSS
+at the straps                (0.644 mV) (run signoff-04)
+Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
+Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
+                             for the whole grid
+===========================  ==================================================
+
+The chip feeds the straps from TopMetal2 through TopVia2 where a TopMetal2 line
+of the same net crosses a strap. TopMetal2 runs west to east in the kit, so
+lines that cross the block near its north or south end, or at intervals over
+its height, do that. The straps were sized for a feed at one end only, which
+keeps the block's drop within 2.7%, and a feed at both ends brings it to 0.7%
+(the specification, section Power grid). Those figures assume 150 mW (125 mA),
+over four times the power that sign-off measured, so they are upper bounds.
+With a feed at one end a strap end carries 6.6 mA at that budget.
+
+For the chip's IR-drop budget we count the block's share as the design figure
+of its feed (2.7% at one end, 0.7% at both). Sign-off's figure of about 0.06%
+takes every strap, which is a pin shape over its whole length, as an ideal
+supply, so it leaves the drop along the straps out. Sign-off holds the block to
+3% (36 mV) on each net. The drop in the chip's grid up to the TopVia2 feeds
+comes on top of the block's share.
+
+TopMetal2 is left to the chip. The block draws nothing on it, the LEF leaves
+it free, and the read-back of the GDS view by ``make views`` found 0 shapes on
+TopMetal2 (GDS layer 134). The chip's TopMetal2 lines over the block must keep
+the kit's rule TM2.bR, which asks 5 um of space between two lines where at
+least one is wider than 5 um and they run side by side for more than 50 um. A
+VDD and a VSS line wider than 5 um along the same end of the block are such a
+pair.
+
+Scan
+----
+
+The block has eight full-scan chains, and none crosses a clock domain. Their
+ports are on the south edge, west of the south macros. The lengths are those
+that the placement stage of run route-06 reported.
+
+=====  ========  =====  ===============  ================
+Chain  Clock     Flops  Input            Output
+=====  ========  =====  ===============  ================
+0      dsp_clk   1,091  ``scan_in[0]``   ``scan_out[0]``
+1      dsp_clk   1,092  ``scan_in[1]``   ``scan_out[1]``
+2      dsp_clk   1,091  ``scan_in[2]``   ``scan_out[2]``
+3      dsp_clk   1,092  ``scan_in[3]``   ``scan_out[3]``
+4      dsp_clk   1,091  ``scan_in[4]``   ``scan_out[4]``
+5      dsp_clk   1,092  ``scan_in[5]``   ``scan_out[5]``
+6      dsp_clk   1,092  ``scan_in[6]``   ``scan_out[6]``
+7      apb_clk   88     ``scan_in[7]``   ``scan_out[7]``
+=====  ========  =====  ===============  ================
+
+==============  ====================  ==================================
+Port            Functional operation  Scan test
+==============  ====================  ==================================
+``test_mode``   held at 0             1, which bypasses both reset
+                                      synchronizers
+``scan_en``     held at 0             1 to shift, 0 to capture, with a
+                                      16 ns budget against the tester
+                                      clocks
+``scan_in``     ignored               chain inputs, 16 ns budget
+``scan_out``    held at 0             chain outputs, 16 ns budget
+dsp_clk,        133 MHz, 50 MHz       25 MHz each from the tester
+apb_clk
+==============  ====================  ==================================
+
+Each ``scan_in`` bit reaches its chain through an AND with ``test_mode``, and
+each ``scan_out`` bit leaves through another, so with ``test_mode`` at 0 the
+scan ports toggle nothing. ``scan_en`` also drives the test enables of the
+clock gates, so it must stay at 0 in functional operation. The equivalence and
+RTL checks of sign-off compared the design with ``scan_en`` at 0 only. Capture
+is timed at the same 25 MHz, and no faster capture clock is constrained.
+
+SRAM macros
+-----------
+
+The block holds four single-port SRAM macros of the kit, and the sign-off's
+macros check found their LEF, Liberty and model in agreement (run
+signoff-04).
+
+========================================  ===================================  ================
+Instance                                  Master                               Use
+========================================  ===================================  ================
+``u_encoder/u_edge_ram/u_macro``          ``RM_IHPSG13_1P_256x32_c2_bm_bist``  edge table
+``u_predist/g_tap[0]/u_lut/u_macro``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  LUT 0
+``u_predist/g_tap[1]/u_lut/u_macro``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  LUT 1
+``u_capture/u_cap_ram/u_macro``           ``RM_IHPSG13_1P_256x64_c2_bm_bist``  capture buffer
+========================================  ===================================  ================
+
+Each macro sits in a wrapper that ties ``A_DLY`` to 1 and the bit mask
+``A_BM`` to all ones. The BIST pins are tied off in the same wrappers, with
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` all at 0, so the block has no
+BIST access at its pins. The host can write and read back the edge table and
+the LUTs and read the capture buffer over APB while the carrier is off (the
+interface document, section Registers), and a memory test from the chip has to
+go through those windows. The macros' supply pins ``VDD!`` and ``VDDARRAY!``
+are joined to VDD and ``VSS!`` to VSS inside the block.
+
+Estimates and what was not checked
+----------------------------------
+
+Some figures above rest on abstract or typical-only models, or leave a part of
+the layout out. They are estimates and should be read as such.
+
+* LVS and DRC took both SRAM masters as black boxes and did not check inside
+  them (run signoff-04).
+* DRC ran the kit's main deck. The extra-rule decks were not run in
+  signoff-04 (they gave 0 markers on the earlier layout of route-04 in run
+  drc-01). Density was not checked and the block draws no metal fill, so fill
+  and density are left to the chip.
+* The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
+  nets with a non-default rule to the LEF's spacing.
+* The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
+  along the straps and in the chip's feed is not in it. The design figures for
+  a feed at one or both ends are a hand calculation.
+* Power (35.06 mW) is an estimate at the typical corner on the bench's
+  workload. The SRAMs' part comes from their Liberty views alone, and the
+  activity comes from a run without cell delays, so glitch power is left out.
+* The kit's extraction rules hold one nominal corner. The slow and fast
+  parasitics, in sign-off and in the SPEF views, are the nominal ones with
+  the capacitance scaled by 1.12 and 0.88.
+* At the fast corner the SRAMs are timed with their fast view at -55 C against
+  cells at -40 C (the specification, section Timing modes and corners).
+* The RTL check of sign-off rests on 20,000 random cycles for 801 of 23,999
+  compare points, and it left the scan outputs uncompared.
+* The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
+  search paths along the scan chains, and it listed the dsp_rst_n crossing in
+  shift with its reason but did not verify it.
