@@ -85,10 +85,12 @@ First review
        would reach 58 to 60% against 52%.
      - medium
      - The core is sized for the routed area and derived again from the first
-       routed run before the outline joins the limits at RTL freeze.
+       routed run before the outline joins the limits at RTL freeze. At the
+       freeze the routed area of route-04 gave a core of
+       1,930.56 x 1,209.60 um, now fixed in the settings and in the limits.
      - ``scripts/utilization.py`` in ``make own-checks`` on every routed
-       layout: 51.4% on route-04 (run signoff-03), where 52% at 1.6:1 gives
-       a core of 1,930.56 x 1,209.60 um.
+       layout, and the floorplan check on the outline: 51.8% at the frozen
+       outline (run route-06).
    * - R9
      - The limits set ``cells`` to 62,000, twice the planned 31,000.
      - medium

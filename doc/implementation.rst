@@ -282,6 +282,26 @@ lists the ungated flops by unit, so that a miss points at its source.
 On the first placed layout 8,202 of 8,409 flip-flops (97.5%) sit behind 259
 gates. Most of the rest are in ``u_sched``, which runs in every state.
 
+Power-state rules
+~~~~~~~~~~~~~~~~~
+
+A unit that is clocked, or a macro that is accessed, in a state where the
+specification stops it may draw too little to move a ratio, and the testbench
+cannot see it from the ports. Before each trace goes to the power tool,
+``scripts/state_rules.py`` therefore checks it against the power states of
+the specification. It looks up A_MEN of each SRAM macro and GCLK of each unit's
+clock gate by instance and pin name in the simulated netlist, finds them in the
+trace, and counts their toggles, rising edges and time high inside the window.
+The rules, the figures on the route-04 layout and the inputs it was seen to
+fail on are given in the verification document. The summary lists every pin
+with its toggles and time high in each run. A broken rule is a miss, and a pin
+missing from the netlist or the trace is an error.
+
+``--rules-only`` runs the simulations and the rules but neither the power tool
+nor the gating share, in about 20 minutes on the route-04 layout. With it,
+``--netlist`` simulates a given netlist in place of the one written from the
+layout, which is how the check was tried on altered copies.
+
 Running
 ~~~~~~~
 
@@ -303,11 +323,11 @@ reports of each run are in ``build/txdfe/power/STAGE/``.
 ===========  =================================================================
 Exit status  Meaning
 ===========  =================================================================
-0            every ratio and the gating share meet their targets
-1            at least one target is missed; the summary names it
+0            every ratio, the gating share and every power-state rule are met
+1            at least one target or rule is missed; the summary names it
 2            a figure could not be computed: a missing input, a failed tool
-             or bench run, an empty trace, low annotation or an unreadable
-             report
+             or bench run, an empty trace, low annotation, an unreadable
+             report, or a rule's pin missing from the netlist or the trace
 ===========  =================================================================
 
 A bench run that does not end in ``BENCH PASS`` on the netlist is an error,

@@ -321,6 +321,12 @@ Script                     Checks                                      Figure (r
                            that 52% at 1.6:1 implies
 ``power.py``               ``--stage route``: power ratios and gating  see the implementation  (its own checks)
                            share, on sign-off's typical SPEF           document
+``state_rules.py`` (run    A_MEN of the four macros and GCLK of 59     every rule met in all   a copy of the netlist with
+by ``power.py`` on each    unit clock gates, inside each run's         three runs; LUT A_MEN   LUT 0's A_MEN tied high
+power trace)               window, against the power states of the     high 31.3 of 135.3 us   (missed in all three runs);
+                           specification (rules below)                 in workload, never in   a copy with the energy run
+                                                                       cw and listen           gate's GATE tied high
+                                                                                               (missed in workload and cw)
 =========================  ==========================================  ======================  ===========================
 
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
@@ -347,3 +353,77 @@ later of its two cycles adds half a cycle; the script corrects for both. An
 impulse through the cycle models of mask_fir, halfband and cic puts the
 centroid of the response 1,215 cycles after env_valid, as the specification
 states.
+
+Power-state rules
+~~~~~~~~~~~~~~~~~
+
+The testbench sees only the ports, so a unit that is clocked or a macro that
+is accessed in the wrong state goes unnoticed there, and two of the surviving
+mutants change nothing else (see Coverage). ``state_rules.py`` reads the
+trace that ``power.py`` makes of each run and judges A_MEN of every SRAM
+macro and GCLK of the unit clock gates against the power states of the
+specification. The workload window is MOD with frames back to back, the cw
+window lies in the CW hold after the fold, and the listen window in LISTEN. A
+table access is refused outside OFF, so every macro access in these windows
+is the unit's own.
+
+A pin is *shut* when it never changes and is never high in the window, and
+*runs* when it has at least one rising edge. *Every cycle* means as many
+rising edges as the window has dsp_clk cycles, within two, and *half* at most
+one rising edge in two cycles.
+
+===================================  =====  ===========  ===========  ===========
+Instances                            Pin    workload     cw           listen
+===================================  =====  ===========  ===========  ===========
+LUT macros (``g_tap[k].u_lut``)      A_MEN  runs         shut         shut
+edge table macro                     A_MEN  runs         shut         shut
+capture buffer macro                 A_MEN  shut         shut         shut
+energy detector, phase count         GCLK   shut         shut         every cycle
+energy detector, 21 other gates      GCLK   shut         shut         half
+encoder, mask_fir, halfband, cic     GCLK   runs         shut         shut
+encoder's edge table port            GCLK   runs         shut         shut
+NCO phase and ten stages             GCLK   every cycle  every cycle  shut
+NCO increment, vector and token      GCLK   -            -            shut
+mixer                                GCLK   every cycle  shut         shut
+predistorter control                 GCLK   runs         runs         shut
+predistorter taps                    GCLK   runs         shut         shut
+LUT ports (``g_tap[k].u_gate_lut``)  GCLK   runs         shut         shut
+fold ring (seven gates)              GCLK   shut         runs         shut
+fold datapath                        GCLK   shut         shut         shut
+ADC port                             GCLK   every cycle  every cycle  every cycle
+capture buffer and delay line        GCLK   shut         shut         shut
+listen strobe (``u_sched``)          GCLK   shut         shut         every cycle
+state timer (``u_sched``)            GCLK   -            shut         -
+===================================  =====  ===========  ===========  ===========
+
+The capture buffer must stay shut in all three windows only because the bench
+arms no capture inside them (the cw run arms its capture after its window). A
+bench that moves an arm into a window will make that rule miss. The gates of
+the host interface are not judged, because the listen run polls EVENTS over
+APB inside its window.
+
+On the route-04 layout every rule holds. The windows are 18,000, 2,900 and
+8,645 cycles long, and the table gives toggles and time high for some of the
+pins.
+
+===========================  ==================  ==================  ==================
+Pin                          workload            cw                  listen
+===========================  ==================  ==================  ==================
+LUT 0 A_MEN (LUT 1 alike)    4,160, 31,275 ns    0, 0                0, 0
+edge table A_MEN             210, 789 ns         0, 0                0, 0
+capture buffer A_MEN         0, 0                0, 0                0, 0
+energy phase count GCLK      0, 0                0, 0                17,290, 32,500 ns
+mixer GCLK                   36,000, 67,660 ns   0, 0                0, 0
+fold ring GCLK, each         0, 0                828 to 830,         0, 0
+                                                 about 1,557 ns
+===========================  ==================  ==================  ==================
+
+The summary of ``power.py`` lists every pin. The check was seen to fail on
+two copies of the netlist, each run with ``--rules-only --netlist``. With
+LUT 0's A_MEN tied high, its rule missed in all three runs: high for the
+whole window in cw and listen, and in workload it never rose. With the GATE
+input of the energy detector's run gate tied high, so that its GCLK follows
+the clock, the rule missed in workload (18,000 rising edges) and cw (2,900),
+and every other gate of the detector stayed shut. Every bench run on both
+copies still ended in BENCH PASS, so the bench alone would not have seen
+either change.

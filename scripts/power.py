@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of the full-load, CW and listening bench runs on the txdfe layout, and the clock-gating share."""
+"""Power of the full-load, CW and listening bench runs on the txdfe layout, the clock-gating share
+and the power-state rules on the runs' traces."""
 import argparse
 import json
 import os
@@ -11,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gating_share  # noqa: E402
+import state_rules  # noqa: E402
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_LIB = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -321,7 +323,23 @@ def parse_windows(entries):
     return windows
 
 
-def summary_lines(args, def_path, spef_path, windows, sources, results, gating, misses):
+def rule_lines(windows, sources, rules, rules_missed):
+    lines = ["", "Power-state rules on the traces "
+             + ", ".join(f"{test} {windows[test][0]:.0f} to {windows[test][1]:.0f} ns {sources[test]}"
+                         for test, _, _ in STATES) + ":", ""]
+    lines += state_rules.table(rules)
+    lines.append(f"Rules missed: {rules_missed}" if rules_missed else "Rules: pass")
+    return lines
+
+
+def summary_lines(args, def_path, spef_path, windows, sources, results, gating, rules, misses):
+    rules_missed = sum(not row["pass"] for rows in rules.values() for row in rows)
+    if args.rules_only:
+        lines = [f"txdfe power-state rules, stage {args.stage}: netlist {args.netlist or 'of ' + def_path}, "
+                 "no power figures"]
+        lines += rule_lines(windows, sources, rules, rules_missed)
+        lines += ["", "RESULT " + ("FAIL: " + "; ".join(misses) if misses else "PASS")]
+        return lines
     parasitics = f"extracted ({spef_path})" if spef_path else "estimated from the placement"
     lines = [
         f"txdfe power, stage {args.stage}: {def_path}, parasitics {parasitics}, typical corner",
@@ -352,6 +370,7 @@ def summary_lines(args, def_path, spef_path, windows, sources, results, gating, 
     ]
     ungated = ", ".join(f"{unit} {count}" for unit, count in gating["ungated_by_unit"].most_common())
     lines.append(f"Flip-flops without a gate: {ungated or 'none'}")
+    lines += rule_lines(windows, sources, rules, rules_missed)
     lines += ["", "RESULT " + ("FAIL: " + "; ".join(misses) if misses else "PASS")]
     return lines
 
@@ -372,7 +391,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--keep-traces", action="store_true")
+    parser.add_argument("--rules-only", action="store_true",
+                        help="simulate and check the power-state rules, without the power tool "
+                             "and the gating share")
+    parser.add_argument("--netlist", help="simulate this netlist in place of the layout's own "
+                                          "(with --rules-only)")
     args = parser.parse_args()
+    if args.netlist and not args.rules_only:
+        parser.error("--netlist needs --rules-only, as the power tool reads the layout")
 
     def_path = args.def_path or STAGE_INPUTS[args.stage][0]
     spef_path = args.spef if args.spef is not None else STAGE_INPUTS[args.stage][1]
@@ -383,47 +409,63 @@ def main():
     summary.unlink(missing_ok=True)
 
     try:
-        for path in [def_path, spef_path, args.sdc, *args.bench, CELL_LIB, *SRAM_MODELS]:
+        # The parasitics matter only to the power tool
+        if args.rules_only:
+            spef_path = None
+        for path in [def_path, spef_path, args.sdc, *args.bench, CELL_LIB, *SRAM_MODELS, args.netlist]:
             if path and not Path(path).is_file():
                 raise PowerError(f"missing input {path}")
         overrides = parse_windows(args.window)
 
         # Clock-gating share
-        gating = gating_share.gating_share(def_path, [CELL_LIB])
+        gating = None if args.rules_only else gating_share.gating_share(def_path, [CELL_LIB])
 
         # Simulator on the layout's netlist
-        netlist = write_netlist(def_path, work)
+        netlist = Path(args.netlist) if args.netlist else write_netlist(def_path, work)
         models = write_cell_models(work)
         binary = build_simulator(args, netlist, models, work)
 
-        # Windows from a first pass, then the traced run and its power
+        # Windows from a first pass, then the traced run, its rules and its power
         windows = {}
         sources = {}
+        rules = {}
+        rule_misses = []
         results = {}
         for test, _, _ in STATES:
             figures = {} if test in overrides else simulate(binary, test, args, work)
             windows[test], sources[test] = find_window(test, figures, overrides)
             simulate(binary, test, args, work, windows[test])
+            rules[test], missed = state_rules.check(
+                test, work / f"{test}.vcd", netlist, f"TOP/{args.bench_top}/{args.instance}",
+                windows[test], float(args.period_ns))
+            rule_misses += missed
+            if args.rules_only:
+                if not args.keep_traces:
+                    (work / f"{test}.vcd").unlink()
+                continue
             results[test] = estimate(test, windows[test], args, def_path, spef_path, work)
-    except (PowerError, gating_share.GatingError, OSError) as error:
+    except (PowerError, gating_share.GatingError, state_rules.RuleError, OSError) as error:
         print(f"power: {error}", file=sys.stderr)
         summary.write_text(f"txdfe power, stage {args.stage}\n\nRESULT ERROR: {error}\n")
         return 2
 
     misses = []
-    full = results[FULL_LOAD]["total_mw"]
-    for test, label, limit in STATES:
-        if limit is not None and results[test]["total_mw"] / full > limit:
-            misses.append(f"{label} at {100 * results[test]['total_mw'] / full:.1f}% of full load")
-    if gating["share"] < GATING_TARGET:
-        misses.append(f"clock-gating share {100 * gating['share']:.1f}%")
+    if not args.rules_only:
+        full = results[FULL_LOAD]["total_mw"]
+        for test, label, limit in STATES:
+            if limit is not None and results[test]["total_mw"] / full > limit:
+                misses.append(f"{label} at {100 * results[test]['total_mw'] / full:.1f}% of full load")
+        if gating["share"] < GATING_TARGET:
+            misses.append(f"clock-gating share {100 * gating['share']:.1f}%")
+    misses += rule_misses
 
-    lines = summary_lines(args, def_path, spef_path, windows, sources, results, gating, misses)
+    lines = summary_lines(args, def_path, spef_path, windows, sources, results, gating, rules, misses)
     summary.write_text("\n".join(lines) + "\n")
+    gating_figures = gating and {k: v for k, v in gating.items() if k != "ungated_by_unit"}
     (out / f"summary-{args.stage}.json").write_text(json.dumps(
-        {"stage": args.stage, "def": def_path, "spef": spef_path, "windows_ns": windows, "window_sources": sources,
-         "runs": results, "gating": {k: v for k, v in gating.items() if k != "ungated_by_unit"},
-         "misses": misses}, indent=2) + "\n")
+        {"stage": args.stage, "def": def_path, "spef": spef_path, "netlist": args.netlist,
+         "windows_ns": windows, "window_sources": sources, "runs": results, "gating": gating_figures,
+         "state_rules": rules, "misses": misses}, indent=2) + "\n")
     print("\n".join(lines))
     return 1 if misses else 0
 
