@@ -10,8 +10,8 @@ the east edge for capture and for listen-before-talk. A host loads tables and
 registers over APB3 on the north edge.
 
 The block is implemented flat as one level, ``txdfe``, on IHP SG13G2 with four
-SRAM macros (three with ``PD_TAPS`` = 2, five with 3) and about 31,000 placed
-cells. Ports and registers are specified in the interface document; this
+SRAM macros at ``PD_TAPS`` = 2 (five with 3). It was planned at about 31,000
+placed cells and has 57,773 on the routed layout (run route-06). Ports and registers are specified in the interface document; this
 document covers the architecture, rates, arithmetic, latencies, power states,
 resets, floorplan and clocking.
 

@@ -153,6 +153,33 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - 0 markers, every deck
      - route-04 GDS
+   * - `route-05 <route-05.rst>`_
+     - bb15a79
+     - detailed route, fill, GDS; whole sign-off on a copy of the configuration
+     - +0.667 (sign-off, func), +5.94 (shift)
+     - 0.000
+     - +0.140
+     - 0 (2 tracks at a density of 0.65)
+     - 0
+     - 58,402 cells, 52.0%, die 2,402,650 um2
+   * - `route-06 <route-06.rst>`_
+     - b1f06f9
+     - detailed route, fill, GDS
+     - +0.425 (flow, func), +6.006 (shift)
+     - 0.000
+     - +0.096 (flow)
+     - 0
+     - 0
+     - 57,773 cells, 51.8%, die 2,402,650 um2
+   * - `signoff-04 <signoff-04.rst>`_
+     - b1f06f9
+     - whole sign-off, SIGNOFF PASS
+     - +0.667 (func), +5.940 (shift)
+     - 0.000
+     - +0.094
+     - 0 (routing check)
+     - 0 (main deck; extra rules in drc-02)
+     - 29 checks pass, outline goal met
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-03, against which later runs are held.
+holds the main figures of signoff-04, against which later runs are held.
