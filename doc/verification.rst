@@ -16,7 +16,8 @@ Bench structure
 
 The APB master drives its signals on the falling edge of apb_clk and samples
 PREADY, PRDATA and PSLVERR on the rising edge. Every transfer has a timeout of
-200 wait states and is reported when PSLVERR or PRDATA is unknown.
+200 wait states and is reported when PSLVERR or PRDATA is unknown, or when
+PRDATA changes during a wait state.
 
 The controller model presents each command word from its release cycle and
 holds it, with ctl_cmd_valid, until the edge at which ctl_cmd_ready is also
@@ -246,30 +247,63 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-Of 30 mutants drawn over all modules (one bit of an operator, condition,
-constant or register each, inverted or stuck, or a lost reset), the runs
-catch 27. The three left change no output:
+The sign-off's coverage and mutant checks were last run as mutants-02. Its
+coverage check finds 1,805 of 1,825 lines (98.9%) and 833 of 853 branches
+(97.7%) hit.
 
-* the carry of the stage-6 CORDIC step of the NCO (iteration 8) with the
-  sign term of its y tie stuck at 1: only 416 vectors reach that step, over
-  all 2^22 rounded phases, and none has a negative y ending in 0x80, the
-  one case the term decides;
-* the energy detector's run gate held open: outside LISTEN it clocks only
-  the phase counter and the decimator sums, as no tick fires without
-  run_en; in LISTEN the first listen_stb sets the phase, the tick after it
-  restarts the sums, and energy_start, four cycles later, clears the
-  integrators that took the stale values, so ENERGY, EVENTS and the
-  verdicts are unchanged;
+Of 30 mutants drawn over all modules (one bit of an operator, condition,
+constant or register each, inverted or stuck, or a lost reset), mutants-02
+catches 29. The one left changes only the power:
+
 * A_MEN of LUT 0 held high: the macro's input registers change only with
   an access, so an extra access on an open gate repeats the last one,
   rewriting the same word or reading the word already on A_DOUT, which the
-  read-data register does not take.
+  read-data register does not take. ``state_rules.py`` flags it on the
+  netlist (see Power-state rules).
 
-Hand-made mutants of the control logic (one operator, constant or condition
-each in regs, sched, encoder, capture, energy and apb_bridge) were each
-caught by at least one run, except four that change no output or only the
-power: the EDGE_LEN clamp at 63 instead of 64, the hop-list write without the
-refusal term, CHAIN_SETTLE + 1 and ctl_cmd_ready without its run_en term.
+Of the 20 mutants counted in the control draw (one operator, constant or
+condition each in the control logic), mutants-02 catches 18. The sign-off
+also proved one more equivalent (fill[2] of the capture unit stuck at 1 in
+its start branch) and set one aside by its own rule (the register write
+strobe stuck at 1 in the EDGE_LEN decode).
+
+One of the caught mutants survived the draw of signoff-04 and needed a
+better test: the APB slave's read-data register loaded in every wait state
+of a read (dsp_down stuck at 1 in ``dsp_down | ack_sync``). Every read still
+returned the right word in its completing cycle, but apb_prdata took the new
+word a cycle or two before pready rose, and after a write it showed 0 during
+the next read's wait states. The interface document (APB transfers) requires
+apb_prdata to hold its value until the next read completes, and the bench
+had sampled it only in the completing cycle. The APB master of the bench now
+fails when PRDATA changes in a wait state, and mutants-02 catches the mutant
+there. Two are left:
+
+* The encoder's held level replaced by the read-data register
+  (edge_running stuck at 1 as the condition of ``sample = level``). The
+  held level is by definition the last value read from the edge table
+  (specification, Encoder), and the mutant takes the field of the present
+  target from that same word. The two differ only if read_data or
+  target_high changes while no edge runs, and neither can. read_data is
+  loaded by the encoder's own reads, which are made only during an edge,
+  and by table reads, which are refused outside OFF, where the sample is 0.
+  Every change of target_high starts an edge, and EDGE_LEN is at least 1.
+  The encoder's gate closes only in the CW hold or after the ramp down,
+  never inside an edge. By this argument the mutant is equivalent at the
+  ports, although the sign-off did not prove it. A table whose edges end
+  short of the intended level does not help, because the held level is
+  then that last entry. We checked this on the
+  reference model with the same change. The expected outputs of all six
+  transmit cases stayed the same with the present tables and with every
+  edge and ramp ended short of its level.
+* The held-gain flag of LUT 0 cleared in every cycle (``srst | lut_clear |
+  table_hit`` stuck at 1). LUT 0 is then read for every sample sent with
+  tx_on, also while the index repeats. Its words change only through a
+  table access, which clears the flag anyway, so every extra read returns
+  the word already in the read-data register and the DAC stream is
+  unchanged. The cost is LUT accesses. A_MEN of LUT 0 then runs through the
+  CW hold, where the power-state rules expect it shut, so ``state_rules.py``
+  should flag it as it flags A_MEN tied high. It has not been run on such a
+  netlist.
 
 Regenerating the cases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +322,7 @@ bench run). The netlist runs start from X with the kit's cell models and take
 seconds.
 
 =========================  ==========================================  ======================  ===========================
-Script                     Checks                                      Figure (route-04)       Seen to fail on
+Script                     Checks                                      Figure (route-06)       Seen to fail on
 =========================  ==========================================  ======================  ===========================
 ``scan_shift.py``          test_mode 1, scan_en 1, both clocks at      chains 1,091 or 1,092   a copy whose one flop's
                            40 ns: a random header longer than every    (dsp_clk), 88           SCE was tied low (chain 5
@@ -314,11 +348,19 @@ Script                     Checks                                      Figure (r
                            centroid of the cic output's response to
                            settled envelope steps, plus 1, plus the
                            mixer figure
-``utilization.py``         cells (fill aside) and macros over the      51.4%, 97.4% with       a copy of the DEF with the
-                           core rows, against 52%, failing outside 45  fill; outline at 52%    upper half of its rows
-                           to 60% (the floorplan's 1.15 growth         and 1.6:1: 1,930.56 x   removed (97.1%)
-                           estimate off by about 15%); the outline     1,209.60 um
-                           that 52% at 1.6:1 implies
+``utilization.py``         cells (fill aside) and macros over the      51.8%, 97.4% with       a copy of the DEF with the
+                           core rows, against 52%, failing outside 45  fill                    upper half of its rows
+                           to 60%; the outline that 52% at 1.6:1                               removed (97.1%)
+                           would give for the routed area
+``hold_buffers.tcl``       every hold buffer and hold-sized delay      652 hold buffers:       a DEF copy with a clock
+                           cell of the routed layout, classed by the   SRAM inputs 380,        buffer renamed as a hold
+                           endpoint of its worst hold path on          scan 114, ADC 96,       buffer (one cell of no
+                           sign-off's parasitics (SRAM inputs, ADC     register to register    class); the placed DEF (no
+                           inputs, register to register, crossings,    39, other 16,           hold buffer); a route log
+                           scan, other) and by the repair that added   crossings 7; SRAM       whose counts do not add up
+                           it; SRAM clock pins against their           clocks 14 to 100 ps
+                           launching flops; fails on a cell of no      ahead of their
+                           class or a missing input                    launching flops
 ``power.py``               ``--stage route``: power ratios and gating  see the implementation  (its own checks)
                            share, on sign-off's typical SPEF           document
 ``state_rules.py`` (run    A_MEN of the four macros and GCLK of 59     every rule met in all   a copy of the netlist with

@@ -180,6 +180,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck; extra rules in drc-02)
      - 29 checks pass, outline goal met
+   * - `power-06 <power-06.rst>`_
+     - b1f06f9
+     - power estimate, routed, extracted; power-state rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 36.23 mW, CW 39.5%, listen 14.6%, gating 98.9%, every state rule met
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-04, against which later runs are held.

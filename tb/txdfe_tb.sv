@@ -609,6 +609,7 @@ module txdfe_tb;
   task automatic apb_xfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit error, output int waits);
     bit aborted;
+    logic [31:0] held_prdata;
     @(negedge apb_clk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -629,6 +630,11 @@ module txdfe_tb;
       end
       if (apb_pready === 1'b1)
         break;
+      // PRDATA holds until a read completes
+      if (waits == 0)
+        held_prdata = apb_prdata;
+      else if (apb_prdata !== held_prdata)
+        fail($sformatf("APB %s at %h: PRDATA changed from %h to %h in wait state %0d", write ? "write" : "read", address, held_prdata, apb_prdata, waits));
       waits++;
       if (waits > APB_TIMEOUT) begin
         fail($sformatf("APB %s at %h: no PREADY in %0d cycles", write ? "write" : "read", address, APB_TIMEOUT));
