@@ -246,6 +246,11 @@ The CW window starts 15 us after the carrier reaches CW, after the
 predistorter has computed its folded gain and gated the other taps. Any window
 can be given on the command line with ``--window RUN=FROM:TO``.
 
+The present bench prints its windows in all three runs, so the fixed windows
+above are not used and no longer match its stimulus. In run power-06 the
+printed windows were 160,942 to 296,266 ns (workload), 236,122 to 257,924 ns
+(cw) and 99,539 to 164,539 ns (listen).
+
 Power
 ~~~~~
 
