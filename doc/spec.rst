@@ -82,17 +82,19 @@ Q1.13, and a predistorter gain Q2.14 (range -2 to just under 2).
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
-=====================================================  ========  ===========
-Path                                                   Cycles    Limit
-=====================================================  ========  ===========
-mixer input register to DAC port                       7         at most 9
-accepting edge of a command word to the DAC port       1,287     constant
+=====================================================  ========  ===========  ==============
+Path                                                   Cycles    Limit        Routed netlist
+=====================================================  ========  ===========  ==============
+mixer input register to DAC port                       7         at most 9    7
+accepting edge of a command word to the DAC port       1,287     constant     1,287
 (L_CMD, to the centre of the word's first sample)
-encoder output of the final rising edge's first        1,223     constant
+encoder output of the final rising edge's first        1,223     constant     1,223
 sample to ctl_frame_end
-=====================================================  ========  ===========
+=====================================================  ========  ===========  ==============
 
-Because the interpolators spread each fs/32 envelope sample over many output
+The last column was measured on the routed netlist of release 1.0 (run
+route-06) by the project's latency script, which runs the workload and CW
+benches on it. Because the interpolators spread each fs/32 envelope sample over many output
 samples, a sample's arrival at the DAC port is taken as the centre of its
 impulse response there. Every word of a frame has the same L_CMD, first or
 not. The derivation of each number is in the unit sections below.
@@ -1181,15 +1183,21 @@ therefore draws almost no dynamic power in MOD, CW, LISTEN or OFF.
 Power states
 ------------
 
-=========================  ==========================================  ==========
-State                      Running                                     Target
-=========================  ==========================================  ==========
-full load (MOD)            every transmit unit, LUT reads              100%
-carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%
+=========================  ==========================================  ===========  ================
+State                      Running                                     Target       Release 1.0
+=========================  ==========================================  ===========  ================
+full load (MOD)            every transmit unit, LUT reads              100%         36.23 mW
+carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%  14.30 mW, 39.5%
                            ADC registers, sched state
-carrier off, listening     ADC registers, energy (decimator, its own   at most 15%
+carrier off, listening     ADC registers, energy (decimator, its own   at most 15%  5.29 mW, 14.6%
                            phasor at fs/4), sched state; nco gated
-=========================  ==========================================  ==========
+=========================  ==========================================  ===========  ================
+
+The last column comes from the project's power script on the routed layout of
+release 1.0 with sign-off's typical parasitics (run power-06): activity from
+the bench's three runs on the layout's own netlist, without glitches, and the
+SRAMs' power from their Liberty views. 98.9% of the flip-flops sit behind a
+clock gate there, and every power-state rule of the script holds.
 
 In CW the encoder's symbol logic, mask_fir, halfband and cic are gated once
 their output has settled, and the cic output is held. Because every stage is

@@ -247,12 +247,12 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-The sign-off's coverage and mutant checks were last run as mutants-02. Its
-coverage check finds 1,805 of 1,825 lines (98.9%) and 833 of 853 branches
+The sign-off's coverage and mutant checks were last run in run release-1.0.
+Its coverage check finds 1,805 of 1,825 lines (98.9%) and 833 of 853 branches
 (97.7%) hit.
 
 Of 30 mutants drawn over all modules (one bit of an operator, condition,
-constant or register each, inverted or stuck, or a lost reset), mutants-02
+constant or register each, inverted or stuck, or a lost reset), release-1.0
 catches 29. The one left changes only the power:
 
 * A_MEN of LUT 0 held high: the macro's input registers change only with
@@ -262,7 +262,7 @@ catches 29. The one left changes only the power:
   netlist (see Power-state rules).
 
 Of the 20 mutants counted in the control draw (one operator, constant or
-condition each in the control logic), mutants-02 catches 18. The sign-off
+condition each in the control logic), release-1.0 catches 18. The sign-off
 also proved one more equivalent (fill[2] of the capture unit stuck at 1 in
 its start branch) and set one aside by its own rule (the register write
 strobe stuck at 1 in the EDGE_LEN decode).
@@ -275,7 +275,7 @@ word a cycle or two before pready rose, and after a write it showed 0 during
 the next read's wait states. The interface document (APB transfers) requires
 apb_prdata to hold its value until the next read completes, and the bench
 had sampled it only in the completing cycle. The APB master of the bench now
-fails when PRDATA changes in a wait state, and mutants-02 catches the mutant
+fails when PRDATA changes in a wait state, and release-1.0 catches the mutant
 there. Two are left:
 
 * The encoder's held level replaced by the read-data register
