@@ -261,6 +261,22 @@ catches 29. The one left changes only the power:
   read-data register does not take. ``state_rules.py`` flags it on the
   netlist (see Power-state rules).
 
+Mutant runs made on earlier RTL, before the freeze and before the runs
+recorded under runs/, left two more survivors that the present draw does not
+contain. Both stay listed:
+
+* the carry of the stage-6 CORDIC step of the NCO (iteration 8) with the
+  sign term of its y tie stuck at 1. Only 416 vectors reach that step, over
+  all 2^22 rounded phases, and none has a negative y ending in 0x80, the
+  one case the term decides, so no input can show it;
+* the energy detector's run gate held open. Outside LISTEN it clocks only
+  the phase counter, as no tick fires without run_en. In LISTEN the first
+  listen_stb sets the phase, the tick after it restarts the sums, and
+  energy_start, four cycles later, clears the integrators that took the
+  stale values, so ENERGY, EVENTS and the verdicts are unchanged. It changes
+  only power, and ``state_rules.py`` flags it on a netlist whose run gate is
+  tied open (see Power-state rules).
+
 Of the 20 mutants counted in the control draw (one operator, constant or
 condition each in the control logic), release-1.0 catches 18. The sign-off
 also proved one more equivalent (fill[2] of the capture unit stuck at 1 in
