@@ -357,10 +357,9 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-04).
-* DRC ran the kit's main deck. The extra-rule decks were not run in
-  signoff-04 (they gave 0 markers on the earlier layout of route-04 in run
-  drc-01). Density was not checked and the block draws no metal fill, so fill
-  and density are left to the chip.
+* DRC ran the kit's main deck in signoff-04. The extra-rule decks ran apart
+  on the same GDS and gave 0 markers (run drc-02). Density was not checked and
+  the block draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing.
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop

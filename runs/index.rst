@@ -189,6 +189,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 36.23 mW, CW 39.5%, listen 14.6%, gating 98.9%, every state rule met
+   * - `drc-02 <drc-02.rst>`_
+     - b1f06f9
+     - DRC with the extra-rule decks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, every deck
+     - route-06 GDS
+   * - `release-1.0 <release-1.0.rst>`_
+     - 4f12277
+     - whole sign-off with --release, SIGNOFF PASS; views; clean clone
+     - +0.667 (func), +5.940 (shift)
+     - 0.000
+     - +0.094
+     - 0 (routing check)
+     - 0 (main deck), 0 (extra rules, drc-02)
+     - 30 checks pass, outline goal met
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-04, against which later runs are held.
