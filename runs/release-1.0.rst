@@ -76,7 +76,27 @@ ctl_frame_end 1,223 cycles.
 From a clean clone
 ------------------
 
-CLONE
+``make signoff`` from a clean clone of commit ba1da84 (later commits change
+records and documents only; an empty ``build/`` that is no link, next to the
+locked limits, so the lock check compared them) rebuilt synthesis, every
+layout stage and the GDS, ran the whole sign-off, the own checks and the
+views, and ended with exit 0 after 50 minutes::
+
+  SIGNOFF PASS txdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  full load (MOD)         workload  160942 to 296266 bench  36.230  0.641  100.0%       -  -
+  carrier held (CW)       cw        236122 to 257924 bench  14.304  0.000   39.5%  <= 55%  pass
+  carrier off, listening  listen     99539 to 164539 bench   5.289  0.000   14.6%  <= 15%  pass
+  Rules: pass
+  RESULT PASS
+
+Its routed DEF was byte for byte the released one (md5 6ecdfbfe...). The
+scan shift, reset, latency, utilization and hold-buffer scripts passed with
+the figures above, and the views step printed the same summary lines as in
+``build/txdfe``. A second ``make views`` in the clone then found every view up
+to date and ended with exit 0 after 1 second.
+
+The CI command (``.ci/run``, which runs ``make check``) passed on a clean
+clone of commit 4475dbd with an empty HOME in 327 seconds.
 
 What was not run
 ----------------
