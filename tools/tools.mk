@@ -19,6 +19,11 @@ define synthesize
 	grep -E '^(registers|area|worst slack) ' $(3)/synth.log >> $(3)/synth_counts.txt
 endef
 
+# The ECO stage's hold repair pads only the ends that miss its margin; by default the
+# layout tool also pads ends that meet it narrowly (158 buffers against 1 and 7 resized
+# cells on the layout of release 1.0)
+export FLOW_ECO_HOLD_OPTIONS := -hold_missed_only
+
 # Layout stage: $(1) script, $(2) log
 define layout
 	laypnr -exit -no_init -threads 8 -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
@@ -74,10 +79,12 @@ define view_session
 	$(3) FLOW_THREADS=$(VIEW_THREADS) laypnr -exit -no_init -threads $(VIEW_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { grep -E 'CHECK FAIL|ERROR|^Error' $(2) || tail -20 $(2); exit 1; }
 endef
 
-# Parasitics of the routed DEF by OpenROAD's extractor, whose files equal sign-off's
-# (the layout tool's own gives about 5% more capacitance): $(1) script, $(2) log
-define extract_view
-	openroad -exit -no_splash -no_init -threads $(VIEW_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+# Parasitics of a routed DEF by OpenROAD's extractor, whose files equal sign-off's
+# (the layout tool's own gives about 5% more capacitance): $(1) DEF, $(2) folder for
+# the SPEF files, $(3) log
+EXTRACT_THREADS := 8
+define extract
+	EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) openroad -exit -no_splash -no_init -threads $(EXTRACT_THREADS) -log $(3) flow/extract.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
 # The GDS view as KLayout reads it: $(1) GDS, $(2) abstract, whose macro name and SIZE
