@@ -16,6 +16,7 @@ FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tc
 PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
+ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl
 GDS_FILES = flow/gds.py tools/tools.mk
 
 export FLOW_NETLIST := $(BUILD)/synth.v
@@ -23,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -80,18 +81,30 @@ $(BUILD)/5_route.def $(BUILD)/5_route.odb $(BUILD)/5_route.v &: $(BUILD)/route.h
 
 route: $(BUILD)/5_route.def
 
-# The routed layout with the cells' layouts, as GDS
-$(BUILD)/gds.hash: $(BUILD)/5_route.def FORCE
-	$(call hash_inputs,$@,$(BUILD)/5_route.def $(GDS_FILES),$(GDS_VERSION))
+# Timing ECO on sign-off's parasitics of the routed layout: repairs what fails,
+# routes again what it touched, and writes the final layout
+$(BUILD)/eco.hash: $(BUILD)/5_route.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/5_route.def $(ECO_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(BUILD)/6_final.def $(BUILD)/6_final.odb $(BUILD)/6_final.v &: $(BUILD)/eco.hash
+	rm -rf $(BUILD)/eco_spef
+	$(call extract,$(BUILD)/5_route.def,$(BUILD)/eco_spef,$(BUILD)/6_eco_spef.log)
+	$(call layout,flow/eco.tcl,$(BUILD)/6_eco.log)
+
+eco: $(BUILD)/6_final.def
+
+# The final layout with the cells' layouts, as GDS
+$(BUILD)/gds.hash: $(BUILD)/6_final.def FORCE
+	$(call hash_inputs,$@,$(BUILD)/6_final.def $(GDS_FILES),$(GDS_VERSION))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.hash
-	$(call stream,$(BUILD)/5_route.def,$@,$(BUILD)/6_final_gds.log)
+	$(call stream,$(BUILD)/6_final.def,$@,$(BUILD)/6_final_gds.log)
 
 gds: $(BUILD)/6_final.gds
 
-# Picture of the routed layout
-$(BUILD)/final.png: $(BUILD)/5_route.def flow/picture.tcl
-	$(call picture,5_route,$@,$(BUILD)/final_png.log)
+# Picture of the final layout
+$(BUILD)/final.png: $(BUILD)/6_final.def flow/picture.tcl
+	$(call picture,6_final,$@,$(BUILD)/final_png.log)
 
 picture: $(BUILD)/final.png
 
@@ -103,12 +116,12 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODELS := func_slow_1p08V_125C func_typ_1p20V_25C func_fast_1p32V_m40C shift_slow_1p08V_125C shift_fast_1p32V_m40C
 VIEW_FILES := $(addprefix $(VIEWS)/txdfe,.gds .lef .v _pwr.v $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc) $(VIEW_MODELS:%=_%.lib))
-VIEW_SCRIPTS = $(FLOW_COMMON) $(sort $(wildcard flow/views*.tcl))
+VIEW_SCRIPTS = $(FLOW_COMMON) flow/extract.tcl $(sort $(wildcard flow/views*.tcl))
 # TopMetal2, which the top routes over the block
 VIEW_FREE_GDS_LAYER := 134
 
-$(VIEWS)/views.hash: $(BUILD)/5_route.def $(BUILD)/6_final.gds FORCE
-	$(call hash_inputs,$@,$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/6_final.gds $(VIEW_SCRIPTS) $(CONSTRAINTS) /opt/signoff/sdc.tcl tools/tools.mk,$(TOOL_VERSIONS))
+$(VIEWS)/views.hash: $(BUILD)/6_final.def $(BUILD)/6_final.gds FORCE
+	$(call hash_inputs,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(VIEW_SCRIPTS) $(CONSTRAINTS) /opt/signoff/sdc.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 # Every view is removed first, so a run that stops leaves one missing at least
 # and the next run starts again.
@@ -117,7 +130,7 @@ $(VIEW_FILES) &: $(VIEWS)/views.hash
 	mkdir -p $(VIEWS)/logs
 	cp $(BUILD)/6_final.gds $(VIEWS)/txdfe.gds
 	$(call view_session,flow/views.tcl,$(VIEWS)/logs/views.log,)
-	$(call extract_view,flow/views_spef.tcl,$(VIEWS)/logs/spef.log)
+	$(call extract,$(BUILD)/6_final.def,$(VIEWS),$(VIEWS)/logs/spef.log)
 	for mode in $(VIEW_MODES); do \
 	    $(call view_session,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_$$mode.log,VIEW_MODE=$$mode); \
 	done
@@ -210,11 +223,11 @@ own-checks: $(BUILD)/6_final.gds
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
 	$(MAKE) hold-buffers || status=1; \
-	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/5_route.def --spef $(OWN_SPEF) || status=1; \
+	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/6_final.def --spef $(OWN_SPEF) || status=1; \
 	exit $$status
 
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
-hold-buffers: $(BUILD)/5_route.def
+hold-buffers: $(BUILD)/6_final.def
 	SPEF_DIR=build/signoff/txdfe/parasitics $(call check_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
 	cat $(BUILD)/hold_buffers.txt
 

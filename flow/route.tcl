@@ -1,5 +1,5 @@
-# Routing stage: global route, timing on the routes, antenna repair, detailed
-# route, fill cells, final views
+# Routing stage: global route, timing on the global routes, antenna repair,
+# detailed route, fill cells
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -39,12 +39,6 @@ check_placement -verbose
 detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
 utl::info FLW 31 "Router violations after detailed routing: [count_route_violations $results_dir/5_route_drc.rpt]."
 
-# Setup and hold on extracted wires, where the estimates of the global routes
-# left a port's long wire to its first flop short of hold at the fast corner.
-set_extraction_rules_file $extraction_rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin
-utl::info FLW 34 "Router violations after repair on extracted wires: [count_route_violations $results_dir/5_route_drc.rpt]."
-
 # Fill cells, then the checks again
 filler_placement $fill_cells
 global_connect
@@ -58,14 +52,9 @@ utl::info FLW 33 "No router or antenna violation on the routed layout."
 check_supply_pins
 check_grid
 
-# Report on extracted wires
-extract_parasitics -for_timing
+# Report
+# Timing on extracted wires is the ECO stage's, which reads sign-off's parasitics.
 report_design_area
 report_cell_usage
-report_clock_latency
-report_clock_skew
-report_scenes
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 
 write_stage 5_route $fill_cells

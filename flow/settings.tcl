@@ -32,12 +32,17 @@ foreach master $macro_masters {
   lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_$slow_corner.lib
 }
 # Hold is closed at the fast corner, where the SRAMs have their own view at -55 C.
-set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_corner fast_1p32V_m40C
+set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib]
 foreach master $macro_masters {
   lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Sign-off's three SPEF files come from one extraction and differ only in
+# C_UNIT, so its slow and fast corners are the nominal capacitance scaled by
+# these factors, with the resistance as extracted. The flow does the same.
+set corner_capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
 set supply_nets {VDD VSS}
 set supply_voltage 1.2
 
@@ -160,12 +165,6 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Before detailed routing, hold is repaired to 0.1 ns at the fast corner on
 # estimated wires, which the SRAM inputs needed.
 set hold_margin 0.1
-# On extracted wires after detailed routing the flow's hold slack is within
-# 5 ps of sign-off's (route-05: 0.135 against 0.140 ns), so the last repair
-# keeps a smaller margin. With 0.1 it added 723 hold buffers, mostly on scan
-# and register-to-register paths that already met hold, and with 0.05 it adds
-# 94 and sign-off reads 0.094 ns (run route-06).
-set routed_hold_margin 0.05
 set setup_margin 0.0
 
 # Routing
@@ -177,3 +176,15 @@ set antenna_margin 10
 set route_threads 8
 # Plain fill: the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Timing ECO
+# On sign-off's parasitics the stage repairs only where a setup slack is
+# under setup_margin, a hold slack under eco_hold_margin, or a slew,
+# capacitance or fanout limit is broken. Hold keeps a smaller margin than
+# before routing, because the parasitics are sign-off's own, and the 50 ps
+# cover the nets that the ECO routes again. With 0.1 ns the last repair of release 1.0
+# added 723 hold buffers, mostly on scan and register-to-register paths that
+# already met hold, and with 0.05 it added 94 (run route-06).
+set eco_hold_margin 0.05
+# Rounds of antenna repair and detailed routing after the rerouted nets
+set eco_antenna_rounds 3

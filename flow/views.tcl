@@ -7,7 +7,7 @@ source $flow_dir/views_common.tcl
 set_thread_count $thread_count
 file mkdir $views_dir
 
-read_db $results_dir/5_route.odb
+read_db $results_dir/6_final.odb
 
 # Abstract
 # Every layer that the block uses, Metal1 to TopMetal1, is blocked over the

@@ -6,11 +6,6 @@ set model_corners {
   func  {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
   shift {slow_1p08V_125C fast_1p32V_m40C}
 }
-# Sign-off's three SPEF files come from one extraction and differ only in
-# C_UNIT, so its slow and fast corners are the nominal capacitance scaled by
-# these factors, with the resistance as extracted. The views follow suit.
-set view_capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
-
 # The cells' and SRAMs' Liberty at one corner; the SRAMs' fast view is at -55 C
 proc corner_libraries {corner} {
   set sram_corner [string map {m40C m55C} $corner]

@@ -6,6 +6,7 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/settings.tcl
 source $project_dir/flow/common.tcl
+source $project_dir/flow/endpoint_class.tcl
 set_thread_count 4
 set start_time [clock seconds]
 
@@ -21,61 +22,72 @@ proc need_file {path} {
 }
 
 # Inputs
-set def_file [setting_from_env CHECK_DEF $results_dir/5_route.def]
+set def_file [setting_from_env CHECK_DEF $results_dir/6_final.def]
+set route_def_file [setting_from_env ROUTE_DEF $results_dir/5_route.def]
 set cts_def_file [setting_from_env CTS_DEF $results_dir/4_cts.def]
 set route_log_file [setting_from_env ROUTE_LOG $results_dir/5_route.log]
+set eco_log_file [setting_from_env ECO_LOG $results_dir/6_eco.log]
 set table_file [setting_from_env HOLD_TABLE $results_dir/hold_buffers.txt]
 set spef_dir [setting_from_env SPEF_DIR ""]
-foreach path [list $def_file $cts_def_file $route_log_file] {
+foreach path [list $def_file $route_def_file $cts_def_file $route_log_file $eco_log_file] {
   need_file $path
 }
+if {$spef_dir eq ""} {
+  fail "SPEF_DIR must name the folder of sign-off's parasitics"
+}
 
-# Every hold repair of the flow (clock tree, global route, extracted wires)
-# names its buffers hold<N> from one counter, so N grows with the stage.
+# Every hold repair of the flow (clock tree, global route, ECO) names its
+# buffers hold<N>.
 set hold_name {^hold([0-9]+)$}
 set delay_masters sg13g2_dly*
 set fast_scenes {func_fast shift_fast}
 set arrival_scene func_fast
 
-# Cells of the clock tree stage, by name
-set stream [open $cts_def_file]
-set cts_master {}
-set in_components 0
-while {[gets $stream line] >= 0} {
-  if {!$in_components} {
-    set in_components [string match "COMPONENTS *" $line]
-    continue
+# Cells of an earlier stage's DEF, by name
+proc def_masters {path} {
+  set stream [open $path]
+  set masters {}
+  set in_components 0
+  while {[gets $stream line] >= 0} {
+    if {!$in_components} {
+      set in_components [string match "COMPONENTS *" $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      dict set masters [string map {\\ ""} $name] $master
+    }
   }
-  if {[string match "END COMPONENTS*" $line]} {
-    break
+  close $stream
+  if {[dict size $masters] == 0} {
+    fail "no components in $path"
   }
-  if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
-    dict set cts_master [string map {\\ ""} $name] $master
-  }
+  return $masters
 }
-close $stream
-if {[dict size $cts_master] == 0} {
-  fail "no components in $cts_def_file"
-}
+set cts_master [def_masters $cts_def_file]
+set route_master [def_masters $route_def_file]
 
-# Hold buffers of the routing stage, from its log. The flow's message FLW-0031
-# comes after detailed routing, so the repairs ahead of it ran on the global
-# routes and those after it on extracted wires.
-set stream [open $route_log_file]
-set route_inserted {global 0 extracted 0}
-set route_phase global
-set routed_seen 0
-while {[gets $stream line] >= 0} {
-  if {[string match {*FLW-0031*} $line]} {
-    set route_phase extracted
-    set routed_seen 1
-  } elseif {[regexp {Inserted ([0-9]+) hold buffers} $line -> count]} {
-    dict incr route_inserted $route_phase $count
+# Hold buffers of the routing stage and of the ECO stage, from their logs
+proc inserted_hold_buffers {path} {
+  set stream [open $path]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {Inserted ([0-9]+) hold buffers} $line -> inserted]} {
+      incr count $inserted
+    }
   }
+  close $stream
+  return $count
 }
+set global_count [inserted_hold_buffers $route_log_file]
+set eco_count [inserted_hold_buffers $eco_log_file]
+set stream [open $eco_log_file]
+set eco_log [read $stream]
 close $stream
-if {!$routed_seen} {
-  fail "$route_log_file has no line for the end of detailed routing (FLW-0031)"
+if {![regexp {FLW-004[25]} $eco_log]} {
+  fail "$eco_log_file has no line for the end of the ECO's repair (FLW-0042 or FLW-0045)"
 }
 
 # Layout
@@ -100,115 +112,54 @@ if {[llength $hold_cells] == 0} {
   fail "no cell of $def_file is named like a hold buffer ($hold_name)"
 }
 
-# Stage of each cell
+# Stage of each cell: in the clock tree stage's DEF, new in the routing
+# stage's DEF, or new in the final one
 set stage_of {}
-set route_cells {}
-foreach entry [lsort -integer -index 0 $hold_cells] {
+set stage_counts {cts 0 global 0 eco 0}
+foreach entry $hold_cells {
   set name [lindex $entry 1]
-  if {[dict exists $cts_master $name]} {
-    dict set stage_of $name cts
+  set key [string map {\\ ""} $name]
+  if {[dict exists $cts_master $key]} {
+    set stage cts
+  } elseif {[dict exists $route_master $key]} {
+    set stage global
   } else {
-    lappend route_cells $name
+    set stage eco
+  }
+  dict set stage_of $name $stage
+  dict incr stage_counts $stage
+}
+foreach {stage count log} [list global $global_count $route_log_file eco $eco_count $eco_log_file] {
+  if {[dict get $stage_counts $stage] != $count} {
+    fail "[dict get $stage_counts $stage] hold buffers are new in the $stage stage's layout, but $log inserted $count"
   }
 }
-set global_count [dict get $route_inserted global]
-set extracted_count [dict get $route_inserted extracted]
-if {[llength $route_cells] != $global_count + $extracted_count} {
-  fail "[llength $route_cells] hold buffers are new after the clock tree, but $route_log_file inserted\
-    $global_count on the global routes and $extracted_count on extracted wires"
-}
-foreach name [lrange $route_cells 0 [expr {$global_count - 1}]] {
-  dict set stage_of $name global
-}
-foreach name [lrange $route_cells $global_count end] {
-  dict set stage_of $name extracted
-}
-# Which of the two routing-stage repairs sized a cell is not in the DEFs.
+# Delay cells that a repair sized up, by the first DEF that has them as such
 foreach name $resized_cells {
   set key [string map {\\ ""} $name]
-  set cts_cell [expr {[dict exists $cts_master $key] && [string match $delay_masters [dict get $cts_master $key]]}]
-  dict set stage_of $name [expr {$cts_cell ? "cts" : "route"}]
+  if {[dict exists $cts_master $key] && [string match $delay_masters [dict get $cts_master $key]]} {
+    dict set stage_of $name cts
+  } elseif {[dict exists $route_master $key] && [string match $delay_masters [dict get $route_master $key]]} {
+    dict set stage_of $name global
+  } else {
+    dict set stage_of $name eco
+  }
 }
 
 # Timing
 set ::clock_tree_built 1
 read_modes
 
-if {$spef_dir ne ""} {
-  regexp {sg13g2_stdcell_(.+)\.lib$} [lindex $fast_libs 0] -> fast_corner
-  foreach scene [get_scenes] {
-    set name [get_name $scene]
-    set corner [expr {[string match *_fast $name] ? $fast_corner : $slow_corner}]
-    set spef $spef_dir/$corner.spef
-    need_file $spef
-    read_spef -corner $name $spef
-  }
-} else {
-  set_extraction_rules_file $extraction_rules
-  extract_parasitics -for_timing
+regexp {sg13g2_stdcell_(.+)\.lib$} [lindex $fast_libs 0] -> fast_corner
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  set corner [expr {[string match *_fast $name] ? $fast_corner : $slow_corner}]
+  set spef $spef_dir/$corner.spef
+  need_file $spef
+  read_spef -corner $name $spef
 }
 # The port delays count from the mean clock arrival, which needs the wires.
 read_modes 1
-
-proc port_group {name} {
-  regsub {\[[0-9]+\]$} $name {} group
-  return $group
-}
-
-# The SRAM instances read as memories, not as macros, in the timer
-proc is_sram {inst} {
-  expr {[get_property $inst is_memory] || [get_property $inst is_macro]}
-}
-
-proc pin_label {pin} {
-  if {[get_property $pin is_port]} {
-    return "port [port_group [get_full_name $pin]]"
-  }
-  set inst [get_property $pin instance]
-  if {[is_sram $inst]} {
-    return "SRAM [get_property $pin name]"
-  }
-  if {[get_property $inst is_sequential]} {
-    return "register [get_property $pin name]"
-  }
-  return "[get_property $inst ref_name] [get_property $pin name]"
-}
-
-proc clock_name {clock} {
-  expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}
-}
-
-# Class of a hold path: {class detail}
-proc path_class {end} {
-  set start [get_property $end startpoint]
-  set finish [get_property $end endpoint]
-  set start_port [get_property $start is_port]
-  set start_name [get_full_name $start]
-  set finish_cell [expr {[get_property $finish is_port] ? "" : [get_property $finish instance]}]
-  set finish_pin [get_property $finish name]
-  set detail "[pin_label $start] to [pin_label $finish]"
-
-  if {$finish_cell ne "" && [is_sram $finish_cell]} {
-    return [list "SRAM inputs" $detail]
-  }
-  if {$start_port && [string match adc_* $start_name]} {
-    return [list "ADC inputs" $detail]
-  }
-  if {$finish_pin in {SCD SCE} || ($start_port && [port_group $start_name] in [list scan_in $::scan_enable_port])} {
-    return [list scan $detail]
-  }
-  set sync_first [expr {$finish_cell ne "" && [string match $::scan_sync_first [get_full_name $finish_cell]]}]
-  set start_clock [clock_name [get_property $end startpoint_clock]]
-  set finish_clock [clock_name [get_property $end endpoint_clock]]
-  if {$sync_first || $start_clock ne $finish_clock || ($start_port && $start_name in {dsp_rst_n apb_rst_n})} {
-    return [list crossings $detail]
-  }
-  if {!$start_port && $finish_cell ne "" && [get_property $finish_cell is_sequential]
-      && [get_property [get_property $start instance] is_sequential]} {
-    return [list "register to register" $detail]
-  }
-  return [list other $detail]
-}
 
 # Pins that a cell's output reaches through buffers and delay cells
 proc served_pins {inst} {
@@ -291,8 +242,9 @@ proc register_clock_pin {inst} {
 }
 
 # Classes
-set classes {"SRAM inputs" "ADC inputs" "register to register" crossings scan other}
+set classes $endpoint_classes
 set counts {}
+set spare_ends 0
 set worst {}
 set details {}
 set mixed 0
@@ -313,6 +265,7 @@ foreach name [concat [lmap entry $hold_cells { lindex $entry 1 }] $resized_cells
   }
 
   set best {}
+  set best_end ""
   set found {}
   foreach scene $fast_scenes {
     foreach end [find_timing_paths -through $output -path_delay min -scenes [get_scenes $scene] \
@@ -322,6 +275,7 @@ foreach name [concat [lmap entry $hold_cells { lindex $entry 1 }] $resized_cells
       dict set found $class 1
       if {$best eq "" || $slack < [lindex $best 2]} {
         set best [list $class $detail $slack $scene]
+        set best_end $end
       }
       if {$class eq "SRAM inputs"} {
         set launch [register_clock_pin [get_property [get_property $end startpoint] instance]]
@@ -352,6 +306,10 @@ foreach name [concat [lmap entry $hold_cells { lindex $entry 1 }] $resized_cells
   }
 
   lassign $best class detail slack scene
+  if {[string match "* to register *" $detail] && [info exists best_end] && $best_end ne ""
+      && [string match "$::spare_prefix*" [get_full_name [get_property [get_property $best_end endpoint] instance]]]} {
+    incr spare_ends
+  }
   set kind [expr {[regexp $hold_name $name] ? "buffer" : "resized"}]
   dict incr counts [list $class $kind]
   dict incr counts [list $class $kind [dict get $stage_of $name]]
@@ -399,14 +357,15 @@ set lines {}
 lappend lines "Hold buffers of $def_file by endpoint class"
 lappend lines "Each cell counts once, in the class of its worst hold path. The columns give the repair that"
 lappend lines "added it: CTS after the clock tree (the cell is in $cts_def_file), global on the global"
-lappend lines "routes and extracted on extracted wires, the last two split in name order by the counts in"
-lappend lines "$route_log_file. Delay cells are $delay_masters cells not named as hold buffers, which hold"
-lappend lines "repair sized up; the DEFs do not tell which routing-stage repair sized them. Worst slack is"
-lappend lines "the hold slack in ns with the cells in place, at the fast corner ([join $fast_scenes {, }])."
+lappend lines "routes (new in $route_def_file) and ECO on sign-off's parasitics (new in the final layout),"
+lappend lines "each count equal to the repairs' own in $route_log_file and $eco_log_file. Delay cells"
+lappend lines "are $delay_masters cells not named as hold buffers, which hold repair sized up, by the first"
+lappend lines "DEF that has them as delay cells. Worst slack is the hold slack in ns with the cells in place,"
+lappend lines "at the fast corner ([join $fast_scenes {, }]), on sign-off's parasitics in $spef_dir."
 lappend lines ""
-set row "%-22s %6s %6s %6s %9s   %6s %6s %6s   %7s  %s"
-set header1 [format $row "" "hold" "" "" "" "delay" "" "" "worst" ""]
-set header2 [format $row class buffers CTS global extracted cells CTS route slack scene]
+set row "%-22s %6s %6s %6s %6s   %6s %6s %6s %6s   %7s  %s"
+set header1 [format $row "" "hold" "" "" "" "delay" "" "" "" "worst" ""]
+set header2 [format $row class buffers CTS global ECO cells CTS global ECO slack scene]
 set rule [string repeat - [string length $header2]]
 lappend lines $header1 $header2 $rule
 set total_buffers 0
@@ -426,16 +385,17 @@ foreach class $classes {
     set slack [format %.3f $slack]
   }
   lappend lines [format $row $class $buffers \
-    [count_of [list $class buffer cts]] [count_of [list $class buffer global]] [count_of [list $class buffer extracted]] \
-    $resized [count_of [list $class resized cts]] [count_of [list $class resized route]] \
-    $slack $scene]
+    [count_of [list $class buffer cts]] [count_of [list $class buffer global]] [count_of [list $class buffer eco]] \
+    $resized [count_of [list $class resized cts]] [count_of [list $class resized global]] \
+    [count_of [list $class resized eco]] $slack $scene]
 }
 lappend lines $rule
-lappend lines [format $row total $total_buffers [expr {[llength $hold_cells] - [llength $route_cells]}] \
-  $global_count $extracted_count $total_resized "" "" "" ""]
+lappend lines [format $row total $total_buffers [dict get $stage_counts cts] \
+  $global_count $eco_count $total_resized "" "" "" "" ""]
 lappend lines ""
 lappend lines "$mixed cells have hold paths of more than one class. $untimed have no timed hold path and are"
-lappend lines "classed by the SRAM, scan or synchronizer pins they drive."
+lappend lines "classed by the SRAM, scan or synchronizer pins they drive. $spare_ends cells have their worst path"
+lappend lines "at a spare flop ($::spare_prefix*)."
 
 if {[dict size $details] > 0} {
   lappend lines ""

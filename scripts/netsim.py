@@ -14,7 +14,7 @@ SRAM_MODELS = [KIT / "sg13g2_sram/verilog" / name for name in (
     "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 )]
-NETLIST = "build/txdfe/5_route.v"
+NETLIST = "build/txdfe/6_final.v"
 
 # Output pins of the kit's cells and SRAMs
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}

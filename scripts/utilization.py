@@ -58,7 +58,7 @@ def read_def(path, areas):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", default="build/txdfe/5_route.def")
+    parser.add_argument("--def", dest="def_path", default="build/txdfe/6_final.def")
     args = parser.parse_args()
     try:
         areas, macros = sizes()

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/txdfe/synth.v"
-def = "build/txdfe/5_route.def"
+def = "build/txdfe/6_final.def"
 gds = "build/txdfe/6_final.gds"
 
 # The layout flow reads the kit's own LEF views, whose via rules its power grid names
