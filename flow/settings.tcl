@@ -134,6 +134,52 @@ set scan_swap_map {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# Spare cells
+# About 1.4% of the cells, in groups for small metal-only changes (register
+# decode and read multiplexers, control state, datapath fixes). A grid of 7 by
+# 4 squares puts a group within 100 um of every unit; each group is 28 cells
+# in four rows. The spare flops clock through a spare gate that takes its
+# clock from a unit's main clock gate, so that in listening only the groups
+# of the units that run then see a clock edge (derivation in the
+# specification, section Spare cells).
+set spare_prefix spare
+set spare_grid {7 4}
+set spare_min_cells 200
+set spare_unit_radius 100.0
+set spare_rows_per_group 4
+set spare_gates {
+  sg13g2_inv_2 2
+  sg13g2_buf_2 1
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 2
+  sg13g2_o21ai_1 2
+  sg13g2_mux2_1 2
+  sg13g2_xor2_1 1
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 4
+set spare_clock_gate sg13g2_slgcp_1
+set spare_diode sg13g2_antennanp
+set spare_diodes 2
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_unit_gates {
+  u_encoder    u_encoder.u_gate.u_cell
+  u_mask_fir   u_mask_fir.u_gate.u_cell
+  u_halfband   u_halfband.u_gate.u_cell
+  u_cic        u_cic.u_gate.u_cell
+  u_nco        u_nco.u_gate_phase.u_cell
+  u_mixer      u_mixer.u_gate.u_cell
+  u_predist    u_predist.u_gate_main.u_cell
+  u_capture    u_capture.u_gate.u_cell
+  u_energy     u_energy.u_run_gate.u_cell
+  u_adc_port   u_adc_port.u_gate.u_cell
+  u_sched      u_sched.u_pulse_gate.u_cell
+  u_regs       u_regs.u_config_gate.u_cell
+}
+
 # Placement
 # The rows hold about 46% cells after placement and 48% after routing, so a
 # target density of 0.5 spreads the logic nearly evenly over the core. At 0.65

@@ -7,6 +7,8 @@ from collections import Counter
 from pathlib import Path
 
 TARGET = 0.85
+# Spare cells of the layout, which the share counts like any other flop
+SPARE_PREFIX = "spare_"
 
 
 class GatingError(Exception):
@@ -138,11 +140,20 @@ def gating_share(def_path, liberty_paths):
         (gated if behind_gate else ungated).append(flop)
 
     gates = sum(1 for m in masters.values() if cells.get(m, {}).get("kind") == "gate")
+    spare_flops = [f for f in flops if f.startswith(SPARE_PREFIX)]
+    spare_gated = [f for f in gated if f.startswith(SPARE_PREFIX)]
+    spare_gates = sum(1 for i, m in masters.items()
+                      if i.startswith(SPARE_PREFIX) and cells.get(m, {}).get("kind") == "gate")
+    design_flops = len(flops) - len(spare_flops)
     return {
         "flops": len(flops),
         "gated": len(gated),
         "gates": gates,
         "share": len(gated) / len(flops),
+        "spare_flops": len(spare_flops),
+        "spare_gated": len(spare_gated),
+        "spare_gates": spare_gates,
+        "share_without_spares": (len(gated) - len(spare_gated)) / design_flops if design_flops else 0.0,
         "ungated_by_unit": Counter(name.split(".")[0] if "." in name else "top level"
                                    for name in ungated),
     }
@@ -161,6 +172,8 @@ def main():
         return 2
     print(f"flip-flops {result['flops']}, behind {result['gates']} clock gates {result['gated']}, "
           f"share {100 * result['share']:.1f}% (target at least {100 * args.target:.0f}%)")
+    print(f"of these, spare flip-flops {result['spare_flops']}, behind {result['spare_gates']} spare clock gates "
+          f"{result['spare_gated']}; share without the spares {100 * result['share_without_spares']:.1f}%")
     for unit, count in result["ungated_by_unit"].most_common():
         print(f"  ungated {count:6d}  {unit}")
     return 0 if result["share"] >= args.target else 1

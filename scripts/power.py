@@ -303,7 +303,10 @@ def estimate(test, window, args, def_path, spef_path, work):
             instances = json.loads(re.sub(r'\\(?!["\\/bfnrtu])', "", text))
         for instance in instances:
             name = instance["name"]
-            unit = name.split(".")[0] if "." in name else "other"
+            if name.startswith(gating_share.SPARE_PREFIX):
+                unit = "spare cells"
+            else:
+                unit = name.split(".")[0] if "." in name else "other"
             units[unit] = units.get(unit, 0.0) + 1e3 * float(instance["total"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise PowerError(f"run {test}: unreadable instance power report: {error}")
@@ -368,6 +371,9 @@ def summary_lines(args, def_path, spef_path, windows, sources, results, gating, 
         f"(target at least {100 * GATING_TARGET:.0f}%): "
         f"{'pass' if gating['share'] >= GATING_TARGET else 'FAIL'}",
     ]
+    lines.append(f"Of these, spare flip-flops: {gating['spare_flops']}, behind {gating['spare_gates']} spare "
+                 f"clock gates {gating['spare_gated']}; share without the spares "
+                 f"{100 * gating['share_without_spares']:.1f}%")
     ungated = ", ".join(f"{unit} {count}" for unit, count in gating["ungated_by_unit"].most_common())
     lines.append(f"Flip-flops without a gate: {ungated or 'none'}")
     lines += rule_lines(windows, sources, rules, rules_missed)

@@ -11,6 +11,7 @@ import netsim  # noqa: E402
 
 CHAINS = 8
 PERIOD_NS = 40.0
+SPARE_PREFIX = "spare_"
 
 BENCH = """\
 `timescale 1ns/1ps
@@ -134,7 +135,8 @@ def main():
     failures = []
     print(f"scan shift of {args.netlist}: test_mode 1, scan_en 1, both clocks at {PERIOD_NS:g} ns, "
           f"{len(stream[0])} cycles")
-    print(f"{'Chain':<7}{'Clock':<9}{'Netlist length':>15}{'Inversions':>12}{'Measured':>10}  Result")
+    print(f"{'Chain':<7}{'Clock':<9}{'Netlist length':>15}{'Spare flops':>12}{'Inversions':>12}"
+          f"{'Measured':>10}  Result")
     for k in range(CHAINS):
         invert = chains[k]["inversions"] & 1
         fits = measured_delay(stream[k], outputs[k], invert, len(stream[k]) // 2)
@@ -143,10 +145,12 @@ def main():
         if verdict == "FAIL":
             failures.append(f"chain {k}: {lengths[k]} flops in the netlist, delivered after {measured}")
         clock = "apb_clk" if k == 7 else "dsp_clk"
-        print(f"{k:<7}{clock:<9}{lengths[k]:>15}{chains[k]['inversions']:>12}{measured:>10}  {verdict}")
+        spares = sum(1 for name in chains[k]["flops"] if name.startswith(SPARE_PREFIX))
+        print(f"{k:<7}{clock:<9}{lengths[k]:>15}{spares:>12}{chains[k]['inversions']:>12}{measured:>10}  {verdict}")
     if off_chains:
         failures.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
     print(f"FIGURE scan_flops {sum(lengths)}")
+    print(f"FIGURE spare_flops {sum(1 for name in on_chains if name.startswith(SPARE_PREFIX))}")
     print("RESULT " + ("FAIL: " + "; ".join(failures) if failures else "PASS"))
     return 1 if failures else 0
 

@@ -49,6 +49,7 @@ RULES = [
     ("capture", r"u_capture\.u_(gate|line_gate)\.u_cell", "GCLK", (IDLE, IDLE, IDLE)),
     ("listen strobe", r"u_sched\.u_stb_gate\.u_cell", "GCLK", (IDLE, IDLE, EVERY)),
     ("state timer", r"u_sched\.u_timer_gate\.u_cell", "GCLK", (None, IDLE, None)),
+    ("spare clock gates", r"spare_g\d+_clock_gate", "GCLK", (IDLE, IDLE, IDLE)),
 ]
 
 
