@@ -5,7 +5,10 @@ The architecture was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below has
 the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. A second reading of the plan added findings S1 to S5,
-and the first placed power estimate added S6.
+and the first placed power estimate added S6. The plan for release 1.1 (spare
+cells and a timing ECO stage, as the base of later metal-only changes) was
+read once more against the requirements, the sign-off's documentation and
+release 1.0, which gave E1 to E5.
 
 First review
 ------------
@@ -179,3 +182,70 @@ Second reading
        only the written entry changing.
      - Listening power estimate on the placed netlist; bench runs ``listen``
        and ``lbt`` (the review cases, ENERGY bit-exact against the model).
+
+ECO plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A functional change written into the RTL, model and bench would leave
+       the base layout (release 1.0's function) failing its gate-level runs,
+       the rtl check and the equivalence proof, with nothing to sign off
+       against.
+     - high
+     - Release 1.1 is the base: RTL of commit 2ac026b unchanged, every layer
+       rebuilt with spare cells. A later change is a script on its database,
+       with its RTL, model and bench change as a patch applied to a copy,
+       under its own sign-off configuration.
+     - SIGNOFF PASS of release 1.1 (runs signoff-05 and release-1.1). The
+       change's own configuration comes with that change.
+   * - E2
+     - A plain or unchained spare flop fails the floorplan and scan check, and
+       clocked spare flops on the ungated tree (3.4 to 4.8 uW each) use up
+       the 0.17 mW that listening had in hand at 1.0 after 35 to 50 flops.
+     - high
+     - Spare flops are scan flops, placed before stitching and stitched into
+       the dsp_clk chains, behind a spare clock gate for each group. Its
+       functional enable is held low by an enable flop whose D is tied low
+       (a tie cell would leave the flops unclocked for the timer), and its
+       clock comes from a unit's main clock gate, so only the groups on the
+       energy detector's clock see edges in listening.
+     - The floorplan and scan check and ``scripts/scan_shift.py`` on the new
+       layout; the power states on its parasitics with the spares' share, and
+       the state rule that every spare gate stays shut in all three states
+       (runs route-07, power-07).
+   * - E3
+     - A metal-only change reroutes nets that break antenna rules again; the
+       flow's repair then adds diodes and moves fill, and the base_layers
+       check of a frozen layout reports new cells and changed fill.
+     - medium
+     - Each spare group holds two diodes tied low, and a rerouted net can
+       also be moved to a higher metal near its gate. The metal-only stage
+       keeps the base's fill and stops where it would need a new cell.
+     - The diodes are in the base (run route-07). The metal-only stage and
+       its frozen check come with the first change made on this base, and
+       are not run yet.
+   * - E4
+     - The hold-buffer script counted the routing stage's "Inserted N hold
+       buffers" lines, so with the last repair in a new stage the own checks
+       and ``make signoff`` would fail.
+     - medium
+     - The script splits the buffers by the stage whose DEF first has them
+       and holds each count to that stage's log, the ECO stage's included.
+     - ``make own-checks`` on the new layout (run signoff-05).
+   * - E5
+     - The record check keeps runs/signoff.csv rows under the configuration's
+       name, and ``--release`` does not record; the spares and the moved
+       repair shift the main figures toward the 2% bar.
+     - medium
+     - The base layout's figures are recorded with ``--record`` in a run of
+       their own (signoff-05) before the release run.
+     - The record check in run release-1.1.

@@ -287,18 +287,19 @@ Scan
 
 The block has eight full-scan chains, and none crosses a clock domain. Their
 ports are on the south edge, west of the south macros. The lengths are those
-that the placement stage of run route-06 reported.
+that the placement stage of run route-07 reported, the 140 spare flops
+included (20 in each dsp_clk chain).
 
 =====  ========  =====  ===============  ================
 Chain  Clock     Flops  Input            Output
 =====  ========  =====  ===============  ================
-0      dsp_clk   1,091  ``scan_in[0]``   ``scan_out[0]``
-1      dsp_clk   1,092  ``scan_in[1]``   ``scan_out[1]``
-2      dsp_clk   1,091  ``scan_in[2]``   ``scan_out[2]``
-3      dsp_clk   1,092  ``scan_in[3]``   ``scan_out[3]``
-4      dsp_clk   1,091  ``scan_in[4]``   ``scan_out[4]``
-5      dsp_clk   1,092  ``scan_in[5]``   ``scan_out[5]``
-6      dsp_clk   1,092  ``scan_in[6]``   ``scan_out[6]``
+0      dsp_clk   1,111  ``scan_in[0]``   ``scan_out[0]``
+1      dsp_clk   1,112  ``scan_in[1]``   ``scan_out[1]``
+2      dsp_clk   1,111  ``scan_in[2]``   ``scan_out[2]``
+3      dsp_clk   1,112  ``scan_in[3]``   ``scan_out[3]``
+4      dsp_clk   1,111  ``scan_in[4]``   ``scan_out[4]``
+5      dsp_clk   1,112  ``scan_in[5]``   ``scan_out[5]``
+6      dsp_clk   1,112  ``scan_in[6]``   ``scan_out[6]``
 7      apb_clk   88     ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ===============  ================
 
@@ -348,6 +349,71 @@ the LUTs and read the capture buffer over APB while the carrier is off (the
 interface document, section Registers), and a memory test from the chip has to
 go through those windows. The macros' supply pins ``VDD!`` and ``VDDARRAY!``
 are joined to VDD and ``VSS!`` to VSS inside the block.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds 28 groups of spare cells for changes after tape-out that
+need new metal masks only. The specification (section Spare cells) gives
+their mix and how they are tied. Each group's cells are named
+``spare_gNN_*`` and sit in the four rows nearest the point below (lower
+left of the die as origin, run route-07). Each group's flops are clocked
+through its own spare clock gate, which takes its clock from the main clock
+gate of the unit named below and is held shut by the group's enable flop.
+
+=============  =====  =====  =========================
+Group           x um   y um  Clock from               
+=============  =====  =====  =========================
+``spare_g00``    163    206  ``u_energy.u_run_gate``  
+``spare_g01``    418    160  ``u_nco.u_gate_phase``   
+``spare_g02``    671    185  ``u_nco.u_gate_phase``   
+``spare_g03``    975    231  ``u_nco.u_gate_phase``   
+``spare_g04``   1203    233  ``u_nco.u_gate_phase``   
+``spare_g05``   1528    225  ``u_capture.u_gate``     
+``spare_g06``   1788    228  ``u_capture.u_gate``     
+``spare_g07``    150    440  ``u_energy.u_run_gate``  
+``spare_g08``    445    448  ``u_energy.u_run_gate``  
+``spare_g09``    697    458  ``u_energy.u_run_gate``  
+``spare_g10``    981    438  ``u_nco.u_gate_phase``   
+``spare_g11``   1272    464  ``u_nco.u_gate_phase``   
+``spare_g12``   1501    461  ``u_predist.u_gate_main``
+``spare_g13``   1783    460  ``u_capture.u_gate``     
+``spare_g14``    147    769  ``u_mask_fir.u_gate``    
+``spare_g15``    429    773  ``u_mask_fir.u_gate``    
+``spare_g16``    697    774  ``u_regs.u_config_gate`` 
+``spare_g17``    989    777  ``u_predist.u_gate_main``
+``spare_g18``   1242    771  ``u_predist.u_gate_main``
+``spare_g19``   1530    777  ``u_predist.u_gate_main``
+``spare_g20``   1797    787  ``u_predist.u_gate_main``
+``spare_g21``    150    995  ``u_mask_fir.u_gate``    
+``spare_g22``    429   1033  ``u_mask_fir.u_gate``    
+``spare_g23``    707   1047  ``u_sched.u_pulse_gate`` 
+``spare_g24``    972   1072  ``u_halfband.u_gate``    
+``spare_g25``   1274   1083  ``u_cic.u_gate``         
+``spare_g26``   1495   1021  ``u_mixer.u_gate``       
+``spare_g27``   1776    980  ``u_predist.u_gate_main``
+=============  =====  =====  =========================
+
+A metal-only change on this layout keeps every cell, its place and every
+front-end layer. It rewires spare cells on Metal1 to Metal5 and the vias
+between them, so the chip's masks from Metal1 up to Via4 change, and
+TopMetal1, TopMetal2 and all layers below Metal1 stay. The block's outline,
+pins, supply straps and TopMetal2 keep-out stay as they are. The chip team
+then needs to:
+
+* take the block's new GDS, netlist, SPEF, SDC and timing models, and time
+  the chip again with them; the LEF stays the same unless a pin moves, which
+  such a change avoids;
+* run ATPG again where the change puts a spare flop to use: the chains keep
+  their order and lengths, but the flop's capture value changes;
+* expect the spare flops that a change clocks to run with the named unit's
+  clock, or with the free-running clock where the change ties the group's
+  enable high.
+
+After a scan test the enable flops can hold 1, so each spare clock gate may
+pass one more edge to its flops before the enable flop loads its 0. The
+spare flops drive nothing outside the chains until a change uses them, so
+that edge has no effect.
 
 Estimates and what was not checked
 ----------------------------------

@@ -1493,7 +1493,7 @@ are found by tracing their clock pins back through buffers, inverters and
 clock gates to dsp_clk or apb_clk. Each clock's flops are ordered along a
 serpentine of horizontal bands eight rows (30.24 um) high, west to east in one
 band and back in the next. The dsp_clk order is cut into seven pieces of equal
-length (1,091 or 1,092 flops at present), so that each chain covers one
+length (1,111 or 1,112 flops, 140 spare flops among them), so that each chain covers one
 stretch of the core, and the apb_clk flops (88) form chain 7 in the same
 order. scan_in[k] feeds the first SCD through an AND with test_mode, each Q
 the next SCD, and the last Q drives the buffer of scan_out[k] through another
@@ -1503,7 +1503,7 @@ no budget. A falling-edge flop would lead its chain
 (there is none). A synchronizer's first stage (the ``meta`` flops of sync_2ff,
 of the reset synchronizers and of apb_reset) at either end of a chain trades
 places with the nearest other flop of that chain, so none starts or ends one;
-the stage stops if it can't. The chains measure about 143 mm from flop to flop
+the stage stops if it can't. The chains measure about 157 mm from flop to flop
 in all, some 20 um a link. Once stitched, the scan ports are live in the
 functional constraints too, which time them at 0 ns against their chain's
 clock at the pin; ``signoff/txdfe.toml`` states that budget for them.
@@ -1529,6 +1529,89 @@ placement, 48% after routing), so the logic spreads evenly over the core. At
 arrays are read through wide multiplexers, and left holes of empty rows
 elsewhere, and global routing overflowed there by one or two Metal3 tracks
 (run route-05). At 0.50 no global route overflows.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that small changes after tape-out need new
+metal masks only. They are sized for the changes that this kind of block
+usually gets: a register decode or read multiplexer term, a control state
+bit, a sign or saturation fix in a datapath. Each of the 28 groups holds 29
+cells:
+
+=============================  =====  ==========================================
+Cell                           Count  Use
+=============================  =====  ==========================================
+``sg13g2_inv_2``               2      inversions, small buffering
+``sg13g2_buf_2``               1      a long or loaded wire
+``sg13g2_nand2_1``             3      decode terms
+``sg13g2_nor2_1``              2      decode terms
+``sg13g2_a21oi_1``             2      AND-OR terms, enables
+``sg13g2_o21ai_1``             2      OR-AND terms
+``sg13g2_mux2_1``              2      read multiplexer and select fixes
+``sg13g2_xor2_1``              1      sign, parity and compare fixes
+``sg13g2_sdfrbp_1``            4      spare flops with reset, in the scan chains
+``sg13g2_sdfrbp_1`` (enable)   1      holds the spare clock gate shut
+``sg13g2_slgcp_1``             1      spare clock gate of the group
+``sg13g2_antennanp``           2      antenna repair without a new cell
+``sg13g2_tielo``, ``tiehi``    5, 1   ties, at most 8 pins each
+=============================  =====  ==========================================
+
+That is 812 cells (140 flops), 1.4% of the 58,910 cells of the routed layout
+and 16,155 um2, 0.7% of the core (run route-07). The groups are placed after
+the first global placement, before the scan chains are stitched
+(``flow/spares.tcl``). The core is cut into 7 by 4 squares, and every square
+with at least 200 cells gets a group at the centre of its cells, packed into
+legal sites of the four nearest rows and fixed there, so that no later step
+moves it. Every unit then has a group within 17 um of one of its registers,
+25 to 76% of a unit's registers have one within 100 um, and none is more than
+214 um from one (the placement stage prints these figures for each unit).
+
+The gates, diodes and tie cells are ``dont_touch``, so no repair sizes,
+buffers or removes them. Their inputs, the diodes' pins and the flops' D are
+tied low and the flops' resets high, each tie cell serving at most eight pins
+for the library's fanout limit. Outputs are left open. The flops are scan
+flops and stay free of ``dont_touch``, since the tree builder stops on such a
+flop. They are stitched into the dsp_clk chains like every other flop, which
+lengthens those chains from 1,091 or 1,092 flops to 1,111 or 1,112, 20 shift
+cycles more (1.8%).
+
+Each group's flops are clocked through the group's spare clock gate, whose
+test enable is ``scan_en``, so the flops shift in scan. Its functional enable
+comes from the group's enable flop, whose D is tied low: that flop loads 0 on
+the first clock edge that it sees, after power-up or after a scan test, and
+the gate is shut from then on in every functional state. A tie cell on the
+enable would do the same, but the timer would then take the spare flops as
+unclocked in functional mode, and sign-off's constrained check would fail on
+them. The spare gate takes its clock from the main clock gate of the unit that
+has the most registers within 100 um of the group, so its clock pin switches
+only while that unit is clocked:
+
+===========================  ======  ======================================
+Unit clock (main gate)       Groups  Clocked in
+===========================  ======  ======================================
+``u_nco.u_gate_phase``       6       full load, CW
+``u_energy.u_run_gate``      4       listening
+``u_predist.u_gate_main``    6       full load, CW
+``u_mask_fir.u_gate``        4       full load
+``u_capture.u_gate``         3       captures
+``u_regs.u_config_gate``     1       register writes
+``u_sched.u_pulse_gate``     1       scheduler events
+``u_halfband.u_gate``        1       full load
+``u_cic.u_gate``             1       full load
+``u_mixer.u_gate``           1       full load
+===========================  ======  ======================================
+
+In listening only the four groups on the energy detector's clock see clock
+edges at their gates. The power states table gives the spares' share.
+
+A metal-only change uses a group as follows. Gates are reconnected from their
+tie nets to the new logic. Flops get their D (and their reset, if it matters)
+from the new logic, and the group's clock gate gets its functional enable from
+the new enable, or from a tie-high net for a free-running clock, in place of
+the enable flop. A net that breaks an antenna rule after the change is moved
+to a higher metal over the last stretch to its gate, or gets one of the
+group's two diodes.
 
 Timing modes and corners
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1607,27 +1690,47 @@ the global routes' parasitics, the cells are legalized and the moved nets
 routed again. Antennas are repaired on the global routes with a margin of 10%
 of each ratio (diodes, ``sg13g2_antennanp``, and jumpers to higher metal), and
 detailed routing cures what is left. The SRAMs' LEF states the antenna gate
-area of their inputs, so the router sees those nets whole. Setup and hold are
-then repaired once more on extracted wires, to a hold margin of 0.05 ns, and
-the changed nets routed again: on the estimates of the global routes the
-long wire from scan_in[2] at the south-west to the first flop of its chain
-looked 65 ps faster than extraction found it, and sign-off saw it miss hold at
-the fast corner by 40 ps. On extracted wires the flow's hold slack is
-within 5 ps of sign-off's, so this last repair keeps half the margin of the
-earlier ones: with 0.1 ns it added 723 buffers, mostly to scan and
-register-to-register paths that already met hold, and with 0.05 ns it adds
-94, and sign-off reads +0.094 ns (run route-06). ``make hold-buffers`` tables
-every hold buffer of the routed layout by endpoint class (run route-06 gives
-the table). The rows are then
+area of their inputs, so the router sees those nets whole. The rows are then
 filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since the kit's
 decap cells break rule M1.b. The stage stops on any marker of the router's
-check or any antenna violation after the fill, and reports timing on
-extracted wires. The routed netlist (``5_route.v``) leaves the fill cells out.
+check or any antenna violation after the fill. Its netlist (``5_route.v``)
+leaves the fill cells out.
+
+Timing ECO
+~~~~~~~~~~
+
+The last stage (``flow/eco.tcl``) works on the routed database. It extracts
+the routed DEF with the same extractor and rules as sign-off (the files are
+equal to sign-off's) and times both modes at the slow and the fast corner on
+them. It acts only where a setup slack is below 0, a hold slack below
+0.05 ns, or a slew, capacitance or fanout limit is broken, and then runs only
+the repairs that those call for: limits first, then setup, then hold to
+0.05 ns. Hold repair pads only the endpoints under the margin. The cells that
+no repair changed are locked while the new and resized cells are legalized.
+Every net whose pins changed or sit on a changed cell loses its wires, global
+routing updates those nets alone, and detailed routing wires them again.
+Antennas on them are repaired again (up to three rounds of repair and
+detailed routing), the fill cells go back, and the stage stops on a marker of
+the router's check, an antenna violation or a supply pin off the grid, as the
+routing stage does. It writes ``6_eco_cells.txt``: every cell that it added,
+resized, moved or removed, the repair that did it, and the endpoint class of
+its worst path (SRAM inputs, ADC inputs, SRAM outputs, scan, crossings,
+register to register, other). ``make hold-buffers`` takes this stage's hold
+buffers from its log. A layout with nothing below the margins is written back
+unchanged, with a line that says so.
+
+Until release 1.0 the routing stage ended with this repair, run by the layout
+tool's own command on its own extraction, which reads about 5% more
+capacitance than sign-off's. On sign-off's parasitics the routed layout of
+release 1.0 had 7 hold endpoints under 0.05 ns (worst +0.024 ns at the fast
+corner) and nothing else to mend. The ECO stage took them to the margin with
+1 hold buffer and 7 larger delay cells, where the old repair had added 94
+buffers; the stage run again on its own result changed nothing (run eco-01).
 
 GDS
 ~~~
 
-The routed DEF is streamed with the kit's layer map (``sg13g2.map``): wires,
+The final DEF (``6_final.def``, after the ECO stage) is streamed with the kit's layer map (``sg13g2.map``): wires,
 vias and pins of the DEF go to their GDS layers, pins on datatype 2 with their
 labels, and each cell is replaced by its layout from the kit's GDS files. The SRAMs' empty bit-cell
 frames are the only cells without a layout; any other stops the stage. On IHP
@@ -1679,8 +1782,9 @@ The stages stop on:
   connected;
 * a scan chain that would start or end on a synchronizer's first stage, or a
   clock that no scan flop is on;
-* after routing, any marker of the router's own check or any antenna
-  violation.
+* after routing and after the ECO stage, any marker of the router's own check
+  or any antenna violation;
+* in the ECO stage, a missing parasitics file for a scene.
 
 ``scripts/check_floorplan.tcl`` holds a placed layout to the plan: the placed
 and the expected routed utilization, the aspect ratio, the macro edges,
