@@ -106,7 +106,11 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/final.png: $(BUILD)/6_final.def flow/picture.tcl
 	$(call picture,6_final,$@,$(BUILD)/final_png.log)
 
-picture: $(BUILD)/final.png
+# The spare groups over the placement of the final layout
+$(BUILD)/spares.png: $(BUILD)/6_final.def flow/spares_picture.py
+	python3 flow/spares_picture.py $(BUILD)/6_final.def $@ $(GDS_LEFS)
+
+picture: $(BUILD)/final.png $(BUILD)/spares.png
 
 # Views for the top level from the routed layout: GDS, abstract, netlists, parasitics,
 # constraints and timing models; then each is read back by the tool that uses it

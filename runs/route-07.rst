@@ -68,8 +68,12 @@ flow: setup / hold after routing (ns)      +0.43 / +0.10   +0.45 / +0.055
 
 Built twice from the committed scripts, into ``build/txdfe`` and into a
 scratch folder, the layout gave the same final DEF (md5 703bf382...). The
-picture is ``route-07.png``.
+picture is ``route-07.png``; ``route-07-spares.png`` (``make picture``) draws
+the spare cells red over the placement, the other cells grey and the macros
+blue.
 
 .. image:: route-07.png
+
+.. image:: route-07-spares.png
 
 The sign-off of this layout is run signoff-05, its power states run power-07.
