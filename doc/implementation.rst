@@ -322,7 +322,10 @@ writer are taken from ``POWER_VERILATE``, ``POWER_OPENROAD`` and
 ``POWER_YOSYS``, which the Makefile sets from the tool settings in ``tools/``.
 
 The script writes ``build/txdfe/power/summary.txt``, with one row per state and
-one per unit, and its figures as JSON beside it. Work files, logs and the power
+one per unit, and its figures as JSON beside it. The spare cells (instances
+named ``spare_*``) have a row of their own in the unit table, the gating
+share is also given without the spare flops, and a state rule holds every
+spare clock gate's GCLK idle in all three states. Work files, logs and the power
 reports of each run are in ``build/txdfe/power/STAGE/``.
 
 ===========  =================================================================

@@ -287,8 +287,9 @@ Scan
 
 The block has eight full-scan chains, and none crosses a clock domain. Their
 ports are on the south edge, west of the south macros. The lengths are those
-that the placement stage of run route-07 reported, the 140 spare flops
-included (20 in each dsp_clk chain).
+that the placement stage of run route-07 reported, with the 140 spare flops
+(35, 0, 35, 0, 35, 3 and 32 in chains 0 to 6, as the chains cut the
+serpentine through the groups).
 
 =====  ========  =====  ===============  ================
 Chain  Clock     Flops  Input            Output
@@ -357,7 +358,8 @@ The layout holds 28 groups of spare cells for changes after tape-out that
 need new metal masks only. The specification (section Spare cells) gives
 their mix and how they are tied. Each group's cells are named
 ``spare_gNN_*`` and sit in the four rows nearest the point below (lower
-left of the die as origin, run route-07). Each group's flops are clocked
+left of the die as origin, run route-07, whose record draws them). Each
+group's flops are clocked
 through its own spare clock gate, which takes its clock from the main clock
 gate of the unit named below and is held shut by the group's enable flop.
 

@@ -11,7 +11,8 @@ registers over APB3 on the north edge.
 
 The block is implemented flat as one level, ``txdfe``, on IHP SG13G2 with four
 SRAM macros at ``PD_TAPS`` = 2 (five with 3). It was planned at about 31,000
-placed cells and has 57,773 on the routed layout (run route-06). Ports and registers are specified in the interface document; this
+placed cells and has 58,910 on the final layout, 812 of them spare cells
+(run route-07). Ports and registers are specified in the interface document; this
 document covers the architecture, rates, arithmetic, latencies, power states,
 resets, floorplan and clocking.
 
@@ -1356,7 +1357,8 @@ south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south       18
 
 Each group is kept together in bus order, at 1.44 um on the Metal3 edges
 and 1.26 um on the Metal2 edges, and the placement stage moves it within its
-stretch to the side of its logic. At the frozen outline (run route-06) the
+stretch to the side of its logic. At the frozen outline (runs route-06 and
+route-07, the same places) the
 ctl_* pins lie at y = 534.6 to 586.7 um, dac_* at 723.3 to 762.3 um, dsp_clk
 and dsp_rst_n at 659.9 to 661.5 um, adc_* at 177.5 to 216.6 um, the APB group
 at x = 776.5 to 882.5 um and the test pins at x = 632.8 to 654.5 um. The
@@ -1574,7 +1576,8 @@ for the library's fanout limit. Outputs are left open. The flops are scan
 flops and stay free of ``dont_touch``, since the tree builder stops on such a
 flop. They are stitched into the dsp_clk chains like every other flop, which
 lengthens those chains from 1,091 or 1,092 flops to 1,111 or 1,112, 20 shift
-cycles more (1.8%).
+cycles more (1.8%). The chains are cut from one serpentine by length, so a
+chain holds 0 to 35 spare flops.
 
 Each group's flops are clocked through the group's spare clock gate, whose
 test enable is ``scan_en``, so the flops shift in scan. Its functional enable
@@ -1650,26 +1653,27 @@ built tree at each corner. Setup is then repaired, then hold with a margin of
 0.1 ns at every endpoint on estimated wires, and the cells are legalized
 again.
 
-The clock tree stage of run route-06 reports:
+The clock tree stage of run route-07 reports:
 
 =====================================  =================================
 Figure (slow corner, estimated wires)  Value
 =====================================  =================================
-dsp_clk sinks, clock cells             7,645, 1,443
-dsp_clk insertion delay                1.59 to 1.85 ns
-dsp_clk skew by the tree               0.27 ns
+dsp_clk sinks, clock cells             7,785, 1,442
+dsp_clk insertion delay                1.58 to 1.86 ns
+dsp_clk skew by the tree               0.28 ns
 apb_clk sinks, clock cells             88, 17
-apb_clk insertion delay                0.48 to 0.50 ns
-Largest clock slew at a register       198 ps
-Hold buffers                           425
+apb_clk insertion delay                0.47 to 0.50 ns
+Largest clock slew at a register       200 ps
+Hold buffers                           549
 =====================================  =================================
 
+The dsp_clk sinks include the 140 spare flops and the 28 spare clock gates.
 The DAC budget asks an insertion delay under about 2.5 ns (7.518 ns less the
 DAC's 3.4 ns, the clock uncertainty, the register's clock-to-output and its
-port buffer). On the routed layout of route-06 sign-off (run signoff-04) reads
-a mean dsp_clk arrival of 1.71 ns at the slow corner and 0.71 ns at the fast
-one, puts every register at a port within 126 ps of that mean, and reads the
-largest clock slew at a register as 116 ps at the typical corner.
+port buffer). On the final layout of route-07 sign-off (run signoff-05) reads
+a mean dsp_clk arrival of 1.64 ns at the slow corner and 0.71 ns at the fast
+one, puts every register at a port within 140 ps of that mean, and reads the
+largest clock slew at a register as 118 ps at the typical corner.
 
 Every SRAM clock pin is clocked 14 to 100 ps before the flops that launch into
 it (mean 54 ps at the fast corner, run route-05), so the hold buffers in front

@@ -337,55 +337,56 @@ it cannot run (a missing input, no simulator in ``NETSIM``, a failed build or
 bench run). The netlist runs start from X with the kit's cell models and take
 seconds.
 
-=========================  ==========================================  ======================  ===========================
-Script                     Checks                                      Figure (route-06)       Seen to fail on
-=========================  ==========================================  ======================  ===========================
-``scan_shift.py``          test_mode 1, scan_en 1, both clocks at      chains 1,091 or 1,092   a copy whose one flop's
-                           40 ns: a random header longer than every    (dsp_clk), 88           SCE was tied low (chain 5
-                           chain, then alternating bits, into all      (apb_clk), 7,729 flops  delivered nothing); a copy
-                           eight chains; each scan_out must give it                            with one SCD moved past a
-                           back after exactly the length traced in                             flop (a flop on no chain)
+=========================  ==========================================  ======================  ========================================
+Script                     Checks                                      Figure (route-07)       Seen to fail on
+=========================  ==========================================  ======================  ========================================
+``scan_shift.py``          test_mode 1, scan_en 1, both clocks at 40   chains 1,111 or 1,112   a copy whose one flop's SCE was tied low
+                           ns: a random header longer than every       (dsp_clk), 88           (chain 5 delivered nothing); a copy with
+                           chain, then alternating bits, into all      (apb_clk), 7,869        one SCD moved past a flop (a flop on no
+                           eight chains; each scan_out must give it    flops, 140 of them      chain)
+                           back after exactly the length traced in     spares
                            the netlist (SCD links, through buffers
                            and inverters), and every scan flop must
                            be on a chain
-``reset_xcheck.py``        both resets held for their minimum (16      dsp outputs 0 from the  a copy whose
-                           dsp_clk and 4 or 8 apb_clk edges), then     third dsp_clk edge,     ``u_apb_bridge.pready``
-                           400 idle cycles: ctl_cmd_ready,             APB outputs from the    flop has its reset tied
-                           ctl_frame_end, ctl_hop_pending and the DAC  first apb_clk edge      off (apb_pready unknown)
+``reset_xcheck.py``        both resets held for their minimum (16      dsp outputs 0 from the  a copy whose ``u_apb_bridge.pready``
+                           dsp_clk and 4 or 8 apb_clk edges), then     third dsp_clk edge,     flop has its reset tied off (apb_pready
+                           400 idle cycles: ctl_cmd_ready,             APB outputs from the    unknown)
+                           ctl_frame_end, ctl_hop_pending and the DAC  first apb_clk edge
                            port 0 from the third dsp_clk edge,
                            apb_pready and apb_pslverr 0, none unknown
-``latency_check.py``       the workload and cw runs of the top-level   mixer to DAC 7;         before the step correction
-                           bench on the netlist, with probes on the    ctl_frame_end 1,223;    (below) it read L_CMD
-                           encoder, cic and mixer registers: mixer     L_CMD 1,287             1,271.5 and failed
-                           input register to DAC (best fit of the
-                           DAC magnitude), final rising edge at the
+``latency_check.py``       the workload and cw runs of the top-level   mixer to DAC 7;         before the step correction (below) it
+                           bench on the netlist, with probes on the    ctl_frame_end 1,223;    read L_CMD 1,271.5 and failed
+                           encoder, cic and mixer registers: mixer     L_CMD 1,287
+                           input register to DAC (best fit of the DAC
+                           magnitude), final rising edge at the
                            encoder to ctl_frame_end, and L_CMD as
                            accepting edge to env_valid, plus the
                            centroid of the cic output's response to
                            settled envelope steps, plus 1, plus the
                            mixer figure
-``utilization.py``         cells (fill aside) and macros over the      51.8%, 97.4% with       a copy of the DEF with the
-                           core rows, against 52%, failing outside 45  fill                    upper half of its rows
-                           to 60%; the outline that 52% at 1.6:1                               removed (97.1%)
+``utilization.py``         cells (fill aside) and macros over the      52.6%, 97.4% with fill  a copy of the DEF with the upper half of
+                           core rows, against 52%, failing outside 45                          its rows removed (97.1%)
+                           to 60%; the outline that 52% at 1.6:1
                            would give for the routed area
-``hold_buffers.tcl``       every hold buffer and hold-sized delay      652 hold buffers:       a DEF copy with a clock
-                           cell of the routed layout, classed by the   SRAM inputs 380,        buffer renamed as a hold
-                           endpoint of its worst hold path on          scan 114, ADC 96,       buffer (one cell of no
-                           sign-off's parasitics (SRAM inputs, ADC     register to register    class); the placed DEF (no
-                           inputs, register to register, crossings,    39, other 16,           hold buffer); a route log
-                           scan, other) and by the repair that added   crossings 7; SRAM       whose counts do not add up
-                           it; SRAM clock pins against their           clocks 14 to 100 ps
-                           launching flops; fails on a cell of no      ahead of their
-                           class or a missing input                    launching flops
+``hold_buffers.tcl``       every hold buffer and hold-sized delay      713 hold buffers: SRAM  a DEF copy with a clock buffer renamed
+                           cell of the routed layout, classed by the   inputs 332, scan 208,   as a hold buffer (one cell of no class);
+                           endpoint of its worst hold path on          ADC 88, register to     the placed DEF (no hold buffer); a route
+                           sign-off's parasitics (SRAM inputs, ADC     register 49, other 35,  log whose counts do not add up; an ECO
+                           inputs, register to register, crossings,    crossings 1; 1 from     log that counts 2 hold buffers where the
+                           scan, other) and by the stage that added    the ECO stage; SRAM     final layout has 1 new
+                           it (clock tree, global routes, ECO), each   clocks 13 to 100 ps
+                           count held to its stage's log; SRAM clock   ahead of their
+                           pins against their launching flops; fails   launching flops
+                           on a cell of no class or a missing input
 ``power.py``               ``--stage route``: power ratios and gating  see the implementation  (its own checks)
                            share, on sign-off's typical SPEF           document
-``state_rules.py`` (run    A_MEN of the four macros and GCLK of 59     every rule met in all   a copy of the netlist with
-by ``power.py`` on each    unit clock gates, inside each run's         three runs; LUT A_MEN   LUT 0's A_MEN tied high
-power trace)               window, against the power states of the     high 31.3 of 135.3 us   (missed in all three runs);
-                           specification (rules below)                 in workload, never in   a copy with the energy run
-                                                                       cw and listen           gate's GATE tied high
-                                                                                               (missed in workload and cw)
-=========================  ==========================================  ======================  ===========================
+``state_rules.py``         run by ``power.py`` on each power trace:    every rule met in all   a copy of the netlist with LUT 0's A_MEN
+                           A_MEN of the four macros and GCLK of 59     three runs, every       tied high (missed in all three runs); a
+                           unit clock gates and of the 28 spare clock  spare gate idle; LUT    copy with the energy run gate's GATE
+                           gates, inside each run's window, against    A_MEN high 31.3 of      tied high (missed in workload and cw); a
+                           the power states of the specification       135.3 us in workload,   copy with spare_g07's GATE tied high
+                           (rules below)                               never in cw and listen  (missed in listen)
+=========================  ==========================================  ======================  ========================================
 
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
 -clock_path``.
