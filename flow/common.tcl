@@ -14,14 +14,15 @@ proc read_corner_libraries {} {
 }
 
 # Each mode from its SDC, at the slow and the fast corner: setup is judged at
-# the slow one, hold at both.
+# the slow one, hold at both. The ECO stage adds the typical corner.
 # The scenes come first, so that a built tree's mean arrival is taken at each.
-proc read_modes {{again 0}} {
+proc read_modes {{again 0} {corners {slow fast}}} {
   if {!$again} {
     dict for {mode file} $::mode_sdc {
       set_mode $mode
-      define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
-      define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+      }
     }
   }
   dict for {mode file} $::mode_sdc {

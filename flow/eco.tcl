@@ -1,6 +1,7 @@
 # Timing ECO stage on the routed layout
 #
-# We time every mode at both corners on sign-off's own parasitics. Where a
+# We time every mode at the slow, typical and fast corners on sign-off's own
+# parasitics, as sign-off does. Where a
 # setup or hold slack is short of the flow's margin, or a slew, capacitance
 # or fanout limit is broken, these are repaired in place, only the nets whose pins changed or moved
 # are routed again, and antennas are repaired again. Every cell that was
@@ -19,9 +20,13 @@ set table_file $results_dir/6_eco_cells.txt
 set eco_hold_options [setting_from_env FLOW_ECO_HOLD_OPTIONS ""]
 
 read_corner_libraries
+foreach lib $typ_libs {
+  read_liberty $lib
+}
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
-read_modes
+set eco_corners {slow typ fast}
+read_modes 0 $eco_corners
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -30,7 +35,7 @@ set block [ord::get_db_block]
 # Sign-off's parasitics, one file for each scene's corner
 foreach scene [get_scenes] {
   set name [get_name $scene]
-  set corner [expr {[string match *_fast $name] ? $fast_corner : $slow_corner}]
+  set corner [set [lindex [split $name _] end]_corner]
   set spef $spef_dir/${design}_$corner.spef
   if {![file isfile $spef]} {
     utl::error FLW 40 "No parasitics $spef for scene $name."
@@ -38,7 +43,7 @@ foreach scene [get_scenes] {
   read_spef -corner $name $spef
 }
 # The port delays count from the mean clock arrival, which needs the wires.
-read_modes 1
+read_modes 1 $eco_corners
 
 # Failing checks: endpoints short of the margin by kind, and broken limits.
 # The margins are the repairs' own, so a repaired layout has nothing left.
@@ -290,7 +295,7 @@ if {$total_failing == 0} {
   lappend lines "Nets routed again: $rerouted"
   lappend lines ""
   lappend lines "Cells by the endpoint class of their worst path (hold repair: early paths at"
-  lappend lines "either corner; other repairs and moves: late paths), slack with the ECO's cells in place"
+  lappend lines "any corner; other repairs and moves: late paths), slack with the ECO's cells in place"
   lappend lines "on sign-off's parasitics for unchanged nets and estimates for new ones."
   lappend lines ""
   set format "%-22s %7s %8s %6s %8s"

@@ -32,6 +32,12 @@ foreach master $macro_masters {
   lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_$slow_corner.lib
 }
 # Hold is closed at the fast corner, where the SRAMs have their own view at -55 C.
+# The ECO stage also times the typical corner, as sign-off does.
+set typ_corner typ_1p20V_25C
+set typ_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$typ_corner.lib]
+foreach master $macro_masters {
+  lappend typ_libs $kit_ref/sg13g2_sram/lib/${master}_$typ_corner.lib
+}
 set fast_corner fast_1p32V_m40C
 set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib]
 foreach master $macro_masters {
