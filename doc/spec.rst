@@ -1565,9 +1565,11 @@ the first global placement, before the scan chains are stitched
 (``flow/spares.tcl``). The core is cut into 7 by 4 squares, and every square
 with at least 200 cells gets a group at the centre of its cells, packed into
 legal sites of the four nearest rows and fixed there, so that no later step
-moves it. Every unit then has a group within 17 um of one of its registers,
-25 to 76% of a unit's registers have one within 100 um, and none is more than
-214 um from one (the placement stage prints these figures for each unit).
+moves it. Every dsp_clk unit then has a group within 17 um of one of its
+registers, 25 to 76% of a unit's registers have one within 100 um, and none
+is more than 214 um from one (the placement stage prints these figures for
+each unit). The APB bridge and the dsp reset synchronizer, which choose no
+group's clock, have one 76 and 95 um away.
 
 The gates, diodes and tie cells are ``dont_touch``, so no repair sizes,
 buffers or removes them. Their inputs, the diodes' pins and the flops' D are
@@ -1705,8 +1707,8 @@ Timing ECO
 
 The last stage (``flow/eco.tcl``) works on the routed database. It extracts
 the routed DEF with the same extractor and rules as sign-off (the files are
-equal to sign-off's) and times both modes at the slow and the fast corner on
-them. It acts only where a setup slack is below 0, a hold slack below
+equal to sign-off's) and times both modes at the slow, typical and fast
+corners on them, as sign-off does. It acts only where a setup slack is below 0, a hold slack below
 0.05 ns, or a slew, capacitance or fanout limit is broken, and then runs only
 the repairs that those call for: limits first, then setup, then hold to
 0.05 ns. Hold repair pads only the endpoints under the margin. The cells that

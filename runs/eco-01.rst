@@ -74,7 +74,9 @@ wrote ``Nothing is short of the margins on sign-off's parasitics: no cell or
 wire is changed.``, and its DEF was byte for byte the DEF that it read.
 
 The stage takes about 20 s after the extraction (about 90 s at eight
-threads). On the layout with spare cells (run route-07) it found one hold
+threads). It timed the slow and fast corners in this run; the typical corner,
+which sign-off also times, was added to the stage afterwards, and on the
+layout of route-07 it changed no cell (the same final DEF). On the layout with spare cells (run route-07) it found one hold
 endpoint at +0.046 ns and added one hold buffer.
 
 Not run on this case: the rest of the sign-off (this layout has no spare
