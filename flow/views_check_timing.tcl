@@ -29,6 +29,16 @@ foreach name [split [string trim $listed] "\n"] {
       && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
     continue
   }
+  # So has an output that drives nothing, such as a spare gate's
+  # (the timer hands back an empty net object for an unconnected pin).
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[catch {get_full_name $net}] || ([llength [get_pins -quiet -of_objects $net]] == 1
+                                          && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      continue
+    }
+  }
   incr missing
 }
 if {[llength [split [string trim $listed] "\n"]] != $unannotated && $unannotated > 0} {
