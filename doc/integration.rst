@@ -6,7 +6,8 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros and 57,773 standard cells, fill aside (run signoff-04). Its wiring uses
+macros and 58,910 standard cells, fill aside, 812 of them spare cells (run
+signoff-05). Its wiring uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
 the ports are given in the interface document.
 
@@ -69,7 +70,7 @@ Origin                lower-left corner of the die
 
 The SRAMs line the north and south edges of the core with their pins towards
 the centre. The positions are those of the specification, section Macros, and
-the macros of run route-06 stand there.
+the macros of runs route-06 and route-07 stand there.
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -100,7 +101,7 @@ LEF of the layout that is delivered is the one to take each pin's position
 from.
 
 =====  ====================================  ====  ======  ==================  ====================
-Edge   Ports                                 Pins  Layer   Stretch (um)        Placed, route-06 (um)
+Edge   Ports                                 Pins  Layer   Stretch (um)        Placed, route-07 (um)
 =====  ====================================  ====  ======  ==================  ====================
 west   ``ctl_*``                             37    Metal3  y 150.12 to         y 534.62 to 586.66
                                                            1,079.98
@@ -123,7 +124,7 @@ The DAC and feedback ADC macro abuts the east edge. The DAC pins take the
 upper part of the edge's band, dsp_clk and dsp_rst_n the middle and the ADC
 pins the lower part. The analog macro's pins must line up with the block's
 Metal3 pins at the same heights, so that each net closes by abutment or by a
-short straight wire. In run route-06 these are ``dac_*`` at y 723.26 to
+short straight wire. In runs route-06 and route-07 these are ``dac_*`` at y 723.26 to
 762.34 um, ``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to
 661.54 um and ``adc_*`` at y 177.50 to 216.58 um.
 
@@ -148,7 +149,7 @@ format              two's complement Q1.13 on both ports
 ==================  ==========================================================
 
 The DAC output is the tightest port of the block. Sign-off read a setup slack
-of +0.934 ns on ``dac_i[9]`` at the slow corner (run signoff-04) on top of the
+of +1.014 ns on ``dac_i[4]`` at the slow corner (run signoff-05) on top of the
 3.4 ns budget. The same budget limits the block's insertion delay to about
 2.5 ns (the specification, section Clock tree).
 
@@ -157,24 +158,24 @@ Clocks
 
 dsp_clk and apb_clk are asynchronous to each other, and the block has no
 generated clock. The table gives the mean clock arrival at the registers that
-sign-off's clocks check read in run signoff-04, and the minimum and maximum
-clock tree path that the timing models of run route-06 carry for a rising
+sign-off's clocks check read in run signoff-05, and the minimum and maximum
+clock tree path that the timing models of run route-07 carry for a rising
 edge with a transition of 0.0966 ns at the pin.
 
 =======  =====================  ==========  ==================  ====================
 Clock    Period                 Source pin  Mean arrival (ns)   Tree path in the
                                             slow, typ, fast     models (ns)
 =======  =====================  ==========  ==================  ====================
-dsp_clk  7.518 ns (133 MHz)     east edge   1.708, 1.072,       1.41 to 1.70 slow,
-                                            0.710               0.60 to 0.78 fast
-apb_clk  20 ns (50 MHz)         north edge  0.499, 0.315,       0.47 to 0.50 slow,
-                                            0.209               0.20 to 0.23 fast
+dsp_clk  7.518 ns (133 MHz)     east edge   1.635, 1.052,       1.29 to 1.63 slow,
+                                            0.712               0.58 to 0.73 fast
+apb_clk  20 ns (50 MHz)         north edge  0.497, 0.314,       0.45 to 0.50 slow,
+                                            0.208               0.19 to 0.23 fast
 =======  =====================  ==========  ==================  ====================
 
-In functional mode every register on a port path is clocked within 0.120 ns
-of the dsp_clk mean and 0.014 ns of the apb_clk mean at the slow corner, and
-the largest clock slew at a register is 115.84 ps at the typical corner (run
-signoff-04).
+In functional mode every register on a port path is clocked within 0.140 ns
+of the dsp_clk mean and 0.029 ns of the apb_clk mean at the slow corner, and
+the largest clock slew at a register is 117.69 ps at the typical corner (run
+signoff-05).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -249,10 +250,10 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload     35.06 mW, of which the SRAMs 0.64 mW
-                             (run signoff-04)
-Static drop, ideal supplies  0.056% on VDD (0.671 mV), 0.054% on VSS
-at the straps                (0.644 mV) (run signoff-04)
+Power, typical, workload     35.00 mW, of which the SRAMs 0.64 mW
+                             (run signoff-05)
+Static drop, ideal supplies  0.065% on VDD (0.784 mV), 0.053% on VSS
+at the straps                (0.640 mV) (run signoff-05)
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
@@ -330,7 +331,7 @@ SRAM macros
 
 The block holds four single-port SRAM macros of the kit, and the sign-off's
 macros check found their LEF, Liberty and model in agreement (run
-signoff-04).
+signoff-05).
 
 ========================================  ===================================  ================
 Instance                                  Master                               Use
@@ -359,40 +360,40 @@ need new metal masks only. The specification (section Spare cells) gives
 their mix and how they are tied. Each group's cells are named
 ``spare_gNN_*`` and sit in the four rows nearest the point below (lower
 left of the die as origin, run route-07, whose record draws them). Each
-group's flops are clocked
-through its own spare clock gate, which takes its clock from the main clock
-gate of the unit named below and is held shut by the group's enable flop.
+group's flops are clocked through its own spare clock gate, which takes its
+clock from the main clock gate of the unit named below and is held shut by
+the group's enable flop.
 
 =============  =====  =====  =========================
-Group           x um   y um  Clock from               
+Group           x um   y um  Clock from
 =============  =====  =====  =========================
-``spare_g00``    163    206  ``u_energy.u_run_gate``  
-``spare_g01``    418    160  ``u_nco.u_gate_phase``   
-``spare_g02``    671    185  ``u_nco.u_gate_phase``   
-``spare_g03``    975    231  ``u_nco.u_gate_phase``   
-``spare_g04``   1203    233  ``u_nco.u_gate_phase``   
-``spare_g05``   1528    225  ``u_capture.u_gate``     
-``spare_g06``   1788    228  ``u_capture.u_gate``     
-``spare_g07``    150    440  ``u_energy.u_run_gate``  
-``spare_g08``    445    448  ``u_energy.u_run_gate``  
-``spare_g09``    697    458  ``u_energy.u_run_gate``  
-``spare_g10``    981    438  ``u_nco.u_gate_phase``   
-``spare_g11``   1272    464  ``u_nco.u_gate_phase``   
+``spare_g00``    163    206  ``u_energy.u_run_gate``
+``spare_g01``    418    160  ``u_nco.u_gate_phase``
+``spare_g02``    671    185  ``u_nco.u_gate_phase``
+``spare_g03``    975    231  ``u_nco.u_gate_phase``
+``spare_g04``   1203    233  ``u_nco.u_gate_phase``
+``spare_g05``   1528    225  ``u_capture.u_gate``
+``spare_g06``   1788    228  ``u_capture.u_gate``
+``spare_g07``    150    440  ``u_energy.u_run_gate``
+``spare_g08``    445    448  ``u_energy.u_run_gate``
+``spare_g09``    697    458  ``u_energy.u_run_gate``
+``spare_g10``    981    438  ``u_nco.u_gate_phase``
+``spare_g11``   1272    464  ``u_nco.u_gate_phase``
 ``spare_g12``   1501    461  ``u_predist.u_gate_main``
-``spare_g13``   1783    460  ``u_capture.u_gate``     
-``spare_g14``    147    769  ``u_mask_fir.u_gate``    
-``spare_g15``    429    773  ``u_mask_fir.u_gate``    
-``spare_g16``    697    774  ``u_regs.u_config_gate`` 
+``spare_g13``   1783    460  ``u_capture.u_gate``
+``spare_g14``    147    769  ``u_mask_fir.u_gate``
+``spare_g15``    429    773  ``u_mask_fir.u_gate``
+``spare_g16``    697    774  ``u_regs.u_config_gate``
 ``spare_g17``    989    777  ``u_predist.u_gate_main``
 ``spare_g18``   1242    771  ``u_predist.u_gate_main``
 ``spare_g19``   1530    777  ``u_predist.u_gate_main``
 ``spare_g20``   1797    787  ``u_predist.u_gate_main``
-``spare_g21``    150    995  ``u_mask_fir.u_gate``    
-``spare_g22``    429   1033  ``u_mask_fir.u_gate``    
-``spare_g23``    707   1047  ``u_sched.u_pulse_gate`` 
-``spare_g24``    972   1072  ``u_halfband.u_gate``    
-``spare_g25``   1274   1083  ``u_cic.u_gate``         
-``spare_g26``   1495   1021  ``u_mixer.u_gate``       
+``spare_g21``    150    995  ``u_mask_fir.u_gate``
+``spare_g22``    429   1033  ``u_mask_fir.u_gate``
+``spare_g23``    707   1047  ``u_sched.u_pulse_gate``
+``spare_g24``    972   1072  ``u_halfband.u_gate``
+``spare_g25``   1274   1083  ``u_cic.u_gate``
+``spare_g26``   1495   1021  ``u_mixer.u_gate``
 ``spare_g27``   1776    980  ``u_predist.u_gate_main``
 =============  =====  =====  =========================
 
@@ -408,9 +409,9 @@ then needs to:
   such a change avoids;
 * run ATPG again where the change puts a spare flop to use: the chains keep
   their order and lengths, but the flop's capture value changes;
-* expect the spare flops that a change clocks to run with the named unit's
-  clock, or with the free-running clock where the change ties the group's
-  enable high.
+* expect the spare flops that a change uses to run on the named unit's
+  clock, gated further by the enable that the change gives the group's clock
+  gate (a tie-high net passes every edge of that unit's clock).
 
 After a scan test the enable flops can hold 1, so each spare clock gate may
 pass one more edge to its flops before the enable flop loads its 0. The
@@ -424,16 +425,16 @@ Some figures above rest on abstract or typical-only models, or leave a part of
 the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
-  them (run signoff-04).
-* DRC ran the kit's main deck in signoff-04. The extra-rule decks ran apart
-  on the same GDS and gave 0 markers (run drc-02). Density was not checked and
+  them (run signoff-05).
+* DRC ran the kit's main deck in signoff-05. The extra-rule decks ran apart
+  on the same GDS (run drc-03). Density was not checked and
   the block draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing.
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Power (35.06 mW) is an estimate at the typical corner on the bench's
+* Power (35.00 mW) is an estimate at the typical corner on the bench's
   workload. The SRAMs' part comes from their Liberty views alone, and the
   activity comes from a run without cell delays, so glitch power is left out.
 * The kit's extraction rules hold one nominal corner. The slow and fast

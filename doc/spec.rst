@@ -93,8 +93,9 @@ encoder output of the final rising edge's first        1,223     constant     1,
 sample to ctl_frame_end
 =====================================================  ========  ===========  ==============
 
-The last column was measured on the routed netlist of release 1.0 (run
-route-06) by the project's latency script, which runs the workload and CW
+The last column was measured on the routed netlists of release 1.0 (run
+route-06) and release 1.1 (run power-07), with the same figures, by the
+project's latency script, which runs the workload and CW
 benches on it. Because the interpolators spread each fs/32 envelope sample over many output
 samples, a sample's arrival at the DAC port is taken as the centre of its
 impulse response there. Every word of a frame has the same L_CMD, first or
@@ -1187,18 +1188,21 @@ Power states
 =========================  ==========================================  ===========  ================
 State                      Running                                     Target       Release 1.0
 =========================  ==========================================  ===========  ================
-full load (MOD)            every transmit unit, LUT reads              100%         36.23 mW
-carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%  14.30 mW, 39.5%
+full load (MOD)            every transmit unit, LUT reads              100%         36.17 mW
+carrier held (CW)          nco rotating C (the CW fold), DAC port,     at most 55%  14.23 mW, 39.3%
                            ADC registers, sched state
-carrier off, listening     ADC registers, energy (decimator, its own   at most 15%  5.29 mW, 14.6%
+carrier off, listening     ADC registers, energy (decimator, its own   at most 15%  5.25 mW, 14.5%
                            phasor at fs/4), sched state; nco gated
 =========================  ==========================================  ===========  ================
 
-The last column comes from the project's power script on the routed layout of
-release 1.0 with sign-off's typical parasitics (run power-06): activity from
+The last column comes from the project's power script on the final layout of
+release 1.1 with sign-off's typical parasitics (run power-07): activity from
 the bench's three runs on the layout's own netlist, without glitches, and the
 SRAMs' power from their Liberty views. 98.9% of the flip-flops sit behind a
-clock gate there, and every power-state rule of the script holds.
+clock gate there, and every power-state rule of the script holds. The spare
+cells draw 0.057, 0.037 and 0.011 mW in the three states, almost all in the
+clock pins of the spare gates whose unit is clocked. Release 1.0 (run
+power-06) drew 36.23 mW, 39.5% and 14.6%.
 
 In CW the encoder's symbol logic, mask_fir, halfband and cic are gated once
 their output has settled, and the cic output is held. Because every stage is
@@ -1608,13 +1612,18 @@ Unit clock (main gate)       Groups  Clocked in
 ===========================  ======  ======================================
 
 In listening only the four groups on the energy detector's clock see clock
-edges at their gates. The power states table gives the spares' share.
+edges at their gates. The spare cells then draw 0.011 mW, 0.03 points of the
+listening ratio, where release 1.0 had 0.4 points (0.15 mW) in hand; at full
+load they draw 0.057 mW and in CW 0.037 mW (run power-07). The same 140
+flops clocked on the ungated tree would have drawn 0.48 to 0.67 mW in every
+state. In scan the spares cost 20 shift cycles in each dsp_clk chain, as
+above.
 
 A metal-only change uses a group as follows. Gates are reconnected from their
 tie nets to the new logic. Flops get their D (and their reset, if it matters)
 from the new logic, and the group's clock gate gets its functional enable from
-the new enable, or from a tie-high net for a free-running clock, in place of
-the enable flop. A net that breaks an antenna rule after the change is moved
+the new enable, or from a tie-high net to pass every edge of its unit's
+clock, in place of the enable flop. A net that breaks an antenna rule after the change is moved
 to a higher metal over the last stretch to its gate, or gets one of the
 group's two diodes.
 
