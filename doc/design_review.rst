@@ -93,7 +93,7 @@ First review
        1,930.56 x 1,209.60 um, now fixed in the settings and in the limits.
      - ``scripts/utilization.py`` in ``make own-checks`` on every routed
        layout, and the floorplan check on the outline: 51.8% at the frozen
-       outline (run route-06).
+       outline (run route-06), 52.6% with the spare cells (run route-07).
    * - R9
      - The limits set ``cells`` to 62,000, twice the planned 31,000.
      - medium
