@@ -427,7 +427,7 @@ the layout out. They are estimates and should be read as such.
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-05).
 * DRC ran the kit's main deck in signoff-05. The extra-rule decks ran apart
-  on the same GDS (run drc-03). Density was not checked and
+  on the same GDS and gave 0 markers (run drc-03). Density was not checked and
   the block draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing.

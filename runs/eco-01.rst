@@ -61,7 +61,8 @@ sign-off: slack and electrical checks       pass          pass          pass
 ==========================================  ============  ============  ==============
 
 The flow's rows are the ECO stage's own timing, on sign-off's parasitics for
-unchanged nets and on estimates for new ones. The sign-off rows come from
+the unchanged nets; the nets that the repair made are not in those files and
+are timed as the layout tool leaves them. The sign-off rows come from
 ``signoff run --only slack,electrical`` on each layout, with a copy of the
 configuration pointed at its build folder; route-06's from run signoff-04.
 Sign-off reads hold 9 to 12 ps better than the stage, so the stage's margin

@@ -207,6 +207,60 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-02)
      - 30 checks pass, outline goal met
+   * - `eco-01 <eco-01.rst>`_
+     - 3e84fa6
+     - timing ECO stage on route-06's layout before its last repair
+     - +0.668 (sign-off, func)
+     - 0.000
+     - +0.062 (sign-off), +0.036 before
+     - n/a
+     - 0 (routing check)
+     - 1 hold buffer, 7 resized; a second pass changes nothing
+   * - `route-07 <route-07.rst>`_
+     - c6b5d78
+     - spare cells, detailed route, fill, timing ECO stage, GDS
+     - +0.45 (flow, func), +6.05 (shift)
+     - 0.000
+     - +0.055 (flow)
+     - 0
+     - 0
+     - 58,910 cells (812 spares), 52.6%, die 2,402,650 um2
+   * - `signoff-05 <signoff-05.rst>`_
+     - c6b5d78
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.757 (func), +6.064 (shift)
+     - 0.000
+     - +0.065
+     - 0 (routing check)
+     - 0 (main deck; extra rules in drc-03)
+     - 29 checks pass, outline goal met
+   * - `power-07 <power-07.rst>`_
+     - c6b5d78
+     - power estimate, routed, extracted; power-state rules; own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 36.17 mW, CW 39.3%, listen 14.5%, gating 98.9%, every state rule met
+   * - `drc-03 <drc-03.rst>`_
+     - c6b5d78
+     - DRC with the extra-rule decks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, every deck
+     - route-07 GDS
+   * - `release-1.1 <release-1.1.rst>`_
+     - 1c95ac9
+     - whole sign-off with --release, SIGNOFF PASS; views; clean clone
+     - +0.757 (func), +6.064 (shift)
+     - 0.000
+     - +0.065
+     - 0 (routing check)
+     - 0 (main deck), 0 (extra rules, drc-03)
+     - 30 checks pass, outline goal met
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-04, against which later runs are held.
+holds the main figures of signoff-05, against which later runs are held.
