@@ -5,6 +5,12 @@
 BUILD := build/txdfe
 SIGNOFF := signoff/txdfe.toml
 DESIGN := design.json
+# Metal-only change eco1 on the final layout of release 1.1
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_SIGNOFF := signoff/txdfe_eco1.toml
+ECO1_STAGE := 7_eco1
 
 include tools/tools.mk
 
@@ -24,7 +30,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: eco1 eco1-src eco1-synth eco1-own-checks eco1-compare function-eco1 all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -113,8 +119,11 @@ $(BUILD)/spares.png: $(BUILD)/6_final.def flow/spares_picture.py
 picture: $(BUILD)/final.png $(BUILD)/spares.png
 
 # Views for the top level from the routed layout: GDS, abstract, netlists, parasitics,
-# constraints and timing models; then each is read back by the tool that uses it
-VIEWS := $(BUILD)/views
+# constraints and timing models; then each is read back by the tool that uses it.
+# The hand-off is release 1.2, the layout of change eco1; those of release 1.1 come
+# from 'make views VIEW_FROM=build/txdfe/6_final VIEWS=build/txdfe/views'.
+VIEW_FROM := $(ECO1)/$(ECO1_STAGE)
+VIEWS := $(ECO1)/views
 VIEW_THREADS := 4
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -124,17 +133,20 @@ VIEW_SCRIPTS = $(FLOW_COMMON) flow/extract.tcl $(sort $(wildcard flow/views*.tcl
 # TopMetal2, which the top routes over the block
 VIEW_FREE_GDS_LAYER := 134
 
-$(VIEWS)/views.hash: $(BUILD)/6_final.def $(BUILD)/6_final.gds FORCE
-	$(call hash_inputs,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(VIEW_SCRIPTS) $(CONSTRAINTS) /opt/signoff/sdc.tcl tools/tools.mk,$(TOOL_VERSIONS))
+$(VIEWS)/views.hash: $(VIEW_FROM).def $(VIEW_FROM).gds FORCE
+	$(call hash_inputs,$@,$(VIEW_FROM).odb $(VIEW_FROM).def $(VIEW_FROM).gds $(VIEW_SCRIPTS) $(CONSTRAINTS) /opt/signoff/sdc.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 # Every view is removed first, so a run that stops leaves one missing at least
 # and the next run starts again.
+$(VIEW_FILES) $(VIEWS)/views.ok: export FLOW_VIEW_LAYOUT := $(VIEW_FROM)
+$(VIEW_FILES) $(VIEWS)/views.ok: export FLOW_VIEWS := $(VIEWS)
+
 $(VIEW_FILES) &: $(VIEWS)/views.hash
 	rm -rf $(VIEW_FILES) $(VIEWS)/logs $(VIEWS)/views.ok
 	mkdir -p $(VIEWS)/logs
-	cp $(BUILD)/6_final.gds $(VIEWS)/txdfe.gds
+	cp $(VIEW_FROM).gds $(VIEWS)/txdfe.gds
 	$(call view_session,flow/views.tcl,$(VIEWS)/logs/views.log,)
-	$(call extract,$(BUILD)/6_final.def,$(VIEWS),$(VIEWS)/logs/spef.log)
+	$(call extract,$(VIEW_FROM).def,$(VIEWS),$(VIEWS)/logs/spef.log)
 	for mode in $(VIEW_MODES); do \
 	    $(call view_session,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_$$mode.log,VIEW_MODE=$$mode); \
 	done
@@ -200,19 +212,24 @@ early: $(BUILD)/early.ok
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
 
+# Sources, bench and lock of the change eco1, on its patched copy
+function-eco1: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/function_eco1
+
 # Coverage of the RTL and the benches against injected faults; last in CI, as it takes minutes
 mutants:
 	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
-check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+check: function function-eco1 $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
-# Every stage to GDS, then every check of the sign-off, the own checks and the
-# hand-off views
-signoff: $(BUILD)/6_final.gds
+# Every stage to GDS, the base's and the change's, then every check of the
+# sign-off on both layouts, the own checks and the hand-off views of the change
+signoff: $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds $(ECO1)/timing.ok
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO1_SIGNOFF) || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -230,20 +247,117 @@ own-checks: $(BUILD)/6_final.gds
 	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/6_final.def --spef $(OWN_SPEF) || status=1; \
 	exit $$status
 
+# The own checks on the layout of the change, on its sign-off's parasitics, with
+# the patched bench; the group whose spare clock gate the change opens
+ECO1_OWN_SPEF := build/signoff/txdfe_eco1/parasitics/typ_1p20V_25C.spef
+ECO1_OPENED := spare_g23
+
+eco1-own-checks: $(ECO1)/$(ECO1_STAGE).gds $(ECO1_SRC)/design.json
+	@status=0; \
+	for check in scan_shift reset_xcheck latency_check; do \
+	    NETSIM='$(NETSIM)' python3 scripts/$$check.py --netlist $(ECO1)/$(ECO1_STAGE).v --out $(ECO1)/own/$$check || status=1; done; \
+	python3 scripts/utilization.py --def $(ECO1)/$(ECO1_STAGE).def || status=1; \
+	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(ECO1)/$(ECO1_STAGE).def --spef $(ECO1_OWN_SPEF) \
+	    --bench $(ECO1_SRC)/tb/txdfe_tb.sv --out $(ECO1)/power --opened-spare-gates $(ECO1_OPENED) || status=1; \
+	exit $$status
+
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
 hold-buffers: $(BUILD)/6_final.def
 	SPEF_DIR=build/signoff/txdfe/parasitics $(call check_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
 	cat $(BUILD)/hold_buffers.txt
 
+# Change eco1. The base's sources stay as they are: the change's RTL, model,
+# bench and vectors are a patch applied to a copy, which is synthesized with the
+# base's script, and the change itself is a stage on the base's final database
+# that uses spare cells only.
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+ECO1_COPIED = $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard model/*.py tests/*.py tests/cases/* tests/unit/*/*)
+
+$(ECO1)/src.hash: FORCE
+	$(call hash_inputs,$@,$(ECO1_PATCH) $(ECO1_COPIED),)
+
+# The copy's design description names the copy's files, and each bench run
+# reads the copy's vectors (+cases).
+$(ECO1_SRC)/design.json: $(ECO1)/src.hash
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
+	python3 -c 'import json, sys; path, prefix = sys.argv[1:3]; design = json.load(open(path)); \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	  design["bench"]["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in design["bench"]["plusargs"]]; \
+	  json.dump(design, open(path, "w"), indent=2)' $@ $(ECO1_SRC)/
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(ECO1)/rtl.f
+
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1)/synth.hash: $(ECO1_SRC)/design.json FORCE
+	$(call hash_inputs,$@,$(ECO1)/rtl.f $$(cat $(ECO1)/rtl.f) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(ECO1)/synth.v: $(ECO1)/synth.hash
+	$(call synthesize,$(ECO1)/rtl.f,constraints/func.sdc,$(ECO1))
+
+eco1-synth: $(ECO1)/synth.v
+
+# The metal-only stage on the base's final database, then the base's
+# extraction and a timing check of every mode and corner without repair
+ECO1_FILES = $(FLOW_COMMON) flow/metal_eco_cones.tcl flow/metal_eco.tcl eco/eco1.tcl
+ECO1_TIMING_FILES = $(FLOW_COMMON) flow/extract.tcl flow/metal_eco_timing.tcl flow/endpoint_class.tcl
+ECO1_LAYOUT := $(addprefix $(ECO1)/$(ECO1_STAGE),.def .odb .v)
+
+$(ECO1)/eco1.hash: $(BUILD)/6_final.def $(ECO1)/synth.v FORCE
+	$(call hash_inputs,$@,$(BUILD)/6_final.def $(ECO1)/synth.v $(ECO1_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(ECO1_LAYOUT): export FLOW_OUT := $(ECO1)
+$(ECO1_LAYOUT): export FLOW_ECO_CHANGE := eco/eco1.tcl
+$(ECO1_LAYOUT): export FLOW_ECO_NETLIST := $(ECO1)/synth.v
+$(ECO1_LAYOUT): export FLOW_ECO_CONES := $(ECO1)/eco1_cones.tcl
+$(ECO1_LAYOUT): export FLOW_ECO_BASE := $(BUILD)/6_final.odb
+$(ECO1_LAYOUT): export FLOW_ECO_STAGE := $(ECO1_STAGE)
+$(ECO1_LAYOUT) &: $(ECO1)/eco1.hash
+	rm -f $(ECO1)/$(ECO1_STAGE).*
+	$(call layout,flow/metal_eco_cones.tcl,$(ECO1)/eco1_cones.log)
+	$(call layout,flow/metal_eco.tcl,$(ECO1)/$(ECO1_STAGE).log)
+
+$(ECO1)/timing.hash: $(ECO1)/$(ECO1_STAGE).def FORCE
+	$(call hash_inputs,$@,$(ECO1)/$(ECO1_STAGE).def $(ECO1_TIMING_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+
+$(ECO1)/timing.ok: export FLOW_OUT := $(ECO1)
+$(ECO1)/timing.ok: $(ECO1)/timing.hash
+	rm -rf $@ $(ECO1)/spef
+	$(call extract,$(ECO1)/$(ECO1_STAGE).def,$(ECO1)/spef,$(ECO1)/spef.log)
+	FLOW_ECO_STAGE=$(ECO1_STAGE) FLOW_ECO_SPEF=$(ECO1)/spef $(call layout,flow/metal_eco_timing.tcl,$(ECO1)/timing.log)
+	touch $@
+
+$(ECO1)/gds.hash: $(ECO1)/$(ECO1_STAGE).def FORCE
+	$(call hash_inputs,$@,$(ECO1)/$(ECO1_STAGE).def $(GDS_FILES),$(GDS_VERSION))
+
+$(ECO1)/$(ECO1_STAGE).gds: $(ECO1)/gds.hash
+	$(call stream,$(ECO1)/$(ECO1_STAGE).def,$@,$(ECO1)/$(ECO1_STAGE)_gds.log)
+
+eco1: $(ECO1)/timing.ok $(ECO1)/$(ECO1_STAGE).gds
+
+# The change against release 1.1: the masks that differ, layer by layer, the
+# abstracts, and a picture of the rewired spares
+ECO1_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+eco1-compare: $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds
+	python3 scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds $(ECO1_LAYER_PROPERTIES) $(ECO1)/gds_layers.txt
+	python3 flow/eco_picture.py $(ECO1)/$(ECO1_STAGE).def $(ECO1)/$(ECO1_STAGE)_changes.txt $(ECO1)/eco1.png $(GDS_LEFS)
+
 # The kit's extra-rule DRC decks, which the sign-off configuration leaves out at
-# this size: the same configuration with them on and eight times the time-outs
-# (about two hours on one core a deck); outside CI and make signoff
-drc-extra: $(BUILD)/6_final.gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 8' $(SIGNOFF) > build/txdfe_extra_rules.toml
-	grep -q '^extra_rules = true$$' build/txdfe_extra_rules.toml
-	signoff run build/txdfe_extra_rules.toml --only drc --out build/signoff/drc_extra
+# this size: the change's configuration with them on and eight times the time-outs
+# (about two hours on one core a deck), on the GDS of release 1.2; outside CI and
+# make signoff
+drc-extra: $(ECO1)/$(ECO1_STAGE).gds $(ECO1_SRC)/design.json
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 8' $(ECO1_SIGNOFF) > build/txdfe_eco1_extra_rules.toml
+	grep -q '^extra_rules = true$$' build/txdfe_eco1_extra_rules.toml
+	signoff run build/txdfe_eco1_extra_rules.toml --only drc --out build/signoff/drc_extra_eco1
 
 clean:
-	rm -rf $(BUILD) build/signoff
+	rm -rf $(BUILD) $(ECO1) build/signoff
 
 FORCE:
