@@ -7,7 +7,7 @@ source $flow_dir/views_common.tcl
 set_thread_count $thread_count
 file mkdir $views_dir
 
-read_db $results_dir/6_final.odb
+read_db $view_layout.odb
 
 # Abstract
 # Every layer that the block uses, Metal1 to TopMetal1, is blocked over the

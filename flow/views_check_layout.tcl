@@ -81,7 +81,7 @@ proc compare_netlist {view expected} {
 
 # Routed layout
 read_libraries
-read_db $results_dir/6_final.odb
+read_db $view_layout.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set ports {}

@@ -1,6 +1,8 @@
 # Names and steps shared by the views of the routed block and their read-back
 
 set views_dir [setting_from_env FLOW_VIEWS $results_dir/views]
+# Database of the layout whose views these are, without its extension
+set view_layout [setting_from_env FLOW_VIEW_LAYOUT $results_dir/6_final]
 set view_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set model_corners {
   func  {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}

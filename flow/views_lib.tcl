@@ -13,7 +13,7 @@ set corner [view_corner]
 foreach library [corner_libraries $corner] {
   read_liberty $library
 }
-read_db $results_dir/6_final.odb
+read_db $view_layout.odb
 read_spef $views_dir/${design}_$corner.spef
 
 # The mode's constraints view, which has no drivers

@@ -9,7 +9,7 @@ set mode [view_mode]
 
 # Layout and parasitics at the slow and the fast corner, as the flow closed it
 read_corner_libraries
-read_db $results_dir/6_final.odb
+read_db $view_layout.odb
 set_mode $mode
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} libraries [list $slow_libs $fast_libs] {
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
