@@ -397,6 +397,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--keep-traces", action="store_true")
+    parser.add_argument("--opened-spare-gates", nargs="*", default=[], metavar="GROUP",
+                        help="spare groups whose clock gate a change opened; the others stay idle")
     parser.add_argument("--rules-only", action="store_true",
                         help="simulate and check the power-state rules, without the power tool "
                              "and the gating share")
@@ -443,7 +445,7 @@ def main():
             simulate(binary, test, args, work, windows[test])
             rules[test], missed = state_rules.check(
                 test, work / f"{test}.vcd", netlist, f"TOP/{args.bench_top}/{args.instance}",
-                windows[test], float(args.period_ns))
+                windows[test], float(args.period_ns), args.opened_spare_gates)
             rule_misses += missed
             if args.rules_only:
                 if not args.keep_traces:

@@ -10,12 +10,14 @@ IDLE = "idle"
 ACTIVE = "active"
 EVERY = "every"
 HALF = "half"
+FREE = "free"
 
 EXPECTATIONS = {
     IDLE: "never high and no change",
     ACTIVE: "at least one rising edge",
     EVERY: "a rising edge every cycle",
     HALF: "at most one rising edge in two cycles",
+    FREE: "not judged (a spare gate that a change opened, which passes its source gate's edges)",
 }
 
 # A run may miss a cycle at each end of its window
@@ -57,11 +59,23 @@ class RuleError(Exception):
     pass
 
 
-def netlist_pins(netlist, run):
-    """Instances and pins of the rules that apply to run, found in the netlist."""
+SPARE_GATES = "spare clock gates"
+
+
+def netlist_pins(netlist, run, opened=()):
+    """Instances and pins of the rules that apply to run, found in the netlist.
+    The spare clock gates of the groups in opened leave the spare rule for
+    one of their own."""
     column = RUNS.index(run)
-    wanted = [(label, re.compile(pattern), pin, expectations[column])
-              for label, pattern, pin, expectations in RULES if expectations[column] is not None]
+    wanted = []
+    for label, pattern, pin, expectations in RULES:
+        if expectations[column] is None:
+            continue
+        if label == SPARE_GATES and opened:
+            names = "|".join(re.escape(f"{group}_clock_gate") for group in opened)
+            wanted.append(("opened spare clock gates", re.compile(names), pin, FREE))
+            pattern = f"(?!({names})$){pattern}"
+        wanted.append((label, re.compile(pattern), pin, expectations[column]))
     try:
         text = Path(netlist).read_text()
     except OSError as error:
@@ -211,14 +225,16 @@ def judge(expectation, figures, cycles):
         return abs(figures["rises"] - cycles) <= EDGE_SLACK
     if expectation == HALF:
         return figures["rises"] <= cycles / 2 + EDGE_SLACK
+    if expectation == FREE:
+        return True
     raise RuleError(f"unknown expectation {expectation}")
 
 
-def check(run, vcd, netlist, scope, window, period_ns):
+def check(run, vcd, netlist, scope, window, period_ns, opened=()):
     """Judges every rule of run; returns the rows of the report and the misses."""
     if not window[1] > window[0]:
         raise RuleError(f"run {run}: empty window {window[0]} to {window[1]} ns")
-    pins = netlist_pins(netlist, run)
+    pins = netlist_pins(netlist, run, opened)
     codes, scale = trace_codes(vcd, scope, pins)
     span, figures = measure(vcd, codes, scale, window, EDGE_SLACK * period_ns)
     cycles = span / period_ns
@@ -241,6 +257,7 @@ def table(results):
     """Report lines: one row per pin, toggles and time high in each run."""
     runs = [run for run in RUNS if run in results]
     order = [label for label, *_ in RULES]
+    order.insert(order.index(SPARE_GATES), "opened spare clock gates")
     keys = sorted({(row["label"], row["instance"], row["pin"]) for run in runs for row in results[run]},
                   key=lambda key: (order.index(key[0]), key[1]))
     lines = [(f"{'Pin':<48}" + "".join(f"{run + ' rule':>14}{'toggles':>9}{'high ns':>11}  "
@@ -268,6 +285,8 @@ def main():
     parser.add_argument("--scope", default="TOP/txdfe_tb/dut")
     parser.add_argument("--window", required=True, metavar="FROM:TO", help="ns")
     parser.add_argument("--period-ns", type=float, default=7.518)
+    parser.add_argument("--opened", nargs="*", default=[], metavar="GROUP",
+                        help="spare groups whose clock gate a change opened (spare_g23)")
     args = parser.parse_args()
     try:
         window = tuple(float(value) for value in args.window.split(":"))
@@ -277,7 +296,7 @@ def main():
         print(f"state_rules: --window {args.window}: expected FROM:TO in ns", file=sys.stderr)
         return 2
     try:
-        rows, misses = check(args.run, args.vcd, args.netlist, args.scope, window, args.period_ns)
+        rows, misses = check(args.run, args.vcd, args.netlist, args.scope, window, args.period_ns, args.opened)
     except RuleError as error:
         print(f"state_rules: {error}", file=sys.stderr)
         return 2
