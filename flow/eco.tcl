@@ -294,6 +294,10 @@ if {$total_failing == 0} {
   lappend lines "Checks short of the margins before: [join [lmap {kind count} $failing { string cat "$count $kind" }] {, }]"
   lappend lines "Nets routed again: $rerouted"
   lappend lines ""
+  # Nets that the repairs add are timed on the layout tool's placement
+  # estimates. A probe session on the routed layout of release 1.1, with hold
+  # repair forced to a 0.2 ns margin, printed wire capacitance on the new nets
+  # that it looked at, which no SPEF holds.
   lappend lines "Cells by the endpoint class of their worst path (hold repair: early paths at"
   lappend lines "any corner; other repairs and moves: late paths), slack with the ECO's cells in place"
   lappend lines "on sign-off's parasitics for unchanged nets and estimates for new ones."
