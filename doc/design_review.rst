@@ -8,7 +8,10 @@ or run that covers it. A second reading of the plan added findings S1 to S5,
 and the first placed power estimate added S6. The plan for release 1.1 (spare
 cells and a timing ECO stage, as the base of later metal-only changes) was
 read once more against the requirements, the sign-off's documentation and
-release 1.0, which gave E1 to E5.
+release 1.0, which gave E1 to E5. The plan of the first metal-only change
+(eco1, release 1.2) was read once against the requirements, the released
+RTL, flow and documents, and the sign-off's documentation, which gave G1 to
+G3.
 
 First review
 ------------
@@ -230,9 +233,9 @@ ECO plan
      - Each spare group holds two diodes tied low, and a rerouted net can
        also be moved to a higher metal near its gate. The metal-only stage
        keeps the base's fill and stops where it would need a new cell.
-     - The diodes are in the base (run route-07). The metal-only stage and
-       its frozen check come with the first change made on this base, and
-       are not run yet.
+     - The diodes are in the base (run route-07). The metal-only stage of
+       change eco1 needed no diode, kept the fill, and passed the frozen
+       check with base_layers (runs eco1-01, signoff-06).
    * - E4
      - The hold-buffer script counted the routing stage's "Inserted N hold
        buffers" lines, so with the last repair in a new stage the own checks
@@ -249,3 +252,63 @@ ECO plan
      - The base layout's figures are recorded with ``--record`` in a run of
        their own (signoff-05) before the release run.
      - The record check in run release-1.1.
+
+Metal-only change plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - EVENTS clears on the dsp domain's synchronous reset. A spare flop with
+       its reset pin on srst reads 0 whenever the domain runs and is held
+       clear in scan shift, which breaks its chain; on the domain's
+       active-low reset it gets an asynchronous clear that the RTL lacks,
+       and the equivalence and rtl checks fail. A spare gate that passes
+       only the lbt_busy and lbt_clear cycles leaves LBT_LAST at its old
+       value through a dsp reset in mid-listen; group spare_g16's source
+       (the configuration gate) passes only writes and srst.
+     - high
+     - The flop's reset stays tied inactive and it clears through D, as the
+       RTL writes it. It is taken from spare_g23, whose source is the
+       scheduler's pulse gate (enable holds srst, lbt_busy and lbt_clear),
+       and the group's spare gate is opened onto the tie-high net, so every
+       such edge reaches it from power-up.
+     - The bench run lbt_last (a dsp reset alone in mid-listen at its
+       minimum length, a read in the first cycle after it) on the RTL and,
+       from random starts, on the final netlist; the equiv and rtl checks
+       and the scan shift script on the change's layout (runs signoff-06,
+       power-08).
+   * - G2
+     - The register offset in the read case is request_addr[6:2], right only
+       because the FIR_COEF and HOP_LIST hits come first. Terms built from
+       it alone make FIR_COEF[0] and HOP_LIST[0] and [32] read bit 0 set,
+       and FIR_COEF[2] and HOP_LIST[2] and [34] show LBT_LAST; without a read
+       qualifier, table reads at those offsets are hit too.
+     - high
+     - Each term is qualified by PERFORM, the register-read strobe and the
+       full offset. The equivalence check compares the registers in every
+       state, so the terms also carry the RTL's own table-hit condition,
+       which equals the full offset for every access behind reg_read.
+     - The bench's read-back of every register, coefficient and hop-list
+       word with LBT_LAST at 0 and at 1, on the RTL and on the final
+       netlist; the equiv check against the change's netlist (runs eco1-01,
+       signoff-06).
+   * - G3
+     - Signals route on Metal2 to Metal5, and the incremental router moves
+       neighbouring wires and clock trunks whatever their wire type. A plan
+       that promises Metal1 to Via4 only, or holds Metal5 in the frozen
+       layers, fails.
+     - medium
+     - Metal1 to Metal5 and Via1 to Via4 are taken as changed; the frozen
+       layers are TopVia1 and TopMetal1, and the masks that changed come
+       from a layer-by-layer comparison of the two GDS files.
+     - The frozen check in the change's sign-off; the layer comparison
+       (Metal2 to Metal5 and Via1 to Via4 changed, Metal1 and TopVia1 up
+       unchanged; runs signoff-06, release-1.2).

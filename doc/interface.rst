@@ -121,10 +121,11 @@ ignored. Reset values are those after a dsp reset.
 =======  ============  ====  ===========  ================================================
 Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ================================================
-0x000    ID            RO    0x7DFE0100   block identifier and version
+0x000    ID            RO    0x7DFE0101   [31:16] 0x7DFE block identifier, [15:8]
+                                          all-layer revision, [7:0] metal revision
 0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
-                                          [5] CAP_DONE, [13:8] CHANNEL
+                                          [5] CAP_DONE, [6] LBT_LAST, [13:8] CHANNEL
 0x00C    EVENTS        W1C   0x00000000   [0] UNDERRUN, [1] LBT_BUSY, [2] LBT_CLEAR,
                                           [3] HOP_DONE, [4] CAP_DONE (STATUS.CAP_DONE
                                           rose)
@@ -158,7 +159,19 @@ FIR_COEF resets to 0x4000 for n = 31 and 0 elsewhere, so that the mask filter
 averages the two centre samples. STATUS.CAP_DONE is set when a capture has
 filled the buffer and is cleared by the next ARM. An EVENTS bit is set in the
 cycle after its event, and an event in the same cycle as a write that clears
-the bit leaves it set. The phase increment of channel number c is
+the bit leaves it set.
+
+STATUS.LBT_LAST gives the result of the last completed listen: 1 when it found
+the channel busy, 0 when it found it clear. It changes in the same cycle as
+that listen's EVENTS bit (LBT_BUSY or LBT_CLEAR) is set, and a write to EVENTS
+in that cycle does not hold it back. It is 0 after a dsp reset, including one
+in the middle of a listen, until a listen completes. With both EVENTS bits
+set, two listens have completed since the host last cleared them, and only
+LBT_LAST tells which came last.
+
+ID tells the releases apart. Release 1.2 reads 0x7DFE0101 and has LBT_LAST.
+Release 1.1 reads 0x7DFE0100, and its STATUS[6] always reads 0. Software
+should test ID[7:0] before it uses STATUS[6]. The phase increment of channel number c is
 CH_BASE + c * CH_STEP, modulo 2^32, and the channel offset is
 increment * fs / 2^32.
 
