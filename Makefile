@@ -30,7 +30,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: eco1 eco1-src eco1-synth eco1-own-checks eco1-compare function-eco1 all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: eco1-on-base eco1 eco1-src eco1-synth eco1-own-checks eco1-compare function-eco1 all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -340,6 +340,14 @@ $(ECO1)/$(ECO1_STAGE).gds: $(ECO1)/gds.hash
 
 eco1: $(ECO1)/timing.ok $(ECO1)/$(ECO1_STAGE).gds
 
+# The change's bench on release 1.1's netlists, synthesized and final: its new
+# tests must fail there. The target passes only when the gate-level runs fail.
+eco1-on-base: $(BUILD)/6_final.gds $(ECO1_SRC)/design.json
+	sed -e 's#^synth = .*#synth = "$(BUILD)/synth.v"#' -e 's#^def = .*#def = "$(BUILD)/6_final.def"#' \
+	    -e 's#^gds = .*#gds = "$(BUILD)/6_final.gds"#' $(ECO1_SIGNOFF) > build/txdfe_eco1_on_base.toml
+	signoff run build/txdfe_eco1_on_base.toml --only gatesim --out build/signoff/eco1_on_base | tee build/eco1_on_base.log
+	grep -q '^FAIL  gatesim' build/eco1_on_base.log
+
 # The change against release 1.1: the masks that differ, layer by layer, the
 # abstracts, and a picture of the rewired spares
 ECO1_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -347,6 +355,10 @@ ECO1_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.ly
 eco1-compare: $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds
 	python3 scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds $(ECO1_LAYER_PROPERTIES) $(ECO1)/gds_layers.txt
 	python3 flow/eco_picture.py $(ECO1)/$(ECO1_STAGE).def $(ECO1)/$(ECO1_STAGE)_changes.txt $(ECO1)/eco1.png $(GDS_LEFS)
+	$(MAKE) views
+	$(MAKE) views VIEW_FROM=$(BUILD)/6_final VIEWS=$(BUILD)/views
+	diff $(BUILD)/views/txdfe.lef $(VIEWS)/txdfe.lef > $(ECO1)/lef_diff.txt && echo "LEF of release 1.2 equals release 1.1's" || \
+	    { test $$? -eq 1 && echo "LEF differences in $(ECO1)/lef_diff.txt:" && cat $(ECO1)/lef_diff.txt; }
 
 # The kit's extra-rule DRC decks, which the sign-off configuration leaves out at
 # this size: the change's configuration with them on and eight times the time-outs

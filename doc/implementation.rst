@@ -328,6 +328,14 @@ share is also given without the spare flops, and a state rule holds every
 spare clock gate's GCLK idle in all three states. Work files, logs and the power
 reports of each run are in ``build/txdfe/power/STAGE/``.
 
+On the layout of a metal-only change, ``--opened-spare-gates GROUP`` names the
+groups whose spare gate the change opened. Their GCLK gets a row of its own,
+listed with its toggles and not judged, because it passes its source gate's
+edges, and the rule holds every other spare gate idle. ``make
+eco1-own-checks`` runs the script on change eco1's layout and sign-off
+parasitics with the patched bench and ``spare_g23`` opened, and writes into
+``build/eco1/power``.
+
 ===========  =================================================================
 Exit status  Meaning
 ===========  =================================================================

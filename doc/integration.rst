@@ -398,20 +398,46 @@ Group           x um   y um  Clock from
 =============  =====  =====  =========================
 
 A metal-only change on this layout keeps every cell, its place and every
-front-end layer. It rewires spare cells on Metal1 to Metal5 and the vias
-between them, so the chip's masks from Metal1 up to Via4 change, and
-TopMetal1, TopMetal2 and all layers below Metal1 stay. The block's outline,
-pins, supply straps and TopMetal2 keep-out stay as they are. The chip team
-then needs to:
+front-end layer. It rewires spare cells, and the router also moves
+neighbouring wires and clock trunks on the signal layers, so every mask from
+Metal1 to Metal5 with the vias between them may change; TopVia1, TopMetal1,
+TopMetal2 and all layers below Metal1 stay. The block's outline, pins,
+supply straps and TopMetal2 keep-out stay as they are.
 
-* take the block's new GDS, netlist, SPEF, SDC and timing models, and time
-  the chip again with them; the LEF stays the same unless a pin moves, which
-  such a change avoids;
-* run ATPG again where the change puts a spare flop to use: the chains keep
-  their order and lengths, but the flop's capture value changes;
-* expect the spare flops that a change uses to run on the named unit's
-  clock, gated further by the enable that the change gives the group's clock
-  gate (a tie-high net passes every edge of that unit's clock).
+Release 1.2 is the first such change (eco1, STATUS[6] LBT_LAST and the metal
+revision in ID; specification, section Metal-only change eco1). It used 26
+spare cells of three groups and opened one spare clock gate:
+
+=============  ================================================================
+Group          Used by eco1
+=============  ================================================================
+``spare_g23``  ``flop0`` holds LBT_LAST; one inv, a21oi and o21ai build its D;
+               the clock gate's enable moved to the group's tie-high net, so
+               the group's five flops now clock on every edge of
+               ``u_sched.u_pulse_gate``
+``spare_g17``  3 nand2, 2 nor2, 2 o21ai, 1 a21oi, 1 inv, 2 mux2: PERFORM,
+               reg_read and the table-hit condition of the read terms
+``spare_g16``  2 nor2, 3 nand2, 2 o21ai, 1 a21oi, 1 inv, 2 mux2: the word
+               offsets and the terms into ``u_regs.rdata[0]`` and ``[6]``
+=============  ================================================================
+
+A layer-by-layer comparison of the GDS of releases 1.1 and 1.2 found
+Metal2, Metal3, Metal4 and Metal5 and Via1, Via2, Via3 and Via4 changed, and
+every other layer the same, Metal1 and TopVia1 upward included (run
+release-1.2). So release 1.2 needs eight new masks: Via1 to Via4 and Metal2
+to Metal5. For release 1.2 the chip team needs to:
+
+* take the block's new GDS, netlists, SPEF, SDC and timing models, and time
+  the chip again with them (the LEF is compared in run release-1.2);
+* run ATPG again: ``spare_g23_flop0`` now captures the LBT_LAST logic, and
+  the group's spare gate now passes every pulse-gate edge in capture; the
+  chains keep their order and lengths;
+* note the ID value 0x7DFE0101, by which software tells release 1.2 (with
+  STATUS[6]) from release 1.1 (0x7DFE0100).
+
+For a later change, expect the spare flops that it uses to run on the named
+unit's clock, gated further by the enable that the change gives the group's
+clock gate (a tie-high net passes every edge of that unit's clock).
 
 After a scan test the enable flops can hold 1, so each spare clock gate may
 pass one more edge to its flops before the enable flop loads its 0. The

@@ -1742,6 +1742,93 @@ corner) and nothing else to mend. The ECO stage took them to the margin with
 1 hold buffer and 7 larger delay cells, where the old repair had added 94
 buffers; the stage run again on its own result changed nothing (run eco-01).
 
+Metal-only change eco1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with one change made in metal only: STATUS[6]
+LBT_LAST and the metal revision in ID (see the interface document,
+Registers). Release 1.1's RTL, model, bench, flow and sign-off configuration
+stay as they are, so ``make`` still rebuilds its layout byte for byte. The
+change's RTL, model, bench and the lbt vectors are ``eco/eco1.patch``, which
+``make eco1-src`` applies to a copy in ``build/eco1/src``. The copy is
+synthesized with the base's script and settings, and that netlist is the
+reference of the change's equivalence check. The RTL adds one register:
+
+.. code-block:: systemverilog
+
+   always_ff @(posedge clk) begin
+     if (srst) begin
+       lbt_last <= 1'b0;
+     end else if (lbt_busy) begin
+       lbt_last <= 1'b1;
+     end else if (lbt_clear) begin
+       lbt_last <= 1'b0;
+     end
+   end
+
+The metal-only stage (``make eco1``, ``flow/metal_eco.tcl``) reads the base's
+final database and builds the change from spare cells alone, as
+``eco/eco1.tcl`` lists them. A first session takes the fan-in cones of the
+changed registers (``u_regs.lbt_last``, ``u_regs.rdata[0]``,
+``u_regs.rdata[6]``) from the new netlist, and the stage stops if a base
+signal that a new term reads is not in its register's cone. Each signal is
+found by query from its register's pin, and taken from the copy of that net
+behind buffers and inverters that lies nearest the group that reads it,
+without taking the copy over the fanout limit of 8 (the reset, for example,
+comes from one of the inverted nets of the reset tree, 25 um from the
+group). Only nets whose pins changed lose their wires; the incremental global
+router and the detailed router wire them again. No cell is added, removed,
+moved or resized, and the fill stays. A net that breaks an antenna rule gets
+a free spare diode within 40 um, and the stage stops when none is left or
+when a timing check fails. A last session times both modes at the slow,
+typical and fast corners on the extracted layout, with no repair.
+
+LBT_LAST is ``spare_g23_flop0``. It keeps its reset pin on the tie-high net
+and clears through D, as the RTL does (D = ~srst & (lbt_busy | (lbt_last &
+~lbt_clear))), so the flop needs no asynchronous clear that the RTL lacks and
+stays in its scan chain. Group spare_g23 takes its clock from the
+scheduler's pulse gate, whose enable holds srst, lbt_busy and lbt_clear, so
+every cycle in which the register can change reaches it. The change moves
+the enable of the group's spare clock gate from the enable flop to the
+group's tie-high net: the gate then passes every edge of its source from
+power-up, the timer still propagates the clock through it, and the
+equivalence check sees the register's enable as the pulse gate's alone. The
+group's other four spare flops and its enable flop clock with it.
+
+The read terms go into the D inputs of ``u_regs.rdata[0]`` and
+``u_regs.rdata[6]`` through a spare multiplexer and an AND-OR term. They
+carry the qualification of the RTL's read data, so that the two registers
+equal the RTL's in every state, reachable or not: PERFORM and reg_read, the
+word offset, and no FIR_COEF or HOP_LIST hit. The last is
+request_addr[8:7] == 0 or request_addr[13:9] != 0; behind reg_read the
+second case never occurs, so each term decodes the full offset of ID or
+STATUS and no table word aliases onto them. A first version without the
+upper-address literals was wrong only in states that reg_read never
+reaches, and the equivalence check failed on both registers (run eco1-01).
+
+=============  =========================================================  =====
+Group          Spare cells used                                           Cells
+=============  =========================================================  =====
+spare_g23      flop0 (LBT_LAST), inv, a21oi, o21ai; the clock gate is      4
+               opened
+spare_g17      nand2 x3, nor2 x2, o21ai x2, a21oi, inv, mux2 x2 (PERFORM,   11
+               reg_read and the table-hit terms)
+spare_g16      nor2 x2, nand2 x3, o21ai x2, mux2 x2, inv, a21oi (offset     11
+               decode and the two D terms)
+=============  =========================================================  =====
+
+Groups spare_g16 and spare_g17 sit next to the register file and its
+request registers; spare_g23, 275 um north, is the only group on the
+pulse gate. The plan named spare_g16 and spare_g23 only; the upper-address
+and PERFORM terms need more gates than those two groups hold, and
+spare_g17 lies 40 to 60 um from the request and state registers.
+
+The router moves neighbouring wires and clock trunks on any signal layer,
+so Metal1 to Metal5 and Via1 to Via4 are taken as changed; the sign-off
+configuration of the change (``signoff/txdfe_eco1.toml``) holds the base's
+cells and fill, ports, pins, pin order and outline, and the TopVia1 and
+TopMetal1 grid, against the base's final DEF.
+
 GDS
 ~~~
 
