@@ -222,6 +222,54 @@ resets     dsp reset alone in a frame with APB traffic, an     0.2
 The bench judges nothing before the reset has acted, so it also serves the
 random-start runs.
 
+Change eco1
+~~~~~~~~~~~
+
+Release 1.2's bench is the patched copy of this bench
+(``eco/eco1.patch``): the ID checks expect 0x7DFE0101, the lbt vectors hold
+STATUS[6], every run reads its vectors from the copy (``+cases``), and a
+tenth run tests LBT_LAST. It uses a one-sample listen window with the ADC at
+zero, so that THRESH 0 gives a busy listen and 0xFFFFFFFF a clear one, and
+takes about 2.9 s.
+
+======================  ======================================================
+Part of run lbt_last    What it checks
+======================  ======================================================
+Order of listens        STATUS[6] is 0 after power-on, 1 after a busy listen,
+                        0 after a clear one (EVENTS then shows LBT_CLEAR
+                        only), stays 0 through CW and back to OFF, is 1 after
+                        clear then busy, and holds when a listen is cut off
+                        by the carrier request falling
+Two listens unread      busy then clear and clear then busy with no read in
+                        between: both EVENTS bits set, STATUS[6] the last
+EVENTS write meets      32 attempts step the write of EVENTS (0x6) by about
+the event               2.5 ns over eight dsp_clk cycles around the end of a
+                        busy and of a clear listen. Each must show STATUS[6]
+                        of the last listen and the other LBT bit cleared; the
+                        kept and cleared outcomes must split at one point
+                        less than a cycle wide, so that one attempt met the
+                        event's own cycle
+dsp reset mid-listen    a dsp reset alone at its minimum length (16 dsp_clk
+                        and 4 apb_clk edges) while STATUS[6] is 1; reads of
+                        STATUS from the first cycle after it (the first is
+                        refused) show bit 6 at 0, and it is 1 again only once
+                        EVENTS.LBT_BUSY shows the next listen
+ID                      0x7DFE0101 wherever the bench reads ID
+Register read-back      with LBT_LAST at 0 and at 1, two complementary passes
+                        write every RW register, the 32 FIR_COEF and the 64
+                        HOP_LIST words and read every register and word back
+                        against the register map, so that bits 0 and 6 of
+                        FIR_COEF[0] and [2] and HOP_LIST[0], [2], [32] and
+                        [34] take both values
+======================  ======================================================
+
+The sweep's start times are set from the listen timing (the busy result
+2,213 dsp_clk cycles after the carrier request); if that timing changes,
+the run fails with "the sweep missed the listen end". The change's sign-off
+runs every run on the change's synthesized and final netlists from four
+starts (run signoff-06). On release 1.1's netlists four runs fail (lbt_last,
+tables, resets and lbt), as they must (run eco1-02).
+
 Open items
 ~~~~~~~~~~
 
