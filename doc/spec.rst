@@ -1780,7 +1780,9 @@ group). Only nets whose pins changed lose their wires; the incremental global
 router and the detailed router wire them again. No cell is added, removed,
 moved or resized, and the fill stays. A net that breaks an antenna rule gets
 a free spare diode within 40 um, and the stage stops when none is left or
-when a timing check fails. A last session times both modes at the slow,
+when a timing check fails; it repairs no timing itself, and an antenna
+repair by moving a net to a higher metal is not scripted (change eco1
+needed neither). A last session times both modes at the slow,
 typical and fast corners on the extracted layout, with no repair.
 
 LBT_LAST is ``spare_g23_flop0``. It keeps its reset pin on the tie-high net
@@ -1806,16 +1808,16 @@ STATUS and no table word aliases onto them. A first version without the
 upper-address literals was wrong only in states that reg_read never
 reaches, and the equivalence check failed on both registers (run eco1-01).
 
-=============  =========================================================  =====
-Group          Spare cells used                                           Cells
-=============  =========================================================  =====
-spare_g23      flop0 (LBT_LAST), inv, a21oi, o21ai; the clock gate is      4
+=============  ========================================================  =====
+Group          Spare cells used                                          Cells
+=============  ========================================================  =====
+spare_g23      flop0 (LBT_LAST), inv, a21oi, o21ai; the clock gate is    4
                opened
-spare_g17      nand2 x3, nor2 x2, o21ai x2, a21oi, inv, mux2 x2 (PERFORM,   11
-               reg_read and the table-hit terms)
-spare_g16      nor2 x2, nand2 x3, o21ai x2, mux2 x2, inv, a21oi (offset     11
+spare_g17      nand2 x3, nor2 x2, o21ai x2, a21oi, inv, mux2 x2          11
+               (PERFORM, reg_read and the table-hit terms)
+spare_g16      nor2 x2, nand2 x3, o21ai x2, mux2 x2, inv, a21oi (offset  11
                decode and the two D terms)
-=============  =========================================================  =====
+=============  ========================================================  =====
 
 Groups spare_g16 and spare_g17 sit next to the register file and its
 request registers; spare_g23, 275 um north, is the only group on the
@@ -1827,7 +1829,17 @@ The router moves neighbouring wires and clock trunks on any signal layer,
 so Metal1 to Metal5 and Via1 to Via4 are taken as changed; the sign-off
 configuration of the change (``signoff/txdfe_eco1.toml``) holds the base's
 cells and fill, ports, pins, pin order and outline, and the TopVia1 and
-TopMetal1 grid, against the base's final DEF.
+TopMetal1 grid, against the base's final DEF. The layout of the change kept
+all of them, with 70 nets rerouted, and the comparison of the two GDS files
+found Via1 to Via4 and Metal2 to Metal5 changed and Metal1 the same (runs
+signoff-06, release-1.2).
+
+Every timing figure of sign-off is release 1.1's (setup +0.757 ns, hold
++0.065 ns); the tightest new path has 0.885 ns of setup at the flow's own
+timing, into ``u_regs.rdata[0]`` (run eco1-01). The opened gate of
+spare_g23 passes the pulse gate's edges, which come around listen starts
+and ends, hops, retunes and resets only, so the three power states read as
+in release 1.1 (run power-08).
 
 GDS
 ~~~

@@ -261,6 +261,44 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-03)
      - 30 checks pass, outline goal met
+   * - `eco1-01 <eco1-01.rst>`_
+     - 9b67ef1
+     - metal-only change eco1 on route-07's final layout: spare cells wired, changed nets routed, GDS
+     - +0.45 (flow, func), +6.04 (shift)
+     - 0.000
+     - +0.055 (flow)
+     - n/a (incremental)
+     - 0 (routing check)
+     - 26 spare cells used, 64 nets rewired, no cell added; 58,910 cells, 52.6%
+   * - `eco1-02 <eco1-02.rst>`_
+     - 9b67ef1
+     - the change's bench on release 1.1's netlists (must fail)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gatesim fails 4 of 10 runs on both netlists, as it must
+   * - `signoff-06 <signoff-06.rst>`_
+     - 9b67ef1
+     - whole sign-off of change eco1 with --record, SIGNOFF PASS
+     - +0.757 (func), +6.059 (shift)
+     - 0.000
+     - +0.065
+     - 0 (routing check)
+     - 0 (main deck; extra rules in drc-04)
+     - 30 checks pass; frozen: 0 cells added, removed, resized or moved, 70 nets rerouted
+   * - `power-08 <power-08.rst>`_
+     - 9b67ef1
+     - power estimate on the change's layout; power-state rules; own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 36.17 mW, CW 39.3%, listen 14.5%, gating 98.9%, every state rule met
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-05, against which later runs are held.
+holds the main figures of signoff-05 (configuration txdfe, release 1.1) and
+of signoff-06 (configuration txdfe_eco1, release 1.2), against which later
+runs of each configuration are held.
