@@ -1819,11 +1819,12 @@ spare_g16      nor2 x2, nand2 x3, o21ai x2, mux2 x2, inv, a21oi (offset  11
                decode and the two D terms)
 =============  ========================================================  =====
 
-Groups spare_g16 and spare_g17 sit next to the register file and its
-request registers; spare_g23, 275 um north, is the only group on the
-pulse gate. The plan named spare_g16 and spare_g23 only; the upper-address
-and PERFORM terms need more gates than those two groups hold, and
-spare_g17 lies 40 to 60 um from the request and state registers.
+Groups spare_g16 and spare_g17 sit next to the register file: spare_g16
+is 7 to 86 um from the copies of request_addr[6:2] that it reads, spare_g17
+40 to 60 um from the access state registers and reg_read. Spare_g23, 275 um
+north, is the only group on the pulse gate. The PERFORM and upper-address
+terms need more gates than spare_g16 and spare_g23 hold beside the rest of
+the change, so spare_g17 builds them.
 
 The router moves neighbouring wires and clock trunks on any signal layer,
 so Metal1 to Metal5 and Via1 to Via4 are taken as changed; the sign-off

@@ -65,7 +65,7 @@ What failed first
 -----------------
 
 The first version of ``eco/eco1.tcl`` qualified the read terms with PERFORM,
-reg_read and request_addr[8:2] alone, as the plan wrote them. Sign-off's
+reg_read and request_addr[8:2] alone, the full offset of ID and STATUS. Sign-off's
 equivalence check against the new netlist then failed::
 
   FAIL  equiv  5 of 6 items passed, 166 s

@@ -18,8 +18,10 @@ The frozen check compared the layout with release 1.1's final DEF::
   frozen  layer/TopVia1, layer/TopMetal1    0 changes
   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 70
 
-Sign-off counts 70 rerouted nets where the stage lists 64 whose pins changed:
-the router also moved the wires of 6 neighbouring nets. Other excerpts::
+Sign-off counts 70 rerouted nets where the stage lists 64 whose pins
+changed. The other 6 are nets that the stage left alone and whose wiring
+still differs, which fits the router moving neighbouring wires; they were
+not traced one by one. Other excerpts::
 
   slack setup/func/slow_1p08V_125C   0.75693 ns (at least 0), u_energy.phase[1] to u_energy.u_cic.int2_q[21]
   slack output_setup/func/slow       1.0142 ns, u_predist.dac_i[4] to dac_i[4]
