@@ -428,7 +428,8 @@ release-1.2). So release 1.2 needs eight new masks: Via1 to Via4 and Metal2
 to Metal5. For release 1.2 the chip team needs to:
 
 * take the block's new GDS, netlists, SPEF, SDC and timing models, and time
-  the chip again with them (the LEF is compared in run release-1.2);
+  the chip again with them; the LEF is byte for byte release 1.1's (run
+  release-1.2);
 * run ATPG again: ``spare_g23_flop0`` now captures the LBT_LAST logic, and
   the group's spare gate now passes every pulse-gate edge in capture; the
   chains keep their order and lengths;

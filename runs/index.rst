@@ -297,6 +297,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - full 36.17 mW, CW 39.3%, listen 14.5%, gating 98.9%, every state rule met
+   * - `drc-04 <drc-04.rst>`_
+     - 9b67ef1
+     - DRC with the extra-rule decks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, every deck
+     - eco1-01 GDS
+   * - `release-1.2 <release-1.2.rst>`_
+     - 9b67ef1
+     - change eco1: whole sign-off with --release, SIGNOFF PASS; views; layer comparison; clean clone
+     - +0.757 (func), +6.059 (shift)
+     - 0.000
+     - +0.065
+     - 0 (routing check)
+     - 0 (main deck), 0 (extra rules, drc-04)
+     - 31 checks pass with frozen; masks Via1 to Via4 and Metal2 to Metal5
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-05 (configuration txdfe, release 1.1) and

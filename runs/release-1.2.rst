@@ -125,3 +125,36 @@ differs from the working copy's only in the 266 date fields of its library
 and structure headers (a record-by-record comparison), and the 15 view
 read-back lines were the same. The clone sat beside the working copy, so
 its lock check compared the locked limits this time.
+
+The CI command (``.ci/run``, which runs ``make check``) passed on a clean
+clone of commit 5f431a8 (the same flow as 9b67ef1, with documents) with an
+empty environment apart from ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` and a
+HOME that does not exist, in 346 seconds. It runs the lock, design and bench
+checks on release 1.1's sources and on the change's patched copy.
+
+Extra-rule DRC
+--------------
+
+``make drc-extra`` ran the kit's extra-rule decks on the change's GDS (run
+drc-04): ``PASS drc 3 of 3 items passed, 6818 s``, 0 markers in every deck
+(front, back, wells, extra0 to extra5).
+
+What was not run
+----------------
+
+* The kit's extra-rule DRC decks are not part of the release run (the
+  command leaves them out above 10,000 cells); they ran apart as above.
+* Density rules: no metal fill is drawn in the block.
+* The hold-buffer table was not run on the change's layout, which adds no
+  cell; its counts are release 1.1's.
+* The stage's antenna repair by a spare diode and its stop on a missing
+  cell were not exercised: the change broke no antenna rule and needed no
+  repair. A repair by moving a net to a higher metal is not scripted.
+* The mutant draw placed no mutant in the change's logic; five faults made
+  by hand in a scratch copy stand in (run eco1-02) and are not part of the
+  project.
+* The SRAMs are black boxes in LVS and DRC; IR uses ideal supplies at the
+  TopMetal1 pins.
+* No top-level integration was run against the new views; they were read
+  back and linked in a wrapper only.
+* Power leaves out glitches and takes the SRAMs from their Liberty views.

@@ -47,7 +47,8 @@ release-1.2 (sign-off command 1.6d), unless a row names another run;
 `runs/release-1.2.rst` records the release. The commits after 9b67ef1 change
 records and documents only. `make signoff` passed end to end on a clean
 clone of commit 9b67ef1 in 61 minutes, with both final DEF files byte for
-byte those of the release runs.
+byte those of the release runs, and CI (`.ci/run`) passed on a clean clone
+of commit 5f431a8 in 346 seconds, with the benches of both releases.
 
 To build release 1.1 or 1.0 again, check out its commit in a clean clone
 and run `make signoff` there (`git clone REPO txdfe-1.1 && cd txdfe-1.1 &&
@@ -93,7 +94,7 @@ and again with `--release` (run release-1.2). `tb/pending` is empty.
 | power-state rules (macro accesses, unit and spare clock gates) | as specified | every rule met in all three states | power-07 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-06 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-06 |
-| DRC | clean | 0 markers (main deck); extra rules: see drc-04 | signoff-06, drc-04 |
+| DRC | clean | 0 markers (main deck); 0 with the extra rules | signoff-06, drc-04 |
 | LVS | clean | 0 opens, 0 shorts, 355,976 instances | signoff-06 |
 
 Release 1.1 (commit 1c95ac9, layout route-07) added the spare cells (28
@@ -123,9 +124,9 @@ Open: nothing in `tb/pending`. Stated plainly, what is left out or thin:
 
 - The sign-off's DRC runs the kit's main deck only: `[decks] extra_rules =
   false` leaves out the extra-rule decks, as a release of a design over
-  10,000 cells does. `make drc-extra` runs them apart on the change's GDS
-  (run drc-04). Density rules are not checked: the block draws no metal
-  fill.
+  10,000 cells does. `make drc-extra` ran them apart on the change's GDS
+  and gave 0 markers in every deck (run drc-04). Density rules are not
+  checked: the block draws no metal fill.
 - The mutant draw put no mutant into the change's logic; the new bench run
   and five faults made by hand in a scratch copy cover it (run eco1-02).
   Those faults are not part of the project.
