@@ -20,9 +20,11 @@ release 1.2.*
 ## Release 1.2
 
 **Release 1.2 is commit 9b67ef1**: release 1.1 with change eco1 made in
-metal only. Release 1.1's RTL (commit 2ac026b), bench, model, flow and
-sign-off configuration stay as they are, and `make` still builds its layout
-byte for byte (DEF md5 703bf382). The change is:
+metal only. Release 1.1's RTL (commit 2ac026b), bench, model, layout
+stages and sign-off configuration stay as they are, and `make` still builds
+its layout byte for byte (DEF md5 703bf382); the timing ECO stage gained a
+comment, the view scripts a setting that names the layout, and the power
+script an option for an opened spare group. The change is:
 
 - **STATUS[6] LBT_LAST**: the result of the last completed listen (1 busy,
   0 clear), set with that listen's EVENTS bit and cleared by a dsp reset,
@@ -37,7 +39,8 @@ byte for byte (DEF md5 703bf382). The change is:
   64 nets whose pins changed, with no cell added, removed, moved or resized
   and the fill kept (specification, section Metal-only change eco1).
 - **Masks**: Via1 to Via4 and Metal2 to Metal5 changed; Metal1, TopVia1,
-  TopMetal1, TopMetal2 and every front-end layer are release 1.1's (layer
+  TopMetal1 and every front-end layer are release 1.1's, and TopMetal2 is
+  empty in both (layer
   comparison of the two GDS, run release-1.2). The integration notes say
   what the chip team needs: new GDS, netlists, SPEF, SDC and timing models,
   ATPG again for the used spare flop, and the ID value.
