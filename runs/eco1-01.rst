@@ -89,6 +89,19 @@ matched no buffer (a pattern bug), and nets named from the stage
 (``7_eco1_*``, not Verilog identifiers), which sign-off's netlist reader
 refused. Those were fixed in the stage.
 
+The stage's own checks were each seen to fail once on a bad input, in
+scratch folders. With ``addr2`` of the change file pointed at
+``u_sched.lbt_busy``, the cone check stopped the stage::
+
+  [ERROR FLW-0708] Signal addr2 (u_sched.lbt_busy) is not in the cone of u_regs.rdata[0] in the resynthesized netlist.
+
+and the timing session, run on the change's layout and parasitics with a
+copy of the functional SDC whose dsp_clk period was cut to 6.5 ns, stopped
+with::
+
+  func_slow                 -0.568     0.197      889        0
+  [ERROR FLW-0731] 889 timing checks fail on the changed layout; a fix would need a new cell or a repair, which a metal-only change can't make.
+
 The picture shows the change on its DEF: the used spare cells in red, the
 other spare groups dark red, and the wires of the 64 rerouted nets by layer
 (Metal2 blue, Metal3 green, Metal4 yellow, Metal5 magenta).
