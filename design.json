@@ -8,6 +8,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/apb_bridge.sv",
+    "rtl/metal_revision.sv",
     "rtl/regs.sv",
     "rtl/sched_hop.sv",
     "rtl/sched.sv",
@@ -46,7 +47,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=protocol", "+test=lbt", "+test=listen", "+test=tables", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=protocol", "+test=lbt", "+test=listen", "+test=tables", "+test=resets", "+test=lbt_last"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txdfe.py",

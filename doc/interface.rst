@@ -121,7 +121,7 @@ ignored. Reset values are those after a dsp reset.
 =======  ============  ====  ===========  ================================================
 Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ================================================
-0x000    ID            RO    0x7DFE0101   [31:16] 0x7DFE block identifier, [15:8]
+0x000    ID            RO    0x7DFE0200   [31:16] 0x7DFE block identifier, [15:8]
                                           all-layer revision, [7:0] metal revision
 0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
@@ -169,9 +169,21 @@ in the middle of a listen, until a listen completes. With both EVENTS bits
 set, two listens have completed since the host last cleared them, and only
 LBT_LAST tells which came last.
 
-ID tells the releases apart. Release 1.2 reads 0x7DFE0101 and has LBT_LAST.
-Release 1.1 reads 0x7DFE0100, and its STATUS[6] always reads 0. Software
-should test ID[7:0] before it uses STATUS[6]. The phase increment of channel number c is
+ID[15:0] is the revision of the block. Software tells features by the whole
+revision, not by the metal field alone: STATUS[6] exists on revision 0x0101
+and above, and reads 0 below it. The all-layer revision counts new layouts
+of every mask, and the metal revision counts metal-only changes since the
+last one, so it starts at 0 again on each new all-layer revision.
+
+=========  ==========================  ========================
+ID[15:0]   Layout                      STATUS[6] LBT_LAST
+=========  ==========================  ========================
+0x0100     releases 1.0 and 1.1        no, reads 0
+0x0101     release 1.2 (metal change)  yes
+0x0200     revision 2                  yes
+=========  ==========================  ========================
+
+The phase increment of channel number c is
 CH_BASE + c * CH_STEP, modulo 2^32, and the channel offset is
 increment * fs / 2^32.
 

@@ -7,7 +7,7 @@ synchronizer. write_word() and read_word() reach the register file directly,
 as if a handshake had completed, for models that skip the APB crossing.
 """
 
-ID_VALUE = 0x7DFE0100
+ID_VALUE = 0x7DFE0200
 
 REG_ID = 0
 REG_CTRL = 1
@@ -121,6 +121,7 @@ class Regs:
         self.wait_cap = 0
         self.events = 0
         self.cap_done_last = 0
+        self.lbt_last = 0
         self.arm_pending = 0
         self.cfg = dict(CONFIG_RESET)
 
@@ -163,7 +164,7 @@ class Regs:
         if word == REG_STATUS:
             return ((status["state"] & 7) | ((status["hop_pending"] & 1) << 3)
                     | ((status["cap_busy"] & 1) << 4) | ((status["cap_done"] & 1) << 5)
-                    | ((status["channel"] & 63) << 8))
+                    | (self.lbt_last << 6) | ((status["channel"] & 63) << 8))
         if word == REG_EVENTS:
             return self.events
         if word == REG_PIE0:
@@ -309,6 +310,14 @@ class Regs:
                       | (rise << 4))
             self.events = (self.events & ~clear & 31) | raised
             self.cap_done_last = i["cap_done"] & 1
+
+        # result of the last listen
+        if srst:
+            self.lbt_last = 0
+        elif i["lbt_busy"] & 1:
+            self.lbt_last = 1
+        elif i["lbt_clear"] & 1:
+            self.lbt_last = 0
 
         # arm follows the CAPTURE write
         if srst:

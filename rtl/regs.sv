@@ -76,7 +76,17 @@ module regs #(
   input  logic        cap_rvalid
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h7DFE_0100;
+  // ID: block 0x7DFE, all-layer revision 2; the metal revision comes from tie cells
+  localparam logic [23:0] ID_FIXED = 24'h7DFE_02;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
+
+  logic [7:0] metal_revision_value;
+
+  metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision_value)
+  );
 
   // register word numbers, byte offset / 4
   localparam logic [4:0] REG_ID      = 5'd0;
@@ -409,6 +419,19 @@ module regs #(
     end
   end
 
+  // result of the last listen
+  logic lbt_last;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      lbt_last <= 1'b0;
+    end else if (lbt_busy) begin
+      lbt_last <= 1'b1;
+    end else if (lbt_clear) begin
+      lbt_last <= 1'b0;
+    end
+  end
+
   // read data
   logic [31:0] read_value;
 
@@ -420,9 +443,9 @@ module regs #(
       read_value = {26'd0, hop_rdata};
     end else begin
       case (word)
-        REG_ID:      read_value = ID_VALUE;
+        REG_ID:      read_value = {ID_FIXED, metal_revision_value};
         REG_CTRL:    read_value = {29'd0, cfg_hop_en, cfg_lbt_en, cfg_pr_ask};
-        REG_STATUS:  read_value = {18'd0, channel, 2'd0, cap_done, cap_busy, hop_pending, state};
+        REG_STATUS:  read_value = {18'd0, channel, 1'b0, lbt_last, cap_done, cap_busy, hop_pending, state};
         REG_EVENTS:  read_value = {27'd0, events};
         REG_PIE0:    read_value = {cfg_delim, cfg_pw, cfg_data1, cfg_tari};
         REG_PIE1:    read_value = {6'd0, cfg_trcal, 7'd0, cfg_rtcal};
