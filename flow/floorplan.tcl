@@ -84,11 +84,28 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $flow_dir/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 
+# The metal revision's tie cells keep their own nets, the open ones included,
+# through the scan swap's and the tie repair's clean-up and every later
+# repair
+set revision_count 0
+foreach inst [$block getInsts] {
+  if {![string match $metal_revision_cells [string map {\\ ""} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr revision_count
+}
+utl::info FLW 14 "Metal revision: $revision_count tie cells kept."
+
 # Scan flops, ahead of the grid, then one tie cell for every tied pin
 # Timing drops the SDC exceptions on the flops that the swap recreates
 # (STA-3294), so the constraints are checked again only in the next stage,
 # which reads them afresh.
 source $flow_dir/scan_swap.tcl
+
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie]
 }
@@ -99,7 +116,7 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 # group together.
 set reset_ties {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [$inst isDoNotTouch]} continue
   set net [[$inst findITerm L_HI] getNet]
   if {$net eq "NULL"} continue
   set loads {}

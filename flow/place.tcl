@@ -12,11 +12,13 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# First pass without pins, spare cells among the logic, scan chains by
+# First pass without pins, spare cells among the logic, the metal revision's
+# tie cells beside the ID read path, scan chains by
 # location, then pins beside their logic, then the timed pass
 # The pin regions and groups of the floorplan are kept in the database.
 global_placement -skip_io -density $place_density
 source $flow_dir/spares.tcl
+source $flow_dir/metal_revision.tcl
 source $flow_dir/scan_stitch.tcl
 
 # A buffer at every port; buffer_ports leaves out the ports under case analysis

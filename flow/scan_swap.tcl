@@ -75,9 +75,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tie cells left without a load
+# Tie cells left without a load, but for those kept on purpose
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -186,6 +186,15 @@ set spare_unit_gates {
   u_regs       u_regs.u_config_gate.u_cell
 }
 
+# Metal revision
+# ID[7:0] come from a tie-high and a tie-low cell per bit; the bit's loads sit
+# on one of them and the other's output is open. The 16 cells stay together,
+# fixed beside the read-data registers that the ID word passes through, so
+# that a metal-only change flips a bit with one short connection.
+set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
+set metal_revision_registers {u_regs.rdata\[[0-7]\]*}
+set metal_revision_rows 2
+
 # Placement
 # The rows hold about 46% cells after placement and 48% after routing, so a
 # target density of 0.5 spreads the logic nearly evenly over the core. At 0.65
