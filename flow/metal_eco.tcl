@@ -1,15 +1,15 @@
 # Metal-only change on the final layout of the base
 #
 # The change file lists the spare cells that build the new terms and the base
-# signals that they read. We check those signals against the changed
-# registers' cones in the new netlist, wire the spares and route again only
-# the nets whose pins changed. Anything that would need a new cell stops the
-# stage.
+# signals that they read, and base pins that move from one net to another. We
+# check the spares' signals against the changed registers' cones in the new
+# netlist, wire the spares, move the pins and route again only the nets whose
+# pins changed. Anything that would need a new cell stops the stage.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
-set_thread_count $route_threads
+set_thread_count [setting_from_env FLOW_THREADS $route_threads]
 
 set base_db [setting_from_env FLOW_ECO_BASE $project_dir/build/txdfe/6_final.odb]
 set change_file [setting_from_env FLOW_ECO_CHANGE ""]
@@ -18,8 +18,34 @@ set stage [setting_from_env FLOW_ECO_STAGE eco]
 set table_file $results_dir/${stage}_changes.txt
 # New nets are named after the change
 set change_name [file rootname [file tail $change_file]]
+
+# Change list
+# Every key may be left out. eco_registers, eco_signals, eco_cells, eco_drives
+# and eco_gate_enables build new terms on spare cells; only these need the
+# cones, and their signals are checked against them.
+# eco_rewires {{LOAD_INSTANCE LOAD_PIN DRIVER_INSTANCE DRIVER_PIN} ...} moves
+# one input pin off its net onto the net of an output pin.
+# eco_moves {{OLD_DRIVER_INSTANCE OLD_PIN DRIVER_INSTANCE DRIVER_PIN} ...}
+# moves every load of the old driver's net, as for a tie output that
+# synthesis fanned out.
+# Instances are named as in the base layout, without the suffix that
+# synthesis gives a register's cell. An open driver pin gets a new net, and a
+# net that keeps its driver but loses every load is deleted, so that its
+# driver is open as before. Moved pins are not checked against the cones.
+set eco_registers {}
+set eco_signals {}
+set eco_cells {}
+set eco_drives {}
+set eco_gate_enables {}
+set eco_rewires {}
+set eco_moves {}
 source $change_file
-source $cone_file
+if {[llength $eco_cells] + [llength $eco_drives] > 0} {
+  if {![file isfile $cone_file]} {
+    utl::error FLW 740 "The change has spare cells but no cones of the resynthesized netlist (FLOW_ECO_CONES '$cone_file')."
+  }
+  source $cone_file
+}
 
 read_libraries
 read_db $base_db
@@ -68,9 +94,13 @@ proc instance_pin {inst name} {
   return $iterm
 }
 
+proc pin_name {iterm} {
+  string cat [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
 # Signal pins of a net, as sorted cell/pin names
 proc pin_names {net} {
-  lsort [lmap iterm [$net getITerms] { string cat [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }]
+  lsort [lmap iterm [$net getITerms] { pin_name $iterm }]
 }
 
 proc net_pins {} {
@@ -346,6 +376,79 @@ foreach {pin result} $eco_drives {
   base_instance {*}$pin
 }
 
+# Moved pins: each load pin with the driver pin whose net it joins
+proc entry_pin {name pin direction} {
+  set iterm [instance_pin [base_instance $name $pin] $pin]
+  if {$direction eq "input" && ![$iterm isInputSignal]} {
+    utl::error FLW 742 "$name/$pin is not an input pin, so it can't be moved."
+  }
+  if {$direction eq "output" && ![$iterm isOutputSignal]} {
+    utl::error FLW 743 "$name/$pin is not an output pin, so it can't drive the moved pins."
+  }
+  return $iterm
+}
+
+set moves {}
+proc plan_move {load driver} {
+  set net [$load getNet]
+  if {$net ne "NULL" && $net eq [$driver getNet]} {
+    utl::error FLW 744 "[pin_name $load] is on the net of [pin_name $driver] already."
+  }
+  if {[dict exists $::moves $load]} {
+    utl::error FLW 745 "[pin_name $load] is moved by two entries."
+  }
+  dict set ::moves $load $driver
+}
+
+foreach entry $eco_rewires {
+  if {[llength $entry] != 4} {
+    utl::error FLW 741 "Rewire entry {$entry} does not hold a load instance and pin and a driver instance and pin."
+  }
+  lassign $entry load_name load_pin driver_name driver_pin
+  plan_move [entry_pin $load_name $load_pin input] [entry_pin $driver_name $driver_pin output]
+}
+
+foreach entry $eco_moves {
+  if {[llength $entry] != 4} {
+    utl::error FLW 741 "Move entry {$entry} does not hold an old and a new driver instance and pin."
+  }
+  lassign $entry old_name old_pin driver_name driver_pin
+  set old [entry_pin $old_name $old_pin output]
+  set driver [entry_pin $driver_name $driver_pin output]
+  set net [$old getNet]
+  set loads [expr {$net eq "NULL" ? {} : [lsearch -all -inline -not -exact [$net getITerms] $old]}]
+  if {$net ne "NULL" && ([llength [$net getBTerms]] > 0
+      || [llength [lmap iterm $loads { if {[$iterm isInputSignal]} continue else { set iterm } }]] > 0)} {
+    utl::error FLW 747 "Net [$net getName] of $old_name/$old_pin has a port or another driver, which a move can't take along."
+  }
+  if {[llength $loads] == 0} {
+    utl::error FLW 746 "$old_name/$old_pin drives no load to move."
+  }
+  foreach load $loads {
+    plan_move $load $driver
+  }
+}
+
+# Each driver's net after the moves stays within the kit's fanout limit
+set move_loads {}
+dict for {load driver} $moves {
+  dict lappend move_loads $driver $load
+}
+dict for {driver loads} $move_loads {
+  set count [llength $loads]
+  set net [$driver getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $moves $iterm]} {
+        incr count
+      }
+    }
+  }
+  if {$count > $eco_max_fanout} {
+    utl::error FLW 748 "[pin_name $driver] would drive $count loads after the moves, more than $eco_max_fanout: it would need a new cell."
+  }
+}
+
 # Spare gates and tie nets are dont_touch; they are released for the edits
 # and held again after them
 proc release {object} {
@@ -427,6 +530,48 @@ foreach {group enable} $eco_gate_enables {
   rewire $iterm [signal_for $enable $group]
 }
 
+# Moved pins; an open driver gets a net named after the change
+set moved {}
+set left_nets {}
+dict for {load driver} $moves {
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    set name ${change_name}_[[$driver getInst] getName]_[[$driver getMTerm] getName]
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 712 "Net $name exists already."
+    }
+    release [$driver getInst]
+    $driver connect $net
+  }
+  set old [$load getNet]
+  lappend moved [list [pin_name $load] [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName] [pin_name $driver]]
+  if {$old ne "NULL"} {
+    dict set left_nets $old 1
+  }
+  rewire $load $net
+}
+
+# A net left without a load goes, wire and all, so that its driver is open
+set deleted_nets 0
+foreach net [dict keys $left_nets] {
+  if {[sink_count $net] == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      release [$iterm getInst]
+    }
+    set released [lsearch -all -inline -not -exact $released $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    odb::dbNet_destroy $net
+    incr deleted_nets
+  }
+}
+foreach row $moved {
+  utl::info FLW 749 "[lindex $row 0]: from net [lindex $row 1] to net [lindex $row 2] of [lindex $row 3]."
+}
+
 # Nets whose pins changed lose their wires and are routed again
 set changed_nets {}
 set end_pins [net_pins]
@@ -442,12 +587,15 @@ dict for {name pins} $start_pins {
 }
 dict for {name change} $changed_nets {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 714 "[dict size $plan] spare cells used, [dict size $changed_nets] nets to route again."
+utl::info FLW 714 "[dict size $plan] spare cells used, [llength $moved] pins moved, $deleted_nets nets deleted, [dict size $changed_nets] nets to route again."
 global_route -end_incremental -congestion_report_file $results_dir/${stage}_congestion.rpt
 detailed_route -output_drc $results_dir/${stage}_drc.rpt -verbose 1
 
@@ -534,9 +682,17 @@ check_grid
 # Table of the spares used and the nets routed again
 set lines {}
 lappend lines "Metal-only change [file tail $change_file] on $base_db"
-lappend lines "Spare cells used: [expr {[dict size $plan] + [dict size $diodes]}]; spare clock gates opened: [dict size $eco_gate_enables]; nets routed again: [dict size $changed_nets]"
-lappend lines ""
-lappend lines [format "%-28s %-16s %-14s %s" cell cell_type result inputs]
+lappend lines "Spare cells used: [expr {[dict size $plan] + [dict size $diodes]}]; spare clock gates opened: [dict size $eco_gate_enables]; pins moved: [llength $moved]; nets deleted: $deleted_nets; nets routed again: [dict size $changed_nets]"
+if {[dict size $register_of_result] > 0} {
+  set unchecked [expr {[llength $moved] > 0 ? "; moved pins unchecked" : ""}]
+  lappend lines "Cone check: the spare cells' terms of [join [lsort [dict values $register_of_result]] {, }]$unchecked"
+} else {
+  lappend lines "Cone check: none, the change builds no terms on spare cells"
+}
+if {[dict size $plan] + [dict size $diodes] + [dict size $eco_gate_enables] > 0} {
+  lappend lines ""
+  lappend lines [format "%-28s %-16s %-14s %s" cell cell_type result inputs]
+}
 dict for {result entry} $plan {
   lassign $entry inst group function pins
   set inputs [lmap {pin signal} $pins { string cat $pin=$signal }]
@@ -547,6 +703,13 @@ dict for {name net} $diodes {
 }
 foreach {group enable} $eco_gate_enables {
   lappend lines [format "%-28s %-16s %-14s %s" ${group}_clock_gate $spare_clock_gate "opened" GATE=$enable]
+}
+if {[llength $moved] > 0} {
+  lappend lines ""
+  lappend lines [format "%-40s %-40s %-40s %s" moved_pin old_net new_net driver]
+  foreach row $moved {
+    lappend lines [format "%-40s %-40s %-40s %s" {*}$row]
+  }
 }
 lappend lines ""
 lappend lines [format "%-40s %6s %6s  %s" net before after "pins added (+) and removed (-)"]

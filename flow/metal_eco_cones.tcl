@@ -8,6 +8,8 @@ source $flow_dir/common.tcl
 set change_file [setting_from_env FLOW_ECO_CHANGE ""]
 set new_netlist [setting_from_env FLOW_ECO_NETLIST ""]
 set cone_file [setting_from_env FLOW_ECO_CONES ""]
+# A change of moved pins alone has no registers
+set eco_registers {}
 source $change_file
 
 read_libraries
