@@ -5,12 +5,6 @@
 BUILD := build/txdfe
 SIGNOFF := signoff/txdfe.toml
 DESIGN := design.json
-# Metal-only change eco1 on the final layout of release 1.1
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCH := eco/eco1.patch
-ECO1_SIGNOFF := signoff/txdfe_eco1.toml
-ECO1_STAGE := 7_eco1
 
 include tools/tools.mk
 
@@ -19,7 +13,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*))
 # The scripts of each layout stage; a stage runs again when its own scripts change
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
 ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl
@@ -30,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: eco1-on-base eco1 eco1-src eco1-synth eco1-own-checks eco1-compare function-eco1 all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -120,10 +114,8 @@ picture: $(BUILD)/final.png $(BUILD)/spares.png
 
 # Views for the top level from the routed layout: GDS, abstract, netlists, parasitics,
 # constraints and timing models; then each is read back by the tool that uses it.
-# The hand-off is release 1.2, the layout of change eco1; those of release 1.1 come
-# from 'make views VIEW_FROM=build/txdfe/6_final VIEWS=build/txdfe/views'.
-VIEW_FROM := $(ECO1)/$(ECO1_STAGE)
-VIEWS := $(ECO1)/views
+VIEW_FROM := $(BUILD)/6_final
+VIEWS := $(BUILD)/views
 VIEW_THREADS := 4
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -212,24 +204,19 @@ early: $(BUILD)/early.ok
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
 
-# Sources, bench and lock of the change eco1, on its patched copy
-function-eco1: $(ECO1_SRC)/design.json
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/function_eco1
-
 # Coverage of the RTL and the benches against injected faults; last in CI, as it takes minutes
 mutants:
 	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
-check: function function-eco1 $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
-# Every stage to GDS, the base's and the change's, then every check of the
-# sign-off on both layouts, the own checks and the hand-off views of the change
-signoff: $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds $(ECO1)/timing.ok
+# Every stage to GDS, then every check of the sign-off, the own checks and
+# the hand-off views
+signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
-	signoff run $(ECO1_SIGNOFF) || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -247,129 +234,91 @@ own-checks: $(BUILD)/6_final.gds
 	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/6_final.def --spef $(OWN_SPEF) || status=1; \
 	exit $$status
 
-# The own checks on the layout of the change, on its sign-off's parasitics, with
-# the patched bench; the group whose spare clock gate the change opens
-ECO1_OWN_SPEF := build/signoff/txdfe_eco1/parasitics/typ_1p20V_25C.spef
-ECO1_OPENED := spare_g23
-
-eco1-own-checks: $(ECO1)/$(ECO1_STAGE).gds $(ECO1_SRC)/design.json
-	@status=0; \
-	for check in scan_shift reset_xcheck latency_check; do \
-	    NETSIM='$(NETSIM)' python3 scripts/$$check.py --netlist $(ECO1)/$(ECO1_STAGE).v --out $(ECO1)/own/$$check || status=1; done; \
-	python3 scripts/utilization.py --def $(ECO1)/$(ECO1_STAGE).def || status=1; \
-	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(ECO1)/$(ECO1_STAGE).def --spef $(ECO1_OWN_SPEF) \
-	    --bench $(ECO1_SRC)/tb/txdfe_tb.sv --out $(ECO1)/power --opened-spare-gates $(ECO1_OPENED) || status=1; \
-	exit $$status
-
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
 hold-buffers: $(BUILD)/6_final.def
 	SPEF_DIR=build/signoff/txdfe/parasitics $(call check_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
 	cat $(BUILD)/hold_buffers.txt
 
-# Change eco1. The base's sources stay as they are: the change's RTL, model,
-# bench and vectors are a patch applied to a copy, which is synthesized with the
-# base's script, and the change itself is a stage on the base's final database
-# that uses spare cells only.
+# The flow's final timing of the layout against sign-off's, worst 100 setup and
+# hold endpoints of each mode and corner; needs a sign-off run on the same layout
+CORRELATION := $(BUILD)/correlation
+
+timing-correlation: $(BUILD)/6_final.odb
+	rm -rf $(CORRELATION)
+	$(call correlate_timing,$(BUILD)/6_final.odb,build/signoff/txdfe/parasitics,$(CORRELATION))
+	python3 scripts/timing_correlation.py $(CORRELATION) build/signoff/txdfe --joined $(CORRELATION)/joined.tsv | tee $(CORRELATION)/table.txt
+
+# Metal revision drill on the final layout, in its own folder: a metal-only
+# change that flips ID[0] by moving its load from the tie-low cell to the
+# tie-high one beside it, then a second change on that result that moves it
+# back. Each is proved equal to a synthesis of its own RTL (the copy with
+# eco/drill_id0.patch, then the sources), its netlist runs the bench's ID
+# runs, and its wiring is compared with the final layout's. It is not a
+# release.
+DRILL := build/drill
+DRILL_SRC := $(DRILL)/src
+DRILL_SIGNOFF := signoff/txdfe_drill.toml
+DRILL_RUNS := tables lbt_last
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
-ECO1_COPIED = $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard model/*.py tests/*.py tests/cases/* tests/unit/*/*)
+DRILL_COPIED = $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard model/*.py tests/*.py tests/cases/*)
 
-$(ECO1)/src.hash: FORCE
-	$(call hash_inputs,$@,$(ECO1_PATCH) $(ECO1_COPIED),)
+$(DRILL)/src.hash: FORCE
+	$(call hash_inputs,$@,eco/drill_id0.patch scripts/design_copy.py $(DRILL_COPIED),$(DRILL_RUNS))
 
-# The copy's design description names the copy's files, and each bench run
-# reads the copy's vectors (+cases).
-$(ECO1_SRC)/design.json: $(ECO1)/src.hash
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
-	python3 -c 'import json, sys; path, prefix = sys.argv[1:3]; design = json.load(open(path)); \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-	  design["bench"]["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in design["bench"]["plusargs"]]; \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(ECO1_SRC)/
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(ECO1)/rtl.f
+# The flipped copy's description names the copy's files and vectors, and its
+# bench runs expect metal revision 1; the flipped-back one is the sources'
+$(DRILL)/flip/design.json $(DRILL)/back/design.json &: $(DRILL)/src.hash
+	rm -rf $(DRILL_SRC) $(DRILL)/flip $(DRILL)/back
+	mkdir -p $(DRILL_SRC) $(DRILL)/flip $(DRILL)/back
+	cp --parents $(DRILL_COPIED) $(DRILL_SRC)/
+	patch -p1 -s -d $(DRILL_SRC) < eco/drill_id0.patch
+	python3 scripts/design_copy.py $(DESIGN) $(DRILL)/flip/design.json --prefix $(DRILL_SRC)/ --runs $(DRILL_RUNS) --plusargs +metal_revision=01
+	python3 scripts/design_copy.py $(DESIGN) $(DRILL)/back/design.json --runs $(DRILL_RUNS)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DRILL)/flip/design.json > $(DRILL)/rtl.f
 
-eco1-src: $(ECO1_SRC)/design.json
+$(DRILL)/synth.hash: $(DRILL)/flip/design.json FORCE
+	$(call hash_inputs,$@,$(DRILL)/rtl.f $$(cat $(DRILL)/rtl.f) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(TOOL_VERSIONS))
 
-$(ECO1)/synth.hash: $(ECO1_SRC)/design.json FORCE
-	$(call hash_inputs,$@,$(ECO1)/rtl.f $$(cat $(ECO1)/rtl.f) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(TOOL_VERSIONS))
+$(DRILL)/synth.v: $(DRILL)/synth.hash
+	$(call synthesize,$(DRILL)/rtl.f,constraints/func.sdc,$(DRILL))
 
-$(ECO1)/synth.v: $(ECO1)/synth.hash
-	$(call synthesize,$(ECO1)/rtl.f,constraints/func.sdc,$(ECO1))
+# The two metal-only changes: $(1) stage, $(2) database it starts from, $(3) change list
+METAL_ECO_FILES = $(FLOW_COMMON) flow/metal_eco_cones.tcl flow/metal_eco.tcl
 
-eco1-synth: $(ECO1)/synth.v
+define metal_change
+$(DRILL)/$(1).hash: $(2).def FORCE
+	$$(call hash_inputs,$$@,$(2).def $(3) $(METAL_ECO_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
-# The metal-only stage on the base's final database, then the base's
-# extraction and a timing check of every mode and corner without repair
-ECO1_FILES = $(FLOW_COMMON) flow/metal_eco_cones.tcl flow/metal_eco.tcl eco/eco1.tcl
-ECO1_TIMING_FILES = $(FLOW_COMMON) flow/extract.tcl flow/metal_eco_timing.tcl flow/endpoint_class.tcl
-ECO1_LAYOUT := $(addprefix $(ECO1)/$(ECO1_STAGE),.def .odb .v)
+$(DRILL)/$(1).def $(DRILL)/$(1).odb $(DRILL)/$(1).v &: $(DRILL)/$(1).hash
+	rm -f $(DRILL)/$(1).*
+	FLOW_OUT=$(DRILL) FLOW_ECO_BASE=$(2).odb FLOW_ECO_CHANGE=$(3) FLOW_ECO_STAGE=$(1) \
+	    $$(call layout,flow/metal_eco.tcl,$(DRILL)/$(1).log)
+endef
+$(eval $(call metal_change,7_id0_flip,$(BUILD)/6_final,eco/drill_id0_flip.tcl))
+$(eval $(call metal_change,7_id0_back,$(DRILL)/7_id0_flip,eco/drill_id0_back.tcl))
 
-$(ECO1)/eco1.hash: $(BUILD)/6_final.def $(ECO1)/synth.v FORCE
-	$(call hash_inputs,$@,$(BUILD)/6_final.def $(ECO1)/synth.v $(ECO1_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
-
-$(ECO1_LAYOUT): export FLOW_OUT := $(ECO1)
-$(ECO1_LAYOUT): export FLOW_ECO_CHANGE := eco/eco1.tcl
-$(ECO1_LAYOUT): export FLOW_ECO_NETLIST := $(ECO1)/synth.v
-$(ECO1_LAYOUT): export FLOW_ECO_CONES := $(ECO1)/eco1_cones.tcl
-$(ECO1_LAYOUT): export FLOW_ECO_BASE := $(BUILD)/6_final.odb
-$(ECO1_LAYOUT): export FLOW_ECO_STAGE := $(ECO1_STAGE)
-$(ECO1_LAYOUT) &: $(ECO1)/eco1.hash
-	rm -f $(ECO1)/$(ECO1_STAGE).*
-	$(call layout,flow/metal_eco_cones.tcl,$(ECO1)/eco1_cones.log)
-	$(call layout,flow/metal_eco.tcl,$(ECO1)/$(ECO1_STAGE).log)
-
-$(ECO1)/timing.hash: $(ECO1)/$(ECO1_STAGE).def FORCE
-	$(call hash_inputs,$@,$(ECO1)/$(ECO1_STAGE).def $(ECO1_TIMING_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
-
-$(ECO1)/timing.ok: export FLOW_OUT := $(ECO1)
-$(ECO1)/timing.ok: $(ECO1)/timing.hash
-	rm -rf $@ $(ECO1)/spef
-	$(call extract,$(ECO1)/$(ECO1_STAGE).def,$(ECO1)/spef,$(ECO1)/spef.log)
-	FLOW_ECO_STAGE=$(ECO1_STAGE) FLOW_ECO_SPEF=$(ECO1)/spef $(call layout,flow/metal_eco_timing.tcl,$(ECO1)/timing.log)
-	touch $@
-
-$(ECO1)/gds.hash: $(ECO1)/$(ECO1_STAGE).def FORCE
-	$(call hash_inputs,$@,$(ECO1)/$(ECO1_STAGE).def $(GDS_FILES),$(GDS_VERSION))
-
-$(ECO1)/$(ECO1_STAGE).gds: $(ECO1)/gds.hash
-	$(call stream,$(ECO1)/$(ECO1_STAGE).def,$@,$(ECO1)/$(ECO1_STAGE)_gds.log)
-
-eco1: $(ECO1)/timing.ok $(ECO1)/$(ECO1_STAGE).gds
-
-# The change's bench on release 1.1's netlists, synthesized and final: its new
-# tests must fail there. The target passes only when the gate-level runs fail.
-eco1-on-base: $(BUILD)/6_final.gds $(ECO1_SRC)/design.json
-	sed -e 's#^synth = .*#synth = "$(BUILD)/synth.v"#' -e 's#^def = .*#def = "$(BUILD)/6_final.def"#' \
-	    -e 's#^gds = .*#gds = "$(BUILD)/6_final.gds"#' $(ECO1_SIGNOFF) > build/txdfe_eco1_on_base.toml
-	signoff run build/txdfe_eco1_on_base.toml --only gatesim --out build/signoff/eco1_on_base | tee build/eco1_on_base.log
-	grep -q '^FAIL  gatesim' build/eco1_on_base.log
-
-# The change against release 1.1: the masks that differ, layer by layer, the
-# abstracts, and a picture of the rewired spares
-ECO1_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-eco1-compare: $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds
-	python3 scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO1)/$(ECO1_STAGE).gds $(ECO1_LAYER_PROPERTIES) $(ECO1)/gds_layers.txt
-	python3 flow/eco_picture.py $(ECO1)/$(ECO1_STAGE).def $(ECO1)/$(ECO1_STAGE)_changes.txt $(ECO1)/eco1.png $(GDS_LEFS)
-	$(MAKE) views
-	$(MAKE) views VIEW_FROM=$(BUILD)/6_final VIEWS=$(BUILD)/views
-	diff $(BUILD)/views/txdfe.lef $(VIEWS)/txdfe.lef > $(ECO1)/lef_diff.txt && echo "LEF of release 1.2 equals release 1.1's" || \
-	    { test $$? -eq 1 && echo "LEF differences in $(ECO1)/lef_diff.txt:" && cat $(ECO1)/lef_diff.txt; }
+# Equivalence, the ID runs on the netlists and [frozen], then the nets whose
+# wiring differs from the final layout's, by DEF
+drill: $(DRILL)/7_id0_back.def $(DRILL)/synth.v $(DRILL)/back/design.json
+	@status=0; \
+	signoff run $(DRILL_SIGNOFF) --only equiv,gatesim,frozen --out build/signoff/drill_flip || status=1; \
+	signoff run $(DRILL_SIGNOFF) -D stage=7_id0_back -D design=$(DRILL)/back/design.json -D synth=$(BUILD)/synth.v \
+	    --only equiv,gatesim,frozen --out build/signoff/drill_back || status=1; \
+	for stage in 7_id0_flip 7_id0_back; do \
+	    python3 scripts/def_wiring_diff.py $(BUILD)/6_final.def $(DRILL)/$$stage.def > $(DRILL)/$${stage}_wiring.txt || status=1; \
+	    cat $(DRILL)/$${stage}_wiring.txt; \
+	done; \
+	exit $$status
 
 # The kit's extra-rule DRC decks, which the sign-off configuration leaves out at
-# this size: the change's configuration with them on and eight times the time-outs
-# (about two hours on one core a deck), on the GDS of release 1.2; outside CI and
-# make signoff
-drc-extra: $(ECO1)/$(ECO1_STAGE).gds $(ECO1_SRC)/design.json
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 8' $(ECO1_SIGNOFF) > build/txdfe_eco1_extra_rules.toml
-	grep -q '^extra_rules = true$$' build/txdfe_eco1_extra_rules.toml
-	signoff run build/txdfe_eco1_extra_rules.toml --only drc --out build/signoff/drc_extra_eco1
+# this size: the configuration with them on and eight times the time-outs
+# (about two hours on one core a deck); outside CI and make signoff
+drc-extra: $(BUILD)/6_final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 8' $(SIGNOFF) > build/txdfe_extra_rules.toml
+	grep -q '^extra_rules = true$$' build/txdfe_extra_rules.toml
+	signoff run build/txdfe_extra_rules.toml --only drc --out build/signoff/drc_extra
 
 clean:
-	rm -rf $(BUILD) $(ECO1) build/signoff
+	rm -rf $(BUILD) $(DRILL) build/signoff
 
 FORCE:
