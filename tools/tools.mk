@@ -105,3 +105,16 @@ NETSIM := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps
 
 # Power on the routed layout: simulator, power tool and cell-model writer of scripts/power.py
 POWER_TOOLS := POWER_VERILATE='poppy verilate' POWER_OPENROAD='openroad -exit -no_init' POWER_YOSYS='yosys -q'
+
+# Timing correlation
+# The ECO stage's final timing of a layout, one corner a session as sign-off times it:
+# $(1) DEF or ODB, $(2) folder of its SPEF files, $(3) output folder for the TSV files and logs
+CORRELATION_THREADS := 4
+define correlate_timing
+	mkdir -p $(3)
+	for corner in slow typ fast; do \
+	    CORR_LAYOUT=$(1) CORR_SPEF=$(2) CORR_OUT=$(3) CORR_CORNERS=$$corner FLOW_THREADS=$(CORRELATION_THREADS) \
+	        laypnr -exit -no_init -threads $(CORRELATION_THREADS) -log $(3)/timing_$$corner.log flow/timing_correlation.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(3)/timing_$$corner.log; exit 1; }; \
+	done
+endef
