@@ -11,7 +11,12 @@ read once more against the requirements, the sign-off's documentation and
 release 1.0, which gave E1 to E5. The plan of the first metal-only change
 (eco1, release 1.2) was read once against the requirements, the released
 RTL, flow and documents, and the sign-off's documentation, which gave G1 to
-G3.
+G3. The plan of revision 2 (release 1.2's function in the sources, a metal
+revision made of tie cells, timed power and the listening-power recovery)
+was read once against the specification, registers, bench, power script and
+clock-tree figures, which gave H1 to H5; H1 and H5 concern the recovery,
+which comes after the bench of the first step is frozen, and stay open
+until then.
 
 First review
 ------------
@@ -312,3 +317,76 @@ Metal-only change plan
      - The frozen check in the change's sign-off; the layer comparison
        (Metal2 to Metal5 and Via1 to Via4 changed, Metal1 and TopVia1 up
        unchanged; runs signoff-06, release-1.2).
+
+Revision 2 plan
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A region gate near the clock root enabled by the units' en_* alone
+       blocks a LUT write in OFF (the table gate gets no edge, PREADY never
+       comes), drops FIR_COEF writes in OFF and LISTEN, gives no transmit
+       flop a reset edge at power-up and leaves each unit's run register at
+       1 through OFF.
+     - serious
+     - The region gate passes every edge that a gate below it passes: its
+       enable is the OR of those gates' own enables, with srst and the table
+       and coefficient requests held for the whole access; its enable path
+       loses about 1.3 ns of launch insertion from its setup.
+     - Open: for the recovery step, on the frozen bench (table loads in OFF,
+       resets alone and in mid-traffic), the four-state reset script and the
+       power-state rules on that step's layout.
+   * - H2
+     - The kit's SRAM model under FUNCTIONAL changes DOUT at the clock edge.
+       The read-data registers are clocked up to 90 ps ahead of their macro,
+       so in an SDF-annotated run the new word lands in a register's hold
+       window and the workload's DAC check fails.
+     - serious
+     - The timed runs use the SRAM model with its timing block, and the SDF
+       from the typical Liberty gives DOUT its clock-to-output delay and
+       replaces the model's fixed setup and hold checks.
+     - The timed runs of workload, cw and listen on the final netlist with
+       every bench check passing (run power-09).
+   * - H3
+     - The interface told software to test ID[7:0] before using STATUS[6].
+       Revision 2 reads ID[7:0] = 0x00, so a driver that follows it ignores
+       LBT_LAST on revision 2.
+     - serious
+     - Features are told by the whole revision ID[15:0]; STATUS[6] exists
+       from 0x0101 on. The interface document and the integration notes give
+       a table of the revisions.
+     - The interface document's ID row and revision table; the bench's ID
+       check in every run (signoff-07) and with +metal_revision=01 on the
+       drill's netlists (run drill-01).
+   * - H4
+     - The metal-only stage drives a base pin only from a spare cell's
+       result and needs a net on every base signal; an open tie output has
+       none, so a change that flips ID[0] stops with an error.
+     - minor
+     - The stage takes rewire and move entries (a load pin, or every load of
+       a driver, onto another driver pin found by name), makes a net on an
+       open output and deletes a net left without loads.
+     - The drill on the final layout: ID[0] flipped and flipped back, each
+       proved against its own synthesis, with every changed net listed (run
+       drill-01).
+   * - H5
+     - An aim of 13% of full load in listening needs 0.55 mW before any
+       glitch share, while the whole tree ahead of the gates is 0.79 mW and
+       must still reach the units that run in LISTEN; the region gate adds
+       about 0.3 ns at slow, and the skew bound asks for buffers on the
+       branches left running.
+     - minor
+     - 15% stays the bar. The aim of the recovery comes from a budget in mW
+       for each cause, taken from the timed table of where the power goes,
+       with at least 1.5 points in hand on timed activity.
+     - Open: the budget is in run power-09 and the implementation document;
+       the aim is judged in the recovery step.
+

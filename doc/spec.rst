@@ -11,8 +11,9 @@ registers over APB3 on the north edge.
 
 The block is implemented flat as one level, ``txdfe``, on IHP SG13G2 with four
 SRAM macros at ``PD_TAPS`` = 2 (five with 3). It was planned at about 31,000
-placed cells and has 58,910 on the final layout, 812 of them spare cells
-(run route-07). Ports and registers are specified in the interface document; this
+placed cells and has 58,497 on the final layout of revision 2, 812 of them
+spare cells and 16 the tie cells of the metal revision (run route-08);
+figures below that name an earlier run were measured on release 1.1. Ports and registers are specified in the interface document; this
 document covers the architecture, rates, arithmetic, latencies, power states,
 resets, floorplan and clocking.
 
@@ -1742,105 +1743,72 @@ corner) and nothing else to mend. The ECO stage took them to the margin with
 1 hold buffer and 7 larger delay cells, where the old repair had added 94
 buffers; the stage run again on its own result changed nothing (run eco-01).
 
-Metal-only change eco1
-~~~~~~~~~~~~~~~~~~~~~~
+Metal revision
+~~~~~~~~~~~~~~
 
-Release 1.2 is release 1.1 with one change made in metal only: STATUS[6]
-LBT_LAST and the metal revision in ID (see the interface document,
-Registers). Release 1.1's RTL, model, bench, flow and sign-off configuration
-stay as they are, so ``make`` still rebuilds its layout byte for byte. The
-change's RTL, model, bench and the lbt vectors are ``eco/eco1.patch``, which
-``make eco1-src`` applies to a copy in ``build/eco1/src``. The copy is
-synthesized with the base's script and settings, and that netlist is the
-reference of the change's equivalence check. The RTL adds one register:
+ID[7:0] is the metal revision, and it comes from cells, not from a constant
+that synthesis can fold. ``rtl/metal_revision.sv`` holds, for each bit, a
+kit tie-high cell (``g_bit[n].u_high``, ``sg13g2_tiehi``) and a tie-low cell
+(``g_bit[n].u_low``, ``sg13g2_tielo``). The bit's value decides which of the
+two drives the read data of ID; the other one's output is left open. Both
+cells and their nets carry ``dont_touch``, so synthesis keeps all 16 cells
+and reads the bit from the cell's net instead of folding the constant; each
+low net drives one gate of the ID read term (an ``a22oi``). The equivalence
+checks see the cells as constants. ID[31:8] stay constants of the RTL.
 
-.. code-block:: systemverilog
+The floorplan stage marks the 16 cells and their nets dont_touch before the
+scan swap, whose clean-up deletes tie cells without a load, and before the
+tie repair. After the first global placement the cells are placed as one
+fixed group, the pairs of bit n side by side (tie-high, then tie-low), four
+pairs to a row in the two rows nearest the read-data registers of ID[7:0]
+(``u_regs.rdata[0]`` to ``[7]``), on sites that no macro, blockage or spare
+group holds. On the final layout they sit at about 929 to 944 um east and
+794 to 801 um north, next to those registers.
 
-   always_ff @(posedge clk) begin
-     if (srst) begin
-       lbt_last <= 1'b0;
-     end else if (lbt_busy) begin
-       lbt_last <= 1'b1;
-     end else if (lbt_clear) begin
-       lbt_last <= 1'b0;
-     end
-   end
+A metal-only change flips bit n by moving the bit's load from one cell's
+output to the other's, one short connection beside the pair. The change
+list of the metal-only stage gives it as one move entry:
 
-The metal-only stage (``make eco1``, ``flow/metal_eco.tcl``) reads the base's
-final database and builds the change from spare cells alone, as
-``eco/eco1.tcl`` lists them. A first session takes the fan-in cones of the
-changed registers (``u_regs.lbt_last``, ``u_regs.rdata[0]``,
-``u_regs.rdata[6]``) from the new netlist, and the stage stops if a base
-signal that a new term reads is not in its register's cone. Each signal is
-found by query from its register's pin, and taken from the copy of that net
-behind buffers and inverters that lies nearest the group that reads it,
-without taking the copy over the fanout limit of 8 (the reset, for example,
-comes from one of the inverted nets of the reset tree, 25 um from the
-group). Only nets whose pins changed lose their wires; the incremental global
-router and the detailed router wire them again. No cell is added, removed,
-moved or resized, and the fill stays. A net that breaks an antenna rule gets
-a free spare diode within 40 um, and the stage stops when none is left or
-when a timing check fails; it repairs no timing itself, and an antenna
-repair by moving a net to a higher metal is not scripted (change eco1
-needed neither). A last session times both modes at the slow,
-typical and fast corners on the extracted layout, with no repair.
+.. code-block:: tcl
 
-LBT_LAST is ``spare_g23_flop0``. It keeps its reset pin on the tie-high net
-and clears through D, as the RTL does (D = ~srst & (lbt_busy | (lbt_last &
-~lbt_clear))), so the flop needs no asynchronous clear that the RTL lacks and
-stays in its scan chain. Group spare_g23 takes its clock from the
-scheduler's pulse gate, whose enable holds srst, lbt_busy and lbt_clear, so
-every cycle in which the register can change reaches it. The change moves
-the enable of the group's spare clock gate from the enable flop to the
-group's tie-high net: the gate then passes every edge of its source from
-power-up, the timer still propagates the clock through it, and the
-equivalence check sees the register's enable as the pulse gate's alone. The
-group's other four spare flops and its enable flop clock with it.
+   set eco_moves {
+     {u_regs.u_metal_revision.g_bit[0].u_low L_LO u_regs.u_metal_revision.g_bit[0].u_high L_HI}
+   }
 
-The read terms go into the D inputs of ``u_regs.rdata[0]`` and
-``u_regs.rdata[6]`` through a spare multiplexer and an AND-OR term. They
-carry the qualification of the RTL's read data, so that the two registers
-equal the RTL's in every state, reachable or not: PERFORM and reg_read, the
-word offset, and no FIR_COEF or HOP_LIST hit. The last is
-request_addr[8:7] == 0 or request_addr[13:9] != 0; behind reg_read the
-second case never occurs, so each term decodes the full offset of ID or
-STATUS and no table word aliases onto them. A first version without the
-upper-address literals was wrong only in states that reg_read never
-reaches, and the equivalence check failed on both registers (run eco1-01).
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-=============  ========================================================  =====
-Group          Spare cells used                                          Cells
-=============  ========================================================  =====
-spare_g23      flop0 (LBT_LAST), inv, a21oi, o21ai; the clock gate is    4
-               opened
-spare_g17      nand2 x3, nor2 x2, o21ai x2, a21oi, inv, mux2 x2          11
-               (PERFORM, reg_read and the table-hit terms)
-spare_g16      nor2 x2, nand2 x3, o21ai x2, mux2 x2, inv, a21oi (offset  11
-               decode and the two D terms)
-=============  ========================================================  =====
+A change after a release is made in metal only where the spare cells allow
+it. The stage (``flow/metal_eco.tcl``) reads the final database of the
+release and a change list. Spare-cell entries build new terms from the
+spare groups: a first session takes the fan-in cones of the changed
+registers from a synthesis of the changed RTL, and the stage stops if a
+base signal that a new term reads is not in its register's cone. Each
+signal is found by query from its register's pin and taken from the nearest
+copy of the net behind buffers and inverters, without passing the fanout
+limit of 8. Rewire entries move one load pin onto the net of another driver
+pin, and move entries move every load of a driver; both are found by name,
+checked before any edit, and an open driver gets a new net while a net left
+with a driver and no load is deleted. Only nets whose pins changed lose
+their wires; the incremental global router and the detailed router wire
+them again. No cell is added, removed, moved or resized, and the fill
+stays. A net that breaks an antenna rule gets a free spare diode within
+40 um, and the stage stops when none is left; it repairs no timing, and an
+antenna repair by a higher metal is not scripted. Its table
+(``<stage>_changes.txt``) lists the spare cells used, every moved pin and
+every net whose pins changed.
 
-Groups spare_g16 and spare_g17 sit next to the register file: spare_g16
-is 7 to 86 um from the copies of request_addr[6:2] that it reads, spare_g17
-40 to 60 um from the access state registers and reg_read. Spare_g23, 275 um
-north, is the only group on the pulse gate. The PERFORM and upper-address
-terms need more gates than spare_g16 and spare_g23 hold beside the rest of
-the change, so spare_g17 builds them.
+Release 1.2 used the stage on release 1.1 for change eco1 (LBT_LAST and
+metal revision 1): 26 spare cells in three groups, 64 nets rewired, and 70
+nets whose wiring differs from release 1.1's. The 6 beyond the 64 kept their
+pins; each had a wire on or within spacing of a via or pin patch that the
+change added, and the router moved a few micrometres of it aside (run
+drill-01 traces them). Its patch, change list and configuration are at
+release 1.2's commit; revision 2 has LBT_LAST in its RTL.
 
-The router moves neighbouring wires and clock trunks on any signal layer,
-so Metal1 to Metal5 and Via1 to Via4 are taken as changed; the sign-off
-configuration of the change (``signoff/txdfe_eco1.toml``) holds the base's
-cells and fill, ports, pins, pin order and outline, and the TopVia1 and
-TopMetal1 grid, against the base's final DEF. The layout of the change kept
-all of them, with 70 nets rerouted, and the comparison of the two GDS files
-found Via1 to Via4 and Metal2 to Metal5 changed and Metal1 the same (runs
-signoff-06, release-1.2).
-
-Every timing figure of sign-off is release 1.1's (setup +0.757 ns, hold
-+0.065 ns); the tightest new path has 0.885 ns of setup at the flow's own
-timing, into ``u_regs.rdata[0]`` (run eco1-01). The opened gate of
-spare_g23 passes the pulse gate's edges, which come around listen starts
-and ends, hops, retunes and resets only, so the three power states read as
-in release 1.1 (run power-08).
+The drill on revision 2's final layout flips ID[0] and then flips it back,
+each with a move entry, and checks each against a synthesis of its own RTL
+(run drill-01).
 
 GDS
 ~~~

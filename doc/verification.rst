@@ -6,10 +6,25 @@ Top-level testbench
 
 The top-level testbench ``tb/txdfe_tb.sv`` drives ``txdfe`` only through its
 ports. It stands the design once as ``dut``, runs dsp_clk at the period given
-by ``+period_ns`` (7.518 ns) and apb_clk at 20 ns, started 3.333 ns late so
-that the two clocks never share an edge, and holds both resets low from time
-zero. Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. A watchdog ends a run after 3 ms of simulated time.
+by ``+period_ns`` (7.518 ns) and apb_clk at 20 ns, started 3.333 ns late,
+and holds both resets low from time zero. Each run is chosen with
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+ends a run after 3 ms of simulated time. Every run reads ID after each reset
+and expects 0x7DFE02 in ID[31:8] and the metal revision of ``+metal_revision``
+(hex, 0 when it is not given) in ID[7:0], so a metal-only change of the
+revision runs the same bench with its own value.
+
+The offset does not keep the clocks apart. A rising edge of apb_clk meets
+one of dsp_clk every 75.18 us, the first at 21.753 us (and a falling edge of
+apb_clk meets a rising one of dsp_clk 37.59 us after each). On the RTL and
+on netlists without delays both edges then act in one time step, and every
+flop takes the value from before that step, so a level that one clock
+launches at that edge reaches the other clock's synchronizer one edge later.
+Every run but the shortest lasts past 21.753 us and passes with these
+meetings. In the timed runs on the routed netlist each flop's
+edge comes at its own clock arrival, so a synchronizer's first stage can see
+its input change inside its setup and hold window; what the timed runs do
+then is given under Timed runs.
 
 Bench structure
 ~~~~~~~~~~~~~~~
@@ -116,8 +131,8 @@ Runs
 ~~~~
 
 The run times are wall-clock seconds of one run in the simulator's two-state
-build, on one core of the chip machine, with the build already made; all nine
-take about 2.3 s together. The simulator's four-state
+build, on one core of the chip machine, with the build already made; the
+first nine take about 2.3 s together and lbt_last about 2.9 s. The simulator's four-state
 engine runs each of them too, with the same verdicts.
 
 =========  ==================================================  ==========
@@ -222,15 +237,13 @@ resets     dsp reset alone in a frame with APB traffic, an     0.2
 The bench judges nothing before the reset has acted, so it also serves the
 random-start runs.
 
-Change eco1
-~~~~~~~~~~~
+Run lbt_last
+~~~~~~~~~~~~
 
-Release 1.2's bench is the patched copy of this bench
-(``eco/eco1.patch``): the ID checks expect 0x7DFE0101, the lbt vectors hold
-STATUS[6], every run reads its vectors from the copy (``+cases``), and a
-tenth run tests LBT_LAST. It uses a one-sample listen window with the ADC at
-zero, so that THRESH 0 gives a busy listen and 0xFFFFFFFF a clear one, and
-takes about 2.9 s.
+The tenth run tests STATUS[6] LBT_LAST, which release 1.2 added in metal only
+and revision 2 has in its RTL. It uses a one-sample listen window with the
+ADC at zero, so that THRESH 0 gives a busy listen and 0xFFFFFFFF a clear one,
+and takes about 2.9 s.
 
 ======================  ======================================================
 Part of run lbt_last    What it checks
@@ -254,7 +267,6 @@ dsp reset mid-listen    a dsp reset alone at its minimum length (16 dsp_clk
                         STATUS from the first cycle after it (the first is
                         refused) show bit 6 at 0, and it is 1 again only once
                         EVENTS.LBT_BUSY shows the next listen
-ID                      0x7DFE0101 wherever the bench reads ID
 Register read-back      with LBT_LAST at 0 and at 1, two complementary passes
                         write every RW register, the 32 FIR_COEF and the 64
                         HOP_LIST words and read every register and word back
@@ -265,10 +277,11 @@ Register read-back      with LBT_LAST at 0 and at 1, two complementary passes
 
 The sweep's start times are set from the listen timing (the busy result
 2,213 dsp_clk cycles after the carrier request); if that timing changes,
-the run fails with "the sweep missed the listen end". The change's sign-off
-runs every run on the change's synthesized and final netlists from four
-starts (run signoff-06). On release 1.1's netlists four runs fail (lbt_last,
-tables, resets and lbt), as they must (run eco1-02).
+the run fails with "the sweep missed the listen end". Every run reads its
+vectors from ``tests/cases``, or from the folder that ``+cases`` names, so
+that a patched copy of the sources runs its own. On release 1.1's netlists,
+which lack LBT_LAST, four runs of this bench with release 1.2's ID failed
+(lbt_last, tables, resets and lbt), as they must (run eco1-02).
 
 Open items
 ~~~~~~~~~~
@@ -286,8 +299,9 @@ Open items
 Coverage
 ~~~~~~~~
 
-Over all nine runs the simulator's line, branch and expression points of the
-RTL are 96.5% hit (instances merged). What is left is mostly out of reach of
+Over the nine runs of release 1.1 the simulator's line, branch and
+expression points of the RTL were 96.5% hit (instances merged); this figure
+was not measured again on revision 2. What is left is mostly out of reach of
 any input: the positive and negative saturation of the NCO, CIC, mixer and
 CW-fold rounding (the CORDIC peak is 32,766, the CIC response is all
 positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
@@ -295,13 +309,15 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-The sign-off's coverage and mutant checks were last run in run release-1.0.
-Its coverage check finds 1,805 of 1,825 lines (98.9%) and 833 of 853 branches
-(97.7%) hit.
+The sign-off's coverage and mutant checks were last run on revision 2's
+RTL in run signoff-07. Its coverage check finds 1,813 of 1,833 lines
+(98.9%) and 838 of 858 branches (97.7%) hit; release 1.0's RTL had 1,805 of
+1,825 and 833 of 853.
 
 Of 30 mutants drawn over all modules (one bit of an operator, condition,
-constant or register each, inverted or stuck, or a lost reset), release-1.0
-catches 29. The one left changes only the power:
+constant or register each, inverted or stuck, or a lost reset), the bench
+catches 29, in run signoff-07 as in run release-1.0. The one left changes
+only the power:
 
 * A_MEN of LUT 0 held high: the macro's input registers change only with
   an access, so an extra access on an open gate repeats the last one,
@@ -326,7 +342,8 @@ contain. Both stay listed:
   tied open (see Power-state rules).
 
 Of the 20 mutants counted in the control draw (one operator, constant or
-condition each in the control logic), release-1.0 catches 18. The sign-off
+condition each in the control logic), the bench catches 18 (runs
+release-1.0 and signoff-07). The sign-off
 also proved one more equivalent (fill[2] of the capture unit stuck at 1 in
 its start branch) and set one aside by its own rule (the register write
 strobe stuck at 1 in the EDGE_LEN decode).
