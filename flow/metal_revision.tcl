@@ -1,4 +1,4 @@
-# Tie cells of the metal revision, after the first global placement: pairs of
+# Tie cells of the metal revision, after the timed global placement: pairs of
 # bit n's tie-high and tie-low cells side by side, in the rows nearest the
 # read-data registers of ID[7:0], fixed; the floorplan stage has made them
 # and their nets dont_touch

@@ -12,13 +12,11 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# First pass without pins, spare cells among the logic, the metal revision's
-# tie cells beside the ID read path, scan chains by
+# First pass without pins, spare cells among the logic, scan chains by
 # location, then pins beside their logic, then the timed pass
 # The pin regions and groups of the floorplan are kept in the database.
 global_placement -skip_io -density $place_density
 source $flow_dir/spares.tcl
-source $flow_dir/metal_revision.tcl
 source $flow_dir/scan_stitch.tcl
 
 # A buffer at every port; buffer_ports leaves out the ports under case analysis
@@ -28,6 +26,10 @@ foreach name $case_ports {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The metal revision's tie cells beside the read-data registers of ID[7:0],
+# where the timed pass has put them
+source $flow_dir/metal_revision.tcl
 
 # Slew, load and fanout repair, then legal rows
 # Ports under case analysis, scan_en among them, get their trees here too.
