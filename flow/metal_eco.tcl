@@ -30,8 +30,8 @@ set change_name [file rootname [file tail $change_file]]
 # synthesis fanned out.
 # Instances are named as in the base layout, without the suffix that
 # synthesis gives a register's cell. An open driver pin gets a new net, and a
-# net that keeps its driver but loses every load is deleted, so that its
-# driver is open as before. Moved pins are not checked against the cones.
+# net that keeps its driver but loses every load stays with its driver
+# alone. Moved pins are not checked against the cones.
 set eco_registers {}
 set eco_signals {}
 set eco_cells {}
@@ -552,20 +552,14 @@ dict for {load driver} $moves {
   rewire $load $net
 }
 
-# A net left without a load goes, wire and all, so that its driver is open
-set deleted_nets 0
+# A net left without a load keeps its driver and loses its wire below, as
+# the open tie outputs of the base layout have a net of their own; deleting
+# it would leave the driver without any connection, which the netlist
+# written from the layout drops as a removed cell
+set driver_only_nets 0
 foreach net [dict keys $left_nets] {
   if {[sink_count $net] == 0 && [llength [$net getBTerms]] == 0} {
-    foreach iterm [$net getITerms] {
-      release [$iterm getInst]
-    }
-    set released [lsearch -all -inline -not -exact $released $net]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    odb::dbNet_destroy $net
-    incr deleted_nets
+    incr driver_only_nets
   }
 }
 foreach row $moved {
@@ -595,7 +589,7 @@ dict for {name change} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 714 "[dict size $plan] spare cells used, [llength $moved] pins moved, $deleted_nets nets deleted, [dict size $changed_nets] nets to route again."
+utl::info FLW 714 "[dict size $plan] spare cells used, [llength $moved] pins moved, $driver_only_nets nets left with their driver alone, [dict size $changed_nets] nets to route again."
 global_route -end_incremental -congestion_report_file $results_dir/${stage}_congestion.rpt
 detailed_route -output_drc $results_dir/${stage}_drc.rpt -verbose 1
 
@@ -682,7 +676,7 @@ check_grid
 # Table of the spares used and the nets routed again
 set lines {}
 lappend lines "Metal-only change [file tail $change_file] on $base_db"
-lappend lines "Spare cells used: [expr {[dict size $plan] + [dict size $diodes]}]; spare clock gates opened: [dict size $eco_gate_enables]; pins moved: [llength $moved]; nets deleted: $deleted_nets; nets routed again: [dict size $changed_nets]"
+lappend lines "Spare cells used: [expr {[dict size $plan] + [dict size $diodes]}]; spare clock gates opened: [dict size $eco_gate_enables]; pins moved: [llength $moved]; nets left with their driver alone: $driver_only_nets; nets routed again: [dict size $changed_nets]"
 if {[dict size $register_of_result] > 0} {
   set unchecked [expr {[llength $moved] > 0 ? "; moved pins unchecked" : ""}]
   lappend lines "Cone check: the spare cells' terms of [join [lsort [dict values $register_of_result]] {, }]$unchecked"
