@@ -372,8 +372,8 @@ Revision 2 plan
        none, so a change that flips ID[0] stops with an error.
      - minor
      - The stage takes rewire and move entries (a load pin, or every load of
-       a driver, onto another driver pin found by name), makes a net on an
-       open output and deletes a net left without loads.
+       a driver, onto another driver pin found by name) and makes a net on
+       an open output; the open tie outputs keep nets of their own.
      - The drill on the final layout: ID[0] flipped and flipped back, each
        proved against its own synthesis, with every changed net listed (run
        drill-01).

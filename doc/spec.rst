@@ -1758,12 +1758,13 @@ checks see the cells as constants. ID[31:8] stay constants of the RTL.
 
 The floorplan stage marks the 16 cells and their nets dont_touch before the
 scan swap, whose clean-up deletes tie cells without a load, and before the
-tie repair. After the first global placement the cells are placed as one
+tie repair. After the timed global placement the cells are placed as one
 fixed group, the pairs of bit n side by side (tie-high, then tie-low), four
-pairs to a row in the two rows nearest the read-data registers of ID[7:0]
-(``u_regs.rdata[0]`` to ``[7]``), on sites that no macro, blockage or spare
-group holds. On the final layout they sit at about 929 to 944 um east and
-794 to 801 um north, next to those registers.
+pairs to a row in the two rows nearest the centre of the read-data
+registers of ID[7:0] (``u_regs.rdata[0]`` to ``[7]``), on sites that no
+macro, blockage or spare group holds. On the final layout they sit at
+872.6 to 888.0 um east and 805.1 to 812.7 um north, among those registers,
+which lie 813 to 969 um east and 775 to 839 um north (run route-08).
 
 A metal-only change flips bit n by moving the bit's load from one cell's
 output to the other's, one short connection beside the pair. The change
@@ -1788,8 +1789,9 @@ signal is found by query from its register's pin and taken from the nearest
 copy of the net behind buffers and inverters, without passing the fanout
 limit of 8. Rewire entries move one load pin onto the net of another driver
 pin, and move entries move every load of a driver; both are found by name,
-checked before any edit, and an open driver gets a new net while a net left
-with a driver and no load is deleted. Only nets whose pins changed lose
+checked before any edit. An open driver gets a new net, and a net left with
+its driver and no load keeps the driver alone, as an open tie output of the
+base has a net of its own. Only nets whose pins changed lose
 their wires; the incremental global router and the detailed router wire
 them again. No cell is added, removed, moved or resized, and the fill
 stays. A net that breaks an antenna rule gets a free spare diode within
