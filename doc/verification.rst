@@ -20,11 +20,15 @@ apb_clk meets a rising one of dsp_clk 37.59 us after each). On the RTL and
 on netlists without delays both edges then act in one time step, and every
 flop takes the value from before that step, so a level that one clock
 launches at that edge reaches the other clock's synchronizer one edge later.
-Every run but the shortest lasts past 21.753 us and passes with these
-meetings. In the timed runs on the routed netlist each flop's
-edge comes at its own clock arrival, so a synchronizer's first stage can see
-its input change inside its setup and hold window; what the timed runs do
-then is given under Timed runs.
+In the timed runs on the routed netlist each flop's edge comes at its own
+clock arrival, so a synchronizer's first stage can see its input change
+inside its setup and hold window; what the timed runs do then is given
+under Timed runs. Because an APB transfer can then end an edge earlier or
+later than without delays, the listen run takes its ADC tone's phase from
+the dsp_clk count and raises each listen's carrier request on a fixed phase
+of 256 cycles, so that its samples in every cycle, and the traced window,
+are the same in both kinds of run (the transmit runs already start their
+segments on a count of 4096).
 
 Bench structure
 ~~~~~~~~~~~~~~~

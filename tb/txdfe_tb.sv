@@ -567,11 +567,11 @@ module txdfe_tb;
     adc_count++;
     case (adc_mode)
       1: begin
-        tone_phase += tone_step;
-        if (tone_phase > PI)
-          tone_phase -= 2.0 * PI;
-        if (tone_phase < -PI)
-          tone_phase += 2.0 * PI;
+        // The phase follows the dsp_clk count, not the time the tone was
+        // switched on, so that a run with cell delays sees the same samples
+        // in every cycle although its APB crossings may end an edge later.
+        tone_phase = tone_step * real'(cyc);
+        tone_phase -= 2.0 * PI * $floor(tone_phase / (2.0 * PI) + 0.5);
         adc_i = 14'($rtoi(tone_amp * $cos(tone_phase) + (tone_amp * $cos(tone_phase) >= 0.0 ? 0.5 : -0.5)));
         adc_q = 14'($rtoi(tone_amp * $sin(tone_phase) + (tone_amp * $sin(tone_phase) >= 0.0 ? 0.5 : -0.5)));
       end
@@ -1724,7 +1724,10 @@ module txdfe_tb;
     adc_mode = 1;
     apb_write(A_EVENTS, 32'h1F);
     wait_dsp(200);
-    @(negedge dsp_clk);
+    // the carrier request on a fixed phase of 256 cycles, for the same reason
+    do
+      @(negedge dsp_clk);
+    while (cyc % 256 != 0);
     ctl_carrier_on = 1'b1;
     if (!listen_on_seen) begin
       listen_on_time = $realtime;
