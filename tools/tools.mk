@@ -118,3 +118,27 @@ define correlate_timing
 	        || { tail -20 $(3)/timing_$$corner.log; exit 1; }; \
 	done
 endef
+
+# Timed power runs
+# SDF writer and timed simulator of scripts/power.py --timed. The script fills in the
+# simulator's fields {files}, {top}, {scope}, {sdf} and {violations}. Notifiers rest, so
+# a timing-check violation goes into the tab-separated report {violations} and leaves no X.
+# A second run of each state writes the nets' activity (SAIF, toggle counts with the
+# glitches) from {from} and ends at {to}, in ps; the bench writes no file itself.
+POWER_TIMED_THREADS := 4
+POWER_TIMED_SIM := poppy sim -f {files} --top {top} --timescale 1ns/1ps -sdf max:{scope}={sdf} -sdf_mtm max \
+    +no_notifier -tchk_report {violations} --threads 2
+POWER_TIMED_ACTIVITY := --activity {activity} --activity-scope {scope} --activity-from {from} -timeout {to}
+# By default the SDF writer gives the arcs that timing does not use a delay of zero:
+# 11,023 on release 1.1, reset to Q, the scan chains and the spare cells.
+export FLOW_SDF_OPTIONS := -compute_unused_arcs
+POWER_TIMED_TOOLS := $(POWER_TOOLS) POWER_TIMER='laypnr -exit -no_init -threads $(POWER_TIMED_THREADS)' \
+    POWER_TIMED_SIM='$(POWER_TIMED_SIM)' POWER_TIMED_ACTIVITY='$(POWER_TIMED_ACTIVITY)' \
+    FLOW_SDF_OPTIONS='$(FLOW_SDF_OPTIONS)'
+
+# Power on zero-delay and timed activity of the routed layout: $(1) DEF, $(2) SPEF,
+# $(3) output folder, $(4) further options of scripts/power.py
+define timed_power
+	$(POWER_TIMED_TOOLS) python3 scripts/power.py --stage route --def $(1) --spef $(2) --timed \
+	    --jobs $(POWER_TIMED_THREADS) --out $(3) $(4)
+endef
