@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -231,7 +231,18 @@ own-checks: $(BUILD)/6_final.gds
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
 	$(MAKE) hold-buffers || status=1; \
-	$(POWER_TOOLS) python3 scripts/power.py --stage route --def $(BUILD)/6_final.def --spef $(OWN_SPEF) || status=1; \
+	$(MAKE) power || status=1; \
+	exit $$status
+
+# The three power states on zero-delay and timed activity of the routed layout (the
+# targets judged on the timed figures), then where each state's power goes
+POWER_OUT := $(BUILD)/power
+
+power: $(BUILD)/6_final.gds
+	@status=0; \
+	$(call timed_power,$(BUILD)/6_final.def,$(OWN_SPEF),$(POWER_OUT),) || status=1; \
+	python3 scripts/power_breakdown.py --netlist $(POWER_OUT)/route/netlist.v --def $(BUILD)/6_final.def \
+	    --zero $(POWER_OUT)/route/zero --timed $(POWER_OUT)/route/timed --out $(POWER_OUT)/breakdown || status=1; \
 	exit $$status
 
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics

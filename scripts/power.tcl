@@ -34,7 +34,11 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 
 # Activity
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+if {[info exists ::env(POWER_SAIF)]} {
+  read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+} else {
+  read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+}
 report_activity_annotation
 
 # Results
