@@ -6,10 +6,15 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros and 58,910 standard cells, fill aside, 812 of them spare cells (run
-signoff-05). Its wiring uses
+macros and 58,932 standard cells, fill aside, of which 812 are spare cells
+and 16 the tie cells of the metal revision (run route-08). Its wiring uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
 the ports are given in the interface document.
+
+These notes describe revision 2, a new layout of every mask (run route-08,
+signed off in run signoff-07). Revision 2 is not a release. The last release
+is 1.2 (commit 9b67ef1), and a figure that was measured on an earlier layout
+says so.
 
 Hand-off views
 --------------
@@ -19,7 +24,9 @@ Hand-off views
 sign-off. The target reads every view back with the tool that uses it and
 only then writes ``views.ok``. The views are build products and are not kept
 in git, so the chip team builds them with the target from the layout that was
-signed off.
+signed off. On revision 2's baseline layout the read-back stops on one
+finding, the ADC input hold with ideal drivers (see DAC and ADC abutment), so
+``views.ok`` is not written there.
 
 =========================================  ==========================================
 View                                       Contents
@@ -70,7 +77,7 @@ Origin                lower-left corner of the die
 
 The SRAMs line the north and south edges of the core with their pins towards
 the centre. The positions are those of the specification, section Macros, and
-the macros of runs route-06 and route-07 stand there.
+the macros of run route-08 stand there, as those of releases 1.1 and 1.2 did.
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -96,24 +103,25 @@ east and west edges horizontal Metal3 shapes of 0.72 x 0.20 um at a pitch of
 edges and from west to east on the others (``adc_i[0]`` is the lowest pin on
 the east edge). The specification, section Pins, gives each group a stretch of
 its edge, and the layout tool places the pins inside it beside their logic.
-The table gives both. A new layout can move a pin inside its stretch, so the
-LEF of the layout that is delivered is the one to take each pin's position
-from.
+The table gives both. A new layout can move a pin inside its stretch, and
+revision 2 moved every group but dsp_clk and dsp_rst_n, so the LEF of the
+layout that is delivered is the one to take each pin's position from.
 
-=====  ====================================  ====  ======  ==================  ====================
-Edge   Ports                                 Pins  Layer   Stretch (um)        Placed, route-07 (um)
-=====  ====================================  ====  ======  ==================  ====================
-west   ``ctl_*``                             37    Metal3  y 150.12 to         y 534.62 to 586.66
-                                                           1,079.98
-east   ``dac_i``, ``dac_q``                  28    Metal3  y 661.54 to         y 723.26 to 762.34
-                                                           1,079.98
-east   ``dsp_clk``, ``dsp_rst_n``            2     Metal3  y 568.56 to 661.54  y 659.90 to 661.54
-east   ``adc_i``, ``adc_q``                  28    Metal3  y 150.12 to 568.56  y 177.50 to 216.58
-north  ``apb_clk``, ``apb_rst_n``,           85    Metal2  x 446.24 to         x 776.48 to 882.52
-       ``apb_p*``                                          1,503.52
-south  ``test_mode``, ``scan_en``,           18    Metal2  x 9.60 to 678.88    x 632.84 to 654.46
+=====  ==============================  ====  ======  ==================  ==================  ==================
+Edge   Ports                           Pins  Layer   Stretch (um)        Placed, route-08    Releases 1.1 and
+                                                                         (um)                1.2, route-07 (um)
+=====  ==============================  ====  ======  ==================  ==================  ==================
+west   ``ctl_*``                       37    Metal3  y 150.12 to         y 693.02 to 745.06  y 534.62 to 586.66
+                                                     1,079.98
+east   ``dac_i``, ``dac_q``            28    Metal3  y 661.54 to         y 767.90 to 806.98  y 723.26 to 762.34
+                                                     1,079.98
+east   ``dsp_clk``, ``dsp_rst_n``      2     Metal3  y 568.56 to 661.54  y 659.90 to 661.54  y 659.90 to 661.54
+east   ``adc_i``, ``adc_q``            28    Metal3  y 150.12 to 568.56  y 250.94 to 290.02  y 177.50 to 216.58
+north  ``apb_clk``, ``apb_rst_n``,     85    Metal2  x 446.24 to         x 801.68 to 907.72  x 776.48 to 882.52
+       ``apb_p*``                                    1,503.52
+south  ``test_mode``, ``scan_en``,     18    Metal2  x 9.60 to 678.88    x 568.58 to 590.20  x 632.84 to 654.46
        ``scan_in``, ``scan_out``
-=====  ====================================  ====  ======  ==================  ====================
+=====  ==============================  ====  ======  ==================  ==================  ==================
 
 The supply pins are described under Supplies.
 
@@ -124,9 +132,13 @@ The DAC and feedback ADC macro abuts the east edge. The DAC pins take the
 upper part of the edge's band, dsp_clk and dsp_rst_n the middle and the ADC
 pins the lower part. The analog macro's pins must line up with the block's
 Metal3 pins at the same heights, so that each net closes by abutment or by a
-short straight wire. In runs route-06 and route-07 these are ``dac_*`` at y 723.26 to
-762.34 um, ``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to
-661.54 um and ``adc_*`` at y 177.50 to 216.58 um.
+short straight wire. In run route-08 these are ``dac_*`` at y 767.90 to
+806.98 um, ``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to
+661.54 um and ``adc_*`` at y 250.94 to 290.02 um. Against releases 1.1 and
+1.2 (run route-07) the DAC pins moved 44.64 um north and the ADC pins
+73.44 um north, and the clock and reset pins stayed. An analog macro drawn
+for the heights of those releases therefore no longer lines up with
+revision 2.
 
 The DAC and ADC ports are timed against dsp_clk at the block's pin, because
 that is the clock the converters see. The analog side must therefore clock
@@ -148,34 +160,58 @@ dsp_clk             133 MHz (7.518 ns) at the block's pin, driven at least
 format              two's complement Q1.13 on both ports
 ==================  ==========================================================
 
-The DAC output is the tightest port of the block. Sign-off read a setup slack
-of +1.014 ns on ``dac_i[4]`` at the slow corner (run signoff-05) on top of the
-3.4 ns budget. The same budget limits the block's insertion delay to about
-2.5 ns (the specification, section Clock tree).
+The DAC output is the tightest port of the block. The table gives the worst
+slack that sign-off read on the converter ports, on top of the budgets above
+(run signoff-07).
+
+=====================  ==========================  ==========================
+Ports                  Setup slack, slow           Hold slack, fast
+=====================  ==========================  ==========================
+``dac_i``, ``dac_q``   +1.204 ns on ``dac_q[9]``   +0.874 ns on ``dac_q[11]``
+``adc_i``, ``adc_q``   +1.807 ns on ``adc_i[4]``   +0.109 ns on ``adc_q[13]``
+=====================  ==========================  ==========================
+
+The DAC's 3.4 ns budget limits the block's insertion delay to about 2.5 ns
+(the specification, section Clock tree). For the ADC's minimum delay of 0 ns
+the block pads its ADC inputs itself, with 85 hold buffers and 4 delay cells
+(run route-08, ``make hold-buffers``), so the analog side adds no delay for
+hold. That margin counts on the driver of the table above. The hand-off
+constraints leave the port drivers to the chip, and with an ideal, zero-slew
+driver the flow's timer reads the hold of ``adc_q[13]`` at the fast corner as
+-0.008 ns in the views' read-back (+0.007 ns with sign-off's copy of the
+cell Liberty, run timing-01); the ADC macro's outputs must therefore switch
+no faster than an ``sg13g2_buf_2`` into the block's input pins, or the chip's
+timing must show the margin with the macro's own driver.
 
 Clocks
 ------
 
 dsp_clk and apb_clk are asynchronous to each other, and the block has no
 generated clock. The table gives the mean clock arrival at the registers that
-sign-off's clocks check read in run signoff-05, and the minimum and maximum
-clock tree path that the timing models of run route-07 carry for a rising
-edge with a transition of 0.0966 ns at the pin.
+sign-off's clocks check read in run signoff-07, and the earliest and latest
+arrival at a register in the same timing. Revision 2's timing models have not
+passed their read-back (see Hand-off views), so the minimum and maximum clock
+tree path of the models,
+for a rising edge with a transition of 0.0966 ns at the pin, are release
+1.1's (run route-07).
 
-=======  =====================  ==========  ==================  ====================
-Clock    Period                 Source pin  Mean arrival (ns)   Tree path in the
-                                            slow, typ, fast     models (ns)
-=======  =====================  ==========  ==================  ====================
-dsp_clk  7.518 ns (133 MHz)     east edge   1.635, 1.052,       1.29 to 1.63 slow,
-                                            0.712               0.58 to 0.73 fast
-apb_clk  20 ns (50 MHz)         north edge  0.497, 0.314,       0.45 to 0.50 slow,
-                                            0.208               0.19 to 0.23 fast
-=======  =====================  ==========  ==================  ====================
+=======  ===========  ==========  ================  ================  ================
+Clock    Period       Source pin  Mean arrival      Arrival at the    Tree path in
+                                  (ns), slow, typ,  registers (ns),   release 1.1's
+                                  fast              slow, fast        models (ns)
+=======  ===========  ==========  ================  ================  ================
+dsp_clk  7.518 ns     east edge   1.579, 0.999,     1.454 to 1.694    1.29 to 1.63
+         (133 MHz)                0.667             slow, 0.610 to    slow, 0.58 to
+                                                    0.714 fast        0.73 fast
+apb_clk  20 ns        north edge  0.502, 0.317,     0.486 to 0.510    0.45 to 0.50
+         (50 MHz)                 0.211             slow, 0.192 to    slow, 0.19 to
+                                                    0.218 fast        0.23 fast
+=======  ===========  ==========  ================  ================  ================
 
-In functional mode every register on a port path is clocked within 0.140 ns
-of the dsp_clk mean and 0.029 ns of the apb_clk mean at the slow corner, and
-the largest clock slew at a register is 117.69 ps at the typical corner (run
-signoff-05).
+In functional mode every register on a port path is clocked within 0.082 ns
+of the dsp_clk mean and 0.016 ns of the apb_clk mean at the slow corner, and
+the largest clock slew at a register is 115.93 ps at the typical corner (run
+signoff-07).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -238,7 +274,8 @@ Supplies
 --------
 
 The supply pins are the TopMetal1 straps of the block's grid. They run upright
-over the height of the core, and the LEF gives each one.
+over the height of the core, and the LEF gives each one. The straps of run
+route-08 stand where those of releases 1.1 and 1.2 stood.
 
 ===========================  ==================================================
 Figure                       Value
@@ -250,10 +287,10 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload     35.00 mW, of which the SRAMs 0.64 mW
-                             (run signoff-05)
-Static drop, ideal supplies  0.065% on VDD (0.784 mV), 0.053% on VSS
-at the straps                (0.640 mV) (run signoff-05)
+Power, typical, workload     34.76 mW, of which the SRAMs 0.64 mW
+                             (run signoff-07)
+Static drop, ideal supplies  0.060% on VDD (0.723 mV), 0.054% on VSS
+at the straps                (0.652 mV) (run signoff-07)
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
@@ -275,31 +312,32 @@ supply, so it leaves the drop along the straps out. Sign-off holds the block to
 3% (36 mV) on each net. The drop in the chip's grid up to the TopVia2 feeds
 comes on top of the block's share.
 
-TopMetal2 is left to the chip. The block draws nothing on it, the LEF leaves
-it free, and the read-back of the GDS view by ``make views`` found 0 shapes on
-TopMetal2 (GDS layer 134). The chip's TopMetal2 lines over the block must keep
-the kit's rule TM2.bR, which asks 5 um of space between two lines where at
-least one is wider than 5 um and they run side by side for more than 50 um. A
-VDD and a VSS line wider than 5 um along the same end of the block are such a
-pair.
+TopMetal2 is left to the chip. The block draws nothing on it, and the LEF
+leaves it free. The GDS of run route-08 holds no shape on TopMetal2 (GDS layer
+134), and sign-off found no net above TopMetal1 (run signoff-07). The
+read-back by ``make views`` checks the GDS view for that layer again. The
+chip's TopMetal2 lines over the block must keep the kit's rule TM2.bR, which
+asks 5 um of space between two lines where at least one is wider than 5 um
+and they run side by side for more than 50 um. A VDD and a VSS line wider
+than 5 um along the same end of the block are such a pair.
 
 Scan
 ----
 
 The block has eight full-scan chains, and none crosses a clock domain. Their
 ports are on the south edge, west of the south macros. The lengths are those
-that the placement stage of run route-07 reported, with the 140 spare flops
-(35, 0, 35, 0, 35, 3 and 32 in chains 0 to 6, as the chains cut the
-serpentine through the groups).
+that the placement stage of run route-08 reported. They include the 140 spare
+flops, 35, 0, 35, 0, 35, 10 and 25 in chains 0 to 6 as the chains cut the
+serpentine through the groups (counted along the chains in the final DEF).
 
 =====  ========  =====  ===============  ================
 Chain  Clock     Flops  Input            Output
 =====  ========  =====  ===============  ================
 0      dsp_clk   1,111  ``scan_in[0]``   ``scan_out[0]``
 1      dsp_clk   1,112  ``scan_in[1]``   ``scan_out[1]``
-2      dsp_clk   1,111  ``scan_in[2]``   ``scan_out[2]``
-3      dsp_clk   1,112  ``scan_in[3]``   ``scan_out[3]``
-4      dsp_clk   1,111  ``scan_in[4]``   ``scan_out[4]``
+2      dsp_clk   1,112  ``scan_in[2]``   ``scan_out[2]``
+3      dsp_clk   1,111  ``scan_in[3]``   ``scan_out[3]``
+4      dsp_clk   1,112  ``scan_in[4]``   ``scan_out[4]``
 5      dsp_clk   1,112  ``scan_in[5]``   ``scan_out[5]``
 6      dsp_clk   1,112  ``scan_in[6]``   ``scan_out[6]``
 7      apb_clk   88     ``scan_in[7]``   ``scan_out[7]``
@@ -331,7 +369,7 @@ SRAM macros
 
 The block holds four single-port SRAM macros of the kit, and the sign-off's
 macros check found their LEF, Liberty and model in agreement (run
-signoff-05).
+signoff-07).
 
 ========================================  ===================================  ================
 Instance                                  Master                               Use
@@ -355,95 +393,144 @@ are joined to VDD and ``VSS!`` to VSS inside the block.
 Spare cells and metal-only changes
 ----------------------------------
 
+Spare groups
+~~~~~~~~~~~~
+
 The layout holds 28 groups of spare cells for changes after tape-out that
 need new metal masks only. The specification (section Spare cells) gives
-their mix and how they are tied. Each group's cells are named
-``spare_gNN_*`` and sit in the four rows nearest the point below (lower
-left of the die as origin, run route-07, whose record draws them). Each
-group's flops are clocked through its own spare clock gate, which takes its
-clock from the main clock gate of the unit named below and is held shut by
-the group's enable flop.
+their mix and how they are tied. Each group's 29 cells are named
+``spare_gNN_*`` and are packed into the rows around the point below, as the
+placement stage printed it (lower left of the die as origin, run route-08,
+whose record draws them). The centre of each group's cells in the final DEF
+lies within 5 um of its point. Each group's flops are clocked through its own
+spare clock gate, which takes its clock from the main clock gate of the unit
+named below and is held shut by the group's enable flop.
 
 =============  =====  =====  =========================
 Group           x um   y um  Clock from
 =============  =====  =====  =========================
-``spare_g00``    163    206  ``u_energy.u_run_gate``
-``spare_g01``    418    160  ``u_nco.u_gate_phase``
-``spare_g02``    671    185  ``u_nco.u_gate_phase``
-``spare_g03``    975    231  ``u_nco.u_gate_phase``
-``spare_g04``   1203    233  ``u_nco.u_gate_phase``
-``spare_g05``   1528    225  ``u_capture.u_gate``
-``spare_g06``   1788    228  ``u_capture.u_gate``
-``spare_g07``    150    440  ``u_energy.u_run_gate``
-``spare_g08``    445    448  ``u_energy.u_run_gate``
-``spare_g09``    697    458  ``u_energy.u_run_gate``
-``spare_g10``    981    438  ``u_nco.u_gate_phase``
-``spare_g11``   1272    464  ``u_nco.u_gate_phase``
-``spare_g12``   1501    461  ``u_predist.u_gate_main``
-``spare_g13``   1783    460  ``u_capture.u_gate``
-``spare_g14``    147    769  ``u_mask_fir.u_gate``
-``spare_g15``    429    773  ``u_mask_fir.u_gate``
-``spare_g16``    697    774  ``u_regs.u_config_gate``
-``spare_g17``    989    777  ``u_predist.u_gate_main``
-``spare_g18``   1242    771  ``u_predist.u_gate_main``
-``spare_g19``   1530    777  ``u_predist.u_gate_main``
-``spare_g20``   1797    787  ``u_predist.u_gate_main``
-``spare_g21``    150    995  ``u_mask_fir.u_gate``
-``spare_g22``    429   1033  ``u_mask_fir.u_gate``
-``spare_g23``    707   1047  ``u_sched.u_pulse_gate``
-``spare_g24``    972   1072  ``u_halfband.u_gate``
-``spare_g25``   1274   1083  ``u_cic.u_gate``
-``spare_g26``   1495   1021  ``u_mixer.u_gate``
-``spare_g27``   1776    980  ``u_predist.u_gate_main``
+``spare_g00``    195    182  ``u_energy.u_run_gate``
+``spare_g01``    416    153  ``u_nco.u_gate_phase``
+``spare_g02``    669    189  ``u_nco.u_gate_phase``
+``spare_g03``    953    228  ``u_capture.u_gate``
+``spare_g04``   1270    217  ``u_capture.u_gate``
+``spare_g05``   1542    228  ``u_capture.u_gate``
+``spare_g06``   1785    252  ``u_predist.u_gate_main``
+``spare_g07``    168    469  ``u_energy.u_run_gate``
+``spare_g08``    438    451  ``u_energy.u_run_gate``
+``spare_g09``    693    457  ``u_energy.u_run_gate``
+``spare_g10``    980    469  ``u_nco.u_gate_phase``
+``spare_g11``   1248    502  ``u_predist.u_gate_main``
+``spare_g12``   1542    468  ``u_capture.u_gate``
+``spare_g13``   1791    438  ``u_predist.u_gate_main``
+``spare_g14``    144    770  ``u_mask_fir.u_gate``
+``spare_g15``    438    762  ``u_mask_fir.u_gate``
+``spare_g16``    698    771  ``u_mask_fir.u_gate``
+``spare_g17``    960    767  ``u_sched.u_pulse_gate``
+``spare_g18``   1259    770  ``u_mixer.u_gate``
+``spare_g19``   1551    791  ``u_predist.u_gate_main``
+``spare_g20``   1783    776  ``u_predist.u_gate_main``
+``spare_g21``    164   1006  ``u_mask_fir.u_gate``
+``spare_g22``    469   1069  ``u_mask_fir.u_gate``
+``spare_g23``    683   1064  ``u_mask_fir.u_gate``
+``spare_g24``    953   1047  ``u_sched.u_pulse_gate``
+``spare_g25``   1265   1056  ``u_cic.u_gate``
+``spare_g26``   1514   1019  ``u_predist.u_gate_main``
+``spare_g27``   1769    987  ``u_predist.u_gate_main``
 =============  =====  =====  =========================
 
+The groups keep release 1.1's names, but revision 2's placement moved their
+points by 3 to 69 um, and 12 of them take their clock from another unit than
+in release 1.1. Revision 2 uses none of them. In the final DEF every gate
+input and every spare flop's D is on its group's tie-low nets, no gate output
+is connected, and each spare clock gate takes its enable from its group's
+enable flop.
+
 A metal-only change on this layout keeps every cell, its place and every
-front-end layer. It rewires spare cells, and the router also moves
-neighbouring wires and clock trunks on the signal layers, so every mask from
-Metal1 to Metal5 with the vias between them may change; TopVia1, TopMetal1,
-TopMetal2 and all layers below Metal1 stay. The block's outline, pins,
-supply straps and TopMetal2 keep-out stay as they are.
+front-end layer. The metal-only stage (the specification, section Metal-only
+changes) reads the final database and a change list. Spare-cell entries
+build new terms from a group's gates and flops, and rewire and move entries
+move one load pin, or every load of a driver, onto another driver pin. No
+cell is added, removed, moved or resized, and the stage repairs no timing.
+Only the nets whose pins changed are routed again, but the router also moves
+neighbouring wires aside on the signal layers, so every mask from Metal1 to
+Metal5 with the vias between them may change. TopVia1, TopMetal1, TopMetal2
+and all layers below Metal1 stay, and so do the block's outline, pins,
+supply straps and TopMetal2 keep-out.
 
-Release 1.2 is the first such change (eco1, STATUS[6] LBT_LAST and the metal
-revision in ID; specification, section Metal-only change eco1). It used 26
-spare cells of three groups and opened one spare clock gate:
-
-=============  ================================================================
-Group          Used by eco1
-=============  ================================================================
-``spare_g23``  ``flop0`` holds LBT_LAST; one inv, a21oi and o21ai build its D;
-               the clock gate's enable moved to the group's tie-high net, so
-               the group's five flops now clock on every edge of
-               ``u_sched.u_pulse_gate``
-``spare_g17``  3 nand2, 2 nor2, 2 o21ai, 1 a21oi, 1 inv, 2 mux2: PERFORM,
-               reg_read and the table-hit condition of the read terms
-``spare_g16``  2 nor2, 3 nand2, 2 o21ai, 1 a21oi, 1 inv, 2 mux2: the word
-               offsets and the terms into ``u_regs.rdata[0]`` and ``[6]``
-=============  ================================================================
-
-A layer-by-layer comparison of the GDS of releases 1.1 and 1.2 found
-Metal2, Metal3, Metal4 and Metal5 and Via1, Via2, Via3 and Via4 changed, and
-every other layer the same, Metal1 and TopVia1 upward included (run
-release-1.2). So release 1.2 needs eight new masks: Via1 to Via4 and Metal2
-to Metal5. For release 1.2 the chip team needs to:
-
-* take the block's new GDS, netlists, SPEF, SDC and timing models, and time
-  the chip again with them; the LEF is byte for byte release 1.1's (run
-  release-1.2);
-* run ATPG again: ``spare_g23_flop0`` now captures the LBT_LAST logic, and
-  the group's spare gate now passes every pulse-gate edge in capture; the
-  chains keep their order and lengths;
-* note the ID value 0x7DFE0101, by which software tells release 1.2 (with
-  STATUS[6]) from release 1.1 (0x7DFE0100).
-
-For a later change, expect the spare flops that it uses to run on the named
-unit's clock, gated further by the enable that the change gives the group's
-clock gate (a tie-high net passes every edge of that unit's clock).
+For a change that uses spare flops, expect them to run on the named unit's
+clock, gated further by the enable that the change gives the group's clock
+gate (a tie-high net passes every edge of that unit's clock).
 
 After a scan test the enable flops can hold 1, so each spare clock gate may
 pass one more edge to its flops before the enable flop loads its 0. The
 spare flops drive nothing outside the chains until a change uses them, so
 that edge has no effect.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+ID[7:0], the metal revision, comes from 16 tie cells. Each bit n has a
+tie-high cell ``u_regs.u_metal_revision.g_bit[n].u_high``
+(``sg13g2_tiehi``) and a tie-low cell ``u_regs.u_metal_revision.g_bit[n].u_low``
+(``sg13g2_tielo``). The bit's read term takes its value from one of the two,
+and the other's output is left open. On revision 2 every bit reads its
+tie-low cell, so ID[7:0] is 0x00.
+
+The cells are FIXED in two rows, bits 0 to 3 in the lower and 4 to 7 in the
+upper, each tie-high cell west of its bit's tie-low cell (run route-08):
+
+==================  ========================================
+Figure              Value
+==================  ========================================
+East                872.64 to 888.00 um
+North               805.14 to 812.70 um
+Cells               8 ``sg13g2_tiehi``, 8 ``sg13g2_tielo``
+Loads               one ``a22oi`` of the ID read term on
+                    each tie-low net, the tie-high outputs
+                    open
+==================  ========================================
+
+A later metal change flips bit n by moving that one connection from one cell
+of the pair to the other, a short wire beside the pair. It is a move entry of
+the metal-only stage (the specification, section Metal revision).
+
+Revisions and what the chip team takes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID reads 0x7DFE0200 on revision 2. ID[15:8] counts new layouts of every mask
+and ID[7:0] the metal-only changes since the last one, so the first such
+change on revision 2 would read 0x0201. Software tells features by the whole
+of ID[15:0], not by the metal field alone, since STATUS[6] LBT_LAST exists
+from 0x0101 on and reads 0 below it (the interface document, section
+Registers).
+
+=========  ==========================  ===================================
+ID[15:0]   Layout                      STATUS[6] LBT_LAST
+=========  ==========================  ===================================
+0x0100     releases 1.0 and 1.1        no, reads 0
+0x0101     release 1.2, metal change   yes, made in metal with spare cells
+0x0200     revision 2                  yes, in the RTL
+=========  ==========================  ===================================
+
+Release 1.2 made LBT_LAST in metal on release 1.1 (change eco1). It used 26
+spare cells of release 1.1's groups ``spare_g16``, ``spare_g17`` and
+``spare_g23`` and changed Via1 to Via4 and Metal2 to Metal5 (runs eco1-01
+and release-1.2). Its sources and change files are at commit 9b67ef1.
+
+Revision 2 is a new layout of every mask. For it the chip team needs to:
+
+* take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
+  models, ``make views`` on the layout of run route-08) and time the chip
+  again with them. The outline, the macros and the supply straps are those
+  of releases 1.1 and 1.2, but the signal pins moved inside their stretches
+  (see Pins), the DAC and ADC pins among them;
+* take new masks of every layer, since no layer is kept from release 1.1 or
+  1.2;
+* run ATPG again on the new netlist. The chains keep their ports, but their
+  order and lengths are new (see Scan);
+* note the ID value 0x7DFE0200, by which software tells revision 2 from
+  release 1.2 (0x7DFE0101) and releases 1.0 and 1.1 (0x7DFE0100).
 
 Estimates and what was not checked
 ----------------------------------
@@ -452,16 +539,17 @@ Some figures above rest on abstract or typical-only models, or leave a part of
 the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
-  them (run signoff-05).
-* DRC ran the kit's main deck in signoff-05. The extra-rule decks ran apart
-  on the same GDS and gave 0 markers (run drc-03). Density was not checked and
-  the block draws no metal fill, so fill and density are left to the chip.
+  them (run signoff-07).
+* DRC ran the kit's main deck in signoff-07. The extra-rule decks have not
+  run on revision 2's GDS. On the GDS of releases 1.1 and 1.2 they gave 0
+  markers (runs drc-03 and drc-04). Density was not checked and the block
+  draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
-  nets with a non-default rule to the LEF's spacing.
+  nets with a non-default rule to the LEF's spacing (run signoff-07).
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Power (35.00 mW) is an estimate at the typical corner on the bench's
+* Power (34.76 mW) is an estimate at the typical corner on the bench's
   workload. The SRAMs' part comes from their Liberty views alone, and the
   activity comes from a run without cell delays, so glitch power is left out.
 * The kit's extraction rules hold one nominal corner. The slow and fast
@@ -469,8 +557,8 @@ the layout out. They are estimates and should be read as such.
   the capacitance scaled by 1.12 and 0.88.
 * At the fast corner the SRAMs are timed with their fast view at -55 C against
   cells at -40 C (the specification, section Timing modes and corners).
-* The RTL check of sign-off rests on 20,000 random cycles for 801 of 23,999
-  compare points, and it left the scan outputs uncompared.
+* The RTL check of sign-off rests on 20,000 random cycles for 834 of 24,002
+  compare points, and it left the scan outputs uncompared (run signoff-07).
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
   search paths along the scan chains, and it listed the dsp_rst_n crossing in
   shift with its reason but did not verify it.
