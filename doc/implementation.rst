@@ -272,7 +272,84 @@ Several figures are estimates, and the ratios should be read with them in mind:
   at full load.
 
 The routed run with extracted parasitics and the built tree replaces the first
-of these, so its ratios are the ones to sign against.
+of these, and the timed runs below replace the third, so the timed ratios of
+the routed layout are the ones to sign against.
+
+Timed activity
+~~~~~~~~~~~~~~
+
+With ``--timed`` each state also runs on the routed netlist with the delays
+of the layout. ``flow/sdf.tcl`` writes an SDF from the typical corner: the
+cells and both SRAMs from their typical Liberty files, the wires from
+sign-off's typical SPEF, the clocks propagated and the SDC's derates taken
+off, so that every delay is the nominal one. The simulator then runs the
+bench on the kit's cell models with their timing blocks and on the SRAM
+models without ``FUNCTIONAL``. The SDF's path from A_CLK to A_DOUT gives each
+macro's read data its typical clock-to-output delay (3.01 to 3.11 ns), and
+the SDF's setup, hold and width limits replace the model's fixed 1.0 ns
+checks. With the functional model the read data would change at the clock
+edge and race the read-data registers, which are clocked up to 90 ps ahead
+of their macro.
+
+Every timing check reports without setting a flop to unknown. A setup or hold
+violation is expected only at the first stage of a synchronizer (the
+``meta`` flops), whose input comes from the other clock; one anywhere else
+fails the script. Each state is simulated twice. The whole run must end in
+``BENCH PASS`` with every bench check passing, and print the same window as
+the zero-delay run. A second run stops at the window's end and writes the
+activity of the window from the simulator itself (the bench writes no file),
+as toggle counts of every net, glitches included. ``scripts/saif_pins.py``
+gives each cell pin the activity of its net, and the power tool reads that
+file, so that every pin but the open outputs of spare cells is annotated.
+
+The windows start and end on a falling dsp_clk edge at least 3 ns after the
+last rising edge of either clock, so that no flop output crosses a window
+edge by its clock-to-output delay. Inside the window every flop output must
+toggle exactly as often in the timed run as in the zero-delay one. A flop
+that differs points at a timing fault, or at a bench whose stimulus depends
+on when an APB transfer crosses the clocks, and the script fails and names
+it. With the bench of release 1.1 the listen run failed this check at 479
+flop outputs of the ADC port and the energy detector: its ADC tone started
+after APB writes that ended an apb_clk cycle apart in the two runs (run
+power-09). The bench's listen run now ties the tone to the dsp_clk count.
+
+The three targets are judged on the timed figures, and the summary gives the
+zero-delay figures beside them. ``make power`` runs the script with
+``--timed`` on the final layout and sign-off's typical parasitics, and then
+``scripts/power_breakdown.py`` on both sets of reports.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits each state's power, from the power
+tool's report for every instance, into the dsp_clk tree ahead of the unit
+clock gates (by branch under the port), the gated tree of each unit, each
+unit's flops, clock gates and logic, the hold cells by class, the spare and
+tie cells, the SRAM macros and leakage, with the zero-delay and the timed
+figure and their difference, the glitch share, in each row. A cell whose
+name synthesis kept (``u_<unit>.*``) belongs to its unit. A flat-named cell
+is given to a unit by the registers, clock gates, macros and ports that it
+lies between, following the combinational cells to both sides; the script
+prints the rule in full. It fails when more than 5% of a state stays
+unattributed, when the rows and the report's total differ by more than 0.1%,
+and on an instance that the netlist lacks. Its last table is the listening
+budget: the part of the tree ahead of the gates that feeds only transmit
+units, the energy datapath's logic with its glitch share, and the hold cells
+that toggle in LISTEN, each in mW and as a share of full load. The figures
+of revision 2's baseline are in run power-09.
+
+Timer correlation
+~~~~~~~~~~~~~~~~~
+
+``make timing-correlation`` times the final database as the ECO stage does
+and joins its worst 100 setup and hold endpoints of each mode and corner
+with sign-off's. On revision 2's baseline the flow reads setup at the slow
+corner 0.285 ns below sign-off and hold 13 to 16 ps below. The cause is the
+standard-cell Liberty file: the flow reads the kit's revision 0.1.4, whose
+input pins have capacitance ranges, and sign-off the platform's 0.1.3 with
+one value; with sign-off's file the flow's session agrees within 1 ps (run
+timing-01). Every repair of the flow therefore works against loads that
+sign-off does not see.
 
 Gating share
 ~~~~~~~~~~~~
@@ -331,10 +408,8 @@ reports of each run are in ``build/txdfe/power/STAGE/``.
 On the layout of a metal-only change, ``--opened-spare-gates GROUP`` names the
 groups whose spare gate the change opened. Their GCLK gets a row of its own,
 listed with its toggles and not judged, because it passes its source gate's
-edges, and the rule holds every other spare gate idle. ``make
-eco1-own-checks`` runs the script on change eco1's layout and sign-off
-parasitics with the patched bench and ``spare_g23`` opened, and writes into
-``build/eco1/power``.
+edges, and the rule holds every other spare gate idle. Release 1.2 ran the
+script so on its layout with ``spare_g23`` opened (run power-08).
 
 ===========  =================================================================
 Exit status  Meaning

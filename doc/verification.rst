@@ -28,7 +28,10 @@ later than without delays, the listen run takes its ADC tone's phase from
 the dsp_clk count and raises each listen's carrier request on a fixed phase
 of 256 cycles, so that its samples in every cycle, and the traced window,
 are the same in both kinds of run (the transmit runs already start their
-segments on a count of 4096).
+segments on a count of 4096). The channel filter's history has no reset, so
+the first listen after power-up runs on unknown words, which a four-state
+simulator keeps as X and a two-state one fills at random; the listen run's
+power window therefore lies in its second listen of the reference tone.
 
 Bench structure
 ~~~~~~~~~~~~~~~

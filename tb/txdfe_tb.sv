@@ -1277,7 +1277,7 @@ module txdfe_tb;
   realtime first_t0_time;
   bit      first_t0_seen;
   realtime listen_on_time;
-  bit      listen_on_seen;
+  int      listen_count;
 
   task automatic power_window(input realtime from_time, input realtime to_time);
     $display("FIGURE power_from_ns %0.1f", from_time / 1ns);
@@ -1729,10 +1729,8 @@ module txdfe_tb;
       @(negedge dsp_clk);
     while (cyc % 256 != 0);
     ctl_carrier_on = 1'b1;
-    if (!listen_on_seen) begin
-      listen_on_time = $realtime;
-      listen_on_seen = 1'b1;
-    end
+    listen_on_time = $realtime;
+    listen_count++;
     verdict = 0;
     polls = 0;
     while (verdict == 0) begin
@@ -1761,6 +1759,7 @@ module txdfe_tb;
     logic [31:0] threshold;
     int          verdict;
     real         amplitude;
+    realtime     window_time;
     apb_write(A_CTRL, 32'h2);
     apb_write(A_CH_BASE, 32'h01F0_0000);
     apb_write(A_LISTEN, 32'd64);
@@ -1774,6 +1773,13 @@ module txdfe_tb;
       amplitude = 1000.0;
       listen_once(0.0, amplitude, reference, verdict);
     end
+    // The channel filter's history has no reset, so the first listen after
+    // power-up starts from unknown words. The power window lies in a later
+    // listen of the same tone, when every word holds a sample.
+    if (listen_count == 1) begin
+      listen_once(0.0, amplitude, reference, verdict);
+    end
+    window_time = listen_on_time;
     note($sformatf("on-channel tone of %0.0f: ENERGY %0d", amplitude, reference));
     if (verdict != 2)
       fail($sformatf("LBT verdict %0d with the threshold at its maximum", verdict));
@@ -1803,8 +1809,8 @@ module txdfe_tb;
       fail($sformatf("weak tone on the channel: verdict %0d, not busy", verdict));
     if (real'(energy) < real'(reference) / 256.0 * 0.79 || real'(energy) > real'(reference) / 256.0 * 1.26)
       fail($sformatf("ENERGY %0d for a tone 24 dB down, expected about %0d", energy, reference / 256));
-    // the first listen: LISTEN lasts (16 + 64) x 128 cycles from its start
-    power_window(listen_on_time + 5000.0 * 1ns, listen_on_time + 70000.0 * 1ns);
+    // the reference listen: LISTEN lasts (16 + 64) x 128 cycles from its start
+    power_window(window_time + 5000.0 * 1ns, window_time + 70000.0 * 1ns);
   endtask
 
   // symbol edges and ramps of EDGE, and a unit gain in LUT0; after power-up
@@ -2877,6 +2883,7 @@ module txdfe_tb;
     errors = 0;
     reports = 0;
     cyc = 0;
+    listen_count = 0;
     adc_count = 0;
     apb_abort = 1'b0;
     apb_falls = 0;
