@@ -351,6 +351,92 @@ one value; with sign-off's file the flow's session agrees within 1 ps (run
 timing-01). Every repair of the flow therefore works against loads that
 sign-off does not see.
 
+Revision 2's baseline
+~~~~~~~~~~~~~~~~~~~~~
+
+On the baseline layout of revision 2 (runs route-08, signoff-07 and power-09)
+the three states read, on the windows that the bench prints, moved to
+falling edges:
+
+===============================  ==========================  =============  ========  ============  ================  ===========  =================
+State                            Window (ns)                 Zero-delay mW  Timed mW  Glitch share  Zero-delay ratio  Timed ratio  Target
+===============================  ==========================  =============  ========  ============  ================  ===========  =================
+full load (workload)             160,945.344 to 296,269.344  35.927         49.871    28.0%         100%              100%         reference
+carrier held (cw)                236,125.344 to 257,927.544  14.124         21.582    34.6%         39.3%             43.3%        at most 55%: pass
+carrier off, listening (listen)  182,251.356 to 247,244.466  5.124          7.426     31.0%         14.3%             14.9%        at most 15%: pass
+===============================  ==========================  =============  ========  ============  ================  ===========  =================
+
+Listening passes with 0.1 points in hand on timed activity. The flop toggle
+check fails on the listen run at 133 outputs of the energy detector's CIC
+and channel filter, which run power-09 describes; it holds in the other two.
+By group (mW, zero-delay and timed), with nothing unattributed:
+
+====================================  =========  ==========  =======  ========  ===========  ============
+Group                                 full zero  full timed  CW zero  CW timed  listen zero  listen timed
+====================================  =========  ==========  =======  ========  ===========  ============
+dsp_clk tree ahead of the unit gates  0.908      0.908       0.908    0.908     0.908        0.908
+apb_clk tree                          0.014      0.014       0.014    0.014     0.014        0.014
+gated clock tree (all units)          5.024      5.024       1.385    1.385     0.275        0.275
+unit flops                            17.310     22.316      7.047    9.749     2.068        3.158
+unit clock gates                      0.929      0.932       0.206    0.206     0.196        0.198
+unit logic                            10.993     19.929      4.492    9.248     1.575        2.784
+hold cells                            0.055      0.055       0.045    0.045     0.075        0.075
+spare cells                           0.053      0.053       0.027    0.027     0.013        0.013
+SRAM macros                           0.641      0.640       0        0         0            0
+total                                 35.927     49.871      14.124   21.582    5.124        7.426
+====================================  =========  ==========  =======  ========  ===========  ============
+
+Listening in detail (mW; shares of the timed full load of 49.871 mW):
+
+================================================================  =============  ========  =========  =====================
+Listening item                                                    Zero-delay mW  Timed mW  Glitch mW  Timed, % of full load
+================================================================  =============  ========  =========  =====================
+u_energy flops (879)                                              1.299          2.385     1.086      4.78
+u_energy logic (5,234 cells)                                      1.525          2.732     1.207      5.48
+u_energy gated tree and clock gates                               0.315          0.317     0.002      0.64
+dsp_clk tree, transmit-only branches (15 buffers)                 0.185          0.185     0          0.37
+dsp_clk tree, branches that also feed running units (44 buffers)  0.723          0.723     0          1.45
+hold cells, ADC inputs (89, all toggle)                           0.070          0.070     0          0.14
+hold cells, scan (35 of 180 toggle)                               0.005          0.005     0          0.01
+u_adc_port, u_sched, u_regs                                       0.670          0.671     0.001      1.35
+================================================================  =============  ========  =========  =====================
+
+The recovery of listening keeps the bar of 15% and aims at 13.5% (1.5 points
+in hand), about 0.69 mW less. The budget of each candidate:
+
+====================================================================================================================  =============================================  ===========================
+Candidate fix of listening                                                                                            Budget (mW)                                    Points of full load (timed)
+====================================================================================================================  =============================================  ===========================
+(a) region gate near the root on the transmit-only branches, less the buffers that balance the branches left running  at most 0.185 gross; about 0.1 net (estimate)  0.2 to 0.37
+(b) the energy datapath's glitches (flops' D pins and logic)                                                          2.29 in all; half of it is 1.15                2.3 (for half)
+(b') the energy datapath's zero-delay logic (operand gating of the shared multiplier)                                 part of 1.525                                  not estimated
+(c) hold cells by class toggling in LISTEN (ADC inputs)                                                               at most 0.070                                  0.14
+====================================================================================================================  =============================================  ===========================
+
+Only the energy datapath's glitch power can carry the aim; the region gate
+and the hold cells give at most 0.26 mW together.
+
+The flow's final timing against sign-off's on the same layout (run
+timing-01; a difference is the flow's slack less sign-off's):
+
+=====  ======  =====  ==========  ==============  =========  ========  =========
+Mode   Corner  Check  Flow worst  Sign-off worst  Mean diff  Max diff  In both
+                      (ns)        (ns)            (ns)       (ns)      worst 100
+=====  ======  =====  ==========  ==============  =========  ========  =========
+func   slow    setup  +0.3323     +0.6171         -0.3066    -0.3666   83
+func   slow    hold   +0.1863     +0.2023         -0.0246    -0.0494   96
+func   typ     setup  +2.1979     +2.2145         -0.1080    -0.2619   95
+func   typ     hold   +0.1084     +0.1209         -0.0190    -0.0373   92
+func   fast    setup  +2.7791     +2.7922         -0.0225    -0.0730   100
+func   fast    hold   +0.0492     +0.0620         -0.0172    -0.0298   73
+shift  slow    setup  +5.8911     +5.9098         -0.0551    -0.2711   99
+shift  slow    hold   +0.1862     +0.2023         -0.0246    -0.0494   96
+shift  typ     setup  +6.5136     +6.5275         -0.0483    -0.2308   99
+shift  typ     hold   +0.1084     +0.1209         -0.0190    -0.0373   92
+shift  fast    setup  +6.8690     +6.8805         -0.0372    -0.1767   100
+shift  fast    hold   +0.0492     +0.0620         -0.0173    -0.0298   73
+=====  ======  =====  ==========  ==============  =========  ========  =========
+
 Gating share
 ~~~~~~~~~~~~
 

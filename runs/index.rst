@@ -316,7 +316,54 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (main deck), 0 (extra rules, drc-04)
      - 31 checks pass with frozen; masks Via1 to Via4 and Metal2 to Metal5
 
+   * - `route-08 <route-08.rst>`_
+     - d5dbcc2
+     - revision 2's baseline: synthesis to GDS with the metal revision's tie group
+     - +0.332 (flow), +0.617 (sign-off)
+     - 0.000
+     - +0.049 (flow), +0.062 (sign-off)
+     - 1 gcell edge (Metal2), last global route
+     - 0
+     - 58,932 cells, 984,631 um2, 52.5%
+   * - `signoff-07 <signoff-07.rst>`_
+     - 1701523
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.617 (func), +5.910 (shift)
+     - 0.000
+     - +0.062
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; 34.76 mW on zero-delay activity
+   * - `timing-01 <timing-01.rst>`_
+     - 72da7e2
+     - the flow's final timing against sign-off's on route-08
+     - flow 0.285 below sign-off
+     - n/a
+     - flow 13 to 16 ps below
+     - n/a
+     - n/a
+     - cause: the kit's cell Liberty with capacitance ranges
+   * - `drill-01 <drill-01.rst>`_
+     - f8a1bce
+     - metal revision drill: ID[0] flipped and back in metal only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations
+     - equiv passes both ways; 2 and 1 nets rerouted, 0 cells changed
+   * - `power-09 <power-09.rst>`_
+     - 1701523
+     - power on timed and zero-delay activity; where the power goes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - timed: full 49.87 mW, CW 43.3%, listen 14.9% (zero-delay 35.93 mW, 39.3%, 14.3%); toggle check fails on listen
+
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-05 (configuration txdfe, release 1.1) and
-of signoff-06 (configuration txdfe_eco1, release 1.2), against which later
-runs of each configuration are held.
+holds the main figures of signoff-07 (configuration txdfe, revision 2's
+baseline; before it signoff-05, release 1.1) and of signoff-06
+(configuration txdfe_eco1, release 1.2), against which later runs of each
+configuration are held.
