@@ -295,6 +295,11 @@ Open items
 
 ``tb/pending`` lists what still fails, each with its figure.
 
+* power_toggles and views_readback: the two misses of the project's own
+  scripts on revision 2's baseline, the listen run's flop toggle check of
+  the timed power runs and the views' read-back of the ADC input hold (runs
+  power-09 and timing-01, and the implementation document).
+
 * tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
   OFF, or restarted after tx_on cut it off) pairs word 0 with a stale ADC
   sample, 64 cycles older than word 1's. The ADC port's gate opens in the

@@ -45,7 +45,8 @@ command 1.6d, unless a row names another run.
 **Signed off: SIGNOFF PASS** for revision 2's baseline layout in run
 signoff-07, the whole sign-off in both modes at every corner with the
 specification's locked limits, recorded with `--record` (rows `txdfe` of
-`runs/signoff.csv`). `tb/pending` is empty.
+`runs/signoff.csv`). `tb/pending` holds no sign-off row; it lists the two
+misses of the project's own scripts below (`power_toggles`, `views_readback`).
 
 **Power on timed activity, for the first time**: full load draws 49.87 mW
 on timed activity against 35.93 mW with zero delay (glitches are 28% of it),
