@@ -1747,7 +1747,12 @@ module txdfe_tb;
       end
     end
     apb_read(A_ENERGY, energy);
-    @(negedge dsp_clk);
+    // The request falls on the same phase, so that every request lasts a
+    // whole number of 256 cycles and the energy path's phase counter is left
+    // as a run with cell delays leaves it.
+    do
+      @(negedge dsp_clk);
+    while (cyc % 256 != 0);
     ctl_carrier_on = 1'b0;
     wait_state(ST_OFF, 8000, "after listening");
     adc_mode = 0;
