@@ -25,8 +25,8 @@ clock arrival, so a synchronizer's first stage can see its input change
 inside its setup and hold window; what the timed runs do then is given
 under Timed runs. Because an APB transfer can then end an edge earlier or
 later than without delays, the listen run takes its ADC tone's phase from
-the dsp_clk count and raises each listen's carrier request on a fixed phase
-of 256 cycles, so that its samples in every cycle, and the traced window,
+the dsp_clk count and raises and drops each listen's carrier request on a
+fixed phase of 256 cycles, so that its samples in every cycle, and the traced window,
 are the same in both kinds of run (the transmit runs already start their
 segments on a count of 4096). The channel filter's history has no reset, so
 the first listen after power-up runs on unknown words, which a four-state
