@@ -308,10 +308,12 @@ edge by its clock-to-output delay. Inside the window every flop output must
 toggle exactly as often in the timed run as in the zero-delay one. A flop
 that differs points at a timing fault, or at a bench whose stimulus depends
 on when an APB transfer crosses the clocks, and the script fails and names
-it. With the bench of release 1.1 the listen run failed this check at 479
-flop outputs of the ADC port and the energy detector: its ADC tone started
-after APB writes that ended an apb_clk cycle apart in the two runs (run
-power-09). The bench's listen run now ties the tone to the dsp_clk count.
+it. The listen run of the bench failed it three times, each time because
+its stimulus or its power window depended on when an APB transfer crossed
+the clocks or on the first listen's unknown filter history (run power-09);
+the run now ties its tone to the dsp_clk count, raises and drops each
+carrier request on a fixed phase of 256 cycles, and measures its second
+listen.
 
 The three targets are judged on the timed figures, and the summary gives the
 zero-delay figures beside them. ``make power`` runs the script with
@@ -363,12 +365,11 @@ State                            Window (ns)                 Zero-delay mW  Time
 ===============================  ==========================  =============  ========  ============  ================  ===========  =================
 full load (workload)             160,945.344 to 296,269.344  35.927         49.871    28.0%         100%              100%         reference
 carrier held (cw)                236,125.344 to 257,927.544  14.124         21.582    34.6%         39.3%             43.3%        at most 55%: pass
-carrier off, listening (listen)  182,251.356 to 247,244.466  5.124          7.426     31.0%         14.3%             14.9%        at most 15%: pass
+carrier off, listening (listen)  182,251.356 to 247,244.466  5.125          7.425     31.0%         14.3%             14.9%        at most 15%: pass
 ===============================  ==========================  =============  ========  ============  ================  ===========  =================
 
-Listening passes with 0.1 points in hand on timed activity. The flop toggle
-check fails on the listen run at 133 outputs of the energy detector's CIC
-and channel filter, which run power-09 describes; it holds in the other two.
+Listening passes with 0.1 points in hand on timed activity, and every flop
+output toggles as often with delays as without in all three states.
 By group (mW, zero-delay and timed), with nothing unattributed:
 
 ====================================  =========  ==========  =======  ========  ===========  ============
@@ -377,13 +378,13 @@ Group                                 full zero  full timed  CW zero  CW timed  
 dsp_clk tree ahead of the unit gates  0.908      0.908       0.908    0.908     0.908        0.908
 apb_clk tree                          0.014      0.014       0.014    0.014     0.014        0.014
 gated clock tree (all units)          5.024      5.024       1.385    1.385     0.275        0.275
-unit flops                            17.310     22.316      7.047    9.749     2.068        3.158
+unit flops                            17.310     22.316      7.047    9.749     2.068        3.157
 unit clock gates                      0.929      0.932       0.206    0.206     0.196        0.198
-unit logic                            10.993     19.929      4.492    9.248     1.575        2.784
+unit logic                            10.993     19.929      4.492    9.248     1.576        2.784
 hold cells                            0.055      0.055       0.045    0.045     0.075        0.075
 spare cells                           0.053      0.053       0.027    0.027     0.013        0.013
-SRAM macros                           0.641      0.640       0        0         0            0
-total                                 35.927     49.871      14.124   21.582    5.124        7.426
+SRAM macros                           0.641      0.640       0.000    0.000     0.000        0.000
+total                                 35.927     49.871      14.124   21.582    5.125        7.425
 ====================================  =========  ==========  =======  ========  ===========  ============
 
 Listening in detail (mW; shares of the timed full load of 49.871 mW):
@@ -391,14 +392,13 @@ Listening in detail (mW; shares of the timed full load of 49.871 mW):
 ================================================================  =============  ========  =========  =====================
 Listening item                                                    Zero-delay mW  Timed mW  Glitch mW  Timed, % of full load
 ================================================================  =============  ========  =========  =====================
-u_energy flops (879)                                              1.299          2.385     1.086      4.78
-u_energy logic (5,234 cells)                                      1.525          2.732     1.207      5.48
+u_energy flops (879)                                              1.300          2.384     1.084      4.78
+u_energy logic (5,234 cells)                                      1.526          2.732     1.206      5.48
 u_energy gated tree and clock gates                               0.315          0.317     0.002      0.64
 dsp_clk tree, transmit-only branches (15 buffers)                 0.185          0.185     0          0.37
 dsp_clk tree, branches that also feed running units (44 buffers)  0.723          0.723     0          1.45
-hold cells, ADC inputs (89, all toggle)                           0.070          0.070     0          0.14
-hold cells, scan (35 of 180 toggle)                               0.005          0.005     0          0.01
-u_adc_port, u_sched, u_regs                                       0.670          0.671     0.001      1.35
+hold cells, ADC inputs (89, all toggle)                           0.070          0.070     0.000      0.14
+u_adc_port, u_sched, u_regs                                       0.627          0.628     0.001      1.26
 ================================================================  =============  ========  =========  =====================
 
 The recovery of listening keeps the bar of 15% and aims at 13.5% (1.5 points
@@ -409,12 +409,12 @@ Candidate fix of listening                                                      
 ====================================================================================================================  =============================================  ===========================
 (a) region gate near the root on the transmit-only branches, less the buffers that balance the branches left running  at most 0.185 gross; about 0.1 net (estimate)  0.2 to 0.37
 (b) the energy datapath's glitches (flops' D pins and logic)                                                          2.29 in all; half of it is 1.15                2.3 (for half)
-(b') the energy datapath's zero-delay logic (operand gating of the shared multiplier)                                 part of 1.525                                  not estimated
+(b') the energy datapath's zero-delay logic (operand gating of the shared multiplier)                                 part of 1.526                                  not estimated
 (c) hold cells by class toggling in LISTEN (ADC inputs)                                                               at most 0.070                                  0.14
 ====================================================================================================================  =============================================  ===========================
 
 Only the energy datapath's glitch power can carry the aim; the region gate
-and the hold cells give at most 0.26 mW together.
+and the hold cells give at most 0.25 mW together.
 
 The flow's final timing against sign-off's on the same layout (run
 timing-01; a difference is the flow's slack less sign-off's):

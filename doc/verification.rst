@@ -295,10 +295,9 @@ Open items
 
 ``tb/pending`` lists what still fails, each with its figure.
 
-* power_toggles and views_readback: the two misses of the project's own
-  scripts on revision 2's baseline, the listen run's flop toggle check of
-  the timed power runs and the views' read-back of the ADC input hold (runs
-  power-09 and timing-01, and the implementation document).
+* views_readback: the miss of the project's own scripts on revision 2's
+  baseline, the views' read-back of the ADC input hold with ideal drivers
+  (run timing-01 and the integration notes).
 
 * tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
   OFF, or restarted after tx_on cut it off) pairs word 0 with a stale ADC

@@ -326,7 +326,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0
      - 58,932 cells, 984,631 um2, 52.5%
    * - `signoff-07 <signoff-07.rst>`_
-     - 1701523
+     - 6ff704e
      - whole sign-off with --record, SIGNOFF PASS
      - +0.617 (func), +5.910 (shift)
      - 0.000
@@ -353,14 +353,14 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 router violations
      - equiv passes both ways; 2 and 1 nets rerouted, 0 cells changed
    * - `power-09 <power-09.rst>`_
-     - 1701523
+     - 6ff704e
      - power on timed and zero-delay activity; where the power goes
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - timed: full 49.87 mW, CW 43.3%, listen 14.9% (zero-delay 35.93 mW, 39.3%, 14.3%); toggle check fails on listen
+     - timed: full 49.87 mW, CW 43.3%, listen 14.9% (zero-delay 35.93 mW, 39.3%, 14.3%); flop toggles equal
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-07 (configuration txdfe, revision 2's

@@ -3,7 +3,7 @@ signoff-07: whole sign-off of revision 2's baseline layout, SIGNOFF PASS
 
 ``signoff run signoff/txdfe.toml --record`` (sign-off command 1.6d) on the
 layout of run route-08: revision 2's sources, the flow of d5dbcc2 and the
-bench of 1701523, the configuration and locked limits of release 1.1
+bench of 6ff704e, the configuration and locked limits of release 1.1
 unchanged. Every check ran, DRC and LVS included, in 14 minutes, and the
 verdict was ``SIGNOFF PASS txdfe: 29 passed; not applicable: frozen,
 rebuilt, levels, faults, record``. The record check renewed the 16 main
@@ -17,9 +17,9 @@ design check alone, on a bench that then held a window trace (``fail
 bench/writes: 2 places where the bench writes a file``): the bench may not
 write files, so the timed runs write their activity from the simulator
 instead (run power-09), and that bench never landed. Its other 28 checks
-passed with the figures below. A run with the bench of ff8681b (the listen
-run's tone tied to the dsp_clk count, before its power window moved to the
-second listen) also passed, with the same figures.
+passed with the figures below. Runs with the benches of ff8681b and 1701523
+(the listen run's tone tied to the dsp_clk count, then its power window in
+the second listen) also passed, with the same figures.
 
 Excerpts of the report::
 
@@ -29,7 +29,7 @@ Excerpts of the report::
   slack setup/shift/slow_1p08V_125C  5.9098 ns (at least 0)
   clocks port_skew/func/slow/dsp_clk 0.082124 ns (at most 0.5), mean 1.579; 0 of 95 port registers over
   clocks slew/func/typ_1p20V_25C     115.93 ps (at most 150), 0 of 7870 pins over
-  bench                              ten runs on the RTL, 71 s with the build
+  bench                              ten runs on the RTL, 62 s with the build
   gatesim                            20 of 20 items passed (ten runs, synthesized and final netlists, four starts each)
   equiv                              6 of 6 items passed
   rtl                                7 of 7 items passed; 834 of 24002 compare points rest on 20000 random cycles

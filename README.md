@@ -35,7 +35,7 @@ commit holds its flow, constraints, change files and sign-off record, and
 the eco1 patch, its make targets or its configuration; their rows in
 `runs/signoff.csv` and their records stay as release 1.2's history.
 
-The figures below come from commit 1701523 (the sources, flow, bench and
+The figures below come from commit 6ff704e (the sources, flow, bench and
 scripts of every run below; the commits after it change records and
 documents only) and runs route-08 (layout),
 signoff-07 (sign-off), power-09 (power on timed and zero-delay activity),
@@ -45,20 +45,19 @@ command 1.6d, unless a row names another run.
 **Signed off: SIGNOFF PASS** for revision 2's baseline layout in run
 signoff-07, the whole sign-off in both modes at every corner with the
 specification's locked limits, recorded with `--record` (rows `txdfe` of
-`runs/signoff.csv`). `tb/pending` holds no sign-off row; it lists the two
-misses of the project's own scripts below (`power_toggles`, `views_readback`).
+`runs/signoff.csv`). `tb/pending` holds no sign-off row; it lists the one
+miss of the project's own scripts below (`views_readback`).
 
-**Power on timed activity, for the first time**: full load draws 49.87 mW
-on timed activity against 35.93 mW with zero delay (glitches are 28% of it),
-CW 43.3% and listening 14.9% of full load (39.3% and 14.3% with zero delay).
-Listening passes the specification's 15% with 0.1 points in hand, where a
-window in the first listen after power-up had read 15.4%. **Recorded miss:**
-the power script's check that every flop output toggles as often with
-delays as without fails on the listen run, at 133 outputs of the energy
-detector's CIC and channel filter, whose ENERGY results and bench checks are
-equal in both runs; its cause was not found in this step (run power-09). So
-`make power` ends with exit 1. Run power-09 also gives where each state's
-power goes and the budget for the recovery of listening.
+**Power on timed activity, for the first time**: full load draws 49.871 mW
+on timed activity against 35.927 mW with zero delay (glitches are 28.0% of
+it), CW 43.3% and listening 14.9% of full load (39.3% and 14.3% with
+zero delay). Listening passes the specification's 15% with 0.1 points in
+hand, where a window in the first listen after power-up had read 15.4%. Every
+flop output toggles as often with delays as without in all three states,
+once the bench's listen run no longer depended on when its APB transfers
+crossed the clocks or on the first listen's unknown filter history (run
+power-09). Run power-09 also gives where each
+state's power goes and the budget for the recovery of listening.
 
 **Outline, frozen at RTL freeze**: core 1,930.56 x 1,209.60 um, die
 1,949.76 x 1,232.28 um (2,402,650 um2), long axis west to east.
@@ -88,7 +87,7 @@ power goes and the budget for the recovery of listening.
 | power, carrier off, listening | at most 15% | 14.9% timed (14.3% zero-delay) | power-09 |
 | flops behind clock gates | at least 85% | 98.9% | power-09 |
 | power-state rules (macro accesses, unit and spare clock gates) | as specified | every rule met in all three states (zero-delay traces) | power-09 |
-| flop toggles, timed against zero-delay windows | equal | **equal in workload and CW; 133 of 7,870 differ in listen (miss)** | power-09 |
+| flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-09 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-07 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-07 |
 | DRC | clean | 0 markers (main deck) | signoff-07 |
@@ -98,7 +97,7 @@ power goes and the budget for the recovery of listening.
 Closed: the specification, interface (with the table of revisions, told by
 ID[15:0]), integration notes and review table (H2 to H4 of the revision 2
 plan covered; H1 and H5 open for the recovery); the reference model and the
-RTL, bit-exact with each other; the testbench (ten runs, 71 s with the
+RTL, bit-exact with each other; the testbench (ten runs, 62 s with the
 sign-off's build, also passing in the three timed runs on the final netlist);
 constraints for both modes; the flow from synthesis through spare cells, the
 tie group, scan stitching, clock tree, routing and the timing ECO stage to
@@ -114,10 +113,6 @@ and its cause (run timing-01).
 
 Open, stated plainly:
 
-- The flop toggle check fails on the listen run (133 outputs of the energy
-  detector's CIC and channel filter), the baseline's recorded miss; the
-  bench is to be frozen after this step, so its cause, if it lies in the
-  bench's stimulus, has to be found before that (run power-09).
 - Listening has only 0.1 points in hand on timed activity (14.9%); the
   recovery step aims at 1.5 points, which the budget of run power-09 finds
   only in the energy datapath's glitch power.
@@ -125,8 +120,8 @@ Open, stated plainly:
   `make signoff`) stops on one finding: with the views' constraints, which
   leave the port drivers to the chip, the flow's timer reads the hold of
   `adc_q[13]` at the fast corner as -0.008 ns (sign-off, with the block's
-  `sg13g2_buf_2` drivers: +0.109 ns). With that and the toggle check, `make
-  signoff` ends with exit 1 after the sign-off passes; the integration notes
+  `sg13g2_buf_2` drivers: +0.109 ns). So `make signoff` ends with exit 1
+  after the sign-off passes; the integration notes
   say what the ADC macro's driver must meet. Release 1.1 had +0.424 ns there, and this
   step leaves the flow as it was.
 - The flow's timer reads setup 0.285 ns and hold 13 to 16 ps below sign-off
