@@ -6,7 +6,7 @@ parasitics (signoff-07), bench of commit 6ff704e, scripts of da88f62: the
 three bench power runs with zero delay on the routed netlist, as before, and
 again on the routed netlist with the typical SDF (the kit's cell models with
 their timing blocks, the SRAM models without ``FUNCTIONAL``). The whole run
-took about 45 minutes at four threads.
+took 50 minutes at four threads.
 
 The SRAMs' read data changes 3.01 to 3.11 ns after their clock in the timed
 runs, the SDF's clock-to-output delay, and the SDF's setup, hold and width
