@@ -4,7 +4,8 @@ lassign $argv filelist sdc outdir
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Libraries: the cells first, as they set the units, then the macros
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells as sign-off reads them: the flow scripts' platform copy
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
