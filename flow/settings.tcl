@@ -26,20 +26,25 @@ set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $kit_ref/sg13g2_sram/lef/$master.lef }]
+# Timing reads the standard-cell Liberty that sign-off reads, the flow scripts'
+# platform copy in its installed place. The kit's newer revision gives most
+# input pins a capacitance range, and on it the flow read setup 0.285 ns and
+# hold 13 to 16 ps below sign-off (run timing-01).
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_corner slow_1p08V_125C
-set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib]
+set slow_libs [list $cell_lib_dir/sg13g2_stdcell_$slow_corner.lib]
 foreach master $macro_masters {
   lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_$slow_corner.lib
 }
 # Hold is closed at the fast corner, where the SRAMs have their own view at -55 C.
 # The ECO stage also times the typical corner, as sign-off does.
 set typ_corner typ_1p20V_25C
-set typ_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$typ_corner.lib]
+set typ_libs [list $cell_lib_dir/sg13g2_stdcell_$typ_corner.lib]
 foreach master $macro_masters {
   lappend typ_libs $kit_ref/sg13g2_sram/lib/${master}_$typ_corner.lib
 }
 set fast_corner fast_1p32V_m40C
-set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib]
+set fast_libs [list $cell_lib_dir/sg13g2_stdcell_$fast_corner.lib]
 foreach master $macro_masters {
   lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }

@@ -11,7 +11,7 @@ set model_corners {
 # The cells' and SRAMs' Liberty at one corner; the SRAMs' fast view is at -55 C
 proc corner_libraries {corner} {
   set sram_corner [string map {m40C m55C} $corner]
-  set libraries [list $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+  set libraries [list $::cell_lib_dir/sg13g2_stdcell_$corner.lib]
   foreach master $::macro_masters {
     lappend libraries $::kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
   }
