@@ -1,41 +1,24 @@
-# Tie cells of the metal revision, after the timed global placement: pairs of
-# bit n's tie-high and tie-low cells side by side, in the rows nearest the
-# read-data registers of ID[7:0], fixed; the floorplan stage has made them
-# and their nets dont_touch
+# Tie cells of the metal revision, after the timed global placement: bit n's
+# tie-high and tie-low cells side by side in the row of the read term that the
+# bit drives, next to it and fixed, so that a metal-only change moves one short
+# connection; the floorplan stage has made them and their nets dont_touch
 
 proc plain_name {name} {
   string map {\\ ""} $name
 }
 
 set revision_cells {}
-set revision_registers {}
 foreach inst [$block getInsts] {
   set name [plain_name [$inst getName]]
   if {[string match $metal_revision_cells $name]} {
-    lappend revision_cells [list $name $inst]
-  } elseif {[string match $metal_revision_registers $name] && [[$inst getMaster] isSequential]} {
-    lappend revision_registers $inst
+    dict set revision_cells $name $inst
   }
 }
-if {[llength $revision_cells] != 16 || [llength $revision_registers] != 8} {
-  utl::error FLW 611 "Metal revision: [llength $revision_cells] tie cells and [llength $revision_registers] read-data registers found, not 16 and 8."
+if {[dict size $revision_cells] != 16} {
+  utl::error FLW 611 "Metal revision: [dict size $revision_cells] tie cells found, not 16."
 }
 
-# Bit order, tie-high before tie-low
-set revision_cells [lsort -dictionary -index 0 $revision_cells]
-
-# Centre of the read-data registers
-set centre_x 0
-set centre_y 0
-foreach inst $revision_registers {
-  lassign [$inst getLocation] x y
-  incr centre_x $x
-  incr centre_y $y
-}
-set centre_x [expr {$centre_x / 8}]
-set centre_y [expr {$centre_y / 8}]
-
-# Boxes that the group must not overlap: macros, their halos and fixed cells
+# Boxes that a pair must not overlap: macros, blockages and fixed cells
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
@@ -58,34 +41,58 @@ proc span_is_free {x_min y_min x_max y_max} {
   return 1
 }
 
-# Rows by distance from the centre; in each, the free span nearest the centre
-set per_row [expr {16 / $metal_revision_rows}]
-set row_width 0
-foreach entry [lrange $revision_cells 0 [expr {$per_row - 1}]] {
-  incr row_width [[[lindex $entry 1] getMaster] getWidth]
-}
-set site_step [expr {round($site_width * $dbu)}]
-set candidates [lsort -integer -index 0 [lmap row [$block getRows] {
-  set box [$row getBBox]
-  list [expr {abs([$box yMin] - $centre_y)}] $row
-}]]
-set placed_rows 0
-set index 0
-foreach candidate $candidates {
-  if {$placed_rows == $metal_revision_rows} {
-    break
+# The loads on a tie cell's output, other than the cell
+proc tie_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend loads [$load getInst]
+      }
+    }
   }
-  set row [lindex $candidate 1]
-  set box [$row getBBox]
-  set y [$box yMin]
-  set height [expr {[$box yMax] - $y}]
-  set start [expr {[$box xMin] + (($centre_x - $row_width / 2 - [$box xMin]) / $site_step) * $site_step}]
+  return $loads
+}
+
+set site_step [expr {round($site_width * $dbu)}]
+set rows [$block getRows]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [dict get $revision_cells "u_regs.u_metal_revision.g_bit\[$bit\].u_high"]
+  set low [dict get $revision_cells "u_regs.u_metal_revision.g_bit\[$bit\].u_low"]
+  set loads [concat [tie_loads $high] [tie_loads $low]]
+  if {[llength $loads] != 1} {
+    utl::error FLW 612 "Metal revision: bit $bit drives [llength $loads] cells, not one read term."
+  }
+  set load [lindex $loads 0]
+  lassign [$load getLocation] load_x load_y
+  set pair_width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+
+  # The row of the load, then the rows above and below it; in each, the free
+  # span nearest the load's west side, then its east side
+  set candidates [lsort -integer -index 0 [lmap row $rows {
+    set box [$row getBBox]
+    list [expr {abs([$box yMin] - $load_y)}] $row
+  }]]
   set found ""
-  for {set shift 0} {$shift < 400} {incr shift} {
-    foreach x [list [expr {$start + $shift * $site_step}] [expr {$start - $shift * $site_step}]] {
-      if {$x >= [$box xMin] && $x + $row_width <= [$box xMax]
-          && [span_is_free $x $y [expr {$x + $row_width}] [expr {$y + $height}]]} {
-        set found $x
+  foreach candidate [lrange $candidates 0 4] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set y [$box yMin]
+    set height [expr {[$box yMax] - $y}]
+    set west [expr {[$box xMin] + (($load_x - $pair_width - [$box xMin]) / $site_step) * $site_step}]
+    set east [expr {$west + $pair_width + [[$load getMaster] getWidth] + $site_step}]
+    for {set shift 0} {$shift < 40} {incr shift} {
+      foreach x [list [expr {$west - $shift * $site_step}] [expr {$east + $shift * $site_step}]] {
+        if {$x >= [$box xMin] && $x + $pair_width <= [$box xMax]
+            && [span_is_free $x $y [expr {$x + $pair_width}] [expr {$y + $height}]]} {
+          set found [list $x $y $row]
+          break
+        }
+      }
+      if {$found ne ""} {
         break
       }
     }
@@ -94,23 +101,17 @@ foreach candidate $candidates {
     }
   }
   if {$found eq ""} {
-    continue
+    utl::error FLW 613 "Metal revision: no free span for bit $bit near [$load getName]."
   }
-  set x $found
-  foreach entry [lrange $revision_cells $index [expr {$index + $per_row - 1}]] {
-    set inst [lindex $entry 1]
+  lassign $found x y row
+  foreach inst [list $high $low] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr x [[$inst getMaster] getWidth]
   }
-  lappend taken [list $found $y $x [expr {$y + $height}]]
-  incr index $per_row
-  incr placed_rows
+  lappend taken [list [lindex $found 0] $y $x [expr {$y + [[$high getMaster] getHeight]}]]
+  utl::info FLW 614 [format "Metal revision: bit %d pair at %.2f %.2f um, its read term %s at %.2f %.2f um." \
+    $bit [expr {double([lindex $found 0]) / $dbu}] [expr {double($y) / $dbu}] [plain_name [$load getName]] \
+    [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]]
 }
-if {$placed_rows < $metal_revision_rows} {
-  utl::error FLW 612 "Metal revision: no free rows for the tie cells near the read-data registers."
-}
-
-utl::info FLW 613 [format "Metal revision: 16 tie cells in %d rows near %.1f %.1f um." \
-  $metal_revision_rows [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]

@@ -27,8 +27,8 @@ foreach name $case_ports {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The metal revision's tie cells beside the read-data registers of ID[7:0],
-# where the timed pass has put them
+# The metal revision's tie cells beside the read terms where the timed pass
+# has put them
 source $flow_dir/metal_revision.tcl
 
 # Slew, load and fanout repair, then legal rows

@@ -192,13 +192,11 @@ set spare_unit_gates {
 }
 
 # Metal revision
-# ID[7:0] come from a tie-high and a tie-low cell per bit; the bit's loads sit
-# on one of them and the other's output is open. The 16 cells stay together,
-# fixed beside the read-data registers that the ID word passes through, so
-# that a metal-only change flips a bit with one short connection.
+# ID[7:0] come from a tie-high and a tie-low cell per bit; the bit's read term
+# sits on one of them and the other's output is open. Each pair is fixed next
+# to its read term, so that a metal-only change flips a bit with a connection
+# of a few um.
 set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
-set metal_revision_registers {u_regs.rdata\[[0-7]\]*}
-set metal_revision_rows 2
 
 # Placement
 # The rows hold about 46% cells after placement and 48% after routing, so a
