@@ -16,7 +16,7 @@ proc read_corner_libraries {} {
 # Each mode from its SDC, at the slow and the fast corner: setup is judged at
 # the slow one, hold at both. The ECO stage adds the typical corner.
 # The scenes come first, so that a built tree's mean arrival is taken at each.
-proc read_modes {{again 0} {corners {slow fast}}} {
+proc read_modes {{again 0} {corners {slow fast}} {handoff_corners {}}} {
   if {!$again} {
     dict for {mode file} $::mode_sdc {
       set_mode $mode
@@ -28,7 +28,41 @@ proc read_modes {{again 0} {corners {slow fast}}} {
   dict for {mode file} $::mode_sdc {
     read_constraints $file $mode $again
   }
+
+  # Hand-off modes: each mode again without its port drivers, as the views
+  # give it to the top, whose own cells drive the ports. An ideal driver
+  # brings an input's data earlier than the SDC's buffer does, so hold at the
+  # inputs is repaired for both.
+  if {[llength $handoff_corners] > 0} {
+    dict for {mode file} $::mode_sdc {
+      set handoff ${mode}_handoff
+      set undriven $::results_dir/${mode}_undriven.sdc
+      if {!$again} {
+        write_undriven_sdc $file $undriven
+        set_mode $handoff
+        foreach corner $handoff_corners {
+          define_scene ${handoff}_$corner -mode $handoff -liberty [set ::${corner}_libs]
+        }
+      }
+      read_constraints $undriven $handoff $again
+    }
+  }
   set_mode [lindex [dict keys $::mode_sdc] 0]
+}
+
+# A copy of an SDC without its set_driving_cell lines
+proc write_undriven_sdc {file undriven} {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  if {[llength $kept] == [llength $lines]} {
+    utl::error FLW 512 "No set_driving_cell line in $file."
+  }
+  file mkdir [file dirname $undriven]
+  set stream [open $undriven w]
+  puts $stream [join $kept "\n"]
+  close $stream
 }
 
 # Worst setup and hold slack and their sums, scene by scene

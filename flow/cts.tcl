@@ -8,7 +8,7 @@ set_thread_count $thread_count
 
 read_corner_libraries
 read_db $results_dir/3_place.odb
-read_modes
+read_modes 0 {slow fast} {fast}
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -22,7 +22,7 @@ report_clock_skew
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_modes 1
+read_modes 1 {slow fast} {fast}
 check_constraints
 
 # Repair: setup, then hold at the fast corner with a margin

@@ -26,7 +26,7 @@ foreach lib $typ_libs {
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 set eco_corners {slow typ fast}
-read_modes 0 $eco_corners
+read_modes 0 $eco_corners {fast}
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -43,7 +43,7 @@ foreach scene [get_scenes] {
   read_spef -corner $name $spef
 }
 # The port delays count from the mean clock arrival, which needs the wires.
-read_modes 1 $eco_corners
+read_modes 1 $eco_corners {fast}
 
 # Failing checks: endpoints short of the margin by kind, and broken limits.
 # The margins are the repairs' own, so a repaired layout has nothing left.

@@ -20,18 +20,8 @@ foreach corner {slow_1p08V_125C fast_1p32V_m40C} libraries [list $slow_libs $fas
 # The input drivers name the slow library, which every other corner's timing
 # and timing model would then take too, and the clock port's driver would be
 # counted into every arc of a timing model. The top's own cells drive the ports.
-set stream [open [dict get $mode_sdc $mode]]
-set lines [split [read $stream] "\n"]
-close $stream
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $kept] == [llength $lines]} {
-  utl::error FLW 512 "No set_driving_cell line in [dict get $mode_sdc $mode]."
-}
-file mkdir $views_dir/logs
 set undriven $views_dir/logs/${mode}_undriven.sdc
-set stream [open $undriven w]
-puts $stream [join $kept "\n"]
-close $stream
+write_undriven_sdc [dict get $mode_sdc $mode] $undriven
 
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
