@@ -9,7 +9,7 @@ set_thread_count $route_threads
 read_corner_libraries
 read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
-read_modes
+read_modes 0 {slow fast} {fast}
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -27,8 +27,25 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+utl::redirectStringBegin
 global_route -congestion_report_file $results_dir/5_congestion.rpt -verbose
+set log [utl::redirectStringEnd]
+puts -nonewline $log
 estimate_parasitics -global_routing
+
+# Detailed routing starts only from global routes without overflow: an edge
+# left over its tracks by the global router becomes a knot of detailed
+# routing violations or a long detour.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> over_h over_v over_total]} {
+  utl::error FLW 36 "No total line in the global router's congestion report."
+}
+foreach line [regexp -all -inline -line {^Metal\d\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*[1-9]\d*\s*$} $log] {
+  utl::warn FLW 37 "Global route overflow: $line"
+}
+if {$over_total > 0} {
+  utl::error FLW 38 "Global route leaves $over_total gcell edges over their tracks; detailed routing is not started."
+}
+utl::info FLW 39 "Global route overflow: 0 gcell edges on every layer."
 report_scenes
 
 # Antennas, on the global routes
