@@ -1,4 +1,5 @@
-# Delays of the routed layout for timed simulation: typical corner, sign-off's parasitics
+# Delays of a layout for timed simulation at the typical corner: the routed
+# layout's from sign-off's parasitics, a placed one's from estimated wires
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -6,9 +7,9 @@ source $flow_dir/common.tcl
 set source_def [setting_from_env SDF_DEF ""]
 set spef [setting_from_env SDF_SPEF ""]
 set sdf_file [setting_from_env SDF_OUT ""]
-foreach {name value} [list SDF_DEF $source_def SDF_SPEF $spef SDF_OUT $sdf_file] {
+foreach {name value} [list SDF_DEF $source_def SDF_OUT $sdf_file] {
   if {$value eq ""} {
-    utl::error FLW 520 "$name is not set: SDF_DEF, SDF_SPEF and SDF_OUT name the routed DEF, its parasitics and the SDF."
+    utl::error FLW 520 "$name is not set: SDF_DEF and SDF_OUT name the layout's DEF and the SDF, SDF_SPEF its parasitics if routed."
   }
 }
 
@@ -17,7 +18,13 @@ foreach lib $typ_libs {
   read_liberty $lib
 }
 read_def $source_def
-read_spef $spef
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $rc_file
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  estimate_parasitics -placement
+}
 # The SDC's port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -3,6 +3,7 @@
 and the power-state rules on the runs' traces; with --timed, also on the activity of timed runs,
 which includes glitches."""
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -59,6 +60,7 @@ SYNC_FIRST_STAGE = re.compile(r'(^|\.)meta\$')
 
 STAGE_INPUTS = {
     "place": ("build/txdfe/3_place.def", None),
+    "cts": ("build/txdfe/4_cts.def", None),
     "route": ("build/txdfe/6_final.def", "build/txdfe/6_final.spef"),
 }
 
@@ -899,8 +901,10 @@ def main():
         # The parasitics matter only to the power tool
         if args.rules_only:
             spef_path = None
-        if args.timed and not spef_path:
-            raise PowerError("--timed needs the routed layout's parasitics (--spef)")
+        # Without parasitics the timed runs' delays come from wires estimated on the
+        # placement, which serves to compare layouts of one stage
+        if args.timed and not spef_path and args.stage == "route":
+            raise PowerError("--timed on the routed layout needs its parasitics (--spef)")
         timed_inputs = [*TIMED_MODELS, args.sdf] if args.timed else []
         for path in [def_path, spef_path, args.sdc, *args.bench, CELL_LIB, *SRAM_MODELS, args.netlist,
                      *timed_inputs]:
@@ -928,12 +932,13 @@ def main():
         windows = {}
         sources = {}
         rules = {}
-        rule_misses = []
+        state_misses = {}
         results = {}
         timed_results = {}
         toggles = {}
         violations = {}
-        for test, _, _ in STATES:
+        # The three states run side by side, each with its own files
+        def run_state(test):
             figures = {} if test in overrides else simulate(binary, test, args, zero_dir)
             windows[test], sources[test] = find_window(test, figures, overrides)
             if args.timed:
@@ -944,16 +949,16 @@ def main():
             rules[test], missed = state_rules.check(
                 test, zero_vcd, netlist, zero_scope,
                 windows[test], float(args.period_ns), args.opened_spare_gates)
-            rule_misses += missed
+            state_misses[test] = missed
             if args.rules_only:
                 if not args.keep_traces:
                     zero_vcd.unlink()
-                continue
+                return
             results[test] = estimate(test, windows[test], args, def_path, spef_path, zero_dir, zero_scope)
             if not args.timed:
                 if not args.keep_traces:
                     zero_vcd.unlink()
-                continue
+                return
 
             timed_saif, timed_nets, allowed, failures = run_timed(
                 test, windows[test], figures, args, timed_sim, timed_dir, netlist)
@@ -967,6 +972,14 @@ def main():
                              "differ": compare_toggles(zero_counts, timed_counts)}
             if not args.keep_traces:
                 zero_vcd.unlink()
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(STATES)) as pool:
+            for future in [pool.submit(run_state, test) for test, _, _ in STATES]:
+                future.result()
+        rule_misses = [miss for test, _, _ in STATES for miss in state_misses[test]]
+        order = [test for test, _, _ in STATES]
+        toggles = {test: toggles[test] for test in order if test in toggles}
+        violations = {test: violations[test] for test in order if test in violations}
     except (PowerError, gating_share.GatingError, state_rules.RuleError, OSError) as error:
         print(f"power: {error}", file=sys.stderr)
         summary.write_text(f"txdfe power, stage {args.stage}\n\nRESULT ERROR: {error}\n")
