@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power power-cts all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -221,7 +221,7 @@ signoff: $(BUILD)/6_final.gds
 	exit $$status
 
 # What sign-off does not measure, on the routed layout: scan shift, reset from X,
-# latencies, utilization and the power ratios (on sign-off's typical parasitics).
+# latencies, utilization, the metal revision's tie nets and the power ratios (on sign-off's typical parasitics).
 # Every script runs; any failure or script that can't run fails the target.
 OWN_SPEF := build/signoff/txdfe/parasitics/typ_1p20V_25C.spef
 
@@ -230,6 +230,7 @@ own-checks: $(BUILD)/6_final.gds
 	for check in scan_shift reset_xcheck latency_check; do \
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
+	python3 scripts/metal_revision_table.py $(BUILD)/6_final.def --out $(BUILD)/metal_revision.txt || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) power || status=1; \
 	exit $$status
@@ -243,6 +244,17 @@ power: $(BUILD)/6_final.gds
 	$(call timed_power,$(BUILD)/6_final.def,$(OWN_SPEF),$(POWER_OUT),) || status=1; \
 	python3 scripts/power_breakdown.py --netlist $(POWER_OUT)/route/netlist.v --def $(BUILD)/6_final.def \
 	    --zero $(POWER_OUT)/route/zero --timed $(POWER_OUT)/route/timed --out $(POWER_OUT)/breakdown || status=1; \
+	exit $$status
+
+# The same on the clock-tree layout, its wires estimated from the placement, to judge a
+# change to the tree or the logic before routing
+POWER_CTS_OUT := $(BUILD)/power_cts
+
+power-cts: $(BUILD)/4_cts.def
+	@status=0; \
+	$(call timed_power,$(BUILD)/4_cts.def,'',$(POWER_CTS_OUT),--stage cts) || status=1; \
+	python3 scripts/power_breakdown.py --netlist $(POWER_CTS_OUT)/cts/netlist.v --def $(BUILD)/4_cts.def \
+	    --zero $(POWER_CTS_OUT)/cts/zero --timed $(POWER_CTS_OUT)/cts/timed --out $(POWER_CTS_OUT)/breakdown || status=1; \
 	exit $$status
 
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
