@@ -175,3 +175,62 @@ proc count_route_violations {report} {
   }
   return $count
 }
+
+# The pin table by port name: direction, layer and rectangle in database units
+proc read_pin_table {path} {
+  if {[catch {open $path} stream]} {
+    utl::error FLW 201 "Cannot read the pin table $path."
+  }
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set columns {name direction layer llx lly urx ury edge}
+  set rows {}
+  set header 0
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {!$header} {
+      if {$fields ne $columns} {
+        utl::error FLW 202 "$path:$number: the column line must be: $columns."
+      }
+      set header 1
+      continue
+    }
+    if {[llength $fields] != [llength $columns]} {
+      utl::error FLW 203 "$path:$number: [llength $fields] fields, not [llength $columns]."
+    }
+    lassign $fields name direction layer llx lly urx ury
+    if {[dict exists $rows $name]} {
+      utl::error FLW 204 "$path:$number: a second row for $name; every pin has exactly one shape."
+    }
+    set box {}
+    foreach value [list $llx $lly $urx $ury] {
+      if {![string is double -strict $value] || abs($value * $units - round($value * $units)) > 1e-6} {
+        utl::error FLW 205 "$path:$number: '$value' is no coordinate on the database grid."
+      }
+      lappend box [expr {round($value * $units)}]
+    }
+    dict set rows $name [list $direction $layer {*}$box]
+  }
+  if {!$header} {
+    utl::error FLW 202 "$path has no column line."
+  }
+  return $rows
+}
+
+# Shapes of a port's pins as {layer llx lly urx ury}, with each pin's status
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$bpin getPlacementStatus]]
+    }
+  }
+  return $shapes
+}

@@ -82,7 +82,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
 source $flow_dir/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 
 # The metal revision's tie cells keep their own nets, the open ones included,
 # through the scan swap's and the tie repair's clean-up and every later

@@ -1,4 +1,4 @@
-# Placement stage: global placement, pins, repair, legal placement, checks
+# Placement stage: global placement, repair, legal placement, checks
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -12,10 +12,11 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# First pass without pins, spare cells among the logic, scan chains by
-# location, then pins beside their logic, then the timed pass
-# The pin regions and groups of the floorplan are kept in the database.
-global_placement -skip_io -density $place_density
+# First pass, spare cells among the logic, scan chains by location, then the
+# timed pass
+# The pins are fixed since the floorplan, so both passes pull the logic
+# towards them.
+global_placement -density $place_density
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
@@ -24,7 +25,6 @@ buffer_ports
 foreach name $case_ports {
   insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $case_port_buffer -buffer_name ${name}_port
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The metal revision's tie cells beside the read-data registers of ID[7:0],

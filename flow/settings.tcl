@@ -87,19 +87,11 @@ set macro_plan {
 }
 
 # Pins
+# Every signal pin is placed fixed from the pin table, which is written from
+# release 1.2's routed layout. The layers are those of its pins.
+set pin_table $flow_dir/pin_table.tsv
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set pin_min_distance 1.0
-# West and east pins keep to the band between the macro rows, north pins to
-# the gap between the north macros, south pins to the stretch west of them.
-set pin_plan {
-  west  all    {ctl_*}
-  east  upper  {dac_*}
-  east  middle {dsp_clk dsp_rst_n}
-  east  lower  {adc_*}
-  north gap    {apb_clk apb_rst_n apb_*}
-  south west   {test_mode scan_en scan_in* scan_out*}
-}
 
 # Routing layers
 set min_routing_layer Metal2

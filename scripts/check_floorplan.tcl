@@ -1,5 +1,5 @@
-# Holds a placed layout to the floorplan and scan targets of flow/settings.tcl,
-# and traces every scan chain from scan_out to scan_in
+# Holds a placed layout to the floorplan and scan targets of flow/settings.tcl and
+# to the pin table, and traces every scan chain from scan_out to scan_in
 # Run from the repository root by make floorplan-check (tools/tools.mk has the command)
 # Reads $FLOW_OUT/3_place.def, or the DEF named by CHECK_DEF; exits 1 on any finding.
 
@@ -37,8 +37,6 @@ set core_ury [um [$core yMax]]
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set core_area [expr {$core_width * $core_height}]
-set core_mid_x [expr {($core_llx + $core_urx) / 2.0}]
-set core_mid_y [expr {($core_lly + $core_ury) / 2.0}]
 
 # Areas
 set cell_area 0.0
@@ -181,75 +179,28 @@ if {$intruders > 5} {
   finding "$intruders cells in all lie in macro halos"
 }
 
-# Pin sides
-set die [$block getDieArea]
-proc side_of {box die} {
-  if {[$box xMin] <= [$die xMin]} { return west }
-  if {[$box xMax] >= [$die xMax]} { return east }
-  if {[$box yMax] >= [$die yMax]} { return north }
-  if {[$box yMin] <= [$die yMin]} { return south }
-  return inside
-}
-set north_spans {}
-set south_west_end $core_urx
-dict for {key inst} $macros {
-  set box [$inst getBBox]
-  if {[um [$box yMin]] > $core_mid_y} {
-    lappend north_spans [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box xMax]] + $macro_halo}]]
-  } else {
-    set south_west_end [expr {min($south_west_end, [um [$box xMin]] - $macro_halo)}]
-  }
-}
-set east_y {}
+# Pins against the pin table, fixed
+set pin_rows [read_pin_table $pin_table]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set side ""
-  set part ""
-  foreach {plan_side plan_part patterns} $pin_plan {
-    foreach pattern $patterns {
-      if {$side eq "" && [string match $pattern $name]} {
-        set side $plan_side
-        set part $plan_part
-      }
-    }
-  }
-  set pins [$bterm getBPins]
-  if {[llength $pins] == 0} {
-    finding "port $name has no pin"
+  if {![dict exists $pin_rows $name]} {
+    finding "port $name has no row in the pin table"
     continue
   }
-  set box [[lindex $pins 0] getBBox]
-  set at [side_of $box $die]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$at ne $side} {
-    finding "port $name is on the $at edge, planned $side"
-    continue
+  set wanted [lrange [dict get $pin_rows $name] 1 end]
+  set shapes [pin_shapes $bterm]
+  if {[llength $shapes] != 1 || [lrange [lindex $shapes 0] 0 4] ne $wanted} {
+    finding "port $name has the shapes {[lmap shape $shapes { lrange $shape 0 4 }]}, the pin table {$wanted}"
+  } elseif {[lindex $shapes 0 5] ne "FIRM"} {
+    finding "port $name is [lindex $shapes 0 5], not fixed"
   }
-  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
-  if {$layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
-    finding "port $name is on $layer"
-  }
-  if {$side eq "east"} {
-    dict lappend east_y $part $y
-  }
-  if {$side eq "north"} {
-    foreach span $north_spans {
-      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
-        finding "port $name lies over a north macro"
-      }
-    }
-  }
-  if {$side eq "south" && $part eq "west" && $x > $south_west_end} {
-    finding "port $name lies east of the free south-west stretch"
-  }
+  dict unset pin_rows $name
 }
-if {[dict exists $east_y upper] && [dict exists $east_y lower]
-    && [tcl::mathfunc::min {*}[dict get $east_y upper]] < [tcl::mathfunc::max {*}[dict get $east_y lower]]} {
-  finding "DAC pins do not lie above the ADC pins"
+foreach name [dict keys $pin_rows] {
+  finding "pin table row $name has no port"
 }
 
 # Routing and supply layers
