@@ -146,9 +146,10 @@ $(VIEW_FILES) &: $(VIEWS)/views.hash
 	    $(call view_session,flow/views_lib.tcl,$(VIEWS)/logs/lib_$$model.log,VIEW_MODE=$${model%%_*} VIEW_CORNER=$${model#*_}); \
 	done
 
-$(VIEWS)/views.ok: $(VIEW_FILES)
+$(VIEWS)/views.ok: $(VIEW_FILES) flow/pin_table.tsv scripts/pin_check.py scripts/pin_table.py
 	rm -f $@
 	$(call view_session,flow/views_check_layout.tcl,$(VIEWS)/logs/check_layout.log,)
+	python3 scripts/pin_check.py $(VIEWS)/txdfe.lef $(VIEW_FROM).def
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    $(call view_session,flow/views_check_timing.tcl,$(VIEWS)/logs/check_timing_$${mode}_$$corner.log,VIEW_MODE=$$mode VIEW_CORNER=$$corner); \
 	done; done
@@ -221,7 +222,8 @@ signoff: $(BUILD)/6_final.gds
 	exit $$status
 
 # What sign-off does not measure, on the routed layout: scan shift, reset from X,
-# latencies, utilization and the power ratios (on sign-off's typical parasitics).
+# latencies, utilization, the pins against the pin table and the power ratios (on
+# sign-off's typical parasitics).
 # Every script runs; any failure or script that can't run fails the target.
 OWN_SPEF := build/signoff/txdfe/parasitics/typ_1p20V_25C.spef
 
@@ -230,6 +232,7 @@ own-checks: $(BUILD)/6_final.gds
 	for check in scan_shift reset_xcheck latency_check; do \
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
+	python3 scripts/pin_check.py $(BUILD)/6_final.def || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) power || status=1; \
 	exit $$status
