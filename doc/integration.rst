@@ -101,27 +101,33 @@ vertical Metal2 shapes of 0.20 x 0.72 um at a pitch of 1.26 um, and pins on the
 east and west edges horizontal Metal3 shapes of 0.72 x 0.20 um at a pitch of
 1.44 um. Each group is in name and bus order, from south to north on the side
 edges and from west to east on the others (``adc_i[0]`` is the lowest pin on
-the east edge). The specification, section Pins, gives each group a stretch of
-its edge, and the layout tool places the pins inside it beside their logic.
-The table gives both. A new layout can move a pin inside its stretch, and
-revision 2 moved every group but dsp_clk and dsp_rst_n, so the LEF of the
-layout that is delivered is the one to take each pin's position from.
+the east edge).
 
-=====  ==============================  ====  ======  ==================  ==================  ==================
-Edge   Ports                           Pins  Layer   Stretch (um)        Placed, route-08    Releases 1.1 and
-                                                                         (um)                1.2, route-07 (um)
-=====  ==============================  ====  ======  ==================  ==================  ==================
-west   ``ctl_*``                       37    Metal3  y 150.12 to         y 693.02 to 745.06  y 534.62 to 586.66
-                                                     1,079.98
-east   ``dac_i``, ``dac_q``            28    Metal3  y 661.54 to         y 767.90 to 806.98  y 723.26 to 762.34
-                                                     1,079.98
-east   ``dsp_clk``, ``dsp_rst_n``      2     Metal3  y 568.56 to 661.54  y 659.90 to 661.54  y 659.90 to 661.54
-east   ``adc_i``, ``adc_q``            28    Metal3  y 150.12 to 568.56  y 250.94 to 290.02  y 177.50 to 216.58
-north  ``apb_clk``, ``apb_rst_n``,     85    Metal2  x 446.24 to         x 801.68 to 907.72  x 776.48 to 882.52
-       ``apb_p*``                                    1,503.52
-south  ``test_mode``, ``scan_en``,     18    Metal2  x 9.60 to 678.88    x 568.58 to 590.20  x 632.84 to 654.46
+The pin-out is fixed, because the chip routes to it and the DAC and ADC macro
+abuts the east edge. Release 1.2, a metal-only change of release 1.1, kept
+release 1.1's pins, and revision 2 has the same pin-out as both, every signal
+pin on the same layer with the same rectangle. The reference is the pin table
+``flow/pin_table.tsv``, which is generated from release 1.2's routed layout
+(commit 9b67ef1) and gives each pin's name, direction, layer, rectangle in
+die coordinates and edge. The floorplan places every pin from it and fixes
+it, so no later stage moves a pin, and ``make views`` and ``make own-checks``
+fail when the abstract or the final layout differs from it by a database
+unit. The LEF of a delivered layout therefore gives the same rectangles as
+the table.
+
+=====  ==============================  ====  ======  ============================
+Edge   Ports                           Pins  Layer   Releases 1.1 and 1.2 and
+                                                     revision 2 (um)
+=====  ==============================  ====  ======  ============================
+west   ``ctl_*``                       37    Metal3  y 534.62 to 586.66
+east   ``dac_i``, ``dac_q``            28    Metal3  y 723.26 to 762.34
+east   ``dsp_clk``, ``dsp_rst_n``      2     Metal3  y 659.90 to 661.54
+east   ``adc_i``, ``adc_q``            28    Metal3  y 177.50 to 216.58
+north  ``apb_clk``, ``apb_rst_n``,     85    Metal2  x 776.48 to 882.52
+       ``apb_p*``
+south  ``test_mode``, ``scan_en``,     18    Metal2  x 632.84 to 654.46
        ``scan_in``, ``scan_out``
-=====  ==============================  ====  ======  ==================  ==================  ==================
+=====  ==============================  ====  ======  ============================
 
 The supply pins are described under Supplies.
 
@@ -132,13 +138,10 @@ The DAC and feedback ADC macro abuts the east edge. The DAC pins take the
 upper part of the edge's band, dsp_clk and dsp_rst_n the middle and the ADC
 pins the lower part. The analog macro's pins must line up with the block's
 Metal3 pins at the same heights, so that each net closes by abutment or by a
-short straight wire. In run route-08 these are ``dac_*`` at y 767.90 to
-806.98 um, ``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to
-661.54 um and ``adc_*`` at y 250.94 to 290.02 um. Against releases 1.1 and
-1.2 (run route-07) the DAC pins moved 44.64 um north and the ADC pins
-73.44 um north, and the clock and reset pins stayed. An analog macro drawn
-for the heights of those releases therefore no longer lines up with
-revision 2.
+short straight wire. These are ``dac_*`` at y 723.26 to 762.34 um,
+``dsp_clk`` at 659.90 to 660.10 um, ``dsp_rst_n`` at 661.34 to 661.54 um and
+``adc_*`` at y 177.50 to 216.58 um, in releases 1.1 and 1.2 and in revision 2
+alike, so an analog macro drawn for the releases abuts revision 2 as it is.
 
 The DAC and ADC ports are timed against dsp_clk at the block's pin, because
 that is the clock the converters see. The analog side must therefore clock
@@ -523,8 +526,7 @@ Revision 2 is a new layout of every mask. For it the chip team needs to:
 * take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
   models, ``make views`` on the layout of run route-08) and time the chip
   again with them. The outline, the macros and the supply straps are those
-  of releases 1.1 and 1.2, but the signal pins moved inside their stretches
-  (see Pins), the DAC and ADC pins among them;
+  of releases 1.1 and 1.2, and so are the signal pins (see Pins);
 * take new masks of every layer, since no layer is kept from release 1.1 or
   1.2;
 * run ATPG again on the new netlist. The chains keep their ports, but their

@@ -1361,16 +1361,18 @@ south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south       18
 =====  ===========================================  ======================  =====
 
 Each group is kept together in bus order, at 1.44 um on the Metal3 edges
-and 1.26 um on the Metal2 edges, and the placement stage moves it within its
-stretch to the side of its logic. At the frozen outline (runs route-06 and
-route-07, the same places) the
-ctl_* pins lie at y = 534.6 to 586.7 um, dac_* at 723.3 to 762.3 um, dsp_clk
-and dsp_rst_n at 659.9 to 661.5 um, adc_* at 177.5 to 216.6 um, the APB group
-at x = 776.5 to 882.5 um and the test pins at x = 632.8 to 654.5 um. The
-abstract view gives each pin's exact position.
+and 1.26 um on the Metal2 edges. The pin-out is that of release 1.1, which
+release 1.2 kept (runs route-06 and route-07 placed the pins at the same
+places): the ctl_* pins lie at y = 534.6 to 586.7 um, dac_* at 723.3 to
+762.3 um, dsp_clk and dsp_rst_n at 659.9 to 661.5 um, adc_* at 177.5 to
+216.6 um, the APB group at x = 776.5 to 882.5 um and the test pins at
+x = 632.8 to 654.5 um.
 
-The placement stage places the pins again after a first global placement, in
-the same stretches, so that each one lands beside its logic.
+The floorplan stage places every signal pin fixed, on the layer and with the
+rectangle of the pin table, which is generated from release 1.2's routed
+layout and gives each pin's exact position. It fails when a port of the
+netlist has no row in the table or a row has no port, and no later stage
+moves a pin.
 
 Power grid
 ~~~~~~~~~~
@@ -1518,11 +1520,11 @@ clock at the pin; ``signoff/txdfe.toml`` states that budget for them.
 Placement
 ~~~~~~~~~
 
-Global placement runs twice at a target density of 0.50: once without the
-pins, then, after the scan stitching, with the pins placed beside their logic,
-timing and routing driven. Before the second pass every port gets a buffer of
-its own (sign-off asks one at each port that switches); ``scan_en`` and
-``test_mode``, which the functional constraints hold constant, get theirs
+Global placement runs twice at a target density of 0.50, the second time after
+the scan stitching, timing and routing driven. Both passes see the pins, which
+are fixed from the floorplan on. Before the second pass every port gets a
+buffer of its own (sign-off asks one at each port that switches); ``scan_en``
+and ``test_mode``, which the functional constraints hold constant, get theirs
 (``sg13g2_buf_4``) by hand, and the repair after placement builds the
 ``scan_en`` tree below it, as it does for ports under case analysis when told
 so. Slew, capacitance and fanout repair and legal placement follow. The stage

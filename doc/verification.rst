@@ -444,6 +444,11 @@ Script                     Checks                                      Figure (r
                            core rows, against 52%, failing outside 45                          its rows removed (97.1%)
                            to 60%; the outline that 52% at 1.6:1
                            would give for the routed area
+``pin_check.py``           every signal pin of the final DEF, and of   198 pins equal to the   a copy of ``txdfe.lef`` with dsp_clk's
+                           the abstract in ``make views``, against     table on the first      rectangle 1.44 um north; a copy with
+                           the pin table: names, directions, layers    layout placed from it   adc_i[0] on Metal4 and 1 nm off and
+                           and rectangles to the database unit, each   (not route-07, whose    apb_pwrite renamed; a placed DEF with
+                           DEF pin fixed                               pins are PLACED)        one pin PLACED; a missing file
 ``hold_buffers.tcl``       every hold buffer and hold-sized delay      713 hold buffers: SRAM  a DEF copy with a clock buffer renamed
                            cell of the routed layout, classed by the   inputs 332, scan 208,   as a hold buffer (one cell of no class);
                            endpoint of its worst hold path on          ADC 88, register to     the placed DEF (no hold buffer); a route

@@ -127,10 +127,12 @@ Open, stated plainly:
 - The flow's timer reads setup 0.285 ns and hold 13 to 16 ps below sign-off
   on the same layout, because it reads the kit's newer cell Liberty with
   capacitance ranges (run timing-01); the flow is not changed in this step.
-- The DAC pins sit 44.64 um and the ADC pins 73.44 um further north than in
-  releases 1.1 and 1.2, since the flow places pins inside their stretch from
-  the placement; an analog macro drawn for the releases does not abut
-  revision 2 without a change on one side.
+- The flow now places every signal pin fixed from the pin table of release
+  1.2 (`flow/pin_table.tsv`), so a new layout has the releases' pin-out,
+  which `make views` and `make own-checks` compare. The signed-off layout of
+  run route-08 still has the DAC pins 44.64 um and the ADC pins 73.44 um
+  further north than releases 1.1 and 1.2, and a layout with the table's
+  pins has not been signed off yet.
 - Each metal revision bit's net runs about 250 um from its tie pair to the
   read term's gate; a flip moves the connection at the pair, but the router
   lays the whole net again (run drill-01).
@@ -188,7 +190,7 @@ revisions.
 | `tests/` | `gen_cases.py` and the stimulus and expected vectors it writes into `tests/cases/`; a unit bench of the host interface |
 | `constraints/` | one SDC per timing mode (`func`, `shift`) and the clock-crossing bounds |
 | `flow/` | the layout stages: floorplan, macros, pins, grid, scan, placement, spare cells, tie group, clock tree, routing, timing ECO, metal-only changes, SDF, timer correlation, GDS |
-| `scripts/` | the project's own checks: floorplan and scan targets, macro-input drivers, scan shift, reset from X, latencies, utilization, power on zero-delay and timed activity, gating share and power-state rules, where the power goes, hold-buffer table, DEF wiring comparison, timer correlation |
+| `scripts/` | the project's own checks: floorplan and scan targets, macro-input drivers, scan shift, reset from X, latencies, utilization, the pin table and pin check, power on zero-delay and timed activity, gating share and power-state rules, where the power goes, hold-buffer table, DEF wiring comparison, timer correlation |
 | `signoff/` | the sign-off configuration (`txdfe.toml`), the drill's (`txdfe_drill.toml`) and the specification's locked limits |
 | `eco/` | the metal revision drill: its RTL patch and its two change lists |
 | `doc/` | specification, interface, integration notes, unit wiring, implementation, verification, design review |
