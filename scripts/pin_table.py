@@ -86,7 +86,10 @@ def read_def(path, text):
             continue
         if words[0] != "-" or len(words) < 2:
             raise PinError(f"{path}: cannot read the pin statement '{' '.join(words[:6])}'")
-        read_def_pin(layout, words[1], words[2:])
+        try:
+            read_def_pin(layout, words[1], words[2:])
+        except IndexError:
+            raise PinError(f"{path}: pin {words[1]}: the statement ends too early") from None
     if len(layout.pins) != int(section.group(1)):
         raise PinError(f"{path}: PINS {section.group(1)} but {len(layout.pins)} pins read")
     return layout
