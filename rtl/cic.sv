@@ -9,7 +9,8 @@ module cic (
   input  logic        run_en,
   input  logic [15:0] din,
   input  logic        din_valid,
-  output logic [15:0] dout
+  output logic [15:0] dout,
+  output logic        clock_request
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -26,6 +27,9 @@ module cic (
     .scan_en (scan_en),
     .gclk    (gclk)
   );
+
+  // region clock: the gate and the edge that sets run_q
+  assign clock_request = run_en | run_q;
 
   // combs
   logic signed [15:0] comb0_delay;

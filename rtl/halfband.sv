@@ -12,7 +12,8 @@ module halfband (
   input  logic [15:0] din,
   input  logic        din_valid,
   output logic [15:0] dout,
-  output logic        dout_valid
+  output logic        dout_valid,
+  output logic        clock_request
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -217,7 +218,7 @@ module halfband (
     end
   end
 
-  // The valid pulse sits on the free clock and follows run_q, so that it
+  // The valid pulse sits outside the gate and follows run_q, so that it
   // never stays high while the gate is shut.
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -226,5 +227,9 @@ module halfband (
       dout_valid <= run_q & ((step == 5'd1) | (step == 5'd17));
     end
   end
+
+  // region clock: the gate, the edge that sets run_q and the edge that
+  // clears a valid pulse left after run_q falls
+  assign clock_request = run_en | run_q | dout_valid;
 
 endmodule

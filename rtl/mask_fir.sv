@@ -15,7 +15,8 @@ module mask_fir (
   input  logic        coef_we,
   input  logic [4:0]  coef_addr,
   input  logic [15:0] coef_wdata,
-  output logic [15:0] coef_rdata
+  output logic [15:0] coef_rdata,
+  output logic        clock_request
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -241,7 +242,7 @@ module mask_fir (
     end
   end
 
-  // The valid pulse sits on the free clock and follows run_q, so that it
+  // The valid pulse sits outside the gate and follows run_q, so that it
   // never stays high while the gate is shut.
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -250,5 +251,9 @@ module mask_fir (
       dout_valid <= run_q & rounded_valid;
     end
   end
+
+  // region clock: both gates, the edge that sets run_q and the edge that
+  // clears a valid pulse left after run_q falls
+  assign clock_request = run_en | run_q | coef_we | dout_valid;
 
 endmodule

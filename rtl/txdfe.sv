@@ -186,6 +186,31 @@ module txdfe #(
   logic [13:0] adc_i_reg;
   logic [13:0] adc_q_reg;
 
+  // Transmit region clock. The transmit units run from one gate near the
+  // root, so the tree below it stops in OFF and LISTEN. The gate opens
+  // whenever a unit asks, and each unit asks for every edge that a gate or
+  // an ungated flop of its own needs; srst opens it for the reset edges.
+  logic tx_clk;
+  logic tx_clock_en;
+  logic encoder_request;
+  logic fir_request;
+  logic halfband_request;
+  logic cic_request;
+  logic nco_request;
+  logic mixer_request;
+  logic predist_request;
+  logic capture_request;
+
+  assign tx_clock_en = srst | encoder_request | fir_request | halfband_request | cic_request
+                     | nco_request | mixer_request | predist_request | capture_request;
+
+  clock_gate u_tx_gate (
+    .clk     (dsp_clk),
+    .en      (tx_clock_en),
+    .scan_en (scan_en),
+    .gclk    (tx_clk)
+  );
+
   regs #(
     .PD_TAPS (PD_TAPS)
   ) u_regs (
@@ -310,7 +335,8 @@ module txdfe #(
 
   // transmit chain
   encoder u_encoder (
-    .clk             (dsp_clk),
+    .free_clk        (dsp_clk),
+    .clk             (tx_clk),
     .srst            (srst),
     .scan_en         (scan_en),
     .run_en          (en_encoder),
@@ -339,108 +365,115 @@ module txdfe #(
     .tbl_addr        (edge_addr),
     .tbl_wdata       (edge_wdata),
     .tbl_rdata       (edge_rdata),
-    .tbl_rvalid      (edge_rvalid)
+    .tbl_rvalid      (edge_rvalid),
+    .clock_request   (encoder_request)
   );
 
   mask_fir u_mask_fir (
-    .clk        (dsp_clk),
-    .srst       (srst),
-    .scan_en    (scan_en),
-    .run_en     (en_chain),
-    .din        (env),
-    .din_valid  (env_valid),
-    .dout       (fir_out),
-    .dout_valid (fir_out_valid),
-    .coef_we    (coef_we),
-    .coef_addr  (coef_addr),
-    .coef_wdata (coef_wdata),
-    .coef_rdata (coef_rdata)
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
+    .run_en        (en_chain),
+    .din           (env),
+    .din_valid     (env_valid),
+    .dout          (fir_out),
+    .dout_valid    (fir_out_valid),
+    .coef_we       (coef_we),
+    .coef_addr     (coef_addr),
+    .coef_wdata    (coef_wdata),
+    .coef_rdata    (coef_rdata),
+    .clock_request (fir_request)
   );
 
   halfband u_halfband (
-    .clk        (dsp_clk),
-    .srst       (srst),
-    .scan_en    (scan_en),
-    .run_en     (en_chain),
-    .din        (fir_out),
-    .din_valid  (fir_out_valid),
-    .dout       (hb_out),
-    .dout_valid (hb_out_valid)
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
+    .run_en        (en_chain),
+    .din           (fir_out),
+    .din_valid     (fir_out_valid),
+    .dout          (hb_out),
+    .dout_valid    (hb_out_valid),
+    .clock_request (halfband_request)
   );
 
   cic u_cic (
-    .clk       (dsp_clk),
-    .srst      (srst),
-    .scan_en   (scan_en),
-    .run_en    (en_chain),
-    .din       (hb_out),
-    .din_valid (hb_out_valid),
-    .dout      (cic_out)
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
+    .run_en        (en_chain),
+    .din           (hb_out),
+    .din_valid     (hb_out_valid),
+    .dout          (cic_out),
+    .clock_request (cic_request)
   );
 
   nco u_nco (
-    .clk         (dsp_clk),
-    .srst        (srst),
-    .scan_en     (scan_en),
-    .run_en      (en_nco),
-    .fcw         (nco_fcw),
-    .fcw_load    (nco_fcw_load),
-    .phase_clear (nco_phase_clear),
-    .fold        (pd_nco_fold),
-    .fold_vec    (pd_fold_vec),
-    .cos_out     (nco_cos),
-    .sin_out     (nco_sin),
-    .fold_out    (nco_fold_out)
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
+    .run_en        (en_nco),
+    .fcw           (nco_fcw),
+    .fcw_load      (nco_fcw_load),
+    .phase_clear   (nco_phase_clear),
+    .fold          (pd_nco_fold),
+    .fold_vec      (pd_fold_vec),
+    .cos_out       (nco_cos),
+    .sin_out       (nco_sin),
+    .fold_out      (nco_fold_out),
+    .clock_request (nco_request)
   );
 
   mixer u_mixer (
-    .clk     (dsp_clk),
-    .srst    (srst),
-    .scan_en (scan_en),
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
     // stopped while the NCO's folded samples reach the DAC port
-    .run_en  (en_mixer & ~pd_mix_stop),
-    .env     (cic_out),
-    .cos_in  (nco_cos),
-    .sin_in  (nco_sin),
-    .env0    (mix_env0),
-    .xi      (mix_xi),
-    .xq      (mix_xq)
+    .run_en        (en_mixer & ~pd_mix_stop),
+    .env           (cic_out),
+    .cos_in        (nco_cos),
+    .sin_in        (nco_sin),
+    .env0          (mix_env0),
+    .xi            (mix_xi),
+    .xq            (mix_xq),
+    .clock_request (mixer_request)
   );
 
   predist #(
     .PD_TAPS (PD_TAPS)
   ) u_predist (
-    .clk        (dsp_clk),
-    .srst       (srst),
-    .scan_en    (scan_en),
-    .run_en     (en_predist),
-    .tx_on      (tx_on),
-    .cw_hold    (cw_hold),
-    .lut_clear  (lut_clear),
-    .retune     (retune),
-    .fcw        (fcw_now),
-    .cap_busy   (cap_busy),
-    .env0       (mix_env0),
-    .xi         (mix_xi),
-    .xq         (mix_xq),
-    .tone_i     (nco_cos),
-    .tone_q     (nco_sin),
-    .tone_fold  (nco_fold_out),
-    .nco_fold   (pd_nco_fold),
-    .fold_vec   (pd_fold_vec),
-    .mix_stop   (pd_mix_stop),
-    .cap_run    (pd_cap_run),
-    .dac_i      (dac_i),
-    .dac_q      (dac_q),
-    .cap_i      (pd_cap_i),
-    .cap_q      (pd_cap_q),
-    .tbl_req    (lut_req),
-    .tbl_we     (lut_we),
-    .tbl_sel    (lut_sel),
-    .tbl_addr   (lut_addr),
-    .tbl_wdata  (lut_wdata),
-    .tbl_rdata  (lut_rdata),
-    .tbl_rvalid (lut_rvalid)
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
+    .run_en        (en_predist),
+    .tx_on         (tx_on),
+    .cw_hold       (cw_hold),
+    .lut_clear     (lut_clear),
+    .retune        (retune),
+    .fcw           (fcw_now),
+    .cap_busy      (cap_busy),
+    .env0          (mix_env0),
+    .xi            (mix_xi),
+    .xq            (mix_xq),
+    .tone_i        (nco_cos),
+    .tone_q        (nco_sin),
+    .tone_fold     (nco_fold_out),
+    .nco_fold      (pd_nco_fold),
+    .fold_vec      (pd_fold_vec),
+    .mix_stop      (pd_mix_stop),
+    .cap_run       (pd_cap_run),
+    .dac_i         (dac_i),
+    .dac_q         (dac_q),
+    .cap_i         (pd_cap_i),
+    .cap_q         (pd_cap_q),
+    .tbl_req       (lut_req),
+    .tbl_we        (lut_we),
+    .tbl_sel       (lut_sel),
+    .tbl_addr      (lut_addr),
+    .tbl_wdata     (lut_wdata),
+    .tbl_rdata     (lut_rdata),
+    .tbl_rvalid    (lut_rvalid),
+    .clock_request (predist_request)
   );
 
   // feedback path
@@ -456,24 +489,25 @@ module txdfe #(
   );
 
   capture u_capture (
-    .clk        (dsp_clk),
-    .srst       (srst),
-    .scan_en    (scan_en),
+    .clk           (tx_clk),
+    .srst          (srst),
+    .scan_en       (scan_en),
     // paused while x(n) is not formed (folded samples)
-    .run_en     (en_capture & pd_cap_run),
-    .tx_i       (pd_cap_i),
-    .tx_q       (pd_cap_q),
-    .adc_i      (adc_i_reg),
-    .adc_q      (adc_q_reg),
-    .cfg_delay  (cfg_cap_delay),
-    .arm        (cap_arm),
-    .tx_on      (tx_on),
-    .done       (cap_done),
-    .busy       (cap_busy),
-    .tbl_req    (cap_req),
-    .tbl_addr   (cap_addr),
-    .tbl_rdata  (cap_rdata),
-    .tbl_rvalid (cap_rvalid)
+    .run_en        (en_capture & pd_cap_run),
+    .tx_i          (pd_cap_i),
+    .tx_q          (pd_cap_q),
+    .adc_i         (adc_i_reg),
+    .adc_q         (adc_q_reg),
+    .cfg_delay     (cfg_cap_delay),
+    .arm           (cap_arm),
+    .tx_on         (tx_on),
+    .done          (cap_done),
+    .busy          (cap_busy),
+    .tbl_req       (cap_req),
+    .tbl_addr      (cap_addr),
+    .tbl_rdata     (cap_rdata),
+    .tbl_rvalid    (cap_rvalid),
+    .clock_request (capture_request)
   );
 
   energy u_energy (
