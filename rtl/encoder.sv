@@ -533,12 +533,13 @@ module encoder (
   assign frame_busy = frame_active | word_full;
   assign ramp_state = mode;
 
-  // Region clock: both gates, run_en for the edge that sets run_q, and the
-  // ungated flops that still clear after run_q falls (armed, which covers
-  // awake, env_valid, which covers frame_last_edge, and underrun) or after a
-  // table write, where ram_live stays low (tbl_stage2 and tbl_rvalid).
-  // cmd_ready falls with run_q and tbl_stage1 with ram_men.
-  assign clock_request = run_en | run_q | ram_clock_en | armed | env_valid | underrun
-                       | tbl_stage2 | tbl_rvalid;
+  // Region clock: both gates, run_en for the edge that sets run_q, armed
+  // (with awake), which the first tick after a reset sets while run_q is
+  // falling, and the table port's last two stages, which a write leaves
+  // without ram_live. cmd_ready falls with run_q and tbl_stage1 with ram_men.
+  // env_valid, frame_last_edge and underrun clear on the edge after run_q
+  // falls, while the NCO, which runs whenever the encoder does, still asks
+  // for the region clock for its token line.
+  assign clock_request = run_en | run_q | ram_clock_en | armed | tbl_stage2 | tbl_rvalid;
 
 endmodule

@@ -252,8 +252,9 @@ module mask_fir (
     end
   end
 
-  // region clock: both gates, the edge that sets run_q and the edge that
-  // clears a valid pulse left after run_q falls
-  assign clock_request = run_en | run_q | coef_we | dout_valid;
+  // Region clock: both gates and the edges that set and clear run_q. A
+  // valid pulse left after run_q falls clears on the next edge, which the
+  // NCO's token line asks for, as en_chain never runs without en_nco.
+  assign clock_request = run_en | run_q | coef_we;
 
 endmodule
