@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function region-proof mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -200,6 +200,13 @@ $(BUILD)/early.ok: $(BUILD)/early.hash
 
 early: $(BUILD)/early.ok
 
+# The transmit region gate, by induction on the RTL: while it is shut no flop
+# below it outside another gate would change and every gate below it is shut
+REGION := $(BUILD)/region
+
+region-proof:
+	$(call region_proof,$(RTL_FILES),$(REGION))
+
 # Sources, bench and lock
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
@@ -209,7 +216,7 @@ mutants:
 	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
-check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+check: function region-proof $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
 # Every stage to GDS, then every check of the sign-off, the own checks and
 # the hand-off views
