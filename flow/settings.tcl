@@ -207,6 +207,8 @@ set reset_tie_group 8
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The transmit units' region gate, whose enable paths the stage reports
+set region_gate u_tx_gate.u_cell
 
 # Clock tree
 # IHP's fanout limit of 8 binds the clock cells too, so leaf clusters hold at
