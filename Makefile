@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function region-proof mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function region-proof clock-branches mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -206,6 +206,13 @@ REGION := $(BUILD)/region
 
 region-proof:
 	$(call region_proof,$(RTL_FILES),$(REGION))
+
+# Clock sinks of the synthesized netlist ahead of the region gate (the listening
+# set) and below it, and the registers that the encoder's free-running flops reach
+clock-branches: $(BUILD)/synth.v
+	python3 scripts/clock_branches.py $(BUILD)/synth.v --liberty $(SLOW_LIBS) --root dsp_clk \
+	    --gate $(REGION_GATE) --loads u_encoder > $(BUILD)/clock_branches.txt
+	cat $(BUILD)/clock_branches.txt
 
 # Sources, bench and lock
 function:
