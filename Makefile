@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function region-proof clock-branches mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -203,6 +203,8 @@ early: $(BUILD)/early.ok
 # The transmit region gate, by induction on the RTL: while it is shut no flop
 # below it outside another gate would change and every gate below it is shut
 REGION := $(BUILD)/region
+
+.PHONY: region-proof clock-branches
 
 region-proof:
 	$(call region_proof,$(RTL_FILES),$(REGION))
