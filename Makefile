@@ -201,6 +201,22 @@ $(BUILD)/early.ok: $(BUILD)/early.hash
 
 early: $(BUILD)/early.ok
 
+# The transmit region gate, by induction on the RTL: while it is shut no flop
+# below it outside another gate would change and every gate below it is shut
+REGION := $(BUILD)/region
+
+.PHONY: region-proof clock-branches
+
+region-proof:
+	$(call region_proof,$(RTL_FILES),$(REGION))
+
+# Clock sinks of the synthesized netlist ahead of the region gate (the listening
+# set) and below it, and the registers that the encoder's free-running flops reach
+clock-branches: $(BUILD)/synth.v
+	python3 scripts/clock_branches.py $(BUILD)/synth.v --liberty $(SLOW_LIBS) --root dsp_clk \
+	    --gate $(REGION_GATE) --loads u_encoder > $(BUILD)/clock_branches.txt
+	cat $(BUILD)/clock_branches.txt
+
 # Sources, bench and lock
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
@@ -210,7 +226,7 @@ mutants:
 	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
-check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+check: function region-proof $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
 # Every stage to GDS, then every check of the sign-off, the own checks and
 # the hand-off views
