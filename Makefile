@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power power-cts all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -241,10 +241,12 @@ own-checks: $(BUILD)/6_final.gds
 # The three power states on zero-delay and timed activity of the routed layout (the
 # targets judged on the timed figures), then where each state's power goes
 POWER_OUT := $(BUILD)/power
+# Further options of scripts/power.py, such as --keep-traces for make power-stages
+POWER_OPTIONS :=
 
 power: $(BUILD)/6_final.gds
 	@status=0; \
-	$(call timed_power,$(BUILD)/6_final.def,$(OWN_SPEF),$(POWER_OUT),) || status=1; \
+	$(call timed_power,$(BUILD)/6_final.def,$(OWN_SPEF),$(POWER_OUT),$(POWER_OPTIONS)) || status=1; \
 	python3 scripts/power_breakdown.py --netlist $(POWER_OUT)/route/netlist.v --def $(BUILD)/6_final.def \
 	    --zero $(POWER_OUT)/route/zero --timed $(POWER_OUT)/route/timed --out $(POWER_OUT)/breakdown || status=1; \
 	exit $$status
@@ -255,10 +257,28 @@ POWER_CTS_OUT := $(BUILD)/power_cts
 
 power-cts: $(BUILD)/4_cts.def
 	@status=0; \
-	$(call timed_power,$(BUILD)/4_cts.def,'',$(POWER_CTS_OUT),--stage cts) || status=1; \
+	$(call timed_power,$(BUILD)/4_cts.def,'',$(POWER_CTS_OUT),--stage cts $(POWER_OPTIONS)) || status=1; \
 	python3 scripts/power_breakdown.py --netlist $(POWER_CTS_OUT)/cts/netlist.v --def $(BUILD)/4_cts.def \
 	    --zero $(POWER_CTS_OUT)/cts/zero --timed $(POWER_CTS_OUT)/cts/timed --out $(POWER_CTS_OUT)/breakdown || status=1; \
 	exit $$status
+
+# The energy detector's power by stage in every state, and the listen window's net toggles
+# with and without delays, from the runs of make power (STAGES_OF=route) or make power-cts
+# (STAGES_OF=cts); their zero-delay traces must be kept (POWER_OPTIONS=--keep-traces)
+ENERGY_STAGES := --stages u_energy --stage decimator=u_decim --stage phasor=u_phasor \
+    --stage 'mixer=hold_*,u_phase1_gate' --stage CIC=u_cic --stage 'channel filter=u_chfir' \
+    --stage 'window=mode,count,done,energy_sum,busy,energy_value,u_window_gate,u_sum_gate,u_result_gate' \
+    --stage 'control=run_q,phase,u_run_gate'
+STAGES_OF := route
+STAGES_OUT = $(if $(filter cts,$(STAGES_OF)),$(POWER_CTS_OUT),$(POWER_OUT))
+STAGES_RUN = $(STAGES_OUT)/$(STAGES_OF)
+STAGES_DEF = $(if $(filter cts,$(STAGES_OF)),$(BUILD)/4_cts.def,$(BUILD)/6_final.def)
+
+power-stages:
+	python3 scripts/power_breakdown.py --netlist $(STAGES_RUN)/netlist.v --def $(STAGES_DEF) \
+	    --zero $(STAGES_RUN)/zero --timed $(STAGES_RUN)/timed $(ENERGY_STAGES) \
+	    --net-toggles listen $(STAGES_RUN)/zero/listen.vcd $(STAGES_RUN)/timed/listen.nets.saif \
+	    --out $(STAGES_OUT)/stages
 
 # Hold buffers of the routed layout by endpoint class, on sign-off's parasitics
 hold-buffers: $(BUILD)/6_final.def

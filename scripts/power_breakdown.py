@@ -3,6 +3,7 @@
 gates and logic, hold cells by class, spares, ties, fill and the SRAM macros, with the
 glitch share when timed reports stand beside the zero-delay ones."""
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -34,6 +35,8 @@ TRANSMIT_UNITS = {"u_encoder", "u_mask_fir", "u_halfband", "u_cic", "u_mixer", "
 ENERGY_UNIT = "u_energy"
 MAX_UNATTRIBUTED = 0.05
 SUM_TOLERANCE = 0.001
+# Groups of a stage's logic below this are summed in one line
+SMALL_W = 1e-6
 
 # Names as the flow gives them (flow/settings.tcl, scripts/hold_buffers.tcl)
 SPARE_PREFIX = "spare_"
@@ -520,8 +523,8 @@ class Attribution:
                     queue.extend(design.outputs[sink])
         return counts
 
-    def choose(self, name):
-        """Unit of a flat-named cell by RULE."""
+    def sides(self, name):
+        """Fan-in, data fan-out and control fan-out masks of a data cell."""
         design = self.design
         fanin = 0
         for _, net in design.inputs[name]:
@@ -535,11 +538,16 @@ class Attribution:
         for net in design.outputs[name]:
             data |= self.fanout[net]
             control |= self.control[net]
+        return fanin, data, control
+
+    def choose(self, name, within=None):
+        """Unit of a flat-named cell by RULE; with within, among those keys alone."""
+        fanin, data, control = self.sides(name)
         if set(self.keys(fanin)) == {"scan port"}:
             return SCAN, "scan and test ports"
-        outward = data if self.real_units(data) else control
-        units_in = self.real_units(fanin)
-        units_out = self.real_units(outward)
+        outward = data if self.real_units(data, within) else control
+        units_in = self.real_units(fanin, within)
+        units_out = self.real_units(outward, within)
         if not units_in and not units_out:
             return None, "no unit on either side"
         both = units_in & units_out
@@ -555,8 +563,9 @@ class Attribution:
             return next(iter(units_in)), "fan-in (distribution)"
         return self.most(name, both or units_out), "fan-out, most registers"
 
-    def real_units(self, mask):
-        return {key for key in self.keys(mask) if key not in ("port", "scan port")}
+    def real_units(self, mask, within=None):
+        return {key for key in self.keys(mask)
+                if key not in ("port", "scan port") and (within is None or key in within)}
 
     def most(self, name, candidates, backward=False):
         counts = self.fanin_counts(name) if backward else self.endpoint_counts(name)
@@ -578,6 +587,107 @@ class Attribution:
             elif source[0] in self.unit:
                 counts[self.unit[source[0]]] += 1
         return counts
+
+
+# Stages of one unit
+
+STAGE_RULE = (
+    "A named cell u_<unit>.<first>.* of the unit belongs to the stage whose patterns match <first> "
+    "(cut at its first '[', '$' or '.'), or else to a stage named <first>. A flat-named flop takes "
+    "the stage of the nearest named clock gate above it, a flat-named gate that of the nearest named "
+    "gate above or, on a root tree, that of most of the flops it clocks, and a gated-tree buffer "
+    "that of its gate. A flat-named data cell of the unit is placed by the same rule as the units, "
+    "with the unit's registers split by stage and the other units' kept; if that gives it to another "
+    "unit, the rule is taken again among the unit's stages alone."
+)
+
+
+def first_component(name, unit):
+    rest = name[len(unit) + 1:]
+    return re.split(r"[\[$.]", rest, maxsplit=1)[0]
+
+
+class StageAttribution(Attribution):
+    """The attribution again, with the registers of one unit labelled by stage."""
+
+    def __init__(self, design, clocks, base, unit, patterns):
+        self.base = base
+        self.split_unit = unit
+        self.patterns = patterns
+        super().__init__(design, clocks)
+        labels = {self.label(stage) for stage in self.stages()}
+        self.stage = {}
+        self.stage_how = {}
+        for name, owner in base.unit.items():
+            if owner != unit:
+                continue
+            if design.kind(name) in ("flop", "gate", "macro"):
+                self.stage[name], self.stage_how[name] = self.unit[name][len(unit) + 1:], self.how[name]
+                continue
+            choice, how = self.unit.get(name), self.how.get(name)
+            if choice not in labels:
+                choice, how = self.choose(name, within=labels)
+                how = f"among the stages: {how}"
+            self.stage[name] = choice[len(unit) + 1:] if choice else None
+            self.stage_how[name] = how
+        for name, gate in clocks.gated_tree.items():
+            if base.unit.get(gate) == unit:
+                self.stage[name], self.stage_how[name] = self.stage[gate], "clock gate above"
+
+    def label(self, stage):
+        return f"{self.split_unit}:{stage}"
+
+    def stage_of_name(self, name):
+        first = first_component(name, self.split_unit)
+        for stage, patterns in self.patterns:
+            if any(fnmatch.fnmatchcase(first, pattern) for pattern in patterns):
+                return stage
+        return first
+
+    def stages(self):
+        found = {self.stage_of_name(name) for name in self.design.instances
+                 if name.startswith(self.split_unit + ".")}
+        return found | {stage for stage, _ in self.patterns}
+
+    def register_units(self):
+        super().register_units()
+        design, clocks, unit = self.design, self.clocks, self.split_unit
+        registers = [name for name in design.instances
+                     if self.unit.get(name) == unit and design.kind(name) in ("flop", "gate", "macro")]
+        staged = {name: self.stage_of_name(name) for name in registers if named_unit(name) == unit}
+        for name in registers:
+            if name in staged or design.kind(name) == "gate":
+                continue
+            gate = clocks.sink_gate.get(name)
+            while gate is not None and gate not in staged:
+                gate = clocks.gate_above.get(gate)
+            if gate is not None:
+                staged[name] = staged[gate]
+        for name in registers:
+            if name in staged or design.kind(name) != "gate":
+                continue
+            gate = clocks.gate_above.get(name)
+            while gate is not None and gate not in staged:
+                gate = clocks.gate_above.get(gate)
+            if gate is not None:
+                staged[name] = staged[gate]
+        # Flat gates on a root tree, and the flops below them
+        for name in registers:
+            if name in staged or design.kind(name) != "gate":
+                continue
+            clocked = Counter(staged.get(flop) for flop, gate in clocks.sink_gate.items() if gate == name)
+            clocked.pop(None, None)
+            if clocked:
+                staged[name] = clocked.most_common(1)[0][0]
+        for name in registers:
+            if name not in staged:
+                gate = clocks.sink_gate.get(name)
+                while gate is not None and gate not in staged:
+                    gate = clocks.gate_above.get(gate)
+                staged[name] = staged[gate] if gate is not None else "unplaced"
+        for name, stage in staged.items():
+            self.unit[name] = self.label(stage)
+        self.register_stage = staged
 
 
 # Hold cells
@@ -858,6 +968,16 @@ def main():
     parser.add_argument("--lib", default=str(CELL_LIB), help="standard-cell Liberty file")
     parser.add_argument("--macro-lib", nargs="+", default=[str(path) for path in MACRO_LIBS])
     parser.add_argument("--out", required=True, help="folder for power_breakdown.txt and power_breakdown.json")
+    parser.add_argument("--stages", metavar="UNIT",
+                        help="also break this unit down by its sub-instances and stages, in every state")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=PATTERN,...",
+                        help="with --stages, a stage of the names below the unit that match a pattern "
+                             "(cut at the first '[', '$' or '.'); others go by sub-instance")
+    parser.add_argument("--net-toggles", nargs=3, metavar=("STATE", "TRACE", "ACTIVITY"),
+                        help="compare each net's toggles in one state: the zero-delay VCD trace of the "
+                             "window and the timed run's activity of the nets (SAIF)")
+    parser.add_argument("--scope", default="txdfe_tb/dut", help="the design's instance in trace and activity")
+    parser.add_argument("--period-ns", default="7.518", help="dsp_clk period, for the toggles per cycle")
     args = parser.parse_args()
 
     try:
@@ -877,6 +997,30 @@ def main():
         clocks = ClockTrees(design)
         attribution = Attribution(design, clocks)
         row_of, hold_of = groups_of(design, clocks, attribution, hold_cells(design, clocks))
+        staging = None
+        if args.stage and not args.stages:
+            raise BreakdownError("--stage needs --stages")
+        if args.stages:
+            patterns = []
+            for text in args.stage:
+                stage, _, listed = text.partition("=")
+                if not stage or not listed:
+                    raise BreakdownError(f"--stage {text}: not NAME=PATTERN,...")
+                patterns.append((stage, [pattern for pattern in listed.split(",") if pattern]))
+            if not any(unit == args.stages for unit in attribution.unit.values()):
+                raise BreakdownError(f"--stages {args.stages}: no cell of that unit")
+            staging = StageAttribution(design, clocks, attribution, args.stages, patterns)
+        toggles = None
+        if args.net_toggles:
+            state, trace, activity = args.net_toggles
+            for path in (trace, activity):
+                if not Path(path).is_file():
+                    raise BreakdownError(f"missing input {path}")
+            zero_counts, (first, last) = trace_toggles(trace, "TOP/" + args.scope)
+            timed_counts, span = saif_toggles(activity, args.scope)
+            if first is None or abs((last - first) - span) > 100:
+                raise BreakdownError(f"trace {trace} spans {first} to {last} ps, the activity {span} ps")
+            toggles = (state, zero_counts, timed_counts, span)
 
         results = {}
         for state in args.states:
@@ -889,7 +1033,18 @@ def main():
         print(f"power breakdown: ERROR: {error}", file=sys.stderr)
         return 2
 
-    lines, document, failures = report(args, clocks, attribution, row_of, hold_of, results, layout_cells)
+    lines, document, failures = report(args, clocks, attribution, row_of, hold_of, results, layout_cells,
+                                       staging)
+    if toggles:
+        state, zero_counts, timed_counts, span = toggles
+        toggle_lines, document["net_toggles"] = toggle_section(
+            state, design, clocks, attribution, staging, results[state][0], zero_counts, timed_counts, span,
+            1000 * float(args.period_ns), failures)
+        at = lines.index(next(line for line in reversed(lines) if line.startswith("RESULT ")))
+        lines[at:at] = toggle_lines + [""]
+        lines[-1] = "RESULT " + ("FAIL: " + "; ".join(failures) if failures else "PASS")
+        document["failures"] = failures
+        document["result"] = "FAIL" if failures else "PASS"
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "power_breakdown.txt").write_text("\n".join(lines) + "\n")
@@ -901,7 +1056,7 @@ def main():
     return 0
 
 
-def report(args, clocks, attribution, row_of, hold_of, results, layout_cells):
+def report(args, clocks, attribution, row_of, hold_of, results, layout_cells, staging=None):
     timed = args.timed is not None
     label_of = dict(STATES)
     below = branch_units(clocks, attribution)
@@ -935,6 +1090,17 @@ def report(args, clocks, attribution, row_of, hold_of, results, layout_cells):
                                             clocks, below, dsp_buffers, first_level, hold_of, failures)
         lines += state_lines
         document["states"][state] = record
+
+    if staging:
+        lines += ["", *textwrap.wrap(f"Stages of {staging.split_unit}: " + STAGE_RULE, 100)]
+        document["stage_rule"] = STAGE_RULE
+        document["stages"] = {}
+        for state in args.states:
+            runs, _ = results[state]
+            stage_lines, record = stage_section(state, label_of.get(state, state), runs, row_of, staging,
+                                                timed, failures)
+            lines += stage_lines
+            document["stages"][state] = record
 
     if LISTEN in args.states:
         budget_lines, budget = listening_budget(clocks, below, dsp_buffers, row_of, hold_of,
@@ -1083,6 +1249,326 @@ def state_section(state, label, rows, runs, totals, timed, clocks, below, dsp_bu
         "hold_cells_by_class_and_unit_mw": {cls: {unit: 1e3 * value for unit, value in units.items()}
                                             for cls, units in hold_units.items()},
     }
+    return lines, record
+
+
+def stage_names(staging, keys):
+    """The stages of the staged unit among the keys of a mask, in stage order, then ports and other units."""
+    unit = staging.split_unit
+    order = [stage for stage, _ in staging.patterns]
+    names = set()
+    for key in keys:
+        if key.startswith(unit + ":"):
+            names.add(key[len(unit) + 1:])
+        elif key in ("port", "scan port"):
+            names.add("ports")
+        else:
+            names.add("other units")
+    return ", ".join(sorted(names, key=lambda item: (order.index(item) if item in order else len(order), item)))
+
+
+def stage_section(state, label, runs, row_of, staging, timed, failures):
+    """One unit's power in a state by stage and part, and its logic by the stages around it."""
+    unit = staging.split_unit
+    zero, late = runs["zero"], runs.get("timed")
+    parts = {("gated clock tree", unit): "gated clock tree"}
+    parts.update({("unit", f"{unit} {part}"): part for part in PARTS})
+    members = [(name, parts[key]) for name, key in row_of.items() if key in parts]
+    order = [stage for stage, _ in staging.patterns]
+    order += sorted({staging.stage.get(name) or "unplaced" for name, _ in members} - set(order))
+
+    table = defaultdict(lambda: {"cells": 0, "zero": 0.0, "timed": 0.0})
+    for name, part in members:
+        stage = staging.stage.get(name) or "unplaced"
+        for key in ((stage, part), (stage, "all")):
+            table[key]["cells"] += 1
+            table[key]["zero"] += zero[name]["total"]
+            table[key]["timed"] += late[name]["total"] if timed else 0.0
+
+    title = f"{state}: {unit} by stage ({label})"
+    lines = ["", title, "-" * len(title), ""]
+    header = ["Stage", "Part", "Cells", "mW zero-delay"] + (["mW timed", "glitch mW"] if timed else [])
+    body, records = [], []
+    for stage in order:
+        first = True
+        for part in ["gated clock tree", *PARTS, "all"]:
+            entry = table.get((stage, part))
+            if entry is None:
+                continue
+            line = [stage if first else "", part if part != "all" else "stage in all", entry["cells"],
+                    mw(entry["zero"])]
+            first = False
+            record = {"stage": stage, "part": part, "cells": entry["cells"], "zero_mw": 1e3 * entry["zero"]}
+            if timed:
+                line += [mw(entry["timed"]), mw(entry["timed"] - entry["zero"])]
+                record.update({"timed_mw": 1e3 * entry["timed"],
+                               "glitch_mw": 1e3 * (entry["timed"] - entry["zero"])})
+            body.append(line)
+            records.append(record)
+    total_zero = sum(zero[name]["total"] for name, _ in members)
+    total_timed = sum(late[name]["total"] for name, _ in members) if timed else 0.0
+    body.append([f"{unit} in all", "", len(members), mw(total_zero)]
+                + ([mw(total_timed), mw(total_timed - total_zero)] if timed else []))
+    lines += rst_table(header, body, "llrr" + ("rr" if timed else ""))
+    stage_sum = sum(table[(stage, "all")]["zero"] for stage in order if (stage, "all") in table)
+    if abs(stage_sum - total_zero) > SUM_TOLERANCE * max(total_zero, 1e-12):
+        failures.append(f"{state}: the stages of {unit} add up to {mw(stage_sum)} mW, the unit to {mw(total_zero)} mW")
+    unplaced = table.get(("unplaced", "all"), {"zero": 0.0})["zero"]
+    lines += ["", f"Cells of {unit} left without a stage: {mw(unplaced)} mW zero-delay. A flop's glitch "
+              "part is the power of its D pin's extra toggles, as every flop output toggles alike."]
+
+    # Logic by the stages on its two sides
+    def named(keys):
+        return stage_names(staging, keys)
+
+    between = defaultdict(lambda: {"cells": 0, "zero": 0.0, "timed": 0.0})
+    for name, part in members:
+        if part != "logic":
+            continue
+        fanin, data, control = staging.sides(name)
+        outward = data if staging.real_units(data) else control
+        key = (staging.stage.get(name) or "unplaced", named(staging.keys(fanin)), named(staging.keys(outward)))
+        between[key]["cells"] += 1
+        between[key]["zero"] += zero[name]["total"]
+        between[key]["timed"] += late[name]["total"] if timed else 0.0
+    ranked = sorted(between.items(), key=lambda kv: (-(kv[1]["timed"] if timed else kv[1]["zero"]), kv[0]))
+    shown = [(key, entry) for key, entry in ranked if max(entry["zero"], entry["timed"]) >= SMALL_W]
+    rest = [entry for key, entry in ranked if max(entry["zero"], entry["timed"]) < SMALL_W]
+    lines += ["", f"{unit} logic by the stages of its fan-in and fan-out registers"
+              + (", largest timed power first:" if timed else ", largest first:"), ""]
+    body = [[stage, source, sink, entry["cells"], mw(entry["zero"])]
+            + ([mw(entry["timed"]), mw(entry["timed"] - entry["zero"])] if timed else [])
+            for (stage, source, sink), entry in shown]
+    if rest:
+        zero_rest = sum(entry["zero"] for entry in rest)
+        timed_rest = sum(entry["timed"] for entry in rest)
+        body.append([f"{len(rest)} more groups", "", "", sum(entry["cells"] for entry in rest), mw(zero_rest)]
+                    + ([mw(timed_rest), mw(timed_rest - zero_rest)] if timed else []))
+    lines += rst_table(["Stage", "Fan-in", "Fan-out", "Cells", "mW zero-delay"]
+                       + (["mW timed", "glitch mW"] if timed else []), body, "lllrr" + ("rr" if timed else ""))
+    record = {"unit": unit, "rows": records, "unit_zero_mw": 1e3 * total_zero,
+              "unit_timed_mw": 1e3 * total_timed if timed else None,
+              "logic_between": [{"stage": stage, "fan_in": source, "fan_out": sink, "cells": entry["cells"],
+                                 "zero_mw": 1e3 * entry["zero"],
+                                 **({"timed_mw": 1e3 * entry["timed"]} if timed else {})}
+                                for (stage, source, sink), entry in ranked]}
+    return lines, record
+
+
+# Net toggles with and without delays
+
+def trace_toggles(path, scope, window_ps=None):
+    """Changes of every one-bit variable directly in scope (a path such as TOP/txdfe_tb/dut) of a
+    VCD trace, from its first value on; and the trace's span in its time unit."""
+    wanted = scope.split("/")
+    stack = []
+    codes = defaultdict(list)
+    vectors = defaultdict(list)
+    counts = {}
+    last = {}
+    first_time = last_time = None
+    try:
+        with open(path, "rb") as trace:
+            for raw in trace:
+                line = raw.strip()
+                if not line:
+                    continue
+                head = line[:1]
+                if head == b"#":
+                    now = int(line[1:])
+                    first_time = now if first_time is None else first_time
+                    last_time = now
+                elif head in b"01xXzZ" and len(line) > 1:
+                    code = line[1:]
+                    if code in codes:
+                        value = head if head in b"01" else b"x"
+                        before = last.get(code)
+                        if before is not None and before != b"x" and value != b"x" and value != before:
+                            for name in codes[code]:
+                                counts[name] += 1
+                        last[code] = value
+                elif head in b"bB" and b" " in line:
+                    value, code = line[1:].split(None, 1)
+                    if code in vectors:
+                        for name, width, low, step in vectors[code]:
+                            bits = value.rjust(width, b"x" if value[:1] in b"xXzZ" else b"0")[-width:]
+                            for index in range(width):
+                                bit = bits[width - 1 - index:width - index]
+                                bit = bit if bit in (b"0", b"1") else b"x"
+                                key = f"{name}[{low + step * index}]"
+                                before = last.get((code, index))
+                                if before is not None and before != b"x" and bit != b"x" and bit != before:
+                                    counts[key] += 1
+                                last[(code, index)] = bit
+                elif line.startswith(b"$scope"):
+                    stack.append(line.split()[2].decode())
+                elif line.startswith(b"$upscope"):
+                    stack.pop()
+                elif line.startswith(b"$var") and stack == wanted:
+                    words = line.split()
+                    if len(words) >= 6 and words[2] == b"1":
+                        name = words[4].decode()
+                        if len(words) >= 7 and words[5].startswith(b"["):
+                            name += words[5].decode()
+                        codes[words[3]].append(name)
+                        counts[name] = 0
+                    elif len(words) >= 7 and words[1] == b"wire":
+                        bounds = re.fullmatch(r"\[(\d+):(\d+)\]", words[5].decode())
+                        if bounds:
+                            high, low = int(bounds.group(1)), int(bounds.group(2))
+                            width = abs(high - low) + 1
+                            if width == int(words[2]):
+                                name = words[4].decode()
+                                vectors[words[3]].append((name, width, low, 1 if high >= low else -1))
+                                for index in range(width):
+                                    counts[f"{name}[{low + (1 if high >= low else -1) * index}]"] = 0
+    except (OSError, ValueError, IndexError) as error:
+        raise BreakdownError(f"trace {path}: {error}")
+    if not counts:
+        raise BreakdownError(f"trace {path}: no one-bit variable in scope {scope}")
+    return counts, (first_time, last_time)
+
+
+def saif_toggles(path, scope):
+    import saif_pins
+    try:
+        nets, duration, timescale = saif_pins.read_nets(path, scope)
+    except saif_pins.SaifError as error:
+        raise BreakdownError(str(error))
+    counts = {}
+    for name, fields in nets.items():
+        match = re.search(r"\(TC\s+(\d+)\)", fields)
+        if match is None:
+            raise BreakdownError(f"activity {path}: net {name} has no TC")
+        counts[name] = int(match.group(1))
+    span = re.fullmatch(r"\(DURATION\s+(\d+)\)", duration)
+    if span is None or timescale.replace(" ", "") != "(TIMESCALE1ps)":
+        raise BreakdownError(f"activity {path}: {timescale} {duration}, not ps")
+    return counts, int(span.group(1))
+
+
+def register_name(name):
+    return re.split(r"[\[$]", name, maxsplit=1)[0]
+
+
+def toggle_section(state, design, clocks, attribution, staging, runs, zero_counts, timed_counts, span,
+                   period_ps, failures, rows=25):
+    """Nets that toggle more often with delays than without: the largest, where the extra
+    toggles start, and the D pins of the flops that see them."""
+    nets = set(design.driver) | set(design.sinks)
+    compared = [net for net in nets if net in timed_counts]
+    lacking_zero = [net for net in compared if net not in zero_counts]
+    if len(compared) < 0.95 * len(nets):
+        failures.append(f"{state} toggles: only {len(compared)} of {len(nets)} nets in the timed activity")
+    if lacking_zero:
+        failures.append(f"{state} toggles: {len(lacking_zero)} nets of the timed activity are not in the trace, "
+                        f"e.g. {', '.join(sorted(lacking_zero)[:3])}")
+    extra = {net: timed_counts[net] - zero_counts.get(net, 0) for net in compared}
+
+    def owner(name):
+        if name == "PORT":
+            return "port"
+        unit = attribution.unit.get(name)
+        if staging and unit == staging.split_unit:
+            return f"{unit} {staging.stage.get(name) or 'unplaced'}"
+        return unit or "other"
+
+    cycles = span / period_ps
+    lines = ["", f"{state}: toggles with and without delays", "-" * (len(state) + 36), "",
+             f"{len(compared)} nets; {sum(zero_counts.get(net, 0) for net in compared)} toggles zero-delay, "
+             f"{sum(timed_counts[net] for net in compared)} timed, over {span / 1000:.3f} ns "
+             f"({cycles:.0f} dsp_clk cycles).", ""]
+
+    # Where the extra toggles start: a cell's own share is what its output has beyond its worst input
+    generated = defaultdict(lambda: [0, 0, 0])
+    for name in attribution.data_cells:
+        outs = design.outputs[name]
+        if not outs:
+            continue
+        inputs = [extra.get(net, 0) for _, net in design.inputs[name]]
+        own = max(0, max(extra.get(net, 0) for net in outs) - max(inputs, default=0))
+        key = owner(name)
+        generated[key][0] += 1
+        generated[key][1] += own
+        generated[key][2] += sum(max(0, extra.get(net, 0)) for net in outs)
+    lines += ["Extra toggles on the outputs of data cells by owner; own: what a cell's output has beyond its "
+              "busiest input:", ""]
+    ranked = sorted(generated.items(), key=lambda kv: -kv[1][2])
+    lines += rst_table(["Owner", "Data cells", "Extra toggles", "Own extra toggles", "Per cycle"],
+                       [[key, count, total, own, f"{total / cycles:.1f}"] for key, (count, own, total) in ranked
+                        if total][:rows], "lrrrr")
+
+    # The same inside the staged unit, by the stages on the two sides of each cell
+    if staging:
+        unit = staging.split_unit
+        groups = defaultdict(lambda: [0, 0, 0])
+        for name in attribution.data_cells:
+            if attribution.unit.get(name) != unit or not design.outputs[name]:
+                continue
+            fanin, data, control = staging.sides(name)
+            outward = data if staging.real_units(data) else control
+            key = (staging.stage.get(name) or "unplaced", stage_names(staging, staging.keys(fanin)),
+                   stage_names(staging, staging.keys(outward)))
+            inputs = [extra.get(net, 0) for _, net in design.inputs[name]]
+            outs = max(extra.get(net, 0) for net in design.outputs[name])
+            groups[key][0] += 1
+            groups[key][1] += max(0, outs - max(inputs, default=0))
+            groups[key][2] += max(0, outs)
+        lines += ["", f"{unit} data cells by the stages of their fan-in and fan-out registers, most own extra "
+                  "toggles first:", ""]
+        ranked_groups = sorted(groups.items(), key=lambda kv: (-kv[1][1], kv[0]))[:12]
+        lines += rst_table(["Stage", "Fan-in", "Fan-out", "Cells", "Extra toggles", "Own extra toggles"],
+                           [[*key, count, total, own] for key, (count, own, total) in ranked_groups], "lllrrr")
+
+    # The largest nets
+    top = sorted(compared, key=lambda net: (-extra[net], net))[:rows]
+    lines += ["", "Nets with the most extra toggles:", ""]
+    body = []
+    for net in top:
+        driver, pin = design.driver.get(net, ("none", ""))
+        master = design.master(driver) if driver in design.instances else driver
+        loads = Counter(design.kind(sink) if sink in design.instances else "port" for sink, _ in design.sinks[net])
+        body.append([net, f"{driver}/{pin}", master, owner(driver), zero_counts.get(net, 0), timed_counts[net],
+                     ", ".join(f"{count} {kind}" for kind, count in sorted(loads.items()))])
+    lines += rst_table(["Net", "Driver", "Master", "Owner", "Zero-delay", "Timed", "Loads"], body, "llllrrl")
+
+    # Flop D pins by register
+    registers = defaultdict(lambda: {"flops": 0, "clock": 0, "zero": 0, "timed": 0, "owner": None,
+                                     "zero_mw": 0.0, "timed_mw": 0.0})
+    for name in design.instances:
+        if design.kind(name) != "flop":
+            continue
+        unit = attribution.unit.get(name)
+        if staging and unit != staging.split_unit:
+            continue
+        master = design.master(name)
+        pins = dict(design.inputs[name])
+        clock = pins.get(design.cells[master]["clock"])
+        data = pins.get("D")
+        if data is None or clock is None:
+            continue
+        entry = registers[register_name(name)]
+        entry["flops"] += 1
+        entry["zero_mw"] += 1e3 * runs["zero"][name]["total"]
+        entry["timed_mw"] += 1e3 * runs["timed"][name]["total"] if "timed" in runs else 0.0
+        entry["clock"] += timed_counts.get(clock, 0) // 2
+        entry["zero"] += zero_counts.get(data, 0)
+        entry["timed"] += timed_counts.get(data, 0)
+        entry["owner"] = owner(name)
+    ranked = sorted(registers.items(), key=lambda kv: (-(kv[1]["timed"] - kv[1]["zero"]), kv[0]))
+    lines += ["", "Flop D pins by register, largest extra toggles first (clock: rising edges a flop, "
+              "per cycle):", ""]
+    lines += rst_table(["Register", "Owner", "Flops", "Clock", "D zero-delay", "D timed", "D per flop and clock",
+                        "mW zero-delay", "mW timed"],
+                       [[register, entry["owner"], entry["flops"], f"{entry['clock'] / entry['flops'] / cycles:.2f}",
+                         entry["zero"], entry["timed"], f"{entry['timed'] / max(entry['clock'], 1):.2f}",
+                         f"{entry['zero_mw']:.3f}", f"{entry['timed_mw']:.3f}"]
+                        for register, entry in ranked[:rows]], "llrrrrrrr")
+    record = {"nets": len(compared), "cycles": cycles,
+              "by_owner": {key: {"logic_cells": count, "extra": total, "own_extra": own}
+                           for key, (count, own, total) in generated.items()},
+              "top_nets": [{"net": net, "zero": zero_counts.get(net, 0), "timed": timed_counts[net]} for net in top],
+              "registers": {register: entry for register, entry in registers.items()}}
     return lines, record
 
 
