@@ -162,20 +162,23 @@ module energy_cic (
     end
   end
 
-  // combs on shared subtractors; they flush in two outputs, so no reset
-  assign comb_int2 = comb_q ? int2_q : int2_i;
+  // Combs on shared subtractors; they flush in two outputs, so no reset.
+  // Integrator 2 enters only in the two comb steps and is zero otherwise, so
+  // the combs, out and the filter history's D pins rest between outputs
+  // instead of following integrator 2 every fourth cycle.
+  assign comb_int2 = ({22{comb_i}} & int2_i) | ({22{comb_q}} & int2_q);
   assign comb_dly1 = comb_q ? dly1_q : dly1_i;
   assign comb_dly2 = comb_q ? dly2_q : dly2_i;
   assign comb1     = comb_int2[21:2] - comb_dly1;
   assign comb2     = comb1[19:1] - comb_dly2;
 
   always_ff @(posedge comb_i_gclk) begin
-    dly1_i <= int2_i[21:2];
+    dly1_i <= comb_int2[21:2];
     dly2_i <= comb1[19:1];
   end
 
   always_ff @(posedge comb_q_gclk) begin
-    dly1_q <= int2_q[21:2];
+    dly1_q <= comb_int2[21:2];
     dly2_q <= comb1[19:1];
   end
 
