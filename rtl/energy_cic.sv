@@ -36,6 +36,7 @@ module energy_cic (
   // add no offset. As the truncations depend on the integrator state, start
   // clears it, so that a result depends only on the samples since start.
   logic        lane_q;
+  logic        int2_lane_q;
   logic        subtract;
   logic [30:0] term;
   logic [30:0] int1_i;
@@ -44,6 +45,7 @@ module energy_cic (
   logic [21:0] int2_q;
   logic [30:0] int1_sel;
   logic [21:0] int2_sel;
+  logic [21:0] int2_term;
   logic [30:0] int1_next;
   logic [21:0] int2_next;
 
@@ -59,8 +61,9 @@ module energy_cic (
   logic [19:0] rounded;
   logic [17:0] wide;
 
-  assign lane_q   = tick[0] | tick[1];
-  assign subtract = tick[1];
+  assign lane_q      = tick[0] | tick[1];
+  assign int2_lane_q = tick[3] | tick[0];
+  assign subtract    = tick[1];
 
   clock_gate u_int1_i_gate (
     .clk     (clk),
@@ -122,13 +125,17 @@ module energy_cic (
 
   assign go = tick[2] & (count == 5'd31) & ~start;
 
-  // integrators, modulo 2^31 and 2^22, on shared adders; integrator 2 takes
-  // integrator 1 before the first product of a sample is added
+  // Integrators, modulo 2^31 and 2^22, on shared adders; integrator 2 takes
+  // integrator 1 before the first product of a sample is added. The adder of
+  // integrator 2 turns to lane Q in phase 3 and back to lane I in phase 1, the
+  // cycles after the lane's integrator 1 last changed, so that its sum and the
+  // D pins of integrator 2 change twice in four cycles, not every cycle.
   assign term      = {{10{product[27]}}, product[27:7]};
   assign int1_sel  = lane_q ? int1_q : int1_i;
-  assign int2_sel  = lane_q ? int2_q : int2_i;
+  assign int2_sel  = int2_lane_q ? int2_q : int2_i;
+  assign int2_term = int2_lane_q ? int1_q[30:9] : int1_i[30:9];
   assign int1_next = subtract ? int1_sel - term : int1_sel + term;
-  assign int2_next = int2_sel + int1_sel[30:9];
+  assign int2_next = int2_sel + int2_term;
 
   always_ff @(posedge int1_i_gclk) begin
     if (srst | start) begin
