@@ -38,6 +38,10 @@ module energy_cic (
   logic        lane_q;
   logic        int2_lane_q;
   logic        subtract;
+  logic        zero_int1_i;
+  logic        zero_int1_q;
+  logic        zero_int2_i;
+  logic        zero_int2_q;
   logic [30:0] term;
   logic [30:0] int1_i;
   logic [30:0] int1_q;
@@ -137,8 +141,17 @@ module energy_cic (
   assign int1_next = subtract ? int1_sel - term : int1_sel + term;
   assign int2_next = int2_sel + int2_term;
 
+  // Each integrator's D pins see its sum only in the phases that open its
+  // gate and zero in the others, as the gate passes no edge then; so they
+  // rest between their clocks instead of following the shared adders and the
+  // multiplier's partial products every cycle.
+  assign zero_int1_i = srst | start | ~(tick[2] | tick[3]);
+  assign zero_int1_q = srst | start | ~lane_q;
+  assign zero_int2_i = srst | start | ~tick[2];
+  assign zero_int2_q = srst | start | ~tick[0];
+
   always_ff @(posedge int1_i_gclk) begin
-    if (srst | start) begin
+    if (zero_int1_i) begin
       int1_i <= '0;
     end else begin
       int1_i <= int1_next;
@@ -146,7 +159,7 @@ module energy_cic (
   end
 
   always_ff @(posedge int1_q_gclk) begin
-    if (srst | start) begin
+    if (zero_int1_q) begin
       int1_q <= '0;
     end else begin
       int1_q <= int1_next;
@@ -154,7 +167,7 @@ module energy_cic (
   end
 
   always_ff @(posedge int2_i_gclk) begin
-    if (srst | start) begin
+    if (zero_int2_i) begin
       int2_i <= '0;
     end else begin
       int2_i <= int2_next;
@@ -162,7 +175,7 @@ module energy_cic (
   end
 
   always_ff @(posedge int2_q_gclk) begin
-    if (srst | start) begin
+    if (zero_int2_q) begin
       int2_q <= '0;
     end else begin
       int2_q <= int2_next;
