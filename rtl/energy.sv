@@ -153,15 +153,23 @@ module energy (
   // in phases 2, 3, 0 and 1 go to the CIC, which sums i cos + q sin into
   // lane I and q cos - i sin into lane Q. The registers reset so that no
   // unknown value reaches the CIC integrators, which would hold it for good.
+  // The decimator's sum changes every cycle, so hold_i and hold_q see it only
+  // in phase 1, when they load, and zero otherwise.
+  always_ff @(posedge phase1_gclk) begin
+    if (srst | ~tick[1]) begin
+      hold_i <= '0;
+      hold_q <= '0;
+    end else begin
+      hold_i <= dec_i;
+      hold_q <= dec_q;
+    end
+  end
+
   always_ff @(posedge phase1_gclk) begin
     if (srst) begin
-      hold_i   <= '0;
-      hold_q   <= '0;
       hold_cos <= '0;
       hold_sin <= '0;
     end else begin
-      hold_i   <= dec_i;
-      hold_q   <= dec_q;
       hold_cos <= phasor_cos;
       hold_sin <= phasor_sin;
     end

@@ -46,9 +46,9 @@ module energy_decim4 (
     end
   end
 
-  // first two samples in phase 3
+  // first two samples in phase 3; the D pins see the sum only then
   always_ff @(posedge pair_gclk) begin
-    if (srst) begin
+    if (srst | ~tick[3]) begin
       pair_i <= '0;
       pair_q <= '0;
     end else begin
