@@ -36,7 +36,12 @@ module energy_cic (
   // add no offset. As the truncations depend on the integrator state, start
   // clears it, so that a result depends only on the samples since start.
   logic        lane_q;
+  logic        int2_lane_q;
   logic        subtract;
+  logic        zero_int1_i;
+  logic        zero_int1_q;
+  logic        zero_int2_i;
+  logic        zero_int2_q;
   logic [30:0] term;
   logic [30:0] int1_i;
   logic [30:0] int1_q;
@@ -44,6 +49,7 @@ module energy_cic (
   logic [21:0] int2_q;
   logic [30:0] int1_sel;
   logic [21:0] int2_sel;
+  logic [21:0] int2_term;
   logic [30:0] int1_next;
   logic [21:0] int2_next;
 
@@ -59,8 +65,9 @@ module energy_cic (
   logic [19:0] rounded;
   logic [17:0] wide;
 
-  assign lane_q   = tick[0] | tick[1];
-  assign subtract = tick[1];
+  assign lane_q      = tick[0] | tick[1];
+  assign int2_lane_q = tick[3] | tick[0];
+  assign subtract    = tick[1];
 
   clock_gate u_int1_i_gate (
     .clk     (clk),
@@ -122,16 +129,29 @@ module energy_cic (
 
   assign go = tick[2] & (count == 5'd31) & ~start;
 
-  // integrators, modulo 2^31 and 2^22, on shared adders; integrator 2 takes
-  // integrator 1 before the first product of a sample is added
+  // Integrators, modulo 2^31 and 2^22, on shared adders; integrator 2 takes
+  // integrator 1 before the first product of a sample is added. The adder of
+  // integrator 2 turns to lane Q in phase 3 and back to lane I in phase 1, the
+  // cycles after the lane's integrator 1 last changed, so that its sum and the
+  // D pins of integrator 2 change twice in four cycles, not every cycle.
   assign term      = {{10{product[27]}}, product[27:7]};
   assign int1_sel  = lane_q ? int1_q : int1_i;
-  assign int2_sel  = lane_q ? int2_q : int2_i;
+  assign int2_sel  = int2_lane_q ? int2_q : int2_i;
+  assign int2_term = int2_lane_q ? int1_q[30:9] : int1_i[30:9];
   assign int1_next = subtract ? int1_sel - term : int1_sel + term;
-  assign int2_next = int2_sel + int1_sel[30:9];
+  assign int2_next = int2_sel + int2_term;
+
+  // Each integrator's D pins see its sum only in the phases that open its
+  // gate and zero in the others, as the gate passes no edge then; so they
+  // rest between their clocks instead of following the shared adders and the
+  // multiplier's partial products every cycle.
+  assign zero_int1_i = srst | start | ~(tick[2] | tick[3]);
+  assign zero_int1_q = srst | start | ~lane_q;
+  assign zero_int2_i = srst | start | ~tick[2];
+  assign zero_int2_q = srst | start | ~tick[0];
 
   always_ff @(posedge int1_i_gclk) begin
-    if (srst | start) begin
+    if (zero_int1_i) begin
       int1_i <= '0;
     end else begin
       int1_i <= int1_next;
@@ -139,7 +159,7 @@ module energy_cic (
   end
 
   always_ff @(posedge int1_q_gclk) begin
-    if (srst | start) begin
+    if (zero_int1_q) begin
       int1_q <= '0;
     end else begin
       int1_q <= int1_next;
@@ -147,7 +167,7 @@ module energy_cic (
   end
 
   always_ff @(posedge int2_i_gclk) begin
-    if (srst | start) begin
+    if (zero_int2_i) begin
       int2_i <= '0;
     end else begin
       int2_i <= int2_next;
@@ -155,27 +175,30 @@ module energy_cic (
   end
 
   always_ff @(posedge int2_q_gclk) begin
-    if (srst | start) begin
+    if (zero_int2_q) begin
       int2_q <= '0;
     end else begin
       int2_q <= int2_next;
     end
   end
 
-  // combs on shared subtractors; they flush in two outputs, so no reset
-  assign comb_int2 = comb_q ? int2_q : int2_i;
+  // Combs on shared subtractors; they flush in two outputs, so no reset.
+  // Integrator 2 enters only in the two comb steps and is zero otherwise, so
+  // the combs, out and the filter history's D pins rest between outputs
+  // instead of following integrator 2 every fourth cycle.
+  assign comb_int2 = ({22{comb_i}} & int2_i) | ({22{comb_q}} & int2_q);
   assign comb_dly1 = comb_q ? dly1_q : dly1_i;
   assign comb_dly2 = comb_q ? dly2_q : dly2_i;
   assign comb1     = comb_int2[21:2] - comb_dly1;
   assign comb2     = comb1[19:1] - comb_dly2;
 
   always_ff @(posedge comb_i_gclk) begin
-    dly1_i <= int2_i[21:2];
+    dly1_i <= comb_int2[21:2];
     dly2_i <= comb1[19:1];
   end
 
   always_ff @(posedge comb_q_gclk) begin
-    dly1_q <= int2_q[21:2];
+    dly1_q <= comb_int2[21:2];
     dly2_q <= comb1[19:1];
   end
 
