@@ -197,12 +197,19 @@ set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
 # multiplexers) and left holes elsewhere, and global routing overflowed there
 # by one or two Metal3 tracks (run route-05).
 set place_density 0.50
+# Read terms of the energy detector's channel-filter history, padded
+set padded_term_nets {u_energy.u_chfir.history_*}
+set padded_term_masters {sg13g2_a22oi_1}
+set padded_term_sites 1
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-# The transmit units' region gate, whose enable paths the stage reports
+# The transmit units' clock comes from one region gate, fixed beside the
+# dsp_clk pin after the timed pass, so that the tree that runs in OFF and
+# LISTEN is the branch from the pin to the units that run then; the stage
+# reports the gate's enable paths.
 set region_gate u_tx_gate.u_cell
 
 # Clock tree
