@@ -187,9 +187,11 @@ module txdfe #(
   logic [13:0] adc_q_reg;
 
   // Transmit region clock. The transmit units run from one gate near the
-  // root, so the tree below it stops in OFF and LISTEN. The gate opens
-  // whenever a unit asks, and each unit asks for every edge that a gate or
-  // an ungated flop of its own needs; srst opens it for the reset edges.
+  // root, so the tree below it stops in OFF and LISTEN; u_dsp_reset, u_regs,
+  // u_sched, u_adc_port, u_energy and the encoder's phase counter stay on
+  // dsp_clk. The gate opens for srst and whenever a unit asks for the
+  // clock, which each does for its gates, its run register and the ungated
+  // flops that would still change.
   logic tx_clk;
   logic tx_clock_en;
   logic encoder_request;
