@@ -341,9 +341,11 @@ Revision 2 plan
        enable is the OR of those gates' own enables, with srst and the table
        and coefficient requests held for the whole access; its enable path
        loses about 1.3 ns of launch insertion from its setup.
-     - Open: for the recovery step, on the frozen bench (table loads in OFF,
-       resets alone and in mid-traffic), the four-state reset script and the
-       power-state rules on that step's layout.
+     - The RTL: the frozen bench passes (table loads in OFF, resets alone
+       and in mid-traffic), and ``make region-proof`` proves that no register
+       below the gate misses an edge (implementation document, section
+       Region clock proof). Open: the four-state reset script and the
+       power-state rules on the recovery's layout.
    * - H2
      - The kit's SRAM model under FUNCTIONAL changes DOUT at the clock edge.
        The read-data registers are clocked up to 90 ps ahead of their macro,

@@ -184,6 +184,103 @@ scan_en held at 0 and scan_out left out on both sides. With two clocks the
 check leaves glitches and crossings to the crossing check. Only a proof
 passes.
 
+Transmit region clock
+---------------------
+
+The transmit units run from ``u_tx_gate`` near the root (specification,
+section Transmit region clock). In the synthesized netlist the clock sinks
+fall on the two branches of dsp_clk as follows (``make clock-branches``):
+
+===========================  =====================  ===================  ======
+Branch                       Sinks                  Clock                Count
+===========================  =====================  ===================  ======
+ahead of the region gate     flops                  directly             59
+ahead of the region gate     flops                  behind another gate  1,803
+ahead of the region gate     clock gates            directly             36
+ahead of the region gate     clock gates            behind another gate  72
+ahead of the region gate     the region gate        directly             1
+below the region gate        flops                  directly             19
+below the region gate        flops                  behind another gate  5,761
+below the region gate        clock gates            directly             35
+below the region gate        clock gates            behind another gate  303
+below the region gate        SRAM macros            directly             1
+below the region gate        SRAM macros            behind another gate  3
+apb_clk                      flops                  all                  88
+===========================  =====================  ===================  ======
+
+Ahead of the region gate, the listening set, are u_energy (879 flops),
+u_sched (620), u_regs (327), u_adc_port (29), u_dsp_reset (2) and the
+encoder's phase counter (5). The phase flops' outputs go only to the
+encoder's own logic: the tick, read and output phase decodes, which reach
+the engine registers, the edge table's input registers, the envelope and
+level registers and the one-cycle outputs. On the first placement they sit at
+x = 594 to 610 um, between the encoder (centre near x = 397 um) and the
+energy detector, whose branch already reaches x = 400 um. The 19 flops
+directly below the region gate are the eight run registers, the encoder's
+nine other ungated flops and the valid pulses of the mask filter and the
+halfband; the SRAM there is the edge table.
+
+The enable path loses the launch insertion of its sources, so its slack
+after the tree is the placement's less about 1.3 ns. The placement stage
+reports it. On the first placement the worst path starts at
+``u_regs.edge_req`` (arrival 3.33 ns, +3.73 ns on ideal clocks), with the
+gate placed at (1044, 529) um near its sources. With the gate moved beside
+the dsp_clk pin at (1925, 654) um, and the last gate of the OR driving the
+longer wire unbuffered, the arrival was 4.75 ns and the slack +1.95 ns on
+ideal clocks, about +0.65 ns after the insertion.
+
+On the bench the region enable was high for 0 of the 8,646 cycles of the
+listen run's power window, and for every cycle of the CW and full-load
+windows (a monitor of tx_clock_en compiled with the bench, outside the
+project).
+
+Region clock proof
+~~~~~~~~~~~~~~~~~~
+
+``make region-proof`` proves on the RTL that the region gate changes no
+register. Yosys reads the RTL with models of the kit cells
+(``tests/formal/kit_cells.v``), in which every SRAM returns any value on a
+read and flips a state bit on every access. ``scripts/region_hold.py`` puts
+every flop on one clock, with the gates on its clock path as its load
+enable, and leaves the region gate open, so the model is the design without
+the gate. The host-bus flops give any value in every cycle, which covers
+every timing of the crossing. The check proves two properties by temporal
+induction: while the region gate is shut, no flop below it outside another
+gate would change (the 19 flops and the edge table's state), and every gate
+below it is shut. A flop behind another gate only changes while that gate is
+open, so together they give that no register below the region gate would
+change. By induction over the cycles, the design with the gate then goes
+through the same states and gives the same outputs as the design without it.
+
+The base case starts from any state with srst high for the first four
+cycles; the induction step starts from any state. The proof closed at
+induction length 3 in about 2 minutes. The direct form, no change of any of
+the 4,777 flop bits below the gate (``REGION_HOLD=hold_ok``), also closed at
+length 3, in 22 minutes. Not covered are the latch's timing, which the
+enable path's setup check covers, and the contents of the SRAMs, which the
+model leaves free.
+
+The check was seen to fail on bad inputs, each a copy of the RTL with one
+term left out of a clock request (run region-01):
+
+==========================================  ==============================================
+Term left out                               Result
+==========================================  ==============================================
+mask_fir coef_we                            counterexample at step 8: reset, a FIR_COEF
+                                            write in OFF reaches coef_we with the region
+                                            shut (``make region-proof`` exit 2)
+encoder armed                               counterexample at step 6: the first tick after
+                                            reset sets armed while run_q falls
+encoder tbl_stage2                          counterexample at step 10 (edge table write)
+encoder tbl_rvalid                          counterexample at step 11 (edge table write)
+==========================================  ==============================================
+
+Left out one at a time, the encoder's env_valid and underrun and the valid
+pulses of the mask filter and the halfband still proved, so they are not in
+the requests. The NCO's fcw_load and the top-level srst also proved when
+left out, since a tuning always comes with phase_clear and srst is part of
+the predistorter's and the capture unit's gate enables; they stay in.
+
 Power estimate
 --------------
 

@@ -361,6 +361,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - timed: full 49.87 mW, CW 43.3%, listen 14.9% (zero-delay 35.93 mW, 39.3%, 14.3%); flop toggles equal
+   * - `region-01 <region-01.rst>`_
+     - e5a8f1e
+     - transmit region gate: RTL proof, synthesis, global placement
+     - +0.47 (func, ideal clocks)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 1,206,132 um2, 52%; region enable proved, low in all of the listen window
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-07 (configuration txdfe, revision 2's

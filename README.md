@@ -207,7 +207,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs the sign-off's lock, design and bench checks, synthesis, the
+It runs the sign-off's lock, design and bench checks, the proof of the
+transmit region clock gate on the RTL, synthesis, the
 floorplan and global placement with their checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan and scan target script, the macro-input driver script,
@@ -226,7 +227,8 @@ with sign-off's (both need a sign-off run on the layout). `make eco` runs
 the flow up to the timing ECO stage, whose table of changed cells is
 `build/txdfe/6_eco_cells.txt`; `make hold-buffers` tables the hold buffers
 by endpoint class and stage; `make picture` draws the layout and its spare
-groups. `make drc-extra` runs the kit's extra-rule DRC decks, which the
+groups; `make clock-branches` tables the clock sinks of the synthesized
+netlist ahead of the region gate and below it. `make drc-extra` runs the kit's extra-rule DRC decks, which the
 sign-off leaves out at this size (about two hours).
 
 The commands `signoff` (sign-off 1.6d), `openroad` and `klayout` are needed
