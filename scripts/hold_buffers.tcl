@@ -70,16 +70,24 @@ set cts_master [def_masters $cts_def_file]
 set route_master [def_masters $route_def_file]
 
 # Hold buffers of the routing stage and of the ECO stage, from their logs
+# A setup repair can insert hold buffers on its way and then take the whole
+# repair back (RSZ-9930), so a command's buffers count only if it kept them.
 proc inserted_hold_buffers {path} {
   set stream [open $path]
   set count 0
+  set pending 0
   while {[gets $stream line] >= 0} {
     if {[regexp {Inserted ([0-9]+) hold buffers} $line -> inserted]} {
-      incr count $inserted
+      incr pending $inserted
+    } elseif {[string match {*RSZ-9930*} $line]} {
+      set pending 0
+    } elseif {[regexp {LPN-0001\] repair_timing:} $line]} {
+      incr count $pending
+      set pending 0
     }
   }
   close $stream
-  return $count
+  return [expr {$count + $pending}]
 }
 set global_count [inserted_hold_buffers $route_log_file]
 set eco_count [inserted_hold_buffers $eco_log_file]
