@@ -1479,6 +1479,17 @@ def toggle_section(state, design, clocks, attribution, staging, runs, zero_count
              f"{sum(timed_counts[net] for net in compared)} timed, over {span / 1000:.3f} ns "
              f"({cycles:.0f} dsp_clk cycles).", ""]
 
+    # The glitch part of a flop is its D pin's only while every flop output toggles alike
+    outputs = [net for name in design.instances if design.kind(name) == "flop" for net in design.outputs[name]
+               if net in timed_counts]
+    differ = [net for net in outputs if zero_counts.get(net, 0) != timed_counts[net]]
+    lines += [f"Flop outputs: {len(outputs)}, {sum(zero_counts.get(net, 0) for net in outputs)} toggles zero-delay, "
+              f"{sum(timed_counts[net] for net in outputs)} timed, {len(differ)} differ.", ""]
+    if differ:
+        failures.append(f"{state} toggles: {len(differ)} flop outputs toggle differently with delays, such as "
+                        + ", ".join(f"{net} ({zero_counts.get(net, 0)} zero-delay, {timed_counts[net]} timed)"
+                                    for net in sorted(differ)[:3]))
+
     # Where the extra toggles start: a cell's own share is what its output has beyond its worst input
     generated = defaultdict(lambda: [0, 0, 0])
     for name in attribution.data_cells:
