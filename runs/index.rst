@@ -361,6 +361,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - timed: full 49.87 mW, CW 43.3%, listen 14.9% (zero-delay 35.93 mW, 39.3%, 14.3%); flop toggles equal
+   * - `energy-01 <energy-01.rst>`_
+     - 96a1047, dccd9ed to 8949463
+     - energy detector by stage (power-09's layout); each change on its clock-tree layout
+     - +0.524 (after the tree; base +0.414)
+     - 0.000
+     - +0.1 (fast, after the tree)
+     - n/a
+     - n/a
+     - 1,224,087 um2, 52%; listen timed 7.155 to 6.280 mW on the clock-tree layouts, the detector 0.875 mW less
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-07 (configuration txdfe, revision 2's
