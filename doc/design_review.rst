@@ -15,8 +15,12 @@ G3. The plan of revision 2 (release 1.2's function in the sources, a metal
 revision made of tie cells, timed power and the listening-power recovery)
 was read once against the specification, registers, bench, power script and
 clock-tree figures, which gave H1 to H5; H1 and H5 concern the recovery,
-which comes after the bench of the first step is frozen, and stay open
-until then.
+which came after the bench of the first step was frozen, and were closed
+with it. The plan of the recovery step (the listening-power recovery on
+the frozen bench, release 1.2's pin-out, the flow on sign-off's cell
+Liberty, release 2.0) was read once against the requirements, the
+specification, the power and timing records of the first step and the RTL
+of the energy detector and the clock gates, which gave J1 to J3.
 
 First review
 ------------
@@ -341,11 +345,12 @@ Revision 2 plan
        enable is the OR of those gates' own enables, with srst and the table
        and coefficient requests held for the whole access; its enable path
        loses about 1.3 ns of launch insertion from its setup.
-     - The RTL: the frozen bench passes (table loads in OFF, resets alone
-       and in mid-traffic), and ``make region-proof`` proves that no register
-       below the gate misses an edge (implementation document, section
-       Region clock proof). Open: the four-state reset script and the
-       power-state rules on the recovery's layout.
+     - ``make region-proof`` proves on the RTL that no register below the
+       gate misses an edge (run region-01). On the final netlist the frozen
+       bench passes, table loads in OFF and resets alone and in mid-traffic
+       among its runs, and so do the gate-level runs from random starts
+       (run signoff-08). The power-state rules of the final layout are
+       judged with its power (run power-10).
    * - H2
      - The kit's SRAM model under FUNCTIONAL changes DOUT at the clock edge.
        The read-data registers are clocked up to 90 ps ahead of their macro,
@@ -389,6 +394,73 @@ Revision 2 plan
      - 15% stays the bar. The aim of the recovery comes from a budget in mW
        for each cause, taken from the timed table of where the power goes,
        with at least 1.5 points in hand on timed activity.
-     - Open: the budget is in run power-09 and the implementation document;
-       the aim is judged in the recovery step.
+     - The budget is in run power-09. On the final layout listening draws
+       12.2% of full load on timed activity (6.108 of 50.244 mW), against
+       the aim of 13.5% and the bar of 15% (run power-10).
 
+
+Recovery step plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A unit's main gate moved to the root loses table loads. The mask
+       filter's and the encoder's main gates pass only run_q, while the
+       coefficient registers and the edge table's inputs sit behind gates of
+       their own, and the NCO's phase gate leaves out fcw_load. Below a root
+       gate enabled by run_q a FIR_COEF write in OFF is acknowledged and
+       never stored, an edge table access never reaches the macro and PREADY
+       never comes, and a run flop behind the gate it enables sees no edge
+       after reset.
+     - serious
+     - No unit's main gate is moved. One region gate, ``u_tx_gate``, opens
+       for srst and for each unit's clock request: every gate enable below
+       it, the unit's run enable and run flop, and the ungated flops that
+       would still change.
+     - ``make region-proof`` on the RTL, with a counterexample for each
+       needed term left out (run region-01); the frozen bench's table loads
+       and coefficient writes in OFF and the gate-level runs, on the final
+       netlist (run signoff-08).
+   * - J2
+     - The encoder's free clock runs in every state. Behind the region gate
+       its phase counter would stop for a listen of about 34,842 cycles (26
+       modulo 32), so every later tick, ready slot, ramp and DAC sample
+       would move up to 26 cycles and the frozen bench would fail. Left on
+       the free clock where they are, the encoder's 15 free-running flops
+       need the listening branch to reach the west end, about 1,700 um from
+       the clock pin.
+     - serious
+     - Only the 5-bit phase counter stays on the free clock. The ten other
+       flops run on the region clock, which the encoder's clock request
+       holds open while they can change. The phase flops stay where the placer puts them, between
+       the scheduler and the detector, and the listening branch reaches them
+       with one leaf buffer, because their decode would otherwise cross some
+       500 um to the encoder every cycle.
+     - The region proof (run region-01); the tree by branch on the clock-tree
+       layouts (run tree-01); the frozen bench on the final netlist, L_CMD
+       and the ready slots after a listen included (run signoff-08).
+   * - J3
+     - The new tree can raise full load, and ADC hold padding costs
+       listening. At full load the region gate and the listening branch's
+       own trunk run beside a transmit trunk that still spans the die, some
+       0.16 mW more. Padding the ADC inputs for ideal drivers, with the ADC
+       registers clocked later behind the balancing, adds hold delay on 28
+       inputs that toggle in LISTEN, about 0.02 mW.
+     - medium
+     - Every tree candidate is judged on all three timed states, and the ADC
+       hold cells count in the listening budget.
+     - The candidates on their clock-tree layouts (run tree-01): the tree's
+       own rows add 0.10 to 0.19 mW at full load, and the release's RTL
+       listens 1.20 mW below the first step's RTL on the same flow. The routed layout's full load
+       is 50.244 mW against the first step's 49.871 mW, 0.373 mW over: the
+       two trees draw 1.266 mW at full load against 0.908, so J3's rise
+       came true and the rule against it is not met (open). The ADC hold
+       cells draw 0.112 mW in LISTEN against 0.070 (run power-10).

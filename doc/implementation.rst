@@ -119,11 +119,30 @@ in ``func`` and the crossing check fails (4,030 endpoints on the first layout).
 An instantiated sg13g2_mux2_1 in each of dsp_reset and apb_reset keeps the
 select where the case analysis can hold it, and the crossing check then passes.
 
+Cell Liberty
+~~~~~~~~~~~~
+
+Synthesis, every layout stage, the views and the placement checks read the
+standard-cell Liberty that sign-off reads: the copy in the flow scripts' IHP
+platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), in its
+installed place, so nothing of it is copied into the project. The SRAM views
+still come from the kit.
+
+The kit's own cell Liberty is a newer revision (0.1.4) that gives almost
+every input pin a capacitance range where the platform's file has one value.
+The timer takes the top of a range on late paths and the bottom on early
+ones, so on the kit's file every net carried 5 to 11% more load for setup and
+less for hold than sign-off sees. On the first step's layout the flow then
+read setup at the slow corner 0.285 ns and hold 13 to 16 ps below sign-off,
+and every repair worked against those loads (run timing-01). With the
+platform's file the two timers agree (section Timer correlation).
+
 Synthesis
 ~~~~~~~~~
 
 Synthesis maps onto slow_1p08V_125C with the SRAM views read after the cells,
-and reads the technology and cell LEF for its wire estimate (the Liberty
+takes the cells from sign-off's Liberty (section Cell Liberty), and
+reads the technology and cell LEF for its wire estimate (the Liberty
 wire-load model alone about doubles the area). The settings are chosen for
 the register-by-register checks after it:
 
@@ -281,6 +300,179 @@ the requests. The NCO's fcw_load and the top-level srst also proved when
 left out, since a tuning always comes with phase_clear and srst is part of
 the predistorter's and the capture unit's gate enables; they stay in.
 
+Region gate in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the timed global placement ``flow/region_gate.tcl`` puts the gate's
+cell (``u_tx_gate.u_cell``) in the row nearest the dsp_clk pin, on the
+first free span west of it, and fixes it there (FLW-0623 prints the place).
+The tree builder then sees two branches from the pin, the listening branch
+to the listening set and the region gate with the transmit units below it,
+and balances them against each other. Where the placer left the gate,
+mid-die at (940, 620) um, the wire from the east-edge pin to it ran in every
+state and the transmit trunk started there. Fixed beside the pin at
+(1932, 658) um it saved 0.24 mW at full load and 0.14 mW in CW for
+0.035 mW more in listening.
+
+The candidates were judged on their clock-tree layouts with timed activity
+(section Clock-tree layouts, run tree-01):
+
+======================================  ==========  =========  ==========  =======  =======
+Clock-tree layout                       Full load   CW         Listening   CW       Listen
+                                        (mW)        (mW)       (mW)        ratio    ratio
+======================================  ==========  =========  ==========  =======  =======
+first step's RTL (C1)                   48.724      20.898     7.155       42.9%    14.7%
+region gate where the placer put it     49.205      21.076     6.590       42.8%    13.4%
+region gate beside the dsp_clk pin      48.961      20.939     6.625       42.8%    13.5%
+release's RTL, gate at the pin          49.482      21.428     5.952       43.3%    12.0%
+======================================  ==========  =========  ==========  =======  =======
+
+By branch, in timed mW, the tree of the layout with the gate at the pin
+reads:
+
+======================================  =====  ======================================
+Branch                                  Cells  Power
+======================================  =====  ======================================
+ahead of the unit gates (C1's layout)   63     0.569 in every state
+listening branch                        59     0.397 in every state
+below the region gate                   49     0.278 at full load and CW, 0 listening
+======================================  =====  ======================================
+
+So listening loses 0.17 mW of tree, and full load and CW gain about
+0.1 mW. The listening branch keeps about 60 buffers, because it is balanced
+against the transmit units, whose insertion rose by the gate (1.87 to
+2.13 ns at the slow corner on estimated wires, against 1.69 to 2.00 ns with
+the gate mid-die), and because the detector, scheduler and register file
+spread over 66 to 1,208 um east to west. The encoder's five phase flops sit
+at 594 to 634 um between the scheduler and the detector and take one leaf
+of that branch. Moved beside the scheduler, their decode would cross some
+500 um to the encoder every cycle in every state, so they stay where the
+placer puts them. That costing is reasoned from the placement, not measured
+on a second layout.
+
+Full load is the weak figure of this comparison. The release's RTL reads
+0.76 mW above C1, of which the tree's rows give 0.19 mW. The rest is in the
+NCO's and the predistorter's glitches, which follow the placement by some
+0.5 mW between layouts whose transmit logic is the same.
+
+On the final layout sign-off reads a mean dsp_clk arrival of 2.105 ns at the
+slow corner (1.579 ns in the first step), every port register within
+0.128 ns of it, and a largest clock slew of 117.66 ps at the typical corner
+(run signoff-08).
+
+Layout
+------
+
+The flow's stages are described in the specification (section Floorplan,
+power grid, clock tree and scan). This section covers what revision 2
+changed in them and the figures of release 2.0's final layout (run
+route-09).
+
+Hand-off hold modes
+~~~~~~~~~~~~~~~~~~~
+
+The views give the chip each mode's SDC without its ``set_driving_cell``
+lines, because the top's own cells drive the ports. An ideal driver brings
+an input's data earlier than the SDC's buffer does, so an input padded for
+the SDC alone can miss hold in the views' read-back. On the first step's
+layout ``adc_q[13]`` read -0.008 ns at the fast corner there.
+
+The clock-tree, routing and ECO stages therefore time each mode a second
+time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
+driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
+the fast corner only, since an ideal driver makes an input path faster and
+matters to hold alone. Hold repair works on these scenes with the others.
+On the final layout every view reads back, with the worst hold +0.052 ns at
+the fast corner in both modes (at an SRAM input), and the ADC inputs carry
+123 hold buffers against 85 before.
+
+Global routing gate
+~~~~~~~~~~~~~~~~~~~
+
+Detailed routing starts only when the global router's final congestion
+report shows no gcell edge over its tracks on any layer, because an edge
+left over becomes a knot of detailed routing violations or a long detour.
+The routing stage prints each layer with overflow (FLW-0037) and stops with
+FLW-0038, and it stops with FLW-0036 when the report's total line can't be
+read.
+
+The gate stopped the flow once on this step's layout. With the pins fixed
+from the table and the region gate beside the clock pin, one Metal2 edge was
+a track over in the energy detector's channel filter, among the read terms
+of its histories (``sg13g2_a22oi_1`` on the nets
+``u_energy.u_chfir.history_*``), which hold the densest pins of the block. Before the first global placement
+each of these read terms now gets one site of padding on each side (settings
+``padded_term_nets``, ``padded_term_masters`` and ``padded_term_sites``),
+and the placement stage stops with FLW-0624 when the pattern finds none.
+The final layout passed the gate with no overflow.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``make hold-buffers`` classes every hold buffer of the final layout by the
+endpoint of its worst hold path, on sign-off's parasitics, and by the repair
+that added it. Buffers of a repair that was taken back, as the routing
+stage's setup repair can be, no longer count. Release 2.0 holds 837 hold buffers, against
+692 on the first step's layout (run route-08):
+
+=====================  ======  ===========  ==========  ======  ===  ============
+Class                  Step 1  Release 2.0  Clock tree  Global  ECO  Worst hold
+                                                        routes       slack (ns)
+=====================  ======  ===========  ==========  ======  ===  ============
+SRAM inputs            316     315          255         59      1    +0.052
+ADC inputs             85      123          112         11      0    +0.331
+scan                   175     129          61          68      0    +0.100
+crossings              4       6            5           1       0    +0.144
+register to register   75      244          0           244     0    +0.208
+other                  37      20           17          3       0    +0.191
+total                  692     837          450         386     1
+=====================  ======  ===========  ==========  ======  ===  ============
+
+The increase is in two classes. Register to register grew from 75 to 244,
+and all 244 were added by the repair on the global routes. Their worst hold
+slack on sign-off's parasitics is +0.208 ns, about twice the repair's
+margin, so the repair on estimated wires pads them more than sign-off needs;
+which paths they are was not traced. The ADC inputs grew by 38, which the
+hand-off modes ask for. Scan fell by 46 and other by 17. There are 80 hold-sized delay cells
+besides, 61 of them in the other class. The SRAM inputs' buffers still come
+from the macros' own hold time: each macro is clocked up to 131 ps before
+the flops that launch into it (51 ps on average) and needs 0.315 to
+0.366 ns of hold at the fast corner.
+
+Timer correlation
+~~~~~~~~~~~~~~~~~
+
+``make timing-correlation`` times the final database as the ECO stage does,
+one corner a session, and joins its worst 100 setup and hold endpoints of
+each mode and corner with sign-off's. On release 2.0's final layout every
+worst slack agrees with sign-off's within 1 ps and every mean difference is
+under 1 ps (run timing-02; a difference is the flow's slack less
+sign-off's):
+
+=====  ======  =====  ==========  ==============  =========  ========  =========
+Mode   Corner  Check  Flow worst  Sign-off worst  Mean diff  Max diff  In both
+                      (ns)        (ns)            (ns)       (ns)      worst 100
+=====  ======  =====  ==========  ==============  =========  ========  =========
+func   slow    setup  +0.2116     +0.2121         -0.0005    -0.0012   100
+func   slow    hold   +0.1805     +0.1804         +0.0001    +0.0009   100
+func   typ     setup  +1.6255     +1.6262         -0.0004    -0.0009   99
+func   typ     hold   +0.1163     +0.1166         -0.0001    -0.0008   99
+func   fast    setup  +2.4351     +2.4352         -0.0008    -0.0856   100
+func   fast    hold   +0.0522     +0.0522         +0.0000    -0.0005   99
+shift  slow    setup  +5.9574     +5.9573         -0.0001    -0.0009   99
+shift  slow    hold   +0.1805     +0.1804         +0.0001    +0.0008   100
+shift  typ     setup  +6.5593     +6.5596         -0.0001    -0.0006   100
+shift  typ     hold   +0.1162     +0.1166         -0.0001    -0.0008   99
+shift  fast    setup  +6.8960     +6.8963         -0.0001    -0.0003   100
+shift  fast    hold   +0.0522     +0.0522         +0.0000    -0.0005   99
+=====  ======  =====  ==========  ==============  =========  ========  =========
+
+The one larger difference, 86 ps at func, fast setup, is the port
+``ctl_hop_pending`` (+3.689 ns in the flow, +3.774 ns in sign-off). Its
+budget counts from the mean clock arrival, and the two sessions pick the
+reference register of ``at_mean_arrival`` differently, as run timing-01
+found on port endpoints.
+
 Power estimate
 --------------
 
@@ -415,7 +607,21 @@ listen.
 The three targets are judged on the timed figures, and the summary gives the
 zero-delay figures beside them. ``make power`` runs the script with
 ``--timed`` on the final layout and sign-off's typical parasitics, and then
-``scripts/power_breakdown.py`` on both sets of reports.
+``scripts/power_breakdown.py`` on both sets of reports. The three states run
+side by side, each with its own files.
+
+Clock-tree layouts
+~~~~~~~~~~~~~~~~~~
+
+A change to the tree or to the logic is judged before routing.
+``make power-cts`` runs the script with ``--stage cts --timed`` on
+``build/txdfe/4_cts.def`` and then the breakdown. ``flow/sdf.tcl`` then
+writes the SDF from wires estimated on the placement, as no SPEF exists
+yet. These figures compare layouts of one stage with each other, and the
+routed run is the one to sign against. Note that a change of RTL moves the
+whole placement, and the transmit datapaths' glitch power follows the
+placement by some 0.5 mW at full load, so a tree's own cost is read from
+the breakdown's tree rows rather than from the totals (run tree-01).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -436,19 +642,6 @@ budget: the part of the tree ahead of the gates that feeds only transmit
 units, the energy datapath's logic with its glitch share, and the hold cells
 that toggle in LISTEN, each in mW and as a share of full load. The figures
 of revision 2's baseline are in run power-09.
-
-Timer correlation
-~~~~~~~~~~~~~~~~~
-
-``make timing-correlation`` times the final database as the ECO stage does
-and joins its worst 100 setup and hold endpoints of each mode and corner
-with sign-off's. On revision 2's baseline the flow reads setup at the slow
-corner 0.285 ns below sign-off and hold 13 to 16 ps below. The cause is the
-standard-cell Liberty file: the flow reads the kit's revision 0.1.4, whose
-input pins have capacitance ranges, and sign-off the platform's 0.1.3 with
-one value; with sign-off's file the flow's session agrees within 1 ps (run
-timing-01). Every repair of the flow therefore works against loads that
-sign-off does not see.
 
 Revision 2's baseline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -513,26 +706,16 @@ Candidate fix of listening                                                      
 Only the energy datapath's glitch power can carry the aim; the region gate
 and the hold cells give at most 0.25 mW together.
 
-The flow's final timing against sign-off's on the same layout (run
-timing-01; a difference is the flow's slack less sign-off's):
+Release 2.0
+~~~~~~~~~~~
 
-=====  ======  =====  ==========  ==============  =========  ========  =========
-Mode   Corner  Check  Flow worst  Sign-off worst  Mean diff  Max diff  In both
-                      (ns)        (ns)            (ns)       (ns)      worst 100
-=====  ======  =====  ==========  ==============  =========  ========  =========
-func   slow    setup  +0.3323     +0.6171         -0.3066    -0.3666   83
-func   slow    hold   +0.1863     +0.2023         -0.0246    -0.0494   96
-func   typ     setup  +2.1979     +2.2145         -0.1080    -0.2619   95
-func   typ     hold   +0.1084     +0.1209         -0.0190    -0.0373   92
-func   fast    setup  +2.7791     +2.7922         -0.0225    -0.0730   100
-func   fast    hold   +0.0492     +0.0620         -0.0172    -0.0298   73
-shift  slow    setup  +5.8911     +5.9098         -0.0551    -0.2711   99
-shift  slow    hold   +0.1862     +0.2023         -0.0246    -0.0494   96
-shift  typ     setup  +6.5136     +6.5275         -0.0483    -0.2308   99
-shift  typ     hold   +0.1084     +0.1209         -0.0190    -0.0373   92
-shift  fast    setup  +6.8690     +6.8805         -0.0372    -0.1767   100
-shift  fast    hold   +0.0492     +0.0620         -0.0173    -0.0298   73
-=====  ======  =====  ==========  ==============  =========  ========  =========
+The recovery's candidates were judged on clock-tree layouts (runs tree-01
+and energy-01, and section Region gate in the layout). On the routed layout
+of release 2.0 the timed figures are 50.244 mW at full load, 43.7%
+in CW and 12.2% in listening (run power-10). Full load is 0.373 mW above
+step 1's 49.871 mW, nearly all of it in the clock: the listening branch and
+the region gate's trunk draw 1.266 mW at full load where step 1's single
+tree ahead of the gates drew 0.908 mW.
 
 Gating share
 ~~~~~~~~~~~~
@@ -573,9 +756,11 @@ Running
 The flow calls the script from the repository root::
 
   python3 scripts/power.py --stage place
+  python3 scripts/power.py --stage cts --timed
   python3 scripts/power.py --stage route
 
-The placed stage reads ``build/txdfe/3_place.def``. The routed stage reads
+The placed stage reads ``build/txdfe/3_place.def`` and the clock-tree stage
+``build/txdfe/4_cts.def``, both with estimated wires. The routed stage reads
 ``build/txdfe/6_final.def`` and ``build/txdfe/6_final.spef``, and ``--def`` and
 ``--spef`` can point elsewhere. The simulator, the power tool and the cell-model
 writer are taken from ``POWER_VERILATE``, ``POWER_OPENROAD`` and

@@ -6,15 +6,15 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros and 58,932 standard cells, fill aside, of which 812 are spare cells
-and 16 the tie cells of the metal revision (run route-08). Its wiring uses
+macros. Its netlist holds 59,049 instances, fill aside, of which 812 are
+spare cells and 16 the tie cells of the metal revision (run route-09). Its wiring uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
 the ports are given in the interface document.
 
-These notes describe revision 2, a new layout of every mask (run route-08,
-signed off in run signoff-07). Revision 2 is not a release. The last release
-is 1.2 (commit 9b67ef1), and a figure that was measured on an earlier layout
-says so.
+These notes describe release 2.0, revision 2's layout of every mask (run
+route-09, signed off in run signoff-08). The release before it is 1.2
+(commit 9b67ef1). A figure that was measured on an earlier layout names its
+run, and run route-08 is the first layout of revision 2.
 
 Hand-off views
 --------------
@@ -24,9 +24,8 @@ Hand-off views
 sign-off. The target reads every view back with the tool that uses it and
 only then writes ``views.ok``. The views are build products and are not kept
 in git, so the chip team builds them with the target from the layout that was
-signed off. On revision 2's baseline layout the read-back stops on one
-finding, the ADC input hold with ideal drivers (see DAC and ADC abutment), so
-``views.ok`` is not written there.
+signed off. On release 2.0's layout every view reads back and ``views.ok``
+is written (run route-09).
 
 =========================================  ==========================================
 View                                       Contents
@@ -51,7 +50,43 @@ View                                       Contents
 
 In the written SDC a budget that counts from the mean clock arrival (see
 Clocks) is tied to the clock pin of one register that is clocked near the
-mean, by ``-reference_pin``.
+mean, by ``-reference_pin``. The SDC leaves out the port drivers, because
+the chip's own cells drive the ports, so the views and their read-back
+assume ideal drivers.
+
+The timing models give every pin of the LEF. The functional models hold 359
+arc sets and the shift models 398, and the clock to output ranges of the
+release's models are:
+
+======================================  ================  ===================
+Model                                   Clock to output   Pins without arcs
+                                        (ns)
+======================================  ================  ===================
+``txdfe_func_slow_1p08V_125C.lib``      0.966 to 3.276    20
+``txdfe_func_typ_1p20V_25C.lib``        0.599 to 2.011    20
+``txdfe_func_fast_1p32V_m40C.lib``      0.392 to 1.293    20
+``txdfe_shift_slow_1p08V_125C.lib``     0.965 to 4.320    3
+``txdfe_shift_fast_1p32V_m40C.lib``     0.392 to 1.623    3
+======================================  ================  ===================
+
+The read-back links ``txdfe.v`` with each corner's SPEF and each mode's SDC,
+finds every driver annotated, and reads these worst slacks (run route-09):
+
+=====  ==================  ===========  ==========  ============
+Mode   Corner              Ports timed  Setup (ns)  Hold (ns)
+=====  ==================  ===========  ==========  ============
+func   slow_1p08V_125C     176          +0.255      +0.179
+func   typ_1p20V_25C       176          +1.652      +0.116
+func   fast_1p32V_m40C     176          +2.451      +0.052
+shift  slow_1p08V_125C     193          +5.957      +0.179
+shift  typ_1p20V_25C       193          +6.559      +0.116
+shift  fast_1p32V_m40C     193          +6.896      +0.052
+=====  ==================  ===========  ==========  ============
+
+The GDS view has 268 cells and no shape on TopMetal2 (GDS layer 134), both
+netlists equal the routed layout without its fill cells, and the LEF has
+the outline, the 198 signal pins on Metal2 and Metal3 at the edge, 25 VDD
+and 26 VSS straps on TopMetal1 and obstructions on Metal1 to TopMetal1.
 
 Outline and orientation
 -----------------------
@@ -77,7 +112,7 @@ Origin                lower-left corner of the die
 
 The SRAMs line the north and south edges of the core with their pins towards
 the centre. The positions are those of the specification, section Macros, and
-the macros of run route-08 stand there, as those of releases 1.1 and 1.2 did.
+the macros of release 2.0 stand there, as those of releases 1.1 and 1.2 did.
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -163,58 +198,63 @@ dsp_clk             133 MHz (7.518 ns) at the block's pin, driven at least
 format              two's complement Q1.13 on both ports
 ==================  ==========================================================
 
-The DAC output is the tightest port of the block. The table gives the worst
-slack that sign-off read on the converter ports, on top of the budgets above
-(run signoff-07).
+The DAC output is the tightest port of the block. The table gives the slack
+that sign-off read on the converter ports, on top of the budgets above (run
+signoff-08), and where sign-off names no converter port, the bound that its
+worst path of that kind sets.
 
-=====================  ==========================  ==========================
-Ports                  Setup slack, slow           Hold slack, fast
-=====================  ==========================  ==========================
-``dac_i``, ``dac_q``   +1.204 ns on ``dac_q[9]``   +0.874 ns on ``dac_q[11]``
-``adc_i``, ``adc_q``   +1.807 ns on ``adc_i[4]``   +0.109 ns on ``adc_q[13]``
-=====================  ==========================  ==========================
+=====================  ===================================  ===================================
+Ports                  Setup slack                          Hold slack, fast
+=====================  ===================================  ===================================
+``dac_i``, ``dac_q``   +0.212 ns at slow on ``dac_i[3]``,   at least +0.171 ns (the worst
+                       the worst setup of the block         output hold is on ``apb_pslverr``)
+``adc_i``, ``adc_q``   at least +0.442 ns at slow (the      +0.331 ns, with the SDC's
+                       worst register setup); +1.962 ns at  ``sg13g2_buf_2`` drivers
+                       typical on ``adc_q[13]``             (``make hold-buffers``)
+=====================  ===================================  ===================================
 
 The DAC's 3.4 ns budget limits the block's insertion delay to about 2.5 ns
-(the specification, section Clock tree). For the ADC's minimum delay of 0 ns
-the block pads its ADC inputs itself, with 85 hold buffers and 4 delay cells
-(run route-08, ``make hold-buffers``), so the analog side adds no delay for
-hold. That margin counts on the driver of the table above. The hand-off
-constraints leave the port drivers to the chip, and with an ideal, zero-slew
-driver the flow's timer reads the hold of ``adc_q[13]`` at the fast corner as
--0.008 ns in the views' read-back (+0.007 ns with sign-off's copy of the
-cell Liberty, run timing-01); the ADC macro's outputs must therefore switch
-no faster than an ``sg13g2_buf_2`` into the block's input pins, or the chip's
-timing must show the margin with the macro's own driver.
+(the specification, section Clock tree), and release 2.0's 2.105 ns at the
+slow corner leaves the DAC output +0.212 ns, where the first layout of
+revision 2 had +1.204 ns with 1.579 ns. The region gate of the transmit
+units and the balancing of the tree against it account for 0.53 ns of that
+loss (see Clocks). The rest, about 0.46 ns, was not traced.
+
+For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself,
+with 123 hold buffers and 3 delay cells (run route-09, ``make
+hold-buffers``), so the analog side adds no delay for hold. The layout
+repairs that hold for the SDC's drivers and for ideal ones as well, and the
+views' read-back meets hold at the fast corner with ideal drivers on every
+input (worst +0.052 ns in the block, at an SRAM input). The ADC macro's
+outputs therefore need no minimum strength for hold, and the chip's timing
+with the macro's own driver only adds to that margin.
 
 Clocks
 ------
 
 dsp_clk and apb_clk are asynchronous to each other, and the block has no
-generated clock. The table gives the mean clock arrival at the registers that
-sign-off's clocks check read in run signoff-07, and the earliest and latest
-arrival at a register in the same timing. Revision 2's timing models have not
-passed their read-back (see Hand-off views), so the minimum and maximum clock
-tree path of the models,
-for a rising edge with a transition of 0.0966 ns at the pin, are release
-1.1's (run route-07).
+generated clock. The table gives the mean clock arrival at the registers and
+how far the registers on port paths lie from it, as sign-off's clocks check
+read them in run signoff-08. The timing models give each clock's minimum and
+maximum tree path as arcs of their own.
 
-=======  ===========  ==========  ================  ================  ================
-Clock    Period       Source pin  Mean arrival      Arrival at the    Tree path in
-                                  (ns), slow, typ,  registers (ns),   release 1.1's
-                                  fast              slow, fast        models (ns)
-=======  ===========  ==========  ================  ================  ================
-dsp_clk  7.518 ns     east edge   1.579, 0.999,     1.454 to 1.694    1.29 to 1.63
-         (133 MHz)                0.667             slow, 0.610 to    slow, 0.58 to
-                                                    0.714 fast        0.73 fast
-apb_clk  20 ns        north edge  0.502, 0.317,     0.486 to 0.510    0.45 to 0.50
-         (50 MHz)                 0.211             slow, 0.192 to    slow, 0.19 to
-                                                    0.218 fast        0.23 fast
-=======  ===========  ==========  ================  ================  ================
+=======  ===========  ==========  ==========================  ==============================
+Clock    Period       Source pin  Mean arrival (ns), slow,    Port registers from the mean,
+                                  typical, fast               func (ns), slow, typ, fast
+=======  ===========  ==========  ==========================  ==============================
+dsp_clk  7.518 ns     east edge   2.105, 1.315, 0.859         0.128, 0.074, 0.050
+         (133 MHz)
+apb_clk  20 ns        north edge  0.511, 0.322, 0.214         0.012, 0.012, 0.014
+         (50 MHz)
+=======  ===========  ==========  ==========================  ==============================
 
-In functional mode every register on a port path is clocked within 0.082 ns
-of the dsp_clk mean and 0.016 ns of the apb_clk mean at the slow corner, and
-the largest clock slew at a register is 115.93 ps at the typical corner (run
-signoff-07).
+The transmit units are clocked through one region gate beside the dsp_clk
+pin, and the rest of the dsp side through a branch of its own, balanced
+against it (the specification, section Clock tree). On the first layout of
+revision 2, without the gate, the dsp_clk mean was 1.579 ns at the slow
+corner (run signoff-07). The largest clock slew at a register is 117.66 ps
+at the typical corner, and in shift every dsp_clk register lies within
+0.186 ns of the mean (run signoff-08).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -277,8 +317,8 @@ Supplies
 --------
 
 The supply pins are the TopMetal1 straps of the block's grid. They run upright
-over the height of the core, and the LEF gives each one. The straps of run
-route-08 stand where those of releases 1.1 and 1.2 stood.
+over the height of the core, and the LEF gives each one. The straps of
+release 2.0 stand where those of releases 1.1 and 1.2 stood.
 
 ===========================  ==================================================
 Figure                       Value
@@ -290,10 +330,9 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload     34.76 mW, of which the SRAMs 0.64 mW
-                             (run signoff-07)
-Static drop, ideal supplies  0.060% on VDD (0.723 mV), 0.054% on VSS
-at the straps                (0.652 mV) (run signoff-07)
+Power, typical, workload     35.67 mW (run signoff-08)
+Static drop, ideal supplies  0.067% on VDD (0.808 mV), 0.053% on VSS
+at the straps                (0.636 mV) (run signoff-08)
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
@@ -316,8 +355,9 @@ supply, so it leaves the drop along the straps out. Sign-off holds the block to
 comes on top of the block's share.
 
 TopMetal2 is left to the chip. The block draws nothing on it, and the LEF
-leaves it free. The GDS of run route-08 holds no shape on TopMetal2 (GDS layer
-134), and sign-off found no net above TopMetal1 (run signoff-07). The
+leaves it free. The GDS of release 2.0 holds no shape on TopMetal2 (GDS layer
+134, run route-09), and on the first layout of revision 2 sign-off found no
+net above TopMetal1 (run signoff-07). The
 read-back by ``make views`` checks the GDS view for that layer again. The
 chip's TopMetal2 lines over the block must keep the kit's rule TM2.bR, which
 asks 5 um of space between two lines where at least one is wider than 5 um
@@ -329,9 +369,11 @@ Scan
 
 The block has eight full-scan chains, and none crosses a clock domain. Their
 ports are on the south edge, west of the south macros. The lengths are those
-that the placement stage of run route-08 reported. They include the 140 spare
-flops, 35, 0, 35, 0, 35, 10 and 25 in chains 0 to 6 as the chains cut the
+that the placement stage of run route-08 reported, with the 140 spare flops
+35, 0, 35, 0, 35, 10 and 25 in chains 0 to 6 as the chains cut the
 serpentine through the groups (counted along the chains in the final DEF).
+Release 2.0 has the same 7,782 dsp_clk flops and so the same lengths, but
+its own placement decides how the spares fall into the chains.
 
 =====  ========  =====  ===============  ================
 Chain  Clock     Flops  Input            Output
@@ -404,7 +446,9 @@ need new metal masks only. The specification (section Spare cells) gives
 their mix and how they are tied. Each group's 29 cells are named
 ``spare_gNN_*`` and are packed into the rows around the point below, as the
 placement stage printed it (lower left of the die as origin, run route-08,
-whose record draws them). The centre of each group's cells in the final DEF
+whose record draws them). Release 2.0 places the groups by the same rule on
+its own placement, so a change takes their exact places, and the unit each
+takes its clock from, from its final DEF. The centre of each group's cells in the final DEF
 lies within 5 um of its point. Each group's flops are clocked through its own
 spare clock gate, which takes its clock from the main clock gate of the unit
 named below and is held shut by the group's enable flop.
@@ -480,19 +524,11 @@ tie-high cell ``u_regs.u_metal_revision.g_bit[n].u_high``
 and the other's output is left open. On revision 2 every bit reads its
 tie-low cell, so ID[7:0] is 0x00.
 
-The cells are FIXED in two rows, bits 0 to 3 in the lower and 4 to 7 in the
-upper, each tie-high cell west of its bit's tie-low cell (run route-08):
-
-==================  ========================================
-Figure              Value
-==================  ========================================
-East                872.64 to 888.00 um
-North               805.14 to 812.70 um
-Cells               8 ``sg13g2_tiehi``, 8 ``sg13g2_tielo``
-Loads               one ``a22oi`` of the ID read term on
-                    each tie-low net, the tie-high outputs
-                    open
-==================  ========================================
+Each pair is fixed in the row of the ``a22oi`` read term that its bit
+drives, beside it. On release 2.0 every driving cell lies 1.92 to 6.18 um
+from its read term and every bit's net is 1.67 to 3.69 um long (run
+route-09; the specification, section Metal revision, lists them by bit).
+The tie-high outputs are open.
 
 A later metal change flips bit n by moving that one connection from one cell
 of the pair to the other, a short wire beside the pair. It is a move entry of
@@ -524,7 +560,7 @@ and release-1.2). Its sources and change files are at commit 9b67ef1.
 Revision 2 is a new layout of every mask. For it the chip team needs to:
 
 * take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
-  models, ``make views`` on the layout of run route-08) and time the chip
+  models, ``make views`` on the layout of run route-09) and time the chip
   again with them. The outline, the macros and the supply straps are those
   of releases 1.1 and 1.2, and so are the signal pins (see Pins);
 * take new masks of every layer, since no layer is kept from release 1.1 or
@@ -542,7 +578,7 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-07).
-* DRC ran the kit's main deck in signoff-07. The extra-rule decks have not
+* DRC ran the kit's main deck in signoff-08. The extra-rule decks have not
   run on revision 2's GDS. On the GDS of releases 1.1 and 1.2 they gave 0
   markers (runs drc-03 and drc-04). Density was not checked and the block
   draws no metal fill, so fill and density are left to the chip.
@@ -551,7 +587,7 @@ the layout out. They are estimates and should be read as such.
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Power (34.76 mW) is an estimate at the typical corner on the bench's
+* Power (35.67 mW, run signoff-08) is an estimate at the typical corner on the bench's
   workload. The SRAMs' part comes from their Liberty views alone, and the
   activity comes from a run without cell delays, so glitch power is left out.
 * The kit's extraction rules hold one nominal corner. The slow and fast
@@ -559,8 +595,10 @@ the layout out. They are estimates and should be read as such.
   the capacitance scaled by 1.12 and 0.88.
 * At the fast corner the SRAMs are timed with their fast view at -55 C against
   cells at -40 C (the specification, section Timing modes and corners).
-* The RTL check of sign-off rests on 20,000 random cycles for 834 of 24,002
-  compare points, and it left the scan outputs uncompared (run signoff-07).
+* The RTL check of sign-off proved 6,970 of the 7,734 registers' next
+  states and rests on 64 random runs of 20,000 cycles for the rest (run
+  signoff-08). On the first layout of revision 2 it left the scan outputs
+  uncompared (run signoff-07).
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
   search paths along the scan chains, and it listed the dsp_rst_n crossing in
   shift with its reason but did not verify it.

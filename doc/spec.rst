@@ -11,9 +11,10 @@ registers over APB3 on the north edge.
 
 The block is implemented flat as one level, ``txdfe``, on IHP SG13G2 with four
 SRAM macros at ``PD_TAPS`` = 2 (five with 3). It was planned at about 31,000
-placed cells and has 58,497 on the final layout of revision 2, 812 of them
-spare cells and 16 the tie cells of the metal revision (run route-08);
-figures below that name an earlier run were measured on release 1.1. Ports and registers are specified in the interface document; this
+placed cells, and the netlist of release 2.0's final layout holds 59,049
+instances, fill aside, 812 of them spare cells and 16 the tie cells of the
+metal revision (run route-09); a figure below that names an earlier run was
+measured on that run's layout. Ports and registers are specified in the interface document; this
 document covers the architecture, rates, arithmetic, latencies, power states,
 resets, floorplan and clocking.
 
@@ -1383,43 +1384,30 @@ that faces the core centre. A macro that is not in the plan also fails.
 Pins
 ~~~~
 
+The pin-out is that of releases 1.1 and 1.2, because the chip routes to it
+and the DAC and ADC macro abuts the east edge. The floorplan stage places
+every signal pin fixed, on the layer and with the rectangle of the pin table
+(``flow/pin_table.tsv``), which ``scripts/pin_table.py`` generated from
+release 1.2's routed layout. The stage fails when a port of the netlist has
+no row in the table or a row has no port, and no later stage moves a pin.
+``scripts/pin_check.py`` holds the final DEF and the abstract to the table.
+
 East and west pins keep to the band between the macro rows, because the
 macros block the lower metals at the core's corners. Vertical pins are on
-Metal2 and horizontal pins on Metal3, at least 1 um apart. Each group is placed
-in bus order.
+Metal2 at 1.26 um and horizontal pins on Metal3 at 1.44 um, each group
+together in bus order:
 
-=====  ===========================================  ======================  =====
-Edge   Ports                                        Stretch (um)            Pins
-=====  ===========================================  ======================  =====
-west   ``ctl_*``                                    the band, y 150.12 to   37
-                                                    1,079.98
-east   ``dac_*``                                    upper 45% of the band,  28
-                                                    y 661.54 to 1,079.98
-east   ``dsp_clk``, ``dsp_rst_n``                   middle 10%, y 568.56    2
-                                                    to 661.54
-east   ``adc_*``                                    lower 45%, y 150.12 to  28
-                                                    568.56
-north  ``apb_*`` with ``apb_clk``, ``apb_rst_n``    gap between the north   85
-                                                    macros, x 446.24 to
-                                                    1,503.52
-south  ``test_mode``, ``scan_en``, ``scan_in``,     west of the south       18
-       ``scan_out``                                 macros, x 9.60 to
-                                                    678.88
-=====  ===========================================  ======================  =====
-
-Each group is kept together in bus order, at 1.44 um on the Metal3 edges
-and 1.26 um on the Metal2 edges. The pin-out is that of release 1.1, which
-release 1.2 kept (runs route-06 and route-07 placed the pins at the same
-places): the ctl_* pins lie at y = 534.6 to 586.7 um, dac_* at 723.3 to
-762.3 um, dsp_clk and dsp_rst_n at 659.9 to 661.5 um, adc_* at 177.5 to
-216.6 um, the APB group at x = 776.5 to 882.5 um and the test pins at
-x = 632.8 to 654.5 um.
-
-The floorplan stage places every signal pin fixed, on the layer and with the
-rectangle of the pin table, which is generated from release 1.2's routed
-layout and gives each pin's exact position. It fails when a port of the
-netlist has no row in the table or a row has no port, and no later stage
-moves a pin.
+=====  ===========================================  =====  ======================
+Edge   Ports                                        Pins   Position (um)
+=====  ===========================================  =====  ======================
+west   ``ctl_*``                                    37     y 534.6 to 586.7
+east   ``dac_*``                                    28     y 723.3 to 762.3
+east   ``dsp_clk``, ``dsp_rst_n``                   2      y 659.9 to 661.5
+east   ``adc_*``                                    28     y 177.5 to 216.6
+north  ``apb_*`` with ``apb_clk``, ``apb_rst_n``    85     x 776.5 to 882.5
+south  ``test_mode``, ``scan_en``, ``scan_in``,     18     x 632.8 to 654.5
+       ``scan_out``
+=====  ===========================================  =====  ======================
 
 Power grid
 ~~~~~~~~~~
@@ -1542,9 +1530,8 @@ SCE of every scan flop and of every clock gate (``sg13g2_slgcp_1``) goes to
 That adds no cell and puts on each Q the one extra load that the stitched
 chain will.
 
-The chains are stitched by location after the first global placement, before
-the pins are placed again, so that the scan pins land beside the ends of their
-chains and the timed placement sees the chain wires. The flops of each clock
+The chains are stitched by location after the first global placement, so
+that the timed placement sees the chain wires. The flops of each clock
 are found by tracing their clock pins back through buffers, inverters and
 clock gates to dsp_clk or apb_clk. Each clock's flops are ordered along a
 serpentine of horizontal bands eight rows (30.24 um) high, west to east in one
@@ -1584,7 +1571,10 @@ placement, 48% after routing), so the logic spreads evenly over the core. At
 0.65 the placer packed the energy detector's channel filter, whose history
 arrays are read through wide multiplexers, and left holes of empty rows
 elsewhere, and global routing overflowed there by one or two Metal3 tracks
-(run route-05). At 0.50 no global route overflows.
+(run route-05). At 0.50 one Metal2 edge there was still a track over on
+revision 2's layout, with the pins fixed and the region gate at the clock
+pin, so each read term of the histories gets one site of padding on each
+side (implementation document, section Global routing gate).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1685,7 +1675,11 @@ each from its SDC) at the slow corner (slow_1p08V_125C, with the SRAMs' slow
 view) and the fast one (fast_1p32V_m40C for the cells, the SRAMs' fast view at
 -55 C), four scenes in all. Repair works on all four: setup binds at the slow
 corner, hold at the fast one, and the ``shift`` scenes add the scan paths and
-the ``scan_en`` tree, which the functional mode holds still.
+the ``scan_en`` tree, which the functional mode holds still. Two more scenes
+at the fast corner, ``func_handoff`` and ``shift_handoff``, time each mode
+without its port drivers, as the views give it to the chip, so that hold at
+the inputs is repaired for ideal drivers too (implementation document,
+section Hand-off hold modes).
 
 Clock tree
 ~~~~~~~~~~
@@ -1707,6 +1701,17 @@ leaves the tree little skew to spend on data paths. The tree balances the SRAM
 clock pins with the registers around them: on route-04, at the slow corner,
 they were clocked at 1.60 to 1.64 ns, their read-data registers at 1.55 to
 1.60 ns.
+
+The transmit units take their clock through the region gate ``u_tx_gate``
+(section Transmit region clock), which the placement stage fixes beside the
+dsp_clk pin after the timed pass. The dsp_clk tree thus has two branches
+from the pin. The listening branch reaches u_energy, u_adc_port, u_sched,
+u_regs, u_dsp_reset and the encoder's phase counter and runs in every
+state. The region gate's branch reaches the transmit units and stops in OFF
+and LISTEN. The tree builder balances the two, so the listening branch
+carries about 60 buffers against the gate's delay, and the transmit
+branch no longer starts mid-die (implementation document, section Region
+gate in the layout).
 
 After the tree, ``clock_tree_built`` is set and both SDCs are read again, so
 that the port budgets of ``at_mean_arrival`` count from the mean arrival of the
@@ -1736,6 +1741,15 @@ a mean dsp_clk arrival of 1.64 ns at the slow corner and 0.71 ns at the fast
 one, puts every register at a port within 140 ps of that mean, and reads the
 largest clock slew at a register as 118 ps at the typical corner.
 
+The region gate adds its delay to every transmit flop and the balancing
+adds it to the listening set. On release 2.0's final layout sign-off reads
+a mean dsp_clk arrival of 2.105 ns at the slow corner, 1.315 ns at the
+typical and 0.859 ns at the fast one (1.579 ns at the slow corner before
+the region gate), every port register within 0.128 ns of that mean, and a
+largest clock slew of 117.66 ps at the typical corner (run signoff-08). The
+insertion is under the 2.5 ns bar, and the DAC output keeps +0.212 ns of
+setup at the slow corner, the worst setup slack of the block.
+
 Every SRAM clock pin is clocked 14 to 100 ps before the flops that launch into
 it (mean 54 ps at the fast corner, run route-05), so the hold buffers in front
 of the SRAM inputs come from the macros' own hold time (0.31 to 0.36 ns at the
@@ -1754,7 +1768,9 @@ the detailed routing time of a flat 20%. Setup and hold are repaired again on
 the global routes' parasitics, the cells are legalized and the moved nets
 routed again. Antennas are repaired on the global routes with a margin of 10%
 of each ratio (diodes, ``sg13g2_antennanp``, and jumpers to higher metal), and
-detailed routing cures what is left. The SRAMs' LEF states the antenna gate
+detailed routing cures what is left. Detailed routing starts only when the
+global routes leave no gcell edge over its tracks on any layer
+(implementation document, section Global routing gate). The SRAMs' LEF states the antenna gate
 area of their inputs, so the router sees those nets whole. The rows are then
 filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since the kit's
 decap cells break rule M1.b. The stage stops on any marker of the router's
@@ -1807,13 +1823,32 @@ checks see the cells as constants. ID[31:8] stay constants of the RTL.
 
 The floorplan stage marks the 16 cells and their nets dont_touch before the
 scan swap, whose clean-up deletes tie cells without a load, and before the
-tie repair. After the timed global placement the cells are placed as one
-fixed group, the pairs of bit n side by side (tie-high, then tie-low), four
-pairs to a row in the two rows nearest the centre of the read-data
-registers of ID[7:0] (``u_regs.rdata[0]`` to ``[7]``), on sites that no
-macro, blockage or spare group holds. On the final layout they sit at
-872.6 to 888.0 um east and 805.1 to 812.7 um north, among those registers,
-which lie 813 to 969 um east and 775 to 839 um north (run route-08).
+tie repair. After the timed global placement each bit's pair (tie-high, then
+tie-low) is placed fixed in the row of the read term that the bit drives,
+on the nearest free span west of the term or else east of it, and in a
+neighbouring row only when that row is full (``flow/metal_revision.tcl``).
+The stage stops when a bit drives anything but one read term or no span is
+free. The first step placed the 16 cells as one group by the ID read-data
+registers, which left the bits' nets 230 to 368 um long.
+``scripts/metal_revision_table.py`` tables each bit from the final DEF and
+fails when a net is longer than 20 um. On release 2.0's final layout
+(run route-09):
+
+===  =====  ================  =============  ===========
+Bit  Value  Read term pin     Distance (um)  Routed (um)
+===  =====  ================  =============  ===========
+0    0      ``_058978_/B2``   2.40           3.39
+1    0      ``_059011_/A2``   6.18           3.42
+2    0      ``_065679_/A2``   1.92           1.67
+3    0      ``_065688_/A2``   2.40           2.40
+4    0      ``_065759_/A2``   1.92           1.80
+5    0      ``_050067_/B2``   2.40           3.69
+6    0      ``_050080_/A2``   2.40           2.30
+7    0      ``_050094_/A2``   3.84           3.62
+===  =====  ================  =============  ===========
+
+The distance is from the driving cell (``g_bit[n].u_low`` for every bit) to
+its read term.
 
 A metal-only change flips bit n by moving the bit's load from one cell's
 output to the other's, one short connection beside the pair. The change
@@ -1922,8 +1957,8 @@ The stages stop on:
 
 ``scripts/check_floorplan.tcl`` holds a placed layout to the plan: the placed
 and the expected routed utilization, the aspect ratio, the macro edges,
-orientations, pin edges, channels and halos, the pin sides, the routing and
-supply layers, and the scan flops, their enables, clock domains and chain
+orientations, pin edges, channels and halos, every signal pin against the
+pin table and fixed, the routing and supply layers, and the scan flops, their enables, clock domains and chain
 count. It traces every chain from its scan_out back to its scan_in, through
 buffers, and fails where a chain ends elsewhere or passes a flop twice, where
 a scan flop is on no chain, where a chain mixes clocks or chain 7 is not on

@@ -293,11 +293,9 @@ which lack LBT_LAST, four runs of this bench with release 1.2's ID failed
 Open items
 ~~~~~~~~~~
 
-``tb/pending`` lists what still fails, each with its figure.
-
-* views_readback: the miss of the project's own scripts on revision 2's
-  baseline, the views' read-back of the ADC input hold with ideal drivers
-  (run timing-01 and the integration notes).
+``tb/pending`` lists what still fails, each with its figure, and it is
+empty on release 2.0. One behaviour is known and kept, since the reference
+model does the same:
 
 * tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
   OFF, or restarted after tx_on cut it off) pairs word 0 with a stale ADC
@@ -467,6 +465,35 @@ Script                     Checks                                      Figure (r
                            gates, inside each run's window, against    A_MEN high 31.3 of      tied high (missed in workload and cw); a
                            the power states of the specification       135.3 us in workload,   copy with spare_g07's GATE tied high
                            (rules below)                               never in cw and listen  (missed in listen)
+=========================  ==========================================  ======================  ========================================
+
+Revision 2 added the checks below. The metal revision table runs in
+``make own-checks``, the region proof in ``make check``, the routing gate
+in the routing stage and the clock-tree power run on its own target.
+
+=========================  ==========================================  ======================  ========================================
+Check                      Checks                                      Figure (release 2.0)    Seen to fail on
+=========================  ==========================================  ======================  ========================================
+metal revision table       ``metal_revision_table.py``, each bit of    1.92 to 6.18 um from    the first step's layout (run route-08),
+                           ID[7:0] in the final DEF: its driving tie   the read term, 1.67 to  where the eight nets were 230 to 368 um
+                           cell, read term, distance and routed        3.69 um routed (run
+                           length; fails on a net over 20 um or a bit  route-09)
+                           without exactly one read term
+routing gate               the global router's final congestion        0 overflow (run         this step's layout before the read
+(``flow/route.tcl``)       report: detailed routing starts only with   route-09)               terms' padding, one Metal2 edge a track
+                           no gcell edge over its tracks on any                                over: the stage stopped with FLW-0038;
+                           layer, and an unread total line stops the                           a missing total line gives FLW-0036
+                           stage
+``make region-proof``      on the RTL, by induction: while the region  proven at induction     the RTL with one term left out of a
+                           gate is shut no flop below it outside       length 3 in 1 min 51 s  clock request: mask_fir coef_we, the
+                           another gate changes and every gate below   (run region-01)         encoder's armed, tbl_stage2 or
+                           it is shut                                                          tbl_rvalid, each a counterexample at
+                                                                                               step 8, 6, 10 or 11 (run region-01)
+``make power-cts``         ``power.py --stage cts --timed`` and the    the candidates of run   no bad input of its own; the net-toggle
+                           breakdown on the clock-tree layout, the     tree-01, every timed    comparison on its traces failed on a
+                           SDF from estimated wires: the same bench,   run passing its bench   trace cut short and on activity with
+                           window, toggle and rule checks as on the    checks                  two extra toggles at one flop output
+                           routed layout                                                       (run energy-01)
 =========================  ==========================================  ======================  ========================================
 
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
