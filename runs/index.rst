@@ -379,9 +379,63 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - 1,224,087 um2, 52%; listen timed 7.155 to 6.280 mW on the clock-tree layouts, the detector 0.875 mW less
+   * - `tree-01 <tree-01.rst>`_
+     - ce76362 to c53c73e
+     - the clock tree by power state: each candidate's three timed states on its clock-tree layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - listen 7.155 (flow of step 2, step 1's RTL) to 5.952 mW with both changes; full load 48.72 to 49.48 mW
+   * - `route-09 <route-09.rst>`_
+     - c53c73e
+     - release 2.0's layout: pins of the table, region gate, ties by their read terms, synthesis to GDS
+     - +0.212 (flow and sign-off, DAC output)
+     - 0.000
+     - +0.052 (flow and sign-off)
+     - 0 (every layer, last global route)
+     - 0
+     - 59,045 cells, 990,305 um2, 52.8%; 837 hold buffers
+   * - `signoff-08 <signoff-08.rst>`_
+     - c53c73e
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.212 (DAC output), +0.442 (register to register), +5.957 (shift)
+     - 0.000
+     - +0.052
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; mean dsp_clk arrival 2.105 ns (slow)
+   * - `timing-02 <timing-02.rst>`_
+     - c53c73e
+     - the flow's final timing against sign-off's on route-09
+     - +0.2116 (flow), +0.2121 (sign-off)
+     - n/a
+     - +0.0522 (both, fast)
+     - n/a
+     - n/a
+     - every worst slack within 1 ps, in all 12 rows
+   * - `power-10 <power-10.rst>`_
+     - c53c73e
+     - the three power states on route-09, zero-delay and timed, by cause
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - timed: full 50.24 mW (step 1 49.87), CW 43.7%, listen 12.2% (6.11 mW); flop toggles equal
+   * - `drill-02 <drill-02.rst>`_
+     - c53c73e
+     - metal revision drill on route-09: ID[0] flipped and back, not released
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equiv, gatesim and [frozen] pass both ways; 2 and 1 nets rerouted, +4.32 um
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-07 (configuration txdfe, revision 2's
-baseline; before it signoff-05, release 1.1) and of signoff-06
+holds the main figures of signoff-08 (configuration txdfe, release 2.0;
+before it signoff-07, revision 2's baseline, and signoff-05, release 1.1) and of signoff-06
 (configuration txdfe_eco1, release 1.2), against which later runs of each
 configuration are held.
