@@ -14,16 +14,16 @@ The stage's table for the flip::
   [INFO FLW-0749] _058978_/B2: from net u_regs.u_metal_revision.g_bit\[0\].low to net u_regs.u_metal_revision.g_bit\[0\].high of u_regs.u_metal_revision.g_bit[0].u_high/L_HI.
   Spare cells used: 0; spare clock gates opened: 0; pins moved: 1; nets left with their driver alone: 1; nets routed again: 2
 
-==================================  =================================================  ==================================
-Check                               7_id0_flip (ID[0] = 1)                             7_id0_back (ID[0] = 0)
-==================================  =================================================  ==================================
-reference of equiv                  synthesis of the copy with METAL_REVISION 8'h01    synthesis of the sources
-equiv                               6 of 6; 7,734 of 7,734 registers                   6 of 6; 7,734 of 7,734 registers
-gatesim (tables, lbt_last)          4 of 4, with ``+metal_revision=01``                4 of 4
-[frozen]                            7 of 7; 0 cells added, removed, resized or moved  7 of 7; 0 cells changed
-[frozen] nets_rerouted              2                                                  1
-nets whose wiring differs (DEF)     2: g_bit[0].high +4.32 um, g_bit[0].low -3.39 um   1: g_bit[0].low, rerouted (-0.55 um)
-==================================  =================================================  ==================================
+===============================  ================================================  ====================================
+Check                            7_id0_flip (ID[0] = 1)                            7_id0_back (ID[0] = 0)
+===============================  ================================================  ====================================
+reference of equiv               synthesis of the copy with METAL_REVISION 8'h01   synthesis of the sources
+equiv                            6 of 6; 7,734 of 7,734 registers                  6 of 6; 7,734 of 7,734 registers
+gatesim (tables, lbt_last)       4 of 4, with ``+metal_revision=01``               4 of 4
+[frozen]                         7 of 7; 0 cells added, removed, resized or moved  7 of 7; 0 cells changed
+[frozen] nets_rerouted           2                                                 1
+nets whose wiring differs (DEF)  2: g_bit[0].high +4.32 um, g_bit[0].low -3.39 um  1: g_bit[0].low, rerouted (-0.55 um)
+===============================  ================================================  ====================================
 
 Each change's verdict is ``SIGNOFF PARTIAL`` with its three checks passed,
 as the drill runs only equiv, gatesim and [frozen]. The flip moves 4.32 um of

@@ -12,13 +12,13 @@ toggles as often with delays as without in every state (7,870 outputs,
 0 differ), the gating share is 99.1% (7,800 of 7,870 flops behind 555
 gates), and every power-state rule holds (``Rules: pass``).
 
-===============================  =============  ========  ============  ================  ===========  ===========================
+===============================  =============  ========  ============  ================  ===========  ============================
 State                            Zero-delay mW  Timed mW  Glitch share  Zero-delay ratio  Timed ratio  Target
-===============================  =============  ========  ============  ================  ===========  ===========================
+===============================  =============  ========  ============  ================  ===========  ============================
 full load (workload)             36.860         50.244    26.6%         100%              100%         no higher than 49.871: miss
 carrier held (cw)                14.699         21.966    33.1%         39.9%             43.7%        at most 55%: pass
 carrier off, listening (listen)  4.316          6.108     29.3%         11.7%             12.2%        at most 15%, aim 13.5%: pass
-===============================  =============  ========  ============  ================  ===========  ===========================
+===============================  =============  ========  ============  ================  ===========  ============================
 
 Listening fell from 7.425 to 6.108 mW (1.317 mW, the budget asked for
 0.69), 12.2% of full load against the aim of 13.5% and 2.8 points inside
@@ -29,21 +29,20 @@ candidate does not allow; the table by cause shows where.
 Where the power goes, by group (``scripts/power_breakdown.py``, timed mW;
 step 1's rows recomputed from power-09's reports on route-08's DEF):
 
-=================================  ========  ========  ========  ========  ========  ========
-Group                              Full      load      CW                  Listening
-\                                  step 1    2.0       step 1    2.0       step 1    2.0
-=================================  ========  ========  ========  ========  ========  ========
-dsp_clk tree ahead of the gates    0.908     0.569     0.908     0.569     0.908     0.569
-region gate's tree                 0         0.697     0         0.697     0         0
-gated trees of the transmit units  5.024     5.239     1.385     1.497     0.047     0.061
-gated tree of the detector         0         0         0         0         0.229     0.227
-energy detector                    0.059     0.072     0.059     0.073     5.204     4.351
-ADC port, scheduler, registers     0.602     0.622     0.600     0.616     0.679     0.679
-transmit units                     42.516    42.236    18.545    18.347    0.257     0.080
-hold cells                         0.055     0.108     0.045     0.124     0.075     0.117
-SRAMs, spares, apb_clk tree        0.707     0.701     0.041     0.042     0.027     0.022
-total                              49.871    50.244    21.582    21.966    7.425     6.108
-=================================  ========  ========  ========  ========  ========  ========
+=================================  ============  =========  ==========  =======  ==============  ===========
+Group                              Full, step 1  Full, 2.0  CW, step 1  CW, 2.0  Listen, step 1  Listen, 2.0
+=================================  ============  =========  ==========  =======  ==============  ===========
+dsp_clk tree ahead of the gates    0.908         0.569      0.908       0.569    0.908           0.569
+region gate's tree                 0             0.697      0           0.697    0               0
+gated trees of the transmit units  5.024         5.239      1.385       1.497    0.047           0.061
+gated tree of the detector         0             0          0           0        0.229           0.227
+energy detector                    0.059         0.072      0.059       0.073    5.204           4.351
+ADC port, scheduler, registers     0.602         0.622      0.600       0.616    0.679           0.679
+transmit units                     42.516        42.236     18.545      18.347   0.257           0.080
+hold cells                         0.055         0.108      0.045       0.124    0.075           0.117
+SRAMs, spares, apb_clk tree        0.707         0.701      0.041       0.042    0.027           0.022
+total                              49.871        50.244     21.582      21.966   7.425           6.108
+=================================  ============  =========  ==========  =======  ==============  ===========
 
 In listening the detector's changes took 0.852 mW out (energy-01), the
 tree by power state 0.339 mW (the branch that runs in every state is now

@@ -1,5 +1,5 @@
 tree-01: the clock tree by power state, judged on timed activity of clock-tree layouts
-=====================================================================================
+======================================================================================
 
 Each candidate of the listening-power recovery was built through the clock
 tree stage and run by ``make power-cts``: the bench's three power runs on
