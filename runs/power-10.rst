@@ -62,7 +62,9 @@ spread over it (66 to 1,208 um east-west on the clock-tree layout), and
 the region gate's trunk starts at the east edge and reaches the west end,
 so the step keeps two trunks where step 1 had one. A tree that costs no
 full load would need the listening set placed together near the clock
-pin; that was not tried.
+pin; that was not tried. On clock-tree layouts the detector's changes
+without the region gate read full load 0.684 mW lower and listening 0.400
+mW higher than the release's RTL (run tree-01, last row).
 
 Not checked: the figures are one run of each state on one layout; the
 layout-to-layout spread at full load is about 0.5 mW (tree-01).

@@ -22,6 +22,7 @@ region gate where the placer put it     49.205      21.076     6.590       42.8%
 region gate beside the dsp_clk pin      48.961      20.939     6.625       42.8%    13.5%
 detector changes dccd9ed, e523631       49.424      21.130     6.636       42.8%    13.4%
 both, all four detector changes         49.482      21.428     5.952       43.3%    12.0%
+all four detector changes, no gate      48.798      20.872     6.352       42.8%    13.0%
 ======================================  ==========  =========  ==========  =======  =======
 
 The region gate u_tx_gate (run region-01) holds the transmit units'
@@ -62,6 +63,17 @@ breakdown's tree rows can, and they give +0.10 to +0.19 mW.
 The combination is the release's RTL: listening falls by 1.20 mW against C1
 on this stage, CW stays at 43%, and full load reads 0.76 mW above C1, of
 which the tree's rows give 0.19 mW (listening branch 0.348, region 0.413 mW).
+
+The last row was run after the release's layout was signed off, on
+commit 8949463 (the four detector changes without the region gate) with
+the channel filter's padding added: against the release's RTL on the same
+stage, the tree by power state saves 0.40 mW of listening and costs 0.68
+mW at full load and 0.56 mW in CW, and without it full load reads 0.056
+mW below step 1's clock-tree layout while listening stays at 13.0%. By the
+plan's rule that keeps a change only if full load does not rise, this row
+is the better candidate. Its routed layout was not finished: the one try,
+on the same commit and settings, stopped at the global-route gate with one
+Metal2 edge over at 1,758 um east, 851 um north.
 
 What was not checked: every layout was judged on one run of each state (the
 figures repeat exactly at a fixed layout, but not across layouts, above).

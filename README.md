@@ -121,8 +121,12 @@ Open, stated plainly:
   layouts, where the tree's layout read 0.107 mW above step 1's, inside
   that spread, and the tree was kept. A tree that costs no full load would
   need the listening set placed together near the clock pin; that was not
-  tried. Without it, listening would draw about 0.5 mW more (the branch's
-  0.339 mW and the transmit units' 0.177 mW of run power-10).
+  tried. A clock-tree layout of the detector's changes without the region
+  gate, run after this layout was signed off, reads full load 0.056 mW
+  below step 1's on that stage and listening 13.0% (against 12.0% with
+  the gate, run tree-01): by the plan's rule it is the better candidate,
+  but its routed layout was not finished (its one try stopped at the
+  global-route gate on one Metal2 edge), so release 2.0 keeps the gate.
 - The DAC output is now the worst setup (+0.212 ns, against +1.204 ns at
   step 1): the region gate and the longer trunk behind it delay every
   transmit register's clock (mean arrival 2.105 ns against 1.579 ns).
