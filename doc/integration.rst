@@ -578,9 +578,9 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-07).
-* DRC ran the kit's main deck in signoff-08. The extra-rule decks have not
-  run on revision 2's GDS. On the GDS of releases 1.1 and 1.2 they gave 0
-  markers (runs drc-03 and drc-04). Density was not checked and the block
+* DRC ran the kit's main deck in signoff-08, and the extra-rule decks gave
+  0 markers on release 2.0's GDS (run drc-05), as on releases 1.1 and 1.2
+  (runs drc-03 and drc-04). Density was not checked and the block
   draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing (run signoff-07).

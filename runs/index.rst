@@ -433,6 +433,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - equiv, gatesim and [frozen] pass both ways; 2 and 1 nets rerouted, +4.32 um
+   * - `drc-05 <drc-05.rst>`_
+     - c53c73e
+     - the kit's extra-rule DRC decks on route-09's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (every deck)
+     - 9,286 s
+   * - `release-2.0 <release-2.0.rst>`_
+     - c53c73e
+     - release 2.0: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
+     - +0.212 (DAC output), +5.957 (shift)
+     - 0.000
+     - +0.052
+     - 0 (routing check)
+     - 0 (main deck), 0 (extra rules, drc-05)
+     - 30 checks pass; clean-clone make signoff exit 0, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-08 (configuration txdfe, release 2.0;

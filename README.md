@@ -88,7 +88,7 @@ listening branch and the region gate's trunk both span the die and draw
 | flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-10 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-08 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-08 |
-| DRC | clean | 0 markers (main deck); extra-rule decks: see drc-05 | signoff-08, drc-05 |
+| DRC | clean | 0 markers (main deck); 0 in the kit's extra-rule decks | signoff-08, drc-05 |
 | LVS | clean | 0 opens, 0 shorts, 355,025 instances | signoff-08 |
 | metal revision | each bit's net at most about 20 um | 1.7 to 3.7 um routed | route-09 (own check) |
 | metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved; 2 and 1 nets rerouted, 0 cells changed | drill-02 |
@@ -136,7 +136,7 @@ Open, stated plainly:
   hold 0.208 ns or more at the fast corner; that margin was not changed.
 - The DRC runs the kit's main deck only (`[decks] extra_rules = false`, as a
   design over 10,000 cells leaves them out); `make drc-extra` ran the
-  extra-rule decks on release 2.0's GDS in run drc-05. Density rules are
+  extra-rule decks on release 2.0's GDS in run drc-05 (0 markers). Density rules are
   not checked: the block draws no metal fill.
 - Hold at the fast corner has 52 ps in hand.
 - The bench cannot see a surviving mutant that changes only power (LUT 0's
