@@ -13,7 +13,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*))
 # The scripts of each layout stage; a stage runs again when its own scripts change
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_table.tsv flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/region_gate.tcl flow/scan_stitch.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
 ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl
@@ -201,22 +201,6 @@ $(BUILD)/early.ok: $(BUILD)/early.hash
 
 early: $(BUILD)/early.ok
 
-# The transmit region gate, by induction on the RTL: while it is shut no flop
-# below it outside another gate would change and every gate below it is shut
-REGION := $(BUILD)/region
-
-.PHONY: region-proof clock-branches
-
-region-proof:
-	$(call region_proof,$(RTL_FILES),$(REGION))
-
-# Clock sinks of the synthesized netlist ahead of the region gate (the listening
-# set) and below it, and the registers that the encoder's free-running flops reach
-clock-branches: $(BUILD)/synth.v
-	python3 scripts/clock_branches.py $(BUILD)/synth.v --liberty $(SLOW_LIBS) --root dsp_clk \
-	    --gate $(REGION_GATE) --loads u_encoder > $(BUILD)/clock_branches.txt
-	cat $(BUILD)/clock_branches.txt
-
 # Sources, bench and lock
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function
@@ -226,7 +210,7 @@ mutants:
 	signoff run $(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 # The CI set
-check: function region-proof $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
+check: function $(BUILD)/place_checks.ok floorplan-check $(BUILD)/equiv.ok $(BUILD)/early.ok mutants
 
 # Every stage to GDS, then every check of the sign-off, the own checks and
 # the hand-off views

@@ -110,8 +110,7 @@ Baseband chain
 The baseband chain turns command words into a real envelope at fs. The encoder
 produces one 16-bit sample per 32 cycles, the mask filter shapes it at the same
 rate, the halfband doubles the rate to fs/16 and the CIC interpolates by 16 to
-one sample per cycle. Every unit runs on the transmit region clock (section
-Transmit region clock) behind its own clock gate,
+one sample per cycle. Every unit runs on dsp_clk behind its own clock gate,
 which is driven by a register that follows run_en one cycle late and is forced
 on while srst is high, so the gated flip-flops see the synchronous reset.
 
@@ -220,13 +219,10 @@ gate that opens for run_en, a table request or an access in flight, so the
 table can be loaded while the encoder is gated. A_MEN is high only for the
 cycle of an access.
 
-Only the phase counter runs on the free clock, because stopping it for a
-listen (about 34,800 cycles) would move every later tick, ready slot, ramp and
-DAC sample. The ten other flip-flops outside the encoder's gates, the gate
-enable, two wake-up flags, cmd_ready, the table acknowledge pipeline and the
-three one-cycle outputs, run on the region clock. The one-cycle outputs are
-qualified by the gate enable, so none of them can stay high while the gate is
-shut.
+The free clock holds 15 flip-flops: the phase counter, the gate enable, two
+wake-up flags, cmd_ready, the table acknowledge pipeline and the three
+one-cycle outputs. The one-cycle outputs are qualified by the gate enable, so
+none of them can stay high while the gate is shut.
 
 Mask filter
 ~~~~~~~~~~~
@@ -1218,49 +1214,6 @@ and the mixer and predistorter taps stop (see the CW fold). In LISTEN the
 NCO, mixer and predistorter are gated, and the energy detector mixes with
 its own phasor. Outside LISTEN the energy path is gated. At least 85% of the flip-flops sit behind a
 clock gate.
-
-Transmit region clock
-~~~~~~~~~~~~~~~~~~~~~
-
-The transmit units (encoder, mask_fir, halfband, cic, nco, mixer, predist
-and capture) take dsp_clk through one more clock gate, ``u_tx_gate``, near
-the root, so that the part of the tree that reaches only them stops in OFF
-and LISTEN. The energy detector, the ADC port, the scheduler, the register
-file, the reset synchronizer, the synchronizers and the encoder's phase
-counter stay on the free clock.
-
-The region gate opens for srst and for any unit's ``clock_request``. A unit
-asks for the clock while any of its own gates is open, for its run_en and its
-run register, and for each register outside its gates that would still
-change. The gate therefore passes every edge that a register below it needs:
-the reset, table and coefficient writes, a tuning in LISTEN and the edge that
-clears each run register.
-
-========  ==================================================================
-Unit      Clock request
-========  ==================================================================
-encoder   run_en, run_q, the table gate's enable (tbl_req, ram_men,
-          ram_live), armed, the last two table acknowledge stages
-mask_fir  run_en, run_q, coef_we
-halfband  run_en, run_q
-cic       run_en, run_q
-nco       run_en, run_q, phase_clear, fcw_load, any stage token, fold while
-          the first stage's mode is low
-mixer     run_en, run_q
-predist   run_en, main_en, tone_fold, lut_clear, each LUT's mem_en and
-          read_pending
-capture   run_en, run_q, the gate's enable
-========  ==================================================================
-
-The encoder's wake-up flag armed is set by the first tick after a reset,
-while the gate enable falls, and a table write leaves the last two
-acknowledge stages without a read in flight, so these three registers need
-terms of their own. The valid pulses of the mask filter and the halfband and
-the encoder's env_valid and underrun also sit outside their gates, but each
-clears on the edge after its run register falls, and the NCO, which runs
-whenever the encoder does, asks for the clock for ten more edges for its
-stage tokens. The proof that the gate changes no register is in the
-implementation document, section Region clock proof.
 
 Resets
 ------

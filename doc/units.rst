@@ -2,13 +2,11 @@ txdfe unit interfaces
 =====================
 
 This is the wiring inside ``txdfe``: the module of each unit, its file and its
-ports. Every dsp unit takes ``clk``, the synchronous reset ``srst`` (active
-high), ``scan_en`` for the test enable of its clock gate, and ``run_en``, its
-gate enable from the scheduler, which it registers once more locally before it
-drives its own ``clock_gate``. ``clk`` is dsp_clk for regs, sched, adc_port and
-energy, and the transmit region clock ``tx_clk`` from ``u_tx_gate`` for the
-transmit units, each of which drives ``clock_request`` into that gate's
-enable. All widths are in bits and all samples are two's complement.
+ports. Every dsp unit takes the free-running ``clk`` (dsp_clk), the synchronous
+reset ``srst`` (active high), ``scan_en`` for the test enable of its clock gate,
+and ``run_en``, its gate enable from the scheduler, which it registers once
+more locally before it drives its own ``clock_gate``. All widths are in bits and
+all samples are two's complement.
 
 Conventions
 -----------
@@ -44,7 +42,6 @@ Top-level instances
 Instance                Module       File
 ======================  ===========  ====================================
 u_dsp_reset             dsp_reset    rtl/dsp_reset.sv
-u_tx_gate               clock_gate   rtl/clock_gate.sv
 u_apb_bridge            apb_bridge   rtl/apb_bridge.sv
 u_regs                  regs         rtl/regs.sv
 u_sched                 sched        rtl/sched.sv
@@ -146,7 +143,6 @@ Ports
 
 ``encoder``::
 
-  input  free_clk                  // dsp_clk, for the phase counter alone
   input  clk, srst, scan_en, run_en
   input  carrier_req, hold_frames
   input  cfg_pr_ask, [7:0] cfg_tari, cfg_data1, cfg_pw, cfg_delim,
@@ -158,7 +154,6 @@ Ports
   output [1:0] ramp_state
   input  tbl_req, tbl_we, [7:0] tbl_addr, [31:0] tbl_wdata
   output [31:0] tbl_rdata; tbl_rvalid
-  output clock_request             // to u_tx_gate, as in every transmit unit
 
 ``mask_fir``::
 
@@ -167,21 +162,18 @@ Ports
   output [15:0] dout, dout_valid
   input  coef_we, [4:0] coef_addr, [15:0] coef_wdata
   output [15:0] coef_rdata
-  output clock_request
 
 ``halfband``::
 
   input  clk, srst, scan_en, run_en
   input  [15:0] din, din_valid
   output [15:0] dout, dout_valid   // two outputs per input, 16 cycles apart
-  output clock_request
 
 ``cic``::
 
   input  clk, srst, scan_en, run_en
   input  [15:0] din, din_valid
   output [15:0] dout               // one sample every cycle
-  output clock_request
 
 ``nco``::
 
@@ -192,7 +184,6 @@ Ports
   output [15:0] cos_out, sin_out   // cos and sin, or a folded DAC sample (14 bits,
                                    // sign-extended) when fold_out is high
   output fold_out
-  output clock_request
 
 ``mixer``::
 
@@ -200,7 +191,6 @@ Ports
   input  [15:0] env, cos_in, sin_in
   output [15:0] env0               // cycle 0 envelope, for the LUT index
   output [15:0] xi, xq             // cycle 2
-  output clock_request
 
 ``predist`` (parameter PD_TAPS, 2 or 3)::
 
@@ -217,7 +207,6 @@ Ports
   output [15:0] cap_i, cap_q       // x(n), to capture
   input  tbl_req, tbl_we, [1:0] tbl_sel, [7:0] tbl_addr, [31:0] tbl_wdata
   output [31:0] tbl_rdata; tbl_rvalid
-  output clock_request
 
 ``adc_port``::
 
@@ -233,7 +222,6 @@ Ports
   output done, busy
   input  tbl_req, [8:0] tbl_addr
   output [31:0] tbl_rdata; tbl_rvalid
-  output clock_request
 
 ``energy``::
 

@@ -44,7 +44,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The metal revision's tie cells beside the read terms where the timed pass
 # has put them
 source $flow_dir/metal_revision.tcl
-source $flow_dir/region_gate.tcl
 
 # Slew, load and fanout repair, then legal rows
 # Ports under case analysis, scan_en among them, get their trees here too.
@@ -66,11 +65,5 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
-
-# The region gate's enable. Its sources are clocked through the tree and the
-# gate sits near the root, so after the tree this slack loses about the
-# sources' insertion delay (1.3 ns).
-report_checks -to [get_pins $region_gate/GATE] -path_delay max -format full_clock_expanded -fields {slew capacitance fanout}
-report_checks -to [get_pins $region_gate/GATE] -path_delay max -group_path_count 10 -endpoint_path_count 10 -unique_paths_to_endpoint -format end
 
 write_stage 3_place

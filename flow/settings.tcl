@@ -209,11 +209,6 @@ set reset_tie_group 8
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-# The transmit units' clock comes from one region gate, fixed beside the
-# dsp_clk pin after the timed pass, so that the tree that runs in OFF and
-# LISTEN is the branch from the pin to the units that run then; the stage
-# reports the gate's enable paths.
-set region_gate u_tx_gate.u_cell
 
 # Clock tree
 # IHP's fanout limit of 8 binds the clock cells too, so leaf clusters hold at
