@@ -143,21 +143,3 @@ define timed_power
 	    --jobs $(POWER_TIMED_THREADS) --out $(3) $(4)
 endef
 
-# Region clock proof on the RTL: the flat design with the formal models of the kit
-# cells, the hold model of scripts/region_hold.py, then temporal induction from four
-# reset cycles on the input cone of the two properties. A counterexample fails, and
-# so does an induction that has not closed after REGION_STEPS steps.
-# $(1) RTL files, $(2) output folder
-REGION_GATE := u_tx_gate.u_cell
-REGION_STEPS := 12
-# free_hold_ok covers the flops under no other gate; hold_ok, every flop below the
-# region gate, takes the datapath into the cone (about 25 minutes against 2)
-REGION_HOLD := free_hold_ok
-REGION_RESET := $(foreach step,1 2 3 4,-set-at $(step) srst 1)
-define region_proof
-	rm -rf $(2) && mkdir -p $(2)
-	yosys -q -l $(2)/read.log -p 'read_verilog -formal tests/formal/kit_cells.v; read_slang --allow-use-before-declare --top txdfe $(1); hierarchy -top txdfe; proc -norom; flatten; memory; opt_clean; write_json $(2)/design.json' > /dev/null 2>&1 || { tail -20 $(2)/read.log; exit 1; }
-	python3 scripts/region_hold.py $(2)/design.json $(2)/model.json --gate $(REGION_GATE) --clock dsp_clk --cut apb_clk --report $(2)/flops.txt
-	yosys -q -l $(2)/proof.log -p 'read_json $(2)/model.json; setundef -undriven -anyseq; setundef -anyseq; select -set cone w:$(REGION_HOLD) w:cover_ok %u %ci*; sat -tempinduct -prove $(REGION_HOLD) 1 -prove cover_ok 1 $(REGION_RESET) -maxsteps $(REGION_STEPS) -show region_open,$(REGION_HOLD),cover_ok -verify @cone' > /dev/null 2>&1 || { grep -E 'base case|Induction step|proof failed|ERROR' $(2)/proof.log | tail -4; exit 1; }
-	grep -E '^Induction step proven' $(2)/proof.log
-endef
