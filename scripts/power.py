@@ -638,9 +638,10 @@ def timed_command(args, netlist, sdf, folder):
     return command
 
 
-def timing_violations(test, report, scope):
+def timing_violations(test, report, scope, start_ps):
     """Rows of the simulator's violation report (tab-separated, with a header naming the
-    columns instance and check), split into first synchronizer stages and the rest."""
+    columns instance, check and t_ref in ps), split into first synchronizer stages, checks
+    at clock edges before start_ps, and the rest."""
     try:
         lines = Path(report).read_text().splitlines()
     except OSError as error:
@@ -648,9 +649,9 @@ def timing_violations(test, report, scope):
     if not lines:
         raise PowerError(f"run {test}: timing-check report {report} is empty")
     header = lines[0].split("\t")
-    if "instance" not in header or "check" not in header:
-        raise PowerError(f"run {test}: timing-check report {report} has no instance and check columns")
-    allowed, failures = {}, {}
+    if "instance" not in header or "check" not in header or "t_ref" not in header:
+        raise PowerError(f"run {test}: timing-check report {report} has no instance, check and t_ref columns")
+    allowed, start, failures = {}, {}, {}
     for line in lines[1:]:
         fields = line.split("\t")
         if len(fields) != len(header):
@@ -661,9 +662,18 @@ def timing_violations(test, report, scope):
             instance = instance[len(scope) + 1:]
         check = row["check"]
         data_check = check.strip("$") in ("setup", "hold", "setuphold")
-        kind = allowed if SYNC_FIRST_STAGE.search(instance) and data_check else failures
+        try:
+            edge = float(row["t_ref"])
+        except ValueError:
+            raise PowerError(f"run {test}: unparsed t_ref in {report}: {line}")
+        if SYNC_FIRST_STAGE.search(instance) and data_check:
+            kind = allowed
+        elif edge < start_ps:
+            kind = start
+        else:
+            kind = failures
         kind[(instance, check)] = kind.get((instance, check), 0) + 1
-    return allowed, failures
+    return allowed, start, failures
 
 
 def run_timed(test, window, printed, args, command, folder, netlist):
@@ -678,8 +688,11 @@ def run_timed(test, window, printed, args, command, folder, netlist):
         if name in printed and figures.get(name) != printed[name]:
             raise PowerError(f"run {test}: the timed run prints {name} {figures.get(name)}, "
                              f"the zero-delay run {printed[name]}")
-    allowed, failures = timing_violations(test, folder / f"{test}.violations.tsv",
-                                          f"{args.bench_top}.{args.instance}")
+    # The bench first applies dsp_rst_n at dsp_clk's first falling edge, one period in;
+    # until then the design holds no defined state, so checks at earlier edges are only reported.
+    allowed, start, failures = timing_violations(test, folder / f"{test}.violations.tsv",
+                                                 f"{args.bench_top}.{args.instance}",
+                                                 float(args.period_ns) * 1000)
 
     # The window's run stops at the window's end, so the simulator ends it as a
     # time-out (exit 1) and the bench prints no verdict; its file must span the window.
@@ -713,7 +726,7 @@ def run_timed(test, window, printed, args, command, folder, netlist):
         saif_pins.write_pins(nets, duration, timescale, netlist, pins_file, f"{args.bench_top}/{args.instance}")
     except saif_pins.SaifError as error:
         raise PowerError(f"run {test}: {error}")
-    return pins_file, nets, allowed, failures
+    return pins_file, nets, allowed, start, failures
 
 
 def flop_nets(netlist, flop_pins):
@@ -795,13 +808,14 @@ def timed_lines(results, timed, toggles, violations):
         lines.append(f"  {test}: {figures['outputs']} outputs, {figures['zero']} toggles zero-delay, "
                      f"{figures['timed']} timed, {len(differ)} differ" + (":" if differ else ""))
         lines += [f"    {name} {zero} zero-delay, {late} timed" for name, zero, late in differ[:20]]
-    lines += ["", "Timing-check violations of the timed runs (whole run; first synchronizer stages are "
-                  "expected, any other fails):"]
+    lines += ["", "Timing-check violations of the timed runs (whole run; first synchronizer stages and "
+                  "edges before the bench first applies dsp_rst_n are expected, any other fails):"]
     for test, _, _ in STATES:
         kinds = violations[test]
         lines.append(f"  {test}: {sum(kinds['synchronizer'].values())} at first synchronizer stages, "
+                     f"{sum(kinds['start'].values())} before the first reset, "
                      f"{sum(kinds['other'].values())} elsewhere")
-        for kind, label in (("synchronizer", "expected"), ("other", "FAIL")):
+        for kind, label in (("synchronizer", "expected"), ("start", "before reset"), ("other", "FAIL")):
             lines += [f"    {label}: {count} x {check} at {instance}"
                       for (instance, check), count in sorted(kinds[kind].items())]
     return lines
@@ -960,9 +974,9 @@ def main():
                     zero_vcd.unlink()
                 return
 
-            timed_saif, timed_nets, allowed, failures = run_timed(
+            timed_saif, timed_nets, allowed, start, failures = run_timed(
                 test, windows[test], figures, args, timed_sim, timed_dir, netlist)
-            violations[test] = {"synchronizer": allowed, "other": failures}
+            violations[test] = {"synchronizer": allowed, "start": start, "other": failures}
             timed_results[test] = estimate(test, windows[test], args, def_path, spef_path, timed_dir,
                                            timed_scope, saif=timed_saif)
             zero_counts = count_toggles(counter, zero_vcd, zero_scope, flop_pins, windows[test], zero_dir)
@@ -1004,8 +1018,8 @@ def main():
     for test in violations:
         other = violations[test]["other"]
         if other:
-            misses.append(f"{test}: {sum(other.values())} timing-check violations outside a synchronizer's "
-                          "first stage, such as " + ", ".join(f"{check} at {instance}"
+            misses.append(f"{test}: {sum(other.values())} timing-check violations outside a synchronizer's first stage "
+                          "after the first reset, such as " + ", ".join(f"{check} at {instance}"
                                                               for instance, check in list(other)[:5]))
     misses += rule_misses
 
