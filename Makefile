@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: dac-trace hold-paths gate-open drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -284,6 +284,25 @@ power-stages:
 hold-buffers: $(BUILD)/6_final.def
 	SPEF_DIR=build/signoff/txdfe/parasitics $(call check_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
 	cat $(BUILD)/hold_buffers.txt
+
+# The DAC outputs' setup paths piece by piece at the slow corner, on sign-off's parasitics
+dac-trace: $(BUILD)/6_final.def
+	TRACE_DEF=$(BUILD)/6_final.def TRACE_SPEF_DIR=build/signoff/txdfe/parasitics TRACE_OUT=$(BUILD)/dac_trace.txt \
+	    $(call check_layout,scripts/dac_trace.tcl,$(BUILD)/dac_trace.log)
+	sed -n '/^Ports by setup slack/,/^$$/p' $(BUILD)/dac_trace.txt
+
+# Register-to-register hold buffers by the units of the flops that launch and capture
+hold-paths: $(BUILD)/6_final.def
+	python3 scripts/hold_paths.py $(BUILD)/6_final.def --out $(BUILD)/hold_paths.txt
+	cat $(BUILD)/hold_paths.txt
+
+# Open share of the cycles of each clock gate on dsp_clk in the power states, from
+# the timed runs of make power
+gate-open:
+	python3 scripts/gate_open.py $(POWER_OUT)/route/netlist.v --liberty $(word 1,$(SLOW_LIBS)) --root dsp_clk \
+	    --state full $(POWER_OUT)/route/timed/workload.nets.saif --state cw $(POWER_OUT)/route/timed/cw.nets.saif \
+	    --state listen $(POWER_OUT)/route/timed/listen.nets.saif > $(BUILD)/gate_open.txt
+	cat $(BUILD)/gate_open.txt
 
 # The flow's final timing of the layout against sign-off's, worst 100 setup and
 # hold endpoints of each mode and corner; needs a sign-off run on the same layout
