@@ -13,7 +13,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*))
 # The scripts of each layout stage; a stage runs again when its own scripts change
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_table.tsv flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/region_gate.tcl flow/scan_stitch.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/listening_set.tcl flow/spares.tcl flow/metal_revision.tcl flow/region_gate.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
 ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl
@@ -55,8 +55,13 @@ $(BUILD)/2_floorplan.def $(BUILD)/2_floorplan.odb &: $(BUILD)/floorplan.hash
 floorplan: $(BUILD)/2_floorplan.def
 
 # Global placement and scan stitching
-$(BUILD)/place.hash: $(BUILD)/2_floorplan.def FORCE
-	$(call hash_inputs,$@,$(BUILD)/2_floorplan.def $(PLACE_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
+# The energy detector's cells, for its placement region
+$(BUILD)/energy_cells.txt: $(BUILD)/2_floorplan.def scripts/unit_cells.py scripts/power_breakdown.py
+	python3 scripts/unit_cells.py $(BUILD)/2_floorplan.v --unit u_energy --lib $(word 1,$(SLOW_LIBS)) \
+	    --macro-lib $(wordlist 2,9,$(SLOW_LIBS)) --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --out $@
+
+$(BUILD)/place.hash: $(BUILD)/2_floorplan.def $(BUILD)/energy_cells.txt FORCE
+	$(call hash_inputs,$@,$(BUILD)/2_floorplan.def $(BUILD)/energy_cells.txt $(PLACE_FILES) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/place.hash
 	$(call layout,flow/place.tcl,$(BUILD)/3_place.log)

@@ -197,10 +197,37 @@ set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
 # multiplexers) and left holes elsewhere, and global routing overflowed there
 # by one or two Metal3 tracks (run route-05).
 set place_density 0.50
-# Read terms of the energy detector's channel-filter history, padded
-set padded_term_nets {u_energy.u_chfir.history_*}
-set padded_term_masters {sg13g2_a22oi_1}
-set padded_term_sites 1
+# Every two-by-two AND-OR cell is padded by a site on each side. Its four
+# inputs take Metal2 access in 2.4 um, and the Metal2 edges that global routing
+# overflowed sat among rows of them: the channel filter's history read terms
+# (route-05, route-09) and the predistorter's tap-0 complex multiplier at
+# (1,758, 851) um once the region gate was gone.
+set padded_masters {sg13g2_a22oi_1}
+set padded_sites 1
+# The energy detector, the one large unit that runs in LISTEN, is held in a
+# region of the south band by the capture buffer during global placement
+# (sized in the physical design notes). Its cells come from
+# scripts/unit_cells.py.
+set energy_region energy
+set energy_cells_file $results_dir/energy_cells.txt
+set energy_region_south_of u_capture.u_cap_ram.u_macro
+set energy_region_west_of {u_predist.g_tap\[1\].u_lut.u_macro}
+set energy_region_width 780.0
+# Clock gates of the listening set that are shut in every state but for
+# writes and table loads (open at most 1.25% of the cycles in full load, CW
+# and LISTEN on release 2.0's timed activity), placed by the clock pin
+set root_gate_reach 60.0
+set root_gate_names {
+  u_energy.u_chfir.u_fir_i_gate.u_cell u_energy.u_chfir.u_fir_q_gate.u_cell
+  u_energy.u_chfir.u_history_i_gate.u_cell u_energy.u_chfir.u_history_q_gate.u_cell
+  u_energy.u_cic.u_comb_i_gate.u_cell u_energy.u_cic.u_comb_q_gate.u_cell
+  u_energy.u_phasor.u_increment_gate.u_cell u_energy.u_result_gate.u_cell
+  u_energy.u_sum_gate.u_cell u_energy.u_window_gate.u_cell
+  u_regs.u_capture_gate.u_cell u_regs.u_config_gate.u_cell u_regs.u_response_gate.u_cell
+  u_sched.u_calc_gate.u_cell u_sched.u_frame_gate.u_cell u_sched.u_hop.u_gate.u_cell
+  u_sched.u_load_gate.u_cell u_sched.u_pulse_gate.u_cell u_sched.u_timer_gate.u_cell
+  u_sched.u_wake_gate.u_cell
+}
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}
