@@ -22,6 +22,15 @@ proc energy_region {} {
     lappend cells $inst
   }
   close $names
+  foreach inst [$block getInsts] {
+    foreach pattern $::energy_region_extra {
+      if {[string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        lappend cells $inst
+      }
+    }
+  }
 
   set capture [[$block findInst $::energy_region_south_of] getBBox]
   set lut [[$block findInst $::energy_region_west_of] getBBox]

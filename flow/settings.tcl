@@ -213,6 +213,8 @@ set energy_cells_file $results_dir/energy_cells.txt
 set energy_region_south_of u_capture.u_cap_ram.u_macro
 set energy_region_west_of {u_predist.g_tap\[1\].u_lut.u_macro}
 set energy_region_width 780.0
+# The encoder's phase counter, which runs in every state, with the detector
+set energy_region_extra {u_encoder.phase*}
 # Clock gates of the listening set that are shut in every state but for
 # writes and table loads (open at most 1.25% of the cycles in full load, CW
 # and LISTEN on release 2.0's timed activity), placed by the clock pin
