@@ -20,8 +20,7 @@ module capture (
   input  logic        tbl_req,
   input  logic [8:0]  tbl_addr,
   output logic [31:0] tbl_rdata,
-  output logic        tbl_rvalid,
-  output logic        clock_request
+  output logic        tbl_rvalid
 );
 
   logic run_q;
@@ -76,10 +75,6 @@ module capture (
     .scan_en (scan_en),
     .gclk    (line_gclk)
   );
-
-  // region clock: both gates (line_en is part of gate_en) and the edges
-  // that set and clear run_q
-  assign clock_request = run_en | run_q | gate_en;
 
   // transmit delay line
   always_ff @(posedge line_gclk) begin

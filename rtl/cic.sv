@@ -9,8 +9,7 @@ module cic (
   input  logic        run_en,
   input  logic [15:0] din,
   input  logic        din_valid,
-  output logic [15:0] dout,
-  output logic        clock_request
+  output logic [15:0] dout
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -27,9 +26,6 @@ module cic (
     .scan_en (scan_en),
     .gclk    (gclk)
   );
-
-  // region clock: the gate and the edge that sets run_q
-  assign clock_request = run_en | run_q;
 
   // combs
   logic signed [15:0] comb0_delay;

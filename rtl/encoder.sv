@@ -3,11 +3,7 @@
 // table is read at phases 1 to 3 while an edge or ramp is in progress, and the
 // sample leaves at phase 4 with env_valid in phase 5. Words are taken in the
 // ready slot at phase 5, two samples before the first sample they produce.
-// The phase counter runs on the free clock in every state, so that the ticks
-// keep their place across a stop; the rest runs on the transmit region clock,
-// which clock_request holds open for every edge that it needs.
 module encoder (
-  input  logic        free_clk,
   input  logic        clk,
   input  logic        srst,
   input  logic        scan_en,
@@ -37,8 +33,7 @@ module encoder (
   input  logic [7:0]  tbl_addr,
   input  logic [31:0] tbl_wdata,
   output logic [31:0] tbl_rdata,
-  output logic        tbl_rvalid,
-  output logic        clock_request
+  output logic        tbl_rvalid
 );
 
   localparam logic [1:0] MODE_OFF  = 2'd0;
@@ -55,7 +50,7 @@ module encoder (
   logic       armed;
   logic       awake;
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clk) begin
     if (srst) begin
       phase <= '0;
     end else begin
@@ -517,7 +512,7 @@ module encoder (
     end
   end
 
-  // one-cycle outputs outside the gate, qualified by run_q
+  // one-cycle outputs on the free clock, qualified by run_q
   always_ff @(posedge clk) begin
     if (srst) begin
       env_valid       <= 1'b0;
@@ -532,14 +527,5 @@ module encoder (
 
   assign frame_busy = frame_active | word_full;
   assign ramp_state = mode;
-
-  // Region clock: both gates, run_en for the edge that sets run_q, armed
-  // (with awake), which the first tick after a reset sets while run_q is
-  // falling, and the table port's last two stages, which a write leaves
-  // without ram_live. cmd_ready falls with run_q and tbl_stage1 with ram_men.
-  // env_valid, frame_last_edge and underrun clear on the edge after run_q
-  // falls, while the NCO, which runs whenever the encoder does, still asks
-  // for the region clock for its token line.
-  assign clock_request = run_en | run_q | ram_clock_en | armed | tbl_stage2 | tbl_rvalid;
 
 endmodule

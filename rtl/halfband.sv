@@ -12,8 +12,7 @@ module halfband (
   input  logic [15:0] din,
   input  logic        din_valid,
   output logic [15:0] dout,
-  output logic        dout_valid,
-  output logic        clock_request
+  output logic        dout_valid
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -218,7 +217,7 @@ module halfband (
     end
   end
 
-  // The valid pulse sits outside the gate and follows run_q, so that it
+  // The valid pulse sits on the free clock and follows run_q, so that it
   // never stays high while the gate is shut.
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -227,10 +226,5 @@ module halfband (
       dout_valid <= run_q & ((step == 5'd1) | (step == 5'd17));
     end
   end
-
-  // Region clock: the gate and the edges that set and clear run_q. A valid
-  // pulse left after run_q falls clears on the next edge, which the NCO's
-  // token line asks for, as en_chain never runs without en_nco.
-  assign clock_request = run_en | run_q;
 
 endmodule

@@ -15,8 +15,7 @@ module mask_fir (
   input  logic        coef_we,
   input  logic [4:0]  coef_addr,
   input  logic [15:0] coef_wdata,
-  output logic [15:0] coef_rdata,
-  output logic        clock_request
+  output logic [15:0] coef_rdata
 );
 
   // gate enable, held on through reset so that the gated flops reset
@@ -242,7 +241,7 @@ module mask_fir (
     end
   end
 
-  // The valid pulse sits outside the gate and follows run_q, so that it
+  // The valid pulse sits on the free clock and follows run_q, so that it
   // never stays high while the gate is shut.
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -251,10 +250,5 @@ module mask_fir (
       dout_valid <= run_q & rounded_valid;
     end
   end
-
-  // Region clock: both gates and the edges that set and clear run_q. A
-  // valid pulse left after run_q falls clears on the next edge, which the
-  // NCO's token line asks for, as en_chain never runs without en_nco.
-  assign clock_request = run_en | run_q | coef_we;
 
 endmodule

@@ -9,8 +9,7 @@ module mixer (
   input  logic [15:0] sin_in,
   output logic [15:0] env0,
   output logic [15:0] xi,
-  output logic [15:0] xq,
-  output logic        clock_request
+  output logic [15:0] xq
 );
 
   logic run_q;
@@ -31,9 +30,6 @@ module mixer (
     .scan_en (scan_en),
     .gclk    (gclk)
   );
-
-  // region clock: the gate and the edges that set and clear run_q
-  assign clock_request = run_en | run_q;
 
   // input registers (cycle 0)
   logic signed [15:0] env_reg;

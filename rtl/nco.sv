@@ -17,8 +17,7 @@ module nco (
   input  logic [39:0] fold_vec,
   output logic [15:0] cos_out,
   output logic [15:0] sin_out,
-  output logic        fold_out,
-  output logic        clock_request
+  output logic        fold_out
 );
 
   localparam int STAGES = 9;
@@ -167,10 +166,6 @@ module nco (
     vec_na <= vec_y - vec_x;
     vec_nb <= -vec_x - vec_y;
   end
-
-  // region clock: every gate (a stage gate's token is in the token
-  // gate's term) and the edges that set and clear run_q
-  assign clock_request = run_en | run_q | phase_clear | fcw_load | (|token) | (fold & ~mode[0]);
 
   logic signed [19:0] turn_a;
   logic signed [19:0] turn_b;

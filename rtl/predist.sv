@@ -38,8 +38,7 @@ module predist #(
   input  logic [7:0]  tbl_addr,
   input  logic [31:0] tbl_wdata,
   output logic [31:0] tbl_rdata,
-  output logic        tbl_rvalid,
-  output logic        clock_request
+  output logic        tbl_rvalid
 );
 
   localparam int TX_LAST = 7;
@@ -281,7 +280,6 @@ module predist #(
 
   logic [31:0] sample0;
   logic        tap_clk;
-  logic [PD_TAPS-1:0] lut_busy;
 
   // tap registers, tap sum included, stop while every sample in them is folded
   clock_gate u_gate_taps (
@@ -368,8 +366,6 @@ module predist #(
         read_pending <= mem_en & mem_re;
       end
     end
-
-    assign lut_busy[k] = mem_en | read_pending;
 
     sram_256x32 u_lut (
       .clk  (lut_clk),
@@ -482,11 +478,6 @@ module predist #(
       dac_q <= round_sat14(y_im, carry_im);
     end
   end
-
-  // Region clock: every gate here and in u_fold. The taps' gate, the fold
-  // unit's start and calc and each LUT's next access (tbl_req, tx_on and
-  // tx_line) lie inside main_en, and each ring entry's enable inside tone_fold.
-  assign clock_request = run_en | main_en | tone_fold | lut_clear | (|lut_busy);
 
   // table read data
   always_comb begin

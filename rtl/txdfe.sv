@@ -186,33 +186,6 @@ module txdfe #(
   logic [13:0] adc_i_reg;
   logic [13:0] adc_q_reg;
 
-  // Transmit region clock. The transmit units run from one gate near the
-  // root, so the tree below it stops in OFF and LISTEN; u_dsp_reset, u_regs,
-  // u_sched, u_adc_port, u_energy and the encoder's phase counter stay on
-  // dsp_clk. The gate opens for srst and whenever a unit asks for the
-  // clock, which each does for its gates, its run register and the ungated
-  // flops that would still change.
-  logic tx_clk;
-  logic tx_clock_en;
-  logic encoder_request;
-  logic fir_request;
-  logic halfband_request;
-  logic cic_request;
-  logic nco_request;
-  logic mixer_request;
-  logic predist_request;
-  logic capture_request;
-
-  assign tx_clock_en = srst | encoder_request | fir_request | halfband_request | cic_request
-                     | nco_request | mixer_request | predist_request | capture_request;
-
-  clock_gate u_tx_gate (
-    .clk     (dsp_clk),
-    .en      (tx_clock_en),
-    .scan_en (scan_en),
-    .gclk    (tx_clk)
-  );
-
   regs #(
     .PD_TAPS (PD_TAPS)
   ) u_regs (
@@ -337,8 +310,7 @@ module txdfe #(
 
   // transmit chain
   encoder u_encoder (
-    .free_clk        (dsp_clk),
-    .clk             (tx_clk),
+    .clk             (dsp_clk),
     .srst            (srst),
     .scan_en         (scan_en),
     .run_en          (en_encoder),
@@ -367,115 +339,108 @@ module txdfe #(
     .tbl_addr        (edge_addr),
     .tbl_wdata       (edge_wdata),
     .tbl_rdata       (edge_rdata),
-    .tbl_rvalid      (edge_rvalid),
-    .clock_request   (encoder_request)
+    .tbl_rvalid      (edge_rvalid)
   );
 
   mask_fir u_mask_fir (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .run_en        (en_chain),
-    .din           (env),
-    .din_valid     (env_valid),
-    .dout          (fir_out),
-    .dout_valid    (fir_out_valid),
-    .coef_we       (coef_we),
-    .coef_addr     (coef_addr),
-    .coef_wdata    (coef_wdata),
-    .coef_rdata    (coef_rdata),
-    .clock_request (fir_request)
+    .clk        (dsp_clk),
+    .srst       (srst),
+    .scan_en    (scan_en),
+    .run_en     (en_chain),
+    .din        (env),
+    .din_valid  (env_valid),
+    .dout       (fir_out),
+    .dout_valid (fir_out_valid),
+    .coef_we    (coef_we),
+    .coef_addr  (coef_addr),
+    .coef_wdata (coef_wdata),
+    .coef_rdata (coef_rdata)
   );
 
   halfband u_halfband (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .run_en        (en_chain),
-    .din           (fir_out),
-    .din_valid     (fir_out_valid),
-    .dout          (hb_out),
-    .dout_valid    (hb_out_valid),
-    .clock_request (halfband_request)
+    .clk        (dsp_clk),
+    .srst       (srst),
+    .scan_en    (scan_en),
+    .run_en     (en_chain),
+    .din        (fir_out),
+    .din_valid  (fir_out_valid),
+    .dout       (hb_out),
+    .dout_valid (hb_out_valid)
   );
 
   cic u_cic (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .run_en        (en_chain),
-    .din           (hb_out),
-    .din_valid     (hb_out_valid),
-    .dout          (cic_out),
-    .clock_request (cic_request)
+    .clk       (dsp_clk),
+    .srst      (srst),
+    .scan_en   (scan_en),
+    .run_en    (en_chain),
+    .din       (hb_out),
+    .din_valid (hb_out_valid),
+    .dout      (cic_out)
   );
 
   nco u_nco (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .run_en        (en_nco),
-    .fcw           (nco_fcw),
-    .fcw_load      (nco_fcw_load),
-    .phase_clear   (nco_phase_clear),
-    .fold          (pd_nco_fold),
-    .fold_vec      (pd_fold_vec),
-    .cos_out       (nco_cos),
-    .sin_out       (nco_sin),
-    .fold_out      (nco_fold_out),
-    .clock_request (nco_request)
+    .clk         (dsp_clk),
+    .srst        (srst),
+    .scan_en     (scan_en),
+    .run_en      (en_nco),
+    .fcw         (nco_fcw),
+    .fcw_load    (nco_fcw_load),
+    .phase_clear (nco_phase_clear),
+    .fold        (pd_nco_fold),
+    .fold_vec    (pd_fold_vec),
+    .cos_out     (nco_cos),
+    .sin_out     (nco_sin),
+    .fold_out    (nco_fold_out)
   );
 
   mixer u_mixer (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
+    .clk     (dsp_clk),
+    .srst    (srst),
+    .scan_en (scan_en),
     // stopped while the NCO's folded samples reach the DAC port
-    .run_en        (en_mixer & ~pd_mix_stop),
-    .env           (cic_out),
-    .cos_in        (nco_cos),
-    .sin_in        (nco_sin),
-    .env0          (mix_env0),
-    .xi            (mix_xi),
-    .xq            (mix_xq),
-    .clock_request (mixer_request)
+    .run_en  (en_mixer & ~pd_mix_stop),
+    .env     (cic_out),
+    .cos_in  (nco_cos),
+    .sin_in  (nco_sin),
+    .env0    (mix_env0),
+    .xi      (mix_xi),
+    .xq      (mix_xq)
   );
 
   predist #(
     .PD_TAPS (PD_TAPS)
   ) u_predist (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .run_en        (en_predist),
-    .tx_on         (tx_on),
-    .cw_hold       (cw_hold),
-    .lut_clear     (lut_clear),
-    .retune        (retune),
-    .fcw           (fcw_now),
-    .cap_busy      (cap_busy),
-    .env0          (mix_env0),
-    .xi            (mix_xi),
-    .xq            (mix_xq),
-    .tone_i        (nco_cos),
-    .tone_q        (nco_sin),
-    .tone_fold     (nco_fold_out),
-    .nco_fold      (pd_nco_fold),
-    .fold_vec      (pd_fold_vec),
-    .mix_stop      (pd_mix_stop),
-    .cap_run       (pd_cap_run),
-    .dac_i         (dac_i),
-    .dac_q         (dac_q),
-    .cap_i         (pd_cap_i),
-    .cap_q         (pd_cap_q),
-    .tbl_req       (lut_req),
-    .tbl_we        (lut_we),
-    .tbl_sel       (lut_sel),
-    .tbl_addr      (lut_addr),
-    .tbl_wdata     (lut_wdata),
-    .tbl_rdata     (lut_rdata),
-    .tbl_rvalid    (lut_rvalid),
-    .clock_request (predist_request)
+    .clk        (dsp_clk),
+    .srst       (srst),
+    .scan_en    (scan_en),
+    .run_en     (en_predist),
+    .tx_on      (tx_on),
+    .cw_hold    (cw_hold),
+    .lut_clear  (lut_clear),
+    .retune     (retune),
+    .fcw        (fcw_now),
+    .cap_busy   (cap_busy),
+    .env0       (mix_env0),
+    .xi         (mix_xi),
+    .xq         (mix_xq),
+    .tone_i     (nco_cos),
+    .tone_q     (nco_sin),
+    .tone_fold  (nco_fold_out),
+    .nco_fold   (pd_nco_fold),
+    .fold_vec   (pd_fold_vec),
+    .mix_stop   (pd_mix_stop),
+    .cap_run    (pd_cap_run),
+    .dac_i      (dac_i),
+    .dac_q      (dac_q),
+    .cap_i      (pd_cap_i),
+    .cap_q      (pd_cap_q),
+    .tbl_req    (lut_req),
+    .tbl_we     (lut_we),
+    .tbl_sel    (lut_sel),
+    .tbl_addr   (lut_addr),
+    .tbl_wdata  (lut_wdata),
+    .tbl_rdata  (lut_rdata),
+    .tbl_rvalid (lut_rvalid)
   );
 
   // feedback path
@@ -491,25 +456,24 @@ module txdfe #(
   );
 
   capture u_capture (
-    .clk           (tx_clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
+    .clk        (dsp_clk),
+    .srst       (srst),
+    .scan_en    (scan_en),
     // paused while x(n) is not formed (folded samples)
-    .run_en        (en_capture & pd_cap_run),
-    .tx_i          (pd_cap_i),
-    .tx_q          (pd_cap_q),
-    .adc_i         (adc_i_reg),
-    .adc_q         (adc_q_reg),
-    .cfg_delay     (cfg_cap_delay),
-    .arm           (cap_arm),
-    .tx_on         (tx_on),
-    .done          (cap_done),
-    .busy          (cap_busy),
-    .tbl_req       (cap_req),
-    .tbl_addr      (cap_addr),
-    .tbl_rdata     (cap_rdata),
-    .tbl_rvalid    (cap_rvalid),
-    .clock_request (capture_request)
+    .run_en     (en_capture & pd_cap_run),
+    .tx_i       (pd_cap_i),
+    .tx_q       (pd_cap_q),
+    .adc_i      (adc_i_reg),
+    .adc_q      (adc_q_reg),
+    .cfg_delay  (cfg_cap_delay),
+    .arm        (cap_arm),
+    .tx_on      (tx_on),
+    .done       (cap_done),
+    .busy       (cap_busy),
+    .tbl_req    (cap_req),
+    .tbl_addr   (cap_addr),
+    .tbl_rdata  (cap_rdata),
+    .tbl_rvalid (cap_rvalid)
   );
 
   energy u_energy (
