@@ -204,6 +204,8 @@ set place_density 0.50
 # (1,758, 851) um once the region gate was gone.
 set padded_masters {sg13g2_a22oi_1}
 set padded_sites 1
+# Flops placed with their clock gate's other sinks (flow/clock_followers.tcl)
+set clock_followers {u_nco.mode*}
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}
