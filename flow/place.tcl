@@ -12,28 +12,19 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The channel filter's history read terms hold the densest pins of the block.
-# Packed together they left one Metal2 gcell edge a track over its adjusted
-# capacity after global routing (Metal3 in route-05), so each gets a site of
-# padding on both sides.
+# Padded cells
 set block [ord::get_db_block]
 set padded {}
-foreach net [$block getNets] {
-  if {![string match $padded_term_nets [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $padded_term_masters} {
-      dict set padded [$inst getName] $inst
-    }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $padded_masters} {
+    lappend padded $inst
   }
 }
-if {[dict size $padded] == 0} {
-  utl::error FLW 624 "No read term on the nets $padded_term_nets to pad."
+if {[llength $padded] == 0} {
+  utl::error FLW 624 "No cell of $padded_masters to pad."
 }
-set_placement_padding -instances [dict values $padded] -left $padded_term_sites -right $padded_term_sites
-utl::info FLW 625 "Padding of $padded_term_sites sites on each side of [dict size $padded] read terms on $padded_term_nets."
+set_placement_padding -instances $padded -left $padded_sites -right $padded_sites
+utl::info FLW 625 "Padding of $padded_sites sites on each side of [llength $padded] cells of $padded_masters."
 
 # First pass, spare cells among the logic, scan chains by location, then the
 # timed pass

@@ -197,10 +197,13 @@ set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
 # multiplexers) and left holes elsewhere, and global routing overflowed there
 # by one or two Metal3 tracks (run route-05).
 set place_density 0.50
-# Read terms of the energy detector's channel-filter history, padded
-set padded_term_nets {u_energy.u_chfir.history_*}
-set padded_term_masters {sg13g2_a22oi_1}
-set padded_term_sites 1
+# Every two-by-two AND-OR cell is padded by a site on each side. Its four
+# inputs take Metal2 access in 2.4 um, and the Metal2 edges that global routing
+# overflowed sat among rows of them: the channel filter's history read terms
+# (route-05, route-09) and the predistorter's tap-0 complex multiplier at
+# (1,758, 851) um once the region gate was gone.
+set padded_masters {sg13g2_a22oi_1}
+set padded_sites 1
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}
