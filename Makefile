@@ -13,7 +13,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*))
 # The scripts of each layout stage; a stage runs again when its own scripts change
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_table.tsv flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/scan_stitch.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/clock_followers.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
 ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl

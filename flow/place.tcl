@@ -44,6 +44,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The metal revision's tie cells beside the read terms where the timed pass
 # has put them
 source $flow_dir/metal_revision.tcl
+source $flow_dir/clock_followers.tcl
 
 # Slew, load and fanout repair, then legal rows
 # Ports under case analysis, scan_en among them, get their trees here too.

@@ -197,13 +197,16 @@ set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
 # multiplexers) and left holes elsewhere, and global routing overflowed there
 # by one or two Metal3 tracks (run route-05).
 set place_density 0.50
-# Every two-input AND-OR cell (a22oi) is padded by a site on each side. Its
-# four inputs need Metal2 access within 2.4 um, and the Metal2 edges that
-# global routing left over their tracks sat among rows of them: the channel
-# filter's history read terms (release 2.0's first layout) and, without the region gate,
-# the predistorter's tap-0 complex multiplier at (1,758, 851) um.
+# Every two-input AND-OR cell (a22oi) is padded by two sites on each side.
+# Its four inputs need Metal2 access within 2.4 um, and each Metal2 edge that
+# global routing left over its tracks sat among rows of them: the channel
+# filter's history read terms (release 2.0's first layout), the
+# predistorter's tap-0 multiplier terms without the region gate, and, with
+# one site of padding, the scheduler's terms at (813, 725) um (route-10).
 set padded_masters {sg13g2_a22oi_1}
-set padded_sites 1
+set padded_sites 2
+# Flops placed with their clock gate's other sinks (flow/clock_followers.tcl)
+set clock_followers {u_nco.mode*}
 set tie_separation 5.0
 set reset_tie_group 8
 set case_ports {scan_en test_mode}
