@@ -2,19 +2,19 @@ name,figure,value
 txdfe,bench_dac_samples_per_cycle,1
 txdfe,bench_power_from_ns,160942
 txdfe,bench_power_to_ns,296266
-txdfe,cell_area_um2,990305
+txdfe,cell_area_um2,984992
 txdfe,core_area_um2,2.33521e+06
 txdfe,die_area_um2,2.40265e+06
 txdfe,excepted_endpoints,332
 txdfe,exceptions,9
-txdfe,hold_slack_ns,0.052159
+txdfe,hold_slack_ns,0.053389
 txdfe,max_delays_ns,7.5
 txdfe,period_ns,7.518
-txdfe,power_mw,35.6749
-txdfe,setup_slack_ns,0.212064
-txdfe,synth_cells,50795
-txdfe,timed_endpoints,41351
-txdfe,wire_length_um,3.06568e+06
+txdfe,power_mw,34.8216
+txdfe,setup_slack_ns,0.596557
+txdfe,synth_cells,50818
+txdfe,timed_endpoints,41348
+txdfe,wire_length_um,3.02001e+06
 txdfe_eco1,bench_dac_samples_per_cycle,1
 txdfe_eco1,bench_power_from_ns,160942
 txdfe_eco1,bench_power_to_ns,296266
