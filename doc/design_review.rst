@@ -20,7 +20,12 @@ with it. The plan of the recovery step (the listening-power recovery on
 the frozen bench, release 1.2's pin-out, the flow on sign-off's cell
 Liberty, release 2.0) was read once against the requirements, the
 specification, the power and timing records of the first step and the RTL
-of the energy detector and the clock gates, which gave J1 to J3.
+of the energy detector and the clock gates, which gave J1 to J3. The plan of
+release 2.1 (the listening set placed by power state, the DAC output's
+margin, the hold padding, and the choice between two routed layouts against
+step 1's clock rows) was read once against release 2.0's specification,
+implementation notes and power, tree and sign-off records, which gave K1 to
+K5.
 
 First review
 ------------
@@ -464,3 +469,83 @@ Recovery step plan
        two trees draw 1.266 mW at full load against 0.908, so J3's rise
        came true and the rule against it is not met (open). The ADC hold
        cells draw 0.112 mW in LISTEN against 0.070 (run power-10).
+
+Release 2.1 plan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The listening set does not fit at the east edge beside the
+       predistorter: its 1,862 flops and the detector's logic need at least
+       317,000 um2 of rows at 52%, and the space between LUT 0's and LUT 1's
+       halos, about 406,000 um2, is the predistorter's. A region there would
+       cover LUT 1's pin edge.
+     - serious
+     - Only the detector is held in a region, sized from its cells
+       (106,500 um2, 212,285 um2 of rows), in the south band above the
+       capture buffer and west of LUT 1's halo; the set's 20 rarely open
+       gates sit by the clock pin, its other gates and flops by their loads;
+       every placement is first judged by a global route.
+     - The placed-set candidate (runs gate-01, tree-02, route-10 with the
+       region in its picture): 0 global-route overflow, routed. Its clock
+       network and hold cells drew 6.386 mW at full load in its cheaper form
+       (6.687 with the phase counter at the encoder), above step 1's 5.987
+       mW (run power-11), so release 2.1 does not take it.
+   * - K2
+     - The choosing rule compared clock-tree layouts with routed figures; the
+       clock rows read about 40% lower at the clock-tree stage, which holds
+       none of the hold cells added on global routes.
+     - medium
+     - Candidates are compared at the clock-tree stage only with baselines of
+       that stage and flow (release 2.0's RTL on the same padded placement),
+       and the choice is made on routed layouts.
+     - Run tree-02 (clock-tree stage, with the baseline) and run power-11
+       (routed layouts): the clock rows read 4.08 to 4.70 mW at the
+       clock-tree stage and 6.02 to 6.69 mW routed.
+   * - K3
+     - The full-load budget closes only with the transmit units' gated-tree
+       rise (5.024 to 5.239 mW) recovered.
+     - medium
+     - The rise is traced to its cells and fixed at its cause; the fallback is
+       built beside.
+     - Runs tree-02 and power-11: on the design without the gate the gated
+       trees' excess over step 1 sat in the NCO (1.193 against 1.060 mW),
+       whose ten CORDIC stage gates each clock one bit of the mode line, a
+       shift register that the placer packs at the pipeline's start; the
+       mode bits now go to their stage's flops (``flow/clock_followers.tcl``)
+       and the NCO's trees draw 1.005 mW. The mask filter's tree moved the
+       other way with that placement (1.241 mW), so the gated trees draw
+       5.161 mW and the clock and hold rows 6.024 mW, 0.037 mW over step 1
+       (open, stated in the README).
+   * - K4
+     - The hold margin is not the cause of the extra register-to-register
+       buffers, and one lower margin would push SRAM-input repair into the
+       ECO.
+     - medium
+     - Paths traced by branch first; the margin changes only per endpoint
+       class from a correlation table.
+     - Run hold-01: the buffers padded the dsp_rst_n paths of shift mode,
+       which the region gate's later tree tightened against apb_clk's
+       reference; without the gate 61 remained on the first layout and 2 on
+       release 2.1's (step 1: 75); global routes read hold 4 to 21 ps
+       optimistic by class, so the margin stays 0.1 ns.
+   * - K5
+     - The fallback had no routable layout: one Metal2 edge over at
+       (1,758, 851) um.
+     - medium
+     - The fallback is routed beside the placed-set candidate with that edge
+       cured at its cause.
+     - Run route-10: the edge sat among the predistorter's tap-0 multiplier
+       terms, rows of a22oi cells; with every a22oi padded by a site the
+       fallback routed with 0 overflow and 0 violations, and with the NCO's
+       mode line moved one more such edge appeared in the scheduler, which
+       two sites cleared. That layout is release 2.1 (runs signoff-09,
+       power-11).

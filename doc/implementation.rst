@@ -203,170 +203,63 @@ scan_en held at 0 and scan_out left out on both sides. With two clocks the
 check leaves glitches and crossings to the crossing check. Only a proof
 passes.
 
-Transmit region clock
----------------------
+Clock tree by power state
+-------------------------
 
-The transmit units run from ``u_tx_gate`` near the root (specification,
-section Transmit region clock). In the synthesized netlist the clock sinks
-fall on the two branches of dsp_clk as follows (``make clock-branches``):
+Release 2.0 clocked the transmit units from one region gate,
+``u_tx_gate``, fixed beside the dsp_clk pin and enabled by each unit's clock
+request, so that in OFF and LISTEN only a branch to the energy detector, the
+ADC port, the scheduler, the register file, the reset unit and the
+encoder's phase counter ran (runs region-01 and tree-01; ``make
+region-proof`` proved on the RTL that no register below the gate changed
+while it was shut). Listening fell by 0.34 mW of tree, but at full load the
+gate's trunk and the branch beside it drew 1.266 mW where one tree had drawn
+0.908 mW, the longer insertion (2.105 ns at the slow corner) cost the DAC
+output a nanosecond of setup, and the routing stage padded 244
+register-to-register paths (runs power-10, dac-01, hold-01).
 
-===========================  =====================  ===================  ======
-Branch                       Sinks                  Clock                Count
-===========================  =====================  ===================  ======
-ahead of the region gate     flops                  directly             59
-ahead of the region gate     flops                  behind another gate  1,803
-ahead of the region gate     clock gates            directly             36
-ahead of the region gate     clock gates            behind another gate  72
-ahead of the region gate     the region gate        directly             1
-below the region gate        flops                  directly             19
-below the region gate        flops                  behind another gate  5,761
-below the region gate        clock gates            directly             35
-below the region gate        clock gates            behind another gate  303
-below the region gate        SRAM macros            directly             1
-below the region gate        SRAM macros            behind another gate  3
-apb_clk                      flops                  all                  88
-===========================  =====================  ===================  ======
+Release 2.1 took two designs to routed layouts and chose between them by
+their clock network and hold cells at full load against step 1's 5.987 mW
+(runs tree-02, route-10, power-11):
 
-Ahead of the region gate, the listening set, are u_energy (879 flops),
-u_sched (620), u_regs (327), u_adc_port (29), u_dsp_reset (2) and the
-encoder's phase counter (5). The phase flops' outputs go only to the
-encoder's own logic: the tick, read and output phase decodes, which reach
-the engine registers, the edge table's input registers, the envelope and
-level registers and the one-cycle outputs. On the first placement they sit at
-x = 594 to 610 um, between the encoder (centre near x = 397 um) and the
-energy detector, whose branch already reaches x = 400 um. The 19 flops
-directly below the region gate are the eight run registers, the encoder's
-nine other ungated flops and the valid pulses of the mask filter and the
-halfband; the SRAM there is the edge table.
+- The placed set kept the gate and placed the listening set by power state.
+  The energy detector was held in a region of the south band above the
+  capture buffer (780.0 x 272.2 um, sized from its 106,500 um2 of cells at
+  52%), the 20 gates of the set that are open at most 1.25% of the cycles in
+  every state were fixed by the clock pin (run gate-01), and the encoder's
+  phase counter went into the detector's region, the cheaper of the two
+  forms. Its listening branch kept 61 cells, since it is balanced against
+  the trunk and the scheduler's and register file's 50 ungated flops stay
+  by their loads, and the displaced transmit units' trees grew: 6.386 mW.
+- The fallback, the design without the gate (release 2.0's RTL before it,
+  with the detector's four changes), drew 6.082 mW on its first layout.
+  Nearly all of its gated trees' excess over step 1 was in the NCO: each
+  CORDIC stage gate also clocks one bit of the mode line, a shift register
+  whose bits load only one another, which the placer packs at the
+  pipeline's start. ``flow/clock_followers.tcl`` now moves those bits to the
+  centre of their gate's other flops after the timed pass (setting
+  ``clock_followers``), and the NCO's trees fell from 1.193 to 1.005 mW.
+  That layout needed two sites of padding on every ``a22oi`` to route
+  (section Global routing gate) and drew 6.024 mW.
 
-The enable path loses the launch insertion of its sources, so its slack
-after the tree is the placement's less about 1.3 ns. The placement stage
-reports it. On the first placement the worst path starts at
-``u_regs.edge_req`` (arrival 3.33 ns, +3.73 ns on ideal clocks), with the
-gate placed at (1044, 529) um near its sources. With the gate moved beside
-the dsp_clk pin at (1925, 654) um, and the last gate of the OR driving the
-longer wire unbuffered, the arrival was 4.75 ns and the slack +1.95 ns on
-ideal clocks, about +0.65 ns after the insertion.
+Neither met 5.987 mW, so the rule took the lowest rows that meet every
+limit: the fallback with the mode line by its stages, 0.037 mW over step 1,
+full load 49.647 mW against step 1's 49.871 and listening 13.2% (run
+power-11). The region gate, the clock requests, ``flow/region_gate.tcl``
+and the region proof left the project with it (commit a30fdf4).
 
-On the bench the region enable was high for 0 of the 8,646 cycles of the
-listen run's power window, and for every cycle of the CW and full-load
-windows (a monitor of tx_clock_en compiled with the bench, outside the
-project).
-
-Region clock proof
-~~~~~~~~~~~~~~~~~~
-
-``make region-proof`` proves on the RTL that the region gate changes no
-register. Yosys reads the RTL with models of the kit cells
-(``tests/formal/kit_cells.v``), in which every SRAM returns any value on a
-read and flips a state bit on every access. ``scripts/region_hold.py`` puts
-every flop on one clock, with the gates on its clock path as its load
-enable, and leaves the region gate open, so the model is the design without
-the gate. The host-bus flops give any value in every cycle, which covers
-every timing of the crossing. The check proves two properties by temporal
-induction: while the region gate is shut, no flop below it outside another
-gate would change (the 19 flops and the edge table's state), and every gate
-below it is shut. A flop behind another gate only changes while that gate is
-open, so together they give that no register below the region gate would
-change. By induction over the cycles, the design with the gate then goes
-through the same states and gives the same outputs as the design without it.
-
-The base case starts from any state with srst high for the first four
-cycles; the induction step starts from any state. The proof closed at
-induction length 3 in about 2 minutes. The direct form, no change of any of
-the 4,777 flop bits below the gate (``REGION_HOLD=hold_ok``), also closed at
-length 3, in 22 minutes. Not covered are the latch's timing, which the
-enable path's setup check covers, and the contents of the SRAMs, which the
-model leaves free.
-
-The check was seen to fail on bad inputs, each a copy of the RTL with one
-term left out of a clock request (run region-01):
-
-==========================================  ==============================================
-Term left out                               Result
-==========================================  ==============================================
-mask_fir coef_we                            counterexample at step 8: reset, a FIR_COEF
-                                            write in OFF reaches coef_we with the region
-                                            shut (``make region-proof`` exit 2)
-encoder armed                               counterexample at step 6: the first tick after
-                                            reset sets armed while run_q falls
-encoder tbl_stage2                          counterexample at step 10 (edge table write)
-encoder tbl_rvalid                          counterexample at step 11 (edge table write)
-==========================================  ==============================================
-
-Left out one at a time, the encoder's env_valid and underrun and the valid
-pulses of the mask filter and the halfband still proved, so they are not in
-the requests. The NCO's fcw_load and the top-level srst also proved when
-left out, since a tuning always comes with phase_clear and srst is part of
-the predistorter's and the capture unit's gate enables; they stay in.
-
-Region gate in the layout
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-After the timed global placement ``flow/region_gate.tcl`` puts the gate's
-cell (``u_tx_gate.u_cell``) in the row nearest the dsp_clk pin, on the
-first free span west of it, and fixes it there (FLW-0623 prints the place).
-The tree builder then sees two branches from the pin, the listening branch
-to the listening set and the region gate with the transmit units below it,
-and balances them against each other. Where the placer left the gate,
-mid-die at (940, 620) um, the wire from the east-edge pin to it ran in every
-state and the transmit trunk started there. Fixed beside the pin at
-(1932, 658) um it saved 0.24 mW at full load and 0.14 mW in CW for
-0.035 mW more in listening.
-
-The candidates were judged on their clock-tree layouts with timed activity
-(section Clock-tree layouts, run tree-01):
-
-======================================  ==========  =========  ==========  =======  =======
-Clock-tree layout                       Full load   CW         Listening   CW       Listen
-                                        (mW)        (mW)       (mW)        ratio    ratio
-======================================  ==========  =========  ==========  =======  =======
-first step's RTL (C1)                   48.724      20.898     7.155       42.9%    14.7%
-region gate where the placer put it     49.205      21.076     6.590       42.8%    13.4%
-region gate beside the dsp_clk pin      48.961      20.939     6.625       42.8%    13.5%
-release's RTL, gate at the pin          49.482      21.428     5.952       43.3%    12.0%
-======================================  ==========  =========  ==========  =======  =======
-
-By branch, in timed mW, the tree of the layout with the gate at the pin
-reads:
-
-======================================  =====  ======================================
-Branch                                  Cells  Power
-======================================  =====  ======================================
-ahead of the unit gates (C1's layout)   63     0.569 in every state
-listening branch                        59     0.397 in every state
-below the region gate                   49     0.278 at full load and CW, 0 listening
-======================================  =====  ======================================
-
-So listening loses 0.17 mW of tree, and full load and CW gain about
-0.1 mW. The listening branch keeps about 60 buffers, because it is balanced
-against the transmit units, whose insertion rose by the gate (1.87 to
-2.13 ns at the slow corner on estimated wires, against 1.69 to 2.00 ns with
-the gate mid-die), and because the detector, scheduler and register file
-spread over 66 to 1,208 um east to west. The encoder's five phase flops sit
-at 594 to 634 um between the scheduler and the detector and take one leaf
-of that branch. Moved beside the scheduler, their decode would cross some
-500 um to the encoder every cycle in every state, so they stay where the
-placer puts them. That costing is reasoned from the placement, not measured
-on a second layout.
-
-Full load is the weak figure of this comparison. The release's RTL reads
-0.76 mW above C1, of which the tree's rows give 0.19 mW. The rest is in the
-NCO's and the predistorter's glitches, which follow the placement by some
-0.5 mW between layouts whose transmit logic is the same.
-
-On the final layout sign-off reads a mean dsp_clk arrival of 2.105 ns at the
-slow corner (1.579 ns in the first step), every port register within
-0.128 ns of it, and a largest clock slew of 117.66 ps at the typical corner
-(run signoff-08).
+On release 2.1's layout sign-off reads a mean dsp_clk arrival of 1.713 ns at
+the slow corner (2.105 ns in release 2.0, 1.579 ns in the first step),
+every port register within 0.101 ns of it, and a largest clock slew of
+118.21 ps at the typical corner (run signoff-09).
 
 Layout
 ------
 
 The flow's stages are described in the specification (section Floorplan,
 power grid, clock tree and scan). This section covers what revision 2
-changed in them and the figures of release 2.0's final layout (run
-route-09).
+changed in them and the figures of release 2.1's final layout (run
+route-10).
 
 Hand-off hold modes
 ~~~~~~~~~~~~~~~~~~~
@@ -382,9 +275,9 @@ time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
 driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
 the fast corner only, since an ideal driver makes an input path faster and
 matters to hold alone. Hold repair works on these scenes with the others.
-On the final layout every view reads back, with the worst hold +0.052 ns at
-the fast corner in both modes (at an SRAM input), and the ADC inputs carry
-123 hold buffers against 85 before.
+On release 2.1's layout every view reads back, with the worst hold +0.053 ns
+at the fast corner in both modes (at an SRAM input), and the ADC inputs
+carry 118 hold buffers against 85 at step 1 and 123 in release 2.0.
 
 Global routing gate
 ~~~~~~~~~~~~~~~~~~~
@@ -396,48 +289,49 @@ The routing stage prints each layer with overflow (FLW-0037) and stops with
 FLW-0038, and it stops with FLW-0036 when the report's total line can't be
 read.
 
-The gate stopped the flow once on this step's layout. With the pins fixed
-from the table and the region gate beside the clock pin, one Metal2 edge was
-a track over in the energy detector's channel filter, among the read terms
-of its histories (``sg13g2_a22oi_1`` on the nets
-``u_energy.u_chfir.history_*``), which hold the densest pins of the block. Before the first global placement
-each of these read terms now gets one site of padding on each side (settings
-``padded_term_nets``, ``padded_term_masters`` and ``padded_term_sites``),
-and the placement stage stops with FLW-0624 when the pattern finds none.
-The final layout passed the gate with no overflow.
+The gate stopped the flow three times, each time on one Metal2 edge a
+track over its adjusted capacity among rows of ``sg13g2_a22oi_1`` cells,
+whose four inputs need Metal2 access within 2.4 um: in the channel filter's
+history read terms on release 2.0's first layout, in the predistorter's
+tap-0 multiplier terms on the first layout without the region gate, and in
+the scheduler's terms at (813, 725) um with one site of padding on every
+``a22oi`` (run route-10). Before the first global placement every ``a22oi``
+now gets two sites of padding on each side (settings ``padded_masters`` and
+``padded_sites``), and the placement stage stops with FLW-0624 when it
+finds none. Release 2.1's layout passed the gate with no overflow.
 
 Hold buffers
 ~~~~~~~~~~~~
 
 ``make hold-buffers`` classes every hold buffer of the final layout by the
 endpoint of its worst hold path, on sign-off's parasitics, and by the repair
-that added it. Buffers of a repair that was taken back, as the routing
-stage's setup repair can be, no longer count. Release 2.0 holds 837 hold buffers, against
-692 on the first step's layout (run route-08):
+that added it (the last three columns and the worst slack are release
+2.1's). Buffers of a repair that was taken back, as the routing stage's
+setup repair can be, no longer count. Release 2.1 holds 513 hold buffers,
+against 837 in release 2.0 and 692 on the first step's layout (run
+route-08):
 
-=====================  ======  ===========  ==========  ======  ===  ============
-Class                  Step 1  Release 2.0  Clock tree  Global  ECO  Worst hold
-                                                        routes       slack (ns)
-=====================  ======  ===========  ==========  ======  ===  ============
-SRAM inputs            316     315          255         59      1    +0.052
-ADC inputs             85      123          112         11      0    +0.331
-scan                   175     129          61          68      0    +0.100
-crossings              4       6            5           1       0    +0.144
-register to register   75      244          0           244     0    +0.208
-other                  37      20           17          3       0    +0.191
-total                  692     837          450         386     1
-=====================  ======  ===========  ==========  ======  ===  ============
+====================  ======  ===========  ===========  ==========  =============  ===  =====================
+Class                 Step 1  Release 2.0  Release 2.1  Clock tree  Global routes  ECO  Worst hold slack (ns)
+====================  ======  ===========  ===========  ==========  =============  ===  =====================
+SRAM inputs           316     315          300          245         50             5    +0.054
+ADC inputs            85      123          118          84          34             0    +0.544
+scan                  175     129          56           27          29             0    +0.107
+crossings             4       6            1            1           0              0    +0.382
+register to register  75      244          2            1           1              0    +0.144
+other                 37      20           36           0           36             0    +0.130
+total                 692     837          513          358         150            5
+====================  ======  ===========  ===========  ==========  =============  ===  =====================
 
-The increase is in two classes. Register to register grew from 75 to 244,
-and all 244 were added by the repair on the global routes. Their worst hold
-slack on sign-off's parasitics is +0.208 ns, about twice the repair's
-margin, so the repair on estimated wires pads them more than sign-off needs;
-which paths they are was not traced. The ADC inputs grew by 38, which the
-hand-off modes ask for. Scan fell by 46 and other by 17. There are 80 hold-sized delay cells
-besides, 61 of them in the other class. The SRAM inputs' buffers still come
-from the macros' own hold time: each macro is clocked up to 131 ps before
-the flops that launch into it (51 ps on average) and needs 0.315 to
-0.366 ns of hold at the fast corner.
+Release 2.0's 244 register-to-register buffers padded the dsp_rst_n paths
+of shift mode, where test_mode bypasses the reset synchronizer and the
+input delay on apb_clk counts from that shallow tree's mean: the region
+gate's later tree made those endpoints tight (run hold-01). Without the gate
+2 remain. Global routes read hold 4 to 21 ps optimistic by endpoint class,
+so the 0.1 ns margin stays for every class. The 36 others are hold buffers
+on the DAC ports' paths, added by the routing stage (run dac-01). There are
+82 hold-sized delay cells besides, 32 of them at ``ctl_cmd_data``. The SRAM
+inputs' buffers still come from the macros' own hold time.
 
 Timer correlation
 ~~~~~~~~~~~~~~~~~
@@ -710,12 +604,25 @@ Release 2.0
 ~~~~~~~~~~~
 
 The recovery's candidates were judged on clock-tree layouts (runs tree-01
-and energy-01, and section Region gate in the layout). On the routed layout
-of release 2.0 the timed figures are 50.244 mW at full load, 43.7%
+and energy-01). On the routed layout of release 2.0 the timed figures are 50.244 mW at full load, 43.7%
 in CW and 12.2% in listening (run power-10). Full load is 0.373 mW above
 step 1's 49.871 mW, nearly all of it in the clock: the listening branch and
 the region gate's trunk draw 1.266 mW at full load where step 1's single
 tree ahead of the gates drew 0.908 mW.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1's candidates were compared on the clock-tree stage only with a
+baseline of that stage (run tree-02) and chosen on their routed layouts
+(run power-11; section Clock tree by power state). Release 2.1's layout
+draws 49.647 mW at full load, 0.224 mW below step 1, 42.6% in CW and 13.2%
+in listening, with the clock network and hold cells at 6.024 mW against
+step 1's 5.987 mW. The timed runs' timing checks at clock edges before the
+bench first applies dsp_rst_n, where the design holds no defined state, are
+reported apart and do not fail the run (``scripts/power.py``); one at a later
+edge fails it. The fallback's first layout had four such checks at 4.6 ns,
+release 2.1's none.
 
 Gating share
 ~~~~~~~~~~~~

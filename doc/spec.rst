@@ -11,9 +11,9 @@ registers over APB3 on the north edge.
 
 The block is implemented flat as one level, ``txdfe``, on IHP SG13G2 with four
 SRAM macros at ``PD_TAPS`` = 2 (five with 3). It was planned at about 31,000
-placed cells, and the netlist of release 2.0's final layout holds 59,049
+placed cells, and the netlist of release 2.1's final layout holds 58,796
 instances, fill aside, 812 of them spare cells and 16 the tie cells of the
-metal revision (run route-09); a figure below that names an earlier run was
+metal revision (run route-10); a figure below that names an earlier run was
 measured on that run's layout. Ports and registers are specified in the interface document; this
 document covers the architecture, rates, arithmetic, latencies, power states,
 resets, floorplan and clocking.
@@ -1524,10 +1524,13 @@ placement, 48% after routing), so the logic spreads evenly over the core. At
 0.65 the placer packed the energy detector's channel filter, whose history
 arrays are read through wide multiplexers, and left holes of empty rows
 elsewhere, and global routing overflowed there by one or two Metal3 tracks
-(run route-05). At 0.50 one Metal2 edge there was still a track over on
-revision 2's layout, with the pins fixed and the region gate at the clock
-pin, so each read term of the histories gets one site of padding on each
-side (implementation document, section Global routing gate).
+(run route-05). At 0.50 single Metal2 edges were still left a track over
+among rows of ``a22oi`` cells, whose four inputs need Metal2 access within
+2.4 um: the channel filter's history read terms on release 2.0's first
+layout, the predistorter's tap-0 multiplier terms on the first layout without
+the region gate, and with one site of padding the scheduler's terms. So
+every ``a22oi`` gets two sites of padding on each side during placement
+(implementation document, section Global routing gate).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1655,16 +1658,12 @@ clock pins with the registers around them: on route-04, at the slow corner,
 they were clocked at 1.60 to 1.64 ns, their read-data registers at 1.55 to
 1.60 ns.
 
-The transmit units take their clock through the region gate ``u_tx_gate``
-(section Transmit region clock), which the placement stage fixes beside the
-dsp_clk pin after the timed pass. The dsp_clk tree thus has two branches
-from the pin. The listening branch reaches u_energy, u_adc_port, u_sched,
-u_regs, u_dsp_reset and the encoder's phase counter and runs in every
-state. The region gate's branch reaches the transmit units and stops in OFF
-and LISTEN. The tree builder balances the two, so the listening branch
-carries about 60 buffers against the gate's delay, and the transmit
-branch no longer starts mid-die (implementation document, section Region
-gate in the layout).
+Release 2.0 put the transmit units behind one more gate near the pin, so
+that their tree stopped in OFF and LISTEN. Release 2.1 takes it out again:
+with the gate, the two branches from the pin drew more at full load than the
+one tree without it, and the longer insertion cost the DAC output a
+nanosecond of setup and the routing stage some 170 hold buffers
+(implementation document, section Clock tree by power state).
 
 After the tree, ``clock_tree_built`` is set and both SDCs are read again, so
 that the port budgets of ``at_mean_arrival`` count from the mean arrival of the
@@ -1694,14 +1693,12 @@ a mean dsp_clk arrival of 1.64 ns at the slow corner and 0.71 ns at the fast
 one, puts every register at a port within 140 ps of that mean, and reads the
 largest clock slew at a register as 118 ps at the typical corner.
 
-The region gate adds its delay to every transmit flop and the balancing
-adds it to the listening set. On release 2.0's final layout sign-off reads
-a mean dsp_clk arrival of 2.105 ns at the slow corner, 1.315 ns at the
-typical and 0.859 ns at the fast one (1.579 ns at the slow corner before
-the region gate), every port register within 0.128 ns of that mean, and a
-largest clock slew of 117.66 ps at the typical corner (run signoff-08). The
-insertion is under the 2.5 ns bar, and the DAC output keeps +0.212 ns of
-setup at the slow corner, the worst setup slack of the block.
+On release 2.1's final layout sign-off reads a mean dsp_clk arrival of
+1.713 ns at the slow corner, 1.078 ns at the typical and 0.711 ns at the
+fast one (2.105 ns at the slow corner in release 2.0, with its region gate),
+every port register within 0.101 ns of that mean, and a largest clock slew
+of 118.21 ps at the typical corner (run signoff-09). The DAC output keeps
++0.844 ns of setup at the slow corner.
 
 Every SRAM clock pin is clocked 14 to 100 ps before the flops that launch into
 it (mean 54 ps at the fast corner, run route-05), so the hold buffers in front
@@ -1784,20 +1781,20 @@ The stage stops when a bit drives anything but one read term or no span is
 free. The first step placed the 16 cells as one group by the ID read-data
 registers, which left the bits' nets 230 to 368 um long.
 ``scripts/metal_revision_table.py`` tables each bit from the final DEF and
-fails when a net is longer than 20 um. On release 2.0's final layout
-(run route-09):
+fails when a net is longer than 20 um. On release 2.1's final layout
+(run route-10):
 
 ===  =====  ================  =============  ===========
 Bit  Value  Read term pin     Distance (um)  Routed (um)
 ===  =====  ================  =============  ===========
-0    0      ``_058978_/B2``   2.40           3.39
-1    0      ``_059011_/A2``   6.18           3.42
-2    0      ``_065679_/A2``   1.92           1.67
-3    0      ``_065688_/A2``   2.40           2.40
-4    0      ``_065759_/A2``   1.92           1.80
-5    0      ``_050067_/B2``   2.40           3.69
-6    0      ``_050080_/A2``   2.40           2.30
-7    0      ``_050094_/A2``   3.84           3.62
+0    0      ``_058459_/B1``   2.88           3.90
+1    0      ``_058410_/A2``   5.28           4.76
+2    0      ``_065260_/B2``   4.80           5.72
+3    0      ``_065280_/A2``   2.88           2.78
+4    0      ``_065361_/B2``   2.88           3.81
+5    0      ``_065399_/B2``   2.88           3.81
+6    0      ``_065418_/A2``   2.88           2.66
+7    0      ``_065444_/A2``   2.88           2.15
 ===  =====  ================  =============  ===========
 
 The distance is from the driving cell (``g_bit[n].u_low`` for every bit) to

@@ -294,7 +294,7 @@ Open items
 ~~~~~~~~~~
 
 ``tb/pending`` lists what still fails, each with its figure, and it is
-empty on release 2.0. One behaviour is known and kept, since the reference
+empty on releases 2.0 and 2.1. One behaviour is known and kept, since the reference
 model does the same:
 
 * tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
@@ -468,27 +468,31 @@ Script                     Checks                                      Figure (r
 =========================  ==========================================  ======================  ========================================
 
 Revision 2 added the checks below. The metal revision table runs in
-``make own-checks``, the region proof in ``make check``, the routing gate
-in the routing stage and the clock-tree power run on its own target.
+``make own-checks``, the routing gate in the routing stage and the
+clock-tree power run on its own target. Release 2.0's region proof (``make
+region-proof``, run region-01) left with the region gate in release 2.1.
+The trace scripts of release 2.1 are analysis, not pass or fail checks, but
+each stops with a FAIL line on a missing or unreadable input.
 
 =========================  ==========================================  ======================  ========================================
-Check                      Checks                                      Figure (release 2.0)    Seen to fail on
+Check                      Checks                                      Figure (release 2.1)    Seen to fail on
 =========================  ==========================================  ======================  ========================================
-metal revision table       ``metal_revision_table.py``, each bit of    1.92 to 6.18 um from    the first step's layout (run route-08),
-                           ID[7:0] in the final DEF: its driving tie   the read term, 1.67 to  where the eight nets were 230 to 368 um
-                           cell, read term, distance and routed        3.69 um routed (run
-                           length; fails on a net over 20 um or a bit  route-09)
+metal revision table       ``metal_revision_table.py``, each bit of    2.88 to 5.28 um from    the first step's layout (run route-08),
+                           ID[7:0] in the final DEF: its driving tie   the read term, 2.15 to  where the eight nets were 230 to 368 um
+                           cell, read term, distance and routed        5.72 um routed (run
+                           length; fails on a net over 20 um or a bit  route-10)
                            without exactly one read term
-routing gate               the global router's final congestion        0 overflow (run         this step's layout before the read
-(``flow/route.tcl``)       report: detailed routing starts only with   route-09)               terms' padding, one Metal2 edge a track
-                           no gcell edge over its tracks on any                                over: the stage stopped with FLW-0038;
-                           layer, and an unread total line stops the                           a missing total line gives FLW-0036
-                           stage
-``make region-proof``      on the RTL, by induction: while the region  proven at induction     the RTL with one term left out of a
-                           gate is shut no flop below it outside       length 3 in 1 min 51 s  clock request: mask_fir coef_we, the
-                           another gate changes and every gate below   (run region-01)         encoder's armed, tbl_stage2 or
-                           it is shut                                                          tbl_rvalid, each a counterexample at
-                                                                                               step 8, 6, 10 or 11 (run region-01)
+routing gate               the global router's final congestion        0 overflow (run         release 2.0's first layout, the
+(``flow/route.tcl``)       report: detailed routing starts only with   route-10)               fallback's first try and the NCO
+                           no gcell edge over its tracks on any                                mode-line layout with one site of
+                           layer, and an unread total line stops the                           padding, each one Metal2 edge a track
+                           stage                                                               over: the stage stopped with FLW-0038;
+                                                                                               a missing total line gives FLW-0036
+timing checks of the       ``power.py``: a check at a clock edge       none before or after    a report row at an edge after 7.518 ns
+timed power runs           before the bench first applies dsp_rst_n    the first reset         (fails); a report without its t_ref
+                           (one period in) is reported apart, any      outside the             column (error)
+                           other outside a synchronizer's first stage  synchronizers (run
+                           fails the run                               power-11)
 ``make power-cts``         ``power.py --stage cts --timed`` and the    the candidates of run   no bad input of its own; the net-toggle
                            breakdown on the clock-tree layout, the     tree-01, every timed    comparison on its traces failed on a
                            SDF from estimated wires: the same bench,   run passing its bench   trace cut short and on activity with
