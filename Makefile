@@ -368,6 +368,7 @@ drill: $(DRILL)/7_id0_back.def $(DRILL)/synth.v $(DRILL)/back/design.json
 	@status=0; \
 	signoff run $(DRILL_SIGNOFF) --only equiv,gatesim,frozen --out build/signoff/drill_flip || status=1; \
 	signoff run $(DRILL_SIGNOFF) -D stage=7_id0_back -D design=$(DRILL)/back/design.json -D synth=$(BUILD)/synth.v \
+	    -D start=$(DRILL)/7_id0_flip.def \
 	    --only equiv,gatesim,frozen --out build/signoff/drill_back || status=1; \
 	for stage in 7_id0_flip 7_id0_back; do \
 	    python3 scripts/def_wiring_diff.py $(BUILD)/6_final.def $(DRILL)/$$stage.def > $(DRILL)/$${stage}_wiring.txt || status=1; \

@@ -11,15 +11,17 @@ design = "$design"
 stage = "7_id0_flip"
 design = "build/drill/flip/design.json"
 synth = "build/drill/synth.v"
+start = "build/txdfe/6_final.def"
 
 [files]
 synth = "$synth"
 def = "build/drill/$stage.def"
 
-# Against the final layout of the flow: no cell added, removed or moved, and
-# the grid's layers untouched
+# Against the layout that the change starts from (the flow's final layout for
+# the flip, the flip's for the flip back): no cell added, removed or moved,
+# and the grid's layers untouched
 [frozen]
-start = "build/txdfe/6_final.def"
+start = "$start"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1"]
 
