@@ -6,13 +6,14 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros. Its netlist holds 59,049 instances, fill aside, of which 812 are
-spare cells and 16 the tie cells of the metal revision (run route-09). Its wiring uses
+macros. Its netlist holds 58,796 instances, fill aside, of which 812 are
+spare cells and 16 the tie cells of the metal revision (run route-10). Its wiring uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
 the ports are given in the interface document.
 
-These notes describe release 2.0, revision 2's layout of every mask (run
-route-09, signed off in run signoff-08). The release before it is 1.2
+These notes describe release 2.1, revision 2's layout of every mask as
+rebuilt without release 2.0's region gate (run route-10, signed off in run
+signoff-09). The releases before it are 2.0 (commit c53c73e) and 1.2
 (commit 9b67ef1). A figure that was measured on an earlier layout names its
 run, and run route-08 is the first layout of revision 2.
 
@@ -24,8 +25,8 @@ Hand-off views
 sign-off. The target reads every view back with the tool that uses it and
 only then writes ``views.ok``. The views are build products and are not kept
 in git, so the chip team builds them with the target from the layout that was
-signed off. On release 2.0's layout every view reads back and ``views.ok``
-is written (run route-09).
+signed off. On release 2.1's layout every view reads back and ``views.ok``
+is written (run route-10).
 
 =========================================  ==========================================
 View                                       Contents
@@ -62,28 +63,28 @@ release's models are:
 Model                                   Clock to output   Pins without arcs
                                         (ns)
 ======================================  ================  ===================
-``txdfe_func_slow_1p08V_125C.lib``      0.966 to 3.276    20
-``txdfe_func_typ_1p20V_25C.lib``        0.599 to 2.011    20
-``txdfe_func_fast_1p32V_m40C.lib``      0.392 to 1.293    20
-``txdfe_shift_slow_1p08V_125C.lib``     0.965 to 4.320    3
-``txdfe_shift_fast_1p32V_m40C.lib``     0.392 to 1.623    3
+``txdfe_func_slow_1p08V_125C.lib``      0.968 to 3.066    20
+``txdfe_func_typ_1p20V_25C.lib``        0.597 to 1.880    20
+``txdfe_func_fast_1p32V_m40C.lib``      0.384 to 1.201    20
+``txdfe_shift_slow_1p08V_125C.lib``     0.968 to 3.489    3
+``txdfe_shift_fast_1p32V_m40C.lib``     0.384 to 1.352    3
 ======================================  ================  ===================
 
 The read-back links ``txdfe.v`` with each corner's SPEF and each mode's SDC,
-finds every driver annotated, and reads these worst slacks (run route-09):
+finds every driver annotated, and reads these worst slacks (run route-10):
 
 =====  ==================  ===========  ==========  ============
 Mode   Corner              Ports timed  Setup (ns)  Hold (ns)
 =====  ==================  ===========  ==========  ============
-func   slow_1p08V_125C     176          +0.255      +0.179
-func   typ_1p20V_25C       176          +1.652      +0.116
-func   fast_1p32V_m40C     176          +2.451      +0.052
-shift  slow_1p08V_125C     193          +5.957      +0.179
-shift  typ_1p20V_25C       193          +6.559      +0.116
-shift  fast_1p32V_m40C     193          +6.896      +0.052
+func   slow_1p08V_125C     176          +0.595      +0.212
+func   typ_1p20V_25C       176          +2.092      +0.126
+func   fast_1p32V_m40C     176          +2.656      +0.054
+shift  slow_1p08V_125C     193          +6.278      +0.212
+shift  typ_1p20V_25C       193          +6.748      +0.126
+shift  fast_1p32V_m40C     193          +7.018      +0.054
 =====  ==================  ===========  ==========  ============
 
-The GDS view has 268 cells and no shape on TopMetal2 (GDS layer 134), both
+The GDS view has 266 cells and no shape on TopMetal2 (GDS layer 134), both
 netlists equal the routed layout without its fill cells, and the LEF has
 the outline, the 198 signal pins on Metal2 and Metal3 at the edge, 25 VDD
 and 26 VSS straps on TopMetal1 and obstructions on Metal1 to TopMetal1.
@@ -112,7 +113,7 @@ Origin                lower-left corner of the die
 
 The SRAMs line the north and south edges of the core with their pins towards
 the centre. The positions are those of the specification, section Macros, and
-the macros of release 2.0 stand there, as those of releases 1.1 and 1.2 did.
+the macros of release 2.1 stand there, as those of releases 1.1 to 2.0 did.
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -198,34 +199,33 @@ dsp_clk             133 MHz (7.518 ns) at the block's pin, driven at least
 format              two's complement Q1.13 on both ports
 ==================  ==========================================================
 
-The DAC output is the tightest port of the block. The table gives the slack
-that sign-off read on the converter ports, on top of the budgets above (run
-signoff-08), and where sign-off names no converter port, the bound that its
-worst path of that kind sets.
+The table gives the slack that sign-off read on the converter ports, on top
+of the budgets above (run signoff-09), and where sign-off names no converter
+port, the bound that its worst path of that kind sets.
 
 =====================  ===================================  ===================================
 Ports                  Setup slack                          Hold slack, fast
 =====================  ===================================  ===================================
-``dac_i``, ``dac_q``   +0.212 ns at slow on ``dac_i[3]``,   at least +0.171 ns (the worst
-                       the worst setup of the block         output hold is on ``apb_pslverr``)
-``adc_i``, ``adc_q``   at least +0.442 ns at slow (the      +0.331 ns, with the SDC's
-                       worst register setup); +1.962 ns at  ``sg13g2_buf_2`` drivers
-                       typical on ``adc_q[13]``             (``make hold-buffers``)
+``dac_i``, ``dac_q``   +0.844 ns at slow on ``dac_i[9]``    at least +0.156 ns (the worst
+                                                            output hold is on ``apb_pready``)
+``adc_i``, ``adc_q``   at least +0.597 ns at slow (the      +0.544 ns, with the SDC's
+                       worst register setup)                ``sg13g2_buf_2`` drivers
+                                                            (``make hold-buffers``)
 =====================  ===================================  ===================================
 
 The DAC's 3.4 ns budget limits the block's insertion delay to about 2.5 ns
-(the specification, section Clock tree), and release 2.0's 2.105 ns at the
-slow corner leaves the DAC output +0.212 ns, where the first layout of
-revision 2 had +1.204 ns with 1.579 ns. The region gate of the transmit
-units and the balancing of the tree against it account for 0.53 ns of that
-loss (see Clocks). The rest, about 0.46 ns, was not traced.
+(the specification, section Clock tree). Release 2.1's 1.713 ns at the slow
+corner leaves the DAC output +0.844 ns; release 2.0, with its region gate,
+had 2.105 ns and +0.212 ns, and the first layout of revision 2 1.579 ns and
++1.204 ns. On release 2.1's placement the DAC registers sit some 530 um from
+the pins, which takes about 0.5 ns of the margin (run dac-01).
 
 For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself,
-with 123 hold buffers and 3 delay cells (run route-09, ``make
+with 118 hold buffers and 26 delay cells (run route-10, ``make
 hold-buffers``), so the analog side adds no delay for hold. The layout
 repairs that hold for the SDC's drivers and for ideal ones as well, and the
 views' read-back meets hold at the fast corner with ideal drivers on every
-input (worst +0.052 ns in the block, at an SRAM input). The ADC macro's
+input (worst +0.053 ns in the block, at an SRAM input). The ADC macro's
 outputs therefore need no minimum strength for hold, and the chip's timing
 with the macro's own driver only adds to that margin.
 
@@ -235,26 +235,24 @@ Clocks
 dsp_clk and apb_clk are asynchronous to each other, and the block has no
 generated clock. The table gives the mean clock arrival at the registers and
 how far the registers on port paths lie from it, as sign-off's clocks check
-read them in run signoff-08. The timing models give each clock's minimum and
+read them in run signoff-09. The timing models give each clock's minimum and
 maximum tree path as arcs of their own.
 
 =======  ===========  ==========  ==========================  ==============================
 Clock    Period       Source pin  Mean arrival (ns), slow,    Port registers from the mean,
                                   typical, fast               func (ns), slow, typ, fast
 =======  ===========  ==========  ==========================  ==============================
-dsp_clk  7.518 ns     east edge   2.105, 1.315, 0.859         0.128, 0.074, 0.050
+dsp_clk  7.518 ns     east edge   1.713, 1.078, 0.711         0.101, 0.069, 0.047
          (133 MHz)
-apb_clk  20 ns        north edge  0.511, 0.322, 0.214         0.012, 0.012, 0.014
+apb_clk  20 ns        north edge  0.530, 0.333, 0.219         0.031, 0.027, 0.027
          (50 MHz)
 =======  ===========  ==========  ==========================  ==============================
 
-The transmit units are clocked through one region gate beside the dsp_clk
-pin, and the rest of the dsp side through a branch of its own, balanced
-against it (the specification, section Clock tree). On the first layout of
-revision 2, without the gate, the dsp_clk mean was 1.579 ns at the slow
-corner (run signoff-07). The largest clock slew at a register is 117.66 ps
-at the typical corner, and in shift every dsp_clk register lies within
-0.186 ns of the mean (run signoff-08).
+Every dsp_clk unit hangs on one tree from the pin, as before release 2.0,
+whose region gate for the transmit units release 2.1 took out again (the
+specification, section Clock tree). The largest clock slew at a register is
+118.21 ps at the typical corner, and in shift every dsp_clk register lies
+within 0.135 ns of the mean (run signoff-09).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -318,7 +316,7 @@ Supplies
 
 The supply pins are the TopMetal1 straps of the block's grid. They run upright
 over the height of the core, and the LEF gives each one. The straps of
-release 2.0 stand where those of releases 1.1 and 1.2 stood.
+release 2.1 stand where those of releases 1.1 to 2.0 stood.
 
 ===========================  ==================================================
 Figure                       Value
@@ -330,9 +328,9 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload     35.67 mW (run signoff-08)
-Static drop, ideal supplies  0.067% on VDD (0.808 mV), 0.053% on VSS
-at the straps                (0.636 mV) (run signoff-08)
+Power, typical, workload     34.82 mW (run signoff-09)
+Static drop, ideal supplies  0.055% on VDD (0.657 mV), 0.056% on VSS
+at the straps                (0.673 mV) (run signoff-09)
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
@@ -355,8 +353,8 @@ supply, so it leaves the drop along the straps out. Sign-off holds the block to
 comes on top of the block's share.
 
 TopMetal2 is left to the chip. The block draws nothing on it, and the LEF
-leaves it free. The GDS of release 2.0 holds no shape on TopMetal2 (GDS layer
-134, run route-09), and on the first layout of revision 2 sign-off found no
+leaves it free. The GDS of release 2.1 holds no shape on TopMetal2 (GDS layer
+134, run route-10), and on the first layout of revision 2 sign-off found no
 net above TopMetal1 (run signoff-07). The
 read-back by ``make views`` checks the GDS view for that layer again. The
 chip's TopMetal2 lines over the block must keep the kit's rule TM2.bR, which
@@ -525,9 +523,10 @@ and the other's output is left open. On revision 2 every bit reads its
 tie-low cell, so ID[7:0] is 0x00.
 
 Each pair is fixed in the row of the ``a22oi`` read term that its bit
-drives, beside it. On release 2.0 every driving cell lies 1.92 to 6.18 um
-from its read term and every bit's net is 1.67 to 3.69 um long (run
-route-09; the specification, section Metal revision, lists them by bit).
+drives, beside it. On release 2.1 every driving cell lies 2.88 to 5.28 um
+from its read term and every bit's net is 2.15 to 5.72 um long (run
+route-10; the specification, section Metal revision, lists them
+by bit).
 The tie-high outputs are open.
 
 A later metal change flips bit n by moving that one connection from one cell
@@ -560,7 +559,7 @@ and release-1.2). Its sources and change files are at commit 9b67ef1.
 Revision 2 is a new layout of every mask. For it the chip team needs to:
 
 * take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
-  models, ``make views`` on the layout of run route-09) and time the chip
+  models, ``make views`` on the layout of run route-10) and time the chip
   again with them. The outline, the macros and the supply straps are those
   of releases 1.1 and 1.2, and so are the signal pins (see Pins);
 * take new masks of every layer, since no layer is kept from release 1.1 or
@@ -578,16 +577,16 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-07).
-* DRC ran the kit's main deck in signoff-08, and the extra-rule decks gave
-  0 markers on release 2.0's GDS (run drc-05), as on releases 1.1 and 1.2
-  (runs drc-03 and drc-04). Density was not checked and the block
+* DRC ran the kit's main deck in signoff-09; the extra-rule decks were still
+  running on release 2.1's GDS when these notes were written (run drc-06),
+  and gave 0 markers on releases 1.1 to 2.0 (runs drc-03 to drc-05). Density was not checked and the block
   draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing (run signoff-07).
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Power (35.67 mW, run signoff-08) is an estimate at the typical corner on the bench's
+* Power (34.82 mW, run signoff-09) is an estimate at the typical corner on the bench's
   workload. The SRAMs' part comes from their Liberty views alone, and the
   activity comes from a run without cell delays, so glitch power is left out.
 * The kit's extraction rules hold one nominal corner. The slow and fast
@@ -595,9 +594,9 @@ the layout out. They are estimates and should be read as such.
   the capacitance scaled by 1.12 and 0.88.
 * At the fast corner the SRAMs are timed with their fast view at -55 C against
   cells at -40 C (the specification, section Timing modes and corners).
-* The RTL check of sign-off proved 6,970 of the 7,734 registers' next
+* The RTL check of sign-off proved 6,929 of the 7,733 registers' next
   states and rests on 64 random runs of 20,000 cycles for the rest (run
-  signoff-08). On the first layout of revision 2 it left the scan outputs
+  signoff-09). On the first layout of revision 2 it left the scan outputs
   uncompared (run signoff-07).
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
   search paths along the scan chains, and it listed the dsp_rst_n crossing in

@@ -451,9 +451,109 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-05)
      - 30 checks pass; clean-clone make signoff exit 0, same layout
+   * - `gate-01 <gate-01.rst>`_
+     - c7438d2 (script), 3b89207 (placement)
+     - open share of the listening set's 36 clock gates by power state, from release 2.0's timed runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20 gates open at most 1.25% in every state, placed by the clock pin in the placed-set candidate
+   * - `tree-02 <tree-02.rst>`_
+     - 38b4844, 3b89207, 95916a5, c49a61c, dde67af, 435e91f
+     - release 2.1's candidates on clock-tree layouts, three timed states each, against release 2.0's RTL on the same flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock and hold rows 4.08 to 4.70 mW; the NCO's gated trees 0.841 to 0.730 mW with the mode line by its stages
+   * - `route-10 <route-10.rst>`_
+     - c49a61c, 3b89207, 95916a5, c5f10a0 (435e91f)
+     - release 2.1's candidates routed; release 2.1's layout (no region gate, a22oi padded by two sites, NCO mode line by its stages)
+     - +0.597 (sign-off, release 2.1); +0.415 to +0.598 (candidates)
+     - 0.000
+     - +0.053
+     - 0 (every layer, every candidate)
+     - 0
+     - 58,796 cells, 984,992 um2, 52.5%; 513 hold buffers (2 register to register)
+   * - `dac-01 <dac-01.rst>`_
+     - c7438d2
+     - the DAC outputs' worst setup path piece by piece: step 1, release 2.0, candidates, release 2.1
+     - +0.212 (2.0), +0.844 (2.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.0's loss: 0.53 ns of region gate and trunk, 0.33 ns of port buffers sized up for hold
+   * - `hold-01 <hold-01.rst>`_
+     - c7438d2
+     - release 2.0's 244 register-to-register hold buffers traced; correlation of hold by endpoint class
+     - n/a
+     - n/a
+     - +0.003 (global routes, dsp_rst_n in shift hand-off)
+     - n/a
+     - n/a
+     - cause: dsp_rst_n paths in shift against apb_clk's reference, tightened by the region gate; 2 remain in release 2.1
+   * - `power-11 <power-11.rst>`_
+     - c49a61c, 3b89207, 95916a5, c5f10a0 (435e91f)
+     - the candidates' three power states on their routed layouts; the choice of release 2.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.1: full 49.65 mW (step 1 49.87), CW 42.6%, listen 13.2%; clock and hold rows 6.024 mW (step 1 5.987)
+   * - `signoff-09 <signoff-09.rst>`_
+     - c5f10a0
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.597 (register to register), +0.844 (DAC output), +6.278 (shift)
+     - 0.000
+     - +0.053
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; mean dsp_clk arrival 1.713 ns (slow)
+   * - `timing-03 <timing-03.rst>`_
+     - c5f10a0
+     - the flow's final timing against sign-off's on route-10
+     - +0.5950 (flow), +0.5966 (sign-off)
+     - n/a
+     - +0.0536 (flow), +0.0534 (sign-off, fast)
+     - n/a
+     - n/a
+     - every worst slack within 2 ps, in all 12 rows
+   * - `drill-03 <drill-03.rst>`_
+     - c5f10a0, 2aca889
+     - metal revision drill on route-10: ID[0] flipped and back, not released
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equiv, gatesim and [frozen] pass both ways; 2 and 2 nets rerouted, the flip back equal to the final DEF
+   * - `drc-06 <drc-06.rst>`_
+     - c5f10a0
+     - the kit's extra-rule DRC decks on route-10's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - running at this commit
+     - started 03:26 on the release's GDS
+   * - `release-2.1 <release-2.1.rst>`_
+     - c5f10a0
+     - release 2.1: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
+     - +0.597 (register to register), +0.844 (DAC output), +6.278 (shift)
+     - 0.000
+     - +0.053
+     - 0 (routing check)
+     - 0 (main deck); extra rules running (drc-06)
+     - 30 checks pass; clean-clone make signoff exit 0, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-08 (configuration txdfe, release 2.0;
-before it signoff-07, revision 2's baseline, and signoff-05, release 1.1) and of signoff-06
+holds the main figures of signoff-09 (configuration txdfe, release 2.1;
+before it signoff-08, release 2.0, signoff-07, revision 2's baseline, and
+signoff-05, release 1.1) and of signoff-06
 (configuration txdfe_eco1, release 1.2), against which later runs of each
 configuration are held.
