@@ -203,7 +203,7 @@ set place_density 0.50
 # (route-05, route-09) and the predistorter's tap-0 complex multiplier at
 # (1,758, 851) um once the region gate was gone.
 set padded_masters {sg13g2_a22oi_1}
-set padded_sites 1
+set padded_sites 2
 # Flops placed with their clock gate's other sinks (flow/clock_followers.tcl)
 set clock_followers {u_nco.mode*}
 set tie_separation 5.0
