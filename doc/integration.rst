@@ -577,9 +577,9 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-07).
-* DRC ran the kit's main deck in signoff-09; the extra-rule decks were still
-  running on release 2.1's GDS when these notes were written (run drc-06),
-  and gave 0 markers on releases 1.1 to 2.0 (runs drc-03 to drc-05). Density was not checked and the block
+* DRC ran the kit's main deck in signoff-09, and the extra-rule decks gave
+  0 markers on release 2.1's GDS (run drc-06), as on releases 1.1 to 2.0
+  (runs drc-03 to drc-05). Density was not checked and the block
   draws no metal fill, so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing (run signoff-07).

@@ -539,8 +539,8 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - n/a
-     - running at this commit
-     - started 03:26 on the release's GDS
+     - 0 (every deck)
+     - 11,040 s
    * - `release-2.1 <release-2.1.rst>`_
      - c5f10a0
      - release 2.1: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
@@ -548,7 +548,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0.000
      - +0.053
      - 0 (routing check)
-     - 0 (main deck); extra rules running (drc-06)
+     - 0 (main deck), 0 (extra rules, drc-06)
      - 30 checks pass; clean-clone make signoff exit 0, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and

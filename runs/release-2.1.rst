@@ -48,7 +48,7 @@ power and power-state rules         RESULT PASS; full load 49.647 mW, CW 42.6%, 
 views, with their read-back         every view written and read back (``views.ok``)                 route-10
 timer correlation                   every worst slack within 2 ps of sign-off's                     timing-03
 metal revision drill                flip and flip-back each proved, 0 cells changed, 2 and 2 nets   drill-03
-extra-rule DRC decks                running on this GDS at this commit                              drc-06
+extra-rule DRC decks                0 markers in every deck                                         drc-06
 clean-clone ``make signoff``        exit 0 in 69 minutes; same layout, verdict and power figures    this run
 ==================================  ==============================================================  =========
 

@@ -93,7 +93,7 @@ mW), the lowest of the routed candidates (run power-11).
 | flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-11 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-09 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-09 |
-| DRC | clean | 0 markers (main deck); the extra-rule decks still running on this GDS at this commit | signoff-09, drc-06 |
+| DRC | clean | 0 markers (main deck); 0 in the kit's extra-rule decks | signoff-09, drc-06 |
 | LVS | clean | 0 opens, 0 shorts, 356,624 instances | signoff-09 |
 | metal revision | each bit's net at most about 20 um | 2.2 to 5.7 um routed, ID[7:0] read as 0x00 | route-10 (own check) |
 | metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved; 0 cells changed, 2 and 2 nets rerouted; the flip back restores the final DEF byte for byte | drill-03 |
