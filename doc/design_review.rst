@@ -524,7 +524,7 @@ Release 2.1 plan
        and the NCO's trees draw 1.005 mW. The mask filter's tree moved the
        other way with that placement (1.241 mW), so the gated trees draw
        5.161 mW and the clock and hold rows 6.024 mW, 0.037 mW over step 1
-       (open, stated in the README).
+       (open, stated in the implementation document, section Open items).
    * - K4
      - The hold margin is not the cause of the extra register-to-register
        buffers, and one lower margin would push SRAM-input repair into the

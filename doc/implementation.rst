@@ -275,7 +275,7 @@ time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
 driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
 the fast corner only, since an ideal driver makes an input path faster and
 matters to hold alone. Hold repair works on these scenes with the others.
-On release 2.1's layout every view reads back, with the worst hold +0.053 ns
+On release 2.1's layout every view reads back, with the worst hold +0.054 ns
 at the fast corner in both modes (at an SRAM input), and the ADC inputs
 carry 118 hold buffers against 85 at step 1 and 123 in release 2.0.
 
@@ -616,12 +616,15 @@ Release 2.1
 Release 2.1's candidates were compared on the clock-tree stage only with a
 baseline of that stage (run tree-02) and chosen on their routed layouts
 (run power-11; section Clock tree by power state). Release 2.1's layout
-draws 49.647 mW at full load, 0.224 mW below step 1, 42.6% in CW and 13.2%
-in listening, with the clock network and hold cells at 6.024 mW against
-step 1's 5.987 mW. The timed runs' timing checks at clock edges before the
-bench first applies dsp_rst_n, where the design holds no defined state, are
-reported apart and do not fail the run (``scripts/power.py``); one at a later
-edge fails it. The fallback's first layout had four such checks at 4.6 ns,
+draws 49.647 mW at full load on timed activity, 0.224 mW below step 1's
+49.871 mW (release 2.0: 50.244 mW), 42.6% in CW and 6.544 mW in listening,
+13.2% of full load (step 1 14.9%, release 2.0 12.2%). Its clock network
+and hold cells draw 6.024 mW at full load against step 1's 5.987 mW and
+release 2.0's 6.613 mW, the lowest of the routed candidates. The timed
+runs' timing checks at clock edges before the bench first applies
+dsp_rst_n, where the design holds no defined state, are reported apart and
+do not fail the run (``scripts/power.py``), and one at a later edge fails
+it. The fallback's first layout had four such checks at 4.6 ns,
 release 2.1's none.
 
 Gating share
@@ -698,3 +701,146 @@ Exit status  Meaning
 
 A bench run that does not end in ``BENCH PASS`` on the netlist is an error,
 because its activity is not the intended state.
+
+Open items
+----------
+
+Release 2.1 completes the specification, the interface, the integration
+notes and the design review's table (H1 to H5, J1 to J3 and K1 to K5
+covered, with the clock rows' miss of K3 below). The reference model and the
+RTL are bit-exact with each other. The locked testbench passes its ten runs,
+and passes in the three timed runs on the final netlist too. Both modes are
+constrained. The flow runs from synthesis through the pins of the table, the
+spare cells, the metal revision's pairs, scan stitching, the clock tree,
+routing and the timing ECO stage to GDS at the frozen outline, timing with
+sign-off's cell Liberty in every stage. Every check of the sign-off passes,
+and so do the own scripts (scan shift, reset from X, latencies, utilization,
+pins, metal revision, hold buffers, power and power-state rules), the views
+with their read-back and the metal revision drill. Where each state's power
+goes is tabled (run power-11), and release 2.0's DAC loss and hold padding
+are traced (runs dac-01 and hold-01).
+
+These stay open on release 2.1:
+
+* The clock network and hold cells draw 6.024 mW at full load, 0.037 mW
+  above step 1's 5.987 mW, which was set as the bar for release 2.1. No
+  routed candidate met it (section Clock tree by power state), and the
+  lowest of them that meets every limit became the release. The gated
+  trees still draw 5.161 mW against step 1's 5.024 mW, the excess now in
+  the mask filter's tree (1.241 against 1.061 mW), which moved with the
+  placement (run power-11). That was not traced further.
+* The DAC output keeps +0.844 ns at the slow corner (run signoff-09), over
+  the aim of +0.5 ns but below the +1.373 ns of the first layout without
+  the gate (run route-10). On this placement the DAC registers and their
+  port buffers sit some 530 um from the pins, and the routing stage added
+  hold buffers on 36 DAC paths (run dac-01). Why the placer put them there
+  was not traced.
+* Listening takes 13.2% of full load against 12.2% in release 2.0, whose
+  region gate stopped the transmit units' tree in LISTEN (runs power-11 and
+  power-10). The specification's 15% and the aim of 13.5% are met.
+* Sign-off runs the kit's main DRC deck alone and density is not checked
+  (the integration notes, section Estimates and what was not checked).
+* Hold at the fast corner has 53 ps in hand (+0.053 ns, run signoff-09).
+* The bench cannot see the surviving mutant that changes only power (LUT
+  0's A_MEN held high), which the power script's state rules catch on a
+  netlist. Two control mutants survive (run signoff-09), with the arguments
+  in the verification document, section Coverage.
+* The block is about 1.9 times the planned 31,000 placed cells (58,796 on
+  run route-10). The predistorter's multipliers and the NCO's CORDIC are
+  its largest units.
+* The RTL check's random cycles, the SRAMs as black boxes in LVS and DRC,
+  the IR drop on ideal supplies with the one-feed figure calculated, and
+  the SRAMs' power from their Liberty views are estimates, described in the
+  integration notes, section Estimates and what was not checked.
+* Timing checks of the timed power runs before the first reset are
+  reported apart (section Release 2.1).
+* The design is flat, one level named ``txdfe``, so flat timing across a
+  hierarchy does not apply. The SDC sets no ``set_max_transition
+  -clock_path``, so no own clock-pin slew script applies, and sign-off's
+  clocks check reads the slew at every register clock pin.
+
+Repository
+----------
+
+====================  ===========================================================
+Path                  Contents
+====================  ===========================================================
+``rtl/``              the RTL, one module per file, with SRAMs, clock gates,
+                      synchronizers and the metal revision's tie cells behind
+                      wrappers
+``tb/``               the self-checking top-level testbench, and ``tb/pending``,
+                      the one list of open sign-off items
+``model/``            the bit-exact cycle model of the dsp_clk domain
+``tests/``            ``gen_cases.py`` and the stimulus and expected vectors it
+                      writes into ``tests/cases/``, and a unit bench of the host
+                      interface
+``constraints/``      one SDC per timing mode (``func``, ``shift``) and the
+                      clock-crossing bounds
+``flow/``             the layout stages: floorplan, macros, pins from the pin
+                      table (``flow/pin_table.tsv``), grid, scan, placement,
+                      spare cells, the metal revision's pairs, the NCO's mode
+                      line by its stage gates, clock tree, routing, timing ECO,
+                      metal-only changes, SDF, timer correlation, GDS
+``scripts/``          the project's own checks: floorplan and scan targets,
+                      macro-input drivers, scan shift, reset from X, latencies,
+                      utilization, the pin table and pin check, the metal
+                      revision table, power on zero-delay and timed activity,
+                      gating share and power-state rules, where the power goes,
+                      each gate's open share, the hold-buffer table and the hold
+                      paths by unit, the DAC output's path by piece, DEF wiring
+                      comparison, timer correlation
+``signoff/``          the sign-off configuration (``txdfe.toml``), the drill's
+                      (``txdfe_drill.toml``) and the specification's locked
+                      limits
+``eco/``              the metal revision drill's RTL patch and its two change
+                      lists
+``doc/``              specification, interface, integration notes, unit
+                      interfaces, implementation, verification, design review
+``runs/``             the runs table, a record of each run that decided
+                      something, pictures and report excerpts
+``tools/``            every command line of the tools that the flow uses, and
+                      its README with their versions and the step each runs
+====================  ===========================================================
+
+Make targets
+~~~~~~~~~~~~
+
+Every target writes under ``build/``, which may be a link to a scratch
+folder, and the Makefile creates what it needs there. The drill and the
+timer correlation need a sign-off run on the layout.
+
+===========================  =====================================================
+Target                       What it runs
+===========================  =====================================================
+``make check``               the test command: the sign-off's lock, design and
+                             bench checks, synthesis, the floorplan and global
+                             placement with their checks (unconstrained
+                             endpoints, constraints that match nothing, illegal
+                             macros, unconnected supplies), the floorplan and
+                             scan target script, the macro-input driver script,
+                             equivalence of the placed netlist with the RTL, the
+                             early sign-off on the placed layout in both modes,
+                             and the coverage (at least 90% of lines and
+                             branches) and mutant checks
+``make signoff``             every stage to GDS, the whole sign-off, ``make
+                             own-checks`` and ``make views`` (integration notes,
+                             section Rebuilding a release)
+``make power``               the three power states on zero-delay and timed
+                             activity side by side, and where the power goes (32
+                             minutes at four threads in run power-10)
+``make power-cts``           the same on the clock-tree layout with estimated
+                             wires, to judge a change before routing
+``make drill``               the metal revision drill in ``build/drill``
+``make timing-correlation``  the flow's final timing against sign-off's
+``make eco``                 the flow up to the timing ECO stage, whose changed
+                             cells are tabled in ``build/txdfe/6_eco_cells.txt``
+``make hold-buffers``        the hold buffers by endpoint class and stage
+``make picture``             the layout and its spare groups
+``make hold-paths``          the register-to-register hold buffers by the units
+                             of their flops
+``make dac-trace``           the DAC outputs' worst paths piece by piece
+``make gate-open``           each dsp_clk gate's open share in the power states
+``make drc-extra``           the kit's extra-rule DRC decks, which the sign-off
+                             leaves out at this size (11,040 s beside other runs
+                             in run drc-06)
+===========================  =====================================================

@@ -13,9 +13,9 @@ the ports are given in the interface document.
 
 These notes describe release 2.1, revision 2's layout of every mask as
 rebuilt without release 2.0's region gate (run route-10, signed off in run
-signoff-09). The releases before it are 2.0 (commit c53c73e) and 1.2
-(commit 9b67ef1). A figure that was measured on an earlier layout names its
-run, and run route-08 is the first layout of revision 2.
+signoff-09). Every release and its commit are listed under Releases. A
+figure that was measured on an earlier layout names its run, and run
+route-08, called step 1, is the first layout of revision 2.
 
 Hand-off views
 --------------
@@ -34,7 +34,8 @@ View                                       Contents
 ``txdfe.gds``                              layout with the kit's cell and SRAM
                                            layouts, pins with their labels
 ``txdfe.lef``                              abstract: outline, signal pins, VDD and
-                                           VSS straps, obstructions
+                                           VSS straps on TopMetal1, obstructions
+                                           on Metal1 to TopMetal1
 ``txdfe.v``                                netlist without supplies or fill cells
 ``txdfe_pwr.v``                            the same netlist with VDD and VSS
 ``txdfe_slow_1p08V_125C.spef``             parasitics at the slow corner
@@ -94,10 +95,10 @@ Outline and orientation
 
 The block is placed in R0 with its long axis west to east, so that the
 transmit data flow runs from the controller on the west edge to the DAC on the
-east edge. Its origin is the lower-left corner of the die, and every
-coordinate in these notes is in that frame. The core is surrounded by a margin
-for pin access, and there is no power ring (the specification, section
-Outline).
+east edge. The outline has been frozen since the RTL freeze. Its origin is the
+lower-left corner of the die, and every coordinate in these notes is in that
+frame. The core is surrounded by a margin for pin access, and there is no
+power ring (the specification, section Outline).
 
 ====================  ==========================================
 Figure                Value
@@ -112,8 +113,10 @@ Origin                lower-left corner of the die
 ====================  ==========================================
 
 The SRAMs line the north and south edges of the core with their pins towards
-the centre. The positions are those of the specification, section Macros, and
-the macros of release 2.1 stand there, as those of releases 1.1 to 2.0 did.
+the centre: the edge table in the north-west, LUT 0 in the north-east, and the
+capture buffer and LUT 1 in the south. The positions are those of the
+specification, section Macros, and the macros of release 2.1 stand there, as
+those of releases 1.1 to 2.0 did.
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -220,14 +223,14 @@ had 2.105 ns and +0.212 ns, and the first layout of revision 2 1.579 ns and
 +1.204 ns. On release 2.1's placement the DAC registers sit some 530 um from
 the pins, which takes about 0.5 ns of the margin (run dac-01).
 
-For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself,
-with 118 hold buffers and 26 delay cells (run route-10, ``make
-hold-buffers``), so the analog side adds no delay for hold. The layout
-repairs that hold for the SDC's drivers and for ideal ones as well, and the
-views' read-back meets hold at the fast corner with ideal drivers on every
-input (worst +0.053 ns in the block, at an SRAM input). The ADC macro's
-outputs therefore need no minimum strength for hold, and the chip's timing
-with the macro's own driver only adds to that margin.
+For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself, with
+118 hold buffers and 26 delay cells (run route-10, ``make hold-buffers``), so
+the analog side adds no delay for hold. The layout repairs that hold for the
+SDC's drivers and for ideal ones as well, and the views' read-back meets hold
+at the fast corner with ideal drivers on every input (worst +0.054 ns in the
+block, at an SRAM input, run route-10). The ADC macro's outputs therefore need
+no minimum strength for hold, and the chip's timing with the macro's own
+driver only adds to that margin.
 
 Clocks
 ------
@@ -365,13 +368,15 @@ than 5 um along the same end of the block are such a pair.
 Scan
 ----
 
-The block has eight full-scan chains, and none crosses a clock domain. Their
-ports are on the south edge, west of the south macros. The lengths are those
-that the placement stage of run route-08 reported, with the 140 spare flops
-35, 0, 35, 0, 35, 10 and 25 in chains 0 to 6 as the chains cut the
-serpentine through the groups (counted along the chains in the final DEF).
-Release 2.0 has the same 7,782 dsp_clk flops and so the same lengths, but
-its own placement decides how the spares fall into the chains.
+The block has eight full-scan chains, seven on dsp_clk and one on apb_clk.
+Their ports are on the south edge, west of the south macros. No chain
+crosses a clock domain, so the chains need no lockup latch and the tester
+need not pulse the two clocks in phase. The price is a longer shift. The
+longest chain makes a pattern take 1,112 shift cycles, where eight balanced
+chains of the 7,870 scan flops would take 984.
+
+The chain lengths below are those that the placement stage reported on run
+route-08, revision 2's first layout.
 
 =====  ========  =====  ===============  ================
 Chain  Clock     Flops  Input            Output
@@ -385,6 +390,13 @@ Chain  Clock     Flops  Input            Output
 6      dsp_clk   1,112  ``scan_in[6]``   ``scan_out[6]``
 7      apb_clk   88     ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ===============  ================
+
+On that layout the chains cut the serpentine through the spare groups, so
+chains 0 to 6 hold 35, 0, 35, 0, 35, 10 and 25 of the 140 spare flops
+(counted along the chains in its final DEF). Release 2.0 has the same 7,782
+dsp_clk flops and so the same lengths, but its own placement decides how
+the spares fall into the chains. On release 2.1's layout the scan shift
+check traced 7,870 scan flops, 140 of them spares (run route-10).
 
 ==============  ====================  ==================================
 Port            Functional operation  Scan test
@@ -554,7 +566,7 @@ ID[15:0]   Layout                      STATUS[6] LBT_LAST
 Release 1.2 made LBT_LAST in metal on release 1.1 (change eco1). It used 26
 spare cells of release 1.1's groups ``spare_g16``, ``spare_g17`` and
 ``spare_g23`` and changed Via1 to Via4 and Metal2 to Metal5 (runs eco1-01
-and release-1.2). Its sources and change files are at commit 9b67ef1.
+and release-1.2).
 
 Revision 2 is a new layout of every mask. For it the chip team needs to:
 
@@ -569,6 +581,66 @@ Revision 2 is a new layout of every mask. For it the chip team needs to:
 * note the ID value 0x7DFE0200, by which software tells revision 2 from
   release 1.2 (0x7DFE0101) and releases 1.0 and 1.1 (0x7DFE0100).
 
+Releases
+--------
+
+Each release is a layout built from one commit, which holds its sources,
+flow, constraints, change files and sign-off record. The commits after a
+release's commit add records and documents and change no layout. Each
+release has a run record named after it, which holds its sign-off with
+``--release`` (run release-2.1 for release 2.1).
+
+=======  =======  ==========  ==================================================
+Release  Commit   Layout run  What changed
+=======  =======  ==========  ==================================================
+1.0      4f12277  route-06    first release: the frozen RTL of 2ac026b, the flow
+                              of b1f06f9, and a bench that checks the APB
+                              master's PRDATA
+1.1      1c95ac9  route-07    release 1.0's RTL and bench with 28 spare cell
+                              groups and the timing ECO stage, the base for
+                              metal-only changes
+1.2      9b67ef1  eco1-01     change eco1 in metal on release 1.1's layout:
+                              STATUS[6] LBT_LAST and the metal revision in ID
+2.0      c53c73e  route-09    revision 2, every mask new: LBT_LAST in the RTL,
+                              the metal revision in tie cells, the transmit
+                              units' region gate, the energy detector's four
+                              changes (run energy-01), the pins of release 1.2
+                              from the pin table, the flow timed with
+                              sign-off's cell Liberty
+2.1      c5f10a0  route-10    the region gate taken out, the NCO's mode-line
+                              bits placed with their CORDIC stages, every
+                              ``a22oi`` padded by two sites
+=======  =======  ==========  ==================================================
+
+Release 2.1 keeps release 2.0's function, pins, and bench and vectors (the
+locked ones of 8ddf211), and the energy detector's four changes stay. The
+region gate was taken out with its clock requests and its proof (commit
+a30fdf4) because on routed layouts the tree by power state drew more at full
+load than one tree, cost the DAC output about a nanosecond and cost the
+routing stage 169 extra register-to-register hold buffers (runs tree-02,
+route-10, power-11, dac-01, hold-01 and route-09). Placing each mode-line
+bit of the NCO with its CORDIC stage's flops brought the NCO's gated trees
+below step 1's, and the padding of ``a22oi`` cells cleared the single Metal2
+edges that global routing had left over among them. The commits after
+c5f10a0 add the sign-off record, the drill's comparison of the flip back
+with the flip's layout (run drill-03), records and documents.
+
+Release 2.1's power against step 1 and release 2.0 is given in the
+implementation document, section Release 2.1.
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+To build a release again, clone the repository, check out the release's
+commit and run ``make signoff`` there. The target builds every stage to GDS
+and then runs the whole sign-off, the own checks (``make own-checks``: scan
+shift, reset from X, latencies, utilization, the pin check, the metal
+revision table, the hold buffers and ``make power``) and the hand-off views
+(``make views``). For release 2.1 a clean clone of 0484216 (c5f10a0's
+sources and flow with signoff-09's record) ran it beside other runs with
+exit 0 in 69 minutes, and rebuilt the same final DEF byte for byte (run
+release-2.1).
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -577,10 +649,13 @@ the layout out. They are estimates and should be read as such.
 
 * LVS and DRC took both SRAM masters as black boxes and did not check inside
   them (run signoff-07).
-* DRC ran the kit's main deck in signoff-09, and the extra-rule decks gave
-  0 markers on release 2.1's GDS (run drc-06), as on releases 1.1 to 2.0
-  (runs drc-03 to drc-05). Density was not checked and the block
-  draws no metal fill, so fill and density are left to the chip.
+* Sign-off runs the kit's main DRC deck alone (``extra_rules = false`` in
+  the sign-off configuration), as a design of over 10,000 cells leaves the
+  extra-rule decks out. The main deck gave 0 markers in signoff-09, and
+  ``make drc-extra`` ran the extra-rule decks on release 2.1's GDS with 0
+  markers in 11,040 s (run drc-06), as on releases 1.1 to 2.0 (runs drc-03
+  to drc-05). Density was not checked and the block draws no metal fill,
+  so fill and density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing (run signoff-07).
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
