@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: dac-trace hold-paths gate-open drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: dac-trace hold-paths gate-open drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture units-picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -111,6 +111,15 @@ $(BUILD)/spares.png: $(BUILD)/6_final.def flow/spares_picture.py
 	python3 flow/spares_picture.py $(BUILD)/6_final.def $@ $(GDS_LEFS)
 
 picture: $(BUILD)/final.png $(BUILD)/spares.png
+
+# The placement of the final layout coloured by top-level unit, and each unit's
+# cells, area, centre and x range as a table
+$(BUILD)/units.png $(BUILD)/units.txt &: $(BUILD)/6_final.def flow/units_picture.py
+	python3 flow/units_picture.py $(BUILD)/6_final.def $(BUILD)/units.png $(GDS_LEFS) > $(BUILD)/units.txt \
+	    || { cat $(BUILD)/units.txt; rm -f $(BUILD)/units.png $(BUILD)/units.txt; exit 1; }
+	cat $(BUILD)/units.txt
+
+units-picture: $(BUILD)/units.png
 
 # Views for the top level from the routed layout: GDS, abstract, netlists, parasitics,
 # constraints and timing models; then each is read back by the tool that uses it.

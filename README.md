@@ -230,7 +230,9 @@ with sign-off's (both need a sign-off run on the layout). `make eco` runs
 the flow up to the timing ECO stage, whose table of changed cells is
 `build/txdfe/6_eco_cells.txt`; `make hold-buffers` tables the hold buffers
 by endpoint class and stage; `make picture` draws the layout and its spare
-groups; `make hold-paths` tables the register-to-register hold buffers by
+groups; `make units-picture` colours the final placement by top-level unit
+and tables each unit's cells, area, centre and x range
+(`build/txdfe/units.txt`); `make hold-paths` tables the register-to-register hold buffers by
 the units of their flops, `make dac-trace` the DAC outputs' worst paths piece
 by piece, and `make gate-open` each dsp_clk gate's open share in the power
 states. `make drc-extra` runs the kit's extra-rule DRC decks, which the
