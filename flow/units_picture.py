@@ -2,14 +2,17 @@
 each unit's cells.
 
 A standard cell whose name starts with u_<unit>. belongs to that unit. A
-flat-named cell (synthesis names, clock gates, hold and port buffers, tree
-buffers, spare cells) takes the unit that the named cells on its nets belong
-to most; one with no named cell on its nets stays grey (other). Fill, decap
-and antenna cells are not drawn. The SRAM macros are outlined boxes with
-their instance names, the pins are marked on the die edge by interface, and
-the legend lists each unit's cells and placed-area centre. The table (printed)
-has each unit's cells, area, area centre and the x range of its middle 80 %
-of cells. The macros count for the flat cells' units, not in the table.
+flat-named cell (synthesis names, clock gates, hold and port buffers) takes
+the unit most frequent among its net neighbours, repeated round by round
+until no cell changes, so the units spread from their named flops through the
+logic between them. Nets of more than 32 pins and the clock nets are not
+followed, and the clock tree buffers and the spare cells are groups of their
+own. A cell that no unit reaches stays grey (other). Fill, decap and antenna
+cells are not drawn. The SRAM macros are outlined boxes with their instance
+names, the pins are marked on the die edge by interface, and the legend lists
+each unit's cells and placed-area centre. The table (printed) has each unit's
+cells, area, area centre and the x range of its middle 80 % of cells. The
+macros count for the flat cells' units, not in the table.
 
 Usage: python3 flow/units_picture.py DEF PICTURE LEF...
 """
@@ -24,14 +27,19 @@ import klayout.lay as lay
 SKIP = re.compile(r"sg13g2_(fill|decap)_\d+$|sg13g2_antenna")
 UNIT = re.compile(r"(u_[A-Za-z0-9_]+)\.")
 SPARE = re.compile(r"spare_")
+CLOCK_TREE = re.compile(r"clkbuf|clkload")
+CLOCK_PINS = {"CLK", "GCLK"}
+FANOUT_LIMIT = 32
 # Colour order: the known units along the data flow first, any other unit after
 # them in name order with the colours left
 ORDER = ("u_encoder", "u_mask_fir", "u_halfband", "u_cic", "u_nco", "u_mixer", "u_predist",
          "u_adc_port", "u_capture", "u_energy", "u_sched", "u_regs", "u_apb_bridge", "u_dsp_reset")
 PALETTE = (0xe6194b, 0xf58231, 0xffe119, 0x3cb44b, 0x42d4f4, 0x4363d8, 0xb04de0,
            0xf032e6, 0xa86f30, 0xbfef45, 0xfabed4, 0xdcbeff, 0xaaffc3, 0xffffff,
-           0x469990, 0x808000, 0xffd8b1, 0xfffac8)
+           0xffd8b1, 0xfffac8)
 OTHER_COLOUR = 0x5a5a5a
+GROUPS = ("clock tree", "spare cells")
+GROUP_COLOURS = {"clock tree": 0x808000, "spare cells": 0x469990}
 TEXT_COLOUR = 0xffffff
 # Pin groups by name, in the order tried: label, pattern, legend name
 PIN_GROUPS = (("controller", r"ctl_", "controller"), ("DAC", r"dac_", "DAC"), ("ADC", r"adc_", "ADC"),
@@ -120,20 +128,44 @@ def pins(text, path):
     return found
 
 
-def flat_units(text, path, cells, unit_of):
-    """Votes for the unit of each flat-named cell: each named cell on each of
-    its nets counts for the named cell's unit."""
-    votes = {name: Counter() for name in cells if name not in unit_of}
+def net_neighbours(text, path, unit_of, flat):
+    """Flat cell -> the cells that share a net with it, once for each net.
+    Clock nets, nets of more than FANOUT_LIMIT pins and the clock tree and
+    spare cells are left out."""
+    neighbours = {name: [] for name in flat}
     for block in re.split(r"\n\s*-\s+", section(text, "NETS", path))[1:]:
         head = re.match(r"\S+((?:\s*\(\s*\S+\s+\S+\s*\))*)", block)
-        names = {name.replace("\\", "") for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(1))}
-        named = Counter(unit_of[name] for name in names if name in unit_of)
-        if not named:
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(1))
+        if len(pins) > FANOUT_LIMIT or re.search(r"\+\s*USE\s+CLOCK\b", block.split(";", 1)[0]):
             continue
-        for name in names:
-            if name in votes:
-                votes[name].update(named)
-    return votes
+        names = {name.replace("\\", "") for name, _ in pins}
+        if any(pin in CLOCK_PINS for _, pin in pins) or any(CLOCK_TREE.match(name) for name in names):
+            continue
+        members = [name for name in names if name in neighbours or name in unit_of]
+        for name in members:
+            if name in neighbours:
+                neighbours[name].extend(other for other in members if other != name)
+    return neighbours
+
+
+def propagate(neighbours, cell_unit, rank):
+    """Label propagation: each round every flat cell without a unit takes the
+    unit most frequent among its neighbours that had one after the round
+    before, a tie the earlier unit in colour order. Returns the rounds."""
+    waiting, rounds = set(neighbours), 0
+    while waiting:
+        given = {}
+        for name in waiting:
+            counts = Counter(cell_unit[other] for other in neighbours[name] if other in cell_unit)
+            if counts:
+                given[name] = min(counts, key=lambda unit: (-counts[unit], rank[unit]))
+        if not given:
+            break
+        cell_unit.update(given)
+        rounds += 1
+        waiting = {other for name in given for other in neighbours[name]
+                   if other in neighbours and other not in cell_unit}
+    return rounds
 
 
 def unit_order(units):
@@ -245,11 +277,21 @@ def main(def_path, picture, *lefs):
         raise Fail(f"{def_path} has no cell named u_<unit>.")
     order = unit_order(set(unit_of.values()))
     rank = {unit: index for index, unit in enumerate(order)}
-    # A flat-named cell takes its most frequent vote, a tie the earlier unit in colour order
-    votes = flat_units(source, def_path, placed, unit_of)
+    # Flat cells: the clock tree and spare cells to their groups, the rest by propagation
     cell_unit = dict(unit_of)
-    for name, counts in votes.items():
-        cell_unit[name] = min(counts, key=lambda unit: (-counts[unit], rank[unit])) if counts else "other"
+    flat = []
+    for name, (_box, block) in placed.items():
+        if name in unit_of or block:
+            continue
+        if CLOCK_TREE.match(name):
+            cell_unit[name] = "clock tree"
+        elif SPARE.match(name):
+            cell_unit[name] = "spare cells"
+        else:
+            flat.append(name)
+    rounds = propagate(net_neighbours(source, def_path, unit_of, flat), cell_unit, rank)
+    for name in flat:
+        cell_unit.setdefault(name, "other")
 
     macros = {name: box for name, (box, block) in placed.items() if block}
     boxes = {}
@@ -257,26 +299,27 @@ def main(def_path, picture, *lefs):
         if not block:
             boxes.setdefault(cell_unit[name], []).append(box)
     table = statistics(boxes, units)
-    spares = [name for name in votes if SPARE.match(name) and name not in macros]
-    spares_given = sum(1 for name in spares if cell_unit[name] != "other")
-    flat = [name for name in votes if name not in macros]
-    flat_given = sum(1 for name in flat if cell_unit[name] != "other")
+    table.setdefault("other", (0, 0.0, None, None, None, None))
+    grey = sum(1 for name in flat if cell_unit[name] == "other")
+    clock_tree = len(boxes.get("clock tree", []))
+    spares = len(boxes.get("spare cells", []))
 
     print(f"Standard cells of {def_path} by top-level unit (a flat-named cell takes the unit most")
-    print("frequent among the named cells on its nets): cells, area, area centre, and the x range that")
-    print("holds the 10th to the 90th per cent of the unit's cells (cell centres)")
+    print("frequent among its net neighbours, repeated until no cell changes): cells, area, area centre,")
+    print("and the x range that holds the 10th to the 90th per cent of the unit's cells (cell centres)")
     print(f"{'unit':<14} {'cells':>6} {'area_um2':>10} {'x_um':>7} {'y_um':>7} {'x10_um':>7} {'x90_um':>7}")
-    for unit in order + ["other"]:
+    for unit in order + list(GROUPS) + ["other"]:
         if unit in table:
-            cells, unit_area, x, y, x10, x90 = table[unit]
-            print(f"{unit:<14} {cells:>6} {unit_area:>10.1f} {x:>7.0f} {y:>7.0f} {x10:>7.0f} {x90:>7.0f}")
+            cells, unit_area, *places = table[unit]
+            places = " ".join(f"{place:>7.0f}" if cells else f"{'-':>7}" for place in places)
+            print(f"{unit:<14} {cells:>6} {unit_area:>10.1f} {places}")
     total = sum(row[0] for row in table.values())
     print(f"{'total':<14} {total:>6} {sum(row[1] for row in table.values()):>10.1f}")
-    print(f"flat-named cells {len(flat)}, {flat_given} given a unit; spare cells {len(spares)}, "
-          f"{spares_given} given a unit; macros {len(macros)}, not in the table")
+    print(f"flat-named cells {len(flat)}, {len(flat) - grey} given a unit in {rounds} rounds, {grey} left grey; "
+          f"clock tree {clock_tree}; spare cells {spares}; macros {len(macros)}, not in the table")
 
     draw(picture, units, die, placed, macros, cell_unit, order, table, pin_marks(pin_places, die, units),
-         (def_path, len(spares), spares_given, len(flat), flat_given))
+         (def_path, len(flat), grey, rounds))
     return 0
 
 
@@ -295,9 +338,10 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
     layout = db.Layout()
     layout.dbu = 1 / units
     top = layout.create_cell("units")
-    kinds = ["other", *order, "outline", "pin", "text", "cover"]
+    kinds = ["other", *GROUPS, *order, "outline", "pin", "text", "cover"]
     layers = {kind: layout.layer(index, 0) for index, kind in enumerate(kinds, 1)}
     colours = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(order)}
+    colours.update(GROUP_COLOURS)
     colours.update(other=OTHER_COLOUR, outline=TEXT_COLOUR, pin=TEXT_COLOUR, text=TEXT_COLOUR, cover=0x000000)
     um = 1 / units
     left, bottom, right, upper = die.left * um, die.bottom * um, die.right * um, die.top * um
@@ -359,7 +403,7 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
                     text(words, units, LABEL_SIZE, x, y - number * LINE * LABEL_SIZE, align))
 
     # Legend under the die: the units in two columns, then the notes
-    def_path, spares, spares_given, flat, flat_given = notes
+    def_path, flat, grey, rounds = notes
     pitch = LINE * LEGEND_SIZE
     x0 = frame.left
     column = frame.width() / 2
@@ -369,7 +413,7 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
         frame += db.DPoint(x0 + text_width(words, LEGEND_SIZE), y)
         y -= pitch
     y -= 0.2 * pitch
-    entries = [unit for unit in order + ["other"] if unit in table]
+    entries = [unit for unit in order + list(GROUPS) + ["other"] if unit in table]
     rows = (len(entries) + 1) // 2
     swatch = round(0.9 * LEGEND_SIZE * units)
     names = {unit: unit if unit != "other" else "other, no unit" for unit in entries}
@@ -383,7 +427,8 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
         cells, _area, centre_x, centre_y, _x10, _x90 = table[unit]
         for string, offset, align in ((names[unit], 1.5 * LEGEND_SIZE, "left"),
                                       (f"{cells} cells", count_end, "right"),
-                                      (f"({centre_x:.0f}, {centre_y:.0f})", count_end + LEGEND_SIZE, "left")):
+                                      (f"({centre_x:.0f}, {centre_y:.0f})" if cells else "",
+                                       count_end + LEGEND_SIZE, "left")):
             top.shapes(layers["text"]).insert(text(string, units, LEGEND_SIZE, x + offset, row_y, align))
     y -= (rows + 0.4) * pitch
     pin_counts, pin_edges = Counter(), {}
@@ -392,11 +437,10 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
         pin_edges.setdefault(legend, set()).add(edge[0].upper())
     pin_text = ", ".join(f"{legend} {pin_counts[legend]} {' '.join(sorted(pin_edges[legend]))}"
                          for _label, _pattern, legend in PIN_GROUPS if legend in pin_counts)
-    spare_text = (f"all {spares} grey, none has a named cell on its nets" if spares_given == 0 else
-                  f"{spares_given} of {spares} take a unit the same way, the rest grey")
-    for words in (f"flat-named cells: {flat_given} of {flat} take the unit most frequent on their nets, "
-                  "the rest grey",
-                  f"spare cells: {spare_text}; SRAM macros outlined",
+    for words in (f"flat-named cells: {flat - grey} of {flat} take a unit from their net neighbours "
+                  f"in {rounds} rounds, {grey} left grey",
+                  f"nets of over {FANOUT_LIMIT} pins and clock nets not followed; SRAM macros outlined",
+                  "clock tree buffers and spare cells are groups of their own, in no unit",
                   f"pins: {pin_text}"):
         top.shapes(layers["text"]).insert(text(words, units, LEGEND_SIZE, x0, y))
         frame += db.DPoint(x0 + text_width(words, LEGEND_SIZE), y)
