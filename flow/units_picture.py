@@ -1,21 +1,4 @@
-"""Picture of a layout's placement coloured by top-level unit, and a table of
-each unit's cells.
-
-A standard cell whose name starts with u_<unit>. belongs to that unit. A
-flat-named cell (synthesis names, clock gates, hold and port buffers) takes
-the unit most frequent among its net neighbours, repeated round by round
-until no cell changes, so the units spread from their named flops through the
-logic between them. Nets of more than 32 pins and the clock nets are not
-followed, and the clock tree buffers and the spare cells are groups of their
-own. A cell that no unit reaches stays grey (other). Fill, decap and antenna
-cells are not drawn. The SRAM macros are outlined boxes with their instance
-names, the pins are marked on the die edge by interface, and the legend lists
-each unit's cells and placed-area centre. The table (printed) has each unit's
-cells, area, area centre and the x range of its middle 80 % of cells. The
-macros count for the flat cells' units, not in the table.
-
-Usage: python3 flow/units_picture.py DEF PICTURE LEF...
-"""
+"""Placement of a layout coloured by top-level unit, with the macros and pins marked."""
 import re
 import sys
 from collections import Counter
@@ -148,6 +131,9 @@ def net_neighbours(text, path, unit_of, flat):
     return neighbours
 
 
+# A flat-named cell takes the unit most frequent among its net neighbours, round by
+# round until no cell changes; nets of over FANOUT_LIMIT pins and clock nets are
+# not followed, so a reset or the clock does not carry one unit across the block
 def propagate(neighbours, cell_unit, rank):
     """Label propagation: each round every flat cell without a unit takes the
     unit most frequent among its neighbours that had one after the round
@@ -473,7 +459,7 @@ def draw(picture, units, die, placed, macros, cell_unit, order, table, marks, no
 
 if __name__ == "__main__":
     if len(sys.argv) < 4:
-        sys.exit(__doc__)
+        sys.exit(f"{__doc__}\nUsage: python3 flow/units_picture.py DEF PICTURE LEF...")
     try:
         sys.exit(main(*sys.argv[1:]))
     except Fail as error:
