@@ -18,8 +18,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Inferred gates get the test-enable gate, so that the scan swap can tie its SCE to scan_en
-set_clock_gating -cells sg13g2_slgcp_1
+# Inferred gates get the test-enable gate, so that the scan swap can tie its SCE to scan_en.
+# At most eight bits behind one gate: left to cost and drive, the mask filter's 1,024 history
+# flops, which share one enable, went into 235 gates of five, each a sink of the unit's
+# always-running tree and drawing clock-pin power in every cycle (run tree-03).
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 set sources {}
 set file [open $filelist]
