@@ -13,7 +13,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*))
 # The scripts of each layout stage; a stage runs again when its own scripts change
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_table.tsv flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/metal_revision.tcl flow/clock_followers.tcl flow/scan_stitch.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/port_registers.tcl flow/spares.tcl flow/metal_revision.tcl flow/clock_followers.tcl flow/scan_stitch.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl
 ECO_FILES = $(FLOW_COMMON) flow/eco.tcl flow/endpoint_class.tcl flow/extract.tcl
@@ -24,7 +24,7 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_SHIFT_SDC := constraints/shift.sdc
 export FLOW_OUT := $(BUILD)
 
-.PHONY: dac-trace hold-paths gate-open drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture units-picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
+.PHONY: port-registers gate-trees dac-trace hold-paths gate-open drill timing-correlation power power-cts power-stages all synth floorplan place cts route eco gds picture units-picture views hold-buffers place-checks floorplan-check equiv early function mutants check signoff own-checks drc-extra clean FORCE
 
 all: check
 
@@ -242,6 +242,7 @@ own-checks: $(BUILD)/6_final.gds
 	    NETSIM='$(NETSIM)' python3 scripts/$$check.py || status=1; done; \
 	python3 scripts/utilization.py || status=1; \
 	python3 scripts/pin_check.py $(BUILD)/6_final.def || status=1; \
+	$(MAKE) port-registers || status=1; \
 	python3 scripts/metal_revision_table.py $(BUILD)/6_final.def --out $(BUILD)/metal_revision.txt || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) power || status=1; \
@@ -299,6 +300,22 @@ dac-trace: $(BUILD)/6_final.def
 	TRACE_DEF=$(BUILD)/6_final.def TRACE_SPEF_DIR=build/signoff/txdfe/parasitics TRACE_OUT=$(BUILD)/dac_trace.txt \
 	    $(call check_layout,scripts/dac_trace.tcl,$(BUILD)/dac_trace.log)
 	sed -n '/^Ports by setup slack/,/^$$/p' $(BUILD)/dac_trace.txt
+
+# Every port register of the dsp_clk interfaces within 100 um of its pin, with the
+# table of every interface's port registers and buffers
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+port-registers: $(BUILD)/6_final.def
+	python3 scripts/port_registers.py $(BUILD)/6_final.def --liberty $(CELL_LIBERTY) --check \
+	    --pulls DAC --out $(BUILD)/port_registers.txt
+
+# Each clock gate's subtree of the mask filter: sinks' spread, tree cells and wire, and the
+# flops set apart from their gate's other sinks
+gate-trees: $(BUILD)/6_final.def
+	python3 scripts/gate_trees.py $(BUILD)/6_final.def --liberty $(CELL_LIBERTY) \
+	    $(if $(wildcard $(POWER_OUT)/route/zero/workload.instances.json),--power $(POWER_OUT)/route/zero/workload.instances.json) \
+	    > $(BUILD)/gate_trees.txt || { cat $(BUILD)/gate_trees.txt; exit 1; }
+	sed -n '1,/^total/p' $(BUILD)/gate_trees.txt | grep -v '^clockgate\|^spare'
 
 # Register-to-register hold buffers by the units of the flops that launch and capture
 hold-paths: $(BUILD)/6_final.def

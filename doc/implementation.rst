@@ -58,8 +58,12 @@ The DAC output is the tightest port. Its register launches at the tree's
 latency L and the DAC samples 3.4 ns before the next edge at the pin, so the
 path gets 7.518 - 0.226 - 3.4 - L - 0.37 ns, which is about 1 ns with L held
 at 2.5 ns. The DAC port registers must therefore sit at the east edge beside
-the pins with nothing but a buffer after them. The ADC input gains L instead,
-and has about 3.5 ns plus the tree's latency.
+the pins, with a port buffer after each. The one other cell allowed on that
+path is a delay cell between the register and its port buffer, where the
+shift mode's hold needs one: there it acts on the port alone, and its delay
+counts against the DAC budget. The port buffers themselves are never sized
+up into delay cells. The ADC input gains L instead, and has about 3.5 ns
+plus the tree's latency.
 
 In ``func`` the scan ports stay idle, so scan_in and scan_out get a delay of 0
 against the clock of their chain (chain 7 on apb_clk, the others on dsp_clk)

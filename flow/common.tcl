@@ -81,6 +81,74 @@ proc report_scenes {} {
   report_tns -min
 }
 
+# Worst setup and hold slack at each interface's ports, scene by scene: to the
+# outputs, and from the inputs
+proc report_port_timing {} {
+  foreach {interface pattern} $::port_timing_interfaces {
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    foreach scene [get_scenes] {
+      set figures {}
+      foreach {kind delay} {setup max hold min} {
+        foreach {side ports} [list to $outputs from $inputs] {
+          if {[llength $ports] == 0} continue
+          set paths [find_timing_paths -$side $ports -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+          set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+          lappend figures "$kind $side ports $slack"
+        }
+      }
+      utl::info FLW 22 "Ports $interface, scene [get_name $scene]: [join $figures {, }] ns."
+    }
+  }
+}
+
+# Hold at the held ports, ahead of the general hold repair. Where a port's
+# hold is short of the margin in any scene, delay cells go between its port
+# buffer and its register, the one place where they act on the port alone:
+# at an output before the buffer, at an input after it. Left to the general
+# repair, the DAC outputs took two buf_1 each and the ADC inputs four, which
+# toggle with every sample in listening; a delay cell gives more delay for
+# its energy.
+proc repair_port_hold {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {interface pattern} $::port_timing_interfaces {
+    foreach port [get_ports -quiet $pattern] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      set output [expr {[get_property $port direction] eq "output"}]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $output} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![$buffer isDoNotTouch]} continue
+      set side [expr {$output ? "-to" : "-from"}]
+      set cell [expr {$output ? $::port_output_hold_cell : $::port_input_hold_cell}]
+      for {set cells 0} {$cells < $::port_hold_cells} {incr cells} {
+        set slack Inf
+        foreach scene [get_scenes] {
+          foreach path [find_timing_paths $side $port -path_delay min -scenes $scene -group_path_count 1] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+          }
+        }
+        if {$slack >= $::hold_margin} break
+        set name [$buffer getName]_hold$cells
+        if {$output} {
+          $buffer setDoNotTouch 0
+          insert_buffer -buffer_cell $cell -load_pins [get_pins [$buffer getName]/A] -buffer_name $name -net_name $name
+          $buffer setDoNotTouch 1
+        } else {
+          set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/X]] -filter "direction == input"]
+          insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
+        }
+        incr count
+      }
+    }
+  }
+  utl::info FLW 23 "Port hold: $count delay cells between port buffers and port registers."
+}
+
 proc read_layouts {} {
   read_lef $::tech_lef
   read_lef $::cell_lef

@@ -29,6 +29,7 @@ check_constraints
 estimate_parasitics -placement
 report_scenes
 repair_timing -setup -setup_margin $setup_margin
+repair_port_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -44,6 +45,7 @@ report_design_area
 report_clock_latency
 report_clock_skew
 report_scenes
+report_port_timing
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 

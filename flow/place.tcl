@@ -30,6 +30,8 @@ utl::info FLW 625 "Padding of $padded_sites sites on each side of [llength $padd
 # timed pass
 # The pins are fixed since the floorplan, so both passes pull the logic
 # towards them.
+set port_place_step registers
+source $flow_dir/port_registers.tcl
 global_placement -density $place_density
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
@@ -39,6 +41,8 @@ buffer_ports
 foreach name $case_ports {
   insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $case_port_buffer -buffer_name ${name}_port
 }
+set port_place_step buffers
+source $flow_dir/port_registers.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The metal revision's tie cells beside the read terms where the timed pass

@@ -24,6 +24,7 @@ report_scenes
 
 # Setup and hold on the global routes, then the routes of what moved
 repair_timing -setup -setup_margin $setup_margin
+repair_port_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -47,6 +48,7 @@ if {$over_total > 0} {
 }
 utl::info FLW 39 "Global route overflow: 0 gcell edges on every layer."
 report_scenes
+report_port_timing
 
 # Antennas, on the global routes
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

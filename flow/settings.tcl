@@ -197,6 +197,19 @@ set metal_revision_cells {u_regs.u_metal_revision.g_bit*}
 # multiplexers) and left holes elsewhere, and global routing overflowed there
 # by one or two Metal3 tracks (run route-05).
 set place_density 0.50
+# Port registers of the controller, DAC, ADC and APB interfaces and their port
+# buffers are held beside their pins (flow/port_registers.tcl). A band along
+# the core edge, three buf_1 wide, is kept for the buffers.
+set port_register_prefixes {ctl_ dac_ adc_ apb_p}
+set port_buffer_band 6.0
+# Interfaces whose port timing the clock tree and routing stages report
+set port_timing_interfaces {controller ctl_* DAC dac_* ADC adc_* APB apb_p*}
+# Delay cells for the held ports' hold, and the most of them on one port. An
+# input needs about the clock's latency at the fast corner, so it takes the
+# longer cell.
+set port_output_hold_cell sg13g2_dlygate4sd1_1
+set port_input_hold_cell sg13g2_dlygate4sd3_1
+set port_hold_cells 4
 # Every two-input AND-OR cell (a22oi) is padded by two sites on each side.
 # Its four inputs need Metal2 access within 2.4 um, and each Metal2 edge that
 # global routing left over its tracks sat among rows of them: the channel

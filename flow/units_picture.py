@@ -131,9 +131,6 @@ def net_neighbours(text, path, unit_of, flat):
     return neighbours
 
 
-# A flat-named cell takes the unit most frequent among its net neighbours, round by
-# round until no cell changes; nets of over FANOUT_LIMIT pins and clock nets are
-# not followed, so a reset or the clock does not carry one unit across the block
 def propagate(neighbours, cell_unit, rank):
     """Label propagation: each round every flat cell without a unit takes the
     unit most frequent among its neighbours that had one after the round
