@@ -73,6 +73,31 @@ def drivers(instances):
     return driven
 
 
+def test_mode_gate(pins, driven, instances):
+    """The other input of an AND gate one of whose inputs is test_mode itself, through buffers
+    and pairs of inverters."""
+    found = []
+    for pin in ("A", "B"):
+        net = pins.get(pin)
+        inversions = 0
+        for _ in range(32):
+            if net == "test_mode":
+                if inversions % 2 == 0:
+                    found.append(pin)
+                break
+            if net not in driven:
+                break
+            cell = instances[driven[net][0]][0]
+            if INVERTERS.match(cell):
+                inversions += 1
+            elif not BUFFERS.match(cell):
+                break
+            net = instances[driven[net][0]][1]["A"]
+    if len(found) != 1:
+        return None
+    return pins["B" if found[0] == "A" else "A"]
+
+
 def scan_chains(instances, count=8):
     """Each chain from scan_in[k] to scan_out[k]: its flops in shift order and its inversions."""
     driven = drivers(instances)
@@ -95,9 +120,10 @@ def scan_chains(instances, count=8):
                 net = pins["SCD"]
             elif BUFFERS.match(cell):
                 net = pins["A"]
-            elif cell.startswith("sg13g2_and2_") and re.fullmatch(r"scan_(in|out)_gate_\d+", name):
-                # the chain ends' gates with test_mode, open in scan
-                net = pins["A"]
+            elif cell.startswith("sg13g2_and2_") and (other := test_mode_gate(pins, driven, instances)):
+                # the chain ends' gates with test_mode, open in scan; the timing repair may
+                # rebuild one under a new name and with its pins swapped
+                net = other
             elif INVERTERS.match(cell):
                 inversions += 1
                 net = pins["A"]
