@@ -25,7 +25,10 @@ release 2.1 (the listening set placed by power state, the DAC output's
 margin, the hold padding, and the choice between two routed layouts against
 step 1's clock rows) was read once against release 2.0's specification,
 implementation notes and power, tree and sign-off records, which gave K1 to
-K5.
+K5. The plan of release 2.2 (port registers at their pins, the mask
+filter's gated trees, a picture of the placement by unit, and the hand-off
+documents) was read once against the requirements, the plan and release
+2.1's records, constraints, scripts and documents, which gave L1 to L5.
 
 First review
 ------------
@@ -549,3 +552,69 @@ Release 2.1 plan
        mode line moved one more such edge appeared in the scheduler, which
        two sites cleared. That layout is release 2.1 (runs signoff-09,
        power-11).
+
+Release 2.2 plan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A hold repair at the DAC register's D side can't fix the DAC ports'
+       hold in shift mode, which runs from the register's clock through Q and
+       the port buffer to the pin, and the repair left alone sized all 28 port
+       buffers up into delay cells in release 2.0.
+     - serious
+     - A needed hold cell goes between Q and the port buffer and counts in the
+       DAC budget; the port buffers are dont_touch, so never sized up; the
+       implementation notes' rule of nothing but a buffer after the port
+       registers is reworded.
+     - Run port-01: ``repair_port_hold`` (``flow/common.tcl``) puts a
+       ``dlygate4sd1_1`` before the buffer where a port's hold is short, ahead
+       of the general repair; DAC hold and setup read at the clock-tree stage
+       and after global routing on every candidate. Run dac-02 gives the
+       release's DAC paths piece by piece.
+   * - L2
+     - The scan chains are stitched before a constraint applied at the timed
+       pass would move the registers, so a DAC register moved to its pin
+       would keep scan neighbours about 500 um away.
+     - serious
+     - The port registers are placed at their pins and held (FIRM) before the
+       first global placement, and the port buffers join after the port
+       buffering (``flow/port_registers.tcl``).
+     - Run port-01: every dsp_clk port register within 50 um of its pin on
+       the release (``make port-registers``, an own check that failed on
+       release 2.1's layout). One DAC register's scan successor still ended
+       275 um away, moved by the timed pass after the stitch (run dac-02).
+   * - L3
+     - The placement picture would be read against the wrong unit order (mask
+       filter, CIC, halfband).
+     - minor
+     - The order is mask filter, halfband, CIC.
+     - Run route-11: the picture by unit (``make units-picture``) and its
+       reading in the implementation notes, section Placement by unit.
+   * - L4
+     - The DAC budget's reference point was misstated as the mean arrival;
+       in the functional mode the DAC ports are timed against dsp_clk at the
+       pin.
+     - minor
+     - The budget counts from the clock at the pin; only shift mode counts
+       from the mean.
+     - Run dac-02 counts the DAC slack from the clock at the pin.
+   * - L5
+     - Guards gave away margin (hold +0.04 ns, hold buffers 692), and one
+       routed total can neither show the clock rows' bar met nor explain a
+       miss, as the rows moved 0.058 mW between two layouts of one netlist.
+     - minor
+     - Hold at least +0.05 ns; hold buffers at most 646, each class against
+       release 2.1's; the mask filter's fix made first on release 2.1's flow
+       and judged on its gates' sink geometry on two placements.
+     - Run tree-03 (the fix on release 2.1's flow and with the port
+       registers), runs signoff-10 and power-12 for the guards.
+

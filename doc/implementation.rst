@@ -153,7 +153,8 @@ the register-by-register checks after it:
 * registers keep their RTL names and are never stored inverted, and constant
   or equal registers are kept, so the rtl and equivalence checks pair them;
 * clock gates written in the RTL are kept, and further gates are inferred
-  with sg13g2_slgcp_1, whose test enable the scan swap joins to scan_en;
+  with sg13g2_slgcp_1, whose test enable the scan swap joins to scan_en, with
+  at most eight register bits behind one (section Mask filter's gates);
 * eight threads, medium effort, and the inner stages are written for the
   equivalence check.
 
@@ -198,6 +199,20 @@ u_halfband.acc[26]                            +0.89
 The clock tree and global routing usually cost about 0.6 ns against these
 figures on this kit, so the first five need another stage or a narrower
 adder before the layout can close.
+
+Mask filter's gates
+~~~~~~~~~~~~~~~~~~~
+
+Left to cost and drive, synthesis put the mask filter's 1,024 history
+flops, which shift on one enable about once in 32 cycles, behind 235 gates
+of five. Every one of those gates is a sink of ``u_mask_fir.u_gate``'s tree,
+which runs in every cycle at full load, and draws about 2.5 uW at its clock
+pin whether it opens or not. With at most eight bits behind a gate the
+history takes 128 gates, the unit's always-running tree 191 sinks in place
+of 278 and 37 to 45 buffers in place of 65, and its gated trees 0.924 mW at
+full load against 1.241 on release 2.1 (run tree-03). The limit applies to
+every inferred gate, so the design's inferred gates went from 453 to 269;
+the flops behind gates are the same.
 
 Equivalence
 ~~~~~~~~~~~
@@ -261,9 +276,9 @@ Layout
 ------
 
 The flow's stages are described in the specification (section Floorplan,
-power grid, clock tree and scan). This section covers what revision 2
-changed in them and the figures of release 2.1's final layout (run
-route-10).
+power grid, clock tree and scan). This section covers what revision 2 and
+release 2.2 changed in them. Figures name their release or run; release
+2.2's final layout is run route-11.
 
 Hand-off hold modes
 ~~~~~~~~~~~~~~~~~~~
@@ -303,6 +318,59 @@ the scheduler's terms at (813, 725) um with one site of padding on every
 now gets two sites of padding on each side (settings ``padded_masters`` and
 ``padded_sites``), and the placement stage stops with FLW-0624 when it
 finds none. Release 2.1's layout passed the gate with no overflow.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The placement stage holds every port register of the controller, DAC, ADC
+and APB interfaces beside its pin (``flow/port_registers.tcl``). A register
+is found from its port, through buffers and at most one two-input cell (the
+synchronous clear of the ADC and scheduler inputs), and placed FIRM at the
+free site nearest its pin before the first global placement, so that the
+scan stitch and both placement passes see it there. A band of 6 um along
+the core edge stays free for the port buffers, which the same script places
+after the port buffering, between the register and the pin, and marks
+dont_touch with their nets to the pins. On release 2.2 the 127 registers sit
+25 to 40 um from their pins on average and 53 um at most, where release 2.1
+had the DAC registers 508 um and the ADC registers 1,047 um away (run
+port-01). ``make port-registers`` tables them and fails where a dsp_clk
+port register is over 100 um from its pin.
+
+Held so, the DAC outputs in shift mode and the ADC and controller inputs
+need hold delay of their own. ``repair_port_hold`` (``flow/common.tcl``)
+runs before the general hold repair in the clock-tree and routing stages
+and puts delay cells between a held port's buffer and its register where
+the port's hold is short of the 0.1 ns margin in any scene: a
+``dlygate4sd1_1`` before an output's buffer, a ``dlygate4sd3_1`` after an
+input's, up to four. On release 2.2 it put one on 11 DAC ports, four on
+each ADC input (which needs about 1.3 ns at the fast corner with ideal
+drivers) and one or two on the controller inputs. Both stages print each
+interface's worst setup and hold per scene (FLW-0022).
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/route-11-units.png
+   :width: 600
+
+``make units-picture`` colours the final placement by top-level unit. A
+flat-named cell takes the unit that most of its net neighbours have, round
+by round, so the logic between a unit's registers takes its colour; clock
+tree buffers and spare cells are groups of their own. On release 2.2 (run
+route-11) the transmit path runs from the controller pins on the west edge
+through the encoder, a strip along the west and north-west, into the mask
+filter, which fills the west third. The halfband sits in the south-west
+corner and the CIC east of it, so the path turns south there before it
+runs east: the halfband has only its 16-bit input and output to hold it,
+and the placer pushed it into the corner, as it did on every layout of the
+last two releases (north-west, north or south-west). The NCO fills the
+middle of the south half and the mixer lies east of it, then the
+predistorter fills the east third beside the DAC pins. On the receive side
+the ADC registers are at their pins, the capture buffer's logic lies along
+the south-east beside its macro, and the energy detector sits in the middle,
+about 1,000 um west of the ADC pins: its control and results go to the
+scheduler and register file in the north middle, and the east end is the
+predistorter's and the capture buffer's.
 
 Hold buffers
 ~~~~~~~~~~~~
