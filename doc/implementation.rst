@@ -267,10 +267,10 @@ full load 49.647 mW against step 1's 49.871 and listening 13.2% (run
 power-11). The region gate, the clock requests, ``flow/region_gate.tcl``
 and the region proof left the project with it (commit a30fdf4).
 
-On release 2.1's layout sign-off reads a mean dsp_clk arrival of 1.713 ns at
-the slow corner (2.105 ns in release 2.0, 1.579 ns in the first step),
-every port register within 0.101 ns of it, and a largest clock slew of
-118.21 ps at the typical corner (run signoff-09).
+On release 2.2's layout sign-off reads a mean dsp_clk arrival of 1.618 ns at
+the slow corner (1.713 ns in release 2.1, 2.105 ns in release 2.0, 1.579 ns
+in the first step), every port register within 0.091 ns of it, and a
+largest clock slew of 119.08 ps at the typical corner (run signoff-10).
 
 Layout
 ------
@@ -294,9 +294,10 @@ time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
 driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
 the fast corner only, since an ideal driver makes an input path faster and
 matters to hold alone. Hold repair works on these scenes with the others.
-On release 2.1's layout every view reads back, with the worst hold +0.054 ns
-at the fast corner in both modes (at an SRAM input), and the ADC inputs
-carry 118 hold buffers against 85 at step 1 and 123 in release 2.0.
+On release 2.2's layout every view reads back, with the worst hold +0.051 ns
+at the fast corner in both modes (run route-11). Its ADC inputs, whose
+registers now sit at the pins, carry four delay cells each (run port-01),
+where release 2.1 had 118 hold buffers, step 1 85 and release 2.0 123.
 
 Global routing gate
 ~~~~~~~~~~~~~~~~~~~
@@ -375,35 +376,37 @@ predistorter's and the capture buffer's.
 Hold buffers
 ~~~~~~~~~~~~
 
-``make hold-buffers`` classes every hold buffer of the final layout by the
-endpoint of its worst hold path, on sign-off's parasitics, and by the repair
-that added it (the last three columns and the worst slack are release
-2.1's). Buffers of a repair that was taken back, as the routing stage's
-setup repair can be, no longer count. Release 2.1 holds 513 hold buffers,
-against 837 in release 2.0 and 692 on the first step's layout (run
-route-08):
+``make hold-buffers`` classes every hold buffer and hold-sized delay cell of
+the final layout by the endpoint of its worst hold path, on sign-off's
+parasitics, and by the repair that added it. Buffers of a repair that was
+taken back, as the routing stage's setup repair can be, no longer count.
+Release 2.2 holds 316 hold buffers and 172 delay cells (run route-11),
+against 513 and 82 in release 2.1 (run route-10), 837 hold buffers in
+release 2.0 and 692 on the first step's layout (run route-08):
 
-====================  ======  ===========  ===========  ==========  =============  ===  =====================
-Class                 Step 1  Release 2.0  Release 2.1  Clock tree  Global routes  ECO  Worst hold slack (ns)
-====================  ======  ===========  ===========  ==========  =============  ===  =====================
-SRAM inputs           316     315          300          245         50             5    +0.054
-ADC inputs            85      123          118          84          34             0    +0.544
-scan                  175     129          56           27          29             0    +0.107
-crossings             4       6            1            1           0              0    +0.382
-register to register  75      244          2            1           1              0    +0.144
-other                 37      20           36           0           36             0    +0.130
-total                 692     837          513          358         150            5
-====================  ======  ===========  ===========  ==========  =============  ===  =====================
+====================  ======  ===========  ===========  ===========  =================  =====================
+Class                 Step 1  Release 2.0  Release 2.1  Release 2.2  2.2: CTS, GR, ECO  2.2: worst slack (ns)
+====================  ======  ===========  ===========  ===========  =================  =====================
+SRAM inputs           316     315          300          262 + 15     214, 62, 1         +0.051
+ADC inputs            85      123          118          0 + 112      112, 0, 0          +0.445
+scan                  175     129          56           45           27, 18, 0          +0.111
+crossings             4       6            1            3 + 1        2, 2, 0            +0.163
+register to register  75      244          2            6            3, 3, 0            +0.143
+other                 37      20           36           0 + 44       44, 0, 0           +0.176
+total                 692     837          513          316 + 172    402, 85, 1
+====================  ======  ===========  ===========  ===========  =================  =====================
 
-Release 2.0's 244 register-to-register buffers padded the dsp_rst_n paths
-of shift mode, where test_mode bypasses the reset synchronizer and the
-input delay on apb_clk counts from that shallow tree's mean: the region
-gate's later tree made those endpoints tight (run hold-01). Without the gate
-2 remain. Global routes read hold 4 to 21 ps optimistic by endpoint class,
-so the 0.1 ns margin stays for every class. The 36 others are hold buffers
-on the DAC ports' paths, added by the routing stage (run dac-01). There are
-82 hold-sized delay cells besides, 32 of them at ``ctl_cmd_data``. The SRAM
-inputs' buffers still come from the macros' own hold time.
+Release 2.2's columns give hold buffers and delay cells. The ADC inputs'
+112 and the others' 44 are the port hold cells of the clock-tree stage (run
+port-01): four ``dlygate4sd3_1`` on each ADC input, one or two on the
+controller's ``ctl_cmd_data`` and ``ctl_carrier_on`` inputs and one
+``dlygate4sd1_1`` on 11 DAC outputs. Release 2.0's 244
+register-to-register buffers padded the dsp_rst_n paths of shift mode,
+where test_mode bypasses the reset synchronizer and the input delay on
+apb_clk counts from that shallow tree's mean: the region gate's later tree
+made those endpoints tight (run hold-01). Global routes read hold 4 to 21
+ps optimistic by endpoint class, so the 0.1 ns margin stays for every
+class. The SRAM inputs' buffers still come from the macros' own hold time.
 
 Timer correlation
 ~~~~~~~~~~~~~~~~~
@@ -699,6 +702,20 @@ do not fail the run (``scripts/power.py``), and one at a later edge fails
 it. The fallback's first layout had four such checks at 4.6 ns,
 release 2.1's none.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2's layout draws 49.051 mW at full load on timed activity, 0.596
+mW below release 2.1's and 0.820 mW below step 1's, 44.2% in CW and 6.691
+mW in listening, 13.6% of full load (run power-12). The mask filter's gated
+trees and gate cells draw 0.582 mW less than on release 2.1 (run tree-03).
+Its clock network and hold cells draw 6.183 mW, over step 1's 5.987 mW,
+because the NCO's gated trees drew 1.539 mW on this placement against
+1.005 to 1.193 mW on the layouts before: the tree builder built their ten
+CORDIC stage subtrees of buf_8 where it had used buf_2. Listening rose by
+0.147 mW, 0.047 mW of it in the ADC registers, which now drive the ADC bus
+from the pins to the energy detector.
+
 Gating share
 ~~~~~~~~~~~~
 
@@ -777,48 +794,58 @@ because its activity is not the intended state.
 Open items
 ----------
 
-Release 2.1 completes the specification, the interface, the integration
-notes and the design review's table (H1 to H5, J1 to J3 and K1 to K5
-covered, with the clock rows' miss of K3 below). The reference model and the
-RTL are bit-exact with each other. The locked testbench passes its ten runs,
-and passes in the three timed runs on the final netlist too. Both modes are
+Release 2.2 completes the specification, the interface, the integration
+notes and the design review's table (H1 to H5, J1 to J3, K1 to K5 and L1 to
+L5 covered, with the misses below). The reference model and the RTL are
+bit-exact with each other. The locked testbench passes its ten runs, and
+passes in the three timed runs on the final netlist too. Both modes are
 constrained. The flow runs from synthesis through the pins of the table, the
-spare cells, the metal revision's pairs, scan stitching, the clock tree,
-routing and the timing ECO stage to GDS at the frozen outline, timing with
-sign-off's cell Liberty in every stage. Every check of the sign-off passes,
-and so do the own scripts (scan shift, reset from X, latencies, utilization,
-pins, metal revision, hold buffers, power and power-state rules), the views
-with their read-back and the metal revision drill. Where each state's power
-goes is tabled (run power-11), and release 2.0's DAC loss and hold padding
-are traced (runs dac-01 and hold-01).
+port registers held at their pins, the spare cells, the metal revision's
+pairs, scan stitching, the clock tree, routing and the timing ECO stage to
+GDS at the frozen outline, timing with sign-off's cell Liberty in every
+stage. Every check of the sign-off passes, and so do the own scripts (scan
+shift, reset from X, latencies, utilization, pins, port registers, metal
+revision, hold buffers, power and power-state rules), the views with their
+read-back and the metal revision drill.
 
-These stay open on release 2.1:
+These stay open on release 2.2:
 
-* The clock network and hold cells draw 6.024 mW at full load, 0.037 mW
-  above step 1's 5.987 mW, which was set as the bar for release 2.1. No
-  routed candidate met it (section Clock tree by power state), and the
-  lowest of them that meets every limit became the release. The gated
-  trees still draw 5.161 mW against step 1's 5.024 mW, the excess now in
-  the mask filter's tree (1.241 against 1.061 mW), which moved with the
-  placement (run power-11). That was not traced further.
-* The DAC output keeps +0.844 ns at the slow corner (run signoff-09), over
-  the aim of +0.5 ns but below the +1.373 ns of the first layout without
-  the gate (run route-10). On this placement the DAC registers and their
-  port buffers sit some 530 um from the pins, and the routing stage added
-  hold buffers on 36 DAC paths (run dac-01). Why the placer put them there
-  was not traced.
-* Listening takes 13.2% of full load against 12.2% in release 2.0, whose
-  region gate stopped the transmit units' tree in LISTEN (runs power-11 and
-  power-10). The specification's 15% and the aim of 13.5% are met.
+* The clock network and hold cells draw 6.183 mW at full load, 0.196 mW
+  above step 1's 5.987 mW (run power-12). The mask filter's gated trees,
+  traced to the history's 235 five-flop gates on the always-running tree,
+  now draw 0.924 mW against step 1's 1.061 on both placements that were
+  routed (run tree-03). The miss is the NCO's trees, 1.539 mW on this
+  placement against 1.005 to 1.193 mW on earlier layouts of the same sinks:
+  the tree builder chose buf_8 for the CORDIC stages' subtrees here. That
+  choice was traced to the tree builder, not changed.
+* Listening takes 13.6% of full load (6.691 mW), over the aim of 13.5% and
+  inside the specification's 15% (run power-12). The ADC registers at their
+  pins drive the ADC bus 1,000 um west to the energy detector in every
+  cycle (+0.047 mW against release 2.1), the detector drew 0.092 mW more on
+  this placement, and full load fell by 0.596 mW.
+* The clock-tree stage's setup repair rebuilt chain 1's ``scan_out`` gate
+  as ``remap16017`` (the same AND with test_mode on the same site). The
+  own scan shift check now knows a chain end's gate by its test_mode input
+  and passes, but the flow does not keep the chains' end gates from the
+  repair; marking them dont_touch changes the layout and is left to the
+  next one.
+* One DAC register's scan successor, a tap-1 delay-line flop, ends 275 um
+  away because the timed pass moved that flop after the chains were
+  stitched; it costs ``dac_i[4]`` 0.16 ns of clock to Q (+1.217 ns, run
+  dac-02).
+* The halfband sits in the south-west corner on release 2.2 and in another
+  corner on each earlier layout, away from the mask filter that feeds it
+  (section Placement by unit).
 * Sign-off runs the kit's main DRC deck alone and density is not checked
   (the integration notes, section Estimates and what was not checked).
-* Hold at the fast corner has 53 ps in hand (+0.053 ns, run signoff-09).
+* Hold at the fast corner has 50 ps in hand (+0.050 ns, run signoff-10),
+  the timing ECO stage's margin.
 * The bench cannot see the surviving mutant that changes only power (LUT
   0's A_MEN held high), which the power script's state rules catch on a
-  netlist. Two control mutants survive (run signoff-09), with the arguments
+  netlist. Two control mutants survive (run signoff-10), with the arguments
   in the verification document, section Coverage.
-* The block is about 1.9 times the planned 31,000 placed cells (58,796 on
-  run route-10). The predistorter's multipliers and the NCO's CORDIC are
+* The block is about 1.9 times the planned 31,000 placed cells (58,194 on
+  run route-11). The predistorter's multipliers and the NCO's CORDIC are
   its largest units.
 * The RTL check's random cycles, the SRAMs as black boxes in LVS and DRC,
   the IR drop on ideal supplies with the one-feed figure calculated, and
@@ -911,6 +938,12 @@ Target                       What it runs
 ``make hold-paths``          the register-to-register hold buffers by the units
                              of their flops
 ``make dac-trace``           the DAC outputs' worst paths piece by piece
+``make port-registers``      the port registers and buffers with their distances
+                             to the pins; fails where a dsp_clk port register is
+                             over 100 um from its pin (in ``make own-checks``)
+``make gate-trees``          the mask filter's clock gates: sinks' spread, tree
+                             cells and wire, the subtree's power, flops set apart
+``make units-picture``       the placement coloured by top-level unit
 ``make gate-open``           each dsp_clk gate's open share in the power states
 ``make drc-extra``           the kit's extra-rule DRC decks, which the sign-off
                              leaves out at this size (11,040 s beside other runs
