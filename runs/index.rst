@@ -550,10 +550,73 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-06)
      - 30 checks pass; clean-clone make signoff exit 0, same layout
+   * - `tree-03 <tree-03.rst>`_
+     - c5f10a0, d5dbcc2, c49a61c; 85cc6dd (candidates M1, R1)
+     - the mask filter's gated trees traced on three layouts and cut (at most eight bits behind an inferred gate), judged on two placements
+     - +0.565 (M1), +0.542 (R1), sign-off slack
+     - 0.000
+     - +0.053 (M1), +0.052 (R1)
+     - 0, 0
+     - n/a
+     - mask filter's gated trees 0.927 and 0.924 mW (release 2.1 1.241, step 1 1.061); clock rows 5.829 and 6.180 mW
+   * - `port-01 <port-01.rst>`_
+     - 14c1a5d (candidates P, P2, R1, R2)
+     - port registers and port buffers held at their pins; hold at the held ports read at the clock tree and global routes
+     - +0.667, +0.700, +0.542, +0.563 (sign-off slack)
+     - 0.000
+     - +0.056, +0.054, +0.052, +0.050
+     - 0 (every candidate)
+     - n/a
+     - DAC output +1.127, +1.111, +1.178, +1.211 ns; dsp_clk port registers within 50 um (release 2.1: 1,101 um)
+   * - `route-11 <route-11.rst>`_
+     - 14c1a5d
+     - release 2.2's layout (R2), with the placement by unit
+     - +0.563 (sign-off)
+     - 0.000
+     - +0.050
+     - 0 (every layer)
+     - 0
+     - 58,194 cells, 980,760 um2, 52.3%; 316 hold buffers and 172 delay cells
+   * - `signoff-10 <signoff-10.rst>`_
+     - 14c1a5d
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.563 (register to register), +1.211 (DAC output), +6.276 (shift)
+     - 0.000
+     - +0.050
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; mean dsp_clk arrival 1.618 ns (slow)
+   * - `dac-02 <dac-02.rst>`_
+     - 14c1a5d
+     - the DAC outputs of release 2.2 piece by piece, beside release 2.1 and step 1 (dac-01)
+     - +1.211 (DAC output)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port buffer 0.331 ns (release 2.1 0.642); one hold cell 0.263 ns on the worst port
+   * - `power-12 <power-12.rst>`_
+     - 14c1a5d
+     - release 2.2's three power states on its routed layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 49.051 mW (step 1 49.871), CW 44.2%, listen 13.6%; clock and hold rows 6.183 mW (step 1 5.987)
+   * - `drill-04 <drill-04.rst>`_
+     - 14c1a5d
+     - metal revision drill on release 2.2's layout: flip and back proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 cells changed, 2 nets rerouted; flip back equal to the final DEF
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-09 (configuration txdfe, release 2.1;
-before it signoff-08, release 2.0, signoff-07, revision 2's baseline, and
+holds the main figures of signoff-10 (configuration txdfe, release 2.2;
+before it signoff-09, release 2.1, signoff-08, release 2.0, signoff-07, revision 2's baseline, and
 signoff-05, release 1.1) and of signoff-06
 (configuration txdfe_eco1, release 1.2), against which later runs of each
 configuration are held.
