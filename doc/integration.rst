@@ -6,16 +6,22 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros. Its netlist holds 58,796 instances, fill aside, of which 812 are
-spare cells and 16 the tie cells of the metal revision (run route-10). Its wiring uses
-Metal1 to TopMetal1, and TopMetal2 is left to the chip. The functions behind
-the ports are given in the interface document.
+macros. Synthesis gives 50,553 cells, and the layout holds 58,194 placed
+cells, fill aside, of which 812 are spare cells and 16 the tie cells of the
+metal revision (run route-11). Its wiring uses Metal1 to TopMetal1, and
+TopMetal2 is left to the chip. The functions behind the ports are given in
+the interface document.
 
-These notes describe release 2.1, revision 2's layout of every mask as
-rebuilt without release 2.0's region gate (run route-10, signed off in run
-signoff-09). Every release and its commit are listed under Releases. A
-figure that was measured on an earlier layout names its run, and run
-route-08, called step 1, is the first layout of revision 2.
+These notes describe release 2.2, the layout of commit 14c1a5d (run
+route-11), signed off with ``--record`` in run signoff-10 and with
+``--release`` in run release-2.2. It is release 2.1's design, with the same
+function, bench and vectors, pins, outline and scan architecture. Two things
+changed in the flow: every port register of the controller, DAC, ADC and APB
+interfaces is held beside its pin, and synthesis puts at most eight flops
+behind an inferred clock gate. Every release and its commit are listed under
+Releases. Every figure names the run it comes from, and one of an earlier
+release says so. Run route-08, called step 1, is the first layout of
+revision 2.
 
 Hand-off views
 --------------
@@ -25,8 +31,7 @@ Hand-off views
 sign-off. The target reads every view back with the tool that uses it and
 only then writes ``views.ok``. The views are build products and are not kept
 in git, so the chip team builds them with the target from the layout that was
-signed off. On release 2.1's layout every view reads back and ``views.ok``
-is written (run route-10).
+signed off. On release 2.2's layout every view reads back (run route-11).
 
 =========================================  ==========================================
 View                                       Contents
@@ -56,39 +61,42 @@ mean, by ``-reference_pin``. The SDC leaves out the port drivers, because
 the chip's own cells drive the ports, so the views and their read-back
 assume ideal drivers.
 
-The timing models give every pin of the LEF. The functional models hold 359
-arc sets and the shift models 398, and the clock to output ranges of the
-release's models are:
+The timing models give every pin of the LEF. A functional model holds 359
+arc sets (130 clock to output, 112 setup, 109 hold and 8 for the clocks'
+width, period and minimum and maximum tree path), and a shift model 398
+(146, 122, 122 and the same 8). Release 2.2's models read back as follows
+(run route-11):
 
-======================================  ================  ===================
-Model                                   Clock to output   Pins without arcs
-                                        (ns)
-======================================  ================  ===================
-``txdfe_func_slow_1p08V_125C.lib``      0.968 to 3.066    20
-``txdfe_func_typ_1p20V_25C.lib``        0.597 to 1.880    20
-``txdfe_func_fast_1p32V_m40C.lib``      0.384 to 1.201    20
-``txdfe_shift_slow_1p08V_125C.lib``     0.968 to 3.489    3
-``txdfe_shift_fast_1p32V_m40C.lib``     0.384 to 1.352    3
-======================================  ================  ===================
+======================================  ========  ================  ===================
+Model                                   Arc sets  Clock to output   Pins without arcs
+                                                  (ns)
+======================================  ========  ================  ===================
+``txdfe_func_slow_1p08V_125C.lib``      359       0.913 to 2.434    20
+``txdfe_func_typ_1p20V_25C.lib``        359       0.564 to 1.491    20
+``txdfe_func_fast_1p32V_m40C.lib``      359       0.364 to 0.948    20
+``txdfe_shift_slow_1p08V_125C.lib``     398       0.913 to 3.626    3
+``txdfe_shift_fast_1p32V_m40C.lib``     398       0.364 to 1.381    3
+======================================  ========  ================  ===================
 
 The read-back links ``txdfe.v`` with each corner's SPEF and each mode's SDC,
-finds every driver annotated, and reads these worst slacks (run route-10):
+finds every driver annotated, and reads these worst slacks (run route-11):
 
 =====  ==================  ===========  ==========  ============
 Mode   Corner              Ports timed  Setup (ns)  Hold (ns)
 =====  ==================  ===========  ==========  ============
-func   slow_1p08V_125C     176          +0.595      +0.212
-func   typ_1p20V_25C       176          +2.092      +0.126
-func   fast_1p32V_m40C     176          +2.656      +0.054
-shift  slow_1p08V_125C     193          +6.278      +0.212
-shift  typ_1p20V_25C       193          +6.748      +0.126
-shift  fast_1p32V_m40C     193          +7.018      +0.054
+func   slow_1p08V_125C     176          +0.563      +0.168
+func   typ_1p20V_25C       176          +2.311      +0.097
+func   fast_1p32V_m40C     176          +2.760      +0.051
+shift  slow_1p08V_125C     193          +6.276      +0.168
+shift  typ_1p20V_25C       193          +6.750      +0.097
+shift  fast_1p32V_m40C     193          +7.029      +0.051
 =====  ==================  ===========  ==========  ============
 
-The GDS view has 266 cells and no shape on TopMetal2 (GDS layer 134), both
-netlists equal the routed layout without its fill cells, and the LEF has
-the outline, the 198 signal pins on Metal2 and Metal3 at the edge, 25 VDD
-and 26 VSS straps on TopMetal1 and obstructions on Metal1 to TopMetal1.
+On the same layout the GDS view has 266 cells and no shape on TopMetal2
+(GDS layer 134), both netlists hold 58,198 instances and equal the routed
+layout without its fill cells, and the LEF has the outline, the 198 signal
+pins on Metal2 and Metal3 at the edge, 25 VDD and 26 VSS straps on
+TopMetal1 and obstructions on Metal1 to TopMetal1 (run route-11).
 
 Outline and orientation
 -----------------------
@@ -115,8 +123,8 @@ Origin                lower-left corner of the die
 The SRAMs line the north and south edges of the core with their pins towards
 the centre: the edge table in the north-west, LUT 0 in the north-east, and the
 capture buffer and LUT 1 in the south. The positions are those of the
-specification, section Macros, and the macros of release 2.1 stand there, as
-those of releases 1.1 to 2.0 did.
+specification, section Macros, and the macros of release 2.2 stand there, as
+those of releases 1.1 to 2.1 did (run route-11).
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -202,60 +210,87 @@ dsp_clk             133 MHz (7.518 ns) at the block's pin, driven at least
 format              two's complement Q1.13 on both ports
 ==================  ==========================================================
 
-The table gives the slack that sign-off read on the converter ports, on top
-of the budgets above (run signoff-09), and where sign-off names no converter
-port, the bound that its worst path of that kind sets.
+The table gives the slack on the converter ports, on top of the budgets
+above. Where sign-off names no converter port, the table gives the bound
+that the worst path of that kind sets. Release 2.2's records give no hold
+figure on the ports in functional mode, so those two rows are release 2.1's
+and were not read again.
 
-=====================  ===================================  ===================================
-Ports                  Setup slack                          Hold slack, fast
-=====================  ===================================  ===================================
-``dac_i``, ``dac_q``   +0.844 ns at slow on ``dac_i[9]``    at least +0.156 ns (the worst
-                                                            output hold is on ``apb_pready``)
-``adc_i``, ``adc_q``   at least +0.597 ns at slow (the      +0.544 ns, with the SDC's
-                       worst register setup)                ``sg13g2_buf_2`` drivers
-                                                            (``make hold-buffers``)
-=====================  ===================================  ===================================
+=====================  =================  ====================================  ==================
+Ports                  Check              Slack                                 Release (run)
+=====================  =================  ====================================  ==================
+``dac_i``, ``dac_q``   setup, slow        +1.211 ns on ``dac_i[2]``             2.2 (signoff-10)
+``dac_i``, ``dac_q``   hold, shift, fast  +0.102 ns, as the routing stage       2.2 (port-01)
+                                          reports it
+``dac_i``, ``dac_q``   hold, func, fast   at least +0.156 ns (the worst         2.1 (signoff-09)
+                                          output hold was on ``apb_pready``)
+``adc_i``, ``adc_q``   setup, slow        at least +0.563 ns (the worst         2.2 (signoff-10)
+                                          register setup)
+``adc_i``, ``adc_q``   hold, fast         +0.544 ns, with the SDC's             2.1 (signoff-09)
+                                          ``sg13g2_buf_2`` drivers
+=====================  =================  ====================================  ==================
 
 The DAC's 3.4 ns budget limits the block's insertion delay to about 2.5 ns
-(the specification, section Clock tree). Release 2.1's 1.713 ns at the slow
-corner leaves the DAC output +0.844 ns; release 2.0, with its region gate,
-had 2.105 ns and +0.212 ns, and the first layout of revision 2 1.579 ns and
-+1.204 ns. On release 2.1's placement the DAC registers sit some 530 um from
-the pins, which takes about 0.5 ns of the margin (run dac-01).
+(the specification, section Clock tree). Release 2.2's mean arrival of
+1.618 ns at the slow corner leaves the DAC output +1.211 ns (runs signoff-10
+and dac-02). Its DAC registers sit 17 to 50 um from their port buffers, and
+each buffer lies within 15 um of its pin, so the port buffer takes 0.331 ns
+of the worst path (run dac-02). The one cell between register and port
+buffer is a ``dlygate4sd1_1`` on 11 of the 28 DAC ports, which the shift
+mode's hold needs (0.263 ns on ``dac_i[2]`` at slow, run dac-02).
 
-For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself, with
-118 hold buffers and 26 delay cells (run route-10, ``make hold-buffers``), so
-the analog side adds no delay for hold. The layout repairs that hold for the
-SDC's drivers and for ideal ones as well, and the views' read-back meets hold
-at the fast corner with ideal drivers on every input (worst +0.054 ns in the
-block, at an SRAM input, run route-10). The ADC macro's outputs therefore need
-no minimum strength for hold, and the chip's timing with the macro's own
-driver only adds to that margin.
+The earlier layouts had less margin. Release 2.1, at 1.713 ns, left the
+DAC output +0.844 ns, release 2.0 with its region gate had 2.105 ns and
++0.212 ns, and the first layout of revision 2 had 1.579 ns and +1.204 ns
+(runs signoff-09, signoff-08 and signoff-07). On release 2.1's placement
+the DAC registers sat some 530 um from the pins, which took about 0.5 ns
+of the margin (run dac-01), and the port buffer of its worst path took
+0.642 ns (run dac-02).
+
+For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself, so
+the analog side adds no delay for hold. On release 2.2 each ADC input carries
+four ``dlygate4sd3_1`` between its port buffer and its register, 112 delay
+cells in all (run port-01, ``make hold-buffers``), where release 2.1 had 118
+hold buffers and 26 delay cells (run route-10). The layout repairs that hold
+for the SDC's drivers and for ideal ones as well. The views' read-back meets
+hold at the fast corner with ideal drivers on every input, with +0.051 ns in
+both modes (run route-11), and sign-off's worst hold in the block is
++0.050 ns at an SRAM address input (``u_capture``'s ``A_ADDR[6]``, run
+signoff-10). The ADC macro's outputs therefore need no minimum strength for
+hold, and the chip's timing with the macro's own driver only adds to that
+margin.
 
 Clocks
 ------
 
-dsp_clk and apb_clk are asynchronous to each other, and the block has no
-generated clock. The table gives the mean clock arrival at the registers and
-how far the registers on port paths lie from it, as sign-off's clocks check
-read them in run signoff-09. The timing models give each clock's minimum and
+dsp_clk runs at 133 MHz (7.518 ns) and enters on the east edge, apb_clk at
+50 MHz (20 ns) on the north edge. The two are asynchronous to each other,
+and the block has no generated clock. The table gives the mean clock arrival
+at the registers in functional mode and how far the registers on port paths
+lie from it, as sign-off's clocks check reads them. Release 2.2's sign-off
+gives dsp_clk at the slow corner, with every port register within 91 ps of
+the mean (run signoff-10). The other rows are release 2.1's and were not
+read again on release 2.2. The timing models give each clock's minimum and
 maximum tree path as arcs of their own.
 
-=======  ===========  ==========  ==========================  ==============================
-Clock    Period       Source pin  Mean arrival (ns), slow,    Port registers from the mean,
-                                  typical, fast               func (ns), slow, typ, fast
-=======  ===========  ==========  ==========================  ==============================
-dsp_clk  7.518 ns     east edge   1.713, 1.078, 0.711         0.101, 0.069, 0.047
-         (133 MHz)
-apb_clk  20 ns        north edge  0.530, 0.333, 0.219         0.031, 0.027, 0.027
-         (50 MHz)
-=======  ===========  ==========  ==========================  ==============================
+=======  =======  =================  ======================  ================
+Clock    Corner   Mean arrival (ns)  Port registers from     Release (run)
+                                     the mean (ns)
+=======  =======  =================  ======================  ================
+dsp_clk  slow     1.618              0.091                   2.2 (signoff-10)
+dsp_clk  typical  1.078              0.069                   2.1 (signoff-09)
+dsp_clk  fast     0.711              0.047                   2.1 (signoff-09)
+apb_clk  slow     0.530              0.031                   2.1 (signoff-09)
+apb_clk  typical  0.333              0.027                   2.1 (signoff-09)
+apb_clk  fast     0.219              0.027                   2.1 (signoff-09)
+=======  =======  =================  ======================  ================
 
 Every dsp_clk unit hangs on one tree from the pin, as before release 2.0,
 whose region gate for the transmit units release 2.1 took out again (the
-specification, section Clock tree). The largest clock slew at a register is
-118.21 ps at the typical corner, and in shift every dsp_clk register lies
-within 0.135 ns of the mean (run signoff-09).
+specification, section Clock tree). On release 2.2 the largest clock slew
+at a register is 119.08 ps at the typical corner (run signoff-10). In shift
+every dsp_clk register lay within 0.135 ns of the mean on release 2.1 (run
+signoff-09), a figure that was not read again on release 2.2.
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -319,7 +354,7 @@ Supplies
 
 The supply pins are the TopMetal1 straps of the block's grid. They run upright
 over the height of the core, and the LEF gives each one. The straps of
-release 2.1 stand where those of releases 1.1 to 2.0 stood.
+release 2.2 stand where those of releases 1.1 to 2.1 stood (run route-11).
 
 ===========================  ==================================================
 Figure                       Value
@@ -331,9 +366,14 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload     34.82 mW (run signoff-09)
-Static drop, ideal supplies  0.055% on VDD (0.657 mV), 0.056% on VSS
-at the straps                (0.673 mV) (run signoff-09)
+Power, typical, workload,    34.96 mW (run signoff-10)
+zero-delay
+Power, typical, timed,       49.051 mW, of which CW draws 44.2% and
+full load                    listening 13.6% (run power-12)
+Static drop on VDD, ideal    0.096%, at a DAC port buffer by the east edge
+supplies at the straps       (run signoff-10)
+Static drop on VSS, ideal    0.056% (0.673 mV) on release 2.1 (run
+supplies at the straps       signoff-09), not in release 2.2's record
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
@@ -349,15 +389,15 @@ over four times the power that sign-off measured, so they are upper bounds.
 With a feed at one end a strap end carries 6.6 mA at that budget.
 
 For the chip's IR-drop budget we count the block's share as the design figure
-of its feed (2.7% at one end, 0.7% at both). Sign-off's figure of about 0.06%
-takes every strap, which is a pin shape over its whole length, as an ideal
-supply, so it leaves the drop along the straps out. Sign-off holds the block to
-3% (36 mV) on each net. The drop in the chip's grid up to the TopVia2 feeds
-comes on top of the block's share.
+of its feed (2.7% at one end, 0.7% at both). Sign-off's figure (0.096% on VDD
+for release 2.2, run signoff-10) takes every strap, which is a pin shape over
+its whole length, as an ideal supply, so it leaves the drop along the straps
+out. Sign-off holds the block to 3% (36 mV) on each net. The drop in the
+chip's grid up to the TopVia2 feeds comes on top of the block's share.
 
 TopMetal2 is left to the chip. The block draws nothing on it, and the LEF
-leaves it free. The GDS of release 2.1 holds no shape on TopMetal2 (GDS layer
-134, run route-10), and on the first layout of revision 2 sign-off found no
+leaves it free. The GDS of release 2.2 holds no shape on TopMetal2 (GDS layer
+134, run route-11), and on the first layout of revision 2 sign-off found no
 net above TopMetal1 (run signoff-07). The
 read-back by ``make views`` checks the GDS view for that layer again. The
 chip's TopMetal2 lines over the block must keep the kit's rule TM2.bR, which
@@ -375,28 +415,31 @@ need not pulse the two clocks in phase. The price is a longer shift. The
 longest chain makes a pattern take 1,112 shift cycles, where eight balanced
 chains of the 7,870 scan flops would take 984.
 
-The chain lengths below are those that the placement stage reported on run
-route-08, revision 2's first layout.
+The chain lengths and spare flops below were read from release 2.2's final
+netlist by the scan shift check of ``make own-checks``, which shifted every
+chain at its length and traced 7,870 scan flops, 140 of them spares (run
+release-2.2).
 
-=====  ========  =====  ===============  ================
-Chain  Clock     Flops  Input            Output
-=====  ========  =====  ===============  ================
-0      dsp_clk   1,111  ``scan_in[0]``   ``scan_out[0]``
-1      dsp_clk   1,112  ``scan_in[1]``   ``scan_out[1]``
-2      dsp_clk   1,112  ``scan_in[2]``   ``scan_out[2]``
-3      dsp_clk   1,111  ``scan_in[3]``   ``scan_out[3]``
-4      dsp_clk   1,112  ``scan_in[4]``   ``scan_out[4]``
-5      dsp_clk   1,112  ``scan_in[5]``   ``scan_out[5]``
-6      dsp_clk   1,112  ``scan_in[6]``   ``scan_out[6]``
-7      apb_clk   88     ``scan_in[7]``   ``scan_out[7]``
-=====  ========  =====  ===============  ================
+=====  ========  =====  ======  ===============  ================
+Chain  Clock     Flops  Spares  Input            Output
+=====  ========  =====  ======  ===============  ================
+0      dsp_clk   1,111  35      ``scan_in[0]``   ``scan_out[0]``
+1      dsp_clk   1,112  0       ``scan_in[1]``   ``scan_out[1]``
+2      dsp_clk   1,112  35      ``scan_in[2]``   ``scan_out[2]``
+3      dsp_clk   1,111  0       ``scan_in[3]``   ``scan_out[3]``
+4      dsp_clk   1,112  35      ``scan_in[4]``   ``scan_out[4]``
+5      dsp_clk   1,112  0       ``scan_in[5]``   ``scan_out[5]``
+6      dsp_clk   1,112  35      ``scan_in[6]``   ``scan_out[6]``
+7      apb_clk   88     0       ``scan_in[7]``   ``scan_out[7]``
+=====  ========  =====  ======  ===============  ================
 
-On that layout the chains cut the serpentine through the spare groups, so
-chains 0 to 6 hold 35, 0, 35, 0, 35, 10 and 25 of the 140 spare flops
-(counted along the chains in its final DEF). Release 2.0 has the same 7,782
-dsp_clk flops and so the same lengths, but its own placement decides how
-the spares fall into the chains. On release 2.1's layout the scan shift
-check traced 7,870 scan flops, 140 of them spares (run route-10).
+Every layout of revision 2 has the same 7,782 dsp_clk flops and so the
+lengths that the placement stage reported on step 1 (run route-08), but
+each placement decides how the spares fall into the chains. On step 1 the
+chains cut the serpentine through the spare groups, so chains 0 to 6 held
+35, 0, 35, 0, 35, 10 and 25 of them (counted along the chains in its final
+DEF). On release 2.1's layout the check traced the same 7,870 scan flops
+and 140 spares (run route-10).
 
 ==============  ====================  ==================================
 Port            Functional operation  Scan test
@@ -456,10 +499,11 @@ need new metal masks only. The specification (section Spare cells) gives
 their mix and how they are tied. Each group's 29 cells are named
 ``spare_gNN_*`` and are packed into the rows around the point below, as the
 placement stage printed it (lower left of the die as origin, run route-08,
-whose record draws them). Release 2.0 places the groups by the same rule on
-its own placement, so a change takes their exact places, and the unit each
-takes its clock from, from its final DEF. The centre of each group's cells in the final DEF
-lies within 5 um of its point. Each group's flops are clocked through its own
+whose record draws them). Each later layout, release 2.2's included, places
+the groups by the same rule on its own placement, so a change takes their
+exact places, and the unit each takes its clock from, from the release's
+final DEF. The centre of each group's cells in the final DEF lies within
+5 um of its point. Each group's flops are clocked through its own
 spare clock gate, which takes its clock from the main clock gate of the unit
 named below and is held shut by the group's enable flop.
 
@@ -535,15 +579,38 @@ and the other's output is left open. On revision 2 every bit reads its
 tie-low cell, so ID[7:0] is 0x00.
 
 Each pair is fixed in the row of the ``a22oi`` read term that its bit
-drives, beside it. On release 2.1 every driving cell lies 2.88 to 5.28 um
-from its read term and every bit's net is 2.15 to 5.72 um long (run
-route-10; the specification, section Metal revision, lists them
-by bit).
-The tie-high outputs are open.
+drives, beside it. The metal revision table of ``make own-checks`` reads
+release 2.2's final DEF as below (run release-2.2). Every bit's driving cell
+lies 2.88 to 10.02 um from its read term and its net is 2.78 to 10.35 um
+routed, inside the table's limit of 20 um a net. On release 2.1 they were
+2.88 to 5.28 um and 2.15 to 5.72 um (run route-10, listed by bit in the
+specification, section Metal revision). The tie-high outputs are open.
+
+===  =====  ===============  =============  ===========
+Bit  Value  Read term pin    Distance (um)  Routed (um)
+===  =====  ===============  =============  ===========
+0    0      ``_044414_/A2``  5.76           5.67
+1    0      ``_044468_/A2``  5.70           5.99
+2    0      ``_044522_/A2``  2.88           3.04
+3    0      ``_050154_/A2``  2.88           2.78
+4    0      ``_050215_/B1``  2.88           3.60
+5    0      ``_050274_/B2``  2.88           4.00
+6    0      ``_050292_/B2``  6.66           8.30
+7    0      ``_050308_/A2``  10.02          10.35
+===  =====  ===============  =============  ===========
+
+The distance is from the driving cell (``g_bit[n].u_low`` for every bit) to
+its read term.
 
 A later metal change flips bit n by moving that one connection from one cell
 of the pair to the other, a short wire beside the pair. It is a move entry of
-the metal-only stage (the specification, section Metal revision).
+the metal-only stage (the specification, section Metal revision). The drill
+on release 2.2's final layout flipped ID[0] to 1 in this way and back again.
+The flip moved the read term's ``A2`` from the bit's tie-low net to its
+tie-high net and routed the two nets again on Metal2, Metal3, Via1 and Via2,
+with no cell added, removed or moved. The flip back gave the final DEF again
+byte for byte, and sign-off's equivalence, gate-level simulation and
+frozen checks passed on the flip and on the flip back (run drill-04).
 
 Revisions and what the chip team takes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,15 +638,20 @@ and release-1.2).
 Revision 2 is a new layout of every mask. For it the chip team needs to:
 
 * take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
-  models, ``make views`` on the layout of run route-10) and time the chip
-  again with them. The outline, the macros and the supply straps are those
-  of releases 1.1 and 1.2, and so are the signal pins (see Pins);
+  models, ``make views`` on release 2.2's layout, run route-11) and time the
+  chip again with them. The outline, the macros and the supply straps are
+  those of releases 1.1 and 1.2, and so are the signal pins (see Pins);
 * take new masks of every layer, since no layer is kept from release 1.1 or
   1.2;
 * run ATPG again on the new netlist. The chains keep their ports, but their
   order and lengths are new (see Scan);
 * note the ID value 0x7DFE0200, by which software tells revision 2 from
   release 1.2 (0x7DFE0101) and releases 1.0 and 1.1 (0x7DFE0100).
+
+Release 2.2 is again a new layout of every mask, with release 2.1's RTL and
+so the same ID value. Against release 2.1 the chip team takes its new views
+and masks and runs ATPG again, because the scan stitch now orders the chains
+with the port registers at their pins (run port-01).
 
 Releases
 --------
@@ -588,7 +660,7 @@ Each release is a layout built from one commit, which holds its sources,
 flow, constraints, change files and sign-off record. The commits after a
 release's commit add records and documents and change no layout. Each
 release has a run record named after it, which holds its sign-off with
-``--release`` (run release-2.1 for release 2.1).
+``--release`` (run release-2.2 for release 2.2).
 
 =======  =======  ==========  ==================================================
 Release  Commit   Layout run  What changed
@@ -610,6 +682,11 @@ Release  Commit   Layout run  What changed
 2.1      c5f10a0  route-10    the region gate taken out, the NCO's mode-line
                               bits placed with their CORDIC stages, every
                               ``a22oi`` padded by two sites
+2.2      14c1a5d  route-11    the port registers held at their pins with their
+                              port buffers and port hold cells, at most eight
+                              bits behind an inferred clock gate, which cuts
+                              the mask filter's gated trees (runs port-01,
+                              tree-03, dac-02 and power-12)
 =======  =======  ==========  ==================================================
 
 Release 2.1 keeps release 2.0's function, pins, and bench and vectors (the
@@ -628,6 +705,29 @@ with the flip's layout (run drill-03), records and documents.
 Release 2.1's power against step 1 and release 2.0 is given in the
 implementation document, section Release 2.1.
 
+Release 2.2 keeps release 2.1's RTL, bench and vectors, pins, outline,
+floorplan and scan architecture. On release 2.1 the first, untimed global
+placement had already pulled the DAC registers about 470 um west towards
+their data cones, and the port buffers landed beside them (run port-01). The
+placement stage now places every port register of the four interfaces at the
+free site nearest its pin before that placement, and each such port's buffer
+between the register and the pin after the port buffering. The clock-tree
+and routing stages put delay cells between a held port's buffer and register
+where its hold needs them. The DAC output went from +0.844 to +1.211 ns (run
+dac-02). Synthesis now puts at most eight bits behind an inferred clock
+gate, which takes the mask filter's history from 235 gates of five flops to
+128 of eight and the design's inferred gates from 453 to 269 (run tree-03).
+
+Release 2.2 draws 49.051 mW at full load on timed activity against release
+2.1's 49.647 mW, with CW at 44.2% and listening at 13.6% of full load (run
+power-12). The mask filter's gated trees draw 0.924 mW against release
+2.1's 1.241 mW. The clock network and hold cells draw 6.183 mW, 0.196 mW
+over step 1's 5.987 mW, because on this placement the tree builder built
+the NCO's CORDIC subtrees of ``buf_8`` (runs power-12 and tree-03). The
+commits after 14c1a5d add the sign-off record, a fix of the scan chain
+tracer, which now finds a chain end's gate by its ``test_mode`` input,
+records and documents.
+
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -636,10 +736,10 @@ commit and run ``make signoff`` there. The target builds every stage to GDS
 and then runs the whole sign-off, the own checks (``make own-checks``: scan
 shift, reset from X, latencies, utilization, the pin check, the metal
 revision table, the hold buffers and ``make power``) and the hand-off views
-(``make views``). For release 2.1 a clean clone of 0484216 (c5f10a0's
-sources and flow with signoff-09's record) ran it beside other runs with
-exit 0 in 69 minutes, and rebuilt the same final DEF byte for byte (run
-release-2.1).
+(``make views``). Release 2.2 was built so from a clean clone (run
+release-2.2). For release 2.1 a clean clone of 0484216 (c5f10a0's sources
+and flow with signoff-09's record) ran it beside other runs with exit 0 in
+69 minutes, and rebuilt the same final DEF byte for byte (run release-2.1).
 
 Estimates and what was not checked
 ----------------------------------
@@ -647,32 +747,36 @@ Estimates and what was not checked
 Some figures above rest on abstract or typical-only models, or leave a part of
 the layout out. They are estimates and should be read as such.
 
-* LVS and DRC took both SRAM masters as black boxes and did not check inside
-  them (run signoff-07).
+* LVS compared 356,814 instances, 58,563 nets and 200 ports of release 2.2
+  with 0 opens and 0 shorts (run signoff-10). LVS and DRC took both SRAM
+  masters as black boxes and did not check inside them (run signoff-07).
 * Sign-off runs the kit's main DRC deck alone (``extra_rules = false`` in
   the sign-off configuration), as a design of over 10,000 cells leaves the
-  extra-rule decks out. The main deck gave 0 markers in signoff-09, and
-  ``make drc-extra`` ran the extra-rule decks on release 2.1's GDS with 0
-  markers in 11,040 s (run drc-06), as on releases 1.1 to 2.0 (runs drc-03
-  to drc-05). Density was not checked and the block draws no metal fill,
-  so fill and density are left to the chip.
+  extra-rule decks out. The main deck gave 0 markers on release 2.2 in
+  signoff-10, and ``make drc-extra`` runs the extra-rule decks on release
+  2.2's GDS in run drc-07. On release 2.1's GDS they gave 0 markers in
+  11,040 s (run drc-06), as on releases 1.1 to 2.0 (runs drc-03 to drc-05).
+  Density was not checked and the block draws no metal fill, so fill and
+  density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held
   nets with a non-default rule to the LEF's spacing (run signoff-07).
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Power (34.82 mW, run signoff-09) is an estimate at the typical corner on the bench's
-  workload. The SRAMs' part comes from their Liberty views alone, and the
-  activity comes from a run without cell delays, so glitch power is left out.
+* Sign-off's power (34.96 mW, run signoff-10) is an estimate at the typical
+  corner on the bench's workload. The SRAMs' part comes from their Liberty
+  views alone, and the activity comes from a run without cell delays, so
+  glitch power is left out. The timed runs of ``make power`` (49.051 mW at
+  full load, run power-12) take the typical SDF of the routed netlist.
 * The kit's extraction rules hold one nominal corner. The slow and fast
   parasitics, in sign-off and in the SPEF views, are the nominal ones with
   the capacitance scaled by 1.12 and 0.88.
 * At the fast corner the SRAMs are timed with their fast view at -55 C against
   cells at -40 C (the specification, section Timing modes and corners).
-* The RTL check of sign-off proved 6,929 of the 7,733 registers' next
-  states and rests on 64 random runs of 20,000 cycles for the rest (run
-  signoff-09). On the first layout of revision 2 it left the scan outputs
-  uncompared (run signoff-07).
+* The RTL check of sign-off proved 6,938 of the 7,733 registers' next
+  states on release 2.2 and rests on 64 random runs of 20,000 cycles for the
+  rest, with 0 differences (run signoff-10). On the first layout of
+  revision 2 it left the scan outputs uncompared (run signoff-07).
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
   search paths along the scan chains, and it listed the dsp_rst_n crossing in
   shift with its reason but did not verify it.
