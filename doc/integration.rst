@@ -278,19 +278,19 @@ Clock    Corner   Mean arrival (ns)  Port registers from     Release (run)
                                      the mean (ns)
 =======  =======  =================  ======================  ================
 dsp_clk  slow     1.618              0.091                   2.2 (signoff-10)
-dsp_clk  typical  1.078              0.069                   2.1 (signoff-09)
-dsp_clk  fast     0.711              0.047                   2.1 (signoff-09)
-apb_clk  slow     0.530              0.031                   2.1 (signoff-09)
-apb_clk  typical  0.333              0.027                   2.1 (signoff-09)
-apb_clk  fast     0.219              0.027                   2.1 (signoff-09)
+dsp_clk  typical  1.012              0.066                   2.2 (signoff-10)
+dsp_clk  fast     0.665              0.059                   2.2 (signoff-10)
+apb_clk  slow     0.505              0.029                   2.2 (signoff-10)
+apb_clk  typical  0.318              0.025                   2.2 (signoff-10)
+apb_clk  fast     0.211              0.026                   2.2 (signoff-10)
 =======  =======  =================  ======================  ================
 
 Every dsp_clk unit hangs on one tree from the pin, as before release 2.0,
 whose region gate for the transmit units release 2.1 took out again (the
 specification, section Clock tree). On release 2.2 the largest clock slew
 at a register is 119.08 ps at the typical corner (run signoff-10). In shift
-every dsp_clk register lay within 0.135 ns of the mean on release 2.1 (run
-signoff-09), a figure that was not read again on release 2.2.
+every dsp_clk register lies within 0.168 ns of the mean at the slow corner
+(run signoff-10).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -372,8 +372,8 @@ Power, typical, timed,       49.051 mW, of which CW draws 44.2% and
 full load                    listening 13.6% (run power-12)
 Static drop on VDD, ideal    0.096%, at a DAC port buffer by the east edge
 supplies at the straps       (run signoff-10)
-Static drop on VSS, ideal    0.056% (0.673 mV) on release 2.1 (run
-supplies at the straps       signoff-09), not in release 2.2's record
+Static drop on VSS, ideal    0.066% (0.788 mV) (run signoff-10)
+supplies at the straps
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
                              for the whole grid
