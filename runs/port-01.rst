@@ -49,12 +49,12 @@ of release 2.1 and of the first layout of its RTL, and wrote the DEF. Mean x
 of the 28 DAC registers and of what their nets lead to, in um (pins at
 1,949):
 
-============================  ============  ==================  ===============
+============================  ============  ===================  ===============
 First pass                    DAC register  data input's driver  reset tie mates
-============================  ============  ==================  ===============
-first layout (one-site pad)   1,914         1,859               1,841
-release 2.1 (two-site pad)    1,481         1,429               1,449
-============================  ============  ==================  ===============
+============================  ============  ===================  ===============
+first layout (one-site pad)   1,914         1,859                1,841
+release 2.1 (two-site pad)    1,481         1,429                1,449
+============================  ============  ===================  ===============
 
 So the registers were already 470 um west after the first pass, each beside
 its data cone: the predistorter's output rounding and saturation, which the

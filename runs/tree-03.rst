@@ -79,19 +79,19 @@ built first on release 2.1's flow alone (candidate M1), then with the port
 registers held at their pins (candidate R1, run port-01), so that each
 gate's geometry is seen on two placements (L5):
 
-=====================================  ==============  ===========  ==============  ==============
-Mask filter's trees (routed DEF)       Release 2.1     First layout M1, 2.1's flow  R1, port regs
-=====================================  ==============  ===========  ==============  ==============
-gates below ``u_gate``                 240             239          153             153
-``u_gate``'s sinks                     278             277          191             191
-``u_gate``'s tree buffers (buf_8)      65 (45)         61 (35)      37 (28)         45 (20)
-``u_gate``'s tree wire (um)            9,652           10,422       9,128           8,973
-gates below: buffers, wire (um)        184, 18,537     184, 17,689  147, 14,237     147, 15,201
-all three trees: buffers, wire (um)    326, 38,634     325, 38,304  263, 34,348     272, 34,616
-``u_gate`` subtree, zero-delay (mW)    1.097           0.997        0.732           0.723
-gated-tree row, timed (mW)             1.241           1.105        0.927           0.924
-clock-gates row, timed (mW)            0.666           0.678        0.403           0.401
-=====================================  ==============  ===========  ==============  ==============
+=====================================  ==============  ============  ==============  ==============
+Mask filter's trees (routed DEF)       Release 2.1     First layout  M1, 2.1's flow  R1, port regs
+=====================================  ==============  ============  ==============  ==============
+gates below ``u_gate``                 240             239           153             153
+``u_gate``'s sinks                     278             277           191             191
+``u_gate``'s tree buffers (buf_8)      65 (45)         61 (35)       37 (28)         45 (20)
+``u_gate``'s tree wire (um)            9,652           10,422        9,128           8,973
+gates below: buffers, wire (um)        184, 18,537     184, 17,689   147, 14,237     147, 15,201
+all three trees: buffers, wire (um)    326, 38,634     325, 38,304   263, 34,348     272, 34,616
+``u_gate`` subtree, zero-delay (mW)    1.097           0.997         0.732           0.723
+gated-tree row, timed (mW)             1.241           1.105         0.927           0.924
+clock-gates row, timed (mW)            0.666           0.678         0.403           0.401
+=====================================  ==============  ============  ==============  ==============
 
 On both placements the tree of ``u_gate`` has 87 fewer sinks and 20 to
 28 fewer buffers, and the gated-tree row falls by 0.31 to 0.32 mW below
