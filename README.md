@@ -9,24 +9,24 @@ them onto the hop channel, predistorts them through per-tap LUTs and drives a
 listen-before-talk, and a host loads tables and registers over APB3. The block
 is flat, with four SRAM macros (PD_TAPS = 2).
 
-![Routed layout](runs/route-10.png)
+![Routed layout](runs/route-11.png)
 
-*Routed layout of release 2.1 (run route-10).*
+*Routed layout of release 2.2 (run route-11).*
 
 ## Where the project stands
 
-The current release is 2.1. Its layout is built from commit c5f10a0 (run
-route-10), and the commits after it add records and documents without
-changing the layout. It is revision 2 without release 2.0's region gate,
-with the NCO's mode-line bits placed by their CORDIC stages and every
-`a22oi` padded by two sites.
+The current release is 2.2. Its layout is built from commit 14c1a5d (run
+route-11), and the commits after it add records and documents without
+changing the layout. It is release 2.1's design with every port register
+held beside its pin and at most eight flops behind an inferred clock gate,
+which cuts the mask filter's gated trees.
 
-Release commits: 2.1 c5f10a0, 2.0 c53c73e, 1.2 9b67ef1, 1.1 1c95ac9, 1.0 4f12277.
+Release commits: 2.2 14c1a5d, 2.1 c5f10a0, 2.0 c53c73e, 1.2 9b67ef1, 1.1 1c95ac9, 1.0 4f12277.
 
 The release is signed off. The whole sign-off (sign-off command 1.6d) gave
 SIGNOFF PASS in both modes at every corner against the specification's
-locked limits, with `--record` in run signoff-09 and with `--release` in run
-release-2.1. `tb/pending` is empty and `signoff lock` passes.
+locked limits, with `--record` in run signoff-10 and with `--release` in run
+release-2.2. `tb/pending` is empty and `signoff lock` passes.
 
 ## Targets and results
 
@@ -35,41 +35,42 @@ is revision 2's first layout (run route-08).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| dsp_clk, apb_clk | 7.518 ns, 20 ns | met at every corner, both modes | signoff-09 |
-| setup slack, slow (func / shift) | at least 0 | +0.597 ns register to register, +0.844 ns DAC output / +6.278 ns, TNS 0 | signoff-09 |
-| hold slack, fast | at least 0 | +0.053 ns | signoff-09 |
-| DAC output setup, slow | at least 0 (aim +0.5 ns) | +0.844 ns | signoff-09 |
-| dsp_clk insertion, slow | under about 2.5 ns | mean 1.713 ns (0.711 ns fast) | signoff-09 |
-| port registers against the mean arrival | within 500 ps | 101 ps | signoff-09 |
-| clock slew at registers, typical | at most 150 ps | 118 ps | signoff-09 |
-| outline | 1.6:1, west to east, die at most 2,403,000 um2 | core 1,930.56 x 1,209.60 um, die 2,402,650 um2 | signoff-09 |
-| utilization, routed | 52% | 52.5% | route-10, own check |
-| synthesized cells, PD_TAPS | about 31,000 planned, at most 62,000 | 50,818 (sign-off's count), PD_TAPS 2 | signoff-09 |
-| placed cells | about 31,000 planned | 58,796 routed, fill aside, with 812 unused spares and 16 ID tie cells | route-10 |
-| signal pins | release 1.2's, from the pin table | all 198 equal in the final DEF and the abstract | route-10, own check |
-| global route overflow, router violations | 0 | 0 on every layer, 0 | route-10 |
-| hold buffers | counted against step 1's 692 | 513, 2 register to register (step 1: 75) | route-10, hold-01, own check |
-| flow's final timing against sign-off | within about 10 ps | every worst slack within 2 ps, mean under 2 ps | timing-03 |
-| hand-off views, read back | pass | pass, worst hold +0.054 ns with ideal drivers | route-10 |
-| DAC samples per cycle (workload) | at least 1.0 | 1.0 | signoff-09 |
-| mixer to DAC latency | at most 9 cycles | 7 (routed netlist) | route-10, own check |
-| command word to DAC (L_CMD) | constant, documented | 1,287 cycles for every word (routed netlist) | route-10, own check, bench |
-| last edge to ctl_frame_end | documented | 1,223 cycles (routed netlist) | route-10, own check |
-| static IR drop per rail | at most 3% | 0.055% VDD, 0.056% VSS (ideal supplies at the pins) | signoff-09 |
+| dsp_clk, apb_clk | 7.518 ns, 20 ns | met at every corner, both modes | signoff-10 |
+| setup slack, slow (func / shift) | at least 0 | +0.563 ns register to register, +1.211 ns DAC output / +6.276 ns, TNS 0 | signoff-10 |
+| hold slack, fast | at least 0 | +0.050 ns | signoff-10 |
+| DAC output setup, slow | at least 0 (aim +1.2 ns) | +1.211 ns | signoff-10, dac-02 |
+| dsp_clk insertion, slow | under about 2.5 ns | mean 1.618 ns (0.665 ns fast) | signoff-10 |
+| port registers against the mean arrival | within 500 ps | 91 ps | signoff-10 |
+| dsp_clk port registers from their pins | within 100 um | 93, at most 50 um | port-01, own check |
+| clock slew at registers, typical | at most 150 ps | 119 ps | signoff-10 |
+| outline | 1.6:1, west to east, die at most 2,403,000 um2 | core 1,930.56 x 1,209.60 um, die 2,402,650 um2 | signoff-10 |
+| utilization, routed | 52% | 52.3% | route-11, own check |
+| synthesized cells, PD_TAPS | about 31,000 planned, at most 62,000 | 50,553 (sign-off's count), PD_TAPS 2 | signoff-10 |
+| placed cells | about 31,000 planned | 58,194 routed, fill aside (812 spares) | route-11 |
+| signal pins | release 1.2's, from the pin table | all 198 equal in the final DEF and the abstract | route-11, own check |
+| global route overflow, router violations | 0 | 0 on every layer, 0 | route-11 |
+| hold buffers | at most 646 | 316, and 172 delay cells (release 2.1: 513 and 82) | port-01, own check |
+| flow's final timing against sign-off | within about 10 ps | every worst slack within 1 ps | timing-04 |
+| hand-off views, read back | pass | pass, worst hold +0.051 ns with ideal drivers | route-11 |
+| DAC samples per cycle (workload) | at least 1.0 | 1.0 | signoff-10 |
+| mixer to DAC latency | at most 9 cycles | 7 (routed netlist) | route-11, own check |
+| command word to DAC (L_CMD) | constant, documented | 1,287 cycles for every word (routed netlist) | route-11, own check, bench |
+| last edge to ctl_frame_end | documented | 1,223 cycles (routed netlist) | route-11, own check |
+| static IR drop per rail | at most 3% | 0.096% VDD, 0.066% VSS (ideal supplies at the pins) | signoff-10 |
 | IR drop, one feed at one end of each strap | at most 3% | 2.7% (design figure) | specification, Power grid |
-| power, full load (workload) | no higher than step 1's 49.871 mW timed | 49.647 mW timed, 36.004 mW zero-delay (typical); 34.82 mW at sign-off (zero-delay) | power-11, signoff-09 |
-| clock network and hold cells, full load | at most step 1's 5.987 mW | **6.024 mW timed (0.037 mW over)** | power-11 |
-| power, carrier held (CW) | at most 55% | 42.6% timed (38.1% zero-delay) | power-11 |
-| power, carrier off, listening | at most 15%, aim 13.5% | 13.2% timed (13.1% zero-delay) | power-11 |
-| flops behind clock gates | at least 85% | 98.9% | power-11 |
-| power-state rules (macros, unit and spare clock gates) | as specified | every rule met in all three states (zero-delay traces) | power-11 |
-| flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-11 |
-| coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-09 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-09 |
-| DRC | clean | 0 markers in the main deck and in the kit's extra-rule decks | signoff-09, drc-06 |
-| LVS | clean | 0 opens, 0 shorts, 356,624 instances | signoff-09 |
-| metal revision | each bit's net at most about 20 um | 2.2 to 5.7 um routed, ID[7:0] reads 0x00 | route-10, own check |
-| metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved, 0 cells changed, 2 and 2 nets rerouted, the final DEF restored byte for byte | drill-03 |
+| power, full load (workload) | no higher than step 1's 49.871 mW timed | 49.051 mW timed, 36.115 mW zero-delay; 34.96 mW at sign-off | power-12, signoff-10 |
+| clock network and hold cells, full load | at most step 1's 5.987 mW | **6.183 mW timed (0.196 mW over)** | power-12 |
+| power, carrier held (CW) | at most 55% | 44.2% timed (40.3% zero-delay) | power-12 |
+| power, carrier off, listening | at most 15%, aim 13.5% | **13.6% timed** (13.5% zero-delay) | power-12 |
+| flops behind clock gates | at least 85% | 98.9% | power-12 |
+| power-state rules | as specified | every rule met in all three states | power-12 |
+| flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-12 |
+| coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-10 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-10 |
+| DRC | clean | 0 markers in the main deck (extra-rule decks: drc-07) | signoff-10, drc-07 |
+| LVS | clean | 0 opens, 0 shorts, 356,814 instances | signoff-10 |
+| metal revision | each bit's net at most about 20 um | 2.8 to 10.4 um routed, ID[7:0] reads 0x00 | route-11, own check |
+| metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved, 2 nets rerouted, the final DEF restored byte for byte | drill-04 |
 
 ## Open items
 
@@ -77,13 +78,14 @@ The implementation notes (section Open items) give each in detail, and the
 integration notes (section Estimates and what was not checked) list the
 figures that are estimates.
 
-- The clock network and hold cells draw 6.024 mW at full load, 0.037 mW above step 1's 5.987 mW (run power-11).
-- The DAC output keeps +0.844 ns at the slow corner, below the first layout without the gate (+1.373 ns), its registers some 530 um from the pins (run dac-01).
-- Listening takes 13.2% of full load against release 2.0's 12.2%, inside the specification's 15% and the aim of 13.5% (run power-11).
-- Sign-off runs the kit's main DRC deck only (the extra-rule decks apart, in run drc-06), and density is not checked.
-- Hold at the fast corner has 53 ps in hand (run signoff-09).
+- Clock network and hold cells 6.183 mW at full load, 0.196 mW over step 1's: the NCO's trees drew 1.539 mW on this placement (runs tree-03, power-12).
+- Listening 13.6% of full load, over the aim of 13.5%, inside the specification's 15% (run power-12).
+- The timing repair rebuilt chain 1's scan_out gate; the flow does not yet protect the chain ends (run route-11).
+- One DAC register's scan successor sits 275 um away (run dac-02).
+- Sign-off runs the kit's main DRC deck only (the extra-rule decks apart, in run drc-07), and density is not checked.
+- Hold at the fast corner has 50 ps in hand, the ECO stage's margin (run signoff-10).
 - One mutant that changes only power, caught by the power-state rules, and two control mutants survive the bench.
-- The block is about 1.9 times the planned 31,000 placed cells (run route-10).
+- The block is about 1.9 times the planned 31,000 placed cells (run route-11).
 - Some figures are estimates: the RTL check's random cycles, the SRAMs as black boxes, the IR drop and the SRAMs' power.
 - The timed power runs report timing checks before the first reset apart (none on this layout).
 - The design is flat and its SDC sets no clock-path transition, so no hierarchy timing or own clock-pin slew check applies.
