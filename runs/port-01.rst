@@ -121,6 +121,20 @@ of its own on R1. Register-to-register setup on sign-off's parasitics was
 +0.667 (P), +0.700 (P2), +0.542 (R1) and +0.563 ns (R2), hold +0.056,
 +0.054, +0.052 and +0.050 ns.
 
+The other interfaces on R2, the release (FLW-0022; setup at the slow
+corner, hold the least over the fast scenes except the hand-off ones, ns),
+at the clock-tree stage and after global routing:
+
+==============================  =============  =============  =============  =============
+Ports                           CTS: setup     CTS: hold      GR: setup      GR: hold
+==============================  =============  =============  =============  =============
+controller outputs              +2.742         +0.159         +3.172         +0.128
+controller inputs               +1.802         +0.240         +2.419         +0.215
+ADC inputs                      +1.678         +0.317         +1.639         +0.390
+APB outputs                     +9.613         +0.146         +9.673         +0.135
+APB inputs                      +8.055         +0.170         +8.080         +0.163
+==============================  =============  =============  =============  =============
+
 R2's hold cells by class (``make hold-buffers``, hold buffers and delay
 cells; release 2.1's hold buffers from run route-10 in parentheses): SRAM
 inputs 262 and 15 (300), ADC inputs 0 and 112 (118), scan 45 (56),
