@@ -318,14 +318,14 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-The sign-off's coverage and mutant checks were last run on revision 2's
-RTL in run signoff-07. Its coverage check finds 1,813 of 1,833 lines
-(98.9%) and 838 of 858 branches (97.7%) hit; release 1.0's RTL had 1,805 of
+The sign-off's coverage and mutant checks were last run on release 2.2's
+RTL in run signoff-10. Its coverage check finds 1,816 of 1,836 lines
+(98.9%) and 840 of 860 branches (97.7%) hit; release 1.0's RTL had 1,805 of
 1,825 and 833 of 853.
 
 Of 30 mutants drawn over all modules (one bit of an operator, condition,
 constant or register each, inverted or stuck, or a lost reset), the bench
-catches 29, in run signoff-07 as in run release-1.0. The one left changes
+catches 29, in run signoff-10 as in runs signoff-07 and release-1.0. The one left changes
 only the power:
 
 * A_MEN of LUT 0 held high: the macro's input registers change only with
@@ -467,8 +467,8 @@ Script                     Checks                                      Figure (r
                            (rules below)                               never in cw and listen  (missed in listen)
 =========================  ==========================================  ======================  ========================================
 
-Revision 2 added the checks below. The metal revision table runs in
-``make own-checks``, the routing gate in the routing stage and the
+Revision 2 added the checks below, release 2.2 the last two. The metal
+revision table and the port registers run in ``make own-checks``, the routing gate in the routing stage and the
 clock-tree power run on its own target. Release 2.0's region proof (``make
 region-proof``, run region-01) left with the region gate in release 2.1.
 The trace scripts of release 2.1 are analysis, not pass or fail checks, but
@@ -498,6 +498,15 @@ timed power runs           before the bench first applies dsp_rst_n    the first
                            SDF from estimated wires: the same bench,   run passing its bench   trace cut short and on activity with
                            window, toggle and rule checks as on the    checks                  two extra toggles at one flop output
                            routed layout                                                       (run energy-01)
+``port_registers.py``      every port register of the ``ctl_``,        93 dsp_clk port         release 2.1's layout (run port-01): 60
+(``make port-registers``,  ``dac_``, ``adc_`` and ``apb_p`` ports,     registers within 50 um  of 92 over 100 um, the DAC registers
+release 2.2)               found from the port through buffers and     of their pins (release  495 to 545 um and the ADC registers
+                           one two-input cell, with its distance to    2.2, run port-01)       over 1,000 um from their pins
+                           the pin; fails where a dsp_clk one is over
+                           100 um
+scan chain tracer          ``scan_shift.py`` knows a chain end's AND   release 2.2's chain 1   a copy of release 2.2's netlist whose
+(release 2.2)              gate by its test_mode input, through        ends in ``remap16017``  chain-1 end gate takes another net in
+                           buffers and inverter pairs, not by name     (run route-11)          place of test_mode (trace stops)
 =========================  ==========================================  ======================  ========================================
 
 No clock-pin slew script runs: the SDC sets no ``set_max_transition
