@@ -1700,6 +1700,13 @@ every port register within 0.101 ns of that mean, and a largest clock slew
 of 118.21 ps at the typical corner (run signoff-09). The DAC output keeps
 +0.844 ns of setup at the slow corner.
 
+On release 2.2's final layout, where every port register sits beside its
+pin (implementation document, section Port registers), sign-off reads a mean
+dsp_clk arrival of 1.618 ns at the slow corner, 1.012 ns at the typical and
+0.665 ns at the fast one, every port register within 0.091 ns of it, and a
+largest clock slew of 119.08 ps at the typical corner (run signoff-10). The
+DAC output has +1.211 ns of setup at the slow corner (run dac-02).
+
 Every SRAM clock pin is clocked 14 to 100 ps before the flops that launch into
 it (mean 54 ps at the fast corner, run route-05), so the hold buffers in front
 of the SRAM inputs come from the macros' own hold time (0.31 to 0.36 ns at the
