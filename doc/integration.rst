@@ -735,8 +735,10 @@ To build a release again, clone the repository, check out the release's
 commit and run ``make signoff`` there. The target builds every stage to GDS
 and then runs the whole sign-off, the own checks (``make own-checks``: scan
 shift, reset from X, latencies, utilization, the pin check, the metal
-revision table, the hold buffers and ``make power``) and the hand-off views
-(``make views``). Release 2.2 was built so from a clean clone (run
+revision table, the port registers, the hold buffers and ``make power``)
+and the hand-off views (``make views``). For release 2.2 a clean clone of
+6a27d32 (14c1a5d's sources and flow with signoff-10's record) ran it with
+exit 0 in 25 minutes and rebuilt the same final DEF byte for byte (run
 release-2.2). For release 2.1 a clean clone of 0484216 (c5f10a0's sources
 and flow with signoff-09's record) ran it beside other runs with exit 0 in
 69 minutes, and rebuilt the same final DEF byte for byte (run release-2.1).

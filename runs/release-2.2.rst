@@ -52,7 +52,7 @@ views, with their read-back         every view written and read back (``views.ok
 timer correlation                   every worst slack within 1 ps of sign-off's                     timing-04
 metal revision drill                flip and flip-back each proved, 0 cells changed, 2 nets         drill-04
 extra-rule DRC decks                DRC_RESULT                                                      drc-07
-clean-clone ``make signoff``        CLONE_RESULT                                                    this run
+clean-clone ``make signoff``        exit 0 in 25 minutes; same layout, verdict and power figures    this run
 ==================================  ==============================================================  =========
 
 The first ``make own-checks`` on this layout stopped in the scan shift
@@ -105,3 +105,19 @@ network and hold cells, 6.183 mW against step 1's 5.987 mW: missed, with
 the mask filter's trees at 0.924 mW and the NCO's trees at 1.539 mW on
 this placement (runs tree-03, power-12). Every locked limit of the
 specification is met.
+
+Clean clone
+-----------
+
+``git clone`` of the repository at 6a27d32 (the release's sources and flow
+of 14c1a5d with signoff-10's record and the scan tracer's fix) into a
+scratch folder, then ``make signoff`` there with an empty build folder and
+an empty HOME, beside the extra-rule decks: exit 0 in 25 minutes.
+Synthesis and every stage rebuilt the same netlist and final DEF byte for
+byte as this checkout's (sha256 of ``6_final.def`` 1c271875...), sign-off
+read ``SIGNOFF PASS txdfe: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`` (the lock has nothing to compare outside the project's own
+tree) with its record check passing against ``runs/signoff.csv``, every own
+check printed its pass (the scan shift check among them), the hold-cell
+table gave 316 and 172, ``make power`` wrote the same summary as this
+checkout's, and every view read back.

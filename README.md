@@ -111,8 +111,8 @@ netlist with the RTL, the early sign-off on the placed layout, and the
 coverage and mutant checks.
 
 `make signoff`, which CI does not run, builds every stage to GDS, then runs
-the whole sign-off, the own checks and the hand-off views (69 minutes on a
-clean clone in run release-2.1).
+the whole sign-off, the own checks and the hand-off views (25 minutes on a
+clean clone in run release-2.2).
 
 The documents are in `doc/`: the specification, the interface, the
 integration notes (hand-off views, releases and how to rebuild one), the
