@@ -26,7 +26,8 @@ Release commits: 2.2 14c1a5d, 2.1 c5f10a0, 2.0 c53c73e, 1.2 9b67ef1, 1.1 1c95ac9
 The release is signed off. The whole sign-off (sign-off command 1.6d) gave
 SIGNOFF PASS in both modes at every corner against the specification's
 locked limits, with `--record` in run signoff-10 and with `--release` in run
-release-2.2. `tb/pending` is empty and `signoff lock` passes.
+release-2.2. `tb/pending` is empty and `signoff lock` passes. Every
+limit of the specification is met; what stays open is listed below.
 
 ## Targets and results
 
@@ -94,12 +95,10 @@ figures that are estimates.
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME` (for the platform's RC values), the sign-off command `signoff`,
-and `openroad`, `klayout` and `yosys` (the power script's cell models)
-beside the synthesis, layout, simulation and equivalence tools. `tools/README.rst` gives the tool versions
+and `openroad`, `klayout` and `yosys` beside the synthesis, layout, simulation and equivalence tools. `tools/README.rst` gives the tool versions
 and which tool runs each step. The sign-off command is the project's
 sign-off, and only its SIGNOFF PASS counts as signed off. The scripts under
-`scripts/` cover what it does not measure. `build/` may link to a scratch
-folder.
+`scripts/` cover what it does not measure.
 
 The test command, which CI runs through `.ci/run`, is:
 
