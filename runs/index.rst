@@ -613,6 +613,24 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - 0 cells changed, 2 nets rerouted; flip back equal to the final DEF
+   * - `timing-04 <timing-04.rst>`_
+     - 14c1a5d
+     - the flow's final timing against sign-off's on route-11
+     - +0.563 (both)
+     - n/a
+     - +0.050 (both)
+     - n/a
+     - n/a
+     - every worst slack within 1 ps; DAC shift hold read 0.07 to 0.16 ns lower in the flow
+   * - `release-2.2 <release-2.2.rst>`_
+     - 14c1a5d
+     - release 2.2: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
+     - +0.563 (register to register), +1.211 (DAC output), +6.276 (shift)
+     - 0.000
+     - +0.050
+     - 0 (routing check)
+     - 0 (main deck), DRC07_CELL
+     - 30 checks pass; clean-clone make signoff exit 0 in 25 minutes, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-10 (configuration txdfe, release 2.2;
