@@ -755,9 +755,9 @@ the layout out. They are estimates and should be read as such.
 * Sign-off runs the kit's main DRC deck alone (``extra_rules = false`` in
   the sign-off configuration), as a design of over 10,000 cells leaves the
   extra-rule decks out. The main deck gave 0 markers on release 2.2 in
-  signoff-10, and ``make drc-extra`` runs the extra-rule decks on release
-  2.2's GDS in run drc-07. On release 2.1's GDS they gave 0 markers in
-  11,040 s (run drc-06), as on releases 1.1 to 2.0 (runs drc-03 to drc-05).
+  signoff-10, and ``make drc-extra`` ran the extra-rule decks on release
+  2.2's GDS with 0 markers in 4,065 s (run drc-07), as on releases 1.1 to
+  2.1 (runs drc-03 to drc-06).
   Density was not checked and the block draws no metal fill, so fill and
   density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held

@@ -622,6 +622,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - every worst slack within 1 ps; DAC shift hold read 0.07 to 0.16 ns lower in the flow
+   * - `drc-07 <drc-07.rst>`_
+     - 14c1a5d
+     - the kit's extra-rule DRC decks on route-11's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (every deck)
+     - 4,065 s
    * - `release-2.2 <release-2.2.rst>`_
      - 14c1a5d
      - release 2.2: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
@@ -629,7 +638,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0.000
      - +0.050
      - 0 (routing check)
-     - 0 (main deck), DRC07_CELL
+     - 0 (main deck), 0 (extra rules, drc-07)
      - 30 checks pass; clean-clone make signoff exit 0 in 25 minutes, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and

@@ -51,7 +51,7 @@ power and power-state rules         RESULT PASS; full load 49.051 mW, CW 44.2%, 
 views, with their read-back         every view written and read back (``views.ok``)                 route-11
 timer correlation                   every worst slack within 1 ps of sign-off's                     timing-04
 metal revision drill                flip and flip-back each proved, 0 cells changed, 2 nets         drill-04
-extra-rule DRC decks                DRC_RESULT                                                      drc-07
+extra-rule DRC decks                0 markers in every deck                                         drc-07
 clean-clone ``make signoff``        exit 0 in 25 minutes; same layout, verdict and power figures    this run
 ==================================  ==============================================================  =========
 

@@ -68,7 +68,7 @@ is revision 2's first layout (run route-08).
 | flop toggles, timed against zero-delay windows | equal | equal in all three states (7,870 outputs) | power-12 |
 | coverage, lines / branches | at least 90% | 98.9% / 97.7% | signoff-10 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-10 |
-| DRC | clean | 0 markers in the main deck (extra-rule decks: drc-07) | signoff-10, drc-07 |
+| DRC | clean | 0 markers in the main deck and in the kit's extra-rule decks | signoff-10, drc-07 |
 | LVS | clean | 0 opens, 0 shorts, 356,814 instances | signoff-10 |
 | metal revision | each bit's net at most about 20 um | 2.8 to 10.4 um routed, ID[7:0] reads 0x00 | route-11, own check |
 | metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved, 2 nets rerouted, the final DEF restored byte for byte | drill-04 |
@@ -83,7 +83,7 @@ figures that are estimates.
 - Listening 13.6% of full load, over the aim of 13.5%, inside the specification's 15% (run power-12).
 - The timing repair rebuilt chain 1's scan_out gate; the flow does not yet protect the chain ends (run route-11).
 - One DAC register's scan successor sits 275 um away (run dac-02).
-- Sign-off runs the kit's main DRC deck only (the extra-rule decks apart, in run drc-07), and density is not checked.
+- Sign-off runs the kit's main DRC deck only (extra-rule decks apart, run drc-07); density is not checked.
 - Hold at the fast corner has 50 ps in hand, the ECO stage's margin (run signoff-10).
 - One mutant that changes only power, caught by the power-state rules, and two control mutants survive the bench.
 - The block is about 1.9 times the planned 31,000 placed cells (run route-11).
