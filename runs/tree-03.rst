@@ -47,9 +47,10 @@ gated-tree row, timed (mW, power-11)   1.061           1.105           1.241
 =====================================  ==============  ==============  ===========
 
 The difference against step 1 is in the netlist. The same RTL gave 196
-history gates of five or six flops on step 1 and 235 of five since release
-2.0, whose synthesis reads the cell Liberty that sign-off reads (run
-timing-01): left to cost and drive, the gates' groups came out smaller. Each
+history gates of five or six flops on step 1 and 235 of five on release
+2.1, whose synthesis reads the cell Liberty that sign-off reads (since
+commit 12ea024, after step 1; run timing-01): left to cost and drive, the
+gates' groups came out smaller. Release 2.0's netlist was not counted. Each
 extra gate is one more sink of the always-running tree and 2.5 uW of clock
 pin power, and the tree builder spent 20 more buffers on the 38 more sinks.
 Between the first layout and release 2.1, one netlist, the sinks' geometry
