@@ -16,6 +16,8 @@ KIND_DATA, KIND_PREAMBLE, KIND_FRAME_SYNC = 0, 1, 2
 PHASE_TICK = 0
 PHASE_READ = 1
 PHASE_OUT = 4
+# the edge counter's value once an edge has ended, above any EDGE_LEN
+SINCE_DONE = 127
 
 # from the accepting edge to env_valid of the word's first sample
 LATENCY_ACCEPT_TO_ENV = 64
@@ -146,7 +148,7 @@ class Encoder:
 
         edge_running = self.since < edge_len
         edge_ending = self.since + 1 >= edge_len
-        since_step = self.since + 1 if edge_running else self.since
+        since_step = self.since + 1 if edge_running and not edge_ending else SINCE_DONE
 
         # tick
         mode_next = self.mode

@@ -88,8 +88,10 @@ class Energy:
         self.cint2 = [0, 0]
         self.cdly1 = [0, 0]
         self.cdly2 = [0, 0]
-        # channel filter, index 0 is the entry end, the last index the read end
+        # channel filter histories, written and read through pointers modulo TAPS
         self.history = [[0] * TAPS, [0] * TAPS]
+        self.write_ptr = 0
+        self.read_ptr = 0
         self.step_count = 0
         self.acc = 0
         self.fir = [0, 0]
@@ -117,11 +119,11 @@ class Energy:
         # gate enables
         en_run = srst or run
         en_tick = [srst or t for t in tick]
+        en_hold = srst or start or tick[1]
         en_count = srst or start or tick[2]
-        en_step = srst or (run and (go or step != 0))
+        en_step = srst or start or (run and (go or step != 0))
         en_acc = run and STEP_MAC_I <= step < STEP_POWER
-        en_history = [run and STEP_COMB_I <= step < STEP_MAC_Q,
-                      run and (step == STEP_COMB_Q or STEP_MAC_Q <= step < STEP_SQUARE)]
+        en_history = [run and step == STEP_COMB_I, run and step == STEP_COMB_Q]
         en_comb = [run and step == STEP_COMB_I, run and step == STEP_COMB_Q]
         en_fir = [run and step == STEP_MAC_Q, run and step == STEP_SQUARE]
         en_window = srst or start or power_valid or self.done
@@ -158,9 +160,9 @@ class Energy:
         # channel filter multiplier
         fir_i, fir_q = self.fir
         if STEP_MAC_I <= step < STEP_MAC_Q:
-            fir_a, fir_b = self.history[0][-1], CHFIR_TAPS[step - STEP_MAC_I]
+            fir_a, fir_b = self.history[0][self.read_ptr], CHFIR_TAPS[step - STEP_MAC_I]
         elif STEP_MAC_Q <= step < STEP_SQUARE:
-            fir_a, fir_b = self.history[1][-1], CHFIR_TAPS[step - STEP_MAC_Q]
+            fir_a, fir_b = self.history[1][self.read_ptr], CHFIR_TAPS[step - STEP_MAC_Q]
         elif step in (STEP_SQUARE, STEP_SQUARE + 1):
             fir_a, fir_b = fir_i, (fir_i & 0xFF) if step == STEP_SQUARE else (fir_i >> 8)
         elif step in (STEP_SQUARE + 2, STEP_SQUARE + 3):
@@ -220,22 +222,28 @@ class Energy:
                 self.cdly1[k] = comb1_in
                 self.cdly2[k] = comb2_in
             if en_history[k]:
-                entry = step == (STEP_COMB_I, STEP_COMB_Q)[k]
-                head = cic_out if entry else self.history[k][-1]
-                self.history[k] = [head] + self.history[k][:-1]
+                self.history[k][self.write_ptr] = cic_out
             if en_fir[k]:
                 self.fir[k] = fir_value
         if en_acc:
             self.acc = acc_next
         if en_step:
-            if srst:
+            # start abandons a sequence that the last listen left unfinished
+            if srst or start:
                 self.step_count = 0
-            elif go:
-                self.step_count = 1
-            elif step == STEP_POWER:
-                self.step_count = 0
+                self.write_ptr = 0
+                self.read_ptr = 0
             else:
-                self.step_count = step + 1
+                if step == STEP_COMB_Q:
+                    self.write_ptr = (self.write_ptr + 1) % TAPS
+                if 0 < step < STEP_SQUARE:
+                    self.read_ptr = (self.read_ptr + 1) % TAPS
+                if go:
+                    self.step_count = 1
+                elif step == STEP_POWER:
+                    self.step_count = 0
+                else:
+                    self.step_count = step + 1
 
         # CIC integrators and decimation count
         if en_count:
@@ -251,12 +259,15 @@ class Energy:
                 self.cint2[k] = 0 if (srst or start) else cint2_next
 
         # mixer
-        if en_tick[1]:
+        # start drops the sample completed in its own cycle, whose phase is
+        # from before start
+        if en_hold:
             if srst:
                 self.hold = [0, 0, 0, 0]
             else:
                 cos, sin = phasor(self.phasor_phase)
-                self.hold = [dec[0], dec[1], cos, sin]
+                sample = [0, 0] if (start or not tick[1]) else dec[:]
+                self.hold = sample + [cos, sin]
 
         # phasor: start loads the increment and clears the phase
         if srst or start or tick[1]:

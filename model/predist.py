@@ -47,7 +47,8 @@ def vector_cycles(taps):
 
 
 def fold_vector(gain, env):
-    """C = G E >> 15 with E = env START >> 15, both rounded; and whether it folds."""
+    """C = G E >> 15 with E = env START >> 15, both rounded; and whether C is in
+    range. The fold also needs G within Q2.14 (see fold_gain)."""
     e = wrap(round_shift(to_signed(env, 16) * START, 15), 20)
     vec_x = wrap(round_shift(gain[0] * e, 15), 20)
     vec_y = wrap(round_shift(gain[1] * e, 15), 20)
@@ -100,8 +101,14 @@ def predistort(samples, envelopes, luts):
     return result
 
 
+def gain_fits(acc):
+    """Whether a tap sum, rounded by 15 bits, lies within Q2.14."""
+    return -32768 <= round_shift(acc, 15) <= 32767
+
+
 def fold_gain(gain_words, fcw):
-    """G = sum of g_k e^(-jkw) as Q2.14 (re, im), as the fold datapath forms it."""
+    """G = sum of g_k e^(-jkw) as Q2.14 (re, im), as the fold datapath forms it,
+    and whether both parts fit Q2.14 without saturation."""
     acc_re = 0
     acc_im = 0
     for k in range(1, len(gain_words)):
@@ -112,7 +119,8 @@ def fold_gain(gain_words, fcw):
     gain_re, gain_im = split_gain(gain_words[0])
     acc_re += gain_re << 15
     acc_im += gain_im << 15
-    return round_sat(acc_re, 15, 16), round_sat(acc_im, 15, 16)
+    return (round_sat(acc_re, 15, 16), round_sat(acc_im, 15, 16),
+            gain_fits(acc_re) and gain_fits(acc_im))
 
 
 def folded_sample(gain, x_i, x_q):
@@ -164,6 +172,7 @@ class _Fold:
         self.acc_re = 0
         self.acc_im = 0
         self.gain_fold = 0
+        self.gain_fits = False
         self.vec_x = 0
         self.vec_y = 0
         self.fold_ok = 0
@@ -191,13 +200,15 @@ class _Fold:
         if srst or start:
             self.fold_ok = 0
         elif done:
-            self.fold_ok = int(abs(self.vec_x) <= LIMIT and abs(self.vec_y) <= LIMIT)
+            self.fold_ok = int(self.gain_fits and abs(self.vec_x) <= LIMIT
+                               and abs(self.vec_y) <= LIMIT)
         if calc and not tapping and step == C_ROUND:
             self.vec_x = wrap(round_shift(self.prod_re, 15), 20)
             self.vec_y = wrap(round_shift(self.prod_im, 15), 20)
         if calc and not tapping and step == G_DONE:
             self.gain_fold = pack_pair(round_sat(self.acc_re, 15, 16),
                                        round_sat(self.acc_im, 15, 16))
+            self.gain_fits = gain_fits(self.acc_re) and gain_fits(self.acc_im)
 
         if start:
             self.acc_re = 0

@@ -191,7 +191,7 @@ class Sched:
             n["dwell"] = r["dwell"] + 1
         if st == S_OFF or want["hop_done"]:
             n["hop_pending"] = 0
-        elif carrier_states and r["cw_step"] == CW_RUN:
+        elif carrier_states and r["cw_step"] in (CW_RUN, CW_WAKE):
             n["hop_pending"] = 1 if cfg_hop_en and (r["hop_pending"] or r["dwell"] >= cfg_dwell) else 0
         n["calc_start"] = want["calc"]
         n["nco_fcw_load"] = want["load"]

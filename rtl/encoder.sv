@@ -126,7 +126,11 @@ module encoder (
   logic        word_full;
   logic        word_ready;
 
-  // edge progress
+  // Edge progress. Once an edge ends the counter rests at SINCE_DONE, above
+  // any EDGE_LEN, so that a larger EDGE_LEN written while a level is held
+  // cannot reopen the finished edge.
+  localparam logic [6:0] SINCE_DONE = 7'd127;
+
   logic [7:0] since_plus;
   logic       edge_running;
   logic       edge_ending;
@@ -136,10 +140,10 @@ module encoder (
     since_plus   = {1'b0, since} + 8'd1;
     edge_running = ({1'b0, since} < {1'b0, cfg_edge_len});
     edge_ending  = (since_plus >= {1'b0, cfg_edge_len});
-    if (edge_running) begin
+    if (edge_running & ~edge_ending) begin
       since_step = since + 7'd1;
     end else begin
-      since_step = since;
+      since_step = SINCE_DONE;
     end
   end
 

@@ -99,7 +99,7 @@ module energy (
 
   clock_gate u_phase1_gate (
     .clk     (clk),
-    .en      (srst | tick[1]),
+    .en      (srst | start | tick[1]),
     .scan_en (scan_en),
     .gclk    (phase1_gclk)
   );
@@ -154,9 +154,12 @@ module energy (
   // lane I and q cos - i sin into lane Q. The registers reset so that no
   // unknown value reaches the CIC integrators, which would hold it for good.
   // The decimator's sum changes every cycle, so hold_i and hold_q see it only
-  // in phase 1, when they load, and zero otherwise.
+  // in phase 1, when they load, and zero otherwise. start clears them: a
+  // sample that completes in the start cycle would be mixed with the phase
+  // from before start and enter the integrators that start clears, so the
+  // first sample mixed is the one completed at the next phase 1.
   always_ff @(posedge phase1_gclk) begin
-    if (srst | ~tick[1]) begin
+    if (srst | start | ~tick[1]) begin
       hold_i <= '0;
       hold_q <= '0;
     end else begin
@@ -205,6 +208,7 @@ module energy (
     .srst        (srst),
     .scan_en     (scan_en),
     .run_q       (run_q),
+    .start       (start),
     .go          (go),
     .in          (cic_out),
     .comb_i      (comb_i),

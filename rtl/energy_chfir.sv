@@ -3,12 +3,14 @@
 // oldest entry of its history, and a read pointer then steps through the
 // entries from the oldest to the newest, once for lane I and once for lane Q,
 // so only the written entry changes. The squares are taken byte by byte on
-// the same 16x9 multiplier, and power is valid in the last step.
+// the same 16x9 multiplier, and power is valid in the last step. start
+// abandons a sequence left unfinished when the last listen stopped.
 module energy_chfir (
   input  logic        clk,
   input  logic        srst,
   input  logic        scan_en,
   input  logic        run_q,
+  input  logic        start,
   input  logic        go,
   input  logic [15:0] in,
   output logic        comb_i,
@@ -62,7 +64,7 @@ module energy_chfir (
 
   clock_gate u_step_gate (
     .clk     (clk),
-    .en      (srst | (run_q & (go | (step != 5'd0)))),
+    .en      (srst | start | (run_q & (go | (step != 5'd0)))),
     .scan_en (scan_en),
     .gclk    (step_gclk)
   );
@@ -104,7 +106,7 @@ module energy_chfir (
 
   // sequencer
   always_ff @(posedge step_gclk) begin
-    if (srst) begin
+    if (srst | start) begin
       step <= '0;
     end else if (go) begin
       step <= 5'd1;
@@ -120,7 +122,7 @@ module energy_chfir (
   // one past the write pointer, at the oldest entry, in the first tap of
   // each lane.
   always_ff @(posedge step_gclk) begin
-    if (srst) begin
+    if (srst | start) begin
       write_ptr <= '0;
       read_ptr  <= '0;
     end else begin

@@ -2,9 +2,10 @@
 // running. For each tap k >= 1 a serial copy of the NCO's CORDIC turns the phase
 // k * fcw into cos and sin (16 cycles), and a bit-serial multiplier takes
 // g_k (cos - j sin) one bit of cos and sin per cycle, MSB first (16 cycles).
-// g_0 is added last and the sum is rounded to Q2.14 with saturation. The same
-// multiplier then forms E = env START >> 15 and the fold vector C = G E >> 15,
-// the NCO's start vector for the folded tone, and checks C against the range.
+// g_0 is added last and the sum is rounded to Q2.14. The same multiplier then
+// forms E = env START >> 15 and the fold vector C = G E >> 15, the NCO's start
+// vector for the folded tone. The fold is allowed only when both parts of G fit
+// Q2.14 and C lies within the range.
 module predist_fold #(
   parameter int PD_TAPS = 2
 ) (
@@ -274,9 +275,23 @@ module predist_fold #(
     return rounded_value[15:0];
   endfunction
 
+  // rounded value within Q2.14
+  function automatic logic fits_gain(input logic signed [34:0] value);
+    logic signed [20:0] rounded_value;
+    logic               carry;
+    carry = value[14] & (~value[34] | (|value[13:0]));
+    rounded_value = 21'(value >>> 15) + 21'(carry);
+    return (rounded_value <= 21'sd32767) & (rounded_value >= -21'sd32768);
+  endfunction
+
+  // A saturated G would fold a carrier other than the tap sum's, so such a
+  // hold keeps the full tap sum.
+  logic gain_fits;
+
   always_ff @(posedge gclk) begin
     if (g_done) begin
       gain_fold <= {round_sat_gain(acc_re), round_sat_gain(acc_im)};
+      gain_fits <= fits_gain(acc_re) & fits_gain(acc_im);
     end
   end
 
@@ -295,7 +310,7 @@ module predist_fold #(
     if (srst | start) begin
       fold_ok <= 1'b0;
     end else if (done) begin
-      fold_ok <= (vec_x <= LIMIT) & (vec_x >= -LIMIT) & (vec_y <= LIMIT) & (vec_y >= -LIMIT);
+      fold_ok <= gain_fits & (vec_x <= LIMIT) & (vec_x >= -LIMIT) & (vec_y <= LIMIT) & (vec_y >= -LIMIT);
     end
   end
 

@@ -368,9 +368,12 @@ module sched (
       held    <= held_next;
       cw_step <= cw_step_next;
 
+      // The dwell's end counts in the wake time too, so that no ready slot
+      // follows it while a carrier-off waits. In the tuning cycles the hop is
+      // already pending.
       if ((st == S_OFF) || want_hop_done) begin
         hop_pending <= 1'b0;
-      end else if (((st == S_CW) || (st == S_MOD)) && (cw_step == CW_RUN)) begin
+      end else if (((st == S_CW) || (st == S_MOD)) && ((cw_step == CW_RUN) || (cw_step == CW_WAKE))) begin
         hop_pending <= cfg_hop_en & (hop_pending | (dwell >= cfg_dwell));
       end
     end
