@@ -346,8 +346,8 @@ def lbt():
 
     again = [(EVENTS, 0x1F), (THRESH, lambda model: energy_read(model) | 0xFFFFFFFF)]
     equal = [(EVENTS, 0x1F), (THRESH, energy_read)]
-    # above every energy read so far: consecutive listens differ in the
-    # rounding, by about 10^-4
+    # one above every energy read so far, which are all equal, since each
+    # listen depends only on the samples since its start
     above = [(EVENTS, 0x1F), (THRESH, lambda model: max([energy_read(model)] + seen) + 1)]
     return dict(name="lbt", pie=pie, adc=lbt_adc(),
                 segments=[dict(cfg=cfg, events=events, end=40000, reads=reads),
