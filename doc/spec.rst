@@ -577,7 +577,7 @@ falling would (cw_hold stays high and G and C are kept), and the fold is taken
 again in the cycle after busy falls. The capture's run_en is en_capture and
 ``cap_run``, which is low while the sample in cycle 3 is folded, so a capture
 armed in the fold waits, with its delay line empty, until x(n) is live again:
-its first word comes up to 14 cycles later than a + 1 + DELAY. The DAC
+its first word comes up to 15 cycles later than a + 1 + DELAY. The DAC
 samples around such a capture therefore depend on the cycle of its arm.
 
 The folded tone is formed with the NCO amplitude of 32766 and rounded twice
@@ -955,7 +955,7 @@ are loaded in 256 consecutive cycles, and word e holds the transmit sample of
 cycle c + e - DELAY and the ADC sample of cycle c + e, where c is the cycle of
 word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY;
 armed during the CW fold, the unit waits until x(n) is live again (see the
-CW fold), up to 14 cycles more.
+CW fold), up to 15 cycles more.
 
 The transmit sample of cycle t is cap_i/cap_q of the predistorter in cycle t:
 x(n) in its cycle 3, so the sample whose envelope was at the mixer input in
@@ -1083,7 +1083,7 @@ STATUS, ENERGY and FCW show the inputs in the cycle before D5. The ARM pulse
 of CAPTURE is driven in the cycle after D5, together with the new DELAY.
 
 After ack has risen, rdata and slverr stay still until req falls. ack falls
-on the third dsp_clk edge after the first one that samples req low.
+on the second dsp_clk edge after the first one that samples req low.
 
 After a dsp reset the state machine first waits for req to be low. A request
 that the reset cut off is therefore never performed once the reset has ended,
@@ -1142,13 +1142,13 @@ two-flop synchronizer, so it sees a dsp reset without any dsp_clk edge.
 dsp reset alone
   The register file returns to its reset values and the handshake state
   machine waits for req to be low. In the bridge, an access that starts while
-  the synchronized pin shows the reset completes with pslverr and prdata zero
-  without wait states. For an access already in flight, pready rises with
-  pslverr on the third or fourth apb_clk edge after the pin falls, and req is
-  dropped on the same edge. This needs no dsp_clk edge. A register write that
-  the dsp side has already performed is lost with the register file. A table
-  write in flight may still reach the macro, so only the word being written is
-  undefined.
+  the synchronized pin shows the reset completes with pslverr without wait
+  states, a read with prdata zero. For an access already in flight, pready
+  rises with pslverr on the third or fourth apb_clk edge after the pin falls,
+  and req is dropped on the same edge. This needs no dsp_clk edge. A register
+  write that the dsp side has already performed is lost with the register
+  file. A table write in flight may still reach the macro, so only the word
+  being written is undefined.
 
 APB reset alone
   The bridge returns to idle with req low at once. The dsp domain keeps
