@@ -59,8 +59,9 @@ Bits     Field   Meaning
 
 A PREAMBLE word sends delimiter, data-0, RTcal and TRcal. A FRAME_SYNC word
 sends delimiter, data-0 and RTcal. Both ignore ``count`` and ``bits``. The first
-word of a frame must be a PREAMBLE or FRAME_SYNC; a DATA word taken while no
-frame is in progress starts a frame with no delimiter.
+word of a frame must be a PREAMBLE or FRAME_SYNC, and only the first word of a
+frame may be one. A DATA word taken while no frame is in progress starts a
+frame with no delimiter.
 
 ctl_cmd_ready is high for exactly one cycle in a ready slot, at a fixed phase
 of the encoder's 32-cycle sample counter. While a frame is in progress there is
@@ -125,7 +126,8 @@ Offset   Name          Type  Reset        Fields
                                           all-layer revision, [7:0] metal revision
 0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
-                                          [5] CAP_DONE, [6] LBT_LAST, [13:8] CHANNEL
+                                          [5] CAP_DONE, [6] LBT_LAST, [13:8] CHANNEL,
+                                          the channel number of the increment in use
 0x00C    EVENTS        W1C   0x00000000   [0] UNDERRUN, [1] LBT_BUSY, [2] LBT_CLEAR,
                                           [3] HOP_DONE, [4] CAP_DONE (STATUS.CAP_DONE
                                           rose)

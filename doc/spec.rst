@@ -152,8 +152,8 @@ rising edge, the final rising edge.
 In PR-ASK the sign of the envelope turns at the end of every falling edge that
 runs to completion, delimiters included, so the next symbol has the opposite
 polarity. The sign is carried through CW and the ramp down and is made
-positive again in OFF. Negation saturates -32768 to 32767. With CTRL.PR_ASK
-clear the sign stays positive.
+positive again in OFF. Negation saturates -32768 to 32767. Clearing
+CTRL.PR_ASK stops the turns, and a negative sign is kept until OFF.
 
 The edge table must satisfy EDGE_LEN <= PW and EDGE_LEN <= L - PW for every
 symbol, and every symbol must be at least 2 samples long. The delimiter must
@@ -168,7 +168,7 @@ ctl_cmd_ready is high for one cycle, at phase 5, in a ready slot:
 * in a frame, in the sample before the last sample of the word's last symbol,
   as long as that word is not marked ``last``;
 * in CW with no frame in progress, no word waiting, carrier_req high and
-  hold_frames low, in every sample.
+  hold_frames low (each as it stands in phase 4), in every sample.
 
 A word taken in a slot produces its first sample two samples later, so the
 accepting edge is always 64 cycles before env_valid of the word's first
@@ -1110,25 +1110,32 @@ With apb_clk at 50 MHz and dsp_clk at 133 MHz, a transfer to an idle bridge
 takes the following numbers of apb_clk cycles from the setup phase to the
 completing edge. The spread comes from the phases of the two clocks.
 
-==========================================  ============
+==========================================  ==============
 Access                                      apb_clk cycles
-==========================================  ============
+==========================================  ==============
 register, FIR_COEF or HOP_LIST              6 to 7
 EDGE_TABLE, LUT or CAPTURE_BUF              7 to 8
+refused (register map or carrier state)     6 to 7
 refused during a dsp reset                  2
-==========================================  ============
+first after an APB reset, register read     7
+first after an APB reset, table read        8 to 9
+==========================================  ==============
 
 A register transfer that follows another without an idle cycle takes 7 to 8
-cycles, because its request waits for the previous ack to fall. These figures
-were measured in simulation over 200 clock phases.
+cycles, because its request waits for the previous ack to fall. The first
+access after an APB reset also waits for the bridge's release synchronizer,
+which adds up to one cycle. The last two rows are for a read set up in the
+first cycle after apb_rst_n rises. These figures were measured in simulation
+over 200 clock phases.
 
 Errors
 ~~~~~~
 
-An access that the register map refuses still runs the whole handshake, and
-``regs`` answers it with slverr set and rdata zero. Accesses refused while the
-dsp domain is in reset never reach it (see below). The cases are listed in the
-interface document under errors and collisions.
+An access that the register map or the carrier state refuses still runs the
+whole handshake, and ``regs`` answers it at D5, as it does a register access,
+with slverr set and rdata zero. Accesses refused while the dsp domain is in
+reset never reach it (see below). The cases are listed in the interface
+document under errors and collisions.
 
 Resets
 ~~~~~~
