@@ -717,9 +717,10 @@ the second cycle after ctl_cmd_valid rises, and the encoder keeps
 ctl_cmd_ready low until it has run a whole sample, so the word is taken in a
 later ready slot and its envelope reaches the mixer far more than 14 cycles
 after cw_hold falls. A carrier-off or a hop releases the hold and then waits
-WAKE_CYCLES before carrier_req falls or the new increment is loaded. The hold
-timer restarts on every entry to CW, on every cycle with ctl_cmd_valid high and
-after a retune.
+WAKE_CYCLES before carrier_req falls or the new increment is loaded.
+ctl_carrier_on high again within the wake time cancels the carrier-off, and CW
+goes on unless a hop is due. The hold timer restarts on every entry to CW, on
+every cycle with ctl_cmd_valid high and after a retune.
 
 Timers and constants
 ~~~~~~~~~~~~~~~~~~~~
@@ -745,20 +746,32 @@ shift-and-add over the six bits of c in 8 cycles: calc_start one cycle after
 the state change, six add cycles, and the result loaded on the edge after
 calc_done. With ctl_carrier_on rising in cycle n, STATE leaves OFF in cycle
 n + 2 and nco_fcw_load, nco_phase_clear and carrier_req (or energy_start) are
-high in cycle n + 10.
+high in cycle n + 10. The scheduler acts on ramp_state and frame_busy in the
+cycle in which they change. That is phase 1 of the encoder's sample for a
+change at the tick, and phase 6, the cycle after the accepting edge, for
+frame_busy rising on a word taken in CW.
 
 The dwell timer counts cycles in CW and MOD from the entry to CW after a ramp,
-or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending rises
-and no new frame starts: hold_frames is the same register, and the encoder
-gives no CW ready slot while it is high, so none between the encoder's frame
-end and the frame end at the DAC port either. The frame in progress when it
-rose still has its ready slot for each of its words. The hop takes place once
-that frame has ended at the DAC port (at once if there is none), and
-ctl_hop_pending falls with hop_done when the new channel is in CW. Clearing
-HOP_EN before the hop has begun withdraws it. The hop list index starts at 0
-after dsp reset and wraps to 0 after HOP_LAST. The carrier always starts on
-the entry in use, and each hop or busy channel (with HOP_EN) moves to the
-next one.
+or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending
+rises, DWELL + 1 cycles after the first CW cycle after a ramp or after the
+cycle in which it fell at a retune. The dwell counts as expired at or past
+DWELL, so HOP_EN set, or DWELL lowered, after that raises ctl_hop_pending one
+cycle after the write takes effect.
+
+While ctl_hop_pending is high no new frame starts: hold_frames is the same
+register, and the encoder gives no CW ready slot while it is high, so none
+between the encoder's frame end and the frame end at the DAC port either. The
+frame in progress when it rose still has its ready slot for each of its
+words. The hop takes place once that frame has ended at the DAC port (at once
+if there is none), and ctl_hop_pending falls with hop_done when the new
+channel is in CW. Clearing HOP_EN before the hop has begun withdraws it. A
+carrier-off withdraws a pending hop too, except in the tuning cycles of a
+retune in CW, which complete first. ctl_hop_pending then falls in the cycle
+after STATE reaches OFF, without HOP_DONE.
+
+The hop list index starts at 0 after dsp reset and wraps to 0 when the index
+is at or above HOP_LAST. The carrier always starts on the entry in use, and
+each hop or busy channel (with HOP_EN) moves to the next one.
 
 ctl_frame_end is high in cycle n + 1223 for a frame_last_edge in cycle n, the
 centre of the first sample of the frame's final rising edge at the DAC port.
@@ -769,7 +782,8 @@ within 1,223 cycles only with TARI + EDGE_LEN of 17 samples or less, far under
 Gen2's least Tari of 26; it would take over the later counter and that
 earlier pulse would be lost.
 
-With ctl_frame_end in cycle p and LBT_EN clear, the hop goes:
+With ctl_frame_end in cycle p and LBT_EN clear, the hop goes as below. When
+frame_busy falls after ctl_frame_end, p is the cycle after frame_busy falls.
 
 ======  ==============================================================
 Cycle   Event
@@ -784,9 +798,10 @@ p + 70  the same at the DAC port
 ======  ==============================================================
 
 cw_hold is thus low at least 62 cycles before the new increment reaches the
-mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and en_predist
-stay high throughout CW. With LBT_EN set, the carrier-request falls in p + 42
-and the ramp down follows the frame at the DAC port.
+mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and
+en_predist stay high throughout CW. HOP_EN low in cycle p withdraws the hop.
+LBT_EN is taken at the end of the wake time. With it set, the carrier request
+falls in p + 42 and the ramp down follows the frame at the DAC port.
 
 The chain constants follow from the response of the chain to one envelope
 sample, which spans cycles 78 to 2352 after its env_valid at the cic output,
