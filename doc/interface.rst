@@ -234,3 +234,14 @@ Where requests meet on one resource the outcome is:
   cycle. A write to PIE0, PIE1 or EDGE while a frame is in progress gives
   undefined symbols until the frame ends; the order of such a write against the
   frame is free.
+* FIR_COEF against the mask filter: the coefficients must be written in OFF or
+  LISTEN only.
+* CH_BASE, CH_STEP and HOP_LIST against a tune: a tune takes CH_BASE, CH_STEP
+  and its HOP_LIST entry in its calc_start cycle, which is n + 2 for
+  ctl_carrier_on rising in cycle n and p + 42 in a hop with LBT_EN clear (p as
+  in the hop table of the specification, section Timers and constants). A
+  later write applies from the next tune.
+* THRESH against a listen: THRESH is compared with the sum when the window
+  ends.
+* CAPTURE.DELAY against a capture: DELAY must change only with ARM, or while no
+  capture is busy.

@@ -863,9 +863,11 @@ it. On start the phasor loads the increment on ``fcw`` (the channel under
 test, loaded in the same cycle) and clears its phase; in every phase 1 the
 hold registers take cos and sin of the phase, which then advances by four
 times the increment, so decimated sample k after start is mixed with the
-phase 4 k fcw. The table's worst spur is -58.7 dBc (phase rounding to 10
-bits; the 12-bit amplitude alone gives -64 dBc), so a reader 30 dB above
-THRESH is still 28 dB below it after any spur. The reference model's
+phase 4 k fcw. Entry i of the octant table, i = 0 to 128, is
+(round(2047 cos(2 pi i / 1024)), round(2047 sin(2 pi i / 1024))). The
+table's worst spur is -58.7 dBc (phase rounding to 10 bits; the 12-bit
+amplitude alone gives -64 dBc), so a reader 30 dB above THRESH is still
+28 dB below it after any spur. The reference model's
 ``phasor(phase)`` gives the same values. The CIC integrator 1 of lane I adds i cos in phase 2
 and q sin in phase 3, that of lane Q adds q cos in phase 0 and subtracts
 i sin in phase 1, on one shared adder; integrator 2 steps before the first
@@ -968,9 +970,11 @@ high. The first word is loaded in the first cycle with tx_on high in which the
 delay line holds at least DELAY samples taken since the arm. Words 0 to 255
 are loaded in 256 consecutive cycles, and word e holds the transmit sample of
 cycle c + e - DELAY and the ADC sample of cycle c + e, where c is the cycle of
-word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY;
-armed during the CW fold, the unit waits until x(n) is live again (see the
-CW fold), up to 15 cycles more.
+word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY.
+Armed while tx_on is low, c = r + 2 + DELAY for tx_on rising in cycle r (the
+unit registers en_capture, which follows tx_on by one cycle). Armed during the
+CW fold, the unit waits until x(n) is live again (see the CW fold), up to 15
+cycles more.
 
 The transmit sample of cycle t is cap_i/cap_q of the predistorter in cycle t:
 x(n) in its cycle 3, so the sample whose envelope was at the mixer input in
