@@ -152,8 +152,8 @@ rising edge, the final rising edge.
 In PR-ASK the sign of the envelope turns at the end of every falling edge that
 runs to completion, delimiters included, so the next symbol has the opposite
 polarity. The sign is carried through CW and the ramp down and is made
-positive again in OFF. Negation saturates -32768 to 32767. With CTRL.PR_ASK
-clear the sign stays positive.
+positive again in OFF. Negation saturates -32768 to 32767. Clearing
+CTRL.PR_ASK stops the turns, and a negative sign is kept until OFF.
 
 The edge table must satisfy EDGE_LEN <= PW and EDGE_LEN <= L - PW for every
 symbol, and every symbol must be at least 2 samples long. The delimiter must
@@ -168,7 +168,7 @@ ctl_cmd_ready is high for one cycle, at phase 5, in a ready slot:
 * in a frame, in the sample before the last sample of the word's last symbol,
   as long as that word is not marked ``last``;
 * in CW with no frame in progress, no word waiting, carrier_req high and
-  hold_frames low, in every sample.
+  hold_frames low (each as it stands in phase 4), in every sample.
 
 A word taken in a slot produces its first sample two samples later, so the
 accepting edge is always 64 cycles before env_valid of the word's first
@@ -577,7 +577,7 @@ falling would (cw_hold stays high and G and C are kept), and the fold is taken
 again in the cycle after busy falls. The capture's run_en is en_capture and
 ``cap_run``, which is low while the sample in cycle 3 is folded, so a capture
 armed in the fold waits, with its delay line empty, until x(n) is live again:
-its first word comes up to 14 cycles later than a + 1 + DELAY. The DAC
+its first word comes up to 15 cycles later than a + 1 + DELAY. The DAC
 samples around such a capture therefore depend on the cycle of its arm.
 
 The folded tone is formed with the NCO amplitude of 32766 and rounded twice
@@ -717,9 +717,10 @@ the second cycle after ctl_cmd_valid rises, and the encoder keeps
 ctl_cmd_ready low until it has run a whole sample, so the word is taken in a
 later ready slot and its envelope reaches the mixer far more than 14 cycles
 after cw_hold falls. A carrier-off or a hop releases the hold and then waits
-WAKE_CYCLES before carrier_req falls or the new increment is loaded. The hold
-timer restarts on every entry to CW, on every cycle with ctl_cmd_valid high and
-after a retune.
+WAKE_CYCLES before carrier_req falls or the new increment is loaded.
+ctl_carrier_on high again within the wake time cancels the carrier-off, and CW
+goes on unless a hop is due. The hold timer restarts on every entry to CW, on
+every cycle with ctl_cmd_valid high and after a retune.
 
 Timers and constants
 ~~~~~~~~~~~~~~~~~~~~
@@ -745,20 +746,32 @@ shift-and-add over the six bits of c in 8 cycles: calc_start one cycle after
 the state change, six add cycles, and the result loaded on the edge after
 calc_done. With ctl_carrier_on rising in cycle n, STATE leaves OFF in cycle
 n + 2 and nco_fcw_load, nco_phase_clear and carrier_req (or energy_start) are
-high in cycle n + 10.
+high in cycle n + 10. The scheduler acts on ramp_state and frame_busy in the
+cycle in which they change. That is phase 1 of the encoder's sample for a
+change at the tick, and phase 6, the cycle after the accepting edge, for
+frame_busy rising on a word taken in CW.
 
 The dwell timer counts cycles in CW and MOD from the entry to CW after a ramp,
-or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending rises
-and no new frame starts: hold_frames is the same register, and the encoder
-gives no CW ready slot while it is high, so none between the encoder's frame
-end and the frame end at the DAC port either. The frame in progress when it
-rose still has its ready slot for each of its words. The hop takes place once
-that frame has ended at the DAC port (at once if there is none), and
-ctl_hop_pending falls with hop_done when the new channel is in CW. Clearing
-HOP_EN before the hop has begun withdraws it. The hop list index starts at 0
-after dsp reset and wraps to 0 after HOP_LAST. The carrier always starts on
-the entry in use, and each hop or busy channel (with HOP_EN) moves to the
-next one.
+or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending
+rises, DWELL + 1 cycles after the first CW cycle after a ramp or after the
+cycle in which it fell at a retune. The dwell counts as expired at or past
+DWELL, so HOP_EN set, or DWELL lowered, after that raises ctl_hop_pending one
+cycle after the write takes effect.
+
+While ctl_hop_pending is high no new frame starts: hold_frames is the same
+register, and the encoder gives no CW ready slot while it is high, so none
+between the encoder's frame end and the frame end at the DAC port either. The
+frame in progress when it rose still has its ready slot for each of its
+words. The hop takes place once that frame has ended at the DAC port (at once
+if there is none), and ctl_hop_pending falls with hop_done when the new
+channel is in CW. Clearing HOP_EN before the hop has begun withdraws it. A
+carrier-off withdraws a pending hop too, except in the tuning cycles of a
+retune in CW, which complete first. ctl_hop_pending then falls in the cycle
+after STATE reaches OFF, without HOP_DONE.
+
+The hop list index starts at 0 after dsp reset and wraps to 0 when the index
+is at or above HOP_LAST. The carrier always starts on the entry in use, and
+each hop or busy channel (with HOP_EN) moves to the next one.
 
 ctl_frame_end is high in cycle n + 1223 for a frame_last_edge in cycle n, the
 centre of the first sample of the frame's final rising edge at the DAC port.
@@ -769,7 +782,8 @@ within 1,223 cycles only with TARI + EDGE_LEN of 17 samples or less, far under
 Gen2's least Tari of 26; it would take over the later counter and that
 earlier pulse would be lost.
 
-With ctl_frame_end in cycle p and LBT_EN clear, the hop goes:
+With ctl_frame_end in cycle p and LBT_EN clear, the hop goes as below. When
+frame_busy falls after ctl_frame_end, p is the cycle after frame_busy falls.
 
 ======  ==============================================================
 Cycle   Event
@@ -784,9 +798,10 @@ p + 70  the same at the DAC port
 ======  ==============================================================
 
 cw_hold is thus low at least 62 cycles before the new increment reaches the
-mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and en_predist
-stay high throughout CW. With LBT_EN set, the carrier-request falls in p + 42
-and the ramp down follows the frame at the DAC port.
+mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and
+en_predist stay high throughout CW. HOP_EN low in cycle p withdraws the hop.
+LBT_EN is taken at the end of the wake time. With it set, the carrier request
+falls in p + 42 and the ramp down follows the frame at the DAC port.
 
 The chain constants follow from the response of the chain to one envelope
 sample, which spans cycles 78 to 2352 after its env_valid at the cic output,
@@ -848,9 +863,11 @@ it. On start the phasor loads the increment on ``fcw`` (the channel under
 test, loaded in the same cycle) and clears its phase; in every phase 1 the
 hold registers take cos and sin of the phase, which then advances by four
 times the increment, so decimated sample k after start is mixed with the
-phase 4 k fcw. The table's worst spur is -58.7 dBc (phase rounding to 10
-bits; the 12-bit amplitude alone gives -64 dBc), so a reader 30 dB above
-THRESH is still 28 dB below it after any spur. The reference model's
+phase 4 k fcw. Entry i of the octant table, i = 0 to 128, is
+(round(2047 cos(2 pi i / 1024)), round(2047 sin(2 pi i / 1024))). The
+table's worst spur is -58.7 dBc (phase rounding to 10 bits; the 12-bit
+amplitude alone gives -64 dBc), so a reader 30 dB above THRESH is still
+28 dB below it after any spur. The reference model's
 ``phasor(phase)`` gives the same values. The CIC integrator 1 of lane I adds i cos in phase 2
 and q sin in phase 3, that of lane Q adds q cos in phase 0 and subtracts
 i sin in phase 1, on one shared adder; integrator 2 steps before the first
@@ -953,9 +970,11 @@ high. The first word is loaded in the first cycle with tx_on high in which the
 delay line holds at least DELAY samples taken since the arm. Words 0 to 255
 are loaded in 256 consecutive cycles, and word e holds the transmit sample of
 cycle c + e - DELAY and the ADC sample of cycle c + e, where c is the cycle of
-word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY;
-armed during the CW fold, the unit waits until x(n) is live again (see the
-CW fold), up to 14 cycles more.
+word 0. With the carrier running and cap_arm in cycle a, c = a + 1 + DELAY.
+Armed while tx_on is low, c = r + 2 + DELAY for tx_on rising in cycle r (the
+unit registers en_capture, which follows tx_on by one cycle). Armed during the
+CW fold, the unit waits until x(n) is live again (see the CW fold), up to 15
+cycles more.
 
 The transmit sample of cycle t is cap_i/cap_q of the predistorter in cycle t:
 x(n) in its cycle 3, so the sample whose envelope was at the mixer input in
@@ -1083,7 +1102,7 @@ STATUS, ENERGY and FCW show the inputs in the cycle before D5. The ARM pulse
 of CAPTURE is driven in the cycle after D5, together with the new DELAY.
 
 After ack has risen, rdata and slverr stay still until req falls. ack falls
-on the third dsp_clk edge after the first one that samples req low.
+on the second dsp_clk edge after the first one that samples req low.
 
 After a dsp reset the state machine first waits for req to be low. A request
 that the reset cut off is therefore never performed once the reset has ended,
@@ -1110,25 +1129,32 @@ With apb_clk at 50 MHz and dsp_clk at 133 MHz, a transfer to an idle bridge
 takes the following numbers of apb_clk cycles from the setup phase to the
 completing edge. The spread comes from the phases of the two clocks.
 
-==========================================  ============
+==========================================  ==============
 Access                                      apb_clk cycles
-==========================================  ============
+==========================================  ==============
 register, FIR_COEF or HOP_LIST              6 to 7
 EDGE_TABLE, LUT or CAPTURE_BUF              7 to 8
+refused (register map or carrier state)     6 to 7
 refused during a dsp reset                  2
-==========================================  ============
+first after an APB reset, register read     7
+first after an APB reset, table read        8 to 9
+==========================================  ==============
 
 A register transfer that follows another without an idle cycle takes 7 to 8
-cycles, because its request waits for the previous ack to fall. These figures
-were measured in simulation over 200 clock phases.
+cycles, because its request waits for the previous ack to fall. The first
+access after an APB reset also waits for the bridge's release synchronizer,
+which adds up to one cycle. The last two rows are for a read set up in the
+first cycle after apb_rst_n rises. These figures were measured in simulation
+over 200 clock phases.
 
 Errors
 ~~~~~~
 
-An access that the register map refuses still runs the whole handshake, and
-``regs`` answers it with slverr set and rdata zero. Accesses refused while the
-dsp domain is in reset never reach it (see below). The cases are listed in the
-interface document under errors and collisions.
+An access that the register map or the carrier state refuses still runs the
+whole handshake, and ``regs`` answers it at D5, as it does a register access,
+with slverr set and rdata zero. Accesses refused while the dsp domain is in
+reset never reach it (see below). The cases are listed in the interface
+document under errors and collisions.
 
 Resets
 ~~~~~~
@@ -1142,13 +1168,13 @@ two-flop synchronizer, so it sees a dsp reset without any dsp_clk edge.
 dsp reset alone
   The register file returns to its reset values and the handshake state
   machine waits for req to be low. In the bridge, an access that starts while
-  the synchronized pin shows the reset completes with pslverr and prdata zero
-  without wait states. For an access already in flight, pready rises with
-  pslverr on the third or fourth apb_clk edge after the pin falls, and req is
-  dropped on the same edge. This needs no dsp_clk edge. A register write that
-  the dsp side has already performed is lost with the register file. A table
-  write in flight may still reach the macro, so only the word being written is
-  undefined.
+  the synchronized pin shows the reset completes with pslverr without wait
+  states, a read with prdata zero. For an access already in flight, pready
+  rises with pslverr on the third or fourth apb_clk edge after the pin falls,
+  and req is dropped on the same edge. This needs no dsp_clk edge. A register
+  write that the dsp side has already performed is lost with the register
+  file. A table write in flight may still reach the macro, so only the word
+  being written is undefined.
 
 APB reset alone
   The bridge returns to idle with req low at once. The dsp domain keeps
