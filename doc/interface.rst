@@ -105,7 +105,8 @@ carrier from state OFF: through LISTEN when CTRL.LBT_EN is set, then RAMP_UP
 and CW. Its falling edge, once no frame is in progress, sends the carrier
 through RAMP_DOWN to OFF.
 
-ctl_hop_pending rises when the dwell timer expires while CTRL.HOP_EN is set. No
+ctl_hop_pending rises when the dwell timer expires while CTRL.HOP_EN is set,
+also in the wake time that follows a falling ctl_carrier_on. No
 new frame is then started. When the frame in progress ends, or at once if none
 is, the block moves to the next channel of the hop list: with CTRL.LBT_EN clear
 it retunes phase-continuously in CW; with it set the carrier ramps down,
@@ -122,7 +123,7 @@ ignored. Reset values are those after a dsp reset.
 =======  ============  ====  ===========  ================================================
 Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ================================================
-0x000    ID            RO    0x7DFE0200   [31:16] 0x7DFE block identifier, [15:8]
+0x000    ID            RO    0x7DFE0300   [31:16] 0x7DFE block identifier, [15:8]
                                           all-layer revision, [7:0] metal revision
 0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
@@ -174,15 +175,18 @@ LBT_LAST tells which came last.
 ID[15:0] is the revision of the block. Software tells features by the whole
 revision, not by the metal field alone: STATUS[6] exists on revision 0x0101
 and above, and reads 0 below it. The all-layer revision counts new layouts
-of every mask, and the metal revision counts metal-only changes since the
-last one, so it starts at 0 again on each new all-layer revision.
+of every mask that change the function (a new layout of the same RTL keeps
+it), and the metal revision counts metal-only changes since the last one, so
+it starts at 0 again on each new all-layer revision.
 
 =========  ==========================  ========================
 ID[15:0]   Layout                      STATUS[6] LBT_LAST
 =========  ==========================  ========================
 0x0100     releases 1.0 and 1.1        no, reads 0
 0x0101     release 1.2 (metal change)  yes
-0x0200     revision 2                  yes
+0x0200     revision 2, releases 2.0    yes
+           to 2.2
+0x0300     revision 3, release 2.3     yes
 =========  ==========================  ========================
 
 The phase increment of channel number c is
@@ -241,6 +245,9 @@ Where requests meet on one resource the outcome is:
   ctl_carrier_on rising in cycle n and p + 42 in a hop with LBT_EN clear (p as
   in the hop table of the specification, section Timers and constants). A
   later write applies from the next tune.
+* DWELL against the dwell timer: DWELL is compared with the timer in every
+  cycle in which the timer counts, so a write applies to the dwell in
+  progress.
 * THRESH against a listen: THRESH is compared with the sum when the window
   ends.
 * CAPTURE.DELAY against a capture: DELAY must change only with ARM, or while no

@@ -140,7 +140,8 @@ on a falling edge and bits 15:0 on a rising one. After the edge it holds the
 last value read, so the flat low level is the last falling value and the flat
 high level, which is also the CW level, is the last rising value
 EDGE_TABLE[EDGE_BASE + EDGE_LEN - 1][15:0]. Table values are signed Q1.15. No
-reads are made while a level is held.
+reads are made while a level is held, and EDGE_LEN or EDGE_BASE written then
+applies from the next edge.
 
 A PREAMBLE sends delimiter, data-0, RTcal and TRcal, a FRAME_SYNC delimiter,
 data-0 and RTcal. The delimiter is a symbol with no high part. A DATA word
@@ -514,16 +515,18 @@ For each k >= 1 it forms the phase k x fcw, runs the NCO's 16 micro-rotations
 one per cycle to get cos and sin exactly as ``cossin`` gives them, and
 multiplies g_k by (cos - j sin) one bit of cos and sin per cycle, most
 significant bit first. The products are summed at full precision, g_0 is
-added, and the sum is rounded by 15 bits to Q2.14 with saturation. Each tap
+added, and the sum is rounded by 15 bits to Q2.14. Each tap
 takes 34 cycles and G is ready after 34 (PD_TAPS - 1) + 3 cycles. The same
 bit-serial multiplier then forms, with the held envelope env0,
 
   E = round(env START >> 15)  (16 steps),  C = round(G E >> 15)  (20 steps)
 
 so that the tone, rounded by 5 bits, has the amplitude of G x(n) >> 16. The
-fold is taken only when ``|Re C|`` and ``|Im C|`` are at most 225,000, which holds for
-every tone up to 1.41 times the DAC's full scale; a hotter carrier keeps the
-full tap sum. The whole computation takes C_F = 34 (PD_TAPS - 1) + 42 cycles
+fold is taken only when both parts of the rounded G lie within Q2.14 (-2 to
+2 - 2^-14) and ``|Re C|`` and ``|Im C|`` are at most 225,000, which holds for
+every tone up to 1.41 times the DAC's full scale. Otherwise the hold keeps the
+full tap sum, so a hotter carrier, or taps whose sum leaves Q2.14 (g_0 = 1.5
+and g_1 = 0.8 at w = 0 give G = 2.3), is never folded. The whole computation takes C_F = 34 (PD_TAPS - 1) + 42 cycles
 (76 for two taps, 110 for three).
 
 The NCO marks each folded result with ``fold_out``, one cycle before the
@@ -752,8 +755,9 @@ change at the tick, and phase 6, the cycle after the accepting edge, for
 frame_busy rising on a word taken in CW.
 
 The dwell timer counts cycles in CW and MOD from the entry to CW after a ramp,
-or from a retune. When it reaches DWELL with HOP_EN set, ctl_hop_pending
-rises, DWELL + 1 cycles after the first CW cycle after a ramp or after the
+or from a retune, and DWELL is compared with it in every cycle in which it
+counts, the wake time of a carrier-off included (STATE stays 3 in it). When it
+reaches DWELL with HOP_EN set, ctl_hop_pending rises, DWELL + 1 cycles after the first CW cycle after a ramp or after the
 cycle in which it fell at a retune. The dwell counts as expired at or past
 DWELL, so HOP_EN set, or DWELL lowered, after that raises ctl_hop_pending one
 cycle after the write takes effect.
@@ -765,9 +769,10 @@ frame in progress when it rose still has its ready slot for each of its
 words. The hop takes place once that frame has ended at the DAC port (at once
 if there is none), and ctl_hop_pending falls with hop_done when the new
 channel is in CW. Clearing HOP_EN before the hop has begun withdraws it. A
-carrier-off withdraws a pending hop too, except in the tuning cycles of a
-retune in CW, which complete first. ctl_hop_pending then falls in the cycle
-after STATE reaches OFF, without HOP_DONE.
+carrier-off withdraws a pending hop too, one raised in its wake time included:
+ctl_hop_pending falls in the cycle after STATE reaches OFF, without HOP_DONE.
+A retune in CW whose tuning cycles have begun, and a hop with LBT_EN set that
+has reached RAMP_UP, complete first.
 
 The hop list index starts at 0 after dsp reset and wraps to 0 when the index
 is at or above HOP_LAST. The carrier always starts on the entry in use, and
@@ -784,6 +789,11 @@ earlier pulse would be lost.
 
 With ctl_frame_end in cycle p and LBT_EN clear, the hop goes as below. When
 frame_busy falls after ctl_frame_end, p is the cycle after frame_busy falls.
+With no frame in progress, p is the first cycle with ctl_hop_pending high.
+When ctl_hop_pending rises in the wake time of a carrier-off and
+ctl_carrier_on is high again before that wake time ends, the hop keeps the
+wake time, and p is the cycle after the one in which ctl_carrier_on fell (if
+no frame end is still to come).
 
 ======  ==============================================================
 Cycle   Event
@@ -799,8 +809,9 @@ p + 70  the same at the DAC port
 
 cw_hold is thus low at least 62 cycles before the new increment reaches the
 mixer input (the predistorter needs 11 + PD_TAPS), and en_nco, en_mixer and
-en_predist stay high throughout CW. HOP_EN low in cycle p withdraws the hop.
-LBT_EN is taken at the end of the wake time. With it set, the carrier request
+en_predist stay high throughout CW. HOP_EN low in any cycle from p to p + 40
+withdraws the hop, and from p + 41 on the hop completes. LBT_EN is taken at
+the end of the wake time. With it set, the carrier request
 falls in p + 42 and the ramp down follows the frame at the DAC port.
 
 The chain constants follow from the response of the chain to one envelope
@@ -862,8 +873,12 @@ four with the fourth sample in phase 1, when the mixer's hold registers take
 it. On start the phasor loads the increment on ``fcw`` (the channel under
 test, loaded in the same cycle) and clears its phase; in every phase 1 the
 hold registers take cos and sin of the phase, which then advances by four
-times the increment, so decimated sample k after start is mixed with the
-phase 4 k fcw. Entry i of the octant table, i = 0 to 128, is
+times the increment. start also clears the hold registers, so a sample
+completed in the start cycle is dropped. Decimated sample 0 after start is
+the one completed at the first phase 1 after the start cycle, and sample k is
+mixed with the phase 4 k fcw. With the scheduler's p = 3 (see below), sample 0
+is the sum of the ADC samples of cycles s + 1 to s + 4 for energy_start in
+cycle s. Entry i of the octant table, i = 0 to 128, is
 (round(2047 cos(2 pi i / 1024)), round(2047 sin(2 pi i / 1024))). The
 table's worst spur is -58.7 dBc (phase rounding to 10 bits; the 12-bit
 amplitude alone gives -64 dBc), so a reader 30 dB above THRESH is still
@@ -875,7 +890,8 @@ product of a sample (phase 2 for I, 0 for Q). The bits dropped from integrator
 2 and the combs reach the output only through a difference, so they add no
 offset; the product bits dropped at the input leave an offset of 1/16 of an
 output bit. As these truncations depend on the integrator state, start clears
-the integrators, so that a result depends only on the samples since start.
+the integrators, so that a result depends only on the samples since start
+(with p = 3, exactly the ADC samples after the start cycle).
 
 The channel filter taps are
 
@@ -899,6 +915,10 @@ Step     Action
 24 - 27  I^2 and Q^2, low byte then high byte; lane Q output into its register
 28       the accumulator holds the power, which the window logic takes
 =======  ===================================================================
+
+start returns the sequencer to rest and both pointers to entry 0, so a
+sequence that the last listen left unfinished, when its run_en fell, is
+abandoned.
 
 The response of the whole chain, against the channel centre and with aliasing
 at fs/4 and fs/128 included, is given below for a channel 3 MHz from the
@@ -933,7 +953,7 @@ the filter history, and margin), and the next WINDOW outputs are summed
 then a one-cycle pulse, busy is set when the sum is at or above THRESH, and
 energy_value holds the sum. busy and energy_value keep their values until the
 next done. done follows start by (16 + WINDOW) x 128 + 26 + ((p + 1) mod 4)
-cycles, where p (0 to 3) is the number of cycles from start to the next
+cycles in every listen, where p (0 to 3) is the number of cycles from start to the next
 listen_stb. With the scheduler p is 3, so a window of 256 gives done 34,842
 cycles (262 us) after energy_start.
 
