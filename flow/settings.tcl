@@ -249,7 +249,11 @@ set setup_margin 0.0
 # Routing
 # Global routing keeps Metal2 and Metal3 well below their track counts, which
 # took under half the detailed routing time of a flat 0.2 at this size.
-set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps 40% of its tracks: with 35% (8 of 23 per edge) the second
+# global route of revision 3's first layout left one edge a track over, among
+# the predistorter's tap-1 multiplier terms and the setup repair's buffers on
+# their read data (run route-12).
+set routing_adjustment {Metal2 0.60 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_threads 8
