@@ -340,6 +340,9 @@ module txdfe_tb;
   int unsigned adc_count;
   logic [27:0] adc_table [256];
   int          adc_table_n;
+  real         pair_amp;
+  real         pair_step [2];
+  int unsigned pair_t0;
 
   // reset window: DAC and controller outputs must be idle from the third
   // edge after dsp_rst_n falls until registers leave reset
@@ -602,6 +605,23 @@ module txdfe_tb;
           adc_i = 14'd0;
           adc_q = 14'd0;
         end
+      end
+      5: begin
+        // two tones, the second at half the amplitude, with their phases
+        // counted from pair_t0 (the fall that raised the carrier request)
+        real value_i;
+        real value_q;
+        value_i = 0.0;
+        value_q = 0.0;
+        for (int k = 0; k < 2; k++) begin
+          real phase;
+          phase = pair_step[k] * real'(int'(cyc - pair_t0));
+          phase -= 2.0 * PI * $floor(phase / (2.0 * PI) + 0.5);
+          value_i += pair_amp / real'(k + 1) * $cos(phase);
+          value_q += pair_amp / real'(k + 1) * $sin(phase);
+        end
+        adc_i = 14'($rtoi(value_i + (value_i >= 0.0 ? 0.5 : -0.5)));
+        adc_q = 14'($rtoi(value_q + (value_q >= 0.0 ? 0.5 : -0.5)));
       end
       default: begin
         adc_i = 14'd0;
@@ -1821,6 +1841,10 @@ module txdfe_tb;
   // symbol edges and ramps of EDGE, and a unit gain in LUT0; after power-up
   // the macros hold unknown words, which a four-state run would carry
   task automatic load_basic_tables(logic [15:0] level);
+    load_basic_tables_from(level, 256);
+  endtask
+
+  task automatic load_basic_tables_from(logic [15:0] level, int words);
     int          edge_len;
     int          base;
     logic [15:0] up;
@@ -1834,7 +1858,7 @@ module txdfe_tb;
     end
     load_ramp(level);
     for (int k = 0; k < pd_taps; k++)
-      for (int n = 0; n < 256; n++)
+      for (int n = 0; n < words; n++)
         apb_write(A_LUT + 14'(14'h400 * k + 4 * n), k == 0 ? 32'h4000_0000 : 32'h0);
   endtask
 
@@ -2884,6 +2908,549 @@ module txdfe_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // runs at single rules of the specification, each with its own stimulus
+
+  // One generator for the draws below, so that both simulators draw the
+  // same values for a given +seed.
+  int unsigned draw_state;
+
+  // A linear congruential step, mixed on the way out so that neighbouring
+  // seeds give unrelated draws.
+  function automatic int draw(int low, int high);
+    int unsigned value;
+    draw_state = draw_state * 32'd1664525 + 32'd1013904223;
+    value = draw_state ^ (draw_state >> 16);
+    value = value * 32'h7FEB_352D;
+    value = value ^ (value >> 15);
+    value = value * 32'h846C_A68B;
+    value = value ^ (value >> 16);
+    return low + int'(value % 32'(high - low + 1));
+  endfunction
+
+  // The request rises at a dsp_clk fall whose count is a multiple of 256,
+  // so that the encoder's sample phase repeats from one session to the next.
+  task automatic carrier_on_aligned(output int rise);
+    do
+      @(negedge dsp_clk);
+    while (cyc % 256 != 0);
+    ctl_carrier_on = 1'b1;
+    rise = int'(cyc);
+  endtask
+
+  task automatic wait_until(int count);
+    while (int'(cyc) < count)
+      @(negedge dsp_clk);
+  endtask
+
+  // outputs are read at the dsp_clk fall, after the edge that launched them
+  task automatic wait_ready(input int limit, output int slot);
+    slot = -1;
+    for (int n = 0; n < limit; n++) begin
+      @(negedge dsp_clk);
+      if (ctl_cmd_ready === 1'b1) begin
+        slot = int'(cyc);
+        return;
+      end
+    end
+  endtask
+
+  task automatic carrier_down(string what);
+    @(negedge dsp_clk);
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 8000, what);
+  endtask
+
+  // Edges and ramps of EDGE at a level of 1024, so that the envelope stays
+  // within the first 32 LUT words and only those need a known gain.
+  task automatic load_low_tables();
+    load_basic_tables_from(16'h0400, 32);
+  endtask
+
+  // cw_fold_gain: the fold must keep the carrier of the full tap sum
+  localparam int CW_INDEX = 10000 >> 7;
+
+  task automatic fold_case(string what, logic [31:0] gain0, logic [31:0] gain1, logic [31:0] increment,
+                           int period, int tolerance, bit ramp_words);
+    int level_i [4];
+    int level_q [4];
+    int rise;
+    int start;
+    int last_ready;
+    int off;
+    int first_t;
+    int first_i;
+    int first_q;
+    int di;
+    int dq;
+    // The first case loads every word that the ramp up passes, the later
+    // ones only those around the CW index.
+    apb_write(A_CH_BASE, increment);
+    for (int k = 0; k < pd_taps; k++)
+      for (int n = ramp_words ? 0 : CW_INDEX - 4; n < (ramp_words ? 128 : CW_INDEX + 5); n++)
+        apb_write(A_LUT + 14'(14'h400 * k + 4 * n), k == 0 ? gain0 : (k == 1 ? gain1 : 32'h0));
+
+    carrier_on_aligned(rise);
+    wait_ready(600, start);
+    if (start < 0) begin
+      fail($sformatf("%s: no ready slot in CW", what));
+      carrier_down(what);
+      return;
+    end
+
+    // settled level before the hold, one sample for each phase of the NCO
+    wait_until(start + 2400);
+    for (int n = 0; n < 128; n++) begin
+      @(negedge dsp_clk);
+      if (n < period) begin
+        level_i[cyc % period] = s14(dac_i);
+        level_q[cyc % period] = s14(dac_q);
+      end else if (s14(dac_i) != level_i[cyc % period] || s14(dac_q) != level_q[cyc % period]) begin
+        fail($sformatf("%s: CW not settled %0d cycles after the first ready slot", what, int'(cyc) - start));
+        break;
+      end
+    end
+
+    // through the hold and the fold
+    last_ready = start;
+    off = 0;
+    while (int'(cyc) < start + 4200) begin
+      @(negedge dsp_clk);
+      if (ctl_cmd_ready === 1'b1)
+        last_ready = int'(cyc);
+      di = s14(dac_i) - level_i[cyc % period];
+      dq = s14(dac_q) - level_q[cyc % period];
+      if (di > tolerance || di < -tolerance || dq > tolerance || dq < -tolerance) begin
+        if (off == 0) begin
+          first_t = int'(cyc) - start;
+          first_i = s14(dac_i);
+          first_q = s14(dac_q);
+        end
+        off++;
+      end
+    end
+    if (last_ready > start + 2600)
+      fail($sformatf("%s: ready slot %0d cycles after the first, the chain was not held", what, last_ready - start));
+    if (off != 0)
+      fail($sformatf("%s: CW fold changed the carrier, dac %0d %0d at cycle %0d after the first ready slot against %0d %0d before the hold (%0d samples more than %0d DAC steps off)",
+                     what, first_i, first_q, first_t, level_i[(start + first_t) % period],
+                     level_q[(start + first_t) % period], off, tolerance));
+    else
+      note($sformatf("%s: dac %0d %0d through the hold", what, level_i[0], level_q[0]));
+    carrier_down(what);
+  endtask
+
+  task automatic run_cw_fold_gain();
+    apb_write(A_CTRL, 32'h0);
+    apb_write(A_EDGE, 32'h0000_0004);
+    apb_write(A_CH_STEP, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      apb_write(A_EDGE_TABLE + 14'(4 * k), 32'h07D0_2710);
+      apb_write(A_EDGE_TABLE + 14'(4 * (64 + k)), 32'h07D0_2710);
+    end
+
+    // G = g_0 + g_1 e^(-jkw) of 2.3, -2.3 and j2.3 at increment 0, and 2.3
+    // from a real g_0 and an imaginary g_1 at a quarter turn per cycle.
+    // With the NCO turning, a folded sample and a full-sum sample may each be
+    // a step off G x(n), in opposite directions, so that case allows 2.
+    fold_case("G = 1.5 + 0.8", 32'h6000_0000, 32'h3333_0000, 32'h0, 1, 1, 1'b1);
+    fold_case("G = -1.5 - 0.8", 32'hA000_0000, 32'hCCCD_0000, 32'h0, 1, 1, 1'b0);
+    fold_case("G = j1.5 + j0.8", 32'h0000_6000, 32'h0000_3333, 32'h0, 1, 1, 1'b0);
+    fold_case("G = 1.5 + j0.8 e^(-j pi/2)", 32'h6000_0000, 32'h0000_3333, 32'h4000_0000, 4, 2, 1'b0);
+  endtask
+
+  // edge_length: a larger EDGE_LEN written in CW must not reopen the
+  // finished edge; the next frame runs its edges with the new length
+  localparam int EDGE_FRAME_CYCLES = 32 * (52 + 50 + 140) + L_CMD_DOC + 1000;
+
+  int frame_i [EDGE_FRAME_CYCLES];
+  int frame_q [EDGE_FRAME_CYCLES];
+  int frame_ref_i [EDGE_FRAME_CYCLES];
+  int frame_ref_q [EDGE_FRAME_CYCLES];
+
+  // DAC level of a constant envelope at increment 0 and unit gain
+  function automatic int flat_dac(int level);
+    int x;
+    x = level * 32766;
+    x = x >= 0 ? (x + 16384) >>> 15 : -((-x + 16384) >>> 15);
+    return x >= 0 ? (x + 2) >>> 2 : -((-x + 2) >>> 2);
+  endfunction
+
+  task automatic edge_table_write(int word, int falling, int rising);
+    apb_write(A_EDGE_TABLE + 14'(4 * (word % 256)), {16'(falling), 16'(rising)});
+  endtask
+
+  // One CW session. The EDGE write, if any, is made write_at cycles after
+  // the first ready slot, and a FRAME_SYNC word follows if frame is set.
+  task automatic edge_session(input string what, input int write_at, input logic [31:0] edge_value,
+                              input int level, input bit frame, input int low);
+    int rise;
+    int start;
+    int accept;
+    int expected;
+    int off;
+    int first_t;
+    int first_i;
+    int di;
+    int dq;
+    carrier_on_aligned(rise);
+    wait_ready(600, start);
+    if (start < 0) begin
+      fail($sformatf("%s: no ready slot in CW", what));
+      carrier_down(what);
+      return;
+    end
+
+    // the CW level holds from the settled chain on
+    expected = flat_dac(level);
+    off = 0;
+    fork
+      begin
+        wait_until(start + 2400);
+        while (int'(cyc) < start + 5000) begin
+          @(negedge dsp_clk);
+          di = s14(dac_i) - expected;
+          dq = s14(dac_q);
+          if (di > 1 || di < -1 || dq > 1 || dq < -1) begin
+            if (off == 0) begin
+              first_t = int'(cyc) - start;
+              first_i = s14(dac_i);
+            end
+            off++;
+          end
+        end
+      end
+      begin
+        if (write_at >= 0) begin
+          wait_until(start + write_at);
+          apb_write(A_EDGE, edge_value);
+        end
+      end
+    join
+    if (off != 0)
+      fail($sformatf("%s: EDGE_LEN raised in CW reopened the finished edge, dac_i %0d at cycle %0d after the first ready slot, CW level %0d (%0d samples off)",
+                     what, first_i, first_t, expected, off));
+    if (!frame) begin
+      carrier_down(what);
+      return;
+    end
+
+    // FRAME_SYNC, last, taken in a later ready slot; the word moves on the
+    // edge after the fall that sees ready high
+    ctl_cmd_data = 32'hA000_0000;
+    ctl_cmd_valid = 1'b1;
+    accept = -1;
+    while (accept < 0 && int'(cyc) < start + 5400) begin
+      @(negedge dsp_clk);
+      if (ctl_cmd_ready === 1'b1)
+        accept = int'(cyc);
+    end
+    @(negedge dsp_clk);
+    ctl_cmd_valid = 1'b0;
+    ctl_cmd_data = 32'd0;
+    if (accept < 0) begin
+      fail($sformatf("%s: FRAME_SYNC word not taken", what));
+      carrier_down(what);
+      return;
+    end
+
+    // DAC samples of cycles accept + 1 on, and the delimiter's low level
+    // 32 samples past its first sample
+    frame_i[0] = s14(dac_i);
+    frame_q[0] = s14(dac_q);
+    for (int n = 1; n < EDGE_FRAME_CYCLES; n++) begin
+      @(negedge dsp_clk);
+      frame_i[n] = s14(dac_i);
+      frame_q[n] = s14(dac_q);
+    end
+    if (frame_i[L_CMD_DOC + 32 * 32 - 1] != flat_dac(low) || frame_q[L_CMD_DOC + 32 * 32 - 1] != 0)
+      fail($sformatf("%s: dac %0d %0d in the delimiter, expected %0d 0 from the last falling value",
+                     what, frame_i[L_CMD_DOC + 32 * 32 - 1], frame_q[L_CMD_DOC + 32 * 32 - 1], flat_dac(low)));
+    carrier_down(what);
+  endtask
+
+  task automatic run_edge_length();
+    int write_at;
+    int worst;
+    int level;
+    int low;
+    int first;
+    int off;
+    apb_write(A_CTRL, 32'h0);
+    apb_write(A_PIE0, 32'h3414_5A32);
+    apb_write(A_PIE1, 32'h012C_008C);
+    apb_write(A_EDGE, 32'h0000_0A08);
+    apb_write(A_CH_BASE, 32'h0);
+    apb_write(A_CH_STEP, 32'h0);
+    for (int k = 0; k < pd_taps; k++)
+      for (int n = 0; n < 256; n++)
+        apb_write(A_LUT + 14'(14'h400 * k + 4 * n), k == 0 ? 32'h4000_0000 : 32'h0);
+
+    // rising edges to 1000 (k + 1), falling from 20000 - 100 k; EDGE_LEN 14
+    // written 300 to 1,000 cycles into CW, while the chain still runs
+    for (int k = 0; k < 14; k++) begin
+      edge_table_write(10 + k, 20000 - 100 * k, 1000 * (k + 1));
+      edge_table_write(74 + k, 500 * (13 - k), 500 * (k + 1));
+    end
+    write_at = draw(300, 1000);
+    note($sformatf("EDGE_LEN 8 to 14 at cycle %0d of CW", write_at));
+    edge_session("EDGE_LEN 8 to 14 in CW", write_at, 32'h0000_0A0E, 8000, 1'b0, 0);
+
+    // Random edge words, with the CW level of EDGE_LEN 8 and of EDGE_LEN 14
+    // alike, so that a frame sent with EDGE_LEN 14 from OFF starts from the
+    // same level and is the reference for the frame after the write.
+    level = draw(8000, 16000);
+    for (int k = 0; k < 14; k++) begin
+      int falling;
+      int rising;
+      falling = draw(-16000, 16000);
+      rising = (k == 7 || k == 13) ? level : draw(-16000, 16000);
+      if (k == 13)
+        low = falling;
+      edge_table_write(10 + k, falling, rising);
+      edge_table_write(74 + k, draw(0, 16000), draw(0, 16000));
+    end
+    apb_write(A_EDGE, 32'h0000_0A0E);
+    edge_session("FRAME_SYNC with EDGE_LEN 14 from OFF", -1, 32'h0, level, 1'b1, low);
+    frame_ref_i = frame_i;
+    frame_ref_q = frame_q;
+
+    apb_write(A_EDGE, 32'h0000_0A08);
+    write_at = draw(2700, 4500);
+    note($sformatf("EDGE_LEN 8 to 14 at cycle %0d of CW, in the hold", write_at));
+    edge_session("FRAME_SYNC after EDGE_LEN 8 to 14 in the hold", write_at, 32'h0000_0A0E, level, 1'b1, low);
+    first = -1;
+    off = 0;
+    worst = 0;
+    for (int n = 0; n < EDGE_FRAME_CYCLES; n++) begin
+      if (frame_i[n] != frame_ref_i[n] || frame_q[n] != frame_ref_q[n]) begin
+        if (first < 0)
+          first = n;
+        off++;
+        if (frame_i[n] - frame_ref_i[n] > worst || frame_ref_i[n] - frame_i[n] > worst)
+          worst = frame_i[n] > frame_ref_i[n] ? frame_i[n] - frame_ref_i[n] : frame_ref_i[n] - frame_i[n];
+      end
+    end
+    if (first >= 0)
+      fail($sformatf("frame after EDGE_LEN 8 to 14 in the CW hold: dac %0d %0d in cycle %0d after the accepting edge, %0d %0d with EDGE_LEN 14 from OFF (%0d samples differ, dac_i by up to %0d); the finished edge was resumed",
+                     frame_i[first], frame_q[first], first + 1, frame_ref_i[first], frame_ref_q[first], off, worst));
+    else
+      note($sformatf("frame after EDGE_LEN 8 to 14 in the hold: %0d DAC samples as with EDGE_LEN 14 from OFF",
+                     EDGE_FRAME_CYCLES));
+  endtask
+
+  // listen_restart: a listen that the carrier request cuts off must leave
+  // nothing to the next one, whose ready slots come as after any listen
+  task automatic restart_session(input string what, output int delay);
+    int rise;
+    int slot;
+    apb_write(A_EVENTS, 32'h1F);
+    carrier_on_aligned(rise);
+    wait_ready((16 + 8) * 128 + 2000, slot);
+    delay = slot < 0 ? -1 : slot - rise;
+    if (slot < 0)
+      fail($sformatf("%s: no ready slot after the listen", what));
+    apb_check(A_EVENTS, 32'd1 << EV_LBT_CLEAR, {what, ": EVENTS"});
+    carrier_down(what);
+  endtask
+
+  task automatic run_listen_restart();
+    int window;
+    int reference;
+    int delay;
+    int cut [3];
+    int outputs;
+    int rise;
+    window = draw(1, 8);
+    apb_write(A_CTRL, 32'h2);
+    apb_write(A_CH_BASE, 32'h01F0_0000);
+    apb_write(A_LISTEN, 32'(window));
+    apb_write(A_THRESH, 32'hFFFF_FFFF);
+    load_low_tables();
+
+    restart_session("uninterrupted listen", reference);
+    note($sformatf("LISTEN %0d: first ready slot %0d cycles after the carrier request", window, reference));
+
+    // the request falls 0, 8 or a drawn 0 to 16 cycles past a multiple of
+    // 128 after energy_start, which the scheduler pulses 10 cycles after it
+    // sees the request
+    cut[0] = 0;
+    cut[1] = 8;
+    cut[2] = draw(0, 16);
+    for (int c = 0; c < 3; c++) begin
+      outputs = draw(1, 15 + window);
+      carrier_on_aligned(rise);
+      wait_until(rise + 10 + 128 * outputs + cut[c]);
+      ctl_carrier_on = 1'b0;
+      wait_state(ST_OFF, 400, "listen cut off");
+      restart_session("listen after a cut-off one", delay);
+      if (delay != reference)
+        fail($sformatf("cut-off listen moved the next one's done: first ready slot %0d cycles after the carrier request, %0d after an uninterrupted listen (cut %0d cycles past output %0d)",
+                       delay, reference, cut[c], outputs));
+    end
+  endtask
+
+  // energy_start: listens of one input read one ENERGY, whatever came
+  // before energy_start. A clear listen ramps up, and the request falls
+  // once done has passed. A busy one listens again, and the request falls
+  // about 50 cycles into that listen, before its channel filter first runs.
+  task automatic energy_session(input string what, input int window, input bit busy,
+                                output logic [31:0] energy);
+    int rise;
+    logic [31:0] events;
+    apb_write(A_EVENTS, 32'h1F);
+    carrier_on_aligned(rise);
+    pair_t0 = rise;
+    wait_until(rise + (16 + window) * 128 + 100);
+    ctl_carrier_on = 1'b0;
+    apb_read(A_EVENTS, events);
+    if (events[EV_LBT_CLEAR:EV_LBT_BUSY] !== (busy ? 2'b01 : 2'b10))
+      fail($sformatf("%s: EVENTS %h, one %s listen expected", what, events, busy ? "busy" : "clear"));
+    apb_read(A_ENERGY, energy);
+    wait_state(ST_OFF, 8000, what);
+  endtask
+
+  task automatic run_energy_start();
+    logic [31:0] energy [6];
+    logic [31:0] other;
+    logic [31:0] channel;
+    int          window;
+    real         fs;
+    real         offset;
+    real         level_db;
+    fs = 1.0e9 / dsp_period_ns;
+    window = draw(8, 31);
+    channel = 32'(draw(32'h0100_0000, 32'h0600_0000));
+    level_db = 14.0 + real'(draw(0, 190)) / 10.0;
+    offset = real'(draw(-60, 60)) * 1.0e3;
+    apb_write(A_CTRL, 32'h2);
+    apb_write(A_HOP, 32'h0);
+    apb_write(A_CH_BASE, channel);
+    apb_write(A_CH_STEP, 32'h0);
+    apb_write(A_LISTEN, 32'(window));
+    apb_write(A_THRESH, 32'hFFFF_FFFF);
+    load_low_tables();
+
+    pair_amp = 8191.0 * $pow(10.0, -level_db / 20.0);
+    pair_step[0] = 2.0 * PI * (real'(int'(channel)) / 4294967296.0 * fs + offset) / fs;
+    pair_step[1] = pair_step[0] + 2.0 * PI * (draw(0, 1) == 1 ? 250.0e3 : -250.0e3) / fs;
+    adc_mode = 5;
+    note($sformatf("LISTEN %0d, CH_BASE %h, tone %0.1f dB below full scale %0.0f kHz from the channel",
+                   window, channel, level_db, offset / 1.0e3));
+
+    // listens 2 and 5 follow one on another channel
+    for (int n = 0; n < 6; n++) begin
+      if (n == 1 || n == 4) begin
+        apb_write(A_CH_BASE, channel + 32'h0080_0000 * 32'(n));
+        apb_write(A_THRESH, 32'h0);
+        energy_session("listen on another channel", window, 1'b1, other);
+        apb_write(A_CH_BASE, channel);
+        apb_write(A_THRESH, 32'hFFFF_FFFF);
+      end
+      energy_session("listen", window, 1'b0, energy[n]);
+      note($sformatf("listen %0d: ENERGY %0d", n + 1, energy[n]));
+      if (energy[n] == 32'hFFFF_FFFF || energy[n] < 32'd1000)
+        fail($sformatf("listen %0d: ENERGY %0d, out of the range this run needs", n + 1, energy[n]));
+      if (n > 0 && energy[n] !== energy[0])
+        fail($sformatf("listen %0d of the same input: ENERGY %0d, listen 1 read %0d; the result depends on what came before energy_start",
+                       n + 1, energy[n], energy[0]));
+    end
+    adc_mode = 0;
+  endtask
+
+  // dwell_wake: the dwell running out in the wake time of a carrier-off
+  // raises ctl_hop_pending on time, and no ready slot follows
+  task automatic dwell_session(input string what, input int lead, input int due, input bit word,
+                               output int hop_rise, output int first_slot);
+    int rise;
+    int slot;
+    bit in_off;
+    hop_rise = -1;
+    first_slot = -1;
+    carrier_on_aligned(rise);
+
+    // ports until OFF, while the host polls STATE; the request falls lead
+    // cycles before the edge that is due to raise ctl_hop_pending
+    slot = -1;
+    in_off = 1'b0;
+    fork
+      begin
+        while (!in_off) begin
+          if (lead > 0 && int'(cyc) == rise + due - lead - 1)
+            ctl_carrier_on = 1'b0;
+          if (word && int'(cyc) == rise + due - 1) begin
+            ctl_cmd_data = 32'h2500_0015;
+            ctl_cmd_valid = 1'b1;
+          end
+          @(negedge dsp_clk);
+          if (hop_rise < 0 && ctl_hop_pending === 1'b1)
+            hop_rise = int'(cyc) - rise;
+          if (first_slot < 0 && ctl_cmd_ready === 1'b1)
+            first_slot = int'(cyc) - rise;
+          if (slot < 0 && ctl_cmd_ready === 1'b1 && ctl_cmd_valid)
+            slot = int'(cyc) - rise;
+          if (lead == 0 && hop_rise >= 0 && int'(cyc) == rise + hop_rise + 200)
+            ctl_carrier_on = 1'b0;
+        end
+      end
+      begin
+        wait_dsp(400);
+        wait_state(ST_OFF, 16000, what);
+        in_off = 1'b1;
+      end
+    join
+    ctl_cmd_valid = 1'b0;
+    ctl_cmd_data = 32'd0;
+    if (lead > 0) begin
+      if (hop_rise != due)
+        fail($sformatf("dwell run out in the wake time dropped: ctl_hop_pending %s, due at cycle %0d after the carrier request (%s)",
+                       hop_rise < 0 ? "stayed low" : $sformatf("rose at cycle %0d", hop_rise), due, what));
+      if (slot >= 0)
+        fail($sformatf("ready slot after the dwell ran out in the wake time: DATA word taken at cycle %0d after the carrier request, %0d after the dwell's end (%s)",
+                       slot, slot - due, what));
+      if (ctl_hop_pending !== 1'b0)
+        fail($sformatf("%s: ctl_hop_pending still high in OFF", what));
+    end
+  endtask
+
+  task automatic run_dwell_wake();
+    int dwell;
+    int due;
+    int hop_rise;
+    int slot;
+    int lead;
+    string what;
+    dwell = draw(1000, 1099);
+    apb_write(A_CTRL, 32'h4);
+    apb_write(A_CH_BASE, 32'h0800_0000);
+    apb_write(A_CH_STEP, 32'h0010_0000);
+    apb_write(A_HOP, 32'h3);
+    apb_write(A_DWELL, 32'(dwell));
+    for (int n = 0; n < 4; n++)
+      apb_write(A_HOP_LIST + 14'(4 * n), 32'(5 + 9 * n));
+    load_low_tables();
+
+    // The dwell's end with the carrier held gives the cycle, counted from
+    // the request, at which ctl_hop_pending is due. CW starts at most 31
+    // cycles before its first ready slot.
+    dwell_session("dwell run out in CW", 0, 0, 1'b0, due, slot);
+    note($sformatf("DWELL %0d: ctl_hop_pending at cycle %0d after the carrier request, first ready slot at %0d",
+                   dwell, due, slot));
+    if (due < slot + dwell + 1 - 31 || due > slot + dwell + 1)
+      fail($sformatf("ctl_hop_pending %0d cycles after the first ready slot, DWELL %0d", due - slot, dwell));
+
+    // The request falls 1 to 40 cycles before the dwell's end. The word
+    // raised in the cycle of that end goes with a lead of 2, so that the
+    // wake time still holds a whole sample with its ready slot.
+    for (int n = 0; n < 3; n++) begin
+      lead = n == 0 ? 2 : draw(2, 39);
+      what = $sformatf("request low %0d cycles before the dwell's end", lead);
+      if (n == 0)
+        what = {what, ", a word waiting"};
+      dwell_session(what, lead, due, n == 0, hop_rise, slot);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   initial begin
     errors = 0;
     reports = 0;
@@ -2906,6 +3473,8 @@ module txdfe_tb;
       dump_from = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("seed=%d", draw_state))
+      draw_state = 32'd34;
     if (!$value$plusargs("metal_revision=%h", metal_revision))
       metal_revision = 8'h00;
     id_value = {ID_FIXED, metal_revision};
@@ -2923,6 +3492,11 @@ module txdfe_tb;
       "tables":   run_tables();
       "resets":   run_resets();
       "lbt_last": run_lbt_last();
+      "cw_fold_gain":   run_cw_fold_gain();
+      "edge_length":    run_edge_length();
+      "listen_restart": run_listen_restart();
+      "energy_start":   run_energy_start();
+      "dwell_wake":     run_dwell_wake();
       default:    fail({"unknown run ", test_name});
     endcase
     wait_dsp(16);
