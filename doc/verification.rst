@@ -139,110 +139,171 @@ Runs
 
 The run times are wall-clock seconds of one run in the simulator's two-state
 build, on one core of the chip machine, with the build already made; the
-first nine take about 2.3 s together and lbt_last about 2.9 s. The simulator's four-state
-engine runs each of them too, with the same verdicts.
+first nine take about 2.3 s together and lbt_last about 2.9 s. The last five
+were timed later on a busier machine, where the first nine took 5.5 s
+together, so their figures are high against the others'. The simulator's
+four-state engine runs each of them too, with the same verdicts.
 
-=========  ==================================================  ==========
-Run        What it checks                                      Time (s)
-=========  ==================================================  ==========
-workload   PR-ASK at Tari 6.25 us (26 samples), three frames   0.3
-           of three or four words (PREAMBLE or FRAME_SYNC,
-           then DATA) each after about 40 samples of CW. DAC
-           stream and controller outputs against the
-           reference, latency of every word and symbol,
-           ctl_frame_end, phase steps. Prints ``FIGURE
-           dac_samples_per_cycle``: the DAC samples that
-           equal the reference stream (in blocks of 256 whose
-           DAC-only hash matches), per cycle of the
-           reference's transmit window (cycles 1,117 to
-           63,488, from the first to the last non-zero
-           sample). One sample is presented every cycle, so a
-           correct design gives 1.0
-dsb25      DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     0.2
-           and two DATA words, with the same checks
-cw         CW as the first transmission after reset, the CW    0.2
-           fold, a frame and the return to the fold. Then the
-           carrier is dropped, LUT0 words around the CW index
-           are rewritten and CW at the same level must use
-           the new gain. A third segment runs CW at 0x6000
-           through a mask of DC gain exactly 1 at 2.3 MHz, so
-           that env x sin is an exact tie whenever sin = 2
-           mod 4 (ties away from zero, positive products),
-           with G = 0.9 + j0.9; the DAC stream against the
-           reference, and a capture with DELAY 31 (the whole
-           delay line) armed at cycle 3000, every transmit
-           word against the model's x(n)
-hop        HOP_EN with DWELL 8000 and four list entries,       0.2
-           DSB-ASK, a frame across the second expiry.
-           ctl_hop_pending, ready slots only for the frame in
-           progress while it is high, retune in list order,
-           no retune at the DAC inside the frame, phase
-           continuity at each step, STATUS.CHANNEL, FCW and
-           EVENTS.HOP_DONE
-protocol   Against the reference, with Tari 8 samples and      0.2
-           EDGE_LEN 3 at EDGE_BASE 0xFE (table addresses
-           wrap): a frame that starts with DATA, a kind-3
-           word with count 31 (24 bits), a one-bit frame
-           taken right behind it (two frame ends in flight),
-           a late word (underrun) whose word starts the next
-           frame from the CW hold, and a carrier drop inside
-           a PREAMBLE frame. The low level is -32768 and the
-           mask gain 1.7, so PR-ASK negation and the filters
-           saturate; the crossing and phase checks are left
-           out, the stream is bit-exact. STATUS, EVENTS
-           (UNDERRUN) and FCW against the reference
-lbt        Against the reference, with an ADC tone from the    0.3
-           stimulus (fs/64): LBT_EN and HOP_EN, WINDOW 8, the
-           first list entry busy, the next clear, a frame,
-           then a dwell expiry during it that ramps down,
-           listens on the next entry and ramps up. A second
-           segment listens 50 kHz from the tone with THRESH
-           at its maximum, the same listen again, then with
-           THRESH equal to the energy just read (busy: at or
-           above) and above every energy read (clear). The
-           DAC stream times every verdict; STATUS, EVENTS,
-           ENERGY and FCW against the reference after each
-           segment
-listen     LBT_EN with WINDOW 64. An on-channel tone gives     0.2
-           the reference energy E; THRESH is set to E / 1000.
-           Tones of the same amplitude at +200 kHz and -500
-           kHz must read clear with at most E / 10^4, and a
-           tone 24 dB down on the channel must read busy with
-           E / 256 within 1 dB
-tables     Reset value of every register, read-back with       0.4
-           reserved bits, paddr[1:0] ignored, PSLVERR for
-           unmapped addresses, writes to read-only registers
-           and table access with the carrier on; a dsp reset
-           then restores every register. Load and read-back
-           of the edge table and every LUT. Two captures in
-           CW with DELAY 0 and 5 against an ADC count started
-           with the carrier request: consecutive counts,
-           transmit words turning by the NCO step, DELAY 5
-           moving the pairs by exactly 5. A capture armed in
-           OFF with DELAY 2 (busy in OFF, done in CW,
-           transmit words 0, consecutive ADC words), and one
-           with DELAY 0 armed late in RAMP_DOWN that tx_on
-           cuts off (busy again in OFF, no CAP_DONE), which
-           must restart and fill the whole buffer in the next
-           session, word 0 with the ADC sample of the cycle
-           before word 1's. Twelve dsp resets in mid table
-           write, then every table word read back
-resets     dsp reset alone in a frame with APB traffic, an     0.2
-           access and a carrier request in the first cycle
-           after it, APB reset alone eight times during a
-           write with a frame running, both resets together
-           at their minimum, an APB reset at its minimum
-           inside a dsp reset (an access set up in the first
-           cycle after apb_rst_n rises is refused after
-           exactly two wait states, as the two-flop release
-           gives, the next one after none), dsp reset at each
-           of 26 offsets into an APB transfer, an access with
-           dsp_rst_n held and dsp_clk stopped (PSLVERR within
-           3 wait states), and both resets in test mode
-=========  ==================================================  ==========
+==============  ==================================================  ==========
+Run             What it checks                                      Time (s)
+==============  ==================================================  ==========
+workload        PR-ASK at Tari 6.25 us (26 samples), three frames   0.3
+                of three or four words (PREAMBLE or FRAME_SYNC,
+                then DATA) each after about 40 samples of CW. DAC
+                stream and controller outputs against the
+                reference, latency of every word and symbol,
+                ctl_frame_end, phase steps. Prints ``FIGURE
+                dac_samples_per_cycle``: the DAC samples that
+                equal the reference stream (in blocks of 256 whose
+                DAC-only hash matches), per cycle of the
+                reference's transmit window (cycles 1,117 to
+                63,488, from the first to the last non-zero
+                sample). One sample is presented every cycle, so a
+                correct design gives 1.0
+dsb25           DSB-ASK at Tari 25 us (104 samples), FRAME_SYNC     0.2
+                and two DATA words, with the same checks
+cw              CW as the first transmission after reset, the CW    0.2
+                fold, a frame and the return to the fold. Then the
+                carrier is dropped, LUT0 words around the CW index
+                are rewritten and CW at the same level must use
+                the new gain. A third segment runs CW at 0x6000
+                through a mask of DC gain exactly 1 at 2.3 MHz, so
+                that env x sin is an exact tie whenever sin = 2
+                mod 4 (ties away from zero, positive products),
+                with G = 0.9 + j0.9; the DAC stream against the
+                reference, and a capture with DELAY 31 (the whole
+                delay line) armed at cycle 3000, every transmit
+                word against the model's x(n)
+hop             HOP_EN with DWELL 8000 and four list entries,       0.2
+                DSB-ASK, a frame across the second expiry.
+                ctl_hop_pending, ready slots only for the frame in
+                progress while it is high, retune in list order,
+                no retune at the DAC inside the frame, phase
+                continuity at each step, STATUS.CHANNEL, FCW and
+                EVENTS.HOP_DONE
+protocol        Against the reference, with Tari 8 samples and      0.2
+                EDGE_LEN 3 at EDGE_BASE 0xFE (table addresses
+                wrap): a frame that starts with DATA, a kind-3
+                word with count 31 (24 bits), a one-bit frame
+                taken right behind it (two frame ends in flight),
+                a late word (underrun) whose word starts the next
+                frame from the CW hold, and a carrier drop inside
+                a PREAMBLE frame. The low level is -32768 and the
+                mask gain 1.7, so PR-ASK negation and the filters
+                saturate; the crossing and phase checks are left
+                out, the stream is bit-exact. STATUS, EVENTS
+                (UNDERRUN) and FCW against the reference
+lbt             Against the reference, with an ADC tone from the    0.3
+                stimulus (fs/64): LBT_EN and HOP_EN, WINDOW 8, the
+                first list entry busy, the next clear, a frame,
+                then a dwell expiry during it that ramps down,
+                listens on the next entry and ramps up. A second
+                segment listens 50 kHz from the tone with THRESH
+                at its maximum, the same listen again, then with
+                THRESH equal to the energy just read (busy: at or
+                above) and above every energy read (clear). The
+                DAC stream times every verdict; STATUS, EVENTS,
+                ENERGY and FCW against the reference after each
+                segment
+listen          LBT_EN with WINDOW 64. An on-channel tone gives     0.2
+                the reference energy E; THRESH is set to E / 1000.
+                Tones of the same amplitude at +200 kHz and -500
+                kHz must read clear with at most E / 10^4, and a
+                tone 24 dB down on the channel must read busy with
+                E / 256 within 1 dB
+tables          Reset value of every register, read-back with       0.4
+                reserved bits, paddr[1:0] ignored, PSLVERR for
+                unmapped addresses, writes to read-only registers
+                and table access with the carrier on; a dsp reset
+                then restores every register. Load and read-back
+                of the edge table and every LUT. Two captures in
+                CW with DELAY 0 and 5 against an ADC count started
+                with the carrier request: consecutive counts,
+                transmit words turning by the NCO step, DELAY 5
+                moving the pairs by exactly 5. A capture armed in
+                OFF with DELAY 2 (busy in OFF, done in CW,
+                transmit words 0, consecutive ADC words), and one
+                with DELAY 0 armed late in RAMP_DOWN that tx_on
+                cuts off (busy again in OFF, no CAP_DONE), which
+                must restart and fill the whole buffer in the next
+                session, word 0 with the ADC sample of the cycle
+                before word 1's. Twelve dsp resets in mid table
+                write, then every table word read back
+resets          dsp reset alone in a frame with APB traffic, an     0.2
+                access and a carrier request in the first cycle
+                after it, APB reset alone eight times during a
+                write with a frame running, both resets together
+                at their minimum, an APB reset at its minimum
+                inside a dsp reset (an access set up in the first
+                cycle after apb_rst_n rises is refused after
+                exactly two wait states, as the two-flop release
+                gives, the next one after none), dsp reset at each
+                of 26 offsets into an APB transfer, an access with
+                dsp_rst_n held and dsp_clk stopped (PSLVERR within
+                3 wait states), and both resets in test mode
+cw_fold_gain    Edge and ramp words 10000 and CW at increment 0,    0.33
+                every LUT 0 word 1.5 and every LUT 1 word 0.8, so
+                that G = 2.3 lies outside Q2.14; then G = -2.3 and
+                G = j2.3, and G = 2.3 from 1.5 and j0.8 at a
+                quarter turn per cycle. From the settled CW level
+                through the hold and the fold, every DAC sample
+                within one step of the sample of the same NCO
+                phase before the hold (two at the turning
+                increment), and no ready slot once the chain is
+                held
+edge_length     PIE0 0x34145A32, PIE1 0x012C008C, EDGE_LEN 8 at     0.38
+                EDGE_BASE 10, rising edge words 1000 (k + 1).
+                EDGE_LEN 14 written 300 to 1,000 cycles into CW:
+                from cycle 2,400 to 5,000 of CW the DAC stays
+                within one step of the CW envelope's 8000 / 4.
+                Then random edge
+                words whose CW level is the same with EDGE_LEN 8
+                and 14, EDGE_LEN 14 written 2,700 to 4,500 cycles
+                into CW (in the hold) and a FRAME_SYNC word: its
+                DAC samples from the accepting edge must equal,
+                bit for bit, those of the same frame sent with
+                EDGE_LEN 14 from OFF, and the delimiter's low
+                level must be the last falling value
+listen_restart  LBT_EN, WINDOW 1 to 8, THRESH at its maximum, the   0.20
+                ADC at zero. The first ready slot after a listen,
+                counted from the carrier request, must come in the
+                same cycle after a listen whose request fell 0, 8
+                and 0 to 16 cycles past a multiple of 128 cycles
+                after energy_start as after an uninterrupted one,
+                since done follows energy_start by (16 + WINDOW) x
+                128 + 26 cycles in every listen
+energy_start    LBT_EN, WINDOW 8 to 31, at the ADC a tone 14 to 33  0.47
+                dB below full scale within 60 kHz of the channel
+                and one of half its amplitude 250 kHz from it,
+                both with their phases counted from the carrier
+                request. Six clear listens from OFF, the second
+                and the fifth after a busy listen on another
+                channel, must read the same ENERGY
+dwell_wake      HOP_EN with four list entries, DWELL 1000 to 1099.  0.20
+                A session with the carrier held gives the cycle of
+                ctl_hop_pending, counted from the carrier request
+                (DWELL + 1 after the first CW cycle, held to the
+                first ready slot). Three sessions drop the request
+                2 to 39 cycles before that cycle: ctl_hop_pending
+                must rise in it and be low again in OFF, and a
+                DATA word marked last, raised in that cycle in the
+                first session, must not be taken
+==============  ==================================================  ==========
 
 The bench judges nothing before the reset has acted, so it also serves the
 random-start runs.
+
+The last five runs each hold one rule that release 2.2 broke. Each ended in
+BENCH FAIL on release 2.2's RTL and passes on the repaired RTL, in both
+simulators, and in the two-state build with PD_TAPS = 3 as well. They take no
+reference vectors. Where a
+rule gives no figure that the ports show, a run compares two sessions that
+differ only in the case under test, each started from OFF with the carrier
+request on a dsp_clk count that is a multiple of 256, so that the encoder's
+sample phase is the same in both. Their drawn values (WINDOW, DWELL, table
+words, tone and cycles of a write or a carrier drop) come from ``+seed``, 34
+when it is not given, through a generator of the bench's own, so that both
+simulators draw the same values.
 
 Run lbt_last
 ~~~~~~~~~~~~
