@@ -47,7 +47,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=protocol", "+test=lbt", "+test=listen", "+test=tables", "+test=resets", "+test=lbt_last", "+test=cw_fold_gain", "+test=edge_length", "+test=listen_restart", "+test=energy_start", "+test=dwell_wake"]
+    "plusargs": ["+test=workload", "+test=dsb25", "+test=cw", "+test=hop", "+test=protocol", "+test=lbt", "+test=listen", "+test=tables", "+test=resets", "+test=lbt_last", "+test=rules"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txdfe.py",

@@ -295,7 +295,11 @@ random-start runs.
 
 The last five runs each hold one rule that release 2.2 broke. Each ended in
 BENCH FAIL on release 2.2's RTL and passes on the repaired RTL, in both
-simulators, and in the two-state build with PD_TAPS = 3 as well. They take no
+simulators, and in the two-state build with PD_TAPS = 3 as well. Sign-off
+takes at most twelve runs, so its list (``design.json``) has the five as one
+run, ``rules``, which takes them in turn with a dsp reset between them. On
+release 2.2's RTL that run ends in BENCH FAIL with 17 failed checks, each of
+the five rules among them, and on the repaired RTL in BENCH PASS. They take no
 reference vectors. Where a
 rule gives no figure that the ports show, a run compares two sessions that
 differ only in the case under test, each started from OFF with the carrier

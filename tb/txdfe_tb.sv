@@ -3450,6 +3450,25 @@ module txdfe_tb;
     end
   endtask
 
+  // The five single-rule runs one after another, for sign-off's limit of
+  // twelve runs. A dsp reset between them returns every register to its
+  // reset value, and each run loads the tables that it reads.
+  task automatic run_rules();
+    run_cw_fold_gain();
+    dsp_reset_pulse();
+    wait_dsp(16);
+    run_edge_length();
+    dsp_reset_pulse();
+    wait_dsp(16);
+    run_listen_restart();
+    dsp_reset_pulse();
+    wait_dsp(16);
+    run_energy_start();
+    dsp_reset_pulse();
+    wait_dsp(16);
+    run_dwell_wake();
+  endtask
+
   // ---------------------------------------------------------------------
   initial begin
     errors = 0;
@@ -3497,6 +3516,7 @@ module txdfe_tb;
       "listen_restart": run_listen_restart();
       "energy_start":   run_energy_start();
       "dwell_wake":     run_dwell_wake();
+      "rules":          run_rules();
       default:    fail({"unknown run ", test_name});
     endcase
     wait_dsp(16);
