@@ -318,7 +318,15 @@ the scheduler's terms at (813, 725) um with one site of padding on every
 ``a22oi`` (run route-10). Before the first global placement every ``a22oi``
 now gets two sites of padding on each side (settings ``padded_masters`` and
 ``padded_sites``), and the placement stage stops with FLW-0624 when it
-finds none. Release 2.1's layout passed the gate with no overflow.
+finds none. Releases 2.1 and 2.2 passed the gate with no overflow.
+
+It stopped a fourth time on revision 3's first layout, again on one Metal2
+edge, at (1,342, 851) um among the predistorter's tap-1 multiplier terms
+(``a22oi`` and ``o21ai``) and the setup repair's inverters on their read
+data, after the repair on the global routes; the first global route had no
+edge over. Global routing now keeps 40% of Metal2's tracks instead of 35%
+(setting ``routing_adjustment``), 9 tracks an edge instead of 8, and the
+layout passed the gate (run route-12).
 
 Port registers
 ~~~~~~~~~~~~~~

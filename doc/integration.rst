@@ -413,12 +413,12 @@ Their ports are on the south edge, west of the south macros. No chain
 crosses a clock domain, so the chains need no lockup latch and the tester
 need not pulse the two clocks in phase. The price is a longer shift. The
 longest chain makes a pattern take 1,112 shift cycles, where eight balanced
-chains of the 7,870 scan flops would take 984.
+chains of the 7,871 scan flops would take 984.
 
-The chain lengths and spare flops below were read from release 2.2's final
+The chain lengths and spare flops below were read from release 2.3's final
 netlist by the scan shift check of ``make own-checks``, which shifted every
-chain at its length and traced 7,870 scan flops, 140 of them spares (run
-release-2.2).
+chain at its length and traced 7,871 scan flops, 140 of them spares (run
+release-2.3).
 
 =====  ========  =====  ======  ===============  ================
 Chain  Clock     Flops  Spares  Input            Output
@@ -426,16 +426,17 @@ Chain  Clock     Flops  Spares  Input            Output
 0      dsp_clk   1,111  35      ``scan_in[0]``   ``scan_out[0]``
 1      dsp_clk   1,112  0       ``scan_in[1]``   ``scan_out[1]``
 2      dsp_clk   1,112  35      ``scan_in[2]``   ``scan_out[2]``
-3      dsp_clk   1,111  0       ``scan_in[3]``   ``scan_out[3]``
-4      dsp_clk   1,112  35      ``scan_in[4]``   ``scan_out[4]``
-5      dsp_clk   1,112  0       ``scan_in[5]``   ``scan_out[5]``
+3      dsp_clk   1,112  0       ``scan_in[3]``   ``scan_out[3]``
+4      dsp_clk   1,112  34      ``scan_in[4]``   ``scan_out[4]``
+5      dsp_clk   1,112  1       ``scan_in[5]``   ``scan_out[5]``
 6      dsp_clk   1,112  35      ``scan_in[6]``   ``scan_out[6]``
 7      apb_clk   88     0       ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ======  ===============  ================
 
 Every layout of revision 2 has the same 7,782 dsp_clk flops and so the
-lengths that the placement stage reported on step 1 (run route-08), but
-each placement decides how the spares fall into the chains. On step 1 the
+lengths that the placement stage reported on step 1 (run route-08), and
+revision 3 has one more (the fold's gain range flag), but each placement
+decides how the spares fall into the chains. On step 1 the
 chains cut the serpentine through the spare groups, so chains 0 to 6 held
 35, 0, 35, 0, 35, 10 and 25 of them (counted along the chains in its final
 DEF). On release 2.1's layout the check traced the same 7,870 scan flops
@@ -615,9 +616,9 @@ frozen checks passed on the flip and on the flip back (run drill-04).
 Revisions and what the chip team takes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID reads 0x7DFE0200 on revision 2. ID[15:8] counts new layouts of every mask
-and ID[7:0] the metal-only changes since the last one, so the first such
-change on revision 2 would read 0x0201. Software tells features by the whole
+ID reads 0x7DFE0300 on revision 3. ID[15:8] counts new layouts of every mask
+that change the function, and ID[7:0] the metal-only changes since the last
+one, so the first such change on revision 3 would read 0x0301. Software tells features by the whole
 of ID[15:0], not by the metal field alone, since STATUS[6] LBT_LAST exists
 from 0x0101 on and reads 0 below it (the interface document, section
 Registers).
@@ -627,7 +628,9 @@ ID[15:0]   Layout                      STATUS[6] LBT_LAST
 =========  ==========================  ===================================
 0x0100     releases 1.0 and 1.1        no, reads 0
 0x0101     release 1.2, metal change   yes, made in metal with spare cells
-0x0200     revision 2                  yes, in the RTL
+0x0200     revision 2, releases 2.0    yes, in the RTL
+           to 2.2
+0x0300     revision 3, release 2.3     yes, in the RTL
 =========  ==========================  ===================================
 
 Release 1.2 made LBT_LAST in metal on release 1.1 (change eco1). It used 26
@@ -652,6 +655,25 @@ Release 2.2 is again a new layout of every mask, with release 2.1's RTL and
 so the same ID value. Against release 2.1 the chip team takes its new views
 and masks and runs ATPG again, because the scan stitch now orders the chains
 with the port registers at their pins (run port-01).
+
+Revision 3 (release 2.3) is a new layout of every mask with four behaviours
+of revision 2 repaired, none of them a register or port change:
+
+* the CW fold is taken only when both parts of its gain G lie within Q2.14,
+  so tap gains whose sum leaves it (g_0 = 1.5 with g_1 = 0.8, say) keep the
+  carrier that the taps give, where revision 2 folded it 13% weaker;
+* EDGE_LEN raised in CW no longer reopens the finished edge;
+* ENERGY depends only on the samples since energy_start, and a listen that
+  follows one cut short by ctl_carrier_on ends at the documented time (it
+  came 128 cycles early);
+* a dwell that runs out in the wake time of a carrier-off raises
+  ctl_hop_pending, so no word is taken on the old channel.
+
+Software that reads ENERGY against THRESH set from an earlier reading of the
+same input, or that relies on the fold for such gains, tells the two by
+ID[15:8]. Against release 2.2 the chip team takes the new views and masks,
+runs ATPG again (the chains keep their ports and lengths, their order is new)
+and notes the ID value 0x7DFE0300.
 
 Releases
 --------

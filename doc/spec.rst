@@ -1765,9 +1765,11 @@ Routing
 
 Global routing runs on Metal2 to Metal5 with the tracks of the floorplan
 (0.48 um on Metal1, Metal3 and Metal5, 0.42 um on Metal2 and Metal4) and
-reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for what
+reserves 60% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for what
 detailed routing needs around pins and vias; at this size that took under half
-the detailed routing time of a flat 20%. Setup and hold are repaired again on
+the detailed routing time of a flat 20%. With 65% of Metal2 reserved, revision
+3's first layout left one Metal2 edge a track over its 8 tracks (run
+route-12). Setup and hold are repaired again on
 the global routes' parasitics, the cells are legalized and the moved nets
 routed again. Antennas are repaired on the global routes with a margin of 10%
 of each ratio (diodes, ``sg13g2_antennanp``, and jumpers to higher metal), and
@@ -1895,9 +1897,9 @@ change added, and the router moved a few micrometres of it aside (run
 drill-01 traces them). Its patch, change list and configuration are at
 release 1.2's commit; revision 2 has LBT_LAST in its RTL.
 
-The drill on revision 2's final layout flips ID[0] and then flips it back,
+The drill on revision 3's final layout flips ID[0] and then flips it back,
 each with a move entry, and checks each against a synthesis of its own RTL
-(run drill-01).
+(runs drill-01 and drill-05).
 
 GDS
 ~~~
