@@ -802,11 +802,11 @@ because its activity is not the intended state.
 Open items
 ----------
 
-Release 2.2 completes the specification, the interface, the integration
+Release 2.3 completes the specification, the interface, the integration
 notes and the design review's table (H1 to H5, J1 to J3, K1 to K5 and L1 to
 L5 covered, with the misses below). The reference model and the RTL are
-bit-exact with each other. The locked testbench passes its ten runs, and
-passes in the three timed runs on the final netlist too. Both modes are
+bit-exact with each other. The testbench passes its eleven runs, and passes
+in the three timed runs on the final netlist too. Both modes are
 constrained. The flow runs from synthesis through the pins of the table, the
 port registers held at their pins, the spare cells, the metal revision's
 pairs, scan stitching, the clock tree, routing and the timing ECO stage to
@@ -816,44 +816,38 @@ shift, reset from X, latencies, utilization, pins, port registers, metal
 revision, hold buffers, power and power-state rules), the views with their
 read-back and the metal revision drill.
 
-These stay open on release 2.2:
+These stay open on release 2.3:
 
-* The clock network and hold cells draw 6.183 mW at full load, 0.196 mW
-  above step 1's 5.987 mW (run power-12). The mask filter's gated trees,
-  traced to the history's 235 five-flop gates on the always-running tree,
-  now draw 0.924 mW against step 1's 1.061 on both placements that were
-  routed (run tree-03). The miss is the NCO's trees, 1.539 mW on this
-  placement against 1.005 to 1.193 mW on earlier layouts of the same sinks:
-  the tree builder chose buf_8 for the CORDIC stages' subtrees here. That
-  choice was traced to the tree builder, not changed.
-* Listening takes 13.6% of full load (6.691 mW), over the aim of 13.5% and
-  inside the specification's 15% (run power-12). The ADC registers at their
+* Listening takes 13.7% of full load (6.695 mW), over the aim of 13.5%
+  that release 2.2 kept against release 2.1, and inside the specification's
+  15% (run power-13). The listening power is release 2.2's (6.691 mW); the
+  ratio rose because full load fell by 0.354 mW. The ADC registers at their
   pins drive the ADC bus 1,000 um west to the energy detector in every
-  cycle (+0.047 mW against release 2.1), the detector drew 0.092 mW more on
-  this placement, and full load fell by 0.596 mW.
-* The clock-tree stage's setup repair rebuilt chain 1's ``scan_out`` gate
-  as ``remap16017`` (the same AND with test_mode on the same site). The
-  own scan shift check now knows a chain end's gate by its test_mode input
-  and passes, but the flow does not keep the chains' end gates from the
-  repair; marking them dont_touch changes the layout and is left to the
-  next one.
-* One DAC register's scan successor, a tap-1 delay-line flop, ends 275 um
-  away because the timed pass moved that flop after the chains were
-  stitched; it costs ``dac_i[4]`` 0.16 ns of clock to Q (+1.217 ns, run
-  dac-02).
-* The halfband sits in the south-west corner on release 2.2 and in another
-  corner on each earlier layout, away from the mask filter that feeds it
-  (section Placement by unit).
+  cycle, as on release 2.2.
+* The flow does not keep the clock-tree stage's setup repair off the
+  chains' end gates. On release 2.2 it rebuilt chain 1's ``scan_out`` gate
+  as ``remap16017`` (the same AND with test_mode on the same site), which
+  the own scan shift check follows by the gate's test_mode input; on release
+  2.3 every end gate kept its name. Marking them dont_touch changes the
+  layout and was not tried.
+* Three DAC registers' scan successors end 118 to 183 um west of them
+  (``dac_i[4]``, ``dac_q[8]`` and ``dac_q[9]``, from the pull table of
+  ``make port-registers``), because the timed pass moves flops after the
+  chains are stitched; the DAC output still has +1.280 ns (run
+  signoff-11).
+* The halfband sits in the south-west corner on release 2.3 as on release
+  2.2, and in another corner on each earlier layout, away from the mask
+  filter that feeds it (section Placement by unit).
 * Sign-off runs the kit's main DRC deck alone and density is not checked
   (the integration notes, section Estimates and what was not checked).
-* Hold at the fast corner has 50 ps in hand (+0.050 ns, run signoff-10),
+* Hold at the fast corner has 56 ps in hand (+0.056 ns, run signoff-11),
   the timing ECO stage's margin.
 * The bench cannot see the surviving mutant that changes only power (LUT
   0's A_MEN held high), which the power script's state rules catch on a
-  netlist. Two control mutants survive (run signoff-10), with the arguments
+  netlist. Two control mutants survive (run signoff-11), with the arguments
   in the verification document, section Coverage.
-* The block is about 1.9 times the planned 31,000 placed cells (58,194 on
-  run route-11). The predistorter's multipliers and the NCO's CORDIC are
+* The block is about 1.9 times the planned 31,000 placed cells (57,889 on
+  run route-12). The predistorter's multipliers and the NCO's CORDIC are
   its largest units.
 * The RTL check's random cycles, the SRAMs as black boxes in LVS and DRC,
   the IR drop on ideal supplies with the one-feed figure calculated, and

@@ -359,7 +359,7 @@ Open items
 ~~~~~~~~~~
 
 ``tb/pending`` lists what still fails, each with its figure, and it is
-empty on releases 2.0 and 2.1. One behaviour is known and kept, since the reference
+empty on releases 2.0 to 2.3. One behaviour is known and kept, since the reference
 model does the same:
 
 * tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
@@ -383,14 +383,14 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-The sign-off's coverage and mutant checks were last run on release 2.2's
-RTL in run signoff-10. Its coverage check finds 1,816 of 1,836 lines
-(98.9%) and 840 of 860 branches (97.7%) hit; release 1.0's RTL had 1,805 of
-1,825 and 833 of 853.
+The sign-off's coverage and mutant checks were last run on release 2.3's
+RTL and bench in run signoff-11. Its coverage check finds 1,826 of 1,843
+lines (99.1%) and 843 of 860 branches (98.0%) hit; release 2.2's had 1,816
+of 1,836 and 840 of 860, and release 1.0's 1,805 of 1,825 and 833 of 853.
 
 Of 30 mutants drawn over all modules (one bit of an operator, condition,
 constant or register each, inverted or stuck, or a lost reset), the bench
-catches 29, in run signoff-10 as in runs signoff-07 and release-1.0. The one left changes
+catches 29, in runs signoff-11 and signoff-10 as in runs signoff-07 and release-1.0. The one left changes
 only the power:
 
 * A_MEN of LUT 0 held high: the macro's input registers change only with
