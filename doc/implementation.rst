@@ -267,18 +267,19 @@ full load 49.647 mW against step 1's 49.871 and listening 13.2% (run
 power-11). The region gate, the clock requests, ``flow/region_gate.tcl``
 and the region proof left the project with it (commit a30fdf4).
 
-On release 2.2's layout sign-off reads a mean dsp_clk arrival of 1.618 ns at
-the slow corner (1.713 ns in release 2.1, 2.105 ns in release 2.0, 1.579 ns
-in the first step), every port register within 0.091 ns of it, and a
-largest clock slew of 119.08 ps at the typical corner (run signoff-10).
+On release 2.3's layout sign-off reads a mean dsp_clk arrival of 1.572 ns at
+the slow corner (1.618 ns in release 2.2, 1.713 ns in release 2.1, 2.105 ns
+in release 2.0, 1.579 ns in the first step), every port register within
+0.121 ns of it, and a largest clock slew of 118.48 ps at the typical corner
+(run signoff-11).
 
 Layout
 ------
 
 The flow's stages are described in the specification (section Floorplan,
 power grid, clock tree and scan). This section covers what revision 2 and
-release 2.2 changed in them. Figures name their release or run; release
-2.2's final layout is run route-11.
+releases 2.2 and 2.3 changed in them. Figures name their release or run;
+release 2.3's final layout is run route-12.
 
 Hand-off hold modes
 ~~~~~~~~~~~~~~~~~~~
@@ -294,8 +295,8 @@ time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
 driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
 the fast corner only, since an ideal driver makes an input path faster and
 matters to hold alone. Hold repair works on these scenes with the others.
-On release 2.2's layout every view reads back, with the worst hold +0.051 ns
-at the fast corner in both modes (run route-11). Its ADC inputs, whose
+On release 2.3's layout every view reads back, with the worst hold +0.056 ns
+at the fast corner in both modes (run route-12). Its ADC inputs, whose
 registers now sit at the pins, carry four delay cells each (run port-01),
 where release 2.1 had 118 hold buffers, step 1 85 and release 2.0 123.
 
@@ -339,10 +340,10 @@ free site nearest its pin before the first global placement, so that the
 scan stitch and both placement passes see it there. A band of 6 um along
 the core edge stays free for the port buffers, which the same script places
 after the port buffering, between the register and the pin, and marks
-dont_touch with their nets to the pins. On release 2.2 the 127 registers sit
-25 to 40 um from their pins on average and 53 um at most, where release 2.1
-had the DAC registers 508 um and the ADC registers 1,047 um away (run
-port-01). ``make port-registers`` tables them and fails where a dsp_clk
+dont_touch with their nets to the pins. On release 2.3 the 127 registers sit
+25 to 40 um from their pins on average and 54 um at most (run route-12), as
+on release 2.2, where release 2.1 had the DAC registers 508 um and the ADC
+registers 1,047 um away (run port-01). ``make port-registers`` tables them and fails where a dsp_clk
 port register is over 100 um from its pin.
 
 Held so, the DAC outputs in shift mode and the ADC and controller inputs
@@ -351,28 +352,28 @@ runs before the general hold repair in the clock-tree and routing stages
 and puts delay cells between a held port's buffer and its register where
 the port's hold is short of the 0.1 ns margin in any scene: a
 ``dlygate4sd1_1`` before an output's buffer, a ``dlygate4sd3_1`` after an
-input's, up to four. On release 2.2 it put one on 11 DAC ports, four on
-each ADC input (which needs about 1.3 ns at the fast corner with ideal
-drivers) and one or two on the controller inputs. Both stages print each
+input's, up to four. On release 2.3 it put one on 10 DAC ports (11 on
+release 2.2), four on each ADC input (which needs about 1.3 ns at the fast
+corner with ideal drivers) and one on each of 33 controller inputs. Both stages print each
 interface's worst setup and hold per scene (FLW-0022).
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-.. image:: ../runs/route-11-units.png
+.. image:: ../runs/route-12-units.png
    :width: 600
 
 ``make units-picture`` colours the final placement by top-level unit. A
 flat-named cell takes the unit that most of its net neighbours have, round
 by round, so the logic between a unit's registers takes its colour; clock
-tree buffers and spare cells are groups of their own. On release 2.2 (run
-route-11) the transmit path runs from the controller pins on the west edge
+tree buffers and spare cells are groups of their own. On release 2.3 (run
+route-12), as on release 2.2, the transmit path runs from the controller pins on the west edge
 through the encoder, a strip along the west and north-west, into the mask
 filter, which fills the west third. The halfband sits in the south-west
 corner and the CIC east of it, so the path turns south there before it
 runs east: the halfband has only its 16-bit input and output to hold it,
 and the placer pushed it into the corner, as it did on every layout of the
-last two releases (north-west, north or south-west). The NCO fills the
+last three releases (north-west, north or south-west). The NCO fills the
 middle of the south half and the mixer lies east of it, then the
 predistorter fills the east third beside the DAC pins. On the receive side
 the ADC registers are at their pins, the capture buffer's logic lies along
@@ -404,7 +405,10 @@ other                 37      20           36           0 + 44       44, 0, 0   
 total                 692     837          513          316 + 172    402, 85, 1
 ====================  ======  ===========  ===========  ===========  =================  =====================
 
-Release 2.2's columns give hold buffers and delay cells. The ADC inputs'
+Release 2.3 holds 326 hold buffers and 186 delay cells (run route-12): SRAM
+inputs 264 + 26, ADC inputs 0 + 112, scan 51 + 4, crossings 3 + 1, register
+to register 6, other 2 + 43, with a worst hold of +0.056 ns at an SRAM
+input. Release 2.2's columns give hold buffers and delay cells. The ADC inputs'
 112 and the others' 44 are the port hold cells of the clock-tree stage (run
 port-01): four ``dlygate4sd3_1`` on each ADC input, one or two on the
 controller's ``ctl_cmd_data`` and ``ctl_carrier_on`` inputs and one

@@ -640,10 +640,82 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-07)
      - 30 checks pass; clean-clone make signoff exit 0 in 25 minutes, same layout
+   * - `route-12 <route-12.rst>`_
+     - 30e3ada
+     - revision 3's RTL on release 2.2's flow: stopped at the global-route gate
+     - n/a
+     - n/a
+     - n/a
+     - 1 Metal2 edge (predistorter tap-1 multiplier terms)
+     - n/a
+     - first global route 0 edges over; the second, after the repair, 1
+   * - `route-12 <route-12.rst>`_
+     - 78d544d
+     - release 2.3's layout, 40% of Metal2's tracks kept in global routing
+     - +0.398 (sign-off)
+     - 0.000
+     - +0.056
+     - 0 (every layer)
+     - 0
+     - 57,889 cells, 974,959 um2, 52.1%; 326 hold buffers and 186 delay cells
+   * - `signoff-11 <signoff-11.rst>`_
+     - 6920fd1
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.398 (register to register), +1.280 (DAC output), +6.244 (shift)
+     - 0.000
+     - +0.056
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; mean dsp_clk arrival 1.572 ns (slow); bench of eleven runs
+   * - `power-13 <power-13.rst>`_
+     - 6920fd1
+     - release 2.3's three power states on its routed layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 48.697 mW (step 1 49.871), CW 43.4%, listen 13.7%; clock and hold rows 5.471 mW (step 1 5.987)
+   * - `drill-05 <drill-05.rst>`_
+     - 6920fd1
+     - metal revision drill on release 2.3's layout: flip and back proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 cells changed, 2 nets rerouted and 1 moved; flip back differs from the final DEF in that one net's wiring
+   * - `timing-05 <timing-05.rst>`_
+     - 6920fd1
+     - the flow's final timing against sign-off's on route-12
+     - +0.398 (both)
+     - n/a
+     - +0.056 (both)
+     - n/a
+     - n/a
+     - every worst slack within 1.1 ps
+   * - `drc-08 <drc-08.rst>`_
+     - 6920fd1
+     - the kit's extra-rule DRC decks on route-12's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - @DRC_MARKERS@
+     - @DRC_TIME@
+   * - `release-2.3 <release-2.3.rst>`_
+     - 6920fd1
+     - release 2.3: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
+     - +0.398 (register to register), +1.280 (DAC output), +6.244 (shift)
+     - 0.000
+     - +0.056
+     - 0 (routing check)
+     - 0 (main deck), @DRC_MARKERS@ (extra rules, drc-08)
+     - 30 checks pass; clean-clone make signoff exit 0 in 81 minutes beside other runs, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-10 (configuration txdfe, release 2.2;
-before it signoff-09, release 2.1, signoff-08, release 2.0, signoff-07, revision 2's baseline, and
+holds the main figures of signoff-11 (configuration txdfe, release 2.3;
+before it signoff-10, release 2.2, signoff-09, release 2.1, signoff-08, release 2.0, signoff-07, revision 2's baseline, and
 signoff-05, release 1.1) and of signoff-06
 (configuration txdfe_eco1, release 1.2), against which later runs of each
 configuration are held.
