@@ -786,7 +786,8 @@ shift, reset from X, latencies, utilization, the pin check, the metal
 revision table, the port registers, the hold buffers and ``make power``)
 and the hand-off views (``make views``). For release 2.3 a clean clone of
 53fd7b0 (6920fd1's sources and flow with signoff-11's record) ran it with
-@CLONE_RESULT@ (run release-2.3). For release 2.2 a clean clone of
+exit 0 in 81 minutes beside other runs and rebuilt the same
+netlist and final DEF byte for byte (run release-2.3). For release 2.2 a clean clone of
 6a27d32 (14c1a5d's sources and flow with signoff-10's record) ran it with
 exit 0 in 25 minutes and rebuilt the same final DEF byte for byte (run
 release-2.2). For release 2.1 a clean clone of 0484216 (c5f10a0's sources
@@ -806,7 +807,8 @@ the layout out. They are estimates and should be read as such.
   the sign-off configuration), as a design of over 10,000 cells leaves the
   extra-rule decks out. The main deck gave 0 markers on release 2.3 in
   signoff-11, and ``make drc-extra`` ran the extra-rule decks on release
-  2.3's GDS with @DRC_RESULT@ (run drc-08), as on releases 1.1 to 2.2 (runs
+  2.3's GDS with results that were not in when
+  this was written (run drc-08), as on releases 1.1 to 2.2 (runs
   drc-03 to drc-07).
   Density was not checked and the block draws no metal fill, so fill and
   density are left to the chip.
