@@ -807,8 +807,7 @@ the layout out. They are estimates and should be read as such.
   the sign-off configuration), as a design of over 10,000 cells leaves the
   extra-rule decks out. The main deck gave 0 markers on release 2.3 in
   signoff-11, and ``make drc-extra`` ran the extra-rule decks on release
-  2.3's GDS with results that were not in when
-  this was written (run drc-08), as on releases 1.1 to 2.2 (runs
+  2.3's GDS with 0 markers in 11,603 s (run drc-08), as on releases 1.1 to 2.2 (runs
   drc-03 to drc-07).
   Density was not checked and the block draws no metal fill, so fill and
   density are left to the chip.

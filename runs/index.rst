@@ -701,8 +701,8 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - n/a
-     - not finished
-     - running
+     - 0 (every deck)
+     - 11,603 s
    * - `release-2.3 <release-2.3.rst>`_
      - 6920fd1
      - release 2.3: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
@@ -710,7 +710,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0.000
      - +0.056
      - 0 (routing check)
-     - 0 (main deck), not finished (extra rules, drc-08)
+     - 0 (main deck), 0 (extra rules, drc-08)
      - 30 checks pass; clean-clone make signoff exit 0 in 81 minutes beside other runs, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and

@@ -53,7 +53,7 @@ views, with their read-back         every view written and read back (``views.ok
 timer correlation                   every worst slack within 1.1 ps of sign-off's                   timing-05
 metal revision drill                flip and flip-back each proved, 0 cells changed; the flip       drill-05
                                     back differs from the final DEF in one net's wiring
-extra-rule DRC decks                not finished when this was written                                                      drc-08
+extra-rule DRC decks                0 markers in every deck                                                                  drc-08
 clean-clone ``make signoff``        exit 0 in 81 minutes; same layout, verdict and power figures                                                      this run
 ==================================  ==============================================================  =========
 

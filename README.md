@@ -71,7 +71,7 @@ is revision 2's first layout (run route-08).
 | flop toggles, timed against zero-delay windows | equal | equal in all three states (7,871 outputs) | power-13 |
 | coverage, lines / branches | at least 90% | 99.1% / 98.0% | signoff-11 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-11 |
-| DRC | clean | 0 markers in the main deck; the extra-rule decks were still running when this was written | signoff-11, drc-08 |
+| DRC | clean | 0 markers in the main deck and in the kit's extra-rule decks | signoff-11, drc-08 |
 | LVS | clean | 0 opens, 0 shorts, 358,310 instances | signoff-11 |
 | metal revision | each bit's net at most about 20 um | 2.2 to 5.5 um routed, ID[7:0] reads 0x00 | route-12, own check |
 | metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved, 2 nets rerouted and 1 neighbour moved by 0.84 um; **the flip back differs from the final DEF in that neighbour's wiring** | drill-05 |
