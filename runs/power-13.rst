@@ -17,13 +17,13 @@ Timed mW, ratios of full load::
   carrier off, listening    listen     182251.356 to 247244.466 bench, mid-cycle     6.695     0.000   13.7%   <= 15%  pass
   Clock-gating share: 7782 of 7871 flip-flops behind 371 clock gates, 98.9% (target at least 85%): pass
 
-=====================  =========  ==============  =============  ===========  =================  ================
-Routed layout          Full load  CW              Listening      Gated trees  Clock gates cells  Clock, hold rows
-=====================  =========  ==============  =============  ===========  =================  ================
-step 1 (power-11)      49.871     21.582 (43.3%)  7.425 (14.9%)  5.024        -                  5.987
-release 2.2 (power-12) 49.051     21.662 (44.2%)  6.691 (13.6%)  5.327        0.728              6.183
-release 2.3            48.697     21.139 (43.4%)  6.695 (13.7%)  4.664        0.729              5.471
-=====================  =========  ==============  =============  ===========  =================  ================
+======================  =========  ==============  =============  ===========  =================  ================
+Routed layout           Full load  CW              Listening      Gated trees  Clock gates cells  Clock, hold rows
+======================  =========  ==============  =============  ===========  =================  ================
+step 1 (power-11)       49.871     21.582 (43.3%)  7.425 (14.9%)  5.024        -                  5.987
+release 2.2 (power-12)  49.051     21.662 (44.2%)  6.691 (13.6%)  5.327        0.728              6.183
+release 2.3             48.697     21.139 (43.4%)  6.695 (13.7%)  4.664        0.729              5.471
+======================  =========  ==============  =============  ===========  =================  ================
 
 The clock and hold rows are the dsp_clk tree ahead of the gates (0.792
 mW), the gated trees (4.664 mW) and the hold cells (0.015 mW) at full load,
