@@ -359,16 +359,7 @@ Open items
 ~~~~~~~~~~
 
 ``tb/pending`` lists what still fails, each with its figure, and it is
-empty on releases 2.0 to 2.3. One behaviour is known and kept, since the reference
-model does the same:
-
-* tables: a DELAY 0 capture that starts with the carrier from OFF (armed in
-  OFF, or restarted after tx_on cut it off) pairs word 0 with a stale ADC
-  sample, 64 cycles older than word 1's. The ADC port's gate opens in the
-  same cycle as the capture's, so in the first capture cycle its register
-  still holds the sample from before OFF. The reference model does the same.
-  Words 1 to 255 are aligned, and so is every word with DELAY 1 or more or
-  with the capture armed while the carrier runs.
+empty on releases 2.0 to 2.3.
 
 Coverage
 ~~~~~~~~
