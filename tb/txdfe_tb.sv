@@ -3450,7 +3450,229 @@ module txdfe_tb;
     end
   endtask
 
-  // The five single-rule runs one after another, for sign-off's limit of
+  // hop_commit: HOP_EN cleared around the end of a hop's wake time. With p
+  // the first cycle with ctl_hop_pending high and no frame, a CTRL write
+  // whose new value is seen from cycle p + 40 or earlier (D5 at the edge
+  // that starts that cycle) withdraws the hop, and ctl_hop_pending falls in
+  // the next cycle. Seen from p + 41 on, the hop completes: with LBT_EN clear
+  // ctl_hop_pending stays high until p + 50, where the retune and HOP_DONE
+  // come, and no ready slot comes while it is high; with LBT_EN set it stays
+  // high through the ramp down and the flush, and the carrier listens and
+  // ramps up on the next entry. The write is timed from the bench's clocks:
+  // the apb_clk edge that raises req and the dsp_clk edges after it.
+  realtime apb_rise_t;
+  always @(posedge apb_clk)
+    apb_rise_t = $realtime;
+
+  localparam real COMMIT_MARGIN_NS = 2.0;
+  int commit_k [2];     // cycles from the carrier request to p, LBT_EN clear and set
+  int commit_entry;     // hop list entry in use
+
+  // The edge, counted as cyc counts, that is D5 of a write whose req rises
+  // at the apb_clk edge t_req, from the dsp_clk fall t_fall of cycle c; and
+  // the time from t_req to the nearer dsp_clk rise.
+  function automatic int d5_edge(realtime t_req, realtime t_fall, int c, output real margin_ns);
+    real rel;
+    int  j;
+    rel = real'(t_req - t_fall) + dsp_period_ns * 0.5;
+    j = int'($floor(rel / dsp_period_ns));
+    margin_ns = rel - real'(j) * dsp_period_ns;
+    if (real'(j + 1) * dsp_period_ns - rel < margin_ns)
+      margin_ns = real'(j + 1) * dsp_period_ns - rel;
+    // D1 is the first dsp_clk rise after req rises, D5 four edges later
+    return c + j + 1 + 4;
+  endfunction
+
+  task automatic commit_trial(input string what, input bit lbt, input int target, input bit word,
+                              input logic [31:0] ctrl_after);
+    int          rise;
+    int          c0;
+    realtime     t0;
+    realtime     t_req;
+    realtime     t_p;
+    realtime     lo;
+    realtime     hi;
+    int          p;
+    int          d5;
+    int          fall;
+    int          taken;
+    int          limit;
+    int          next;
+    bit          found;
+    bit          pending_slot;
+    real         margin;
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] fcw;
+    apb_write(A_CTRL, lbt ? 32'h6 : 32'h4);
+    apb_write(A_EVENTS, 32'h1F);
+    next = (commit_entry >= int'(sh_hop[5:0])) ? 0 : commit_entry + 1;
+
+    // the request at a count that is a multiple of 256, chosen so that an
+    // apb_clk rise lies in the wanted dsp_clk cycle, at least
+    // COMMIT_MARGIN_NS from both of its edges
+    @(negedge dsp_clk);
+    t0 = $realtime;
+    c0 = int'(cyc);
+    rise = (c0 / 256 + 2) * 256;
+    found = (target < 0);
+    for (int n = 0; n < 64 && !found; n++) begin
+      t_p = t0 + real'(rise + commit_k[lbt] - c0) * dsp_period_ns;
+      // rise of the cycle that starts with D1, and the one before it
+      hi = t_p + real'(target - 4) * dsp_period_ns - dsp_period_ns * 0.5 - COMMIT_MARGIN_NS;
+      lo = hi - dsp_period_ns + 2.0 * COMMIT_MARGIN_NS;
+      t_req = apb_rise_t + $ceil(real'(lo - apb_rise_t) / apb_period_ns) * apb_period_ns;
+      if (t_req <= hi)
+        found = 1'b1;
+      else
+        rise += 256;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no request time found for a write at p + %0d", what, target));
+      return;
+    end
+    wait_until(rise);
+    ctl_carrier_on = 1'b1;
+
+    p = -1;
+    fall = -1;
+    taken = -1;
+    pending_slot = 1'b0;
+    limit = rise + 40000;
+    fork
+      begin
+        if (target >= 0) begin
+          // apb_xfer raises psel at the next apb_clk fall, and req rises
+          // at the apb_clk rise t_req after it
+          #(t_req - apb_period_ns - $realtime + 1.0);
+          apb_write(A_CTRL, ctrl_after);
+        end
+        // with LBT_EN set, EVENTS cleared again, so that LBT_CLEAR tells
+        // of a listen after the hop
+        if (lbt) begin
+          while (p < 0 || int'(cyc) <= p + 60)
+            @(negedge dsp_clk);
+          apb_write(A_EVENTS, 32'h1F);
+        end
+      end
+      begin
+        while (int'(cyc) < limit) begin
+          @(negedge dsp_clk);
+          if (p < 0 && ctl_hop_pending === 1'b1) begin
+            p = int'(cyc);
+            t_p = $realtime;
+            limit = lbt ? p + 30000 : p + 400;
+          end
+          if (p >= 0 && fall < 0 && ctl_hop_pending !== 1'b1)
+            fall = int'(cyc);
+          if (ctl_hop_pending === 1'b1 && ctl_cmd_ready === 1'b1 && !pending_slot) begin
+            pending_slot = 1'b1;
+            fail($sformatf("%s: ready slot at p + %0d while ctl_hop_pending is high", what, int'(cyc) - p));
+          end
+          if (word && taken < 0 && ctl_cmd_valid && ctl_cmd_ready === 1'b1) begin
+            taken = int'(cyc);
+          end else if (taken >= 0) begin
+            ctl_cmd_valid = 1'b0;
+            ctl_cmd_data = 32'd0;
+          end
+          if (word && p >= 0 && taken < 0 && int'(cyc) == p + 1) begin
+            ctl_cmd_data = 32'hA000_0000;
+            ctl_cmd_valid = 1'b1;
+          end
+          if (lbt && fall >= 0)
+            break;
+        end
+      end
+    join
+    ctl_cmd_valid = 1'b0;
+    ctl_cmd_data = 32'd0;
+    apb_read(A_STATUS, status);
+    apb_read(A_EVENTS, events);
+    apb_read(A_FCW, fcw);
+
+    if (p < 0) begin
+      fail($sformatf("%s: ctl_hop_pending did not rise", what));
+    end else if (target < 0) begin
+      commit_k[lbt] = p - rise;
+      note($sformatf("%s: p at cycle %0d after the carrier request, ctl_hop_pending low from p + %0d",
+                     what, commit_k[lbt], fall - p));
+    end else begin
+      if (p - rise != commit_k[lbt])
+        note($sformatf("%s: p at cycle %0d after the carrier request, %0d in the first run", what, p - rise, commit_k[lbt]));
+      d5 = d5_edge(t_req, t_p, p, margin);
+      note($sformatf("%s: new CTRL seen from p + %0d (req %0.3f ns from a dsp_clk rise), ctl_hop_pending low from p + %0d",
+                     what, d5 - p, margin, fall - p));
+      if (d5 - p != target)
+        fail($sformatf("%s: the write took effect at p + %0d, not at p + %0d as planned", what, d5 - p, target));
+    end
+    if (p < 0)
+      ;
+    else if (target >= 0 && d5 - p <= 40) begin
+      // withdrawn
+      if (fall != d5 + 1)
+        fail($sformatf("%s: HOP_EN low from p + %0d: ctl_hop_pending low from p + %0d, expected p + %0d (withdrawn)",
+                       what, d5 - p, fall - p, d5 + 1 - p));
+      if (events[EV_HOP_DONE])
+        fail($sformatf("%s: HOP_DONE set after a withdrawn hop", what));
+      if (int'(status[13:8]) != int'(sh_hop_list[commit_entry][5:0]))
+        fail($sformatf("%s: STATUS.CHANNEL %0d after a withdrawn hop, expected %0d", what, status[13:8],
+                       sh_hop_list[commit_entry][5:0]));
+      if (state_of(status) != ST_CW)
+        fail($sformatf("%s: STATE %0d after a withdrawn hop, expected CW", what, state_of(status)));
+    end else begin
+      // completed
+      if (!lbt && fall != p + 50)
+        fail($sformatf("%s: ctl_hop_pending low from p + %0d, expected p + 50 with the retune",
+                       what, fall < 0 ? -1 : fall - p));
+      if (lbt && (fall < 0 || fall < p + 42 + 2576))
+        fail($sformatf("%s: ctl_hop_pending low from p + %0d, before the end of the flush",
+                       what, fall < 0 ? -1 : fall - p));
+      if (lbt && !events[EV_LBT_CLEAR])
+        fail($sformatf("%s: no listen completed after the hop", what));
+      if (!events[EV_HOP_DONE])
+        fail($sformatf("%s: HOP_DONE clear after the hop", what));
+      if (int'(status[13:8]) != int'(sh_hop_list[next][5:0]))
+        fail($sformatf("%s: STATUS.CHANNEL %0d after the hop, expected entry %0d's %0d", what, status[13:8],
+                       next, sh_hop_list[next][5:0]));
+      if (fcw != sh_ch_base + sh_hop_list[next][5:0] * sh_ch_step)
+        fail($sformatf("%s: FCW %h after the hop, expected %h", what, fcw, sh_ch_base + sh_hop_list[next][5:0] * sh_ch_step));
+      if (word && (taken < 0 || taken < p + 50))
+        fail($sformatf("%s: the waiting word taken at p + %0d, expected after p + 50", what, taken < 0 ? -1 : taken - p));
+      commit_entry = next;
+    end
+    ctl_carrier_on = 1'b0;
+    wait_state(ST_OFF, 16000, what);
+  endtask
+
+  task automatic run_hop_commit();
+    int listen;
+    listen = draw(1, 4);
+    commit_entry = 0;
+    commit_k[0] = 0;
+    commit_k[1] = 0;
+    apb_write(A_CH_BASE, 32'h0800_0000);
+    apb_write(A_CH_STEP, 32'h0010_0000);
+    apb_write(A_HOP, 32'h3);
+    apb_write(A_DWELL, 32'd1013);
+    apb_write(A_LISTEN, 32'(listen));
+    apb_write(A_THRESH, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++)
+      apb_write(A_HOP_LIST + 14'(4 * n), 32'(7 + 11 * n));
+    load_low_tables();
+    adc_mode = 0;
+    note($sformatf("LISTEN %0d", listen));
+
+    commit_trial("LBT_EN clear, no write", 1'b0, -1, 1'b0, 32'h0);
+    commit_trial("LBT_EN clear, HOP_EN low from p + 40", 1'b0, 40, 1'b0, 32'h0);
+    commit_trial("LBT_EN clear, HOP_EN low from p + 41", 1'b0, 41, 1'b0, 32'h0);
+    commit_trial("LBT_EN clear, HOP_EN low from p + 41, a word waiting", 1'b0, 41, 1'b1, 32'h0);
+    // LBT_EN stays set, since it is taken at the end of the wake time
+    commit_trial("LBT_EN set, no write", 1'b1, -1, 1'b0, 32'h2);
+    commit_trial("LBT_EN set, HOP_EN low from p + 41", 1'b1, 41, 1'b0, 32'h2);
+    commit_trial("LBT_EN set, HOP_EN low from p + 40", 1'b1, 40, 1'b0, 32'h2);
+  endtask
+
+  // The six single-rule runs one after another, for sign-off's limit of
   // twelve runs. A dsp reset between them returns every register to its
   // reset value, and each run loads the tables that it reads.
   task automatic run_rules();
@@ -3467,6 +3689,9 @@ module txdfe_tb;
     dsp_reset_pulse();
     wait_dsp(16);
     run_dwell_wake();
+    dsp_reset_pulse();
+    wait_dsp(16);
+    run_hop_commit();
   endtask
 
   // ---------------------------------------------------------------------
@@ -3516,6 +3741,7 @@ module txdfe_tb;
       "listen_restart": run_listen_restart();
       "energy_start":   run_energy_start();
       "dwell_wake":     run_dwell_wake();
+      "hop_commit":     run_hop_commit();
       "rules":          run_rules();
       default:    fail({"unknown run ", test_name});
     endcase
