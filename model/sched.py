@@ -100,6 +100,7 @@ class Sched:
         frame_at_dac = frame_busy or r["frame_count_a"] != 0 or r["frame_count_b"] != 0
         hop_action = (not carrier_on_q) or (r["hop_pending"] and not frame_at_dac)
         st_next, held_next, cw_step_next = st, r["held"], r["cw_step"]
+        wake_end = False
         want = dict(calc=0, advance=0, load=0, clear=0, start=0, retune=0, hop_done=0,
                     dwell_restart=0, busy_event=0, clear_event=0, quiet=0)
         if st == S_OFF:
@@ -148,6 +149,7 @@ class Sched:
                 if not hop_action:
                     cw_step_next = CW_RUN
                 elif r["wake_count"] == WAKE_CYCLES:
+                    wake_end = True
                     if (not carrier_on_q) or cfg_lbt_en:
                         st_next, cw_step_next = S_DOWN, CW_RUN
                     else:
@@ -189,8 +191,11 @@ class Sched:
             n["dwell"] = 0
         elif carrier_states and not r["hop_pending"] and r["dwell"] != 0xFFFFFFFF:
             n["dwell"] = r["dwell"] + 1
+        # in the wake time's last cycle HOP_EN no longer withdraws a pending hop
         if st == S_OFF or want["hop_done"]:
             n["hop_pending"] = 0
+        elif wake_end:
+            n["hop_pending"] = 1 if r["hop_pending"] or (cfg_hop_en and r["dwell"] >= cfg_dwell) else 0
         elif carrier_states and r["cw_step"] in (CW_RUN, CW_WAKE):
             n["hop_pending"] = 1 if cfg_hop_en and (r["hop_pending"] or r["dwell"] >= cfg_dwell) else 0
         n["calc_start"] = want["calc"]

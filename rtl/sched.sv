@@ -139,6 +139,7 @@ module sched (
   logic        want_busy_event;
   logic        want_clear_event;
   logic        want_quiet;
+  logic        wake_end;
   logic        hop_action;
 
   logic        dwell_count;
@@ -239,6 +240,7 @@ module sched (
     want_busy_event    = 1'b0;
     want_clear_event   = 1'b0;
     want_quiet         = 1'b0;
+    wake_end           = 1'b0;
     case (st)
       S_OFF: begin
         if (carrier_on_q) begin
@@ -307,6 +309,7 @@ module sched (
               if (~hop_action) begin
                 cw_step_next = CW_RUN;
               end else if (wake_count == WAKE_CYCLES) begin
+                wake_end = 1'b1;
                 if (~carrier_on_q | cfg_lbt_en) begin
                   st_next      = S_DOWN;
                   cw_step_next = CW_RUN;
@@ -369,10 +372,14 @@ module sched (
       cw_step <= cw_step_next;
 
       // The dwell's end counts in the wake time too, so that no ready slot
-      // follows it while a carrier-off waits. In the tuning cycles the hop is
-      // already pending.
+      // follows it while a carrier-off waits. In the wake time's last cycle
+      // the hop or the carrier-off goes ahead, so HOP_EN no longer withdraws
+      // a pending hop there; from then on hop_pending holds until hop_done or
+      // OFF, through the tuning cycles, the ramp down and the flush.
       if ((st == S_OFF) || want_hop_done) begin
         hop_pending <= 1'b0;
+      end else if (wake_end) begin
+        hop_pending <= hop_pending | (cfg_hop_en & (dwell >= cfg_dwell));
       end else if (((st == S_CW) || (st == S_MOD)) && ((cw_step == CW_RUN) || (cw_step == CW_WAKE))) begin
         hop_pending <= cfg_hop_en & (hop_pending | (dwell >= cfg_dwell));
       end
