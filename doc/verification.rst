@@ -10,7 +10,7 @@ by ``+period_ns`` (7.518 ns) and apb_clk at 20 ns, started 3.333 ns late,
 and holds both resets low from time zero. Each run is chosen with
 ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
 ends a run after 3 ms of simulated time. Every run reads ID after each reset
-and expects 0x7DFE03 in ID[31:8] and the metal revision of ``+metal_revision``
+and expects 0x7DFE04 in ID[31:8] and the metal revision of ``+metal_revision``
 (hex, 0 when it is not given) in ID[7:0], so a metal-only change of the
 revision runs the same bench with its own value.
 

@@ -7,7 +7,7 @@ synchronizer. write_word() and read_word() reach the register file directly,
 as if a handshake had completed, for models that skip the APB crossing.
 """
 
-ID_VALUE = 0x7DFE0300
+ID_VALUE = 0x7DFE0400
 
 REG_ID = 0
 REG_CTRL = 1

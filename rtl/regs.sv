@@ -76,8 +76,8 @@ module regs #(
   input  logic        cap_rvalid
 );
 
-  // ID: block 0x7DFE, all-layer revision 3; the metal revision comes from tie cells
-  localparam logic [23:0] ID_FIXED = 24'h7DFE_03;
+  // ID: block 0x7DFE, all-layer revision 4; the metal revision comes from tie cells
+  localparam logic [23:0] ID_FIXED = 24'h7DFE_04;
   localparam logic [7:0] METAL_REVISION = 8'h00;
 
   logic [7:0] metal_revision_value;

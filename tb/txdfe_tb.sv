@@ -45,7 +45,7 @@ module txdfe_tb;
 
   // ID: block and all-layer revision; a metal-only change sets the metal
   // revision that the runs expect with +metal_revision=HEX
-  localparam logic [23:0] ID_FIXED = 24'h7DFE03;
+  localparam logic [23:0] ID_FIXED = 24'h7DFE04;
 
   localparam int ST_OFF = 0;
   localparam int ST_LISTEN = 1;

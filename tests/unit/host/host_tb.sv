@@ -158,7 +158,7 @@ module host_tb;
     repeat (10) @(posedge apb_clk);
 
     // reset values
-    check_read(14'h000, 32'h7DFE0300, 0);
+    check_read(14'h000, 32'h7DFE0400, 0);
     check_read(14'h004, 0, 0);
     check_read(14'h008, 32'h0000_210D, 0);
     check_read(14'h00C, 0, 0);
@@ -198,7 +198,7 @@ module host_tb;
     check_read(14'h2800, 0, 1);
     check_read(14'h3FFC, 0, 1);
     check_write(14'h1000, 32'h1, 1);
-    check_read(14'h000, 32'h7DFE0300, 0);
+    check_read(14'h000, 32'h7DFE0400, 0);
 
     // coefficients and hop list
     check_write(14'h0FC, 32'hFFFF_8001, 0);
@@ -295,7 +295,7 @@ module host_tb;
         $display("BENCH FAIL: dsp reset at %0d left CH_STEP %h err %b", offset, r, e);
         errors++;
       end
-      check_read(14'h000, 32'h7DFE0300, 0);
+      check_read(14'h000, 32'h7DFE0400, 0);
     end
 
     // APB reset in mid-write (8 apb edges): no other word changes, next read is its own
@@ -335,7 +335,7 @@ module host_tb;
         end
         check_read(14'h408, 32'h3333, 0);
       end
-      check_read(14'h000, 32'h7DFE0300, 0);
+      check_read(14'h000, 32'h7DFE0400, 0);
     end
 
     // back-to-back transfers
@@ -343,7 +343,7 @@ module host_tb;
     for (int k = 0; k < 40; k++) begin
       check_write(14'h020, 32'h100 + k, 0);
       check_read(14'h020, 32'h100 + k, 0);
-      check_read(14'h000, 32'h7DFE0300, 0);
+      check_read(14'h000, 32'h7DFE0400, 0);
       check_write(14'h400 + 4 * k, 32'h200 + k, 0);
       check_read(14'h400 + 4 * k, 32'h200 + k, 0);
       check_read(14'h0FC, 32'h8001, 0);
