@@ -288,18 +288,38 @@ dwell_wake      HOP_EN with four list entries, DWELL 1000 to 1099.  0.20
                 must rise in it and be low again in OFF, and a
                 DATA word marked last, raised in that cycle in the
                 first session, must not be taken
+hop_commit      HOP_EN with four list entries, DWELL 1013, LISTEN   2.2
+                1 to 4, THRESH at its maximum, the ADC at zero.
+                With p the first cycle with ctl_hop_pending high,
+                a CTRL write clearing HOP_EN is timed from the
+                bench's clocks so that its value is seen from
+                p + 40 or from p + 41 (req at least 2 ns from
+                either dsp_clk edge of D1's cycle). From p + 40:
+                ctl_hop_pending low from p + 41, no HOP_DONE,
+                channel kept. From p + 41: with LBT_EN clear
+                ctl_hop_pending high until p + 50, HOP_DONE, the
+                next entry's channel and FCW, no ready slot while
+                it is high, a waiting FRAME_SYNC word taken only
+                after p + 50; with LBT_EN set it stays high
+                through the ramp down and the flush, and a listen
+                and the ramp up follow on the next entry
 ==============  ==================================================  ==========
 
 The bench judges nothing before the reset has acted, so it also serves the
 random-start runs.
 
-The last five runs each hold one rule that release 2.2 broke. Each ended in
-BENCH FAIL on release 2.2's RTL and passes on the repaired RTL, in both
-simulators, and in the two-state build with PD_TAPS = 3 as well. Sign-off
-takes at most twelve runs, so its list (``design.json``) has the five as one
-run, ``rules``, which takes them in turn with a dsp reset between them. On
-release 2.2's RTL that run ends in BENCH FAIL with 17 failed checks, each of
-the five rules among them, and on the repaired RTL in BENCH PASS. They take no
+The last six runs each hold one rule that an earlier release broke. The
+first five ended in BENCH FAIL on release 2.2's RTL and pass on the repaired
+RTL, in both simulators, and in the two-state build with PD_TAPS = 3 as well;
+hop_commit ends in BENCH FAIL with 12 failed checks on release 2.3's RTL in
+both simulators and in the two-state build with PD_TAPS = 3, and passes on
+release 2.4's RTL in the same three builds. Its time was taken with
+sign-off and the CI checks running beside it, where dwell_wake took 0.93 s.
+Sign-off takes at most twelve runs, so its list (``design.json``) has the six
+as one run, ``rules``, which takes them in turn with a dsp reset between
+them. On release 2.2's RTL that run ended in BENCH FAIL with 17 failed
+checks, each of the five rules then in it among them, and on the repaired
+RTL in BENCH PASS. They take no
 reference vectors. Where a
 rule gives no figure that the ports show, a run compares two sessions that
 differ only in the case under test, each started from OFF with the carrier
