@@ -4,7 +4,8 @@
 # parasitics, as sign-off does. Where a
 # setup or hold slack is short of the flow's margin, or a slew, capacitance
 # or fanout limit is broken, these are repaired in place, only the nets whose pins changed or moved
-# are routed again, and antennas are repaired again. Every cell that was
+# are routed again, and antennas are repaired again. A DAC port register whose
+# scan successor lies far away gets a buffer beside it for that successor. Every cell that was
 # added, resized, moved or removed goes into a table by endpoint class. A
 # layout with nothing to repair is written back unchanged.
 
@@ -72,8 +73,78 @@ proc report_failing {when counts} {
   utl::info FLW 41 "Checks short of the flow's margins $when: $text."
 }
 
+# DAC port registers whose scan successor lies farther than dac_scan_distance:
+# {register successor_SCD_iterm distance_um}. The register is found from its
+# port back through buffers and delay cells.
+proc dac_scan_loads {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set loads {}
+  foreach bterm [$::block getBTerms] {
+    if {![string match dac_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master]} {
+        lassign [$inst getLocation] x0 y0
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getName] ne "SCD"} {
+            continue
+          }
+          lassign [[$iterm getInst] getLocation] x1 y1
+          set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+          if {$distance > $::dac_scan_distance} {
+            lappend loads [list $inst $iterm $distance]
+          }
+        }
+        break
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $loads
+}
+
+# The far successor's SCD takes the register's Q through a buffer beside the
+# register; detailed placement then gives the buffer a legal site. The cell
+# and net are made in the database, as the scan stitch makes its gates.
+proc isolate_dac_scan_loads {loads} {
+  set master [[ord::get_db] findMaster $::dac_scan_buffer]
+  set k 0
+  foreach load $loads {
+    lassign $load inst iterm distance
+    set buffer [odb::dbInst_create $::block $master dac_scan_buffer_$k]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block dac_scan_net_$k]
+    [$buffer findITerm A] connect [[$inst findITerm Q] getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    utl::info FLW 46 "Scan successor [[$iterm getInst] getName] of [$inst getName],\
+      [format %.1f $distance] um away, now behind dac_scan_buffer_$k."
+    incr k
+  }
+}
+
 report_scenes
 set failing [failing_checks]
+set dac_loads [dac_scan_loads]
+dict set failing {far DAC scan successors} [llength $dac_loads]
 report_failing "on the routed layout" $failing
 set total_failing [tcl::mathop::+ {*}[dict values $failing]]
 
@@ -174,6 +245,11 @@ if {$total_failing == 0} {
   }
   if {[dict get $failing setup] > 0} {
     lappend repairs setup [list repair_timing -setup -setup_margin $setup_margin]
+  }
+  # Before the hold repair, which then sees the faster clock to Q of the
+  # registers that the scan buffers unload.
+  if {[dict get $failing {far DAC scan successors}] > 0} {
+    lappend repairs scan [list isolate_dac_scan_loads $dac_loads]
   }
   if {[dict get $failing hold] > 0} {
     lappend repairs hold [list repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options]
@@ -334,7 +410,7 @@ report_cell_usage
 report_clock_latency
 report_clock_skew
 report_scenes
-report_failing "after the ECO" [failing_checks]
+report_failing "after the ECO" [dict replace [failing_checks] {far DAC scan successors} [llength [dac_scan_loads]]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 

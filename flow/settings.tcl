@@ -271,3 +271,12 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set eco_hold_margin 0.05
 # Rounds of antenna repair and detailed routing after the rerouted nets
 set eco_antenna_rounds 3
+# A DAC port register whose scan successor's SCD lies more than
+# dac_scan_distance um away (x plus y) drives it through a buffer of its own
+# placed beside the register, so that the scan wire does not load the Q that
+# drives the DAC port. The serpentine stitch can give an east-end register a
+# successor hundreds of um west: on the first layout of revision 4 (run
+# route-13) successors 280 and 338 um away took clock to Q from about 0.42 to
+# 0.62 and 0.69 ns at the slow corner, and the DAC output to +1.05 ns.
+set dac_scan_distance 60.0
+set dac_scan_buffer sg13g2_buf_1
