@@ -2,19 +2,19 @@ name,figure,value
 txdfe,bench_dac_samples_per_cycle,1
 txdfe,bench_power_from_ns,160942
 txdfe,bench_power_to_ns,296266
-txdfe,cell_area_um2,982536
+txdfe,cell_area_um2,982565
 txdfe,core_area_um2,2.33521e+06
 txdfe,die_area_um2,2.40265e+06
 txdfe,excepted_endpoints,332
 txdfe,exceptions,9
-txdfe,hold_slack_ns,0.05353
+txdfe,hold_slack_ns,0.053524
 txdfe,max_delays_ns,7.5
 txdfe,period_ns,7.518
-txdfe,power_mw,34.5136
-txdfe,setup_slack_ns,0.668815
+txdfe,power_mw,34.5168
+txdfe,setup_slack_ns,0.668818
 txdfe,synth_cells,50454
 txdfe,timed_endpoints,40804
-txdfe,wire_length_um,3.10103e+06
+txdfe,wire_length_um,3.10109e+06
 txdfe_eco1,bench_dac_samples_per_cycle,1
 txdfe_eco1,bench_power_from_ns,160942
 txdfe_eco1,bench_power_to_ns,296266
