@@ -712,10 +712,74 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0 (routing check)
      - 0 (main deck), 0 (extra rules, drc-08)
      - 30 checks pass; clean-clone make signoff exit 0 in 81 minutes beside other runs, same layout
+   * - `route-13 <route-13.rst>`_
+     - 0f80e9c
+     - revision 4's RTL on release 2.3's flow
+     - +0.669 (sign-off), +1.052 (DAC output)
+     - 0.000
+     - +0.054
+     - 0 (every layer)
+     - 0
+     - routed as release 2.3's flow gives it; the DAC output under its aim, a scan successor 455 um from a DAC register
+   * - `signoff-12 <signoff-12.rst>`_
+     - 0f80e9c
+     - whole sign-off with --record of that layout, SIGNOFF PASS
+     - +0.669 (register to register), +1.052 (DAC output), +6.267 (shift)
+     - 0.000
+     - +0.054
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; not released
+   * - `route-13 <route-13.rst>`_
+     - afdb0ff
+     - release 2.4's layout: the ECO stage's buffers for far DAC scan successors
+     - +0.669 (sign-off), +1.184 (DAC output)
+     - 0.000
+     - +0.054
+     - 0 (every layer)
+     - 0
+     - 58,600 cells, 982,565 um2, 52.4%; 416 hold buffers and 193 delay cells; 4 scan buffers
+   * - `signoff-13 <signoff-13.rst>`_
+     - afdb0ff
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.669 (register to register), +1.184 (DAC output), +6.267 (shift)
+     - 0.000
+     - +0.054
+     - 0 (routing check)
+     - 0 (main deck)
+     - 29 checks pass; mean dsp_clk arrival 1.612 ns (slow); bench of eleven runs
+   * - `power-14 <power-14.rst>`_
+     - bb58726
+     - release 2.4's three power states on its routed layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full 48.764 mW (step 1 49.871), CW 42.8%, listen 13.55%; clock and hold rows 5.776 mW (step 1 5.987)
+   * - `drill-06 <drill-06.rst>`_
+     - bb58726
+     - metal revision drill on release 2.4's layout: flip and back proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 cells changed, 2 nets rerouted; flip back equals the final DEF byte for byte
+   * - `timing-06 <timing-06.rst>`_
+     - bb58726
+     - the flow's final timing against sign-off's on route-13
+     - +0.669 (both)
+     - n/a
+     - +0.054 (both)
+     - n/a
+     - n/a
+     - every worst slack within 1.3 ps
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
-holds the main figures of signoff-11 (configuration txdfe, release 2.3;
-before it signoff-10, release 2.2, signoff-09, release 2.1, signoff-08, release 2.0, signoff-07, revision 2's baseline, and
+holds the main figures of signoff-13 (configuration txdfe, release 2.4;
+before it signoff-12, revision 4 before the DAC scan buffers, signoff-11,
+release 2.3, signoff-10, release 2.2, signoff-09, release 2.1, signoff-08, release 2.0, signoff-07, revision 2's baseline, and
 signoff-05, release 1.1) and of signoff-06
 (configuration txdfe_eco1, release 1.2), against which later runs of each
 configuration are held.
