@@ -267,19 +267,19 @@ full load 49.647 mW against step 1's 49.871 and listening 13.2% (run
 power-11). The region gate, the clock requests, ``flow/region_gate.tcl``
 and the region proof left the project with it (commit a30fdf4).
 
-On release 2.3's layout sign-off reads a mean dsp_clk arrival of 1.572 ns at
-the slow corner (1.618 ns in release 2.2, 1.713 ns in release 2.1, 2.105 ns
-in release 2.0, 1.579 ns in the first step), every port register within
-0.121 ns of it, and a largest clock slew of 118.48 ps at the typical corner
-(run signoff-11).
+On release 2.4's layout sign-off reads a mean dsp_clk arrival of 1.612 ns at
+the slow corner (1.572 ns in release 2.3, 1.618 ns in release 2.2, 1.713 ns
+in release 2.1, 2.105 ns in release 2.0, 1.579 ns in the first step), every
+port register within 0.116 ns of it, and a largest clock slew of 118.90 ps
+at the typical corner (run signoff-13).
 
 Layout
 ------
 
 The flow's stages are described in the specification (section Floorplan,
 power grid, clock tree and scan). This section covers what revision 2 and
-releases 2.2 and 2.3 changed in them. Figures name their release or run;
-release 2.3's final layout is run route-12.
+releases 2.2 to 2.4 changed in them. Figures name their release or run;
+release 2.4's final layout is run route-13.
 
 Hand-off hold modes
 ~~~~~~~~~~~~~~~~~~~
@@ -295,8 +295,8 @@ time, as ``func_handoff`` and ``shift_handoff``: the mode's SDC with its
 driver lines taken out (``write_undriven_sdc`` in ``flow/common.tcl``), at
 the fast corner only, since an ideal driver makes an input path faster and
 matters to hold alone. Hold repair works on these scenes with the others.
-On release 2.3's layout every view reads back, with the worst hold +0.056 ns
-at the fast corner in both modes (run route-12). Its ADC inputs, whose
+On release 2.4's layout every view reads back, with the worst hold +0.054 ns
+at the fast corner in both modes (run route-13). Its ADC inputs, whose
 registers now sit at the pins, carry four delay cells each (run port-01),
 where release 2.1 had 118 hold buffers, step 1 85 and release 2.0 123.
 
@@ -327,7 +327,8 @@ edge, at (1,342, 851) um among the predistorter's tap-1 multiplier terms
 data, after the repair on the global routes; the first global route had no
 edge over. Global routing now keeps 40% of Metal2's tracks instead of 35%
 (setting ``routing_adjustment``), 9 tracks an edge instead of 8, and the
-layout passed the gate (run route-12).
+layout passed the gate (run route-12). Revision 4's layout passed it with
+the same setting (run route-13).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -340,9 +341,9 @@ free site nearest its pin before the first global placement, so that the
 scan stitch and both placement passes see it there. A band of 6 um along
 the core edge stays free for the port buffers, which the same script places
 after the port buffering, between the register and the pin, and marks
-dont_touch with their nets to the pins. On release 2.3 the 127 registers sit
-25 to 40 um from their pins on average and 54 um at most (run route-12), as
-on release 2.2, where release 2.1 had the DAC registers 508 um and the ADC
+dont_touch with their nets to the pins. On release 2.4 the 127 registers sit
+25 to 40 um from their pins on average and 53 um at most (run route-13), as
+on releases 2.2 and 2.3, where release 2.1 had the DAC registers 508 um and the ADC
 registers 1,047 um away (run port-01). ``make port-registers`` tables them and fails where a dsp_clk
 port register is over 100 um from its pin.
 
@@ -352,22 +353,39 @@ runs before the general hold repair in the clock-tree and routing stages
 and puts delay cells between a held port's buffer and its register where
 the port's hold is short of the 0.1 ns margin in any scene: a
 ``dlygate4sd1_1`` before an output's buffer, a ``dlygate4sd3_1`` after an
-input's, up to four. On release 2.3 it put one on 10 DAC ports (11 on
-release 2.2), four on each ADC input (which needs about 1.3 ns at the fast
-corner with ideal drivers) and one on each of 33 controller inputs. Both stages print each
-interface's worst setup and hold per scene (FLW-0022).
+input's, up to four. On release 2.4 it put one on 24 DAC ports (10 on
+release 2.3, 11 on release 2.2), four on each ADC input (which needs about 1.3 ns at the fast
+corner with ideal drivers) and one on each of 33 controller inputs. Both
+stages print each interface's worst setup and hold per scene (FLW-0022).
+
+Scan successors of the DAC registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stitch orders each clock's flops along a serpentine of horizontal
+bands, so a DAC port register at the east end of a band takes as successor
+the first flop of the next band, which can lie far west where that band has
+no flop near the edge. The successor's SCD then hangs on the Q that drives
+the DAC port: on revision 4's first layout two successors 455 and 458 um
+away (x plus y) put 68.6 fF on Q, clock to Q rose to 0.69 and 0.62 ns at
+the slow corner against about 0.42 ns, and the DAC output fell to +1.052 ns
+(run route-13). The timing ECO stage now finds each DAC port register from
+its port and, where its successor's SCD lies more than ``dac_scan_distance``
+(60 um) away, places a ``buf_1`` (``dac_scan_buffer_N``) beside the register
+for that SCD alone, before its hold repair. On release 2.4 it added four,
+for successors 98 to 458 um away; the DAC output then reads +1.184 ns, its
+worst port one with a port hold cell (run signoff-13).
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-.. image:: ../runs/route-12-units.png
+.. image:: ../runs/route-13-units.png
    :width: 600
 
 ``make units-picture`` colours the final placement by top-level unit. A
 flat-named cell takes the unit that most of its net neighbours have, round
 by round, so the logic between a unit's registers takes its colour; clock
-tree buffers and spare cells are groups of their own. On release 2.3 (run
-route-12), as on release 2.2, the transmit path runs from the controller pins on the west edge
+tree buffers and spare cells are groups of their own. On release 2.4 (run
+route-13), as on releases 2.2 and 2.3, the transmit path runs from the controller pins on the west edge
 through the encoder, a strip along the west and north-west, into the mask
 filter, which fills the west third. The halfband sits in the south-west
 corner and the CIC east of it, so the path turns south there before it
@@ -405,10 +423,14 @@ other                 37      20           36           0 + 44       44, 0, 0   
 total                 692     837          513          316 + 172    402, 85, 1
 ====================  ======  ===========  ===========  ===========  =================  =====================
 
-Release 2.3 holds 326 hold buffers and 186 delay cells (run route-12): SRAM
-inputs 264 + 26, ADC inputs 0 + 112, scan 51 + 4, crossings 3 + 1, register
-to register 6, other 2 + 43, with a worst hold of +0.056 ns at an SRAM
-input. Release 2.2's columns give hold buffers and delay cells. The ADC inputs'
+Release 2.4 holds 416 hold buffers and 193 delay cells (run route-13): SRAM
+inputs 302 + 23, ADC inputs 0 + 112, scan 64, crossings 7, register to
+register 42, other 1 + 58, with a worst hold of +0.054 ns at an SRAM input;
+329 of the buffers come from the clock-tree stage's repair and 87 from the
+routing stage's. Release 2.3 held 326 and 186 (run route-12): SRAM inputs
+264 + 26, ADC inputs 0 + 112, scan 51 + 4, crossings 3 + 1, register to
+register 6, other 2 + 43. Why the register-to-register class rose from 6
+to 42 on release 2.4 was not traced. Release 2.2's columns give hold buffers and delay cells. The ADC inputs'
 112 and the others' 44 are the port hold cells of the clock-tree stage (run
 port-01): four ``dlygate4sd3_1`` on each ADC input, one or two on the
 controller's ``ctl_cmd_data`` and ``ctl_carrier_on`` inputs and one
@@ -806,7 +828,7 @@ because its activity is not the intended state.
 Open items
 ----------
 
-Release 2.3 completes the specification, the interface, the integration
+Release 2.4 completes the specification, the interface, the integration
 notes and the design review's table (H1 to H5, J1 to J3, K1 to K5 and L1 to
 L5 covered, with the misses below). The reference model and the RTL are
 bit-exact with each other. The testbench passes its eleven runs, and passes
@@ -820,38 +842,41 @@ shift, reset from X, latencies, utilization, pins, port registers, metal
 revision, hold buffers, power and power-state rules), the views with their
 read-back and the metal revision drill.
 
-These stay open on release 2.3:
+These stay open on release 2.4:
 
-* Listening takes 13.7% of full load (6.695 mW), over the aim of 13.5%
-  that release 2.2 kept against release 2.1, and inside the specification's
-  15% (run power-13). The listening power is release 2.2's (6.691 mW); the
-  ratio rose because full load fell by 0.354 mW. The ADC registers at their
-  pins drive the ADC bus 1,000 um west to the energy detector in every
-  cycle, as on release 2.2.
+* The DAC output has +1.184 ns of setup at the slow corner, 16 ps under the
+  aim of +1.2 ns (run signoff-13; +1.280 ns on release 2.3). Its worst
+  ports carry a port hold cell (``dlygate4sd1_1``, 0.265 ns) between Q and
+  the port buffer, now on 24 of the 28 DAC ports against 10 on release 2.3,
+  and their registers' clock arrives 67 ps after the mean arrival (run
+  route-13). Why the clock-tree stage's port hold repair needed more cells
+  on this layout was not traced.
+* Listening takes 13.55% of full load (6.608 mW), over the aim of 13.5%
+  that release 2.2 kept against release 2.1 by 0.025 mW, and inside the
+  specification's 15% (run power-14; 13.75% on release 2.3).
 * The flow does not keep the clock-tree stage's setup repair off the
   chains' end gates. On release 2.2 it rebuilt chain 1's ``scan_out`` gate
   as ``remap16017`` (the same AND with test_mode on the same site), which
-  the own scan shift check follows by the gate's test_mode input; on release
-  2.3 every end gate kept its name. Marking them dont_touch changes the
-  layout and was not tried.
-* Three DAC registers' scan successors end 118 to 183 um west of them
-  (``dac_i[4]``, ``dac_q[8]`` and ``dac_q[9]``, from the pull table of
-  ``make port-registers``), because the timed pass moves flops after the
-  chains are stitched; the DAC output still has +1.280 ns (run
-  signoff-11).
-* The halfband sits in the south-west corner on release 2.3 as on release
-  2.2, and in another corner on each earlier layout, away from the mask
+  the own scan shift check follows by the gate's test_mode input; on
+  releases 2.3 and 2.4 every end gate kept its name. Marking them
+  dont_touch changes the layout and was not tried.
+* The scan stitch still gives DAC registers far successors (98 to 458 um on
+  release 2.4); the ECO stage's buffers keep them off the port path (run
+  route-13), but the stitch itself does not avoid them, and the other
+  interfaces' port registers are not checked for it.
+* The halfband sits in the south-west corner on release 2.4 as on releases
+  2.2 and 2.3, and in another corner on each earlier layout, away from the mask
   filter that feeds it (section Placement by unit).
 * Sign-off runs the kit's main DRC deck alone and density is not checked
   (the integration notes, section Estimates and what was not checked).
-* Hold at the fast corner has 56 ps in hand (+0.056 ns, run signoff-11),
+* Hold at the fast corner has 54 ps in hand (+0.054 ns, run signoff-13),
   the timing ECO stage's margin.
 * The bench cannot see the surviving mutant that changes only power (LUT
   0's A_MEN held high), which the power script's state rules catch on a
-  netlist. Two control mutants survive (run signoff-11), with the arguments
+  netlist. Two control mutants survive (run signoff-13), with the arguments
   in the verification document, section Coverage.
-* The block is about 1.9 times the planned 31,000 placed cells (57,889 on
-  run route-12). The predistorter's multipliers and the NCO's CORDIC are
+* The block is about 1.9 times the planned 31,000 placed cells (58,600 on
+  run route-13). The predistorter's multipliers and the NCO's CORDIC are
   its largest units.
 * The RTL check's random cycles, the SRAMs as black boxes in LVS and DRC,
   the IR drop on ideal supplies with the one-feed figure calculated, and

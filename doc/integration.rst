@@ -6,18 +6,19 @@ words from the protocol controller on its west edge, drives 14-bit I/Q
 samples into the DAC on its east edge at 133 MHz, takes the feedback ADC's
 samples back on the same edge, and is set up by a host over APB3 on its north
 edge. It is delivered as one flat hard block on IHP SG13G2 with four SRAM
-macros. Synthesis gives 50,322 cells, and the layout holds 57,889 placed
+macros. Synthesis gives 50,454 cells, and the layout holds 58,600 placed
 cells, fill aside, of which 812 are spare cells and 16 the tie cells of the
-metal revision (run route-12). Its wiring uses Metal1 to TopMetal1, and
+metal revision (run route-13). Its wiring uses Metal1 to TopMetal1, and
 TopMetal2 is left to the chip. The functions behind the ports are given in
 the interface document.
 
-These notes describe release 2.3, revision 3, the layout of commit 6920fd1
-(run route-12), signed off with ``--record`` in run signoff-11 and with
-``--release`` in run release-2.3. It is release 2.2's design with five
-function repairs in the RTL (see Revisions and what the chip team takes),
-with the same pins, outline, port registers and scan architecture. One
-setting of the flow changed: global routing keeps 40% of Metal2's tracks. Every release and its commit are listed under
+These notes describe release 2.4, revision 4, the layout of commit afdb0ff
+(run route-13), signed off with ``--record`` in run signoff-13 and with
+``--release`` in run release-2.4. It is release 2.3's design with one
+function repair in the RTL (see Revisions and what the chip team takes),
+with the same pins, outline, port registers and scan architecture. The
+flow's timing ECO stage now puts a buffer between a DAC port register and a
+scan successor more than 60 um away (four on this layout). Every release and its commit are listed under
 Releases. Every figure names the run it comes from, and one of an earlier
 release says so. Run route-08, called step 1, is the first layout of
 revision 2.
@@ -30,7 +31,7 @@ Hand-off views
 sign-off. The target reads every view back with the tool that uses it and
 only then writes ``views.ok``. The views are build products and are not kept
 in git, so the chip team builds them with the target from the layout that was
-signed off. On release 2.3's layout every view reads back (run route-12).
+signed off. On release 2.4's layout every view reads back (run route-13).
 
 =========================================  ==========================================
 View                                       Contents
@@ -63,39 +64,39 @@ assume ideal drivers.
 The timing models give every pin of the LEF. A functional model holds 359
 arc sets (130 clock to output, 112 setup, 109 hold and 8 for the clocks'
 width, period and minimum and maximum tree path), and a shift model 398
-(146, 122, 122 and the same 8). Release 2.3's models read back as follows
-(run route-12):
+(146, 122, 122 and the same 8). Release 2.4's models read back as follows
+(run route-13):
 
 ======================================  ========  ================  ===================
 Model                                   Arc sets  Clock to output   Pins without arcs
                                                   (ns)
 ======================================  ========  ================  ===================
-``txdfe_func_slow_1p08V_125C.lib``      359       0.878 to 2.415    20
-``txdfe_func_typ_1p20V_25C.lib``        359       0.551 to 1.502    20
-``txdfe_func_fast_1p32V_m40C.lib``      359       0.361 to 0.969    20
-``txdfe_shift_slow_1p08V_125C.lib``     398       0.878 to 3.484    3
-``txdfe_shift_fast_1p32V_m40C.lib``     398       0.361 to 1.369    3
+``txdfe_func_slow_1p08V_125C.lib``      359       0.847 to 2.475    20
+``txdfe_func_typ_1p20V_25C.lib``        359       0.522 to 1.526    20
+``txdfe_func_fast_1p32V_m40C.lib``      359       0.337 to 0.983    20
+``txdfe_shift_slow_1p08V_125C.lib``     398       0.847 to 3.731    3
+``txdfe_shift_fast_1p32V_m40C.lib``     398       0.337 to 1.418    3
 ======================================  ========  ================  ===================
 
 The read-back links ``txdfe.v`` with each corner's SPEF and each mode's SDC,
-finds every driver annotated, and reads these worst slacks (run route-12):
+finds every driver annotated, and reads these worst slacks (run route-13):
 
 =====  ==================  ===========  ==========  ============
 Mode   Corner              Ports timed  Setup (ns)  Hold (ns)
 =====  ==================  ===========  ==========  ============
-func   slow_1p08V_125C     176          +0.397      +0.211
-func   typ_1p20V_25C       176          +2.319      +0.120
-func   fast_1p32V_m40C     176          +2.775      +0.056
-shift  slow_1p08V_125C     193          +6.244      +0.211
-shift  typ_1p20V_25C       193          +6.742      +0.120
-shift  fast_1p32V_m40C     193          +7.012      +0.056
+func   slow_1p08V_125C     176          +0.668      +0.200
+func   typ_1p20V_25C       176          +2.291      +0.111
+func   fast_1p32V_m40C     176          +2.754      +0.054
+shift  slow_1p08V_125C     193          +6.267      +0.200
+shift  typ_1p20V_25C       193          +6.760      +0.111
+shift  fast_1p32V_m40C     193          +7.033      +0.054
 =====  ==================  ===========  ==========  ============
 
-On the same layout the GDS view has 268 cells and no shape on TopMetal2
-(GDS layer 134), both netlists hold 57,893 instances and equal the routed
+On the same layout the GDS view has 265 cells and no shape on TopMetal2
+(GDS layer 134), both netlists hold 58,604 instances and equal the routed
 layout without its fill cells, and the LEF has the outline, the 198 signal
 pins on Metal2 and Metal3 at the edge, 25 VDD and 26 VSS straps on
-TopMetal1 and obstructions on Metal1 to TopMetal1 (run route-12).
+TopMetal1 and obstructions on Metal1 to TopMetal1 (run route-13).
 
 Outline and orientation
 -----------------------
@@ -122,8 +123,8 @@ Origin                lower-left corner of the die
 The SRAMs line the north and south edges of the core with their pins towards
 the centre: the edge table in the north-west, LUT 0 in the north-east, and the
 capture buffer and LUT 1 in the south. The positions are those of the
-specification, section Macros, and the macros of release 2.3 stand there, as
-those of releases 1.1 to 2.2 did (run route-12).
+specification, section Macros, and the macros of release 2.4 stand there, as
+those of releases 1.1 to 2.3 did (run route-13).
 
 ========================================  =========  ======  =====================  ================
 Instance                                  Size       Orient  Lower left (um)        Outline (um)
@@ -217,28 +218,31 @@ was not read again.
 =====================  =================  ====================================  ==================
 Ports                  Check              Slack                                 Release (run)
 =====================  =================  ====================================  ==================
-``dac_i``, ``dac_q``   setup, slow        +1.280 ns on ``dac_i[12]``            2.3 (signoff-11)
-``dac_i``, ``dac_q``   hold, shift, fast  +0.103 ns, as the routing stage       2.3 (route-12)
-                                          reports it
-``dac_i``, ``dac_q``   hold, func, fast   at least +0.142 ns (the worst         2.3 (signoff-11)
-                                          output hold is on
-                                          ``ctl_hop_pending``)
-``adc_i``, ``adc_q``   setup, slow        at least +0.398 ns (the worst         2.3 (signoff-11)
+``dac_i``, ``dac_q``   setup, slow        +1.184 ns on ``dac_i[12]``            2.4 (signoff-13)
+``dac_i``, ``dac_q``   hold, shift, fast  at least +0.125 ns (the worst         2.4 (signoff-13)
+                                          output hold is on ``apb_pslverr``)
+``dac_i``, ``dac_q``   hold, func, fast   at least +0.125 ns (the same)         2.4 (signoff-13)
+``adc_i``, ``adc_q``   setup, slow        at least +0.669 ns (the worst         2.4 (signoff-13)
                                           register setup)
 ``adc_i``, ``adc_q``   hold, fast         +0.544 ns, with the SDC's             2.1 (signoff-09)
                                           ``sg13g2_buf_2`` drivers
 =====================  =================  ====================================  ==================
 
 The DAC's 3.4 ns budget limits the block's insertion delay to about 2.5 ns
-(the specification, section Clock tree). Release 2.3's mean arrival of
-1.572 ns at the slow corner leaves the DAC output +1.280 ns (run
-signoff-11). Its DAC registers sit within 50 um of their pins (``make
-port-registers``, run route-12), and the one cell between register and port
-buffer is a ``dlygate4sd1_1`` on 10 of the 28 DAC ports, which the shift
-mode's hold needs. On release 2.2, with 11 such cells, the port buffer took
-0.331 ns of the worst path and the delay cell 0.263 ns (run dac-02); the
-path was not traced piece by piece again on release 2.3.
+(the specification, section Clock tree). Release 2.4's mean arrival of
+1.612 ns at the slow corner leaves the DAC output +1.184 ns (run
+signoff-13), 16 ps under the aim of +1.2 ns. Its DAC registers sit within
+50 um of their pins (``make port-registers``, run route-13), and the one
+cell between register and port buffer is a ``dlygate4sd1_1`` on 24 of the
+28 DAC ports (10 on release 2.3), which the clock-tree stage's port hold
+repair put there for the shift mode's hold. On the worst path the
+register's clock arrives at 1.680 ns, the port buffer takes 0.338 ns and the
+delay cell 0.265 ns (the DAC output trace on signoff-13's parasitics, run
+route-13). Why the repair needed more delay cells on this layout was not
+traced. Four DAC registers drive their scan successor through a buffer of
+the ECO stage's (see Scan), which keeps the scan wire off the port path.
 
+Release 2.3, at 1.572 ns, left the DAC output +1.280 ns (run signoff-11).
 The earlier layouts had less margin. Release 2.2, at 1.618 ns, left the
 DAC output +1.211 ns. Release 2.1, at 1.713 ns, left the
 DAC output +0.844 ns, release 2.0 with its region gate had 2.105 ns and
@@ -249,15 +253,16 @@ of the margin (run dac-01), and the port buffer of its worst path took
 0.642 ns (run dac-02).
 
 For the ADC's minimum delay of 0 ns the block pads its ADC inputs itself, so
-the analog side adds no delay for hold. On release 2.3, as on release 2.2,
-each ADC input carries four ``dlygate4sd3_1`` between its port buffer and its
-register, 112 delay cells in all (run route-12, ``make hold-buffers``), where
+the analog side adds no delay for hold. On release 2.4, as on releases 2.2
+and 2.3, each ADC input carries four ``dlygate4sd3_1`` between its port
+buffer and its register, 112 delay cells in all (run route-13, ``make
+hold-buffers``), where
 release 2.1 had 118 hold buffers and 26 delay cells (run route-10). The
 layout repairs that hold for the SDC's drivers and for ideal ones as well.
 The views' read-back meets hold at the fast corner with ideal drivers on
-every input, with +0.056 ns in both modes (run route-12), and sign-off's
-worst hold in the block is +0.056 ns at an SRAM data input (LUT 1's
-``A_DIN[3]``, run signoff-11). The ADC macro's outputs therefore need no minimum strength for
+every input, with +0.054 ns in both modes (run route-13), and sign-off's
+worst hold in the block is +0.054 ns at an SRAM data input (LUT 1's
+``A_DIN[5]``, run signoff-13). The ADC macro's outputs therefore need no minimum strength for
 hold, and the chip's timing with the macro's own driver only adds to that
 margin.
 
@@ -268,7 +273,7 @@ dsp_clk runs at 133 MHz (7.518 ns) and enters on the east edge, apb_clk at
 50 MHz (20 ns) on the north edge. The two are asynchronous to each other,
 and the block has no generated clock. The table gives the mean clock arrival
 at the registers in functional mode and how far the registers on port paths
-lie from it, as sign-off's clocks check reads them (run signoff-11). The
+lie from it, as sign-off's clocks check reads them (run signoff-13). The
 timing models give each clock's minimum and
 maximum tree path as arcs of their own.
 
@@ -276,20 +281,20 @@ maximum tree path as arcs of their own.
 Clock    Corner   Mean arrival (ns)  Port registers from     Release (run)
                                      the mean (ns)
 =======  =======  =================  ======================  ================
-dsp_clk  slow     1.572              0.121                   2.3 (signoff-11)
-dsp_clk  typical  1.005              0.084                   2.3 (signoff-11)
-dsp_clk  fast     0.679              0.065                   2.3 (signoff-11)
-apb_clk  slow     0.491              0.016                   2.3 (signoff-11)
-apb_clk  typical  0.310              0.019                   2.3 (signoff-11)
-apb_clk  fast     0.206              0.023                   2.3 (signoff-11)
+dsp_clk  slow     1.612              0.116                   2.4 (signoff-13)
+dsp_clk  typical  1.019              0.081                   2.4 (signoff-13)
+dsp_clk  fast     0.676              0.057                   2.4 (signoff-13)
+apb_clk  slow     0.484              0.100                   2.4 (signoff-13)
+apb_clk  typical  0.306              0.071                   2.4 (signoff-13)
+apb_clk  fast     0.204              0.054                   2.4 (signoff-13)
 =======  =======  =================  ======================  ================
 
 Every dsp_clk unit hangs on one tree from the pin, as before release 2.0,
 whose region gate for the transmit units release 2.1 took out again (the
-specification, section Clock tree). On release 2.3 the largest clock slew
-at a register is 118.48 ps at the typical corner (run signoff-11). In shift
-every dsp_clk register lies within 0.148 ns of the mean at the slow corner
-(run signoff-11).
+specification, section Clock tree). On release 2.4 the largest clock slew
+at a register is 118.90 ps at the typical corner (run signoff-13). In shift
+every dsp_clk register lies within 0.172 ns of the mean at the slow corner
+(run signoff-13).
 
 The controller and host ports are timed from the mean clock arrival at the
 block's registers, so the chip's tree should clock the protocol controller and
@@ -353,8 +358,8 @@ Supplies
 
 The supply pins are the TopMetal1 straps of the block's grid. They run upright
 over the height of the core, and the LEF gives each one. The straps of
-release 2.3 are drawn by the same grid stage as those of releases 1.1 to 2.2,
-and its LEF has the same 25 VDD and 26 VSS straps (run route-12).
+release 2.4 are drawn by the same grid stage as those of releases 1.1 to 2.3,
+and its LEF has the same 25 VDD and 26 VSS straps (run route-13).
 
 ===========================  ==================================================
 Figure                       Value
@@ -366,13 +371,13 @@ VSS pins                     26 TopMetal1 straps, 2.6 um wide, left edges at
                              x = 21.9 um and every 75.6 um to 1,911.9 um
 Strap length                 y 11.12 to 1,221.16 um (some VSS straps reach
                              10.71 and 1,221.57 um)
-Power, typical, workload,    34.07 mW (run signoff-11)
+Power, typical, workload,    34.52 mW (run signoff-13)
 zero-delay
-Power, typical, timed,       48.697 mW, of which CW draws 43.4% and
-full load                    listening 13.7% (run power-13)
-Static drop on VDD, ideal    0.069% (0.833 mV), at x 1,926 um by the east
-supplies at the straps       edge (run signoff-11)
-Static drop on VSS, ideal    0.048% (0.572 mV) (run signoff-11)
+Power, typical, timed,       48.764 mW, of which CW draws 42.8% and
+full load                    listening 13.55% (run power-14)
+Static drop on VDD, ideal    0.071% (0.847 mV), at x 1,939 um by the east
+supplies at the straps       edge (run signoff-13)
+Static drop on VSS, ideal    0.052% (0.626 mV) (run signoff-13)
 supplies at the straps
 Design drop, one end fed     32.2 mV (2.7%) on the TopMetal1 straps
 Design drop, both ends fed   8.0 mV (0.7%) on the straps, under 9 mV (0.7%)
@@ -389,15 +394,15 @@ over four times the power that sign-off measured, so they are upper bounds.
 With a feed at one end a strap end carries 6.6 mA at that budget.
 
 For the chip's IR-drop budget we count the block's share as the design figure
-of its feed (2.7% at one end, 0.7% at both). Sign-off's figure (0.069% on VDD
-for release 2.3, run signoff-11) takes every strap, which is a pin shape over
+of its feed (2.7% at one end, 0.7% at both). Sign-off's figure (0.071% on VDD
+for release 2.4, run signoff-13) takes every strap, which is a pin shape over
 its whole length, as an ideal supply, so it leaves the drop along the straps
 out. Sign-off holds the block to 3% (36 mV) on each net. The drop in the
 chip's grid up to the TopVia2 feeds comes on top of the block's share.
 
 TopMetal2 is left to the chip. The block draws nothing on it, and the LEF
-leaves it free. The GDS of release 2.3 holds no shape on TopMetal2 (GDS layer
-134, run route-12), and on the first layout of revision 2 sign-off found no
+leaves it free. The GDS of release 2.4 holds no shape on TopMetal2 (GDS layer
+134, run route-13), and on the first layout of revision 2 sign-off found no
 net above TopMetal1 (run signoff-07). The
 read-back by ``make views`` checks the GDS view for that layer again. The
 chip's TopMetal2 lines over the block must keep the kit's rule TM2.bR, which
@@ -415,10 +420,13 @@ need not pulse the two clocks in phase. The price is a longer shift. The
 longest chain makes a pattern take 1,112 shift cycles, where eight balanced
 chains of the 7,871 scan flops would take 984.
 
-The chain lengths and spare flops below were read from release 2.3's final
+The chain lengths and spare flops below were read from release 2.4's final
 netlist by the scan shift check of ``make own-checks``, which shifted every
 chain at its length and traced 7,871 scan flops, 140 of them spares (run
-release-2.3).
+release-2.4). Four DAC port registers pass their chain on through a buffer
+of the timing ECO stage beside them (``dac_scan_buffer_0`` to ``_3``),
+because the successor that the stitch gave them lies 98 to 458 um away (run
+route-13); the chains' order and lengths are the stitch's.
 
 =====  ========  =====  ======  ===============  ================
 Chain  Clock     Flops  Spares  Input            Output
@@ -427,8 +435,8 @@ Chain  Clock     Flops  Spares  Input            Output
 1      dsp_clk   1,112  0       ``scan_in[1]``   ``scan_out[1]``
 2      dsp_clk   1,112  35      ``scan_in[2]``   ``scan_out[2]``
 3      dsp_clk   1,112  0       ``scan_in[3]``   ``scan_out[3]``
-4      dsp_clk   1,112  34      ``scan_in[4]``   ``scan_out[4]``
-5      dsp_clk   1,112  1       ``scan_in[5]``   ``scan_out[5]``
+4      dsp_clk   1,112  35      ``scan_in[4]``   ``scan_out[4]``
+5      dsp_clk   1,112  0       ``scan_in[5]``   ``scan_out[5]``
 6      dsp_clk   1,112  35      ``scan_in[6]``   ``scan_out[6]``
 7      apb_clk   88     0       ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ======  ===============  ================
@@ -500,7 +508,7 @@ need new metal masks only. The specification (section Spare cells) gives
 their mix and how they are tied. Each group's 29 cells are named
 ``spare_gNN_*`` and are packed into the rows around the point below, as the
 placement stage printed it (lower left of the die as origin, run route-08,
-whose record draws them). Each later layout, release 2.3's included, places
+whose record draws them). Each later layout, release 2.4's included, places
 the groups by the same rule on its own placement, so a change takes their
 exact places, and the unit each takes its clock from, from the release's
 final DEF. The centre of each group's cells in the final DEF lies within
@@ -576,14 +584,15 @@ ID[7:0], the metal revision, comes from 16 tie cells. Each bit n has a
 tie-high cell ``u_regs.u_metal_revision.g_bit[n].u_high``
 (``sg13g2_tiehi``) and a tie-low cell ``u_regs.u_metal_revision.g_bit[n].u_low``
 (``sg13g2_tielo``). The bit's read term takes its value from one of the two,
-and the other's output is left open. On revisions 2 and 3 every bit reads
+and the other's output is left open. On revisions 2 to 4 every bit reads
 its tie-low cell, so ID[7:0] is 0x00.
 
 Each pair is fixed in the row of the ``a22oi`` read term that its bit
 drives, beside it. The metal revision table of ``make own-checks`` reads
-release 2.3's final DEF as below (run release-2.3). Every bit's driving cell
-lies 2.88 to 7.62 um from its read term and its net is 2.15 to 5.46 um
-routed, inside the table's limit of 20 um a net. On release 2.2 they were
+release 2.4's final DEF as below (run release-2.4). Every bit's driving cell
+lies 2.88 to 10.02 um from its read term and its net is 2.67 to 10.13 um
+routed, inside the table's limit of 20 um a net. On release 2.3 they were
+2.88 to 7.62 um and 2.15 to 5.46 um, on release 2.2
 2.88 to 10.02 um and 2.78 to 10.35 um, and on release 2.1 2.88 to 5.28 um
 and 2.15 to 5.72 um (run route-10, listed by bit in the specification,
 section Metal revision). The tie-high outputs are open.
@@ -591,14 +600,14 @@ section Metal revision). The tie-high outputs are open.
 ===  =====  ===============  =============  ===========
 Bit  Value  Read term pin    Distance (um)  Routed (um)
 ===  =====  ===============  =============  ===========
-0    0      ``_058757_/A2``  5.28           5.46
-1    0      ``_058791_/A2``  2.88           2.66
-2    0      ``_044185_/B2``  2.88           3.79
-3    0      ``_065801_/A2``  2.88           2.66
-4    0      ``_065820_/A2``  7.62           5.31
-5    0      ``_050356_/A2``  2.88           2.84
-6    0      ``_050371_/A2``  2.88           2.15
-7    0      ``_050383_/A2``  2.88           2.88
+0    0      ``_044161_/B2``  5.70           4.08
+1    0      ``_044221_/B2``  6.18           4.83
+2    0      ``_044277_/A2``  8.58           8.91
+3    0      ``_049898_/A2``  2.88           2.67
+4    0      ``_049966_/A2``  2.88           2.72
+5    0      ``_050020_/A2``  2.88           2.73
+6    0      ``_050034_/A2``  10.02          10.13
+7    0      ``_050044_/A2``  2.88           2.73
 ===  =====  ===============  =============  ===========
 
 The distance is from the driving cell (``g_bit[n].u_low`` for every bit) to
@@ -607,23 +616,22 @@ its read term.
 A later metal change flips bit n by moving that one connection from one cell
 of the pair to the other, a short wire beside the pair. It is a move entry of
 the metal-only stage (the specification, section Metal revision). The drill
-on release 2.3's final layout flipped ID[0] to 1 in this way and back again.
-The flip moved the read term's ``A2`` from the bit's tie-low net to its
+on release 2.4's final layout flipped ID[0] to 1 in this way and back again.
+The flip moved the read term's ``B2`` from the bit's tie-low net to its
 tie-high net and routed the two nets again on Metal2, Metal3, Via1 and Via2,
-with no cell added, removed or moved, and the router moved one neighbouring
-net (``u_sched.lbt_busy``) by 0.84 um of Metal2. Sign-off's equivalence,
-gate-level simulation and frozen checks passed on the flip and on the flip
-back. The flip back restored the tie nets, but that neighbour kept its
-moved wire, so the flip back differs from the final DEF in that one net's
-wiring (run drill-05); on release 2.2 it gave the final DEF byte for byte
-(run drill-04).
+with no cell added, removed or moved and no other net's wiring changed.
+Sign-off's equivalence, gate-level simulation and frozen checks passed on
+the flip and on the flip back, and the flip back gave the final DEF byte for
+byte (run drill-06), as on release 2.2 (run drill-04); on release 2.3 the
+router had moved a neighbouring net, which kept its moved wire in the flip
+back (run drill-05).
 
 Revisions and what the chip team takes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID reads 0x7DFE0300 on revision 3. ID[15:8] counts new layouts of every mask
+ID reads 0x7DFE0400 on revision 4. ID[15:8] counts new layouts of every mask
 that change the function, and ID[7:0] the metal-only changes since the last
-one, so the first such change on revision 3 would read 0x0301. Software tells features by the whole
+one, so the first such change on revision 4 would read 0x0401. Software tells features by the whole
 of ID[15:0], not by the metal field alone, since STATUS[6] LBT_LAST exists
 from 0x0101 on and reads 0 below it (the interface document, section
 Registers).
@@ -636,6 +644,7 @@ ID[15:0]   Layout                      STATUS[6] LBT_LAST
 0x0200     revision 2, releases 2.0    yes, in the RTL
            to 2.2
 0x0300     revision 3, release 2.3     yes, in the RTL
+0x0400     revision 4, release 2.4     yes, in the RTL
 =========  ==========================  ===================================
 
 Release 1.2 made LBT_LAST in metal on release 1.1 (change eco1). It used 26
@@ -646,7 +655,7 @@ and release-1.2).
 Revision 2 is a new layout of every mask. For it the chip team needs to:
 
 * take a full new set of views (GDS, LEF, netlists, SPEF, SDC and timing
-  models, ``make views`` on release 2.3's layout, run route-12) and time the
+  models, ``make views`` on release 2.4's layout, run route-13) and time the
   chip again with them. The outline, the macros and the supply straps are
   those of releases 1.1 and 1.2, and so are the signal pins (see Pins);
 * take new masks of every layer, since no layer is kept from release 1.1 or
@@ -680,6 +689,17 @@ ID[15:8]. Against release 2.2 the chip team takes the new views and masks,
 runs ATPG again (the chains keep their ports and lengths, their order is new)
 and notes the ID value 0x7DFE0300.
 
+Revision 4 (release 2.4) is a new layout of every mask with one behaviour of
+revision 3 repaired, again no register or port change: a CTRL write that
+clears HOP_EN and takes effect in the last cycle of a hop's wake time (seen
+from p + 41 in the specification's hop table) no longer drops
+ctl_hop_pending while the hop goes on. On revision 3 the controller's word
+could then be taken in the tuning cycles and the retune and HOP_DONE were
+lost (the hop list index moved all the same), and with LBT_EN set the carrier
+listened again on the old channel. Revision 4 completes the hop as the
+specification states. Against release 2.3 the chip team takes the new views
+and masks, runs ATPG again and notes the ID value 0x7DFE0400.
+
 Releases
 --------
 
@@ -687,7 +707,7 @@ Each release is a layout built from one commit, which holds its sources,
 flow, constraints, change files and sign-off record. The commits after a
 release's commit add records and documents and change no layout. Each
 release has a run record named after it, which holds its sign-off with
-``--release`` (run release-2.3 for release 2.3).
+``--release`` (run release-2.4 for release 2.4).
 
 =======  =======  ==========  ==================================================
 Release  Commit   Layout run  What changed
@@ -720,6 +740,12 @@ Release  Commit   Layout run  What changed
                               dwell in the wake time), ID 0x7DFE0300, the
                               bench's run ``rules``, 40% of Metal2's tracks
                               kept in global routing
+2.4      afdb0ff  route-13    revision 4: hop_pending no longer cleared by
+                              HOP_EN in the last cycle of a hop's wake time,
+                              ID 0x7DFE0400, the bench's run hop_commit in
+                              ``rules``; the ECO stage puts a buffer between a
+                              DAC port register and a scan successor more
+                              than 60 um away
 =======  =======  ==========  ==================================================
 
 Release 2.1 keeps release 2.0's function, pins, and bench and vectors (the
@@ -776,6 +802,19 @@ CW 43.4%, listening 13.7%, and the clock network and hold cells draw
 5.471 mW, 0.516 mW below step 1's (run power-13). The commits after 6920fd1
 add the sign-off record, records and documents.
 
+Release 2.4 keeps release 2.3's pins, outline, floorplan, port registers,
+scan architecture and flow, with the repaired RTL of revision 4 (see
+Revisions and what the chip team takes) and the bench's run ``hop_commit``
+in ``rules``, which fails on release 2.3's RTL; no vector changed. Its first
+layout signed off with the DAC output at +1.052 ns (run signoff-12), because
+a scan successor 455 um away loaded a DAC register's Q, so the timing ECO
+stage now gives a DAC port register's far scan successor a buffer of its
+own (run route-13). Setup is +0.669 ns, the DAC output +1.184 ns, 16 ps
+under the aim of +1.2 ns, and hold +0.054 ns (run signoff-13). Full load is
+48.764 mW timed, CW 42.8%, listening 13.55%, and the clock network and hold
+cells draw 5.776 mW, 0.211 mW below step 1's (run power-14). The commits
+after afdb0ff add the sign-off record, records and documents.
+
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -800,8 +839,8 @@ Estimates and what was not checked
 Some figures above rest on abstract or typical-only models, or leave a part of
 the layout out. They are estimates and should be read as such.
 
-* LVS compared 358,310 instances, 58,260 nets and 200 ports of release 2.3
-  with 0 opens and 0 shorts (run signoff-11). LVS and DRC took both SRAM
+* LVS compared 357,035 instances, 58,962 nets and 200 ports of release 2.4
+  with 0 opens and 0 shorts (run signoff-13). LVS and DRC took both SRAM
   masters as black boxes and did not check inside them (run signoff-07).
 * Sign-off runs the kit's main DRC deck alone (``extra_rules = false`` in
   the sign-off configuration), as a design of over 10,000 cells leaves the
@@ -816,19 +855,19 @@ the layout out. They are estimates and should be read as such.
 * The static IR drop used ideal supplies at the TopMetal1 pins, so the drop
   along the straps and in the chip's feed is not in it. The design figures for
   a feed at one or both ends are a hand calculation.
-* Sign-off's power (34.07 mW, run signoff-11) is an estimate at the typical
+* Sign-off's power (34.52 mW, run signoff-13) is an estimate at the typical
   corner on the bench's workload. The SRAMs' part comes from their Liberty
   views alone, and the activity comes from a run without cell delays, so
-  glitch power is left out. The timed runs of ``make power`` (48.697 mW at
-  full load, run power-13) take the typical SDF of the routed netlist.
+  glitch power is left out. The timed runs of ``make power`` (48.764 mW at
+  full load, run power-14) take the typical SDF of the routed netlist.
 * The kit's extraction rules hold one nominal corner. The slow and fast
   parasitics, in sign-off and in the SPEF views, are the nominal ones with
   the capacitance scaled by 1.12 and 0.88.
 * At the fast corner the SRAMs are timed with their fast view at -55 C against
   cells at -40 C (the specification, section Timing modes and corners).
-* The RTL check of sign-off proved 6,943 of the 7,734 registers' next
-  states on release 2.3 and rests on 64 random runs of 20,000 cycles for the
-  rest, with 0 differences (run signoff-11). On the first layout of
+* The RTL check of sign-off proved 6,937 of the 7,734 registers' next
+  states on release 2.4 and rests on 64 random runs of 20,000 cycles for the
+  rest, with 0 differences (run signoff-13). On the first layout of
   revision 2 it left the scan outputs uncompared (run signoff-07).
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so it did not
   search paths along the scan chains, and it listed the dsp_rst_n crossing in

@@ -123,7 +123,7 @@ ignored. Reset values are those after a dsp reset.
 =======  ============  ====  ===========  ================================================
 Offset   Name          Type  Reset        Fields
 =======  ============  ====  ===========  ================================================
-0x000    ID            RO    0x7DFE0300   [31:16] 0x7DFE block identifier, [15:8]
+0x000    ID            RO    0x7DFE0400   [31:16] 0x7DFE block identifier, [15:8]
                                           all-layer revision, [7:0] metal revision
 0x004    CTRL          RW    0x00000000   [0] PR_ASK, [1] LBT_EN, [2] HOP_EN
 0x008    STATUS        RO    0x00000000   [2:0] STATE, [3] HOP_PENDING, [4] CAP_BUSY,
@@ -187,6 +187,7 @@ ID[15:0]   Layout                      STATUS[6] LBT_LAST
 0x0200     revision 2, releases 2.0    yes
            to 2.2
 0x0300     revision 3, release 2.3     yes
+0x0400     revision 4, release 2.4     yes
 =========  ==========================  ========================
 
 The phase increment of channel number c is

@@ -1789,9 +1789,12 @@ The last stage (``flow/eco.tcl``) works on the routed database. It extracts
 the routed DEF with the same extractor and rules as sign-off (the files are
 equal to sign-off's) and times both modes at the slow, typical and fast
 corners on them, as sign-off does. It acts only where a setup slack is below 0, a hold slack below
-0.05 ns, or a slew, capacitance or fanout limit is broken, and then runs only
-the repairs that those call for: limits first, then setup, then hold to
-0.05 ns. Hold repair pads only the endpoints under the margin. The cells that
+0.05 ns, or a slew, capacitance or fanout limit is broken, or a DAC port
+register's scan successor lies more than 60 um away (x plus y), and then
+runs only the repairs that those call for: limits first, then setup, then a
+``buf_1`` beside each such DAC register that alone drives the far
+successor's SCD, then hold to 0.05 ns. Hold repair pads only the endpoints
+under the margin. The cells that
 no repair changed are locked while the new and resized cells are legalized.
 Every net whose pins changed or sit on a changed cell loses its wires, global
 routing updates those nets alone, and detailed routing wires them again.
@@ -1897,9 +1900,9 @@ change added, and the router moved a few micrometres of it aside (run
 drill-01 traces them). Its patch, change list and configuration are at
 release 1.2's commit; revision 2 has LBT_LAST in its RTL.
 
-The drill on revision 3's final layout flips ID[0] and then flips it back,
+The drill on revision 4's final layout flips ID[0] and then flips it back,
 each with a move entry, and checks each against a synthesis of its own RTL
-(runs drill-01 and drill-05).
+(runs drill-01 and drill-06).
 
 GDS
 ~~~
