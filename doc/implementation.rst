@@ -923,7 +923,8 @@ Path                  Contents
                       (``txdfe_drill.toml``) and the specification's locked
                       limits
 ``eco/``              the metal revision drill's RTL patch and its two change
-                      lists
+                      lists; ``eco/eco1/``, release 1.2's change eco1 as it
+                      ran at 9b67ef1, kept outside the build and CI
 ``doc/``              specification, interface, integration notes, unit
                       interfaces, implementation, verification, design review
 ``runs/``             the runs table, a record of each run that decided
