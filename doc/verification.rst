@@ -379,7 +379,7 @@ Open items
 ~~~~~~~~~~
 
 ``tb/pending`` lists what still fails, each with its figure, and it is
-empty on releases 2.0 to 2.3.
+empty on releases 2.0 to 2.4.
 
 Coverage
 ~~~~~~~~
@@ -394,14 +394,15 @@ positive), the three-tap paths with PD_TAPS = 2 and the dwell timer at
 part of LISTEN, a hop withdrawn in the wake time of CW, and a capture armed
 in the four TX_LAG cycles.
 
-The sign-off's coverage and mutant checks were last run on release 2.3's
-RTL and bench in run signoff-11. Its coverage check finds 1,826 of 1,843
-lines (99.1%) and 843 of 860 branches (98.0%) hit; release 2.2's had 1,816
-of 1,836 and 840 of 860, and release 1.0's 1,805 of 1,825 and 833 of 853.
+The sign-off's coverage and mutant checks were last run on release 2.4's
+RTL and bench in run signoff-13. Its coverage check finds 1,832 of 1,847
+lines (99.2%) and 845 of 861 branches (98.1%) hit; release 2.3's had 1,826
+of 1,843 and 843 of 860, release 2.2's 1,816 of 1,836 and 840 of 860, and
+release 1.0's 1,805 of 1,825 and 833 of 853.
 
 Of 30 mutants drawn over all modules (one bit of an operator, condition,
 constant or register each, inverted or stuck, or a lost reset), the bench
-catches 29, in runs signoff-11 and signoff-10 as in runs signoff-07 and release-1.0. The one left changes
+catches 29, in runs signoff-13, signoff-11 and signoff-10 as in runs signoff-07 and release-1.0. The one left changes
 only the power:
 
 * A_MEN of LUT 0 held high: the macro's input registers change only with
@@ -428,7 +429,7 @@ contain. Both stay listed:
 
 Of the 20 mutants counted in the control draw (one operator, constant or
 condition each in the control logic), the bench catches 18 (runs
-release-1.0 and signoff-07). The sign-off
+release-1.0 and signoff-07, and again in signoff-13). The sign-off
 also proved one more equivalent (fill[2] of the capture unit stuck at 1 in
 its start branch) and set one aside by its own rule (the register write
 strobe stuck at 1 in the EDGE_LEN decode).
