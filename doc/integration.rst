@@ -823,7 +823,10 @@ commit and run ``make signoff`` there. The target builds every stage to GDS
 and then runs the whole sign-off, the own checks (``make own-checks``: scan
 shift, reset from X, latencies, utilization, the pin check, the metal
 revision table, the port registers, the hold buffers and ``make power``)
-and the hand-off views (``make views``). For release 2.3 a clean clone of
+and the hand-off views (``make views``). For release 2.4 a clean clone of
+bb58726 (afdb0ff's sources and flow with signoff-13's record) ran it with
+exit 0 in 77 minutes beside other runs and rebuilt the same netlist and
+final DEF byte for byte (run release-2.4). For release 2.3 a clean clone of
 53fd7b0 (6920fd1's sources and flow with signoff-11's record) ran it with
 exit 0 in 81 minutes beside other runs and rebuilt the same
 netlist and final DEF byte for byte (run release-2.3). For release 2.2 a clean clone of
