@@ -775,6 +775,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - every worst slack within 1.3 ps
+   * - `release-2.4 <release-2.4.rst>`_
+     - bb58726
+     - release 2.4: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
+     - +0.669 (register to register), +1.184 (DAC output), +6.267 (shift)
+     - 0.000
+     - +0.054
+     - 0 (routing check)
+     - 0 (main deck)
+     - 30 checks pass; clean-clone make signoff exit 0 in 77 minutes beside other runs, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and
 holds the main figures of signoff-13 (configuration txdfe, release 2.4;
