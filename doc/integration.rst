@@ -847,10 +847,10 @@ the layout out. They are estimates and should be read as such.
   masters as black boxes and did not check inside them (run signoff-07).
 * Sign-off runs the kit's main DRC deck alone (``extra_rules = false`` in
   the sign-off configuration), as a design of over 10,000 cells leaves the
-  extra-rule decks out. The main deck gave 0 markers on release 2.3 in
-  signoff-11, and ``make drc-extra`` ran the extra-rule decks on release
-  2.3's GDS with 0 markers in 11,603 s (run drc-08), as on releases 1.1 to 2.2 (runs
-  drc-03 to drc-07).
+  extra-rule decks out. The main deck gave 0 markers on release 2.4 in
+  signoff-13, and the commands of ``make drc-extra`` ran the extra-rule
+  decks on release 2.4's GDS with 0 markers in 11,330 s (run drc-09), as on
+  releases 1.1 to 2.3 (runs drc-03 to drc-08).
   Density was not checked and the block draws no metal fill, so fill and
   density are left to the chip.
 * The router's check skipped some LEF58_ENCLOSURE rules of the LEF and held

@@ -775,6 +775,15 @@ cells (macros apart) and utilization is cells and macros over the core.
      - n/a
      - n/a
      - every worst slack within 1.3 ps
+   * - `drc-09 <drc-09.rst>`_
+     - bb58726
+     - the kit's extra-rule DRC decks on route-13's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (every deck)
+     - 11,330 s
    * - `release-2.4 <release-2.4.rst>`_
      - bb58726
      - release 2.4: whole sign-off with --release, SIGNOFF PASS; own checks, views, clean clone
@@ -782,7 +791,7 @@ cells (macros apart) and utilization is cells and macros over the core.
      - 0.000
      - +0.054
      - 0 (routing check)
-     - 0 (main deck)
+     - 0 (main deck), 0 (extra rules, drc-09)
      - 30 checks pass; clean-clone make signoff exit 0 in 77 minutes beside other runs, same layout
 
 ``signoff.csv`` beside this page is written by ``signoff run --record`` and

@@ -53,7 +53,7 @@ views, with their read-back         every view written and read back (``views.ok
 timer correlation                   every worst slack within 1.3 ps of sign-off's                   timing-06
 metal revision drill                flip and flip back each proved, 0 cells changed; the flip       drill-06
                                     back equals the final DEF byte for byte
-extra-rule DRC decks                started on this GDS beside the other runs, not finished when this record was written  -
+extra-rule DRC decks                0 markers in every deck (11,330 s)                              drc-09
 clean-clone ``make signoff``        exit 0 in 77 minutes; same netlist, final DEF, verdict and power figures       this run
 ==================================  ==============================================================  =========
 

@@ -73,7 +73,7 @@ route-08).
 | flop toggles, timed against zero-delay windows | equal | equal in all three states (7,871 outputs) | power-14 |
 | coverage, lines / branches | at least 90% | 99.2% / 98.1% | signoff-13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-13 |
-| DRC | clean | 0 markers in the main deck; the kit's extra-rule decks not yet finished on this GDS (0 markers on release 2.3's) | signoff-13, drc-08 |
+| DRC | clean | 0 markers in the main deck and in the kit's extra-rule decks | signoff-13, drc-09 |
 | LVS | clean | 0 opens, 0 shorts, 357,035 instances | signoff-13 |
 | metal revision | each bit's net at most about 20 um | 2.7 to 10.1 um routed, ID[7:0] reads 0x00 | route-13, own check |
 | metal revision drill | ID[0] flipped and back in metal, each equal to its own RTL | both proved, 2 nets rerouted, no cell changed; the flip back equals the final DEF byte for byte | drill-06 |
@@ -88,7 +88,7 @@ figures that are estimates.
 - Listening 13.55% of full load, over the aim of 13.5% by 0.025 mW, inside the specification's 15% (run power-14).
 - The flow does not yet keep the timing repair off the chains' end gates (on this layout none was rebuilt).
 - The scan stitch still gives DAC registers successors 98 to 458 um away; the ECO stage's buffers keep them off the port path (run route-13), and other interfaces' port registers are not checked for it.
-- Sign-off runs the kit's main DRC deck only; the extra-rule decks are a run of their own (drc-08 on release 2.3), and density is not checked.
+- Sign-off runs the kit's main DRC deck only (extra-rule decks apart, run drc-09); density is not checked.
 - Hold at the fast corner has 54 ps in hand, the ECO stage's margin (run signoff-13).
 - One mutant that changes only power, caught by the power-state rules, and two control mutants survive the bench.
 - The block is about 1.9 times the planned 31,000 placed cells (run route-13).
